@@ -1,0 +1,124 @@
+# zfe_slice timing constraints, in ps and fF
+
+# Mode
+# ZFE_MODE selects func, shift or capture. Unset, the file gives the flow its functional clock and
+# budgets with scan_en left free, so that shift paths get hold repair as well.
+if {[info exists ::ZFE_MODE]} {
+  set zfe_mode $::ZFE_MODE
+} elseif {[info exists ::env(ZFE_MODE)]} {
+  set zfe_mode $::env(ZFE_MODE)
+} else {
+  set zfe_mode flow
+}
+if {$zfe_mode ni {flow func shift capture}} {
+  error "ZFE_MODE is $zfe_mode: use func, shift or capture, or leave it unset for the flow"
+}
+set zfe_test [expr {$zfe_mode in {shift capture}}]
+
+# Core clock
+# The top feeds clk at 0.909 ns in func and the slice's shift phase (5 ns) in shift and capture.
+if {!$zfe_test} {
+  create_clock -name clk -period 909 [get_ports clk]
+  set_clock_uncertainty -setup 27.3 [get_clocks clk]
+} else {
+  create_clock -name clk -period 5000 [get_ports clk]
+  set_clock_uncertainty -setup 150 [get_clocks clk]
+}
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable
+if {$zfe_mode eq "func"} {
+  # The top ANDs every group's scan enable with test_mode, so the port is low in func.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$zfe_mode eq "shift"} {
+  # scan_en is high for the whole of a shift.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so it gets 10% on its delays and on its setup and hold checks.
+set line_ram [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $line_ram]} {
+  set_timing_derate -early 0.90 -cell_delay $line_ram
+  set_timing_derate -late 1.10 -cell_delay $line_ram
+  set_timing_derate -early 1.10 -cell_check $line_ram
+  set_timing_derate -late 1.10 -cell_check $line_ram
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set pixel_inputs [get_ports {pix_valid pix_last pix_plane0 pix_plane1 pix_plane2}]
+set fused_outputs [get_ports {fuse_valid fuse_pixel fuse_plane}]
+set contrast_outputs [get_ports {con_valid con_data}]
+set config_inputs [get_ports {cfg_enable cfg_threshold rst}]
+set archive_inputs [get_ports {arc_in_valid arc_in_data}]
+set archive_outputs [get_ports {arc_out_valid arc_out_data}]
+set scan_inputs [get_ports {scan_in}]
+set scan_outputs [get_ports {scan_out}]
+
+# In shift and capture, the top times the archive bus, the beats, the configuration and the
+# reset across adjacent phases, which leaves a 1,250 ps window. Their delays here carry the other
+# 3,750 ps of the slice's period on top of the external share.
+if {$zfe_test} {
+  set pixel_delay 2090
+  set fused_delay 2090
+  set contrast_delay 4330
+  set config_delay 4330
+  set archive_delay 4205
+  set scan_in_delay 2090
+  set scan_out_delay 2090
+} else {
+  set pixel_delay 500
+  set fused_delay 455
+  set contrast_delay 580
+  set config_delay 580
+  set archive_delay 455
+  set scan_in_delay 500
+  set scan_out_delay 455
+}
+
+# Pixels in, fused pixels out
+set_input_delay {*}$outside -max $pixel_delay $pixel_inputs
+set_input_delay {*}$outside -min 0 $pixel_inputs
+set_output_delay {*}$outside -max $fused_delay $fused_outputs
+set_output_delay {*}$outside -min 0 $fused_outputs
+
+# Contrast beats, configuration and reset from the top's pipelines
+set_output_delay {*}$outside -max $contrast_delay $contrast_outputs
+set_output_delay {*}$outside -min 0 $contrast_outputs
+set_input_delay {*}$outside -max $config_delay $config_inputs
+set_input_delay {*}$outside -min 0 $config_inputs
+
+# Archive bus
+set_input_delay {*}$outside -max $archive_delay $archive_inputs
+set_input_delay {*}$outside -min 0 $archive_inputs
+set_output_delay {*}$outside -max $archive_delay $archive_outputs
+set_output_delay {*}$outside -min 0 $archive_outputs
+
+# Scan ports
+# In func the chains carry no data, but the ports stay timed against clk with the pixel budgets.
+set_input_delay {*}$outside -max $scan_in_delay $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_out_delay $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# scan_en comes from the top's enable register of the slice's own phase. The flow times it against
+# the functional clock, which leaves the slice 400 ps for the enable tree.
+if {$zfe_mode eq "capture"} {
+  set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+} elseif {$zfe_mode eq "flow"} {
+  set_input_delay {*}$outside -max 480 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}

@@ -1,0 +1,113 @@
+// Status crossing from clk to apb_clk by continuous refresh.
+// The core takes a snapshot of its read-back values and the events seen since the previous
+// snapshot, holds it and toggles a request; the APB side copies it once the synchronized request
+// differs from the last one it took, and returns that toggle as the acknowledge. The next snapshot
+// is taken as soon as the acknowledge is back.
+module zfe_top_status_cross (
+  // Core side
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [2:0][32:0] live_total,
+  input  logic [31:0]      live_setpoint,
+  input  logic [31:0]      live_peak,
+  input  logic [1:0][31:0] live_z,
+  input  logic [1:0][31:0] live_v,
+  input  logic [31:0]      live_line_count,
+  input  logic [6:0]       live_events,
+  // APB side
+  input  logic             apb_clk,
+  input  logic             apb_rst,
+  output logic [2:0][32:0] status_total,
+  output logic [31:0]      status_setpoint,
+  output logic [31:0]      status_peak,
+  output logic [1:0][31:0] status_z,
+  output logic [1:0][31:0] status_v,
+  output logic [31:0]      status_line_count,
+  output logic [6:0]       status_events
+);
+
+  // Core side: snapshot
+  logic             request;
+  logic             acknowledge;
+  logic             acknowledge_sync;
+  logic             snapshot;
+  logic [6:0]       events_since;
+  logic [6:0]       held_events;
+  logic [2:0][32:0] held_total;
+  logic [31:0]      held_setpoint;
+  logic [31:0]      held_peak;
+  logic [1:0][31:0] held_z;
+  logic [1:0][31:0] held_v;
+  logic [31:0]      held_line_count;
+
+  zfe_sync #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clk (clk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  assign snapshot = request == acknowledge_sync;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request      <= 1'b0;
+      events_since <= 7'd0;
+      held_events  <= 7'd0;
+    end else if (snapshot) begin
+      request      <= ~request;
+      events_since <= 7'd0;
+      held_events  <= events_since | live_events;
+    end else begin
+      events_since <= events_since | live_events;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snapshot) begin
+      held_total      <= live_total;
+      held_setpoint   <= live_setpoint;
+      held_peak       <= live_peak;
+      held_z          <= live_z;
+      held_v          <= live_v;
+      held_line_count <= live_line_count;
+    end
+  end
+
+  // APB side: copy
+  logic request_sync;
+  logic take;
+
+  zfe_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk (apb_clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  assign take          = request_sync != acknowledge;
+  assign status_events = take ? held_events : 7'd0;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      acknowledge       <= 1'b0;
+      status_total      <= '0;
+      status_setpoint   <= 32'd0;
+      status_peak       <= 32'd0;
+      status_z          <= '0;
+      status_v          <= '0;
+      status_line_count <= 32'd0;
+    end else if (take) begin
+      acknowledge       <= request_sync;
+      status_total      <= held_total;
+      status_setpoint   <= held_setpoint;
+      status_peak       <= held_peak;
+      status_z          <= held_z;
+      status_v          <= held_v;
+      status_line_count <= held_line_count;
+    end
+  end
+
+endmodule
