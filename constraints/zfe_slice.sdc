@@ -67,9 +67,14 @@ set archive_outputs [get_ports {arc_out_valid arc_out_data}]
 set scan_inputs [get_ports {scan_in}]
 set scan_outputs [get_ports {scan_out}]
 
-# In shift and capture, the top times the archive bus, the beats, the configuration and the
-# reset across adjacent phases, which leaves a 1,250 ps window. Their delays here carry the other
-# 3,750 ps of the slice's period on top of the external share.
+# The delays come from the top's windows. At 909 ps less 27.3 ps of uncertainty a cycle has
+# 881.7 ps. Pixels and fused pixels get the top's 410 ps and 365 ps outside plus 90 ps for the top's
+# port buffer, band wire and the offset of the slice's clock from the top's mean. The archive gets
+# 455 ps a side, so that 426.7 ps in each of two slices and 28.3 ps of channel make one cycle. Beats,
+# configuration and reset get 580 ps for clock-to-output and up to 950 um of repeated band wire from
+# the top's single pipeline registers. In shift and capture the top times the archive, beats,
+# configuration and reset across adjacent phases, 1,250 ps apart, so those delays carry the other
+# 3,750 ps of the 5 ns period, and the pixel and scan ports get the top's 2 ns plus 90 ps.
 if {$zfe_test} {
   set pixel_delay 2090
   set fused_delay 2090
@@ -113,12 +118,13 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_out_delay $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-# scan_en comes from the top's enable register of the slice's own phase. The flow times it against
-# the functional clock, which leaves the slice 400 ps for the enable tree.
+# scan_en comes from the top's enable register of the slice's own phase and switches only in test.
+# The flow times it against the functional clock just to size the enable tree, so it gets a short
+# external delay there and leaves the slice about 680 ps for the tree and the SRAM enable gates.
 if {$zfe_mode eq "capture"} {
   set_input_delay {*}$outside -max 2000 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 } elseif {$zfe_mode eq "flow"} {
-  set_input_delay {*}$outside -max 480 [get_ports scan_en]
+  set_input_delay {*}$outside -max 200 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }

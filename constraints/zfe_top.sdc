@@ -193,9 +193,10 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 if {$zfe_mode eq "flow"} {
-  # test_mode is static while any clock runs. Bound its paths to the ring clear, the scan enable
-  # gates and the mux selects to one clk period, and drop hold.
-  set_max_delay 909 -ignore_clock_latency -from [get_ports test_mode]
+  # test_mode changes only while every clock is stopped, but it reaches every SE pin through the
+  # scan enable gates. Bound it to one shift period, not one clk period, so that the flow does not
+  # build a fast tree for a static signal, and drop hold.
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports test_mode]
   # No hold check from the static test_mode.
   set_false_path -hold -from [get_ports test_mode]
 }

@@ -118,7 +118,14 @@ load_ff = 10
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
 reason = "asynchronous resets at the ports, each sampled by its own two-flop synchronizer and used synchronously behind it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "the tester holds both resets steady in test; the synchronizer flops are ordinary scan cells of the phase-0 chains, so a first stage also feeds the next cell of its chain and takes the group enable on SE"
 
 [[crossing]]
 scheme = "synchroniser"
