@@ -1,0 +1,732 @@
+==================================
+Singaraja-ZFE design specification
+==================================
+
+Singaraja-ZFE is the focus-tracking and z-stack fusion engine of the
+sequencing imager. A tilted line sensor images the flow cell through three row
+groups, one per focal plane, and its receiver hands us the three planes aligned
+and corrected to 16 bits. For each column we emit the pixel of the sharpest
+plane together with that plane's index, and for each line we give the stage
+controller a new 32-bit z setpoint, so the focus follows the flow-cell surface
+while the line is still being imaged.
+
+The design is built in ASAP7 for a 1.1 GHz core clock. It consists of eight
+identical hardened slices (``zfe_slice``), each owning 2,048 columns, and a top
+(``zfe_top``) that holds the shared logic. The behaviour seen at the ports and
+registers is defined in the interface specification. This document describes
+how the design produces it, and derives the sizes, budgets and margins that the
+implementation must meet.
+
+Line timing
+===========
+
+The sensor delivers one line every 2,200 clocks, of which 2,048 are active, at
+a line rate of 500 kHz. That sets the core clock at 1.1 GHz (909 ps) and leaves
+152 cycles of blanking per line. Each slice takes one pixel of each plane per
+cycle, so a slice never stalls and has no back-pressure. The stage controller
+latches the setpoint during blanking, which sets the latency target counted
+under Latency.
+
+Slice
+=====
+
+Input register
+--------------
+
+The three plane pixels, ``pix_valid`` and ``pix_last`` are registered at the
+slice boundary. A column counter advances on each valid pixel and returns to 0
+after the pixel with ``pix_last``. Configuration (``cfg_enable``,
+``cfg_threshold``) is sampled in the cycle in which the input register holds a
+valid ``pix_last``, so a value applies from the next line on. After reset the
+slice ignores pixels until it has seen one ``pix_last``, because it has no
+other way to know where a line starts.
+
+Line buffers
+------------
+
+Each plane keeps its two previous lines in two ``fakeram_256x128`` single-port
+SRAMs, one line each. A 128-bit word holds eight pixels, with column ``8w+i``
+in bits ``[16i+15:16i]`` of word ``w``. The two SRAMs of a plane swap roles at
+every line end. One holds line n-1, the other holds line n-2 and receives
+line n as it arrives.
+
+Each SRAM sees at most one read and one write per eight columns, in different
+cycles, and all SRAM pins are driven straight from flops. At the line end we
+read word 0 of both SRAMs of each plane. At the last column of a word
+(``c mod 8 = 7``) we read word ``(c >> 3) + 1`` of both, just in time for its
+first column. In the next cycle the packed word ``c >> 3`` of the current line
+is written into the SRAM that holds line n-2, in the place of the word that
+was read eight columns earlier. The last, possibly partial, word is written at
+the line end. Each read word is captured into a clock-gated 128-bit register
+at the SRAM output pins, so the 218 ps access ends at a flop, and the column is
+unpacked from there two cycles after it entered the input register.
+
+While ``scan_en`` is high, the SRAM ``ce_in`` and ``we_in`` are held low in
+the ``zfe_line_ram`` wrapper, so shift never writes a memory.
+
+Window and focus measure
+------------------------
+
+The captured words are unpacked one pixel per column into a 3x3 window per
+plane with rows n-2 and n-1 from the SRAMs and row n from the input register.
+The centre row is n-1, so the fused pixels emitted while line n arrives
+belong to row n-1. The focus measure of the centre pixel is the modified
+Laplacian defined in the interface specification. It is 19 bits wide and is
+computed in four pipeline stages with one adder each, forming the second
+differences, their absolute values in pairs, the sum, and the threshold test
+last. Three stages were not enough, because an 18-bit three-operand subtract
+alone took 773 ps.
+
+Selector and accumulators
+-------------------------
+
+The selector picks the plane with the largest focus measure, with ties to the
+lowest index. Its three 19-bit compares sit alone in one stage, and the next
+stage chooses the winner and loads that plane's centre pixel and index into
+the fused-output register. In parallel, three 30-bit accumulators sum each
+plane's focus measure over the line.
+
+Contrast beats
+--------------
+
+At the end of each enabled line the three totals (90 bits) leave the slice on
+the 16-bit ``con_data`` port in six consecutive beats. We chose six narrow
+beats over one wide word so that each slice needs only 17 horizontal wires in
+the top's north band (see Floorplan).
+
+Archive stage
+-------------
+
+The frame writer's 256-bit archive bus passes through one register in each
+slice. The data register is clock-gated by ``arc_in_valid`` through
+``zfe_clock_gate``. The valid register is reset and never gated, because a
+gated valid register that has loaded 1 would never load 0 again.
+
+Top
+===
+
+Equal-depth pipelines
+---------------------
+
+The contrast beats, the configuration broadcast and the core reset cross up
+to 1 mm of the top, from the east end to slice 0. Each slice gets the same
+number of pipeline registers on each of them, so that all slices leave reset
+in the same cycle, apply configuration from the same cycle, and deliver beats
+with the same delay. Each slice has its own copy of the last register on each
+path, so that no single register drives a millimetre of wire and placement can
+put each copy between the east end and its slice. The wire that remains is
+repeated in the bands. For slice 0 it is up to about 950 um, which a repeated
+wire covers in about 45 ps per 100 um at SS, so it fits the slice's port
+budget (see Timing budgets) without an extra stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers
+   * - ``con_valid``, ``con_data`` of each slice to the collector
+     - 2, per slice
+   * - ``cfg_enable``, ``cfg_threshold`` to each slice
+     - 2, the last per slice
+   * - core reset to each slice and the top's own logic
+     - 2 after the two-flop synchronizer, the last per slice
+
+Collector and reduction
+-----------------------
+
+The collector holds each slice's six beats until all slices have delivered or
+a bounded wait has run out. A slice whose beats arrive late, or a gap in one
+slice's ``pix_valid``, therefore only delays the line instead of splitting it.
+The rules for late, missing and duplicate deliveries are given with the status
+bits in the interface specification. Once all slices have delivered, a
+two-stage adder tree forms the 33-bit plane totals C0, C1 and C2.
+
+Peak and divider
+----------------
+
+The peak offset is found by parabolic interpolation through the three plane
+totals. In its first cycle the peak unit classifies the window as no peak,
+clamped, exactly one plane step, or to be divided. A restoring divider then
+produces the 16 fraction bits one per cycle. Its widest step is a 36-bit
+subtract, which is alone in its stage. Each window passes the same 17-cycle
+delay whatever its case, so windows leave in order and the latency is the
+same for every line.
+
+Filter and setpoint history
+---------------------------
+
+Each of the two flow-cell surfaces has its own position and velocity state.
+The totals that end line n belong to row n-1, which was imaged under the
+setpoint issued after line n-2. We therefore keep the last three issued
+setpoints with their surface tags, and allow an update only when all three
+rows of the window were imaged under the active surface's own setpoints. The
+setpoint issued after line n applies to line n+1, so it is the forward
+prediction ``z + 2v``. The exact arithmetic, the predict-only cases and the
+load rules are defined in the interface specification.
+
+Registers and clock crossings
+-----------------------------
+
+The APB3 register file runs on ``apb_clk`` at the east end. Configuration
+crosses to ``clk`` by a two-phase request and acknowledge handshake whose data
+bundle is held stable during the transfer. The transfer repeats without pause,
+so the core always converges to the current register values and needs no
+per-register write event. Status crosses back the same way, started by the
+core side. Each synchronizer's first stage sees only one signal from the
+other domain, and the bundles are qualified by the synchronized toggle.
+
+Latency
+=======
+
+We count cycles from the cycle in which the line's last pixel is in a slice's
+input register (cycle 0) to the cycle in which ``sp_valid`` is 1 and the new
+value is in the ``sp_z`` register. With aligned lines all slices' last pixels
+are in cycle 0. Otherwise the count starts at the latest slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Ends in cycle
+   * - Pack and unpack control, last column into the window
+     - 3
+     - 3
+   * - Right edge replicated, window of the last column
+     - 1
+     - 4
+   * - Focus measure, four stages
+     - 4
+     - 8
+   * - Accumulator adds the last column
+     - 1
+     - 9
+   * - Six beats through the ``con_data`` register, last beat
+     - 6
+     - 15
+   * - Beat pipeline to the collector
+     - 2
+     - 17
+   * - Collector closes the window
+     - 1
+     - 18
+   * - Plane sums over the slices
+     - 2
+     - 20
+   * - Parabola terms and contrast sum
+     - 2
+     - 22
+   * - Peak classification and divider
+     - 17
+     - 39
+   * - Step term ``(d * PLANE_STEP) >>> 16``
+     - 2
+     - 41
+   * - Filter (state read, residual and gains, write-back, ``z + 2v``)
+     - 4
+     - 45
+
+The count is 45 cycles for fill, dropped and measured windows alike, against
+the specification's 64, which leaves 19 cycles for stages that placement may
+still ask for. The bench measures it on each line of the workload run
+(``test=workload``) and reports 45 as ``setpoint_latency_cycles`` on the RTL.
+
+A window closed by the collector's time-out is processed 128 cycles after its
+first delivery, so its setpoint comes later than the count above. That case
+only occurs on a faulty line and only issues a prediction.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, estimate
+     - Cells, first synthesis
+     - Flops
+     - Cell ceiling
+   * - ``zfe_slice``
+     - 18,000
+     - 13,452 and 6 SRAMs
+     - 3,092
+     - 36,000
+   * - ``zfe_top`` (own cells)
+     - 14,000
+     - 29,701
+     - 4,090
+     - 28,000
+
+The slice's flops are mostly the line-buffer pack and capture registers, the
+windows, the focus pipelines and the 257 of the archive stage. The top's are
+mostly in the collector (808), the status crossing (638), the filter (467) and
+the two archive registers (257 each). The slice's flop count is that of the
+current RTL, which gained a focus stage after the first synthesis.
+
+``NUM_SLICES`` is set to bring the total nearest 160,000 placed cells. A
+slice places at 13,786 cells without tap and end cells (run slice_place_5),
+and the top's own logic at 32,482 (run top_place_2), so eight slices give
+142,770 and seven about 129,000. ``NUM_SLICES`` is therefore 8, and the
+planned size is corrected to about 143,000 placed cells before clock-tree and
+hold buffers. Nothing was added or removed to reach a size. The top's own
+logic came out at about twice its estimate and is above its cell ceiling.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+     - Use
+   * - ``clk``
+     - 0.909 ns
+     - ``func``
+     - core datapath, top and slices
+   * - ``apb_clk``
+     - 10 ns
+     - ``func``
+     - register file, asynchronous to ``clk``
+   * - ``scan_clk``
+     - 1.25 ns
+     - ``shift``, ``capture``
+     - drives the phase counter only, asynchronous to ``clk``
+   * - ``shift_ph0`` to ``shift_ph3``
+     - 5 ns
+     - ``shift``, ``capture``
+     - generated by the phase counter, a quarter period (1.25 ns) apart
+
+Setup uncertainty is 3% of each period (27.3 ps for ``clk``) and hold
+uncertainty is 8 ps. Timing is checked at SS (0.63 V, 100 C) with 5% OCV
+derate on cells and nets, and hold also at FF.
+
+Core clock tree
+---------------
+
+``clk`` enters at the middle of the south edge. A balanced tree in the south
+band reaches the eight slice clock muxes and the two end regions. The top's
+own flops are balanced to the slices' internal insertion delay, so the skew
+target holds for ``clk`` through the hierarchy. The skew
+script reports the SRAM clock pins apart from the flops (see below).
+
+SRAM clock offset
+-----------------
+
+Inside the slice the SRAM clock pins are tapped ahead of the flops, so the
+SRAMs see the clock earlier than the flops that drive their inputs. We size
+this offset at FF, where hold is tightest. The SRAM input hold is 50 ps in its
+view. Because that view is typical-only we add 10%, and with the 8 ps hold
+uncertainty the requirement is 63 ps. The hold slack at an SRAM input is the
+offset plus the launching flop's clock-to-Q less 63 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - FF
+     - SS
+   * - SRAM input hold with derate and uncertainty
+     - 63 ps
+     - 63 ps
+   * - Clock-to-Q, ``SDFHx1`` SLVT, 6 fF, fast clock slew
+     - 36 ps
+     - 66 ps
+   * - Clock-to-Q, ``SDFHx1`` RVT, 6 fF, fast clock slew
+     - 52 ps
+     - 112 ps
+   * - Offset needed (fastest flop, SLVT)
+     - 27 ps
+     -
+   * - Planned offset
+     - 35 ps
+     - about 65 ps
+
+The clock-to-Q figures are read from the kit's Liberty at one SRAM pin plus a
+short wire. The planned offset leaves 8 ps for clock-path OCV with the fastest
+flop and 24 ps with an RVT flop. A buffer's delay grows by a factor of 1.7 to
+2.0 from FF to SS in this kit, so the same tap gives about 65 ps at SS. That
+costs the SRAM input paths 65 ps of setup at SS, which they can afford
+(address and data come straight from flops), and gives the same amount to the
+read path into the capture registers. Sizing the offset at SS instead would
+leave about half of it at FF. Hold repair then buffers only the few short nets
+that remain, so no hold buffer is needed on each of the 138 signal inputs of
+every SRAM. The offset figures at both corners are planned and are replaced by
+the clock-tree run's measurement.
+
+Test clocks
+-----------
+
+A two-flop twisted-ring counter on ``scan_clk`` divides by four
+(``q0 <= ~q1``, ``q1 <= q0``). The phases are taken through buffers and
+inverters after the counter as ``shift_ph0 = q0``, ``shift_ph1 = q1``,
+``shift_ph2 = ~q0`` and ``shift_ph3 = ~q1``. The counter is cleared
+asynchronously while ``test_mode`` is low, which gives a known first edge when
+test starts (see the integration notes). A ``zfe_clock_mux`` under each slice's
+clock pin, and one for each clock domain at the top, selects ``clk`` (or
+``apb_clk``) when ``test_mode`` is 0 and the assigned phase when it is 1.
+Four balanced phase trees run from the counter beside the core clock root to
+the same muxes, and each phase meets the skew target within itself.
+
+Capture uses the same staggered phases as shift, one pulse each, so no clock
+is switched while test clocks run.
+
+Phase assignment
+----------------
+
+Slice ``k`` runs on phase ``(k + 8 - NUM_SLICES) mod 4`` in test, and all
+flops of the top, in both clock domains, run on phase 0. The offset keeps the
+top's phase from carrying the most slices when ``NUM_SLICES`` is 6 or 7.
+With the flop counts above the shares per phase edge are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Flops
+     - Share
+   * - 0
+     - slices 0 and 4, top (10,268)
+     - 35.6%
+   * - 1
+     - slices 1 and 5 (6,184)
+     - 21.5%
+   * - 2
+     - slices 2 and 6 (6,184)
+     - 21.5%
+   * - 3
+     - slices 3 and 7 (6,184)
+     - 21.5%
+
+The plan assumed 2,000 flops in the top, which gave 31.1% on phase 0. With
+the top at twice that, phase 0 is a little over the third that the
+specification allows per edge, so the top's flop count decides this figure
+too. With six slices the offset matters most. Slice k on phase ``k mod 4``
+would put 45.4% of the flops on phase 0, while the offset gives at most
+31.7%. The shares are replaced by the figures of the chain-and-phase
+description.
+
+Scan enable
+-----------
+
+``scan_en`` has a 2 ns input delay, which does not fit the 1.25 ns step
+between phases. It is therefore registered once on phase 0 (``se_ph0``).
+Group 0 uses ``se_ph0`` directly, and groups 1 to 3 retime ``se_ph0`` on their
+own phase. All four groups then change mode in the same shift cycle, one cycle
+after ``scan_en`` changes at the port. Each group's enable is ANDed with
+``test_mode`` after its last register, so it is 0 in ``func`` from any start
+state, and timing analysis sees it held at 0 there. These four flops, the
+phase counter and the clock muxes are test control and are not on a chain.
+
+Scan chains
+-----------
+
+Scan is full. Synthesis maps to non-scan flops and a script swaps them for
+``SDFHx*`` cells afterwards. Clock gates are ``ICGx*`` cells behind
+``zfe_clock_gate`` with their test enable on ``scan_en``. Each slice has four
+chains that stay inside the slice and so inside one phase, which is why no
+chain needs a lockup latch. Chains are ordered by placement and never end on a
+synchronizer's first stage.
+
+The top's chains are sized so that their length is within 5% of the phase 0
+slice chains, so that the top adds no shift cycles to a pattern and its
+chains are not left short. A slice chain holds 3,092 / 4 = 773 flops, so a top
+chain must hold 735 to 811. The top has 4,084 flops on chains (4,090 less the
+six test-control flops). Five chains then hold about 817 flops (5.7% over) and
+six about 681 (11.9% under), so neither count meets the rule. It is met with
+five chains once the top has at most 4,055 chain flops, 29 fewer than now.
+The number of top chains (``TOP_CHAINS``) follows from the final count, and
+these lengths are replaced by those of the chain-and-phase description.
+
+Timing budgets
+==============
+
+Core cycle
+----------
+
+A 909 ps cycle loses 27.3 ps to setup uncertainty, which leaves 881.7 ps for
+clock-to-Q, logic, wire and setup under 5% derate. The stages that bind are
+the four focus-measure adders, the selector's compares and the divider's
+36-bit subtract, each alone in its stage. The SRAM read (218 ps, or 240 ps
+with the 10% derate for its typical-only view) goes straight into the capture
+register, helped by the SRAM clock offset.
+
+Port windows
+------------
+
+The external delays are the specification's. After setup uncertainty they
+leave the following time inside the design, from port to first flop or from
+last flop to port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+     - Window inside the design
+   * - ``pix_*`` inputs
+     - ``clk``
+     - 410 ps
+     - 909 - 27.3 - 410 = 471.7 ps
+   * - ``fuse_*`` outputs
+     - ``clk``
+     - 365 ps
+     - 909 - 27.3 - 365 = 516.7 ps
+   * - ``arc_in_*`` inputs, ``arc_out_*`` outputs
+     - ``clk``
+     - 455 ps
+     - 909 - 27.3 - 455 = 426.7 ps each
+   * - ``sp_*`` outputs
+     - ``clk``
+     - 500 ps
+     - 909 - 27.3 - 500 = 381.7 ps
+   * - ``apb_p*`` inputs and outputs
+     - ``apb_clk``
+     - 4 ns
+     - 10 - 0.3 - 4 = 5.7 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - the chain's phase, phase 0 for ``scan_en``
+     - 2 ns
+     - 5 - 0.15 - 2 = 2.85 ns
+
+The pixel and fused-pixel ports pass straight from the top's south and north
+edges to the slice below or above, with no register in the top. A slice port's
+external delay is therefore the top's external delay plus the top's share of
+the path. We take that share as 90 ps, made of about 25 ps for the port
+buffer, 15 ps for the band and the slice pin, 20 ps for a repeater where a
+port does not sit under its slice pin, and 30 ps for the offset between the
+slice's port registers and the top's mean clock arrival. The configuration,
+reset and beat ports face the top's pipeline registers across a hop of up to
+950 um, which takes about 490 ps with its repeaters, so the top keeps 580 ps
+of those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - External delay in ``func``
+     - Left inside the slice
+     - External delay in ``shift`` and ``capture``
+   * - ``pix_*``, ``scan_in``
+     - 410 + 90 = 500 ps
+     - 381.7 ps
+     - 2,000 + 90 = 2,090 ps
+   * - ``fuse_*``, ``scan_out``
+     - 365 + 90 = 455 ps
+     - 426.7 ps
+     - 2,090 ps
+   * - ``arc_in_*``, ``arc_out_*``
+     - 455 ps
+     - 426.7 ps
+     - 3,750 + 455 = 4,205 ps
+   * - ``con_*``, ``cfg_*``, ``rst``
+     - 580 ps
+     - 301.7 ps
+     - 3,750 + 580 = 4,330 ps
+
+In test the archive, beat, configuration and reset paths cross to the
+adjacent phase, 1.25 ns away, so their slice delays carry the other 3.75 ns of
+the 5 ns period. The 90 ps share is an estimate and is replaced by the top's
+measured buffer and band delay.
+
+The archive bus runs from slice to slice across a channel. Each slice keeps
+426.7 ps on each side, so two neighbours use 853.4 ps of the 881.7 ps and
+leave 28.3 ps for the channel wire. A 10 um wire on M6 needs a few
+picoseconds. The top's west and east archive registers get the same budget to
+the first and from the last slice.
+
+The setpoint and APB registers sit at the east end beside their ports.
+
+Floorplan
+=========
+
+Slice outline
+-------------
+
+Utilization is sized on the placed area, including tap cells, the clock tree,
+hold buffers and port buffers. Those add about 210 um2 to the synthesized
+area, and sizing on synthesis area alone gave 55% after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Standard cells with taps, placed (run slice_place_5)
+     - 2,292 um2
+   * - Six SRAMs, 16.72 um x 84 um each
+     - 8,427 um2
+   * - Core at 54% utilization, (2,292 + 8,427) / 0.54
+     - 19,850 um2
+   * - Width for an aspect ratio of 1.5, sqrt(19,850 / 1.5)
+     - 115.0 um
+   * - Height, 1.5 x width
+     - 172.6 um
+   * - Core on the placement grid
+     - 114.912 um x 172.8 um
+   * - Die with the core margins
+     - 116.64 um x 177.12 um
+
+Two SRAMs stack to 168 um, so the 172.8 um core leaves 4.8 um between the two
+SRAMs of a column. That is just enough for their halos, and a core any lower
+would not hold two SRAMs in a column. The floorplan would then be redesigned
+(for example with rotated SRAMs in one column) before placement work goes on.
+The placed design fills 53.98% of this outline. Its area is replaced by that
+of the final placement with the clock tree and hold buffers.
+
+Slice placement
+---------------
+
+The six SRAMs stand in three columns of two, one column per plane, with their
+pins facing the logic. The plane 0 column is at the west edge, mirrored so its
+pins face east. The plane 1 and plane 2 columns face west. The logic of planes
+0 and 1 lies between the first two columns, and the logic of plane 2 with the
+selector, accumulators and outputs lies between the last two. The 128-bit
+capture registers sit along each SRAM's pin edge.
+
+Routing uses M1 to M6. Power uses the M1 and M2 rails with M5 and M6 straps.
+The archive bus crosses the slice on M5 and M6 among the six SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice side
+     - Pins
+   * - south, under the west logic
+     - ``pix_plane0``, ``pix_plane1`` on M5
+   * - south, under the east logic
+     - ``pix_plane2``, ``pix_valid``, ``pix_last``, ``clk``, ``rst``,
+       ``cfg_*``, ``scan_en``, ``scan_in``, ``scan_out`` on M5
+   * - north, over the east logic
+     - ``fuse_valid``, ``fuse_pixel``, ``fuse_plane``, ``con_valid``,
+       ``con_data`` on M5
+   * - west
+     - ``arc_in_valid``, ``arc_in_data`` on M6, spread over the height
+   * - east
+     - ``arc_out_valid``, ``arc_out_data`` on M6, at the same heights as the
+       west pins, bit 0 lowest and the valid in the middle
+
+Top outline
+-----------
+
+The slices stand in a row at R0 with 10 um channels, so each slice's east pins
+face the next slice's west pins and the archive bus runs straight across on
+M6. Above the slices only M7 is free for the top, and it is vertical, so all
+horizontal top routing and all top cells outside the end regions go into a
+10 um band along the north and the south edge.
+
+The north band carries the contrast beats east, 17 wires per slice and 136 at
+the east end. The south band carries the configuration broadcast and the
+reset west (21 wires) and the clock and phase trees. A 10 um band holds about
+208 tracks on M4 and 156 on M6, so either band has room for its wires and
+for the repeaters and pipeline registers it holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width or height
+   * - Eight slices
+     - 8 x 116.64 = 933.1 um
+   * - Seven channels between slices, on the 126.528 um slice pitch
+     - 7 x 9.888 = 69.2 um
+   * - West end, core margin and west archive register
+     - 10.9 um
+   * - East end region (shared logic, east archive register, APB,
+       setpoint) and core margin
+     - 43.4 um
+   * - Die width
+     - 1,056.7 um
+   * - South band and core margin, slice, north band and core margin
+     - 12.3 + 177.1 + 13.6 = 203.0 um
+
+The east region is sized for the top's 3,927 um2 of synthesized cells, 299 um2
+more for the scan flops and room for placement buffers, about 4,650 um2 in
+all, which fills about 55% of a 42.5 um wide region over the core height.
+These figures are those of the top's placement run top_place_2. The top's ports are placed by the slice they serve, as
+listed in the integration notes, and the shared ports are at the east end.
+Signals route up to M7. Power comes from bumps at 50 um pitch onto M9 straps,
+with M8 straps every 12.5 um and M7 straps every 10.8 um over the slices,
+where they meet the slices' M6 supply pins.
+
+Power and IR drop
+=================
+
+Functional power is planned at about 1.2 W/mm2 on the dense cluster image,
+which is about 260 mW for the die, of which 144 mW is the 48 SRAMs at 3 mW
+each. In shift the SRAMs are disabled and the four phases spread the flops
+over four edges, with phase 0 carrying the largest share.
+
+The specification allows 3% static IR drop per rail at 1.25 times each mode's
+peak power. Because the drop in the top's grid and in a slice's grid add, we
+share the limit between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.25 x peak
+     - At 0.7 V
+     - Sign-off limit at workload power
+   * - ``zfe_slice``
+     - 1%
+     - 7 mV
+     - 0.8%
+   * - ``zfe_top``
+     - 2%
+     - 14 mV
+     - 1.6%
+
+The sign-off command measures the drop at the workload's power, so its limits
+are the shares divided by 1.25. They equal the shares only when the workload's
+power window is the peak, so the power window is set to the active part of the
+lines of the dense cluster image. A workload at 93% of the active-line peak
+would let a slice pass at 0.78% while it reaches 1.05% at 1.25 times the peak.
+Our own IR script, which scales each mode to 1.25 times its peak, is therefore
+the binding check, for ``func`` and for ``shift`` with random fill.
+
+Targets
+=======
+
+The specification's targets are checked at the corners given under Clocking.
+Where the sign-off command does not measure a target, one of
+our own scripts does. Targets derived above are given in their section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Checked by
+   * - Core clock, port windows
+     - Clocking, Timing budgets
+     - sign-off timing, flat timing script
+   * - Setpoint latency
+     - Latency
+     - bench figure ``setpoint_latency_cycles``
+   * - Fused pixels per measured line
+     - 2,048
+     - bench figure ``fused_pixels_per_line``
+   * - Setpoints
+     - one per line, at most 2,200 cycles apart
+     - bench figure ``setpoint_interval_cycles``
+   * - Slice utilization and aspect, channels
+     - Floorplan
+     - utilization script, floorplan check
+   * - SLVT share
+     - at most 35% of cells
+     - SLVT script
+   * - Skew of ``clk`` through the hierarchy and within each phase
+     - 100 ps
+     - skew script
+   * - Hold buffers
+     - under 8% of cell area
+     - hold-buffer script
+   * - Static IR drop
+     - Power and IR drop
+     - IR script
+   * - Shift flops per phase edge
+     - about a third at most
+     - chain-and-phase description
