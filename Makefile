@@ -1,0 +1,213 @@
+# Singaraja-ZFE build: synthesis with ORFS, then the project's own openroad stages per level
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export FLOW_HOME
+
+PROJECT_ROOT := $(CURDIR)
+BUILD := build
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/setup.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: all ci bench early check check-ci pictures slice slice-place slice-views top top-place clean FORCE
+
+all: slice-place slice-views top-place
+
+# Content stamps
+# A stamp holds a hash of its prerequisites' content and of the given text, and is rewritten only
+# when that hash changes, so a stage reruns on changed content and never on a touched date. Each
+# stage's stamp takes the previous stamp, or the netlist and views that it reads.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ cat $(filter-out FORCE,$^); echo '$(1)'; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# One openroad stage: level, script, log name, environment
+define run_stage
+	@echo "$(1): $(2) $(4)"
+	@LEVEL=$(1) $(4) /usr/bin/time -f "$(1) $(2) $(4): %e s, %M KB" -a -o $(BUILD)/times.log \
+	  $(OPENROAD) flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/$(3).log; exit 1; }
+endef
+
+# Synthesis
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin,
+# which leaves DFFHQNx* as the only flops; the top keeps DFFASRHQNx1 for the phase counter.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+SLICE_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+TOP_DONT_USE := $(PLATFORM_DONT_USE) DFFHQx4* DFFLQ* DHLx* DLLx*
+
+# $(call synthesize,level,dont_use,sdc)
+define synthesize
+	@echo "$(1): synthesis"
+	@rm -rf $(BUILD)/$(1)/orfs
+	@$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1).mk PROJECT_ROOT=$(PROJECT_ROOT) \
+	  WORK_HOME=$(PROJECT_ROOT)/$(BUILD)/$(1)/orfs SYNTH_SDC=$(PROJECT_ROOT)/$(3) \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(2)" do-yosys-canonicalize do-yosys \
+	  > $(BUILD)/$(1)/synth.log 2>&1 || { tail -40 $(BUILD)/$(1)/synth.log; exit 1; }
+	@cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(BUILD)/$(1)/synth.v
+	@cp $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/synth_stat.txt
+endef
+
+# Slice
+S := $(BUILD)/zfe_slice
+SLICE_SDC := constraints/zfe_slice.sdc
+SLICE_FLOW := $(FLOW_COMMON) flow/zfe_slice.tcl
+
+$(S)/stamp/synth: $(RTL) flow/zfe_slice.mk $(SLICE_SDC) FORCE
+	$(call content_stamp,$(SLICE_DONT_USE))
+$(S)/synth.v: $(S)/stamp/synth
+	$(call synthesize,zfe_slice,$(SLICE_DONT_USE),$(SLICE_SDC))
+
+$(S)/stamp/floorplan: $(S)/synth.v $(SLICE_FLOW) flow/slice_floorplan.tcl FORCE
+	$(call content_stamp)
+$(S)/floorplan.odb: $(S)/stamp/floorplan
+	$(call run_stage,zfe_slice,slice_floorplan,floorplan)
+
+$(S)/stamp/macros: $(S)/stamp/floorplan flow/slice_macros.tcl FORCE
+	$(call content_stamp)
+$(S)/macros.odb: $(S)/stamp/macros | $(S)/floorplan.odb
+	$(call run_stage,zfe_slice,slice_macros,macros)
+
+$(S)/stamp/taps: $(S)/stamp/macros flow/taps.tcl FORCE
+	$(call content_stamp)
+$(S)/taps.odb: $(S)/stamp/taps | $(S)/macros.odb
+	$(call run_stage,zfe_slice,taps,taps)
+
+$(S)/stamp/scan: $(S)/stamp/taps flow/scan_swap.tcl FORCE
+	$(call content_stamp)
+$(S)/scan.odb: $(S)/stamp/scan | $(S)/taps.odb
+	$(call run_stage,zfe_slice,scan_swap,scan)
+
+$(S)/stamp/global_place: $(S)/stamp/scan flow/global_place.tcl FORCE
+	$(call content_stamp)
+$(S)/global_place.odb: $(S)/stamp/global_place | $(S)/scan.odb
+	$(call run_stage,zfe_slice,global_place,global_place)
+
+$(S)/stamp/stitched: $(S)/stamp/global_place flow/scan_stitch.tcl FORCE
+	$(call content_stamp)
+$(S)/stitched.odb: $(S)/stamp/stitched | $(S)/global_place.odb
+	$(call run_stage,zfe_slice,scan_stitch,stitched)
+
+$(S)/stamp/placed: $(S)/stamp/stitched flow/detail_place.tcl FORCE
+	$(call content_stamp)
+$(S)/placed.odb: $(S)/stamp/placed | $(S)/stitched.odb
+	$(call run_stage,zfe_slice,detail_place,placed)
+
+# Figures of the placed slice
+$(S)/stamp/report: $(S)/stamp/placed flow/report_timing.tcl FORCE
+	$(call content_stamp)
+$(S)/reports/placed.metrics: $(S)/stamp/report | $(S)/placed.odb
+	@mkdir -p $(@D)
+	$(call run_stage,zfe_slice,report_timing,reports/placed,STAGE=placed)
+	@cat $@
+
+# Abstract and timing models of the placed slice, one session per corner
+$(S)/stamp/views: $(S)/stamp/placed flow/slice_views.tcl FORCE
+	$(call content_stamp)
+$(S)/zfe_slice.lef: $(S)/stamp/views | $(S)/placed.odb
+	$(call run_stage,zfe_slice,slice_views,views_lef,VIEW=lef)
+$(S)/zfe_slice_%.lib: $(S)/stamp/views | $(S)/placed.odb
+	$(call run_stage,zfe_slice,slice_views,views_$*,VIEW=lib CORNER=$*)
+
+slice: $(S)/synth.v
+slice-place: $(S)/reports/placed.metrics
+slice-views: $(S)/zfe_slice.lef $(S)/zfe_slice_SS.lib $(S)/zfe_slice_FF.lib
+
+# Top, with the slice by its abstract and timing models
+T := $(BUILD)/zfe_top
+TOP_SDC := constraints/zfe_top.sdc
+TOP_FLOW := $(FLOW_COMMON) flow/zfe_top.tcl
+SLICE_VIEWS := $(S)/zfe_slice.lef $(S)/zfe_slice_SS.lib $(S)/zfe_slice_FF.lib
+
+$(T)/stamp/synth: $(RTL) flow/zfe_top.mk flow/top_canonicalize.tcl $(TOP_SDC) FORCE
+	$(call content_stamp,$(TOP_DONT_USE))
+$(T)/synth.v: $(T)/stamp/synth
+	$(call synthesize,zfe_top,$(TOP_DONT_USE),$(TOP_SDC))
+
+$(T)/stamp/floorplan: $(T)/synth.v $(SLICE_VIEWS) $(TOP_FLOW) flow/top_floorplan.tcl FORCE
+	$(call content_stamp)
+$(T)/floorplan.odb: $(T)/stamp/floorplan
+	$(call run_stage,zfe_top,top_floorplan,floorplan)
+
+$(T)/stamp/macros: $(T)/stamp/floorplan flow/top_macros.tcl FORCE
+	$(call content_stamp)
+$(T)/macros.odb: $(T)/stamp/macros | $(T)/floorplan.odb
+	$(call run_stage,zfe_top,top_macros,macros)
+
+$(T)/stamp/taps: $(T)/stamp/macros flow/taps.tcl FORCE
+	$(call content_stamp)
+$(T)/taps.odb: $(T)/stamp/taps | $(T)/macros.odb
+	$(call run_stage,zfe_top,taps,taps)
+
+$(T)/stamp/scan: $(T)/stamp/taps flow/scan_swap.tcl FORCE
+	$(call content_stamp)
+$(T)/scan.odb: $(T)/stamp/scan | $(T)/taps.odb
+	$(call run_stage,zfe_top,scan_swap,scan)
+
+$(T)/stamp/global_place: $(T)/stamp/scan flow/global_place.tcl FORCE
+	$(call content_stamp)
+$(T)/global_place.odb: $(T)/stamp/global_place | $(T)/scan.odb
+	$(call run_stage,zfe_top,global_place,global_place)
+
+$(T)/stamp/stitched: $(T)/stamp/global_place flow/scan_stitch.tcl FORCE
+	$(call content_stamp)
+$(T)/stitched.odb: $(T)/stamp/stitched | $(T)/global_place.odb
+	$(call run_stage,zfe_top,scan_stitch,stitched)
+
+$(T)/stamp/placed: $(T)/stamp/stitched flow/detail_place.tcl FORCE
+	$(call content_stamp)
+$(T)/placed.odb: $(T)/stamp/placed | $(T)/stitched.odb
+	$(call run_stage,zfe_top,detail_place,placed)
+
+$(T)/stamp/report: $(T)/stamp/placed flow/report_timing.tcl FORCE
+	$(call content_stamp)
+$(T)/reports/placed.metrics: $(T)/stamp/report | $(T)/placed.odb
+	@mkdir -p $(@D)
+	$(call run_stage,zfe_top,report_timing,reports/placed,STAGE=placed)
+	@cat $@
+
+top: $(T)/synth.v
+top-place: $(T)/reports/placed.metrics
+
+# Flow checks for CI: the slice through global placement and stitching
+$(S)/stamp/ci: $(S)/stamp/stitched flow/check_flow.tcl FORCE
+	$(call content_stamp)
+$(S)/reports/flow.checked: $(S)/stamp/ci | $(S)/stitched.odb
+	@mkdir -p $(@D)
+	$(call run_stage,zfe_slice,check_flow,reports/check_flow,STAGE=stitched)
+	@touch $@
+
+# Floorplan and scan targets, on the placed slice and on the database that CI places
+check: $(S)/placed.odb $(T)/placed.odb
+	@LEVEL=zfe_slice STAGE=placed $(OPENROAD) flow/check_floorplan.tcl
+	@LEVEL=zfe_top STAGE=placed $(OPENROAD) flow/check_floorplan.tcl
+
+check-ci: $(S)/stitched.odb
+	@LEVEL=zfe_slice STAGE=stitched $(OPENROAD) flow/check_floorplan.tcl
+
+# Layout pictures for the run records
+runs/%_placed.png: $(BUILD)/%/placed.odb flow/picture.tcl flow/picture.py
+	@LEVEL=$* STAGE=placed PICTURE=$(PROJECT_ROOT)/$@ WIDTH=$(if $(filter zfe_top,$*),1400,600) \
+	  HEIGHT=$(if $(filter zfe_top,$*),300,900) $(OPENROAD) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+pictures: runs/zfe_slice_placed.png runs/zfe_top_placed.png
+
+# Continuous integration: the bench, the slice through global placement with its flow checks, the
+# floorplan and scan checks, and the early sign-off of both levels
+bench:
+	signoff run signoff/zfe_top.toml --only lock,design,bench
+
+early: $(S)/stitched.odb $(T)/synth.v
+	signoff run signoff/zfe_slice.toml --early $(S)/stitched.odb
+	signoff run signoff/zfe_top.toml --early $(T)/synth.v
+
+ci: bench $(S)/reports/flow.checked check-ci early
+
+clean:
+	rm -rf $(BUILD)/zfe_slice $(BUILD)/zfe_top

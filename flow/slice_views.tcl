@@ -1,0 +1,30 @@
+# Abstract and timing model of the placed slice for the top
+source [file join [file dirname [info script]] setup.tcl]
+
+set view $::env(VIEW)
+
+if {$view eq "lef"} {
+  load_stage placed
+  write_abstract_lef -bloat_occupied_layers $build_dir/zfe_slice.lef
+  exit
+}
+
+# One corner per session. The model is written from the constraints without set_driving_cell,
+# since write_timing_model would count the port driver into every arc.
+set corner $::env(CORNER)
+load_stage placed $corner
+
+set source [open $sdc_file]
+set views_sdc $build_dir/views.sdc
+set target [open $views_sdc w]
+while {[gets $source line] >= 0} {
+  if {![regexp {^\s*set_driving_cell} $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $views_sdc
+
+estimate_parasitics -placement
+write_timing_model -library_name zfe_slice_$corner -cell_name zfe_slice $build_dir/zfe_slice_$corner.lib

@@ -1,0 +1,87 @@
+# Top settings, by stage
+
+# Libraries and constraints: the slice by its abstract and timing model, the SDC with its mode unset
+proc macro_libraries {corner} {
+  return [list $::project_root/build/zfe_slice/zfe_slice_$corner.lib]
+}
+
+proc macro_lefs {} {
+  return [list $::project_root/build/zfe_slice/zfe_slice.lef]
+}
+
+set sdc_file $project_root/constraints/zfe_top.sdc
+
+# Floorplan
+set slice_master zfe_slice
+set channel_width 10.0
+set band_height 10.0
+set west_width 10.0
+# The east region holds the shared logic at this density, sized from the scan-swapped netlist
+set east_density 0.45
+set placement_growth 0.10
+set core_margin_x 0.864
+set core_margin_y 2.16
+set outline_step_x 0.432
+set outline_step_y 2.16
+
+# Macros
+set slice_halo 1.08
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set sram_halo $slice_halo
+
+# Power grid: bumps at 50 um pitch on M9
+set strap_pitch 5.4
+set bump_pitch 50.0
+
+# Pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M6
+set pin_layer_east M4
+set pin_length 0.4
+set centre_pins {clk rst_n scan_clk scan_en test_mode}
+
+# Scan: the ring, the scan_en retiming flops and the clock muxes stay off the chains, and the
+# top's flops shift on phase 0
+set scan_master_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_chains 4
+set scan_port_side east
+set scan_enable_net {group_scan_en\[0\]}
+set scan_excluded {u_phase.*}
+set scan_no_end {*.meta*}
+
+# The top's chains take the highest scan port bits, above four per slice
+proc scan_port_bit {chain} {
+  set slices 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::slice_master} {
+      incr slices
+    }
+  }
+  return [expr {4 * $slices + $chain}]
+}
+
+# Placement
+set place_density 0.65
+set max_wire_length 200
+set repair_tns 20
+set fanout_tree_nets {{group_scan_en\[0\]}}
+set fanout_tree_limit 20
+set fanout_tree_buffer BUFx4f_ASAP7_75t_L
+set broadcast_min_blocks 4

@@ -1,0 +1,18 @@
+Runs
+====
+
+``runs.csv`` lists every run that reached a stage worth recording, one line each. Timing figures
+are at the slow corner (SS, 0.63 V, 100 C) with 5 % derates and ideal clocks, on placement
+parasitics. ``cell_area_um2`` and ``placed_cells`` leave out taps and end caps, as sign-off counts
+them; ``utilization_pct`` counts cells, taps and macros over the core. No run has been routed
+yet, so overflow and DRC are not run. The top's figures rest on the slice's abstract and timing
+model written from its placed database, and the SRAM has only a typical view, so all figures here
+are estimates. The ``.rst`` files record the runs that decided something.
+
+The pictures show the placed levels as ``make pictures`` draws them: SRAMs and slices red, flops
+dark blue, other logic blue, buffers teal, supply straps pale (M5 green, M6 yellow, M7 violet).
+
+* ``zfe_slice_placed.png``: the slice, plane 0 SRAMs mirrored at the west edge, planes 1 and 2
+  facing west, the logic of planes 0 and 1 between the first two columns and the rest between
+  the last two.
+* ``zfe_top_placed.png``: the top, eight slices in a row, the shared logic at the east end.

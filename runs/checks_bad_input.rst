@@ -1,0 +1,65 @@
+Flow and floorplan checks on deliberately wrong inputs
+========================================================
+
+Both checks that CI runs were run once on inputs made wrong on purpose, to see them fail. The
+wrong inputs were scratch copies and are not kept.
+
+Floorplan and scan check
+------------------------
+
+``flow/check_floorplan.tcl`` on a copy of the placed slice in which the plane 0 south SRAM was
+turned from MY to R0 in place, ``fuse_valid`` was moved to the south edge, and the SI pin of the
+sixth flop of chain 2 was disconnected. It exited with status 1::
+
+    CHECK-PASS utilization 54.08 %
+    CHECK-PASS core 114.912 x 172.800 um, aspect 1.504
+    CHECK-FAIL 2164 cells within the macro halos
+    CHECK-FAIL port fuse_valid is on the south side, not north
+    CHECK-FAIL macro g_plane\[0\].u_line_buffer.u_ram_a.u_ram is R0, not MY
+    CHECK-FAIL plane 0 SRAMs do not stand in one column of two
+    CHECK-FAIL plane 0 column is not at the west edge of the core
+    CHECK-PASS chain 0: 773 flops
+    CHECK-PASS chain 1: 773 flops
+    CHECK-FAIL chain 2 breaks after 5 flops (0 scan inputs follow)
+    CHECK-PASS chain 3: 773 flops
+    CHECK-FAIL chain lengths 773 773 5 773 are not balanced
+    CHECK-FAIL 768 scan flops on no chain
+    CHECK-PASS signals up to M6, supplies up to M6
+    CHECK-FAIL 18 floorplan or scan check(s) failed on /tmp/bad_slice.odb
+
+Turning the macro in place also moved its box over placed cells, hence the halo and column
+failures. On the unmodified database every line passes.
+
+Flow check
+----------
+
+``flow/check_flow.tcl`` on the stitched slice with a copy of ``constraints/zfe_slice.sdc`` that
+names a pin and a port that do not exist and leaves out the output delays of ``scan_out``. It
+exited with status 1::
+
+    CHECK-FAIL constraint matches nothing: [WARNING STA-0363] pin 'u_nothing/QN' not found.
+    CHECK-FAIL constraint matches nothing: [WARNING STA-0471] no valid objects specified for -from.
+    CHECK-FAIL constraint matches nothing: [WARNING STA-0366] port 'no_such_port' not found.
+    CHECK-FAIL check_setup:
+    Warning: There are 4 output ports missing set_output_delay.
+    Warning: There are 4 unconstrained endpoints.
+    CHECK-FAIL 4 flow check(s) failed on stitched
+
+The same check also failed once on a real fault, before it was run on purpose: the buffers that
+timing-driven global placement keeps had no supply connection, because ``global_connect`` did
+not run after ``global_placement``::
+
+    CHECK-FAIL supply pin place3334/VDD is unconnected
+    CHECK-FAIL supply pin place3334/VSS is unconnected
+    CHECK-FAIL 2852 flow check(s) failed on stitched
+
+``global_place.tcl`` and ``detail_place.tcl`` now end with ``global_connect``, and the check passes.
+
+An illegal macro was injected too: the plane 1 south SRAM of the stitched slice moved to
+(40.001, 60.003) um, over its northern neighbour. Exit status 1::
+
+    CHECK-FAIL macro g_plane\[1\].u_line_buffer.u_ram_b.u_ram overlaps g_plane\[1\].u_line_buffer.u_ram_a.u_ram
+    CHECK-FAIL 1 flow check(s) failed on bad_macro
+
+The kit's manufacturing grid is one database unit, so the off-grid test cannot fail on ASAP7, and
+the branch for a macro outside the core was not injected.
