@@ -122,7 +122,7 @@ module zfe_top #(
   logic             transfer_start;
   logic [2:0][32:0] status_total;
   logic [31:0]      status_setpoint;
-  logic [31:0]      status_peak;
+  logic [17:0]      status_peak;
   logic [1:0][31:0] status_z;
   logic [1:0][31:0] status_v;
   logic [31:0]      status_line_count;
@@ -179,6 +179,7 @@ module zfe_top #(
   logic [31:0] load_v;
 
   zfe_top_config_cross u_config_cross (
+    .scan_en           (group_scan_en[0]),
     .apb_clk           (clk_apb),
     .apb_rst           (apb_rst),
     .reg_enable        (reg_enable),
@@ -303,11 +304,12 @@ module zfe_top #(
   assign scan_out[4*NUM_SLICES+TOP_CHAINS-1:4*NUM_SLICES] = '0;
 
   // Beat collection
-  logic                             close_valid;
-  logic                             close_complete;
-  logic                             close_measured;
-  logic [NUM_SLICES-1:0][2:0][29:0] slice_totals;
-  logic                             event_timeout;
+  logic                        drain;
+  logic [NUM_SLICES-1:0][15:0] head;
+  logic                        window_valid;
+  logic                        window_complete;
+  logic                        window_measured;
+  logic                        event_timeout;
   logic                             event_discarded;
   logic                             event_line_error;
   logic                             event_mismatch;
@@ -318,32 +320,40 @@ module zfe_top #(
   ) u_collector (
     .clk              (clk_core),
     .rst              (rst),
+    .scan_en          (group_scan_en[0]),
     .enable           (cfg_enable),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
-    .close_valid      (close_valid),
-    .close_complete   (close_complete),
-    .close_measured   (close_measured),
-    .totals           (slice_totals),
+    .drain            (drain),
+    .head             (head),
+    .window_valid     (window_valid),
+    .window_complete  (window_complete),
+    .window_measured  (window_measured),
     .event_timeout    (event_timeout),
     .event_discarded  (event_discarded),
     .event_line_error (event_line_error),
     .event_mismatch   (event_mismatch)
   );
 
-  // Run configuration, held from the cycle after a measured window closes
+  // Run configuration, taken when a measured window is classified
   logic [15:0] run_plane_step;
   logic [16:0] run_kz;
   logic [16:0] run_kv;
   logic [31:0] run_min_contrast;
+  logic        run_clk;
 
-  always_ff @(posedge clk_core) begin
-    if (close_valid && close_measured) begin
-      run_plane_step   <= cfg_plane_step;
-      run_kz           <= cfg_kz;
-      run_kv           <= cfg_kv;
-      run_min_contrast <= cfg_min_contrast;
-    end
+  zfe_clock_gate u_run_gate (
+    .clk       (clk_core),
+    .enable    (window_valid & window_measured),
+    .scan_en   (group_scan_en[0]),
+    .gated_clk (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_plane_step   <= cfg_plane_step;
+    run_kz           <= cfg_kz;
+    run_kv           <= cfg_kv;
+    run_min_contrast <= cfg_min_contrast;
   end
 
   // Plane totals
@@ -357,11 +367,13 @@ module zfe_top #(
   ) u_reduce (
     .clk          (clk_core),
     .rst          (rst),
-    .in_valid     (close_valid),
-    .in_load      (close_complete),
-    .in_measured  (close_measured),
+    .scan_en      (group_scan_en[0]),
+    .drain        (drain),
+    .head         (head),
+    .in_valid     (window_valid),
+    .in_complete  (window_complete),
+    .in_measured  (window_measured),
     .in_surface   (cfg_surface),
-    .totals       (slice_totals),
     .out_valid    (sum_valid),
     .out_measured (sum_measured),
     .out_surface  (sum_surface),
@@ -414,6 +426,7 @@ module zfe_top #(
   zfe_top_divider u_divider (
     .clk                   (clk_core),
     .rst                   (rst),
+    .scan_en               (group_scan_en[0]),
     .in_valid              (terms_valid),
     .in_measured           (terms_measured),
     .in_surface            (terms_surface),
@@ -466,11 +479,12 @@ module zfe_top #(
   logic [1:0][31:0] state_z;
   logic [1:0][31:0] state_v;
   logic [31:0]      line_count;
-  logic [31:0]      last_peak;
+  logic [17:0]      last_peak;
 
   zfe_top_filter u_filter (
     .clk           (clk_core),
     .rst           (rst),
+    .scan_en       (group_scan_en[0]),
     .enable        (cfg_enable),
     .in_valid      (step_valid),
     .in_surface    (step_surface),
@@ -496,6 +510,7 @@ module zfe_top #(
 
   // Status back to the register file
   zfe_top_status_cross u_status_cross (
+    .scan_en           (group_scan_en[0]),
     .clk               (clk_core),
     .rst               (rst),
     .live_total        (sum),

@@ -1,28 +1,33 @@
 // Contrast beat collector.
-// Every slice sends six beats per line. A window opens with the first accepted delivery and
-// closes when every slice has delivered, or WAIT cycles after it opened (timeout). Slices that
-// had not started a delivery at a timeout are owed: a delivery that such a slice starts within the
-// next WAIT cycles is late and discarded. The mark then expires, because a slice that missed a line
+// Every slice sends six beats per line, which shift into a six-word register of that slice. A
+// window opens with the first accepted delivery and closes when every slice has delivered, or
+// WAIT cycles after it opened (timeout). After a window closes the registers are drained, one
+// word of every slice per cycle for six cycles, into the reduction. Beats that arrive meanwhile
+// shift in at the same time, so a delivery of the next line keeps its order. Slices that had not
+// started a delivery at a timeout are owed: a delivery that such a slice starts within the next
+// WAIT cycles is late and discarded. The mark then expires, because a slice that missed a line
 // altogether would otherwise lose every later line too. A second delivery of one slice while the
-// window is open, its closing cycle included, marks the window bad. While the top is disabled every
-// beat is discarded and the window state is cleared.
+// window is open, its closing cycle included, marks the window bad. While the top is disabled
+// every beat is discarded and the window state is cleared.
 module zfe_top_collector #(
   parameter int NUM_SLICES = 8,
   parameter int WAIT       = 128
 ) (
-  input  logic                               clk,
-  input  logic                               rst,
-  input  logic                               enable,
-  input  logic [NUM_SLICES-1:0]              beat_valid,
-  input  logic [NUM_SLICES-1:0][15:0]        beat_data,
-  output logic                               close_valid,
-  output logic                               close_complete,
-  output logic                               close_measured,
-  output logic [NUM_SLICES-1:0][2:0][29:0]   totals,
-  output logic                               event_timeout,
-  output logic                               event_discarded,
-  output logic                               event_line_error,
-  output logic                               event_mismatch
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+  input  logic                        enable,
+  input  logic [NUM_SLICES-1:0]       beat_valid,
+  input  logic [NUM_SLICES-1:0][15:0] beat_data,
+  output logic                        drain,
+  output logic [NUM_SLICES-1:0][15:0] head,
+  output logic                        window_valid,
+  output logic                        window_complete,
+  output logic                        window_measured,
+  output logic                        event_timeout,
+  output logic                        event_discarded,
+  output logic                        event_line_error,
+  output logic                        event_mismatch
 );
 
   localparam int TIMER_BITS = $clog2(WAIT);
@@ -134,53 +139,73 @@ module zfe_top_collector #(
       end
     end
 
-    // Beat storage
-    always_ff @(posedge clk) begin
-      if (store[k]) begin
-        case (count[k])
-          3'd0: totals[k][0][15:0] <= beat_data[k];
-          3'd1: begin
-            flag_measured[k]     <= beat_data[k][15];
-            flag_error[k]        <= beat_data[k][14];
-            totals[k][0][29:16]  <= beat_data[k][13:0];
-          end
-          3'd2: totals[k][1][15:0] <= beat_data[k];
-          3'd3: totals[k][1][29:16] <= beat_data[k][13:0];
-          3'd4: totals[k][2][15:0] <= beat_data[k];
-          default: totals[k][2][29:16] <= beat_data[k][13:0];
-        endcase
-      end
+    // Six-word beat register; a complete delivery always replaces all six words
+    logic            shift_clk;
+    logic [5:0][15:0] word;
+
+    zfe_clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (store[k] | drain),
+      .scan_en   (scan_en),
+      .gated_clk (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+      word <= {beat_data[k], word[5:1]};
+    end
+
+    assign head[k]          = word[0];
+    assign flag_measured[k] = word[1][15];
+    assign flag_error[k]    = word[1][14];
+  end
+
+  // Drain over the six cycles after a close
+  logic [2:0] drain_left;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_left <= 3'd0;
+    end else if (close) begin
+      drain_left <= 3'd6;
+    end else if (drain) begin
+      drain_left <= drain_left - 3'd1;
     end
   end
 
-  // Closed window, classified
-  logic any_error;
-  logic all_measured;
-  logic any_measured;
-  logic usable;
+  assign drain = drain_left != 3'd0;
+
+  // Classification, from the flags in beat 1 while the words are in place
+  logic                  usable;
+  logic                  closed;
+  logic                  any_error;
+  logic                  all_measured;
+  logic                  any_measured;
 
   assign any_error    = |flag_error;
   assign all_measured = &flag_measured;
   assign any_measured = |flag_measured;
-  assign usable       = complete & ~bad_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      close_valid      <= 1'b0;
-      close_complete   <= 1'b0;
-      close_measured   <= 1'b0;
+      closed           <= 1'b0;
+      usable           <= 1'b0;
+      window_valid     <= 1'b0;
+      window_complete  <= 1'b0;
+      window_measured  <= 1'b0;
       event_timeout    <= 1'b0;
       event_discarded  <= 1'b0;
       event_line_error <= 1'b0;
       event_mismatch   <= 1'b0;
     end else begin
-      close_valid      <= close & enable;
-      close_complete   <= usable & enable;
-      close_measured   <= usable & enable & ~any_error & all_measured;
+      closed           <= close & enable;
+      usable           <= complete & ~bad_next & enable;
+      window_valid     <= closed;
+      window_complete  <= usable;
+      window_measured  <= usable & ~any_error & all_measured;
       event_timeout    <= timeout & enable;
       event_discarded  <= |(duplicate | late);
-      event_line_error <= usable & enable & any_error;
-      event_mismatch   <= usable & enable & ~any_error & any_measured & ~all_measured;
+      event_line_error <= usable & any_error;
+      event_mismatch   <= usable & ~any_error & any_measured & ~all_measured;
     end
   end
 

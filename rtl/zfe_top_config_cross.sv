@@ -7,6 +7,7 @@
 // reset adopts the toggle without loading.
 module zfe_top_config_cross (
   // APB side
+  input  logic        scan_en,
   input  logic        apb_clk,
   input  logic        apb_rst,
   input  logic        reg_enable,
@@ -85,15 +86,22 @@ module zfe_top_config_cross (
     end
   end
 
-  always_ff @(posedge apb_clk) begin
-    if (transfer_start) begin
-      held_surface      <= reg_surface;
-      held_threshold    <= reg_threshold;
-      held_plane_step   <= reg_plane_step;
-      held_kz           <= reg_kz;
-      held_kv           <= reg_kv;
-      held_min_contrast <= reg_min_contrast;
-    end
+  logic held_clk;
+
+  zfe_clock_gate u_held_gate (
+    .clk       (apb_clk),
+    .enable    (transfer_start),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_surface      <= reg_surface;
+    held_threshold    <= reg_threshold;
+    held_plane_step   <= reg_plane_step;
+    held_kz           <= reg_kz;
+    held_kv           <= reg_kv;
+    held_min_contrast <= reg_min_contrast;
   end
 
   // Core side: capture
@@ -132,25 +140,38 @@ module zfe_top_config_cross (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      cfg_surface      <= held_surface;
-      cfg_threshold    <= held_threshold;
-      cfg_plane_step   <= held_plane_step;
-      cfg_kz           <= held_kz;
-      cfg_kv           <= held_kv;
-      cfg_min_contrast <= held_min_contrast;
-    end
+  logic capture_clk;
+  logic load_clk;
+
+  zfe_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  zfe_clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (load_new),
+    .scan_en   (scan_en),
+    .gated_clk (load_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    cfg_surface      <= held_surface;
+    cfg_threshold    <= held_threshold;
+    cfg_plane_step   <= held_plane_step;
+    cfg_kz           <= held_kz;
+    cfg_kv           <= held_kv;
+    cfg_min_contrast <= held_min_contrast;
   end
 
-  always_ff @(posedge clk) begin
-    if (load_new) begin
-      load_surface  <= held_load_surface;
-      load_z_enable <= held_load_z_enable;
-      load_v_enable <= held_load_v_enable;
-      load_z        <= reg_load_z;
-      load_v        <= reg_load_v;
-    end
+  always_ff @(posedge load_clk) begin
+    load_surface  <= held_load_surface;
+    load_z_enable <= held_load_z_enable;
+    load_v_enable <= held_load_v_enable;
+    load_z        <= reg_load_z;
+    load_v        <= reg_load_v;
   end
 
 endmodule

@@ -7,6 +7,7 @@
 module zfe_top_divider (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_measured,
   input  logic        in_surface,
@@ -50,8 +51,17 @@ module zfe_top_divider (
   assign contrast_ok_next = contrast >= {3'b000, min_contrast};
 
   logic fixed;
+  logic busy;
+  logic divide_clk;
 
-  always_ff @(posedge clk) begin
+  zfe_clock_gate u_divide_gate (
+    .clk       (clk),
+    .enable    (start | busy),
+    .scan_en   (scan_en),
+    .gated_clk (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (start) begin
       negative    <= numerator_positive;
       found       <= found_next;
@@ -77,7 +87,6 @@ module zfe_top_divider (
   logic [34:0] divisor;
   logic [15:0] fraction;
   logic [3:0]  step;
-  logic        busy;
   logic [35:0] doubled;
   // verilator lint_off UNUSEDSIGNAL
   logic [36:0] trial;
@@ -99,11 +108,11 @@ module zfe_top_divider (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divide_clk) begin
     if (start) begin
       remainder <= {2'b00, magnitude};
       divisor   <= divisor_next;
-    end else if (busy) begin
+    end else begin
       remainder <= trial[36] ? doubled[34:0] : trial[34:0];
       fraction  <= {fraction[14:0], ~trial[36]};
     end

@@ -1,13 +1,15 @@
 // Steady-state Kalman filter per surface, setpoint history and setpoint register.
-// A run reads z and v of its surface, forms the residual against the setpoint under which the
-// centre row was imaged (history entry 1) and writes back z and v two cycles later; then the
-// forward prediction z + 2v is issued and pushed into the history. A run updates only when it
-// brings a usable peak and all three history entries are valid and of its surface, otherwise it
-// only predicts. A z or v load is applied at once unless a run sits between its state read and
-// its write-back, and then in the cycle after the write-back.
+// A run reads z and v of its surface and forms the residual against the setpoint under which the
+// centre row was imaged (history entry 1). One carry-save multiplier forms the KZ product in the
+// next cycle and the KV product in the one after, so z is written back two cycles after the read
+// and v three. Then the forward prediction z + 2v is issued and pushed into the history. A run
+// updates only when it brings a usable peak and all three history entries are valid and of its
+// surface, otherwise its gains are zero and it only predicts. A z or v load is applied at once
+// unless a run sits between its state read and its last write-back, and then in the cycle after.
 module zfe_top_filter (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic               in_valid,
   input  logic               in_surface,
@@ -28,81 +30,144 @@ module zfe_top_filter (
   output logic [1:0][31:0]   state_z,
   output logic [1:0][31:0]   state_v,
   output logic [31:0]        line_count,
-  output logic [31:0]        peak
+  output logic [17:0]        peak
 );
+
+  logic valid_1;
+  logic valid_2;
+  logic valid_3;
+  logic valid_4;
+  logic surface_1;
+  logic surface_2;
+  logic surface_3;
+  logic surface_4;
+  logic update_1;
+  logic update_2;
 
   // Setpoint history, newest first; the oldest entry only needs its tag
   logic [1:0][31:0] history_value;
   logic [2:0]       history_surface;
   logic [2:0]       history_valid;
 
-  // Stage 0: residual r = S(n-2) + offset - (z + v)
-  logic        history_match;
-  logic [31:0] residual_next;
-  logic [31:0] read_z;
-  logic [31:0] read_v;
+  // Stage 0: residual r = S(n-2) + offset - z - v, with -z - v = ~z + ~v + 2
+  logic             history_match;
+  logic [31:0]      read_z;
+  logic [31:0]      read_v;
+  logic [4:0][31:0] residual_terms;
+  logic [31:0]      residual_sum;
+  logic [31:0]      residual_carry;
+  logic [31:0]      residual;
+  logic [31:0]      predicted;
 
-  assign read_z        = state_z[in_surface];
-  assign read_v        = state_v[in_surface];
+  assign read_z        = in_surface ? state_z[1] : state_z[0];
+  assign read_v        = in_surface ? state_v[1] : state_v[0];
   assign history_match = (&history_valid) & (history_surface == {3{in_surface}});
-  assign residual_next = history_value[1] + 32'(in_offset) - read_z - read_v;
 
-  logic        valid_1;
-  logic        surface_1;
-  logic        update_1;
-  logic [31:0] residual;
+  assign residual_terms[0] = history_value[1];
+  assign residual_terms[1] = 32'(in_offset);
+  assign residual_terms[2] = ~read_z;
+  assign residual_terms[3] = ~read_v;
+  assign residual_terms[4] = 32'd2;
+
+  zfe_top_csa #(
+    .COUNT (5),
+    .WIDTH (32)
+  ) u_residual (
+    .operand (residual_terms),
+    .sum     (residual_sum),
+    .carry   (residual_carry)
+  );
+
+  // Residual and prediction stay for both products
+  logic hold_clk;
+
+  zfe_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    residual  <= residual_sum + residual_carry;
+    predicted <= read_z + read_v;
+  end
 
   always_ff @(posedge clk) begin
-    residual  <= residual_next;
     surface_1 <= in_surface;
     update_1  <= in_use & history_match;
   end
 
-  // Stage 1: gain products, each gain split at bit 9
-  logic signed [41:0] z_product_low;
-  logic signed [40:0] z_product_high;
-  logic signed [41:0] v_product_low;
-  logic signed [40:0] v_product_high;
-  logic               valid_2;
-  logic               surface_2;
-  logic               update_2;
+  // Stages 1 and 2: gain products in carry-save form, KZ first and KV in the next cycle
+  logic [16:0]       gain;
+  logic [16:0][47:0] partial;
+  logic [47:0]       partial_sum;
+  logic [47:0]       partial_carry;
+  logic [47:0]       product_sum;
+  logic [47:0]       product_carry;
 
-  always_ff @(posedge clk) begin
-    z_product_low  <= $signed(residual) * $signed({1'b0, kz[8:0]});
-    z_product_high <= $signed(residual) * $signed({1'b0, kz[16:9]});
-    v_product_low  <= $signed(residual) * $signed({1'b0, kv[8:0]});
-    v_product_high <= $signed(residual) * $signed({1'b0, kv[16:9]});
-    surface_2      <= surface_1;
-    update_2       <= update_1;
+  always_comb begin
+    if (valid_2) begin
+      gain = update_2 ? kv : 17'd0;
+    end else begin
+      gain = update_1 ? kz : 17'd0;
+    end
   end
 
-  // Stage 2: write-back; a predict-only run adds zero gain terms
-  logic [31:0] run_z;
-  logic [31:0] run_v;
-  logic [47:0] z_gain;
-  logic [47:0] v_gain;
+  for (genvar i = 0; i < 17; i++) begin : g_partial
+    assign partial[i] = gain[i] ? (48'($signed(residual)) << i) : 48'd0;
+  end
+
+  zfe_top_csa #(
+    .COUNT (17),
+    .WIDTH (48)
+  ) u_product (
+    .operand (partial),
+    .sum     (partial_sum),
+    .carry   (partial_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    product_sum   <= partial_sum;
+    product_carry <= partial_carry;
+    surface_2     <= surface_1;
+    update_2      <= update_1;
+  end
+
+  // Write-back: z in stage 2 from the KZ product, v in stage 3 from the KV product
+  logic [31:0]      base;
+  logic [2:0][47:0] gain_terms;
+  logic [47:0]      gain_sum;
+  logic [47:0]      gain_carry;
   // verilator lint_off UNUSEDSIGNAL
-  logic [47:0] z_sum;
-  logic [47:0] v_sum;
+  logic [47:0]      updated;
   // verilator lint_on UNUSEDSIGNAL
+  logic             write_surface;
 
-  assign run_z  = state_z[surface_2];
-  assign run_v  = state_v[surface_2];
-  assign z_gain = update_2 ? 48'(z_product_low) + (48'(z_product_high) << 9) : 48'd0;
-  assign v_gain = update_2 ? 48'(v_product_low) + (48'(v_product_high) << 9) : 48'd0;
-  assign z_sum  = {run_z, 16'd0} + {run_v, 16'd0} + z_gain;
-  assign v_sum  = {run_v, 16'd0} + v_gain;
+  assign write_surface = valid_3 ? surface_3 : surface_2;
+  assign base          = valid_3 ? (surface_3 ? state_v[1] : state_v[0]) : predicted;
+  assign gain_terms[0] = {base, 16'd0};
+  assign gain_terms[1] = product_sum;
+  assign gain_terms[2] = product_carry;
 
-  logic valid_3;
-  logic surface_3;
+  zfe_top_csa #(
+    .COUNT (3),
+    .WIDTH (48)
+  ) u_update (
+    .operand (gain_terms),
+    .sum     (gain_sum),
+    .carry   (gain_carry)
+  );
 
-  // Loads wait while a run is between its state read and its write-back
+  assign updated = gain_sum + gain_carry;
+
+  // Loads wait while a run is between its state read and its last write-back
   logic load_pending;
   logic load_wanted;
   logic load_now;
 
   assign load_wanted = load_request | load_pending;
-  assign load_now    = load_wanted & ~(in_valid | valid_1 | valid_2);
+  assign load_now    = load_wanted & ~(in_valid | valid_1 | valid_2 | valid_3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,71 +178,128 @@ module zfe_top_filter (
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_state
-    always_ff @(posedge clk) begin
+    logic write_z;
+    logic write_v;
+    logic load_z_here;
+    logic load_v_here;
+    logic        z_clk;
+    logic        v_clk;
+    logic [31:0] z_value;
+    logic [31:0] v_value;
+
+    assign load_z_here = load_now & load_z_enable & (load_surface == 1'(s));
+    assign load_v_here = load_now & load_v_enable & (load_surface == 1'(s));
+    assign write_z     = valid_2 & (write_surface == 1'(s));
+    assign write_v     = valid_3 & (write_surface == 1'(s));
+
+    zfe_clock_gate u_z_gate (
+      .clk       (clk),
+      .enable    (rst | load_z_here | write_z),
+      .scan_en   (scan_en),
+      .gated_clk (z_clk)
+    );
+
+    zfe_clock_gate u_v_gate (
+      .clk       (clk),
+      .enable    (rst | load_v_here | write_v),
+      .scan_en   (scan_en),
+      .gated_clk (v_clk)
+    );
+
+    always_ff @(posedge z_clk) begin
       if (rst) begin
-        state_z[s] <= 32'd0;
-        state_v[s] <= 32'd0;
+        z_value <= 32'd0;
+      end else if (load_z_here) begin
+        z_value <= load_z;
       end else begin
-        if (load_now && load_z_enable && load_surface == 1'(s)) begin
-          state_z[s] <= load_z;
-        end else if (valid_2 && surface_2 == 1'(s)) begin
-          state_z[s] <= z_sum[47:16];
-        end
-        if (load_now && load_v_enable && load_surface == 1'(s)) begin
-          state_v[s] <= load_v;
-        end else if (valid_2 && surface_2 == 1'(s)) begin
-          state_v[s] <= v_sum[47:16];
-        end
+        z_value <= updated[47:16];
       end
     end
+
+    always_ff @(posedge v_clk) begin
+      if (rst) begin
+        v_value <= 32'd0;
+      end else if (load_v_here) begin
+        v_value <= load_v;
+      end else begin
+        v_value <= updated[47:16];
+      end
+    end
+
+    assign state_z[s] = z_value;
+    assign state_v[s] = v_value;
   end
 
   always_ff @(posedge clk) begin
     surface_3 <= surface_2;
+    surface_4 <= surface_3;
   end
 
-  // Stage 3: setpoint from the state just written, pushed into the history
+  // Stage 4: setpoint from the state just written, pushed into the history
+  logic [31:0] setpoint_z;
+  logic [31:0] setpoint_v;
   logic [31:0] setpoint_next;
+  logic        issue_clk;
 
-  assign setpoint_next = state_z[surface_3] + {state_v[surface_3][30:0], 1'b0};
+  assign setpoint_z    = surface_4 ? state_z[1] : state_z[0];
+  assign setpoint_v    = surface_4 ? state_v[1] : state_v[0];
+  assign setpoint_next = setpoint_z + (setpoint_v << 1);
 
-  always_ff @(posedge clk) begin
+  zfe_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (rst | valid_4),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (rst) begin
-      sp_valid   <= 1'b0;
       sp_z       <= 32'd0;
       sp_surface <= 1'b0;
       line_count <= 32'd0;
     end else begin
-      sp_valid <= valid_3;
-      if (valid_3) begin
-        sp_z       <= setpoint_next;
-        sp_surface <= surface_3;
-        line_count <= line_count + 32'd1;
-      end
+      sp_z       <= setpoint_next;
+      sp_surface <= surface_4;
+      line_count <= line_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    history_value   <= {history_value[0], setpoint_next};
+    history_surface <= {history_surface[1:0], surface_4};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sp_valid <= 1'b0;
+    end else begin
+      sp_valid <= valid_4;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || !enable) begin
       history_valid <= 3'b000;
-    end else if (valid_3) begin
+    end else if (valid_4) begin
       history_valid <= {history_valid[1:0], 1'b1};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_3) begin
-      history_value   <= {history_value[0], setpoint_next};
-      history_surface <= {history_surface[1:0], surface_3};
-    end
-  end
-
   // Peak of the last run
-  always_ff @(posedge clk) begin
+  logic peak_clk;
+
+  zfe_clock_gate u_peak_gate (
+    .clk       (clk),
+    .enable    (rst | in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
     if (rst) begin
-      peak <= 32'd0;
-    end else if (in_valid) begin
-      peak <= 32'(in_peak);
+      peak <= 18'd0;
+    end else begin
+      peak <= in_peak;
     end
   end
 
@@ -187,17 +309,19 @@ module zfe_top_filter (
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
     end else begin
       valid_1 <= in_valid;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
+      valid_4 <= valid_3;
     end
   end
 
   // Runs are at least six cycles apart, so a run never reads state that another has not written
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(in_valid && (valid_1 || valid_2 || valid_3)));
+      assert (!(in_valid && (valid_1 || valid_2 || valid_3 || valid_4)));
     end
   end
 

@@ -1,82 +1,118 @@
-// Per-plane sum of the slice totals over two stages (33-bit result)
+// Plane totals from the drained beat words.
+// During the six drain cycles one word of every slice arrives per cycle, beat 0 first. A
+// carry-save tree and one 19-bit add sum each beat over the slices, and the six beat sums shift
+// into a chain. The cycle after the drain joins the halves of each plane into a 33-bit total,
+// which stays as the last total until the next complete window.
 module zfe_top_reduce #(
   parameter int NUM_SLICES = 8
 ) (
-  input  logic                             clk,
-  input  logic                             rst,
-  input  logic                             in_valid,
-  input  logic                             in_load,
-  input  logic                             in_measured,
-  input  logic                             in_surface,
-  input  logic [NUM_SLICES-1:0][2:0][29:0] totals,
-  output logic                             out_valid,
-  output logic                             out_measured,
-  output logic                             out_surface,
-  output logic [2:0][32:0]                 sum
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+  input  logic                        drain,
+  input  logic [NUM_SLICES-1:0][15:0] head,
+  input  logic                        in_valid,
+  input  logic                        in_complete,
+  input  logic                        in_measured,
+  input  logic                        in_surface,
+  output logic                        out_valid,
+  output logic                        out_measured,
+  output logic                        out_surface,
+  output logic [2:0][32:0]            sum
 );
 
-  // Slices 0 to 3 form the west half and the rest the east half
-  localparam int WEST = (NUM_SLICES < 4) ? NUM_SLICES : 4;
+  // Beat sum over the slices; high halves lose the flag bits
+  logic                             odd;
+  logic [NUM_SLICES-1:0][18:0]      term;
+  logic [18:0]                      tree_sum;
+  logic [18:0]                      tree_carry;
+  logic [18:0]                      beat_total;
 
-  logic [2:0][31:0] west_next;
-  logic [2:0][31:0] east_next;
-  logic [2:0][31:0] west_sum;
-  logic [2:0][31:0] east_sum;
-  logic             half_valid;
-  logic             half_load;
-  logic             half_measured;
-  logic             half_surface;
-
-  always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      west_next[p] = '0;
-      east_next[p] = '0;
-      for (int k = 0; k < WEST; k++) begin
-        west_next[p] = west_next[p] + 32'(totals[k][p]);
-      end
-      for (int k = WEST; k < NUM_SLICES; k++) begin
-        east_next[p] = east_next[p] + 32'(totals[k][p]);
-      end
-    end
-  end
-
-  // Half sums
   always_ff @(posedge clk) begin
-    if (in_load) begin
-      west_sum <= west_next;
-      east_sum <= east_next;
-    end
-  end
-
-  // Plane totals, held as the last totals until the next complete window
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sum <= '0;
-    end else if (half_load) begin
-      for (int p = 0; p < 3; p++) begin
-        sum[p] <= 33'(west_sum[p]) + 33'(east_sum[p]);
-      end
-    end
-  end
-
-  // Window token
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      half_valid <= 1'b0;
-      half_load  <= 1'b0;
-      out_valid  <= 1'b0;
+    if (rst || !drain) begin
+      odd <= 1'b0;
     end else begin
-      half_valid <= in_valid;
-      half_load  <= in_load;
-      out_valid  <= half_valid;
+      odd <= ~odd;
+    end
+  end
+
+  for (genvar k = 0; k < NUM_SLICES; k++) begin : g_term
+    assign term[k] = odd ? {5'd0, head[k][13:0]} : {3'd0, head[k]};
+  end
+
+  zfe_top_csa #(
+    .COUNT (NUM_SLICES),
+    .WIDTH (19)
+  ) u_tree (
+    .operand (term),
+    .sum     (tree_sum),
+    .carry   (tree_carry)
+  );
+
+  assign beat_total = tree_sum + tree_carry;
+
+  // Beat sums, beat 0 ends up in the last place
+  logic             chain_clk;
+  logic [5:0][18:0] chain;
+
+  zfe_clock_gate u_chain_gate (
+    .clk       (clk),
+    .enable    (drain),
+    .scan_en   (scan_en),
+    .gated_clk (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+    chain <= {chain[4:0], beat_total};
+  end
+
+  // Window token, six cycles from classification to the totals
+  logic [5:0] valid_delay;
+  logic       hold_complete;
+  logic       hold_measured;
+  logic       hold_surface;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_delay <= 6'd0;
+    end else begin
+      valid_delay <= {valid_delay[4:0], in_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    half_measured <= in_measured;
-    half_surface  <= in_surface;
-    out_measured  <= half_measured;
-    out_surface   <= half_surface;
+    if (in_valid) begin
+      hold_complete <= in_complete;
+      hold_measured <= in_measured;
+      hold_surface  <= in_surface;
+    end
+  end
+
+  assign out_valid    = valid_delay[5];
+  assign out_measured = hold_measured;
+  assign out_surface  = hold_surface;
+
+  // Plane totals
+  logic load;
+  logic sum_clk;
+
+  assign load = valid_delay[4] & hold_complete;
+
+  zfe_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (load | rst),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  for (genvar p = 0; p < 3; p++) begin : g_plane
+    always_ff @(posedge sum_clk) begin
+      if (rst) begin
+        sum[p] <= 33'd0;
+      end else begin
+        sum[p] <= {chain[4-2*p][16:0], 16'd0} + 33'(chain[5-2*p]);
+      end
+    end
   end
 
 endmodule

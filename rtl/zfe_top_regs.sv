@@ -35,7 +35,7 @@ module zfe_top_regs #(
   // Status copy
   input  logic [2:0][32:0] status_total,
   input  logic [31:0]      status_setpoint,
-  input  logic [31:0]      status_peak,
+  input  logic [17:0]      status_peak,
   input  logic [1:0][31:0] status_z,
   input  logic [1:0][31:0] status_v,
   input  logic [31:0]      status_line_count,
@@ -108,7 +108,7 @@ module zfe_top_regs #(
       ADDR_TOTAL1_HI:    read_value = {31'd0, total_high[1]};
       ADDR_TOTAL2_LO:    read_value = status_total[2][31:0];
       ADDR_TOTAL2_HI:    read_value = {31'd0, total_high[2]};
-      ADDR_PEAK:         read_value = status_peak;
+      ADDR_PEAK:         read_value = 32'($signed(status_peak));
       ADDR_Z0:           read_value = status_z[0];
       ADDR_V0:           read_value = status_v[0];
       ADDR_Z1:           read_value = status_z[1];

@@ -4,12 +4,13 @@
 // differs from the last one it took, and returns that toggle as the acknowledge. The next snapshot
 // is taken as soon as the acknowledge is back.
 module zfe_top_status_cross (
+  input  logic             scan_en,
   // Core side
   input  logic             clk,
   input  logic             rst,
   input  logic [2:0][32:0] live_total,
   input  logic [31:0]      live_setpoint,
-  input  logic [31:0]      live_peak,
+  input  logic [17:0]      live_peak,
   input  logic [1:0][31:0] live_z,
   input  logic [1:0][31:0] live_v,
   input  logic [31:0]      live_line_count,
@@ -19,7 +20,7 @@ module zfe_top_status_cross (
   input  logic             apb_rst,
   output logic [2:0][32:0] status_total,
   output logic [31:0]      status_setpoint,
-  output logic [31:0]      status_peak,
+  output logic [17:0]      status_peak,
   output logic [1:0][31:0] status_z,
   output logic [1:0][31:0] status_v,
   output logic [31:0]      status_line_count,
@@ -35,7 +36,7 @@ module zfe_top_status_cross (
   logic [6:0]       held_events;
   logic [2:0][32:0] held_total;
   logic [31:0]      held_setpoint;
-  logic [31:0]      held_peak;
+  logic [17:0]      held_peak;
   logic [1:0][31:0] held_z;
   logic [1:0][31:0] held_v;
   logic [31:0]      held_line_count;
@@ -64,15 +65,22 @@ module zfe_top_status_cross (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snapshot) begin
-      held_total      <= live_total;
-      held_setpoint   <= live_setpoint;
-      held_peak       <= live_peak;
-      held_z          <= live_z;
-      held_v          <= live_v;
-      held_line_count <= live_line_count;
-    end
+  logic held_clk;
+
+  zfe_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (snapshot),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_total      <= live_total;
+    held_setpoint   <= live_setpoint;
+    held_peak       <= live_peak;
+    held_z          <= live_z;
+    held_v          <= live_v;
+    held_line_count <= live_line_count;
   end
 
   // APB side: copy
@@ -90,17 +98,32 @@ module zfe_top_status_cross (
   assign take          = request_sync != acknowledge;
   assign status_events = take ? held_events : 7'd0;
 
+  logic copy_clk;
+
+  zfe_clock_gate u_copy_gate (
+    .clk       (apb_clk),
+    .enable    (take | apb_rst),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
-      acknowledge       <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (take) begin
+      acknowledge <= request_sync;
+    end
+  end
+
+  always_ff @(posedge copy_clk) begin
+    if (apb_rst) begin
       status_total      <= '0;
       status_setpoint   <= 32'd0;
-      status_peak       <= 32'd0;
+      status_peak       <= 18'd0;
       status_z          <= '0;
       status_v          <= '0;
       status_line_count <= 32'd0;
-    end else if (take) begin
-      acknowledge       <= request_sync;
+    end else begin
       status_total      <= held_total;
       status_setpoint   <= held_setpoint;
       status_peak       <= held_peak;

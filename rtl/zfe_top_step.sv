@@ -1,4 +1,7 @@
-// Peak offset d in Q1.16 and the measurement offset (d * PLANE_STEP) >>> 16, over two stages
+// Peak offset d in Q1.16 and the measurement offset (d * PLANE_STEP) >>> 16, over two stages.
+// The first stage reduces the partial products of |d| * PLANE_STEP to carry-save form; the second
+// adds them, negating on the way for a negative d (-(S + C) = ~S + ~C + 2), so that the shift
+// rounds towards minus infinity as the arithmetic shift of the signed product does.
 module zfe_top_step (
   input  logic               clk,
   input  logic               rst,
@@ -17,8 +20,12 @@ module zfe_top_step (
   output logic signed [17:0] out_offset
 );
 
-  // Stage 1: unsigned product and signed peak
-  logic [32:0]        product;
+  // Stage 1: partial products in carry-save form, and the signed peak
+  logic [15:0][33:0]  partial;
+  logic [33:0]        partial_sum;
+  logic [33:0]        partial_carry;
+  logic [33:0]        product_sum;
+  logic [33:0]        product_carry;
   logic               product_negative;
   logic signed [17:0] peak_1;
   logic               use_1;
@@ -26,10 +33,24 @@ module zfe_top_step (
   logic               surface_1;
   logic               measured_found;
 
+  for (genvar i = 0; i < 16; i++) begin : g_partial
+    assign partial[i] = plane_step[i] ? (34'(quotient) << i) : 34'd0;
+  end
+
+  zfe_top_csa #(
+    .COUNT (16),
+    .WIDTH (34)
+  ) u_tree (
+    .operand (partial),
+    .sum     (partial_sum),
+    .carry   (partial_carry)
+  );
+
   assign measured_found = in_measured & found;
 
   always_ff @(posedge clk) begin
-    product          <= quotient * plane_step;
+    product_sum      <= partial_sum;
+    product_carry    <= partial_carry;
     product_negative <= negative;
     if (!measured_found) begin
       peak_1 <= 18'sd0;
@@ -41,12 +62,30 @@ module zfe_top_step (
     use_1 <= measured_found & contrast_ok;
   end
 
-  // Stage 2: sign and scale; a negative product rounds towards minus infinity
+  // Stage 2: signed product and scale
+  logic [33:0]      flip;
+  logic [2:0][33:0] signed_terms;
+  logic [33:0]      signed_sum;
+  logic [33:0]      signed_carry;
   // verilator lint_off UNUSEDSIGNAL
-  logic [33:0] signed_product;
+  logic [33:0]      signed_product;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign signed_product = product_negative ? -{1'b0, product} : {1'b0, product};
+  assign flip            = {34{product_negative}};
+  assign signed_terms[0] = product_sum ^ flip;
+  assign signed_terms[1] = product_carry ^ flip;
+  assign signed_terms[2] = {32'd0, product_negative, 1'b0};
+
+  zfe_top_csa #(
+    .COUNT (3),
+    .WIDTH (34)
+  ) u_sign (
+    .operand (signed_terms),
+    .sum     (signed_sum),
+    .carry   (signed_carry)
+  );
+
+  assign signed_product = signed_sum + signed_carry;
 
   always_ff @(posedge clk) begin
     out_offset <= $signed(signed_product[33:16]);
