@@ -36,6 +36,7 @@
       "rtl/zfe_top.sv",
       "rtl/zfe_top_archive.sv",
       "rtl/zfe_top_collector.sv",
+      "rtl/zfe_top_csa.sv",
       "rtl/zfe_top_config_cross.sv",
       "rtl/zfe_top_delay.sv",
       "rtl/zfe_top_divider.sv",

@@ -63,8 +63,7 @@ current RTL.
      - serious
      - AND each group's enable with ``test_mode`` after its last register.
      - four-state reset simulation, gate-level run from an all-ones start
-     - four-state run fails on the current RTL for an unrelated X in the
-       clock-crossing handshake
+     - four-state run passes on the RTL, gate-level run not yet run
    * - R5
      - With a second phase 0 register for group 0, groups 1 to 3 captured in
        cycle m+1 and group 0 in cycle m+2.
@@ -91,8 +90,7 @@ current RTL.
      - Valid registers reset and never gated, only the data gated.
      - ``test=archive`` (a single word, a word after idle, latency
        ``NUM_SLICES + 2``)
-     - fails on the RTL, on the data held at a core reset, not on this
-       case
+     - passes on the RTL
    * - R8
      - A 33-bit total read as two words could tear. A refresh between reads
        of 0x0_FFFF_FFF0 and 0x1_0000_0010 returned 0x1_FFFF_FFF0.
@@ -101,7 +99,7 @@ current RTL.
        total stays below 2^32, so the tear cannot occur at this size. The
        freeze is kept so that the pair is correct by construction.
      - ``test=apb`` (reads that straddle a refresh)
-     - fails on the RTL, on the error response, not on this case
+     - passes on the RTL
    * - R9
      - A z or v load that landed between a run's read and write-back of the
        state was overwritten.
@@ -134,7 +132,7 @@ current RTL.
      - Clear the counter while ``test_mode`` is low.
      - ``test=scan`` (phase 0 edges from test-mode entry), four-state reset
        simulation, scan shift simulation
-     - ``test=scan`` passes on the RTL, four-state run as for R4
+     - ``test=scan`` and the four-state run pass on the RTL
    * - R13
      - With six slices, slice k on phase k mod 4 and the top on phase 0 put
        40% of the flops on phase 0.

@@ -160,7 +160,11 @@ Slice ports
 
 All slice inputs are registered at the slice boundary and all outputs come
 from registers. The slice's clock is ``clk`` in ``func`` and its phase in
-test, and its reset ``rst`` is synchronous and active high.
+test, and its reset ``rst`` is synchronous and active high. Like every other
+input, ``rst`` passes the slice's input register first, so the slice's flops
+are in reset from the second edge that samples ``rst`` = 1 to the second
+edge that samples ``rst`` = 0. The top drives ``rst`` one cycle ahead of its
+own reset for that reason.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +342,9 @@ passes one register at the top's west end, one in each slice and one at the
 top's east end. The bus has no back-pressure, and each word with
 ``arc_in_valid`` = 1 comes out exactly once, including single words and words
 after any idle time. ``arc_out_data`` holds the last valid word while
-``arc_out_valid`` is 0, and is undefined until the first word after power-up.
+``arc_out_valid`` is 0, also through a core reset, which discards the words
+in flight without showing them. It is undefined until the first word after
+power-up.
 
 Setpoint
 ========
@@ -636,7 +642,8 @@ Resets
 Both resets are asynchronous at their ports and are synchronized by two flops
 in their own clock domain. Inside, all flops are reset synchronously, so each
 clock must run during a reset. The core reset then passes through two further
-registers on its way to the flops of the slices and of the top, so all core
+registers on its way to the top's flops, and through one register of the top
+and the slice's own input register on its way to the slice flops, so all core
 flops enter and leave reset in the same cycle. The minimum length of
 four cycles allows one cycle for the synchronizer to sample the port and still
 gives each flop at least two edges in reset. That is enough because a single
@@ -668,8 +675,9 @@ its reset state on either side.
    * - Kept
      - the APB registers and the sticky status, which still shows earlier
        events
-     - all core state, and the core runs with its last configuration until
-       the refresh after the reset brings ENABLE = 0
+     - all core state except the core's copy of ENABLE, which is cleared
+       within 3 ``clk`` cycles after the APB reset takes effect, because the
+       core side of both crossings is held in reset with the APB domain
    * - Ports while in reset
      - pixels ignored, ``fuse_valid`` 0, ``arc_out_valid`` 0 (words in
        flight are lost), ``sp_valid`` 0, no beats
@@ -682,16 +690,22 @@ its reset state on either side.
      - ``apb_pready`` is 1 from the 3rd edge after the rise, and a transfer
        whose setup phase ends at that edge or later completes normally
 
-A core reset alone cancels a load that the core has not captured. The first
-configuration transfer after the core reset brings the core the current
-register values again, without applying a load, and PENDING then reads 0.
+A core reset alone cancels a load that the core has not captured, also one
+written while the core is in reset. After the reset the core takes the
+register values from each configuration transfer again, but applies no load
+until a transfer has brought it the current state of the load command, and
+PENDING then reads 0. A LOAD_CMD that completes less than 3 ``clk`` cycles
+before the core reset ends, or within the configuration refresh bound after
+it, may therefore be applied or cancelled, and the order is free.
 The core is disabled until that transfer arrives, so a line that starts before
 it is ignored. Until the core's first snapshot arrives, the read-only registers
 still show the values from before the reset.
 
-An APB reset alone never causes a load, and the core sees ENABLE = 0 within
-the configuration refresh bound after the reset ends. The read-only registers
-read 0 until the next snapshot arrives.
+An APB reset alone never causes a load. The core's copy of ENABLE is cleared
+within 3 ``clk`` cycles after the APB reset takes effect, with the same effect
+as a refresh that brings ENABLE = 0. Core events in the cycles until the core
+side of the status crossing leaves reset are not reported.
+The read-only registers read 0 until the next snapshot arrives.
 
 With both resets, each must meet its own minimum and they may end in either
 order. Afterwards all registers and core state are at their reset values,
@@ -750,7 +764,8 @@ Requests that meet
      - Refused with ``apb_pslverr`` = 1. The pending load keeps the values
        written before it.
    * - A LOAD_CMD and a core reset
-     - A load not captured before the core reset ends is cancelled.
+     - A load not captured before the core reset ends is cancelled. Near the
+       end of the reset the order is free, as given under Resets.
    * - A write of 1 to a STATUS bit and a new event of that bit
      - The event wins and the bit stays set.
    * - A new setpoint and its read on ``sp_z``

@@ -99,8 +99,11 @@ Archive stage
 
 The frame writer's 256-bit archive bus passes through one register in each
 slice. The data register is clock-gated by ``arc_in_valid`` through
-``zfe_clock_gate``. The valid register is reset and never gated, because a
-gated valid register that has loaded 1 would never load 0 again.
+``zfe_clock_gate``, and the gate is also closed while the slice is in reset,
+so a word that a reset discards never reaches the data register and the
+output keeps the last word that was shown valid. The valid register is reset
+and never gated, because a gated valid register that has loaded 1 would never
+load 0 again.
 
 Top
 ===
@@ -128,8 +131,17 @@ budget (see Timing budgets) without an extra stage.
      - 2, per slice
    * - ``cfg_enable``, ``cfg_threshold`` to each slice
      - 2, the last per slice
-   * - core reset to each slice and the top's own logic
-     - 2 after the two-flop synchronizer, the last per slice
+   * - core reset to the top's own logic
+     - 2 after the two-flop synchronizer
+   * - core reset to each slice
+     - 1 per slice after the synchronizer, then the slice's input register
+
+The reset towards the slices leaves the top one register earlier than the
+top's own, because the slice registers ``rst`` at its boundary like every
+other input. Its reset fan-out of about 3,100 flops then starts at a flop
+inside the slice instead of at the port. The top's copies of a broadcast
+carry equal data, so they are marked to be kept in synthesis, which would
+otherwise merge them into one register.
 
 Collector and reduction
 -----------------------
@@ -207,29 +219,32 @@ are in cycle 0. Otherwise the count starts at the latest slice.
    * - Beat pipeline to the collector
      - 2
      - 17
-   * - Collector closes the window
-     - 1
-     - 18
-   * - Plane sums over the slices
+   * - Collector closes and classifies the window
      - 2
-     - 20
+     - 19
+   * - Plane sums, one beat of every slice per cycle, then the 33-bit totals
+     - 6
+     - 25
    * - Parabola terms and contrast sum
-     - 2
-     - 22
+     - 3
+     - 28
    * - Peak classification and divider
      - 17
-     - 39
+     - 45
    * - Step term ``(d * PLANE_STEP) >>> 16``
      - 2
-     - 41
-   * - Filter (state read, residual and gains, write-back, ``z + 2v``)
-     - 4
-     - 45
+     - 47
+   * - Filter (state read, residual, KZ and KV products, write-back, ``z + 2v``)
+     - 5
+     - 52
 
-The count is 45 cycles for fill, dropped and measured windows alike, against
-the specification's 64, which leaves 19 cycles for stages that placement may
+The count is 52 cycles for fill, dropped and measured windows alike, against
+the specification's 64, which leaves 12 cycles for stages that placement may
 still ask for. The bench measures it on each line of the workload run
-(``test=workload``) and reports 45 as ``setpoint_latency_cycles`` on the RTL.
+(``test=workload``) and reports 52 as ``setpoint_latency_cycles`` on the RTL,
+which the sign-off bench run (``--only lock,design,bench``) shows as
+``bench_setpoint_latency_cycles`` = 52. The stage boundaries were read from the
+valid signals of each stage in an RTL simulation of the same run.
 
 A window closed by the collector's time-out is processed 128 cycles after its
 first delivery, so its setpoint comes later than the count above. That case
@@ -249,19 +264,22 @@ Size
    * - ``zfe_slice``
      - 18,000
      - 13,452 and 6 SRAMs
-     - 3,092
+     - 3,093
      - 36,000
    * - ``zfe_top`` (own cells)
      - 14,000
      - 29,701
-     - 4,090
+     - 4,315
      - 28,000
 
 The slice's flops are mostly the line-buffer pack and capture registers, the
 windows, the focus pipelines and the 257 of the archive stage. The top's are
 mostly in the collector (808), the status crossing (638), the filter (467) and
-the two archive registers (257 each). The slice's flop count is that of the
-current RTL, which gained a focus stage after the first synthesis.
+the two archive registers (257 each). The flop counts are those of the
+current RTL, which gained a focus stage and the slice's reset register after
+the first synthesis. The current top synthesizes with the flow's settings to
+18,298 cells and 4,315 flops, 168 of them in the per-slice copies of the
+configuration and reset stage.
 
 ``NUM_SLICES`` is set to bring the total nearest 160,000 placed cells. A
 slice places at 13,786 cells without tap and end cells (run slice_place_5),
@@ -431,13 +449,14 @@ synchronizer's first stage.
 
 The top's chains are sized so that their length is within 5% of the phase 0
 slice chains, so that the top adds no shift cycles to a pattern and its
-chains are not left short. A slice chain holds 3,092 / 4 = 773 flops, so a top
-chain must hold 735 to 811. The top has 4,084 flops on chains (4,090 less the
-six test-control flops). Five chains then hold about 817 flops (5.7% over) and
-six about 681 (11.9% under), so neither count meets the rule. It is met with
-five chains once the top has at most 4,055 chain flops, 29 fewer than now.
-The number of top chains (``TOP_CHAINS``) follows from the final count, and
-these lengths are replaced by those of the chain-and-phase description.
+chains are not left short. A slice chain holds 3,093 / 4, or 773 to 774
+flops, so a top chain must hold 735 to 811. The top has 4,309 flops on chains
+(4,315 in synthesis less the two phase counter flops and the four ``scan_en``
+retiming flops). Six chains then hold about 718 flops (7.1% under) and five
+about 862 (11.5% over), so ``TOP_CHAINS`` is 6, the closer of the two, and
+the rule is not met. Nothing is added to or removed from the top to reach a
+chain length. These lengths are replaced by those of the chain-and-phase
+description once the top is placed again.
 
 Timing budgets
 ==============

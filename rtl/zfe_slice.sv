@@ -32,7 +32,8 @@ module zfe_slice (
   // Chains are stitched after synthesis
   assign scan_out = 4'b0000;
 
-  // Input register
+  // Input register, the reset included
+  logic             in_reset;
   logic             in_valid;
   logic             in_last;
   logic             in_enable;
@@ -40,7 +41,11 @@ module zfe_slice (
   logic [2:0][15:0] in_pixel;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    in_reset <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
       in_valid  <= 1'b0;
       in_enable <= 1'b0;
     end else begin
@@ -76,7 +81,7 @@ module zfe_slice (
 
   zfe_slice_frame u_frame (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (in_reset),
     .in_valid          (in_valid),
     .in_last           (in_last),
     .in_enable         (in_enable),
@@ -109,7 +114,7 @@ module zfe_slice (
 
   zfe_slice_schedule u_schedule (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (in_reset),
     .read_request  (read_request),
     .read_word     (read_word),
     .write_request (write_request),
@@ -181,7 +186,7 @@ module zfe_slice (
   // Fused pixel and contrast beats
   zfe_slice_select u_select (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (in_reset),
     .valid      (focus_valid),
     .measure    (measure),
     .centre     (centre_pixel),
@@ -192,7 +197,7 @@ module zfe_slice (
 
   zfe_slice_accumulate u_accumulate (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (in_reset),
     .valid         (focus_valid),
     .measure       (measure),
     .beat_start    (beat_start),
@@ -204,7 +209,7 @@ module zfe_slice (
 
   zfe_slice_archive u_archive (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (in_reset),
     .scan_en       (scan_en),
     .arc_in_valid  (arc_in_valid),
     .arc_in_data   (arc_in_data),

@@ -20,9 +20,10 @@ module zfe_slice_archive (
     end
   end
 
+  // Data held through a reset as well, so the output keeps the last word that was shown valid
   zfe_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (arc_in_valid),
+    .enable    (arc_in_valid & ~rst),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );

@@ -3,7 +3,7 @@
 // same number of stages. In test, slice k and the top run on the shift phases given by the ring.
 module zfe_top #(
   parameter int NUM_SLICES = 8,
-  parameter int TOP_CHAINS = 4
+  parameter int TOP_CHAINS = 6
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -85,25 +85,48 @@ module zfe_top #(
     .clk_out     (clk_apb)
   );
 
-  // Resets
+  // Resets. The core reset reaches the top's own flops through RST_STAGES registers. Each slice
+  // gets its own copy of the first one and registers it once more at its boundary, so every core
+  // flop leaves reset in the same cycle.
+  logic rst_sync;
   logic rst;
   logic apb_rst;
 
-  zfe_top_reset #(
-    .STAGES (RST_STAGES)
-  ) u_core_reset (
+  zfe_top_reset u_core_reset (
     .clk   (clk_core),
     .rst_n (rst_n),
-    .rst   (rst)
+    .rst   (rst_sync)
   );
 
-  zfe_top_reset #(
-    .STAGES (0)
-  ) u_apb_reset (
+  zfe_top_delay #(
+    .WIDTH  (1),
+    .STAGES (RST_STAGES)
+  ) u_reset_delay (
+    .clk (clk_core),
+    .d   (rst_sync),
+    .q   (rst)
+  );
+
+  zfe_top_reset u_apb_reset (
     .clk   (clk_apb),
     .rst_n (apb_rst_n),
     .rst   (apb_rst)
   );
+
+  // The core side of both crossings is also held by the APB reset, synchronized into clk. With
+  // either reset alone a handshake toggle of the other side could stay unknown and circulate.
+  logic apb_rst_core;
+  logic cross_rst;
+
+  zfe_sync #(
+    .WIDTH (1)
+  ) u_apb_reset_core_sync (
+    .clk (clk_core),
+    .d   (apb_rst),
+    .q   (apb_rst_core)
+  );
+
+  assign cross_rst = rst | apb_rst_core;
 
   // Register file and crossings
   logic             reg_enable;
@@ -197,7 +220,7 @@ module zfe_top #(
     .reg_load_v        (reg_load_v),
     .transfer_start    (transfer_start),
     .clk               (clk_core),
-    .rst               (rst),
+    .rst               (cross_rst),
     .cfg_enable        (cfg_enable),
     .cfg_surface       (cfg_surface),
     .cfg_threshold     (cfg_threshold),
@@ -213,17 +236,17 @@ module zfe_top #(
     .load_v            (load_v)
   );
 
-  // Configuration broadcast to the slices
-  logic        slice_enable;
-  logic [18:0] slice_threshold;
+  // Configuration broadcast to the slices; the last stage is a copy in each slice's loop below
+  logic        broadcast_enable;
+  logic [18:0] broadcast_threshold;
 
   zfe_top_delay #(
     .WIDTH  (20),
-    .STAGES (CFG_STAGES)
+    .STAGES (CFG_STAGES - 1)
   ) u_config_delay (
     .clk (clk_core),
     .d   ({cfg_enable, cfg_threshold}),
-    .q   ({slice_enable, slice_threshold})
+    .q   ({broadcast_enable, broadcast_threshold})
   );
 
   // Slices, west to east, with their beat pipelines
@@ -246,6 +269,9 @@ module zfe_top #(
     localparam int PHASE = (k + PHASE_OFFSET) % 4;
 
     logic        slice_clk;
+    logic        slice_rst;
+    logic        slice_enable;
+    logic [18:0] slice_threshold;
     logic        con_valid;
     logic [15:0] con_data;
 
@@ -256,9 +282,19 @@ module zfe_top #(
       .clk_out     (slice_clk)
     );
 
+    // Own copy of the last configuration and reset stage, placed between the east end and the slice
+    zfe_top_delay #(
+      .WIDTH  (21),
+      .STAGES (1)
+    ) u_broadcast_copy (
+      .clk (clk_core),
+      .d   ({rst_sync, broadcast_enable, broadcast_threshold}),
+      .q   ({slice_rst, slice_enable, slice_threshold})
+    );
+
     zfe_slice u_slice (
       .clk           (slice_clk),
-      .rst           (rst),
+      .rst           (slice_rst),
       .scan_en       (group_scan_en[PHASE]),
       .scan_in       (scan_in[4*k+3:4*k]),
       .scan_out      (scan_out[4*k+3:4*k]),
@@ -512,7 +548,7 @@ module zfe_top #(
   zfe_top_status_cross u_status_cross (
     .scan_en           (group_scan_en[0]),
     .clk               (clk_core),
-    .rst               (rst),
+    .rst               (cross_rst),
     .live_total        (sum),
     .live_setpoint     (sp_z),
     .live_peak         (last_peak),

@@ -20,9 +20,10 @@ module zfe_top_archive (
     end
   end
 
+  // Data held through a reset as well, so the output keeps the last word that was shown valid
   zfe_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (in_valid),
+    .enable    (in_valid & ~rst),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );

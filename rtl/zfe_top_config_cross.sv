@@ -3,8 +3,10 @@
 // captures the bundle once the synchronized request differs from the last one it took and returns
 // that toggle as the acknowledge. A new transfer starts as soon as the acknowledge is back. A load
 // command is a toggle in the bundle; LOAD_Z and LOAD_V are taken straight from their registers,
-// which the register file holds still while a command is pending. The first capture after a core
-// reset adopts the toggle without loading.
+// which the register file holds still while a command is pending. After a core reset the core
+// adopts the toggle of each captured bundle without loading until one matches the register's
+// toggle, synchronized on its own, so a command written before the reset ended is cancelled even
+// when the bundle in flight then was held before it.
 module zfe_top_config_cross (
   // APB side
   input  logic        scan_en,
@@ -106,6 +108,7 @@ module zfe_top_config_cross (
 
   // Core side: capture
   logic request_sync;
+  logic load_toggle_sync;
   logic capture;
   logic primed;
   logic load_seen;
@@ -117,6 +120,14 @@ module zfe_top_config_cross (
     .clk (clk),
     .d   (request),
     .q   (request_sync)
+  );
+
+  zfe_sync #(
+    .WIDTH (1)
+  ) u_load_toggle_sync (
+    .clk (clk),
+    .d   (reg_load_toggle),
+    .q   (load_toggle_sync)
   );
 
   assign capture  = request_sync != acknowledge;
@@ -133,7 +144,7 @@ module zfe_top_config_cross (
       load_request <= load_new;
       if (capture) begin
         acknowledge <= request_sync;
-        primed      <= 1'b1;
+        primed      <= primed | (held_load_toggle == load_toggle_sync);
         load_seen   <= held_load_toggle;
         cfg_enable  <= held_enable;
       end

@@ -10,6 +10,9 @@ module zfe_top_delay #(
 
   logic [STAGES-1:0][WIDTH-1:0] stage;
 
+  // Kept, because the per-slice copies of a broadcast carry equal data and synthesis would
+  // otherwise merge them back into one register
+  (* keep *)
   always_ff @(posedge clk) begin
     stage[0] <= d;
     for (int i = 1; i < STAGES; i++) begin

@@ -77,7 +77,6 @@ module zfe_top_regs #(
   logic [6:0]  sticky;
   logic [2:0]  total_high;
   logic [31:0] read_value;
-  logic        mapped;
   logic        refused;
 
   assign word    = apb_paddr[7:2];
@@ -87,7 +86,6 @@ module zfe_top_regs #(
 
   // Read multiplexer
   always_comb begin
-    mapped     = aligned;
     read_value = 32'd0;
     case (word)
       ADDR_CTRL:         read_value = {30'd0, reg_surface, reg_enable};
@@ -114,7 +112,7 @@ module zfe_top_regs #(
       ADDR_Z1:           read_value = status_z[1];
       ADDR_V1:           read_value = status_v[1];
       ADDR_INFO:         read_value = 32'(NUM_SLICES);
-      default:           mapped = 1'b0;
+      default: ;
     endcase
   end
 
@@ -128,9 +126,11 @@ module zfe_top_regs #(
       apb_prdata  <= 32'd0;
     end else begin
       apb_pready <= 1'b1;
+      // The map decode stays in this register. As a separate combinational variable it was
+      // not re-evaluated on an address change in the bench (Verilator 5.046), so PSLVERR stuck at 0.
       if (setup) begin
-        apb_pslverr <= ~mapped | refused;
-        apb_prdata  <= mapped ? read_value : 32'd0;
+        apb_pslverr <= ~aligned | (word > ADDR_INFO) | refused;
+        apb_prdata  <= aligned ? read_value : 32'd0;
       end
     end
   end

@@ -18,7 +18,7 @@ localparam int APB_RESET_MIN = 4;
 localparam int FUSE_LATENCY = 9;
 
 // last pixel of a line in the input register to sp_valid, the same for every window
-localparam int SETPOINT_LATENCY = 45;
+localparam int SETPOINT_LATENCY = 52;
 localparam int SETPOINT_LATENCY_MAX = 64;
 
 localparam int MIN_BLANK = 8;
