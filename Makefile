@@ -11,7 +11,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/setup.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all ci bench early check check-ci pictures slice slice-place slice-views top top-place clean FORCE
+.PHONY: all ci slice-ci bench early check check-ci pictures slice slice-place slice-views top top-place clean FORCE
 
 all: slice-place slice-views top-place
 
@@ -28,7 +28,7 @@ endef
 # One openroad stage: level, script, log name, environment
 define run_stage
 	@echo "$(1): $(2) $(4)"
-	@LEVEL=$(1) $(4) /usr/bin/time -f "$(1) $(2) $(4): %e s, %M KB" -a -o $(BUILD)/times.log \
+	@LEVEL=$(1) $(4) /usr/bin/time -f "$(1) $(2) $(4): %e s, %M KB" -a -o $(BUILD)/$(1)/times.log \
 	  $(OPENROAD) flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/$(3).log; exit 1; }
 endef
@@ -107,6 +107,7 @@ $(S)/reports/placed.metrics: $(S)/stamp/report | $(S)/placed.odb
 	@cat $@
 
 # Abstract and timing models of the placed slice, one session per corner
+SLICE_VIEWS := $(S)/zfe_slice.lef $(S)/zfe_slice_SS.lib $(S)/zfe_slice_TT.lib $(S)/zfe_slice_FF.lib
 $(S)/stamp/views: $(S)/stamp/placed flow/slice_views.tcl FORCE
 	$(call content_stamp)
 $(S)/zfe_slice.lef: $(S)/stamp/views | $(S)/placed.odb
@@ -116,13 +117,12 @@ $(S)/zfe_slice_%.lib: $(S)/stamp/views | $(S)/placed.odb
 
 slice: $(S)/synth.v
 slice-place: $(S)/reports/placed.metrics
-slice-views: $(S)/zfe_slice.lef $(S)/zfe_slice_SS.lib $(S)/zfe_slice_FF.lib
+slice-views: $(SLICE_VIEWS)
 
 # Top, with the slice by its abstract and timing models
 T := $(BUILD)/zfe_top
 TOP_SDC := constraints/zfe_top.sdc
 TOP_FLOW := $(FLOW_COMMON) flow/zfe_top.tcl
-SLICE_VIEWS := $(S)/zfe_slice.lef $(S)/zfe_slice_SS.lib $(S)/zfe_slice_FF.lib
 
 $(T)/stamp/synth: $(RTL) flow/zfe_top.mk flow/top_canonicalize.tcl $(TOP_SDC) FORCE
 	$(call content_stamp,$(TOP_DONT_USE))
@@ -201,13 +201,17 @@ pictures: runs/zfe_slice_placed.png runs/zfe_top_placed.png
 # Continuous integration: the bench, the slice through global placement with its flow checks, the
 # floorplan and scan checks, and the early sign-off of both levels
 bench:
-	signoff run signoff/zfe_top.toml --only lock,design,bench
+	signoff run signoff/zfe_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 early: $(S)/stitched.odb $(T)/synth.v
-	signoff run signoff/zfe_slice.toml --early $(S)/stitched.odb
-	signoff run signoff/zfe_top.toml --early $(T)/synth.v
+	signoff run signoff/zfe_slice.toml --early $(S)/stitched.odb --out $(BUILD)/signoff/early_slice
+	signoff run signoff/zfe_top.toml --early $(T)/synth.v --out $(BUILD)/signoff/early_top
 
-ci: bench $(S)/reports/flow.checked check-ci early
+slice-ci: $(S)/reports/flow.checked
+
+# The test command: every step runs, and the last line counts the passes and failures
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/zfe_slice $(BUILD)/zfe_top

@@ -255,9 +255,22 @@ module zfe_top #(
   logic [NUM_SLICES-1:0]            beat_valid;
   logic [NUM_SLICES-1:0][15:0]      beat_data;
 
+  // The west archive register sits 1 mm from the reset synchronizer, so it gets its own copy of the
+  // reset stages, which the placer can spread along the row
+  logic west_rst;
+
+  zfe_top_delay #(
+    .WIDTH  (1),
+    .STAGES (RST_STAGES)
+  ) u_west_reset_delay (
+    .clk (clk_west),
+    .d   (rst_sync),
+    .q   (west_rst)
+  );
+
   zfe_top_archive u_archive_west (
     .clk       (clk_west),
-    .rst       (rst),
+    .rst       (west_rst),
     .scan_en   (group_scan_en[0]),
     .in_valid  (arc_in_valid),
     .in_data   (arc_in_data),

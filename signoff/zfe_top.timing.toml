@@ -129,8 +129,8 @@ reason = "the tester holds both resets steady in test; the synchronizer flops ar
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cross.request", "u_config_cross.acknowledge", "u_status_cross.request", "u_status_cross.acknowledge"]
-reason = "toggles of the configuration refresh (apb_clk to clk) and the status snapshot (clk to apb_clk) handshakes, each through a two-flop synchronizer"
+from = ["u_config_cross.request", "u_config_cross.acknowledge", "u_status_cross.request", "u_status_cross.acknowledge", "u_regs.reg_load_toggle", "u_apb_reset.u_sync.q"]
+reason = "toggles of the configuration refresh (apb_clk to clk) and the status snapshot (clk to apb_clk) handshakes, the load command toggle (apb_clk to clk), and the synchronized APB reset that also clears the core side of both handshakes, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
