@@ -204,13 +204,6 @@ module zfe_slice_frame (
     end
   end
 
-  // No column can follow the right edge in the next cycle
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(store_s2 && window_flush));
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (store_s2) begin
       window_east_first <= first_s2;

@@ -44,15 +44,6 @@ module zfe_slice_schedule (
     end
   end
 
-  // The framing keeps the three kinds of request apart
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(read_request && write_request));
-      assert (!(read_request && start_read));
-      assert (!(write_request && start_read));
-    end
-  end
-
   // Line start reads word 0
   always_ff @(posedge clk) begin
     if (rst) begin

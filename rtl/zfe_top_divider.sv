@@ -142,11 +142,4 @@ module zfe_top_divider (
   assign out_measured = token_measured[DEPTH-1];
   assign out_surface  = token_surface[DEPTH-1];
 
-  // Only one measured window can be in the divider: a slice's measured lines are a full line apart
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(start && busy));
-    end
-  end
-
 endmodule

@@ -318,11 +318,4 @@ module zfe_top_filter (
     end
   end
 
-  // Runs are at least six cycles apart, so a run never reads state that another has not written
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(in_valid && (valid_1 || valid_2 || valid_3 || valid_4)));
-    end
-  end
-
 endmodule

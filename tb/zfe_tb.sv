@@ -142,17 +142,12 @@ module zfe_tb;
       model_init();
       idle_ports();
 
-      // A two-state simulation starts test_mode at a random level, and the phase counter's
-      // asynchronous clear acts only on an edge there, so test_mode falls once during the
-      // power-up reset.
-      bus.test_mode = 1'b1;
-      #1;
-      bus.test_mode = 1'b0;
       fork
         model_loop();
         monitor_loop();
         archive_loop();
       join_none
+      clear_phase_counter();
       note($sformatf("test %s seed %0d", test_name, seed));
       case (test_name)
         "workload": test_workload();

@@ -160,6 +160,10 @@ endtask
 
 // Each trial issues a load and then ends a short line at a later cycle, so that over the
 // trials the core takes the load before, during and after the filter run of that line.
+// positions for the loads on updating runs; two of them are far off, so that the residual
+// reaches the high bits of the gain products
+int far_loads [8] = '{2000000, 2001000, 1500000000, 2003000, 2004000, -1200000000, 2006000, 2007000};
+
 task load_sweep();
   int trials = 0;
   int seen;
@@ -187,7 +191,7 @@ task load_sweep();
                  trials, loads_before_run, loads_later));
   check(loads_before_run > 0 && loads_later > 0, "load sweep did not cover both sides of the filter run");
 
-  // the same on measured windows that update
+  // the same on measured windows that update, including residuals near 2^31
   drive_line(next_image());
   drive_line(next_image());
   for (int k = 0; k < 4; k++) drive_line(next_image());
@@ -197,7 +201,7 @@ task load_sweep();
       drive_line(image);
       begin
         wait_clk(COLUMNS - 280 + 40 * k);
-        load_state(k % 2, 1'b1, 32'(2000000 + 1000 * k), k >= 4, 32'(k));
+        load_state(k % 2, 1'b1, far_loads[k], k >= 4, 32'(k));
       end
     join
     wait_load_taken();
@@ -743,11 +747,60 @@ task wait_phase0();
   #0.15;
 endtask
 
-task test_scan();
-  bit chains_seen = 1'b0;
+// Capture-mode clocking: four archive words through the phases. shift_ph0 rises on scan_clk
+// edges 1, 5, 9 after test entry. The west register is on phase 0, slices 0 to 3 on phases 0 to
+// 3 of the next period, slices 4 to 7 in the period after, and the east register on phase 0
+// after that: a word presented after edge 1 is captured at edge 5 and comes out at edge 17.
+task phase_archive_check(string when);
   logic [255:0] words [$];
   int received = 0;
-  int latency_periods = -1;
+  int first_edge = -1;
+  for (int k = 0; k < 48; k++) begin
+    @(posedge bus.scan_clk);
+    #0.05;
+    if (bus.arc_out_valid === 1'b1 && first_edge < 0) first_edge = bus.scan_edges;
+    if (bus.scan_edges % 4 == 1) begin
+      if (bus.arc_out_valid === 1'b1) begin
+        check(received < words.size() && bus.arc_out_data === words[received],
+              $sformatf("test mode %s: archive word %0d wrong or unexpected", when, received));
+        received++;
+      end
+      #0.1;
+      bus.arc_in_valid = (words.size() < 4);
+      bus.arc_in_data = random_word();
+      if (bus.arc_in_valid) words.push_back(bus.arc_in_data);
+    end
+  end
+  bus.arc_in_valid = 1'b0;
+  check(received == 4, $sformatf("test mode %s: %0d of 4 archive words came through the phases", when,
+                                 received));
+  check(first_edge == 17, $sformatf("test mode %s: first archive word out at scan_clk edge %0d, expected 17",
+                                    when, first_edge));
+endtask
+
+// The phase counter is cleared while test_mode is low. A few scan_clk edges make the clear act
+// in every model of it: a two-state simulation may start test_mode low with no edge to trigger
+// an asynchronous clear, and a model with synchronous resets clears only at a clock edge.
+task clear_phase_counter();
+  bus.test_mode = 1'b0;
+  bus.scan_run = 1'b1;
+  repeat (4) @(posedge bus.scan_clk);
+  @(negedge bus.scan_clk);
+  bus.scan_run = 1'b0;
+endtask
+
+// test_mode only changes with every clock stopped low
+task stop_clocks();
+  bus.scan_run = 1'b0;
+  @(negedge bus.clk);
+  bus.clk_run = 1'b0;
+  @(negedge bus.apb_clk);
+  bus.apb_run = 1'b0;
+  #2;
+endtask
+
+task test_scan();
+  bit chains_seen = 1'b0;
   image_t line_a;
   image_t line_b;
   image_t line_s;
@@ -761,39 +814,33 @@ task test_scan();
   drive_line(line_b);
   wait_clk(80);
 
-  // stop the functional clocks low and enter test mode
+  // enter test mode; the functional clocks run on in it and must not reach any flop
   monitors_on = 1'b0;
-  @(negedge bus.clk);
-  bus.clk_run = 1'b0;
-  @(negedge bus.apb_clk);
-  bus.apb_run = 1'b0;
-  #2;
+  stop_clocks();
   bus.test_mode = 1'b1;
   bus.scan_en = 1'b0;
   #2;
   bus.scan_edges = 0;
   bus.scan_run = 1'b1;
+  bus.clk_run = 1'b1;
+  bus.apb_run = 1'b1;
+  phase_archive_check("entry");
 
-  // capture-mode clocking: the archive bus through the four phases
-  for (int k = 0; k < 12; k++) begin
-    wait_phase0();
-    bus.arc_in_valid = (k < 4);
-    bus.arc_in_data = random_word();
-    if (k < 4) words.push_back(bus.arc_in_data);
-    #2.5;
-    if (bus.arc_out_valid === 1'b1) begin
-      if (latency_periods < 0) latency_periods = k;
-      check(received < words.size() && bus.arc_out_data === words[received],
-            $sformatf("test mode: archive word %0d wrong or unexpected", received));
-      received++;
-    end
-  end
-  bus.arc_in_valid = 1'b0;
-  check(received == 4, $sformatf("test mode: %0d of 4 archive words came through the phases", received));
-  // west register on phase 0, slices 0..3 on phases 0..3 in the next period, slices 4..7 in the
-  // one after, the east register on phase 0 after that
-  check(latency_periods == 4, $sformatf("test mode: archive words after %0d phase periods, expected 4",
-                                        latency_periods));
+  // leave test mode with the phase counter at 11: entering again must start it from 00
+  wait_scan_edge(2);
+  #0.25;
+  stop_clocks();
+  bus.test_mode = 1'b0;
+  #2;
+  clear_phase_counter();
+  #2;
+  bus.test_mode = 1'b1;
+  #2;
+  bus.scan_edges = 0;
+  bus.scan_run = 1'b1;
+  bus.clk_run = 1'b1;
+  bus.apb_run = 1'b1;
+  phase_archive_check("second entry");
 
   // shift with a full line presented: the SRAMs must not be written
   line_s = dark_image();
@@ -818,8 +865,7 @@ task test_scan();
   // back to functional mode, clocks stopped low
   wait_scan_edge(0);
   #0.25;
-  bus.scan_run = 1'b0;
-  #2;
+  stop_clocks();
   bus.test_mode = 1'b0;
   bus.scan_in = '0;
   #2;
