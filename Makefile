@@ -215,3 +215,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/zfe_slice $(BUILD)/zfe_top
+

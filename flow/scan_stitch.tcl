@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage global_place
 set block [ord::get_db_block]
 
-proc centre {inst} {
-  set box [$inst getBBox]
+proc centre {object} {
+  set box [$object getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
@@ -32,29 +32,44 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength $flops]
 
-# Each chain takes a strip of equal flop count across the edge that holds the scan ports. It runs
-# away from that edge along one half of its strip and back along the other, so both of its ends
-# lie near the ports.
-if {$scan_port_side eq "south"} {
-  set across 1
-  set along 2
-  set outward -increasing
-  set inward -decreasing
-} else {
-  set across 2
-  set along 1
-  set outward -decreasing
-  set inward -increasing
+# Chains by place, with both ends near the scan ports. With strips, each chain takes a strip of
+# equal flop count across the port edge, runs away from it along one half of the strip and comes
+# back along the other. With a fan, each chain takes a wedge of equal flop count seen from the
+# ports, runs out along one half of the wedge and comes back along the other; a long row with its
+# ports at one end needs that, since a strip across the row would leave one chain at the far end.
+set port_x 0.0
+set port_y 0.0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lassign [centre [$block findBTerm "scan_in\[[scan_port_bit $chain]\]"]] x y
+  set port_x [expr {$port_x + $x / $scan_chains}]
+  set port_y [expr {$port_y + $y / $scan_chains}]
 }
-set flops [lsort -real -index $across $flops]
+set inward [dict get {south {0 1} north {0 -1} west {1 0} east {-1 0}} $scan_port_side]
+lassign $inward inward_x inward_y
+
+set placed {}
+foreach entry $flops {
+  lassign $entry inst x y
+  set dx [expr {$x - $port_x}]
+  set dy [expr {$y - $port_y}]
+  set depth [expr {$dx * $inward_x + $dy * $inward_y}]
+  set side [expr {$dx * $inward_y - $dy * $inward_x}]
+  if {$scan_order eq "fan"} {
+    lappend placed [list $inst [expr {atan2($side, $depth)}] [expr {hypot($dx, $dy)}]]
+  } else {
+    lappend placed [list $inst $side $depth]
+  }
+}
+
+set placed [lsort -real -index 1 $placed]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
   set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-  set strip [lrange $flops $first $last]
-  set half [expr {[llength $strip] / 2}]
-  set out [lsort -real $outward -index $along [lrange $strip 0 [expr {$half - 1}]]]
-  set back [lsort -real $inward -index $along [lrange $strip $half end]]
+  set part [lrange $placed $first $last]
+  set half [expr {[llength $part] / 2}]
+  set out [lsort -real -increasing -index 2 [lrange $part 0 [expr {$half - 1}]]]
+  set back [lsort -real -decreasing -index 2 [lrange $part $half end]]
   set order {}
   foreach entry [concat $out $back] {
     lappend order [lindex $entry 0]

@@ -60,7 +60,8 @@ set scan_master_map {
   DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
-set scan_chains 4
+set scan_chains 6
+set scan_order fan
 set scan_port_side east
 set scan_enable_net {group_scan_en\[0\]}
 set scan_excluded {u_phase.*}
@@ -84,4 +85,4 @@ set repair_tns 20
 set fanout_tree_nets {{group_scan_en\[0\]}}
 set fanout_tree_limit 20
 set fanout_tree_buffer BUFx4f_ASAP7_75t_L
-set broadcast_min_blocks 4
+set row_span_share 0.25

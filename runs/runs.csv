@@ -10,3 +10,15 @@ slice_place_5,zfe_slice,placed,-6.3,-53.0,10.2,not routed,not run,2198.8,53.98,1
 top_place_1,zfe_top,placed,-1313.6,-1907719.9,38.1,not routed,not run,,,,top_place_1.rst
 top_place_2,zfe_top,placed,-291.1,-59963.7,12.0,not routed,not run,4687.8,,32482,top_place_2.rst
 top_place_3,zfe_top,placed,-316.4,-99060.2,10.6,not routed,not run,4612.1,,31844,top_place_2.rst
+top_place_4,zfe_top,placed,-82.4,-1091.9,11.7,not routed,not run,3153.1,,19565,top_place_4.rst
+top_place_5,zfe_top,placed,-108.3,-256.5,10.2,not routed,not run,3104.0,,19230,top_place_4.rst
+top_place_6,zfe_top,placed,-2.4,-2.4,9.6,not routed,not run,3095.4,,19180,top_place_4.rst
+top_place_7,zfe_top,placed,-58.5,-248.1,11.1,not routed,not run,3120.4,,19462,top_place_7.rst
+top_place_8,zfe_top,placed,-83.1,-155.0,8.6,not routed,not run,3124.5,,19479,top_place_7.rst
+slice_place_6,zfe_slice,placed,-1.2,-1.2,9.9,not routed,not run,2175.8,53.87,13512,
+top_place_9,zfe_top,placed,-255.3,-483.2,9.0,not routed,not run,3168.4,,19705,top_place_7.rst
+top_place_10,zfe_top,placed,-281.5,-536.8,11.1,not routed,not run,3169.6,,19714,top_place_10.rst
+top_place_11,zfe_top,placed,-307.4,-64482.4,10.9,not routed,not run,3191.3,,19779,top_place_10.rst
+top_place_12,zfe_top,placed,-57.5,-91.6,9.7,not routed,not run,3189.7,,19721,top_place_10.rst
+top_place_13,zfe_top,placed,-10.2,-25.8,9.5,not routed,not run,3187.8,,19705,top_place_10.rst
+top_place_14,zfe_top,placed,-12.4,-38.9,8.6,not routed,not run,3189.1,,19671,top_place_10.rst
