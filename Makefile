@@ -186,6 +186,8 @@ $(S)/reports/flow.checked: $(S)/stamp/ci | $(S)/stitched.odb
 check: $(S)/placed.odb $(T)/placed.odb
 	@LEVEL=zfe_slice STAGE=placed $(OPENROAD) flow/check_floorplan.tcl
 	@LEVEL=zfe_top STAGE=placed $(OPENROAD) flow/check_floorplan.tcl
+	@LEVEL=zfe_slice DB=$(S)/placed.odb $(OPENROAD) scripts/targets/vt_share.tcl
+	@LEVEL=zfe_top DB=$(T)/placed.odb $(OPENROAD) scripts/targets/vt_share.tcl
 
 check-ci: $(S)/stitched.odb
 	@LEVEL=zfe_slice STAGE=stitched $(OPENROAD) flow/check_floorplan.tcl

@@ -258,36 +258,36 @@ Size
 
    * - Level
      - Cells, estimate
-     - Cells, first synthesis
+     - Cells, synthesis
+     - Cells, placed
      - Flops
      - Cell ceiling
    * - ``zfe_slice``
      - 18,000
-     - 13,452 and 6 SRAMs
+     - 12,874 and 6 SRAMs
+     - 13,512 (run slice_place_6)
      - 3,093
      - 36,000
    * - ``zfe_top`` (own cells)
      - 14,000
-     - 29,701
-     - 4,315
+     - 18,069
+     - 19,671 (run top_place_14)
+     - 4,317
      - 28,000
 
 The slice's flops are mostly the line-buffer pack and capture registers, the
 windows, the focus pipelines and the 257 of the archive stage. The top's are
-mostly in the collector (808), the status crossing (638), the filter (467) and
-the two archive registers (257 each). The flop counts are those of the
-current RTL, which gained a focus stage and the slice's reset register after
-the first synthesis. The current top synthesizes with the flow's settings to
-18,298 cells and 4,315 flops, 168 of them in the per-slice copies of the
-configuration and reset stage.
+mostly in the collector's beat registers, the two clock crossings, the filter
+and the two archive registers (257 each), and 168 of them are the per-slice
+copies of the configuration and reset stage. Cell counts leave out tap and
+end cells, as sign-off counts them.
 
-``NUM_SLICES`` is set to bring the total nearest 160,000 placed cells. A
-slice places at 13,786 cells without tap and end cells (run slice_place_5),
-and the top's own logic at 32,482 (run top_place_2), so eight slices give
-142,770 and seven about 129,000. ``NUM_SLICES`` is therefore 8, and the
-planned size is corrected to about 143,000 placed cells before clock-tree and
-hold buffers. Nothing was added or removed to reach a size. The top's own
-logic came out at about twice its estimate and is above its cell ceiling.
+``NUM_SLICES`` is set to bring the total nearest 160,000 placed cells. With
+the placed counts above, eight slices give 8 x 13,512 + 19,671 = 127,767 and
+seven give 114,255. ``NUM_SLICES`` is therefore 8, and the planned size is
+corrected to about 128,000 placed cells before clock-tree and hold buffers.
+Nothing was added or removed to reach a size. The slice came out below its
+estimate and the top above it, both within their ceilings.
 
 Clocking
 ========
@@ -655,16 +655,17 @@ for the repeaters and pipeline registers it holds.
      - 10.9 um
    * - East end region (shared logic, east archive register, APB,
        setpoint) and core margin
-     - 43.4 um
+     - 37.0 um
    * - Die width
-     - 1,056.7 um
+     - 1,050.2 um
    * - South band and core margin, slice, north band and core margin
      - 12.3 + 177.1 + 13.6 = 203.0 um
 
-The east region is sized for the top's 3,927 um2 of synthesized cells, 299 um2
-more for the scan flops and room for placement buffers, about 4,650 um2 in
-all, which fills about 55% of a 42.5 um wide region over the core height.
-These figures are those of the top's placement run top_place_2. The top's ports are placed by the slice they serve, as
+The east region holds the shared logic, about 3,190 um2 of placed cells
+(run top_place_14), at about 55% density over the core height. The north
+band also takes some of the collector's beat registers, which placement puts
+on the way from each slice's contrast pins to the east end. These figures are
+those of run top_place_14. The top's ports are placed by the slice they serve, as
 listed in the integration notes, and the shared ports are at the east end.
 Signals route up to M7. Power comes from bumps at 50 um pitch onto M9 straps,
 with M8 straps every 12.5 um and M7 straps every 10.8 um over the slices,

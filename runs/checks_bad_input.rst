@@ -63,3 +63,15 @@ An illegal macro was injected too: the plane 1 south SRAM of the stitched slice 
 
 The kit's manufacturing grid is one database unit, so the off-grid test cannot fail on ASAP7, and
 the branch for a macro outside the core was not injected.
+
+SLVT share
+----------
+
+``scripts/targets/vt_share.tcl`` counts the placed standard cells of one level whose master ends in
+``_SL`` and fails above the specification's 35%. On the placed slice of run slice_place_6 it
+passes at 8.4% (1,130 of 13,512 cells) and on the top of run top_place_14 at 7.7% (1,512 of
+19,671). Given a limit of 5% on the same slice it fails, and given a database that does not exist
+it fails too::
+
+    vt share zfe_slice: FAIL, 1130 of 13512 cells SLVT (8.4%, limit 5.0%)
+    vt share zfe_slice: FAIL (no database build/nothing.odb)

@@ -17,13 +17,53 @@ integration.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed; clock trees, routing, GDS and the
-sign-off run are the next pass. STATUS_PLACEHOLDER
+The design is **not signed off**. At this stage the RTL, the reference model, the testbench and the constraints of
+every mode are complete, and both levels are placed within the placed-timing target. The
+commit that the figures below come from is 67594c9 (RTL of 7e6fbbb).
+
+Closed at this stage:
+- the bench passes all ten runs on the RTL through `signoff run --only lock,design,bench`,
+  and the mutants of both levels are caught within the bars (`--only mutants`);
+- the reference model's own checks, the four-state simulation after reset, the slice flow
+  through global placement with its checks, the floorplan and scan check, and
+  `signoff run --early` on both levels pass in CI (`make ci`, 8.6 minutes from a clean clone);
+- the slice shift simulation (`scripts/scan/shift_sim.py slice`) passes on the placed slice
+  of run slice_place_6; the top's passed on a placed top of the RTL before commit 50f73a1 and
+  has not been rerun since (it takes about 40 minutes).
+
+Open (each with its figure, also in `signoff/pending` for the project's own checks):
+- the top's scan chains are 7.1% shorter than the slice chains (limit 5%), and phase 0
+  carries 36.1% of the flops (about a third asked), both from `doc/scan_chains.txt`;
+- the design places 127,767 cells with eight slices against the planned 160,000; the
+  specification records the corrected size;
+- clock trees, hold repair, routing, GDS, IR drop and the full `signoff run` have not been run;
+  skew, hold-buffer area and IR figures therefore do not exist yet;
+- coverage is not yet part of CI (it joins at RTL freeze); one slice mutant in the archive
+  stage's data enable cannot be seen at the top's ports and survives.
 
 ## Targets
 
 Timing figures are at SS (0.63 V, 100 C) with 5% derates, 3% setup uncertainty and ideal clocks on
-placement parasitics, so they are estimates; the SRAM has only a typical view. TARGETS_PLACEHOLDER
+placement parasitics, so they are estimates; the SRAM has only a typical view. | target | specification | measured | run |
+|---|---|---|---|
+| core clock, placed WNS at SS, slice | -45 ps at placement, 0 at sign-off | -1.2 ps | slice_place_6 |
+| core clock, placed WNS at SS, top | -45 ps at placement, 0 at sign-off | -12.4 ps | top_place_14 |
+| setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload`, CI `build/signoff/ci_bench` |
+| fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
+| setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
+| slice utilization | 54% | 53.87% | slice_place_6 |
+| slice outline, height to width | 1.5 | 172.8 / 114.912 = 1.504 | slice_place_6 |
+| SLVT share of cells | at most 35% | 8.4% slice, 7.7% top | `scripts/targets/vt_share.tcl` on slice_place_6, top_place_14 |
+| placed cells, eight slices and top | about 160,000 | 127,767 | slice_place_6, top_place_14 |
+| chain length, top against slice phase-0 chains | within 5% | -7.1% | `doc/scan_chains.txt` |
+| flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
+| clock skew | 100 ps | not run | |
+| hold buffers | under 8% of cell area | not run | |
+| static IR drop at 1.25 x peak | 1% slice, 2% top | not run | |
+| sign-off | SIGNOFF PASS at every level and mode | not run | |
+
+Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
+`runs/`.
 
 ## Building and testing
 
