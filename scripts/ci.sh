@@ -24,8 +24,8 @@ step() {
 }
 
 # Function: bench on RTL, then mutants of both levels
-step "signoff lock, design, bench (zfe_top)" \
-    signoff run signoff/zfe_top.toml --only lock,design,bench --out build/signoff/ci_bench
+step "signoff lock, design, bench, coverage (zfe_top)" \
+    signoff run signoff/zfe_top.toml --only lock,design,bench,coverage --out build/signoff/ci_bench
 step "signoff mutants (zfe_top)" \
     signoff run signoff/zfe_top.toml --only mutants -j "$JOBS" --out build/signoff/ci_mutants_top
 step "signoff mutants (zfe_slice)" \

@@ -23,10 +23,11 @@ commit that the figures below come from is 67594c9 (RTL of 7e6fbbb).
 
 Closed at this stage:
 - the bench passes all ten runs on the RTL through `signoff run --only lock,design,bench`,
-  and the mutants of both levels are caught within the bars (`--only mutants`);
+  its runs cover 100% of the RTL's lines and branches (`--only coverage`), and the mutants of
+  both levels are caught within the bars (`--only mutants`);
 - the reference model's own checks, the four-state simulation after reset, the slice flow
   through global placement with its checks, the floorplan and scan check, and
-  `signoff run --early` on both levels pass in CI (`make ci`, 8.6 minutes from a clean clone);
+  `signoff run --early` on both levels pass in CI (`make ci`, 6.5 minutes from a clean clone);
 - the slice shift simulation (`scripts/scan/shift_sim.py slice`) passes on the placed slice
   of run slice_place_6; the top's passed on a placed top of the RTL before commit 50f73a1 and
   has not been rerun since (it takes about 40 minutes).
@@ -38,8 +39,10 @@ Open (each with its figure, also in `signoff/pending` for the project's own chec
   specification records the corrected size;
 - clock trees, hold repair, routing, GDS, IR drop and the full `signoff run` have not been run;
   skew, hold-buffer area and IR figures therefore do not exist yet;
-- coverage is not yet part of CI (it joins at RTL freeze); one slice mutant in the archive
-  stage's data enable cannot be seen at the top's ports and survives.
+- three mutants survive within the bars: a deep carry bit of the filter's carry-save
+  multiplier that no bench run reaches, the SRAM chip enable of one RAM ungated by `scan_en`
+  (reads in shift change nothing at the ports), and the slice archive stage's data enable
+  (not visible at the top's ports, where the east register is gated by slice 7's valid).
 
 ## Targets
 
@@ -73,7 +76,7 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench on RTL, mutants, model checks, the slice flow through global placement with its checks, the floorplan and scan check, `signoff run --early` on both levels |
+| `make ci` | the test command: bench and coverage on RTL, mutants, model checks, the slice flow through global placement with its checks, the floorplan and scan check, `signoff run --early` on both levels |
 | `make slice-place`, `make top-place` | each level through synthesis and the own placement stages |
 | `make slice-views` | the slice abstract and timing models for the top |
 | `make pictures` | layout pictures under `runs/` |
