@@ -2,9 +2,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had taken no part in
-it and who worked from the requirements and the plan alone. They worked
-concrete cases through it (ordinary operation, limits, errors and mode
+The plan was reviewed before design work against the requirements and the
+plan alone. The review worked concrete cases through it (ordinary operation, limits, errors and mode
 changes, and the budgets) and reported only faults they could show with a
 failing case. R1 to R16 come from that review. R17 to R20 come from a second
 reading of the same plan and were checked against the specification as it
@@ -139,14 +138,15 @@ current RTL.
      - minor
      - Slice k on phase ``(k + 8 - NUM_SLICES) mod 4``.
      - phase shares of the chain-and-phase description
-     - not yet run
+     - with eight slices the offset is 0; phase 0 carries 36.1% because of
+       the top's 4,311 chain flops, open (runs slice_place_6, top_place_14)
    * - R14
      - Sized on synthesis area, the slice came out at 55% after placement,
        because taps, hold, tree and port buffers add about 210 um2.
      - minor
      - Size the core on placed area.
      - utilization script at placement
-     - 53.98% in run slice_place_5
+     - 53.87% in run slice_place_6
    * - R15
      - The sign-off IR limits are the shares divided by 1.25, which holds
        only if the workload window is the peak. A workload at 93% of peak
@@ -163,7 +163,8 @@ current RTL.
      - Derive the slice port delays from the corrected windows less the
        top's measured buffer and band delay.
      - timing at both levels, flat timing script
-     - not yet run
+     - placed timing within target at both levels (slice_place_6,
+       top_place_14), flat timing not yet run
    * - R17
      - Far from focus on the convex tail (C0 = 900, C1 = 500, C2 = 400) the
        denominator is +300 and d = +0.83. Clamping by the sign of d drives
