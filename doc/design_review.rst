@@ -70,7 +70,8 @@ current RTL.
      - Group 0 uses the first phase 0 register, and groups 1 to 3 retime its
        output.
      - scan shift simulation (capture cycle of every phase)
-     - passes on the placed slice, the top's phases not yet run
+     - passes on the placed slice (slice_place_6) and the placed top with its
+       four phases (top_place_14)
    * - R6
      - Slice 0's beats cross about 950 um and needed a pipeline stage that
        slice 7's did not, so slice 0 was a cycle late on every line and the

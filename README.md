@@ -28,9 +28,9 @@ Closed at this stage:
 - the reference model's own checks, the four-state simulation after reset, the slice flow
   through global placement with its checks, the floorplan and scan check, and
   `signoff run --early` on both levels pass in CI (`make ci`, 6.5 minutes from a clean clone);
-- the slice shift simulation (`scripts/scan/shift_sim.py slice`) passes on the placed slice
-  of run slice_place_6; the top's passed on a placed top of the RTL before commit 50f73a1 and
-  has not been rerun since (it takes about 40 minutes).
+- the shift simulations (`scripts/scan/shift_sim.py slice` and `top`) flush every chain and
+  check each phase group's capture cycle; they pass on the placed slice of run slice_place_6
+  (4 chains, 3,093 flops) and on the placed top of run top_place_14 (38 chains, 29,055 flops).
 
 Open (each with its figure, also in `signoff/pending` for the project's own checks):
 - the top's scan chains are 7.1% shorter than the slice chains (limit 5%), and phase 0
