@@ -218,3 +218,29 @@ ci:
 clean:
 	rm -rf $(BUILD)/zfe_slice $(BUILD)/zfe_top
 
+# Slice after placement: clock tree and repair at both corners, routing, fill and the GDS
+$(S)/stamp/cts: $(S)/stamp/placed flow/slice_cts.tcl FORCE
+	$(call content_stamp)
+$(S)/cts.odb: $(S)/stamp/cts | $(S)/placed.odb
+	@mkdir -p $(S)/reports
+	$(call run_stage,zfe_slice,slice_cts,cts)
+
+$(S)/stamp/route: $(S)/stamp/cts flow/slice_route.tcl FORCE
+	$(call content_stamp)
+$(S)/routed.odb: $(S)/stamp/route | $(S)/cts.odb
+	$(call run_stage,zfe_slice,slice_route,route)
+
+$(S)/stamp/final: $(S)/stamp/route flow/slice_finish.tcl FORCE
+	$(call content_stamp)
+$(S)/final.odb $(S)/final.gds &: $(S)/stamp/final | $(S)/routed.odb
+	$(call run_stage,zfe_slice,slice_finish,final)
+
+runs/zfe_slice_routed.png: $(S)/final.odb flow/picture.tcl flow/picture.py
+	@LEVEL=zfe_slice STAGE=final PICTURE=$(PROJECT_ROOT)/$@ WIDTH=600 HEIGHT=900 \
+	  $(OPENROAD) flow/picture.tcl > $(S)/picture_final.log 2>&1 \
+	  || { tail -20 $(S)/picture_final.log; exit 1; }
+
+.PHONY: slice-cts slice-route slice-final
+slice-cts: $(S)/cts.odb
+slice-route: $(S)/routed.odb
+slice-final: $(S)/final.odb $(S)/final.gds

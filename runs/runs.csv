@@ -22,3 +22,8 @@ top_place_11,zfe_top,placed,-307.4,-64482.4,10.9,not routed,not run,3191.3,,1977
 top_place_12,zfe_top,placed,-57.5,-91.6,9.7,not routed,not run,3189.7,,19721,top_place_10.rst
 top_place_13,zfe_top,placed,-10.2,-25.8,9.5,not routed,not run,3187.8,,19705,top_place_10.rst
 top_place_14,zfe_top,placed,-12.4,-38.9,8.6,not routed,not run,3189.1,,19671,top_place_10.rst
+slice_route_1,zfe_slice,routed (sign-off),-3.5,-9.8,5.1,0,0,2433.1,55.16,16000,slice_route_1.rst
+slice_route_2,zfe_slice,routed (sign-off),28.1,0.0,-7.4,0,0,2401.9,55.00,15340,slice_route_2.rst
+slice_route_3,zfe_slice,routed (sign-off),26.3,0.0,-2.6,0,0,2410.5,55.05,15457,slice_route_2.rst
+slice_route_4,zfe_slice,routed (sign-off),29.4,0.0,8.8,0,0,2569.0,55.85,17631,slice_route_2.rst
+slice_route_5,zfe_slice,routed (sign-off),25.3,0.0,5.1,0,0,2431.9,55.16,15751,slice_route_2.rst
