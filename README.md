@@ -19,7 +19,8 @@ integration.
 
 The design is **not signed off**. At this stage the RTL, the reference model, the testbench and the constraints of
 every mode are complete, and both levels are placed within the placed-timing target. The
-commit that the figures below come from is 67594c9 (RTL of 7e6fbbb).
+commit that the placed figures below come from is 67594c9 (RTL of 7e6fbbb), and the routed
+slice's is a15e3fc.
 
 Closed at this stage:
 - the bench passes all ten runs on the RTL through `signoff run --only lock,design,bench`,
@@ -37,8 +38,11 @@ Open (each with its figure, also in `signoff/pending` for the project's own chec
   carries 36.1% of the flops (about a third asked), both from `doc/scan_chains.txt`;
 - the design places 127,767 cells with eight slices against the planned 160,000; the
   specification records the corrected size;
-- clock trees, hold repair, routing, GDS, IR drop and the full `signoff run` have not been run;
-  skew, hold-buffer area and IR figures therefore do not exist yet;
+- the slice is routed (`make slice-final`, run slice_route_5) and passes sign-off's placement,
+  macros, grid, routing, slack, clocks and electrical checks; DRC, LVS, power, IR and the other
+  checks have not been run on it, and its routed utilization is 55.2% against 54%;
+- the top has no clock tree, routing or GDS yet, and the slice views that the top uses still
+  come from the placed slice; no full `signoff run` has been made at either level;
 - three mutants survive within the bars: a deep carry bit of the filter's carry-save
   multiplier that no bench run reaches, the SRAM chip enable of one RAM ungated by `scan_en`
   (reads in shift change nothing at the ports), and the slice archive stage's data enable
@@ -47,7 +51,11 @@ Open (each with its figure, also in `signoff/pending` for the project's own chec
 ## Targets
 
 Timing figures are at SS (0.63 V, 100 C) with 5% derates, 3% setup uncertainty and ideal clocks on
-placement parasitics, so they are estimates; the SRAM has only a typical view. | target | specification | measured | run |
+placement parasitics for the placed runs, so those are estimates. The routed slice was timed by
+sign-off with extracted parasitics at SS, TT and FF. The SRAM has only a typical view, so every
+figure that rests on it is an estimate.
+
+| target | specification | measured | run |
 |---|---|---|---|
 | core clock, placed WNS at SS, slice | -45 ps at placement, 0 at sign-off | -1.2 ps | slice_place_6 |
 | core clock, placed WNS at SS, top | -45 ps at placement, 0 at sign-off | -12.4 ps | top_place_14 |
@@ -60,8 +68,10 @@ placement parasitics, so they are estimates; the SRAM has only a typical view. |
 | placed cells, eight slices and top | about 160,000 | 127,767 | slice_place_6, top_place_14 |
 | chain length, top against slice phase-0 chains | within 5% | -7.1% | `doc/scan_chains.txt` |
 | flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
-| clock skew | 100 ps | not run | |
-| hold buffers | under 8% of cell area | not run | |
+| slice after routing, worst setup / hold over modes and corners | 0 / 0 | +25.3 ps / +5.1 ps | slice_route_5, sign-off `slack` |
+| clock skew, slice | 100 ps | 55.7 ps (SRAM pins apart: 21 to 42 ps early at FF) | slice_route_5, sign-off `clocks` |
+| clock skew through the hierarchy and per shift phase | 100 ps | not run | |
+| hold buffers, slice | under 8% of cell area | 5.0% | slice_route_5 |
 | static IR drop at 1.25 x peak | 1% slice, 2% top | not run | |
 | sign-off | SIGNOFF PASS at every level and mode | not run | |
 
