@@ -2,10 +2,12 @@ Runs
 ====
 
 ``runs.csv`` lists every run that reached a stage worth recording, one line each. Timing figures
-are at the slow corner (SS, 0.63 V, 100 C) with 5 % derates and ideal clocks, on placement
-parasitics. ``cell_area_um2`` and ``placed_cells`` leave out taps and end caps, as sign-off counts
-them; ``utilization_pct`` counts cells, taps and macros over the core. No run has been routed
-yet, so overflow and DRC are not run. The top's figures rest on the slice's abstract and timing
+of placed runs are at the slow corner (SS, 0.63 V, 100 C) with 5 % derates and ideal clocks, on
+placement parasitics. Routed runs (``slice_route_*``) give sign-off's worst setup and hold over
+every mode and corner with extracted parasitics, its router violations as the DRC count and the
+global router's overflow. ``cell_area_um2`` and ``placed_cells`` leave out taps and end caps, as
+sign-off counts them; ``utilization_pct`` counts cells, taps and macros over the core. The top
+has not been routed. The top's figures rest on the slice's abstract and timing
 model written from its placed database, and the SRAM has only a typical view, so all figures here
 are estimates. The ``.rst`` files record the runs that decided something.
 
@@ -16,3 +18,5 @@ dark blue, other logic blue, buffers teal, supply straps pale (M5 green, M6 yell
   facing west, the logic of planes 0 and 1 between the first two columns and the rest between
   the last two.
 * ``zfe_top_placed.png``: the top, eight slices in a row, the shared logic at the east end.
+* ``zfe_slice_routed.png``: the routed slice of run slice_route_5. The picture script draws the
+  fill cells like logic, so the rows between the SRAM columns show almost solid.

@@ -28,7 +28,7 @@ Closed at this stage:
   both levels are caught within the bars (`--only mutants`);
 - the reference model's own checks, the four-state simulation after reset, the slice flow
   through global placement with its checks, the floorplan and scan check, and
-  `signoff run --early` on both levels pass in CI (`make ci`, 6.5 minutes from a clean clone);
+  `signoff run --early` on both levels pass in CI (`make ci`, 8.7 minutes from a clean clone);
 - the shift simulations (`scripts/scan/shift_sim.py slice` and `top`) flush every chain and
   check each phase group's capture cycle; they pass on the placed slice of run slice_place_6
   (4 chains, 3,093 flops) and on the placed top of run top_place_14 (38 chains, 29,055 flops).
