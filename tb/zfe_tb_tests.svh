@@ -806,6 +806,29 @@ task test_scan();
   image_t line_s;
   image_t line_c;
 
+  // The scan_en retiming flops have no reset and hold their power-up state until a shift cycle
+  // samples scan_en, so a first shift cycle with scan_en low arms all four groups before the
+  // capture checks (the specification leaves shift cycle 0 open after power-up).
+  monitors_on = 1'b0;
+  stop_clocks();
+  bus.test_mode = 1'b1;
+  bus.scan_en = 1'b0;
+  #2;
+  bus.scan_run = 1'b1;
+  repeat (4) @(posedge bus.scan_clk);
+  @(negedge bus.scan_clk);
+  bus.scan_run = 1'b0;
+  #2;
+  bus.test_mode = 1'b0;
+  #2;
+  clear_phase_counter();
+  bus.rst_n = 1'b0;
+  bus.apb_rst_n = 1'b0;
+  bus.clk_run = 1'b1;
+  bus.apb_run = 1'b1;
+  repeat (20) @(negedge bus.clk);
+  monitors_resume();
+
   // two lines into the line buffers
   bring_up(32768, 16384);
   line_a = next_image();
