@@ -1,4 +1,4 @@
-# Picture of a placed level: instance boxes by kind, supply straps and pins, drawn by klayout
+# Picture of a level: instance boxes by kind, supply straps and pins, drawn by klayout
 source [file join [file dirname [info script]] setup.tcl]
 
 set stage $::env(STAGE)
@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {[string match TAPCELL* $name]} {
+  } elseif {[string match TAPCELL* $name] || [$master isFiller]} {
     set kind tap
   } elseif {[$master isSequential]} {
     set kind flop

@@ -52,6 +52,22 @@ foreach corner {SS FF} {
 }
 metric setup_tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 
+# Mean clock insertion at the registers, which the top's own tree is balanced to
+set early_sum 0.0
+set late_sum 0.0
+set registers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    set pin [get_pins [$inst getName]/CLK]
+    set early_sum [expr {$early_sum + [get_property $pin arrival_min_rise]}]
+    set late_sum [expr {$late_sum + [get_property $pin arrival_max_rise]}]
+    incr registers
+  }
+}
+metric register_latency_FF_ps [format %.1f [expr {$early_sum / $registers}]]
+metric register_latency_SS_ps [format %.1f [expr {$late_sum / $registers}]]
+
 set cells 0
 set cell_area 0.0
 set block [ord::get_db_block]

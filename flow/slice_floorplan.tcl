@@ -25,12 +25,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-set placed_area [expr {($cell_area + $swap_growth) * (1.0 + $placement_growth)}]
+set placed_area [expr {($cell_area + $swap_growth) * (1.0 + $routed_growth)}]
 set core_area [expr {($placed_area + $macro_area) / $utilization}]
 # The height takes the coarse step, and the width then makes up the area
 set core_height [snap_nearest [expr {sqrt($core_area * $aspect_ratio)}] $outline_step_y]
 set core_width [snap_nearest [expr {$core_area / $core_height}] $outline_step_x]
-puts [format "Netlist cells %.1f um2, scan growth %.1f um2, placed estimate %.1f um2, SRAMs %.1f um2" \
+puts [format "Netlist cells %.1f um2, scan growth %.1f um2, routed estimate %.1f um2, SRAMs %.1f um2" \
   $cell_area $swap_growth $placed_area $macro_area]
 puts [format "Core %.3f x %.3f um (%.1f um2), utilization %.1f %%" $core_width $core_height \
   [expr {$core_width * $core_height}] [expr {100.0 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]

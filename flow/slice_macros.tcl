@@ -68,6 +68,39 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+# Rails that end at an SRAM halo are fed from one side only, and the tree buffers that tap the SRAM
+# clocks sit right there: a strap pair just inside each such row end keeps their drop local.
+set pair_width [expr {2 * 0.12 + 0.072}]
+set regular_starts {}
+for {set x [expr {$core_x0 + 0.3}]} {$x < $core_x1} {set x [expr {$x + $strap_pitch}]} {
+  lappend regular_starts $x
+}
+dict for {name edges} $regions {
+  lassign $edges region_x0 region_x1
+  set row_x0 [expr {$region_x0 + $sram_halo}]
+  set row_x1 [expr {$region_x1 - $sram_halo}]
+  set west_gap 1e9
+  set east_gap 1e9
+  foreach x $regular_starts {
+    if {$x >= $row_x0} {
+      set west_gap [expr {min($west_gap, $x - $row_x0)}]
+    }
+    if {$x + $pair_width <= $row_x1} {
+      set east_gap [expr {min($east_gap, $row_x1 - $x - $pair_width)}]
+    }
+  }
+  set starts {}
+  if {$west_gap > 1.0} {
+    lappend starts [expr {$row_x0 + 0.2}]
+  }
+  if {$east_gap > 1.0} {
+    lappend starts [expr {$row_x1 - 0.2 - $pair_width}]
+  }
+  foreach start $starts {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+      -offset [format %.3f [expr {$start - $core_x0}]] -number_of_straps 1
+  }
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

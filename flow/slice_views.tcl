@@ -1,10 +1,10 @@
-# Abstract and timing model of the placed slice for the top
+# Abstract and timing models of the routed slice for the top
 source [file join [file dirname [info script]] setup.tcl]
 
 set view $::env(VIEW)
 
 if {$view eq "lef"} {
-  load_stage placed
+  load_stage final
   write_abstract_lef -bloat_occupied_layers $build_dir/zfe_slice.lef
   exit
 }
@@ -12,10 +12,11 @@ if {$view eq "lef"} {
 # One corner per session. The model is written from the constraints without set_driving_cell,
 # since write_timing_model would count the port driver into every arc.
 set corner $::env(CORNER)
-load_stage placed $corner
+load_stage final $corner
+read_spef $build_dir/final.spef
 
 set source [open $sdc_file]
-set views_sdc $build_dir/views.sdc
+set views_sdc $build_dir/views_$corner.sdc
 set target [open $views_sdc w]
 while {[gets $source line] >= 0} {
   if {![regexp {^\s*set_driving_cell} $line]} {
@@ -24,7 +25,8 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $views_sdc
+set_propagated_clock [all_clocks]
 
-estimate_parasitics -placement
 write_timing_model -library_name zfe_slice_$corner -cell_name zfe_slice $build_dir/zfe_slice_$corner.lib

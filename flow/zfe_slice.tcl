@@ -14,8 +14,9 @@ set sdc_file $project_root/constraints/zfe_slice.sdc
 # Floorplan
 set utilization 0.54
 set aspect_ratio 1.5
-# Placed standard-cell area over the scan-swapped netlist area, from the last placement
-set placement_growth 0.10
+# Routed standard-cell area (taps, tree, hold and port buffers) over the scan-swapped netlist
+# area: 2,534 um2 over 2,080 um2 in run slice_route_5
+set routed_growth 0.22
 set core_margin_x 0.864
 set core_margin_y 2.16
 # Outline steps keep the SRAM pins on M4/M5 tracks and the rows on the M2 pattern

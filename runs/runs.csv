@@ -27,3 +27,4 @@ slice_route_2,zfe_slice,routed (sign-off),28.1,0.0,-7.4,0,0,2401.9,55.00,15340,s
 slice_route_3,zfe_slice,routed (sign-off),26.3,0.0,-2.6,0,0,2410.5,55.05,15457,slice_route_2.rst
 slice_route_4,zfe_slice,routed (sign-off),29.4,0.0,8.8,0,0,2569.0,55.85,17631,slice_route_2.rst
 slice_route_5,zfe_slice,routed (sign-off),25.3,0.0,5.1,0,0,2431.9,55.16,15751,slice_route_2.rst
+slice_route_6,zfe_slice,routed (sign-off),26.3,0.0,4.9,0,0,2412.7,53.78,15500,slice_route_6.rst
