@@ -106,13 +106,13 @@ $(S)/reports/placed.metrics: $(S)/stamp/report | $(S)/placed.odb
 	$(call run_stage,zfe_slice,report_timing,reports/placed,STAGE=placed)
 	@cat $@
 
-# Abstract and timing models of the placed slice, one session per corner
+# Abstract and timing models of the routed slice, one session per corner
 SLICE_VIEWS := $(S)/zfe_slice.lef $(S)/zfe_slice_SS.lib $(S)/zfe_slice_TT.lib $(S)/zfe_slice_FF.lib
-$(S)/stamp/views: $(S)/stamp/placed flow/slice_views.tcl FORCE
+$(S)/stamp/views: $(S)/stamp/final flow/slice_views.tcl FORCE
 	$(call content_stamp)
-$(S)/zfe_slice.lef: $(S)/stamp/views | $(S)/placed.odb
+$(S)/zfe_slice.lef: $(S)/stamp/views | $(S)/final.odb
 	$(call run_stage,zfe_slice,slice_views,views_lef,VIEW=lef)
-$(S)/zfe_slice_%.lib: $(S)/stamp/views | $(S)/placed.odb
+$(S)/zfe_slice_%.lib: $(S)/stamp/views | $(S)/final.odb
 	$(call run_stage,zfe_slice,slice_views,views_$*,VIEW=lib CORNER=$*)
 
 slice: $(S)/synth.v
@@ -244,3 +244,46 @@ runs/zfe_slice_routed.png: $(S)/final.odb flow/picture.tcl flow/picture.py
 slice-cts: $(S)/cts.odb
 slice-route: $(S)/routed.odb
 slice-final: $(S)/final.odb $(S)/final.gds
+
+# Top after placement: trees, their balance to the slices, repair at both corners, routing, fill
+# and the GDS with the slices
+$(T)/stamp/tree: $(T)/stamp/placed flow/top_cts.tcl FORCE
+	$(call content_stamp)
+$(T)/tree.odb: $(T)/stamp/tree | $(T)/placed.odb
+	$(call run_stage,zfe_top,top_cts,tree)
+
+$(T)/stamp/balanced: $(T)/stamp/tree $(S)/reports/final.metrics flow/top_balance.tcl FORCE
+	$(call content_stamp)
+$(T)/balanced.odb: $(T)/stamp/balanced | $(T)/tree.odb
+	$(call run_stage,zfe_top,top_balance,balance)
+
+$(T)/stamp/cts: $(T)/stamp/balanced flow/top_repair.tcl FORCE
+	$(call content_stamp)
+$(T)/cts.odb: $(T)/stamp/cts | $(T)/balanced.odb
+	@mkdir -p $(T)/reports
+	$(call run_stage,zfe_top,top_repair,cts)
+
+$(T)/stamp/route: $(T)/stamp/cts flow/top_route.tcl FORCE
+	$(call content_stamp)
+$(T)/routed.odb: $(T)/stamp/route | $(T)/cts.odb
+	$(call run_stage,zfe_top,top_route,route)
+
+$(T)/stamp/final: $(T)/stamp/route $(S)/final.gds flow/top_finish.tcl FORCE
+	$(call content_stamp)
+$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/routed.odb
+	$(call run_stage,zfe_top,top_finish,final)
+
+runs/zfe_top_routed.png: $(T)/final.odb flow/picture.tcl flow/picture.py
+	@LEVEL=zfe_top STAGE=final PICTURE=$(PROJECT_ROOT)/$@ WIDTH=1400 HEIGHT=300 \
+	  $(OPENROAD) flow/picture.tcl > $(T)/picture_final.log 2>&1 \
+	  || { tail -20 $(T)/picture_final.log; exit 1; }
+
+.PHONY: top-cts top-route top-final
+top-cts: $(T)/cts.odb
+top-route: $(T)/routed.odb
+top-final: $(T)/final.odb $(T)/final.gds
+
+# Sign-off: both levels to GDS, signoff at each level and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

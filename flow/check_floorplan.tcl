@@ -83,10 +83,18 @@ foreach inst [$block getInsts] {
 set measured_utilization [expr {100.0 * $used / $core_area}]
 if {[dict exists $target utilization_pct]} {
   lassign [dict get $target utilization_pct] goal tolerance
-  if {abs($measured_utilization - $goal) > $tolerance} {
-    failure [format "utilization %.2f %% is not %.1f +- %.1f %%" $measured_utilization $goal $tolerance]
+  # The target counts the tree, hold and port buffers, so before routing the design may sit up to
+  # the routed growth under it (2.5 points on the slice).
+  if {$::env(STAGE) eq "final"} {
+    set low [expr {$goal - $tolerance}]
   } else {
-    pass [format "utilization %.2f %%" $measured_utilization]
+    set low [expr {$goal - 2.5}]
+  }
+  if {$measured_utilization < $low || $measured_utilization > $goal + $tolerance} {
+    failure [format "utilization %.2f %% is not within %.1f to %.1f %% at stage %s" \
+      $measured_utilization $low [expr {$goal + $tolerance}] $::env(STAGE)]
+  } else {
+    pass [format "utilization %.2f %% at stage %s" $measured_utilization $::env(STAGE)]
   }
   if {abs(100.0 * $::utilization - $goal) > 1e-6} {
     failure "flow setting utilization $::utilization is not the target $goal %"

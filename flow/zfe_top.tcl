@@ -27,6 +27,12 @@ set outline_step_y 2.16
 # Macros
 set slice_halo 1.08
 
+# Clock trees
+# Each slice clock mux sits this far below its slice, in the south band
+set mux_band_offset 4.0
+# Cells on the clock paths that the SDC names, by pattern
+set clock_cells {u_phase.u_phase* *u_clock*.u_mux *u_clock*.u_select_inv}
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7

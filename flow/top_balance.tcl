@@ -1,0 +1,337 @@
+# Top clock balance, after the tree builder
+# The tree builder balances the core clock's muxes against the slices' insertion and each gate's
+# subtree against its neighbours, but not the phases against each other or the muxes' two inputs.
+# Delay buffers here bring every slice to one latency in each mode, the top's registers to the
+# slices' clock pins plus their insertion, and the scan enable registers to their phase.
+source [file join [file dirname [info script]] setup.tcl]
+
+define_corners SS FF
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {SS FF} {
+  foreach file [concat [library_files $corner] [macro_libraries $corner]] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $build_dir/tree.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# Clocks for the balance alone
+# Each phase is defined at its driver as a clock of its own, so that an arrival is the latency from
+# the phase counter's output. Each mux selects the core clock in func and its phase in test, and
+# test_mode is held accordingly, so every mux output carries one clock.
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+for {set phase 0} {$phase < 4} {incr phase} {
+  create_clock -name shift_ph$phase -period 5000 [get_pins u_phase.u_phase$phase/Y]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set slice_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
+    dict set slice_insts $index $inst
+  }
+}
+
+proc pin_arrival {pin kind} {
+  return [get_property $pin arrival_${kind}_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc select_mode {mode} {
+  catch {unset_case_analysis [get_ports test_mode]}
+  set_case_analysis [expr {$mode eq "test" ? 1 : 0}] [get_ports test_mode]
+}
+
+proc slice_clock_pin {index} {
+  return [get_pins "[[dict get $::slice_insts $index] getName]/clk"]
+}
+
+proc mux_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no clock mux $name"
+  }
+  return $inst
+}
+
+proc mux_pin {inst pin} {
+  return [get_pins "[$inst getName]/$pin"]
+}
+
+# Registers behind a mux, through tree buffers, inverters and clock gates
+proc domain_registers {mux} {
+  set pins {}
+  set pending [list [[$mux findITerm Y] getNet]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc domain_arrival {mux kind} {
+  set values {}
+  foreach pin [dict get $::domain_pins [$mux getName]] {
+    lappend values [pin_arrival $pin $kind]
+  }
+  return [mean $values]
+}
+
+# Delay buffers
+# Each request asks for a pin to arrive later by an amount, measured at a probe behind it. Buffers go
+# in ahead of the pin in rounds: the count comes from the delay per buffer seen so far, and the
+# timer is asked once a round for every request together.
+set delay_buffer BUFx4f_ASAP7_75t_L
+set delay_count 0
+
+proc insert_delay {target count} {
+  for {set k 0} {$k < $count} {incr k} {
+    set iterm [sta::sta_to_db_pin $target]
+    lassign [inst_centre [$iterm getInst]] x y
+    set x [expr {max([dbu 1.0], $x - [dbu [expr {0.5 * ($k + 1)}]])}]
+    set name clock_delay_$::delay_count
+    incr ::delay_count
+    insert_buffer -net [get_nets -of_objects $target] -load_pins [list $target] \
+      -buffer_cell $::delay_buffer -location [list [um $x] [um $y]] -buffer_name $name \
+      -net_name ${name}_net
+  }
+}
+
+proc add_delays {title requests} {
+  set state {}
+  foreach request $requests {
+    lassign $request target amount probe
+    lappend state [list $target $amount $probe [pin_arrival $probe max] 0.0 \
+      [llength [delay_chain $target]] 18.0]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set pending 0
+    foreach entry $state {
+      lassign $entry target amount probe start added existing per_buffer
+      if {$added < $amount - $::balance_tolerance / 2} {
+        insert_delay $target [expr {max(1, int(($amount - $added) / $per_buffer) - 1)}]
+        incr pending
+      }
+    }
+    if {!$pending} {
+      break
+    }
+    estimate_parasitics -placement
+    set next {}
+    foreach entry $state {
+      lassign $entry target amount probe start added existing per_buffer
+      set added [expr {[pin_arrival $probe max] - $start}]
+      set buffers [expr {[llength [delay_chain $target]] - $existing}]
+      set per_buffer [expr {$buffers > 0 ? max(5.0, $added / $buffers) : $per_buffer}]
+      lappend next [list $target $amount $probe $start $added $existing $per_buffer]
+    }
+    set state $next
+  }
+  foreach entry $state {
+    lassign $entry target amount probe start added existing
+    puts [format "%s: %s %.1f ps later by %d buffers (asked %.1f)" $title [get_full_name $target] \
+      $added [expr {[llength [delay_chain $target]] - $existing}] $amount]
+  }
+}
+
+# Delay buffers already ahead of a pin
+proc delay_chain {target} {
+  set chain {}
+  set iterm [sta::sta_to_db_pin $target]
+  while {1} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+      return $chain
+    }
+    lappend chain [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+
+# Pins that must arrive together are brought up to the latest of them
+proc equalize {title pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr {max($latest, [pin_arrival $pin max])}]
+  }
+  set requests {}
+  foreach pin $pins {
+    set gap [expr {$latest - [pin_arrival $pin max]}]
+    if {$gap > $::balance_tolerance} {
+      lappend requests [list $pin $gap $pin]
+    }
+  }
+  add_delays $title $requests
+}
+
+proc arrival_report {title} {
+  puts "Clock arrivals, $title (FF / SS, ps)"
+  foreach mode {func test} {
+    select_mode $mode
+    dict for {index slice} $::slice_insts {
+      set pin [slice_clock_pin $index]
+      puts [format "  %s slice %d clock pin: %.1f / %.1f" $mode $index [pin_arrival $pin min] [pin_arrival $pin max]]
+    }
+    foreach mux $::top_muxes {
+      if {$mode eq "func" && [$mux getName] eq $::apb_mux} {
+        continue
+      }
+      puts [format "  %s %s registers %d: %.1f / %.1f" $mode [$mux getName] \
+        [llength [dict get $::domain_pins [$mux getName]]] [domain_arrival $mux min] [domain_arrival $mux max]]
+    }
+  }
+}
+
+# Slice insertion, from the routed slice's figures
+set slice_metrics [open $project_root/build/zfe_slice/reports/final.metrics]
+set slice_latency [dict create]
+while {[gets $slice_metrics line] >= 0} {
+  if {[regexp {^register_latency_(\w+)_ps\s+(\S+)} $line -> corner value]} {
+    dict set slice_latency $corner $value
+  }
+}
+close $slice_metrics
+if {![dict exists $slice_latency SS]} {
+  fail "the routed slice's figures give no register latency"
+}
+set slice_insertion [dict get $slice_latency SS]
+puts "Slice insertion delay at SS: $slice_insertion ps"
+
+set balance_tolerance 10.0
+set apb_mux u_clock_apb.u_mux
+set top_muxes [list [mux_inst u_clock_east.u_mux] [mux_inst u_clock_west.u_mux] [mux_inst $apb_mux]]
+set domain_pins [dict create]
+foreach mux $top_muxes {
+  dict set domain_pins [$mux getName] [domain_registers $mux]
+}
+set slice_muxes [dict create]
+dict for {index slice} $slice_insts {
+  dict set slice_muxes $index [mux_inst "g_slice\\\[$index\\\].u_clock.u_mux"]
+}
+
+arrival_report "after the tree builder"
+
+# Mean slice register arrival: the slices' clock pins plus their insertion
+proc slice_target {mode} {
+  set values {}
+  dict for {index slice} $::slice_insts {
+    lappend values [pin_arrival [slice_clock_pin $index] max]
+  }
+  return [expr {[mean $values] + $::slice_insertion}]
+}
+
+# The slices and the top's domains meet at the mux inputs, the core clock on A1 and the phase on B1.
+# If a domain's registers come after the slices', every slice input moves later; then each domain
+# that comes early moves later at its own mux input.
+proc balance_domains {mode muxes slice_pins input} {
+  set lag 0.0
+  foreach mux $muxes {
+    set gap [expr {[slice_target $mode] - [domain_arrival $mux max]}]
+    set lag [expr {max($lag, -$gap)}]
+  }
+  if {$lag > $::balance_tolerance} {
+    add_delays "$mode, slices after the top's registers" [lmap pin $slice_pins {list $pin $lag $pin}]
+  }
+  set requests {}
+  foreach mux $muxes {
+    set gap [expr {[slice_target $mode] - [domain_arrival $mux max]}]
+    if {$gap > $::balance_tolerance} {
+      lappend requests [list [mux_pin $mux $input] $gap [lindex [dict get $::domain_pins [$mux getName]] 0]]
+    }
+  }
+  add_delays "$mode, top's registers" $requests
+}
+
+set slice_core_inputs {}
+set slice_phase_inputs {}
+dict for {index mux} $slice_muxes {
+  lappend slice_core_inputs [mux_pin $mux A1]
+  lappend slice_phase_inputs [mux_pin $mux B1]
+}
+
+# The scan enable retiming registers sit on the phase trees' roots, and their loads are the
+# registers of their phase, so each is clocked as late as those.
+proc balance_enables {} {
+  set requests {}
+  for {set phase 0} {$phase < 4} {incr phase} {
+    set values {}
+    dict for {index slice} $::slice_insts {
+      if {($index + 8 - [dict size $::slice_insts]) % 4 == $phase} {
+        lappend values [pin_arrival [slice_clock_pin $index] max]
+      }
+    }
+    set pin [get_pins u_phase.enable_ph${phase}*/CLK]
+    if {[llength $pin] != 1} {
+      fail "no single scan enable register on phase $phase"
+    }
+    set gap [expr {[mean $values] + $::slice_insertion - [pin_arrival $pin max]}]
+    if {$gap > $::balance_tolerance} {
+      lappend requests [list $pin $gap $pin]
+    }
+  }
+  add_delays "scan enable registers" $requests
+}
+
+# In test every phase is balanced to the same latency, since data crosses from each phase to the
+# next a quarter period later.
+select_mode func
+equalize "core clock" $slice_core_inputs
+balance_domains func [lrange $top_muxes 0 1] $slice_core_inputs A1
+
+select_mode test
+equalize "phases" $slice_phase_inputs
+balance_domains test $top_muxes $slice_phase_inputs B1
+balance_enables
+
+catch {unset_case_analysis [get_ports test_mode]}
+detailed_placement
+estimate_parasitics -placement
+arrival_report "balanced"
+puts "Delay buffers added: $delay_count"
+
+save_stage balanced

@@ -1,0 +1,49 @@
+# Top timing repair after the clock balance, at both corners
+source [file join [file dirname [info script]] setup.tcl]
+
+define_corners SS FF
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {SS FF} {
+  foreach file [concat [library_files $corner] [macro_libraries $corner]] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $build_dir/balanced.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+
+# Port delays count from the registers' mean clock arrival, which needs the tree's parasitics first
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_clock_skew > $report_dir/cts.skew.rpt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/cts.setup_before.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/cts.hold_before.rpt
+puts [format "Before repair: setup WNS %.1f ps, hold WNS %.1f ps" \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# test_mode is static, and its bound reaches the clock network through the muxes, where
+# repair_timing stops with a crash on the clock buffers it finds as endpoints. Repair leaves it out.
+set_false_path -from [get_ports test_mode]
+# The misses are mostly skew inside the top's core tree, which repair can't mend, so it is bounded
+# to the worst paths and kept from removing buffers, where it crashed.
+repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 300 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+puts [format "After repair: setup WNS %.1f ps, hold WNS %.1f ps (placement parasitics, both corners)" \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/cts.setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/cts.hold.rpt
+
+save_stage cts

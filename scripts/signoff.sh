@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Sign-off of both levels from a clean checkout: the layouts, signoff at each level and the
+# project's own checks. Each step runs even when an earlier one failed, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+JOBS="${SIGNOFF_JOBS:-8}"
+OPENROAD=(openroad -exit -no_init -threads 4)
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Layouts and views
+step "slice to GDS and its views" make --no-print-directory slice-final slice-views NUM_CORES="$JOBS"
+step "top to GDS" make --no-print-directory top-final NUM_CORES="$JOBS"
+step "layout pictures" make --no-print-directory runs/zfe_slice_routed.png runs/zfe_top_routed.png
+
+# Sign-off of each level, every check and mode
+step "signoff zfe_slice" signoff run signoff/zfe_slice.toml -j "$JOBS" --out build/signoff/zfe_slice
+step "signoff zfe_top" signoff run signoff/zfe_top.toml -j "$JOBS" --out build/signoff/zfe_top
+
+# Own checks: targets that signoff does not measure
+step "slice utilization" env LEVEL=zfe_slice DB=build/zfe_slice/final.odb \
+    "${OPENROAD[@]}" scripts/targets/utilization.tcl
+for level in zfe_slice zfe_top; do
+    step "SLVT share ($level)" env LEVEL=$level DB=build/$level/final.odb \
+        "${OPENROAD[@]}" scripts/targets/vt_share.tcl
+    step "hold-buffer area ($level)" env LEVEL=$level DB=build/$level/final.odb \
+        "${OPENROAD[@]}" scripts/targets/hold_area.tcl
+done
+for level in zfe_slice zfe_top; do
+    for mode in func shift; do
+        step "static IR drop at 1.25 x peak ($level, $mode)" env LEVEL=$level MODE=$mode \
+            DB=build/$level/final.odb SPEF=build/$level/final.spef \
+            "${OPENROAD[@]}" scripts/targets/ir_drop.tcl
+    done
+done
+step "flat timing across the hierarchy" python3 scripts/timing/flat.py timing
+step "flat clock skew" python3 scripts/timing/flat.py skew
+
+# Own checks: scan and reset state
+step "chain-and-phase description" python3 scripts/scan/chain_description.py \
+    --slice-db build/zfe_slice/final.odb --top-db build/zfe_top/final.odb
+step "chain balance and phase share" python3 scripts/scan/chain_check.py
+step "shift simulation (zfe_slice)" python3 scripts/scan/shift_sim.py slice \
+    --slice-db build/zfe_slice/final.odb --top-db build/zfe_top/final.odb
+step "shift simulation (zfe_top)" python3 scripts/scan/shift_sim.py top \
+    --slice-db build/zfe_slice/final.odb --top-db build/zfe_top/final.odb
+step "four-state simulation after reset" scripts/scan/four_state.sh
+
+if [ "$failed" -ne 0 ]; then
+    printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

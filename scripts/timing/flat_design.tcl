@@ -1,0 +1,117 @@
+# Flat zfe_top in OpenSTA: both netlists, every parasitic file, one corner and one mode
+
+set script_dir [file dirname [file normalize [info script]]]
+set project_root [file dirname [file dirname $script_dir]]
+set work $::env(FLAT_WORK)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top_wires $::env(FLAT_TOP_WIRES)
+set session [clock milliseconds]
+
+proc elapsed {} {
+  return [format "%.1f s" [expr {([clock milliseconds] - $::session) / 1000.0}]]
+}
+
+# Libraries
+# library_files in the flow's setup lists the kit's NLDM views and the SRAM's for a corner.
+set ::env(LEVEL) zfe_top
+if {![info exists ::env(FLOW_HOME)]} {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
+source $project_root/flow/setup.tcl
+
+proc fail {message} {
+  puts "FLAT-ERROR $message"
+  exit 1
+}
+
+suppress_msg 1212
+foreach file [library_files $corner] {
+  if {![file exists $file]} {
+    fail "no library $file"
+  }
+  read_liberty $file
+}
+puts "flat: libraries read ([elapsed])"
+
+# Netlists
+foreach file [list $work/slice.v $work/top.v] {
+  if {![file exists $file]} {
+    fail "no netlist $file"
+  }
+  read_verilog $file
+}
+if {![link_design -no_black_boxes zfe_top]} {
+  fail "zfe_top does not link"
+}
+set slice_instances {}
+foreach name [split [string trim [read [open $work/instances.txt]]] \n] {
+  set instance [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $instance] != 1 || [get_property $instance ref_name] ne "zfe_slice"} {
+    fail "no slice instance $name"
+  }
+  lappend slice_instances $name
+}
+puts "flat: linked, [llength $slice_instances] slices ([elapsed])"
+
+# The slice instance that holds a pin, or top
+proc owner {pin} {
+  set name [get_full_name $pin]
+  foreach instance $::slice_instances {
+    if {[string first "$instance/" $name] == 0} {
+      return $instance
+    }
+  }
+  return top
+}
+
+# Parasitics
+# The slice's port nets were joined to the top's nets, so the slice file carries only inner nets.
+foreach name $slice_instances {
+  read_spef -path [string map {[ \\[ ] \\]} $name] $work/slice_inner.spef
+}
+if {$top_wires eq "ideal"} {
+  puts "flat: WARNING the top's wires are ideal, no top parasitics read"
+} else {
+  read_spef $work/top_joined.spef
+}
+puts "flat: parasitics read, top wires $top_wires ([elapsed])"
+
+# Constraints
+# The SDC's port budgets need the propagated tree, which is there once clock_tree_built is set.
+set ::ZFE_MODE $mode
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/zfe_top.sdc
+set_propagated_clock [all_clocks]
+puts "flat: constraints read, mode $mode ([elapsed])"
+
+# Annotation
+# A driver without parasitics is expected only where its net has no load (the tree's dummy loads)
+# or where it is a tie cell, whose net carries a constant.
+report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORT).annotation
+set missing {}
+set expected 0
+set section ""
+foreach line [split [read [open $::env(FLAT_REPORT).annotation]] \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+    set section [expr {$partial eq "" ? "none" : "partial"}]
+    continue
+  }
+  if {![regexp {^ (\S.*)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$section eq "none" && [llength $pin] == 1} {
+    set net [$pin net]
+    set loads {}
+    if {$net ne "NULL"} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {![llength $loads] || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr expected
+      continue
+    }
+  }
+  lappend missing "$section $name"
+}
+puts "flat: [llength $missing] drivers without full parasitics, $expected expected ([elapsed])"
