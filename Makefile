@@ -108,12 +108,12 @@ $(S)/reports/placed.metrics: $(S)/stamp/report | $(S)/placed.odb
 
 # Abstract and timing models of the routed slice, one session per corner
 SLICE_VIEWS := $(S)/zfe_slice.lef $(S)/zfe_slice_SS.lib $(S)/zfe_slice_TT.lib $(S)/zfe_slice_FF.lib
-$(S)/stamp/views: $(S)/stamp/final flow/slice_views.tcl FORCE
+$(S)/stamp/views: $(S)/stamp/final flow/views.tcl FORCE
 	$(call content_stamp)
 $(S)/zfe_slice.lef: $(S)/stamp/views | $(S)/final.odb
-	$(call run_stage,zfe_slice,slice_views,views_lef,VIEW=lef)
+	$(call run_stage,zfe_slice,views,views_lef,VIEW=lef)
 $(S)/zfe_slice_%.lib: $(S)/stamp/views | $(S)/final.odb
-	$(call run_stage,zfe_slice,slice_views,views_$*,VIEW=lib CORNER=$*)
+	$(call run_stage,zfe_slice,views,views_$*,VIEW=lib CORNER=$*)
 
 slice: $(S)/synth.v
 slice-place: $(S)/reports/placed.metrics
@@ -287,3 +287,17 @@ top-final: $(T)/final.odb $(T)/final.gds
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# Hand-off views of the top: abstract and one timing model per corner, each in a session of its own
+TOP_VIEWS := $(T)/zfe_top.lef $(T)/zfe_top_SS.lib $(T)/zfe_top_TT.lib $(T)/zfe_top_FF.lib
+$(T)/stamp/views: $(T)/stamp/final flow/views.tcl FORCE
+	$(call content_stamp)
+$(T)/zfe_top.lef: $(T)/stamp/views | $(T)/final.odb
+	$(call run_stage,zfe_top,views,views_lef,VIEW=lef)
+$(T)/zfe_top_%.lib: $(T)/stamp/views | $(T)/final.odb
+	$(call run_stage,zfe_top,views,views_$*,VIEW=lib CORNER=$*)
+
+# Every hand-off view of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+.PHONY: top-views views
+top-views: $(TOP_VIEWS)
+views: slice-final slice-views top-final top-views

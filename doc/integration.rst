@@ -20,21 +20,24 @@ Views
      - ``zfe_top``
      - includes the slice instances and their SRAMs
    * - LEF abstract
-     - ``zfe_top``, ``zfe_slice``
-     - pins, obstructions and supply pins
+     - ``zfe_slice``
+     - pins, obstructions and supply pins (``make slice-views``)
    * - Liberty timing model
-     - ``zfe_top``, ``zfe_slice``
-     - one file per corner, SS and FF, each written from an SDC without a
-       driving cell on the clock port
+     - ``zfe_slice``
+     - one file per corner, SS, TT and FF, each written in a session of its
+       own from the routed slice and its SPEF, with an SDC that has no
+       driving cell on the clock port (``make slice-views``)
    * - Verilog netlist
      - both levels
-     - final, with scan chains and clock tree
+     - final, with scan chains and clock tree (``final.v``)
    * - SPEF
      - both levels
-     - one per corner
+     - one extraction, which serves every corner (``final.spef``)
    * - SDC
      - both levels
-     - one per mode, ``func``, ``shift`` and ``capture``
+     - the flow's constraints with propagated clocks (``final.sdc``); the
+       sign-off modes ``func``, ``shift`` and ``capture`` come from
+       ``constraints/`` with ``ZFE_MODE`` set
    * - Chain-and-phase description
      - ``zfe_top``
      - each chain's ports, phase, length and order, and the share of flops
@@ -177,7 +180,9 @@ A test session runs like this:
 #. Stop all clocks, with ``scan_clk`` low, and raise ``test_mode``.
 #. Set ``scan_en`` to 1 before the first ``scan_clk`` edge.
 #. Start ``scan_clk``. Shift cycle 0 samples ``scan_en``, and every group
-   shifts from cycle 1 on. Shift each chain for its length.
+   shifts from cycle 1 on. Shift each chain for its length. The scan enable
+   registers have no reset, so in cycle 0 of the first session after power-up
+   each group may shift or capture; no pattern may depend on that cycle.
 #. For a capture, set ``scan_en`` to 0 so that the phase 0 edge of cycle m
    samples it. Cycle m + 1 is then the capture cycle of all groups, in
    which each phase pulses once in the order 0, 1, 2, 3.

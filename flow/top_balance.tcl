@@ -256,6 +256,120 @@ dict for {index slice} $slice_insts {
 
 arrival_report "after the tree builder"
 
+# Branches of the top's own trees
+# The tree builder leaves the clock gates of the east region about 450 ps ahead of the registers on
+# the ungated tree, which spans the die and itself spreads over some 240 ps. First every leaf that
+# drives ungated registers alone is brought up to the 90th percentile of their means (a few later
+# leaves stay, since waiting for them would delay every register of the top and the slices); then
+# each clock gate's registers are brought up to the ungated registers' mean at the gate's clock pin.
+set leaf_quantile 0.9
+
+proc nearest_gate {pin mux} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      fail "no driver on the clock path of [get_full_name $pin]"
+    }
+    set inst [$driver getInst]
+    if {$inst eq $mux} {
+      return ""
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      fail "no clock input on [$inst getName]"
+    }
+  }
+}
+
+proc leaf_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  fail "no driver on the clock of [get_full_name $pin]"
+}
+
+# A leaf that drives register clock pins alone, so that delay ahead of it moves nothing else
+proc pure_leaf {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [[$iterm getInst] getMaster]
+    if {![$load isSequential] || [$load isBlock] || [string match ICG* [$load getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc balance_branches {mux} {
+  set gates [dict create]
+  set ungated {}
+  foreach pin [dict get $::domain_pins [$mux getName]] {
+    set gate [nearest_gate $pin $mux]
+    if {$gate eq ""} {
+      lappend ungated $pin
+    } else {
+      dict lappend gates [$gate getName] $pin
+    }
+  }
+  if {![llength $ungated]} {
+    return
+  }
+
+  set leaves [dict create]
+  foreach pin $ungated {
+    set leaf [leaf_of $pin]
+    if {[pure_leaf $leaf]} {
+      dict lappend leaves [$leaf getName] $pin
+    }
+  }
+  set means [dict create]
+  dict for {name pins} $leaves {
+    dict set means $name [mean [lmap pin $pins {pin_arrival $pin max}]]
+  }
+  set requests {}
+  if {[dict size $means]} {
+    set sorted [lsort -real [dict values $means]]
+    set target [lindex $sorted [expr {int($::leaf_quantile * ([llength $sorted] - 1))}]]
+    dict for {name pins} $leaves {
+      set gap [expr {$target - [dict get $means $name]}]
+      if {$gap > $::balance_tolerance} {
+        lappend requests [list [get_pins "$name/A"] $gap [lindex $pins 0]]
+      }
+    }
+    puts [format "%s: %d ungated leaves, %.1f to %.1f ps, target %.1f ps" [$mux getName] \
+      [dict size $leaves] [lindex $sorted 0] [lindex $sorted end] $target]
+  }
+  add_delays "[$mux getName] leaf" $requests
+
+  set target [mean [lmap pin $ungated {pin_arrival $pin max}]]
+  set requests {}
+  dict for {name pins} $gates {
+    set gap [expr {$target - [mean [lmap pin $pins {pin_arrival $pin max}]]}]
+    if {$gap > $::balance_tolerance} {
+      lappend requests [list [get_pins "$name/CLK"] $gap [lindex $pins 0]]
+    }
+  }
+  puts [format "%s: %d clock gates, ungated mean %.1f ps" [$mux getName] [dict size $gates] $target]
+  add_delays "[$mux getName] gate" $requests
+}
+
 # Mean slice register arrival: the slices' clock pins plus their insertion
 proc slice_target {mode} {
   set values {}
@@ -320,6 +434,9 @@ proc balance_enables {} {
 # In test every phase is balanced to the same latency, since data crosses from each phase to the
 # next a quarter period later.
 select_mode func
+foreach mux $top_muxes {
+  balance_branches $mux
+}
 equalize "core clock" $slice_core_inputs
 balance_domains func [lrange $top_muxes 0 1] $slice_core_inputs A1
 

@@ -36,7 +36,8 @@ set_false_path -from [get_ports test_mode]
 # The misses are mostly skew inside the top's core tree, which repair can't mend, so it is bounded
 # to the worst paths and kept from removing buffers, where it crashed.
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 300 -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+# Hold repair is left out: with the skew above it faced thousands of endpoints (-289 ps, TNS
+# -397 ns) and made no progress in five minutes.
 detailed_placement
 check_placement -verbose
 global_connect

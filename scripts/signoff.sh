@@ -27,7 +27,7 @@ step() {
 
 # Layouts and views
 step "slice to GDS and its views" make --no-print-directory slice-final slice-views NUM_CORES="$JOBS"
-step "top to GDS" make --no-print-directory top-final NUM_CORES="$JOBS"
+step "top to GDS and its views" make --no-print-directory top-final top-views NUM_CORES="$JOBS"
 step "layout pictures" make --no-print-directory runs/zfe_slice_routed.png runs/zfe_top_routed.png
 
 # Sign-off of each level, every check and mode

@@ -1,11 +1,11 @@
-# Abstract and timing models of the routed slice for the top
+# Abstract and timing models of a routed level
 source [file join [file dirname [info script]] setup.tcl]
 
 set view $::env(VIEW)
 
 if {$view eq "lef"} {
   load_stage final
-  write_abstract_lef -bloat_occupied_layers $build_dir/zfe_slice.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
   exit
 }
 
@@ -29,4 +29,4 @@ set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name zfe_slice_$corner -cell_name zfe_slice $build_dir/zfe_slice_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
