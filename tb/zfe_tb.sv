@@ -1,7 +1,7 @@
 // Self-checking top-level testbench for zfe_top
 `timescale 1ns/1ps
 
-interface zfe_tb_bus #(parameter int NUM_SLICES = 8, parameter int SCAN_WIDTH = 36);
+interface zfe_tb_bus #(parameter int NUM_SLICES = 8, parameter int SCAN_WIDTH = 38);
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
   logic scan_clk = 1'b0;
@@ -45,7 +45,7 @@ endinterface
 module zfe_tb;
 
   localparam int NUM_SLICES = 8;
-  localparam int TOP_CHAINS = 4;
+  localparam int TOP_CHAINS = 6;
   localparam int SCAN_WIDTH = 4 * NUM_SLICES + TOP_CHAINS;
   localparam int COLUMNS = 2048;
   localparam int LINE_PERIOD = 2200;
@@ -72,33 +72,74 @@ module zfe_tb;
     if (bus.scan_run) bus.scan_clk = ~bus.scan_clk;
   end
 
+  // The bench drives the inputs through copies made by a static process. Verilator 5.046 never
+  // re-evaluates gates fed only by interface members written through a virtual interface.
+  logic  dut_rst_n;
+  logic  dut_apb_rst_n;
+  logic  dut_scan_en;
+  logic  dut_test_mode;
+  logic [SCAN_WIDTH-1:0] dut_scan_in;
+  logic [NUM_SLICES-1:0] dut_pix_valid;
+  logic [NUM_SLICES-1:0] dut_pix_last;
+  logic [16*NUM_SLICES-1:0] dut_pix_plane0;
+  logic [16*NUM_SLICES-1:0] dut_pix_plane1;
+  logic [16*NUM_SLICES-1:0] dut_pix_plane2;
+  logic  dut_arc_in_valid;
+  logic [255:0] dut_arc_in_data;
+  logic  dut_apb_psel;
+  logic  dut_apb_penable;
+  logic  dut_apb_pwrite;
+  logic [7:0] dut_apb_paddr;
+  logic [31:0] dut_apb_pwdata;
+  always begin
+    #0;
+    dut_rst_n = bus.rst_n;
+    dut_apb_rst_n = bus.apb_rst_n;
+    dut_scan_en = bus.scan_en;
+    dut_test_mode = bus.test_mode;
+    dut_scan_in = bus.scan_in;
+    dut_pix_valid = bus.pix_valid;
+    dut_pix_last = bus.pix_last;
+    dut_pix_plane0 = bus.pix_plane0;
+    dut_pix_plane1 = bus.pix_plane1;
+    dut_pix_plane2 = bus.pix_plane2;
+    dut_arc_in_valid = bus.arc_in_valid;
+    dut_arc_in_data = bus.arc_in_data;
+    dut_apb_psel = bus.apb_psel;
+    dut_apb_penable = bus.apb_penable;
+    dut_apb_pwrite = bus.apb_pwrite;
+    dut_apb_paddr = bus.apb_paddr;
+    dut_apb_pwdata = bus.apb_pwdata;
+    @(bus.rst_n or bus.apb_rst_n or bus.scan_en or bus.test_mode or bus.scan_in or bus.pix_valid or bus.pix_last or bus.pix_plane0 or bus.pix_plane1 or bus.pix_plane2 or bus.arc_in_valid or bus.arc_in_data or bus.apb_psel or bus.apb_penable or bus.apb_pwrite or bus.apb_paddr or bus.apb_pwdata);
+  end
+
   zfe_top dut (
     .clk          (bus.clk),
-    .rst_n        (bus.rst_n),
+    .rst_n        (dut_rst_n),
     .apb_clk      (bus.apb_clk),
-    .apb_rst_n    (bus.apb_rst_n),
+    .apb_rst_n    (dut_apb_rst_n),
     .scan_clk     (bus.scan_clk),
-    .scan_en      (bus.scan_en),
-    .test_mode    (bus.test_mode),
-    .scan_in      (bus.scan_in),
+    .scan_en      (dut_scan_en),
+    .test_mode    (dut_test_mode),
+    .scan_in      (dut_scan_in),
     .scan_out     (bus.scan_out),
-    .pix_valid    (bus.pix_valid),
-    .pix_last     (bus.pix_last),
-    .pix_plane0   (bus.pix_plane0),
-    .pix_plane1   (bus.pix_plane1),
-    .pix_plane2   (bus.pix_plane2),
+    .pix_valid    (dut_pix_valid),
+    .pix_last     (dut_pix_last),
+    .pix_plane0   (dut_pix_plane0),
+    .pix_plane1   (dut_pix_plane1),
+    .pix_plane2   (dut_pix_plane2),
     .fuse_valid   (bus.fuse_valid),
     .fuse_pixel   (bus.fuse_pixel),
     .fuse_plane   (bus.fuse_plane),
-    .arc_in_valid (bus.arc_in_valid),
-    .arc_in_data  (bus.arc_in_data),
+    .arc_in_valid (dut_arc_in_valid),
+    .arc_in_data  (dut_arc_in_data),
     .arc_out_valid(bus.arc_out_valid),
     .arc_out_data (bus.arc_out_data),
-    .apb_psel     (bus.apb_psel),
-    .apb_penable  (bus.apb_penable),
-    .apb_pwrite   (bus.apb_pwrite),
-    .apb_paddr    (bus.apb_paddr),
-    .apb_pwdata   (bus.apb_pwdata),
+    .apb_psel     (dut_apb_psel),
+    .apb_penable  (dut_apb_penable),
+    .apb_pwrite   (dut_apb_pwrite),
+    .apb_paddr    (dut_apb_paddr),
+    .apb_pwdata   (dut_apb_pwdata),
     .apb_prdata   (bus.apb_prdata),
     .apb_pready   (bus.apb_pready),
     .apb_pslverr  (bus.apb_pslverr),
