@@ -5,11 +5,11 @@ Flat timing and skew scripts on deliberately wrong inputs
 made wrong on purpose, to see them fail. The wrong inputs were scratch copies under
 ``build/flat/bad/`` and are not kept.
 
-Every run used the routed slice (``final.v`` and ``final.spef``) and a top that was not routed:
-a database of its clock tree stage, with its wires estimated from placement
-(``scripts/timing/flat_prepare.tcl``, ``FLAT_TOP_WIRES=estimated``). The first two runs took the
-tree before balancing, the buffer chain the balanced one. Both still miss timing and skew (the
-balanced tree's east branch alone spreads over 440 ps at SS), so every run below ends in FAIL with
+The runs of the first three sections used the routed slice (``final.v`` and ``final.spef``) and a
+top that was not routed: a database of its clock tree stage, with its wires estimated from
+placement (``scripts/timing/flat_prepare.tcl``, ``FLAT_TOP_WIRES=estimated``). The first two runs
+took the tree before balancing, the buffer chain the balanced one. The last section used the
+routed top. Every one of these tops misses timing and skew, so every run below ends in FAIL with
 or without the fault. What each run shows is that the fault itself is found and reported.
 
 Missing top parasitics
@@ -75,9 +75,64 @@ worst hold top to slice, func FF (ps)            -35.8 (221)      -132.9 (196)
 
 Counts in brackets are the violating endpoints among the worst 20,000 of each path group.
 
+Top parasitics incomplete on the routed top
+--------------------------------------------
+
+On the routed top (``final.v``, ``final.spef`` and ``final.def`` of both levels) the first run
+reported 3,249 partially annotated drivers in every session, each a top net that enters a slice
+(``_19807_/Y`` with the load ``g_slice\[7\].u_slice/hold4847/A`` unannotated). The extractor
+writes the slice instances as ``g_slice\[7\]\.u_slice``, with the dot escaped, and the join of
+the slices' port nets matched only the form without that escape, so it joined nothing. It said so
+only in a warning of the prepared inputs::
+
+    top parasitics (extracted): 26731 nets, 0 joined at 0 slice pins
+    WARNING: 5048 slice port nets met no top net
+
+Names are now compared without their escapes, and a slice port net that meets no top net stops
+the run. The same run also accepted 778 drivers without parasitics because their nets had no
+load. Each was checked in the DEF and the database: 736 are clock tree dummy loads with the output
+unconnected, 38 are unused tie cells (six in the top, four in each slice), and
+``clkbuf_leaf_2_clk_core`` to ``clkbuf_leaf_4_clk_core`` and ``wire5727`` drive nets that hold only
+their driver and no wire. The driver now reads both DEFs, stops when a net with routed wire is
+missing from a SPEF, and lists the nets without wire. A session accepts a driver without
+parasitics only if its output is unconnected or its net is on that list, and the report gives the
+reason for each.
+
+======================================= ================== ==================
+func SS, routed top                      before the fix     after the fix
+======================================= ================== ==================
+slice pins joined                        0                  5048
+partially annotated drivers              3249               0
+drivers without wire, accepted           778 (no reason)    778 (with reason)
+worst hold (ps)                          -337.1             -337.1
+hold TNS (ps)                            -303574.1          -286302.0
+hold violators                           3408               3231
+setup TNS (ps)                           -53028.5           -53041.4
+======================================= ================== ==================
+
+Four inputs were then made wrong on purpose, each with the routed top and slice:
+
+- A top SPEF without every hundredth net (267 nets) stopped before any session::
+
+      FLAT-ERROR .../top_dropped.spef: 267 of the top nets with routed wire have no parasitics
+      (for example _00099_, _00199_, _00299_, _00399_, _00499_)
+
+- A top SPEF with its header and name map but no net stopped the same way (26,731 nets).
+- A top SPEF with ``g_slice\[7\]\.u_slice`` renamed in the name map stopped at the join::
+
+      FLAT-ERROR 631 slice port nets met no top net, so their wire would be lost
+
+- To see the check in the session, which the two checks above now shadow, 53 nets were left out
+  of a copy of the prepared ``top_joined.spef`` and the session was run on it. It counted every
+  driver of those nets and failed::
+
+      none _15402_/Y (its net is not among the nets without wire)
+      FLAT-FAIL func SS: setup -322.2 ps, hold -337.1 ps, 53 drivers without full parasitics
+
 Not checked
 -----------
 
-No run here passed, because the top is not routed, so no fault was seen to turn a passing run
-into a failing one. The phase assignment check of the shift mode (slice k on phase k mod 4, the
-top on phase 0) was not run on a netlist with a slice moved to the wrong phase.
+No run here passed, because the top misses setup and hold in the routed layout as well, so no
+fault was seen to turn a passing run into a failing one. The phase assignment check of the shift
+mode (slice k on phase k mod 4, the top on phase 0) was not run on a netlist with a slice moved to
+the wrong phase.

@@ -64,8 +64,31 @@ def slice_instances(netlist):
     return names
 
 
-def spef_escape(name):
-    return re.sub(r'([\[\]/:])', r'\\\1', name)
+def unescape(name):
+    return re.sub(r'\\(.)', r'\1', name)
+
+
+# Layout
+
+def def_nets(path):
+    """Every net of a DEF's NETS section, by unescaped name, and whether it has routed wire."""
+    nets = {}
+    name = None
+    inside = False
+    with open(path) as lines:
+        for line in lines:
+            text = line.strip()
+            if not inside:
+                inside = text.startswith('NETS ')
+                continue
+            if text.startswith('END NETS'):
+                return nets
+            if text.startswith('- '):
+                name = unescape(text.split()[1])
+                nets[name] = False
+            if name and re.search(r'\+\s*(ROUTED|FIXED|COVER)\b', text):
+                nets[name] = True
+    raise Failure(f'{path}: no complete NETS section')
 
 
 # SPEF
@@ -178,7 +201,7 @@ def port_nets(slice_spef):
         if len(ports) > 1:
             names = ', '.join(slice_spef.resolve(port[1]) for port in ports)
             raise Failure(f'{slice_spef.path}: one net reaches several ports ({names}), which the join does not handle')
-        port = slice_spef.resolve(ports[0][1])
+        port = unescape(slice_spef.resolve(ports[0][1]))
         by_port[port] = (slice_spef.resolve(fields[1]), sections)
     return by_port, inner
 
@@ -208,9 +231,12 @@ def join_boundary_nets(top_spef, slice_spef, instances, by_port, target):
     """
     cap_scale = slice_spef.cap_unit / top_spef.cap_unit
     res_scale = slice_spef.res_unit / top_spef.res_unit
-    escaped = {spef_escape(name): name for name in instances}
+    # The extractor escapes every dot, bracket and slash in an instance name (g_slice\[0\]\.u_slice),
+    # so names are compared without their escapes.
+    plain = set(instances)
     joined = 0
-    pins = 0
+    met = set()
+    unmatched = []
     with open(target, 'w') as out:
         out.writelines(top_spef.header)
         if top_spef.names:
@@ -231,8 +257,8 @@ def join_boundary_nets(top_spef, slice_spef, instances, by_port, target):
                 if items[0] != '*I':
                     continue
                 owner, part = top_spef.split_node(items[1])
-                if owner in escaped:
-                    boundary.append((owner, part))
+                if unescape(owner) in plain:
+                    boundary.append((owner, unescape(part)))
             if not boundary:
                 out.writelines(lines)
                 continue
@@ -245,6 +271,7 @@ def join_boundary_nets(top_spef, slice_spef, instances, by_port, target):
 
             for number, (owner, port) in enumerate(boundary):
                 if port not in by_port:
+                    unmatched.append(f'{unescape(owner)}/{port}')
                     continue
                 net_name, slice_sections = by_port[port]
                 offset = 1000000 * (number + 1)
@@ -270,7 +297,7 @@ def join_boundary_nets(top_spef, slice_spef, instances, by_port, target):
                 for entry in slice_sections['*RES']:
                     items = entry.split()
                     resistors.append([slice_node(items[1]), slice_node(items[2]), repr(float(items[3]) * res_scale)])
-                pins += 1
+                met.add((unescape(owner), port))
 
             out.write(f'*D_NET {top_name} {total!r}\n*CONN\n')
             for entry in conn:
@@ -283,7 +310,17 @@ def join_boundary_nets(top_spef, slice_spef, instances, by_port, target):
                 out.write(f'{number} {" ".join(items)}\n')
             out.write('*END\n\n')
             joined += 1
-    return joined, pins
+    return joined, met, unmatched
+
+
+def check_routed(layout, spef, label):
+    """Fail on a net with routed wire that the SPEF leaves out; return the nets without wire."""
+    extracted = {unescape(spef.resolve(lines[0].split()[1])) for lines in spef.nets}
+    missing = sorted(name for name, routed in layout.items() if routed and name not in extracted)
+    if missing:
+        raise Failure(f'{spef.path}: {len(missing)} of the {label} nets with routed wire have no parasitics '
+                      f'(for example {", ".join(missing[:5])})')
+    return sorted(name for name, routed in layout.items() if not routed)
 
 
 # Inputs
@@ -301,6 +338,7 @@ def prepare(out_dir):
     sources = {
         'slice_netlist': path_setting('FLAT_SLICE_NETLIST', 'build/zfe_slice/final.v'),
         'slice_spef': path_setting('FLAT_SLICE_SPEF', 'build/zfe_slice/final.spef'),
+        'slice_def': path_setting('FLAT_SLICE_DEF', 'build/zfe_slice/final.def'),
         'top_netlist': path_setting('FLAT_TOP_NETLIST', 'build/zfe_top/final.v'),
     }
     wires = setting('FLAT_TOP_WIRES', 'extracted')
@@ -308,6 +346,8 @@ def prepare(out_dir):
         raise Failure(f'FLAT_TOP_WIRES is {wires}: use extracted, estimated or ideal')
     if wires != 'ideal':
         sources['top_spef'] = path_setting('FLAT_TOP_SPEF', 'build/zfe_top/final.spef')
+    if wires == 'extracted':
+        sources['top_def'] = path_setting('FLAT_TOP_DEF', 'build/zfe_top/final.def')
     for name, path in sources.items():
         if not os.path.isfile(path):
             raise Failure(f'cannot read {name} {path}')
@@ -334,7 +374,11 @@ def prepare(out_dir):
         raise Failure(f'no {SLICE_MODULE} instance in {sources["top_netlist"]}')
     notes.append(f'slice instances: {" ".join(instances)}')
 
+    # Nets without wire are the only ones a session may find without parasitics.
     slice_spef = Spef(sources['slice_spef'])
+    unrouted = [f'{instance}/{name}' for name in check_routed(def_nets(sources['slice_def']), slice_spef, 'slice')
+                for instance in instances]
+    notes.append(f'slice layout: {len(unrouted) // len(instances)} nets without wire, every other net extracted')
     by_port, inner = port_nets(slice_spef)
     write_slice_inner(slice_spef, inner, os.path.join(work, 'slice_inner.spef'))
     notes.append(f'slice parasitics: {len(inner)} inner nets, {len(by_port)} port nets joined to the top')
@@ -343,14 +387,24 @@ def prepare(out_dir):
         notes.append('top parasitics: NONE, the top wires and the slices\' port nets are ideal')
     else:
         top_spef = Spef(sources['top_spef'])
-        joined, pins = join_boundary_nets(top_spef, slice_spef, instances, by_port,
-                                          os.path.join(work, 'top_joined.spef'))
-        notes.append(f'top parasitics ({wires}): {len(top_spef.nets)} nets, {joined} joined at {pins} slice pins')
-        if pins != len(instances) * len(by_port):
-            notes.append(f'WARNING: {len(instances) * len(by_port) - pins} slice port nets met no top net')
+        if wires == 'extracted':
+            top_unrouted = check_routed(def_nets(sources['top_def']), top_spef, 'top')
+            unrouted += top_unrouted
+            notes.append(f'top layout: {len(top_unrouted)} nets without wire, every other net extracted')
+        joined, met, unmatched = join_boundary_nets(top_spef, slice_spef, instances, by_port,
+                                                    os.path.join(work, 'top_joined.spef'))
+        notes.append(f'top parasitics ({wires}): {len(top_spef.nets)} nets, {joined} joined at {len(met)} slice pins')
+        lost = [f'{instance}/{port}' for instance in instances for port in by_port if (instance, port) not in met]
+        if lost:
+            raise Failure(f'{len(lost)} slice port nets met no top net, so their wire would be lost '
+                          f'(for example {", ".join(lost[:5])})')
+        if unmatched:
+            notes.append(f'{len(unmatched)} slice pins on top nets have no port net in the slice: {" ".join(unmatched[:5])}')
 
     with open(os.path.join(work, 'instances.txt'), 'w') as out:
         out.write('\n'.join(instances) + '\n')
+    with open(os.path.join(work, 'unrouted_nets.txt'), 'w') as out:
+        out.write(''.join(name + '\n' for name in unrouted))
     with open(record_path, 'w') as out:
         out.write('\n'.join(record + notes) + '\n')
     for note in notes:

@@ -86,11 +86,18 @@ set_propagated_clock [all_clocks]
 puts "flat: constraints read, mode $mode ([elapsed])"
 
 # Annotation
-# A driver without parasitics is expected only where its net has no load (the tree's dummy loads)
-# or where it is a tie cell, whose net carries a constant.
+# A driver may go without parasitics only where the layout has no wire for it: an unconnected
+# output (the tree's dummy loads) or a net that the DEF shows unrouted (dangling buffers and tie
+# cells). Without extracted top wires, a top net without loads is accepted too.
 report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORT).annotation
+set unrouted [dict create]
+foreach name [split [read [open $work/unrouted_nets.txt]] \n] {
+  if {$name ne ""} {
+    dict set unrouted $name 1
+  }
+}
 set missing {}
-set expected 0
+set allowed {}
 set section ""
 foreach line [split [read [open $::env(FLAT_REPORT).annotation]] \n] {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
@@ -101,17 +108,45 @@ foreach line [split [read [open $::env(FLAT_REPORT).annotation]] \n] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$section eq "none" && [llength $pin] == 1} {
-    set net [$pin net]
-    set loads {}
-    if {$net ne "NULL"} {
-      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {$section ne "none" || [llength $pin] != 1} {
+    lappend missing "$section $name"
+    continue
+  }
+  set reasons {}
+  if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend reasons "tie cell"
+  }
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    lappend reasons "output unconnected"
+  } else {
+    if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend reasons "no load"
     }
-    if {![llength $loads] || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      incr expected
+    if {[dict exists $unrouted [string map {\\ ""} [get_full_name $net]]]} {
+      lappend reasons "no wire"
+    } elseif {$top_wires ne "extracted" && [lsearch $reasons "no load"] >= 0} {
+      lappend reasons "top wires not extracted"
+    } else {
+      lappend missing "none $name (its net is not among the nets without wire)"
       continue
     }
   }
-  lappend missing "$section $name"
+  lappend allowed [list $name [join $reasons {, }]]
 }
-puts "flat: [llength $missing] drivers without full parasitics, $expected expected ([elapsed])"
+puts "flat: [llength $missing] drivers without full parasitics, [llength $allowed] without wire ([elapsed])"
+
+# Drivers left aside, by reason, for the report
+proc report_allowed {out} {
+  set count [dict create]
+  foreach entry $::allowed {
+    dict incr count [lindex $entry 1]
+  }
+  puts $out "Drivers without parasitics and without wire in the layout: [llength $::allowed]"
+  dict for {reason number} $count {
+    puts $out [format "  %6d  %s" $number $reason]
+  }
+  foreach entry $::allowed {
+    puts $out [format "  %-50s %s" {*}$entry]
+  }
+}

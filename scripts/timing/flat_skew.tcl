@@ -264,12 +264,18 @@ if {[llength $unclocked]} {
 }
 if {[llength $missing] && $top_wires ne "ideal"} {
   lappend problems "[llength $missing] drivers without full parasitics"
+  puts $out "Drivers without full parasitics: [llength $missing]"
+  foreach entry [lrange $missing 0 19] {
+    puts $out "  $entry"
+  }
 }
 puts $out ""
 puts $out "Problems: [llength $problems]"
 foreach problem $problems {
   puts $out "  $problem"
 }
+puts $out ""
+report_allowed $out
 close $out
 metric session_s [format %.1f [expr {([clock milliseconds] - $session) / 1000.0}]]
 

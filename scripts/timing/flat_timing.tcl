@@ -95,7 +95,7 @@ foreach kind $kinds {
 }
 puts $out ""
 puts $out "Register clock pins without a clock: $unclocked"
-puts $out "Drivers without full parasitics: [llength $missing] ($expected dummy loads and tie cells left aside)"
+puts $out "Drivers without full parasitics: [llength $missing]"
 foreach entry [lrange $missing 0 49] {
   puts $out "  $entry"
 }
@@ -112,6 +112,10 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -min_pulse_width -violators \
   -max_count 20 -digits 1 >> $report
+set out [open $report a]
+puts $out ""
+report_allowed $out
+close $out
 puts "flat: reported to $report ([elapsed])"
 
 # Verdict
