@@ -62,7 +62,9 @@ current RTL.
      - serious
      - AND each group's enable with ``test_mode`` after its last register.
      - four-state reset simulation, gate-level run from an all-ones start
-     - four-state run passes on the RTL, gate-level run not yet run
+     - four-state run passes on the RTL; sign-off's gate-level runs from three
+       random starts and all ones pass on both netlists of both levels
+       (slice_route_6, top_route_1)
    * - R5
      - With a second phase 0 register for group 0, groups 1 to 3 captured in
        cycle m+1 and group 0 in cycle m+2.
@@ -70,8 +72,8 @@ current RTL.
      - Group 0 uses the first phase 0 register, and groups 1 to 3 retime its
        output.
      - scan shift simulation (capture cycle of every phase)
-     - passes on the placed slice (slice_place_6) and the placed top with its
-       four phases (top_place_14)
+     - passes on the routed slice (slice_route_6) and the routed top with its
+       four phases (top_route_1)
    * - R6
      - Slice 0's beats cross about 950 um and needed a pipeline stage that
        slice 7's did not, so slice 0 was a cycle late on every line and the
@@ -116,7 +118,8 @@ current RTL.
      - Size the offset at FF, state it at both corners, leave the SRAM pins
        out of the skew figure and report the offset apart.
      - hold at FF on the SRAM pins in sign-off, hold-buffer script
-     - not yet run
+     - sign-off hold passes at FF (+4.9 ps) with the SRAMs 26 to 52 ps ahead
+       at FF and 43 to 82 ps at SS; hold buffers 4.29% (slice_route_6)
    * - R11
      - A peak at -0.6 plane steps was clamped to -1 although the formula
        gives -0.6 exactly.
@@ -146,8 +149,9 @@ current RTL.
        because taps, hold, tree and port buffers add about 210 um2.
      - minor
      - Size the core on placed area.
-     - utilization script at placement
-     - 53.87% in run slice_place_6
+     - utilization script on the routed slice
+     - 55.16% routed in slice_route_5, so the core is now sized on the routed
+       growth: 53.78% in slice_route_6
    * - R15
      - The sign-off IR limits are the shares divided by 1.25, which holds
        only if the workload window is the peak. A workload at 93% of peak
@@ -156,7 +160,9 @@ current RTL.
      - Set the power window to the active lines and make our own 1.25 x
        peak script the binding check.
      - IR script in ``func`` and ``shift``
-     - not yet run
+     - fails in func: slice 1.78% (limit 1%), top 7.16% (limit 2%); shift
+       passes on the slice (0.22%); sign-off's own IR check passes on the
+       slice at 0.39%
    * - R16
      - The port windows left out the setup uncertainty, giving 499 ps and
        544 ps instead of 471.7 ps and 516.7 ps.
@@ -164,8 +170,9 @@ current RTL.
      - Derive the slice port delays from the corrected windows less the
        top's measured buffer and band delay.
      - timing at both levels, flat timing script
-     - placed timing within target at both levels (slice_place_6,
-       top_place_14), flat timing not yet run
+     - the slice passes sign-off timing (slice_route_6); flat timing on
+       top_route_1 fails inside the top and at its edge (-322.2 ps setup,
+       -337.1 ps hold in func at SS), from the top's clock tree
    * - R17
      - Far from focus on the convex tail (C0 = 900, C1 = 500, C2 = 400) the
        denominator is +300 and d = +0.83. Clamping by the sign of d drives

@@ -54,3 +54,21 @@ registers. At FF the top's registers come about 100 ps after the slices, because
 buffers scale with the corner more than the top's long wires do. Repair then stopped with a crash
 on the clock buffers that the bound on the static ``test_mode`` reaches through the muxes; repair
 now leaves ``test_mode`` out.
+
+Run 5: the clock gates' branches
+--------------------------------
+
+A look at run 4's arrivals by nearest clock gate showed the cause of the misses inside the core
+domain: at SS the registers behind the east region's clock gates sat at 1,155 to 1,246 ps, those
+on the ungated tree at 1,610 to 1,846 ps, and those behind the collectors' gates by the slices at
+1,617 to 1,730 ps. The balance stage now first brings every leaf that drives ungated registers
+alone up to the 90th percentile of their means, and then each clock gate's registers up to the
+ungated mean at the gate's clock pin (2,270 delay buffers in all). After it, at SS, the slices'
+pins plus their insertion come to about 1,648 ps against 1,644 ps for the east registers' mean in
+func, and about 1,740 ps against 1,749, 1,830 and 1,763 ps for the east, west and APB registers in
+test; at FF the top's registers come about 34 ps after the slices. Before repair, hold was
+-289 ps (was -693 ps in run 4). This tree was routed as top_route_1.
+
+A sixth run added ``repair_clock_nets`` after the tree for the long phase wires. It was stopped in
+detailed routing to leave time for the full sign-off run of top_route_1, and its change was not
+kept.

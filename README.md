@@ -9,7 +9,7 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Placed top: eight slices in a row, the shared logic at the east end](runs/zfe_top_placed.png)
+![Routed top: eight slices in a row, the shared logic at the east end](runs/zfe_top_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review table is `doc/design_review.rst`, and `doc/integration.rst` has the notes for chip
@@ -17,63 +17,89 @@ integration.
 
 ## Status
 
-The design is **not signed off**. At this stage the RTL, the reference model, the testbench and the constraints of
-every mode are complete, and both levels are placed within the placed-timing target. The
-commit that the placed figures below come from is 67594c9 (RTL of 7e6fbbb), and the routed
-slice's is a15e3fc.
+The design is **not signed off**. Both levels are taken from RTL through scan, clock trees,
+routing, fill and GDS, and `signoff run` has been made in full on each, every check in every mode
+and corner. The slice is signed off (`SIGNOFF PASS`); the top is not. The RTL is frozen at commit
+7e6fbbb.
 
 Closed at this stage:
-- the bench passes all ten runs on the RTL through `signoff run --only lock,design,bench`,
-  its runs cover 100% of the RTL's lines and branches (`--only coverage`), and the mutants of
-  both levels are caught within the bars (`--only mutants`);
-- the reference model's own checks, the four-state simulation after reset, the slice flow
-  through global placement with its checks, the floorplan and scan check, and
-  `signoff run --early` on both levels pass in CI (`make ci`, 8.7 minutes from a clean clone);
-- the shift simulations (`scripts/scan/shift_sim.py slice` and `top`) flush every chain and
-  check each phase group's capture cycle; they pass on the placed slice of run slice_place_6
-  (4 chains, 3,093 flops) and on the placed top of run top_place_14 (38 chains, 29,055 flops).
+- the slice: `signoff run signoff/zfe_slice.toml` gives `SIGNOFF PASS` with 28 checks passed
+  (DRC, LVS, equivalence, crossings, gate-level simulation of both netlists, power, IR drop,
+  slack in every mode and corner, clocks, electrical and the rest) on run slice_route_6, built
+  from commit 87427d7;
+- the slice's own targets pass on the same run: utilization 53.78%, SLVT 7.9%, hold buffers
+  4.29% of cell area; the shift simulations flush every chain and check each phase's capture
+  cycle on the routed slice (4 chains, 3,093 flops) and on the routed top (38 chains, 29,055
+  flops);
+- the bench passes all ten runs on the RTL, covers 100% of its lines and branches, and the
+  mutants of both levels are caught within the bars; CI (`make ci`) also runs the model checks,
+  the four-state simulation, the slice flow through global placement with its checks, the
+  floorplan and scan check and `signoff run --early` on both levels.
 
-Open (each with its figure, also in `signoff/pending` for the project's own checks):
-- the top's scan chains are 7.1% shorter than the slice chains (limit 5%), and phase 0
-  carries 36.1% of the flops (about a third asked), both from `doc/scan_chains.txt`;
-- the design places 127,767 cells with eight slices against the planned 160,000; the
-  specification records the corrected size;
-- the slice is routed (`make slice-final`, run slice_route_5) and passes sign-off's placement,
-  macros, grid, routing, slack, clocks and electrical checks; DRC, LVS, power, IR and the other
-  checks have not been run on it, and its routed utilization is 55.2% against 54%;
-- the top has no clock tree, routing or GDS yet, and the slice views that the top uses still
-  come from the placed slice; no full `signoff run` has been made at either level;
-- three mutants survive within the bars: a deep carry bit of the filter's carry-save
-  multiplier that no bench run reaches, the SRAM chip enable of one RAM ungated by `scan_en`
-  (reads in shift change nothing at the ports), and the slice archive stage's data enable
-  (not visible at the top's ports, where the east register is gated by slice 7's valid).
+Open, each with its figure (the project's own checks also stand in `signoff/pending`):
+- the top (run top_route_1) is routed with no overflow and no router violations, its GDS holds
+  the eight slices, and DRC, LVS, equivalence, crossings, grid, routing and mutants pass in its
+  full sign-off run; it fails `slack`, `clocks` and `electrical`, and its `gatesim`, `power` and
+  `ir` failed on a testbench fault that is fixed since (see the closing runs below);
+- the top's own clock tree is the cause of its timing misses: the tree builder leaves the east
+  region's clock gates about 450 ps ahead of the die-wide ungated tree, which itself spreads over
+  some 240 ps; after our balance stage the top still sees about 400 ps of skew inside its core
+  domain (worst setup -322.2 ps at SS, worst hold -447.9 ps), and hold repair was left out because
+  it made no progress on thousands of endpoints (`runs/top_cts_1.rst`, `runs/top_route_1.rst`);
+- clock skew through the hierarchy is 291.7 ps (limit 100 ps), and phase 0 spreads over 339.3 ps;
+  the slices themselves are balanced within 43 ps of each other;
+- the top's electrical misses are long clock wires ahead of the balance's delay buffers (slew up
+  to 1.7 ns) and the phase 0 driver, which drives both halves of a tree that the tree builder had
+  split (174 fF against 92 fF);
+- static IR drop at 1.25 times the peak fails in func: slice 1.78% (limit 1%), top 7.16% (limit
+  2%); the slice passes sign-off's own IR check at the workload's power (0.39%);
+- the top's six scan chains are 7.1% shorter than the slice chains (limit 5%), and phase 0 carries
+  36.1% of the flops (about a third asked);
+- three mutants survive within the bars: a deep carry bit of the filter's carry-save multiplier
+  that no bench run reaches, the SRAM chip enable of one RAM ungated by `scan_en` (reads in shift
+  change nothing at the ports), and the slice archive stage's data enable (not visible at the
+  top's ports, where the east register is gated by slice 7's valid).
+
+## RTL freeze
+
+The RTL is frozen at commit 7e6fbbb, the last change to `rtl/`, at the end of the first full
+pass. A later change to `rtl/` names in its commit message the report, review or failing test
+that calls for it.
 
 ## Targets
 
-Timing figures are at SS (0.63 V, 100 C) with 5% derates, 3% setup uncertainty and ideal clocks on
-placement parasitics for the placed runs, so those are estimates. The routed slice was timed by
-sign-off with extracted parasitics at SS, TT and FF. The SRAM has only a typical view, so every
-figure that rests on it is an estimate.
+Timing figures of the placed runs are at SS (0.63 V, 100 C) with 5% derates, 3% setup
+uncertainty and ideal clocks on placement parasitics, so those are estimates. Routed runs were
+timed by sign-off with extracted parasitics at SS, TT and FF. The SRAM has only a typical view,
+so every figure that rests on it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placed WNS at SS, slice | -45 ps at placement, 0 at sign-off | -1.2 ps | slice_place_6 |
-| core clock, placed WNS at SS, top | -45 ps at placement, 0 at sign-off | -12.4 ps | top_place_14 |
-| setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload`, CI `build/signoff/ci_bench` |
+| slice: sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 28 checks | slice_route_6, `build/signoff/zfe_slice` |
+| slice: worst setup / hold over modes and corners | 0 / 0 | +26.3 ps (func SS) / +4.9 ps (FF) | slice_route_6, sign-off `slack` |
+| slice: clock skew, port skew, clock slew (TT) | 100 ps, 45.45 ps, 60 ps | 55.7 ps, 24.4 ps (SS), 17.7 ps | slice_route_6, sign-off `clocks` |
+| slice: SRAM clock offset ahead of the registers | sized at FF | 26 to 52 ps at FF, 43 to 82 ps at SS | slice_route_6, `scripts/timing/flat.py skew` |
+| slice: utilization | 54% | 53.78% | slice_route_6, `scripts/targets/utilization.tcl` |
+| slice: static IR drop, sign-off (workload power) | 0.8% | 0.39% | slice_route_6, sign-off `ir` |
+| slice: static IR drop at 1.25 x peak | 1% | func 1.78%, shift 0.22% | slice_route_6, `scripts/targets/ir_drop.tcl` |
+| top: sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL (gatesim, power, ir, slack, clocks, electrical) | top_route_1, `build/signoff/zfe_top` |
+| top: worst setup over modes and corners | 0 | -322.2 ps (func SS), -92.8 ps (func TT), +41.0 ps (func FF) | top_route_1, sign-off `slack` |
+| top: worst hold over modes and corners | 0 | -349.5 ps (func SS), -447.9 ps (capture SS), -325.7 ps (FF) | top_route_1, sign-off `slack` |
+| top: DRC, LVS, router violations | clean | pass, pass, 0 | top_route_1, sign-off `drc`, `lvs`, `routing` |
+| flat timing across the hierarchy, worst setup / hold | 0 / 0 | -322.2 / -337.1 ps (func SS), inside the slices +26.3 / +18.0 ps | top_route_1, `scripts/timing/flat.py timing` |
+| clock skew through the hierarchy (`clk`) | 100 ps | 291.7 ps SS, 254.3 ps FF | top_route_1, `scripts/timing/flat.py skew` |
+| clock skew per shift phase | 100 ps | 339.3, 115.8, 84.5, 59.2 ps (phases 0 to 3, SS) | top_route_1, `scripts/timing/flat.py skew` |
+| static IR drop at 1.25 x peak, top | 2% | func 7.16% | top_route_1, `scripts/targets/ir_drop.tcl` |
+| SLVT share of cells | at most 35% | 7.9% slice, 8.7% top | slice_route_6, top_route_1, `scripts/targets/vt_share.tcl` |
+| hold buffers | under 8% of cell area | 4.29% slice, 0% top (hold repair left out) | slice_route_6, top_route_1, `scripts/targets/hold_area.tcl` |
+| chain length, top against the slice phase-0 chains | within 5% | -7.1% | `doc/scan_chains.txt` (routed databases) |
+| flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (4 chains, 3,093 flops) and on the top (38 chains, 29,055 flops) | slice_route_6, top_route_1, `scripts/scan/shift_sim.py` |
+| setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
-| slice utilization | 54% | 53.87% | slice_place_6 |
-| slice outline, height to width | 1.5 | 172.8 / 114.912 = 1.504 | slice_place_6 |
-| SLVT share of cells | at most 35% | 8.4% slice, 7.7% top | `scripts/targets/vt_share.tcl` on slice_place_6, top_place_14 |
-| placed cells, eight slices and top | about 160,000 | 127,767 | slice_place_6, top_place_14 |
-| chain length, top against slice phase-0 chains | within 5% | -7.1% | `doc/scan_chains.txt` |
-| flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
-| slice after routing, worst setup / hold over modes and corners | 0 / 0 | +25.3 ps / +5.1 ps | slice_route_5, sign-off `slack` |
-| clock skew, slice | 100 ps | 55.7 ps (SRAM pins apart: 21 to 42 ps early at FF) | slice_route_5, sign-off `clocks` |
-| clock skew through the hierarchy and per shift phase | 100 ps | not run | |
-| hold buffers, slice | under 8% of cell area | 5.0% | slice_route_5 |
-| static IR drop at 1.25 x peak | 1% slice, 2% top | not run | |
-| sign-off | SIGNOFF PASS at every level and mode | not run | |
+| slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_6 |
+| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 147,764 (8 x 15,500 + 23,764, without taps and fill) | slice_route_6, top_route_1 |
 
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
@@ -88,7 +114,9 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 |---|---|
 | `make ci` | the test command: bench and coverage on RTL, mutants, model checks, the slice flow through global placement with its checks, the floorplan and scan check, `signoff run --early` on both levels |
 | `make slice-place`, `make top-place` | each level through synthesis and the own placement stages |
-| `make slice-views` | the slice abstract and timing models for the top |
+| `make slice-final`, `make top-final` | each level through clock tree, routing, fill and GDS |
+| `make slice-views`, `make top-views`, `make views` | abstracts and one timing model per corner; `views` builds every hand-off view of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
 | `make pictures` | layout pictures under `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
