@@ -573,27 +573,25 @@ area, and sizing on synthesis area alone gave 55% after placement.
 
    * - Item
      - Size
-   * - Standard cells with taps, placed (run slice_place_5)
-     - 2,292 um2
+   * - Standard cells with taps, routed, with the tree, hold and port buffers
+       (run slice_route_5: 22% over the scan-swapped netlist)
+     - 2,534 um2
    * - Six SRAMs, 16.72 um x 84 um each
      - 8,427 um2
-   * - Core at 54% utilization, (2,292 + 8,427) / 0.54
-     - 19,850 um2
-   * - Width for an aspect ratio of 1.5, sqrt(19,850 / 1.5)
-     - 115.0 um
-   * - Height, 1.5 x width
-     - 172.6 um
-   * - Core on the placement grid
-     - 114.912 um x 172.8 um
+   * - Core at 54% utilization, (2,537 + 8,427) / 0.54
+     - 20,304 um2
+   * - Height for an aspect ratio of 1.5, sqrt(20,304 x 1.5), on a 2.16 um step
+     - 174.96 um
+   * - Width, 20,304 / 174.96, on a 0.432 um step
+     - 116.208 um
    * - Die with the core margins
-     - 116.64 um x 177.12 um
+     - 117.936 um x 179.28 um
 
-Two SRAMs stack to 168 um, so the 172.8 um core leaves 4.8 um between the two
-SRAMs of a column. That is just enough for their halos, and a core any lower
-would not hold two SRAMs in a column. The floorplan would then be redesigned
-(for example with rotated SRAMs in one column) before placement work goes on.
-The placed design fills 53.98% of this outline. Its area is replaced by that
-of the final placement with the clock tree and hold buffers.
+Two SRAMs stack to 168 um, so the 174.96 um core leaves 6.96 um between the two
+SRAMs of a column, enough for their halos and a row of repeaters. The first
+outline (114.912 um x 172.8 um) was sized on the placed area and came out at
+55.2% once routed; the routed slice of run slice_route_6 fills 53.78% of
+this one.
 
 Slice placement
 ---------------
@@ -648,18 +646,18 @@ for the repeaters and pipeline registers it holds.
    * - Item
      - Width or height
    * - Eight slices
-     - 8 x 116.64 = 933.1 um
-   * - Seven channels between slices, on the 126.528 um slice pitch
-     - 7 x 9.888 = 69.2 um
+     - 8 x 117.936 = 943.5 um
+   * - Seven channels between slices, on the 127.872 um slice pitch
+     - 7 x 9.936 = 69.6 um
    * - West end, core margin and west archive register
      - 10.9 um
    * - East end region (shared logic, east archive register, APB,
        setpoint) and core margin
-     - 37.0 um
+     - 36.6 um
    * - Die width
-     - 1,050.2 um
+     - 1,060.56 um
    * - South band and core margin, slice, north band and core margin
-     - 12.3 + 177.1 + 13.6 = 203.0 um
+     - 12.3 + 179.3 + 13.6 = 205.2 um
 
 The east region holds the shared logic, about 3,190 um2 of placed cells
 (run top_place_14), at about 55% density over the core height. The north
