@@ -51,7 +51,14 @@ The first full sign-off run failed ``gatesim``, ``power`` and ``ir`` as well, on
 fault that also failed the synthesized netlist: Verilator 5.046 never re-evaluates gates fed only
 by interface members written through the virtual interface, so the netlist's APB address decode
 kept its time-0 value. With the bench fixed (commit a5baaa3), ``--only gatesim,power,ir`` passes
-``gatesim`` 20 of 20 and ``power``. The second full run on the same layout is in the README.
+``gatesim`` 20 of 20 and ``power``. A second full run on the same layout with that bench
+(``--record``) passed 25 checks and missed ``slack``, ``clocks`` and ``electrical`` (all from the
+clock tree, as above) and ``ir``::
+
+    fail drop/VDD: 3.1283 % (at most 1.6), 21.9 mV at g_slice[5].u_slice (709.272, 101.745)
+    fail drop/VSS: 3.9417 % (at most 1.6), 27.6 mV at delaybuf_178_shift_ph0 (840.888, 193.32)
+
+Its slack table is the first run's to the last digit.
 
 The flat scripts read both netlists and the extracted parasitics of both levels. Their first run
 flagged 3,249 drivers as partly unannotated; that was a name-escaping fault in the script's join

@@ -25,8 +25,9 @@ and corner. The slice is signed off (`SIGNOFF PASS`); the top is not. The RTL is
 Closed at this stage:
 - the slice: `signoff run signoff/zfe_slice.toml` gives `SIGNOFF PASS` with 28 checks passed
   (DRC, LVS, equivalence, crossings, gate-level simulation of both netlists, power, IR drop,
-  slack in every mode and corner, clocks, electrical and the rest) on run slice_route_6, built
-  from commit 87427d7;
+  slack in every mode and corner, clocks, electrical and the rest) on run slice_route_6, whose
+  layout the flow of commit 00bb4d1 builds; its gate-level runs were repeated with the bench of
+  a5baaa3 and pass 20 of 20;
 - the slice's own targets pass on the same run: utilization 53.78%, SLVT 7.9%, hold buffers
   4.29% of cell area; the shift simulations flush every chain and check each phase's capture
   cycle on the routed slice (4 chains, 3,093 flops) and on the routed top (38 chains, 29,055
@@ -37,10 +38,11 @@ Closed at this stage:
   floorplan and scan check and `signoff run --early` on both levels.
 
 Open, each with its figure (the project's own checks also stand in `signoff/pending`):
-- the top (run top_route_1) is routed with no overflow and no router violations, its GDS holds
-  the eight slices, and DRC, LVS, equivalence, crossings, grid, routing and mutants pass in its
-  full sign-off run; it fails `slack`, `clocks` and `electrical`, and its `gatesim`, `power` and
-  `ir` failed on a testbench fault that is fixed since (see the closing runs below);
+- the top (run top_route_1) is routed with no overflow and no router violations, and its GDS
+  holds the eight slices; its full sign-off run (`signoff run signoff/zfe_top.toml --record`,
+  bench of a5baaa3) passes 25 checks, among them DRC, LVS, equivalence, crossings, gate-level
+  simulation of both netlists, power, grid, routing and mutants, and misses `slack`, `clocks`,
+  `electrical` and `ir`, each in `signoff/pending`;
 - the top's own clock tree is the cause of its timing misses: the tree builder leaves the east
   region's clock gates about 450 ps ahead of the die-wide ungated tree, which itself spreads over
   some 240 ps; after our balance stage the top still sees about 400 ps of skew inside its core
@@ -51,8 +53,10 @@ Open, each with its figure (the project's own checks also stand in `signoff/pend
 - the top's electrical misses are long clock wires ahead of the balance's delay buffers (slew up
   to 1.7 ns) and the phase 0 driver, which drives both halves of a tree that the tree builder had
   split (174 fF against 92 fF);
-- static IR drop at 1.25 times the peak fails in func: slice 1.78% (limit 1%), top 7.16% (limit
-  2%); the slice passes sign-off's own IR check at the workload's power (0.39%);
+- static IR drop: the top's grid drops 3.13% on VDD and 3.94% on VSS at the workload's 393 mW
+  in sign-off (limit 1.6%); at 1.25 times the peak (own script) the slice reads 1.78% in func
+  (limit 1%; shift 0.22%) and the top 7.16% (limit 2%); the slice passes sign-off's own IR
+  check at 0.39%;
 - the top's six scan chains are 7.1% shorter than the slice chains (limit 5%), and phase 0 carries
   36.1% of the flops (about a third asked);
 - three mutants survive within the bars: a deep carry bit of the filter's carry-save multiplier
@@ -75,17 +79,18 @@ so every figure that rests on it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice: sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 28 checks | slice_route_6, `build/signoff/zfe_slice` |
+| slice: sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 28 checks | slice_route_6, full sign-off run |
 | slice: worst setup / hold over modes and corners | 0 / 0 | +26.3 ps (func SS) / +4.9 ps (FF) | slice_route_6, sign-off `slack` |
 | slice: clock skew, port skew, clock slew (TT) | 100 ps, 45.45 ps, 60 ps | 55.7 ps, 24.4 ps (SS), 17.7 ps | slice_route_6, sign-off `clocks` |
 | slice: SRAM clock offset ahead of the registers | sized at FF | 26 to 52 ps at FF, 43 to 82 ps at SS | slice_route_6, `scripts/timing/flat.py skew` |
 | slice: utilization | 54% | 53.78% | slice_route_6, `scripts/targets/utilization.tcl` |
 | slice: static IR drop, sign-off (workload power) | 0.8% | 0.39% | slice_route_6, sign-off `ir` |
 | slice: static IR drop at 1.25 x peak | 1% | func 1.78%, shift 0.22% | slice_route_6, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL (gatesim, power, ir, slack, clocks, electrical) | top_route_1, `build/signoff/zfe_top` |
+| top: sign-off | SIGNOFF PASS in every mode | not signed off: 25 checks pass; `slack`, `clocks`, `electrical`, `ir` miss | top_route_1, full sign-off run |
 | top: worst setup over modes and corners | 0 | -322.2 ps (func SS), -92.8 ps (func TT), +41.0 ps (func FF) | top_route_1, sign-off `slack` |
 | top: worst hold over modes and corners | 0 | -349.5 ps (func SS), -447.9 ps (capture SS), -325.7 ps (FF) | top_route_1, sign-off `slack` |
 | top: DRC, LVS, router violations | clean | pass, pass, 0 | top_route_1, sign-off `drc`, `lvs`, `routing` |
+| top: static IR drop, sign-off (workload power, 393.3 mW) | 1.6% | 3.13% VDD, 3.94% VSS | top_route_1, sign-off `ir` |
 | flat timing across the hierarchy, worst setup / hold | 0 / 0 | -322.2 / -337.1 ps (func SS), inside the slices +26.3 / +18.0 ps | top_route_1, `scripts/timing/flat.py timing` |
 | clock skew through the hierarchy (`clk`) | 100 ps | 291.7 ps SS, 254.3 ps FF | top_route_1, `scripts/timing/flat.py skew` |
 | clock skew per shift phase | 100 ps | 339.3, 115.8, 84.5, 59.2 ps (phases 0 to 3, SS) | top_route_1, `scripts/timing/flat.py skew` |
