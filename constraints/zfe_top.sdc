@@ -16,7 +16,9 @@ if {$zfe_mode ni {flow func shift capture}} {
 set zfe_test [expr {$zfe_mode in {shift capture}}]
 
 set slices [llength [get_ports pix_valid]]
-set top_chains [expr {[llength [get_ports scan_in]] - 4 * $slices}]
+# Each hardened slice has five chains, and the top's own chains take the highest scan port bits
+set slice_chains 5
+set top_chains [expr {[llength [get_ports scan_in]] - $slice_chains * $slices}]
 
 # Core and APB clocks
 if {!$zfe_test} {
@@ -147,7 +149,7 @@ if {$zfe_test} {
   set top_inputs [concat $archive_inputs $apb_inputs]
   set top_outputs [concat $archive_outputs $setpoint_outputs $apb_outputs]
   for {set chain 0} {$chain < $top_chains} {incr chain} {
-    set bit [expr {4 * $slices + $chain}]
+    set bit [expr {$slice_chains * $slices + $chain}]
     lappend top_inputs {*}[get_ports scan_in\[$bit\]]
     lappend top_outputs {*}[get_ports scan_out\[$bit\]]
   }
@@ -164,7 +166,7 @@ if {$zfe_test} {
       lappend inputs {*}[get_ports [list pix_plane0\[$bit\] pix_plane1\[$bit\] pix_plane2\[$bit\]]]
       lappend outputs {*}[get_ports fuse_pixel\[$bit\]]
     }
-    for {set bit [expr {4 * $slice}]} {$bit < 4 * $slice + 4} {incr bit} {
+    for {set bit [expr {$slice_chains * $slice}]} {$bit < $slice_chains * ($slice + 1)} {incr bit} {
       lappend inputs {*}[get_ports scan_in\[$bit\]]
       lappend outputs {*}[get_ports scan_out\[$bit\]]
     }

@@ -442,21 +442,46 @@ Scan chains
 
 Scan is full. Synthesis maps to non-scan flops and a script swaps them for
 ``SDFHx*`` cells afterwards. Clock gates are ``ICGx*`` cells behind
-``zfe_clock_gate`` with their test enable on ``scan_en``. Each slice has four
+``zfe_clock_gate`` with their test enable on ``scan_en``. Each slice has five
 chains that stay inside the slice and so inside one phase, which is why no
 chain needs a lockup latch. Chains are ordered by placement and never end on a
 synchronizer's first stage.
 
-The top's chains are sized so that their length is within 5% of the phase 0
-slice chains, so that the top adds no shift cycles to a pattern and its
-chains are not left short. A slice chain holds 3,093 / 4, or 773 to 774
-flops, so a top chain must hold 735 to 811. The top has 4,309 flops on chains
-(4,315 in synthesis less the two phase counter flops and the four ``scan_en``
-retiming flops). Six chains then hold about 718 flops (7.1% under) and five
-about 862 (11.5% over), so ``TOP_CHAINS`` is 6, the closer of the two, and
-the rule is not met. Nothing is added to or removed from the top to reach a
-chain length. These lengths are replaced by those of the chain-and-phase
-description once the top is placed again.
+The top's chains shift beside the phase 0 slice chains, so their length must
+be within 5% of those, or the top adds shift cycles to every pattern or leaves
+its own chains short. A slice holds 3,093 chain flops and the top 4,309 (4,315
+in synthesis less the two phase counter flops and the four ``scan_en``
+retiming flops). The chain counts are chosen together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice chains
+     - Slice chain length
+     - Top chains
+     - Top chain length
+     - Top against slice
+   * - 4
+     - 773 to 774
+     - 6
+     - 718
+     - -7.1%
+   * - 4
+     - 773 to 774
+     - 5
+     - 862
+     - +11.5%
+   * - 5
+     - 618 to 619
+     - 7
+     - 615 to 616
+     - -0.5%
+
+The first pass used four and six, the closest pair with four slice chains,
+and missed the rule. Five slice chains and seven top chains meet it, at 47
+scan ports (``5 x NUM_SLICES + 7``). Nothing is added to or removed from the
+top to reach a chain length. These lengths are replaced by those of the
+chain-and-phase description once the top is placed again.
 
 Timing budgets
 ==============

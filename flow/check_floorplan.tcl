@@ -16,7 +16,7 @@ set targets {
     layers {arc_* M6}
     same_height {arc_in_ arc_out_}
     macro_orient {0 MY 1 R0 2 R0}
-    chains 4
+    chains 5
     chain_tolerance 0.01
     top_signal_layer M6
     top_supply_layer M6
@@ -35,7 +35,7 @@ set targets {
     row_orient R0
     channel_um 10.0
     band_um 10.0
-    chains 6
+    chains 7
     chain_tolerance 0.01
     chain_match {zfe_slice 0.05}
     top_signal_layer M7

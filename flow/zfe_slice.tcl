@@ -61,7 +61,7 @@ set scan_master_map {
   DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
-set scan_chains 4
+set scan_chains 5
 set scan_order strips
 set scan_port_side south
 set scan_enable_net scan_en

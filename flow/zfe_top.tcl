@@ -66,14 +66,15 @@ set scan_master_map {
   DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
-set scan_chains 6
+set scan_chains 7
+set slice_chains 5
 set scan_order fan
 set scan_port_side east
 set scan_enable_net {group_scan_en\[0\]}
 set scan_excluded {u_phase.*}
 set scan_no_end {*.meta*}
 
-# The top's chains take the highest scan port bits, above four per slice
+# The top's chains take the highest scan port bits, above the slices' chains
 proc scan_port_bit {chain} {
   set slices 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -81,7 +82,7 @@ proc scan_port_bit {chain} {
       incr slices
     }
   }
-  return [expr {4 * $slices + $chain}]
+  return [expr {$::slice_chains * $slices + $chain}]
 }
 
 # Placement

@@ -8,9 +8,9 @@ module zfe_slice (
   input  logic         rst,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [3:0]   scan_in,
+  input  logic [4:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [3:0]   scan_out,
+  output logic [4:0]   scan_out,
   input  logic         cfg_enable,
   input  logic [18:0]  cfg_threshold,
   input  logic         pix_valid,
@@ -30,7 +30,7 @@ module zfe_slice (
 );
 
   // Chains are stitched after synthesis
-  assign scan_out = 4'b0000;
+  assign scan_out = '0;
 
   // Input register, the reset included
   logic             in_reset;

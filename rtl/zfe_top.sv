@@ -3,7 +3,9 @@
 // same number of stages. In test, slice k and the top run on the shift phases given by the ring.
 module zfe_top #(
   parameter int NUM_SLICES = 8,
-  parameter int TOP_CHAINS = 6
+  parameter int TOP_CHAINS = 7,
+  // Chains per hardened slice, fixed by its layout
+  localparam int SLICE_CHAINS = 5
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -13,9 +15,9 @@ module zfe_top #(
   input  logic                             scan_en,
   input  logic                             test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [4*NUM_SLICES+TOP_CHAINS-1:0] scan_in,
+  input  logic [SLICE_CHAINS*NUM_SLICES+TOP_CHAINS-1:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [4*NUM_SLICES+TOP_CHAINS-1:0] scan_out,
+  output logic [SLICE_CHAINS*NUM_SLICES+TOP_CHAINS-1:0] scan_out,
   input  logic [NUM_SLICES-1:0]            pix_valid,
   input  logic [NUM_SLICES-1:0]            pix_last,
   input  logic [16*NUM_SLICES-1:0]         pix_plane0,
@@ -309,8 +311,8 @@ module zfe_top #(
       .clk           (slice_clk),
       .rst           (slice_rst),
       .scan_en       (group_scan_en[PHASE]),
-      .scan_in       (scan_in[4*k+3:4*k]),
-      .scan_out      (scan_out[4*k+3:4*k]),
+      .scan_in       (scan_in[SLICE_CHAINS*k +: SLICE_CHAINS]),
+      .scan_out      (scan_out[SLICE_CHAINS*k +: SLICE_CHAINS]),
       .cfg_enable    (slice_enable),
       .cfg_threshold (slice_threshold),
       .pix_valid     (pix_valid[k]),
@@ -350,7 +352,7 @@ module zfe_top #(
   );
 
   // The top's own chains are stitched after synthesis
-  assign scan_out[4*NUM_SLICES+TOP_CHAINS-1:4*NUM_SLICES] = '0;
+  assign scan_out[SLICE_CHAINS*NUM_SLICES+TOP_CHAINS-1:SLICE_CHAINS*NUM_SLICES] = '0;
 
   // Beat collection
   logic                        drain;

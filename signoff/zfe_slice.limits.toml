@@ -23,3 +23,8 @@ ir_drop_pct = 0.8
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
+
+# Outline at RTL freeze: 54% utilization of the frozen slice
+[[goal]]
+figure = "die_area_um2"
+max = 21250

@@ -26,6 +26,7 @@ def main():
 
     # Records
     num_slices = None
+    slice_chain_count = None
     shares = {}
     chains = []
     for line in lines:
@@ -34,6 +35,7 @@ def main():
             continue
         if fields[0] == "design":
             num_slices = int(fields[fields.index("num_slices") + 1])
+            slice_chain_count = int(fields[fields.index("slice_chains") + 1]) if "slice_chains" in fields else None
         elif fields[0] == "phase":
             shares[int(fields[1])] = (int(fields[2]), float(fields[3].rstrip("%")))
         elif fields[0] == "chain":
@@ -44,8 +46,10 @@ def main():
         failures.append("no design line or not four phases")
     slice_chains = [chain for chain in chains if chain["owner"] != "top"]
     top_chains = [chain for chain in chains if chain["owner"] == "top"]
-    if num_slices is not None and len(slice_chains) != 4 * num_slices:
-        failures.append(f"{len(slice_chains)} slice chains at the top ports, expected {4 * num_slices}")
+    if slice_chain_count is None:
+        failures.append("the design line gives no slice chain count")
+    elif num_slices is not None and len(slice_chains) != slice_chain_count * num_slices:
+        failures.append(f"{len(slice_chains)} slice chains at the top ports, expected {slice_chain_count * num_slices}")
     if not top_chains:
         failures.append("no top chains")
 
