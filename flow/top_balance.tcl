@@ -1,8 +1,8 @@
-# Top clock balance, after the tree builder
-# The tree builder balances the core clock's muxes against the slices' insertion and each gate's
-# subtree against its neighbours, but not the phases against each other or the muxes' two inputs.
-# Delay buffers here bring every slice to one latency in each mode, the top's registers to the
-# slices' clock pins plus their insertion, and the scan enable registers to their phase.
+# Top clock balance, after the trunks and local trees
+# The trunks reach every slice mux at one latency by construction. Here the top's own domains are
+# brought to the slices' registers: a shared delay behind each top mux stands for the slices' own
+# insertion, small delays even out clock gates and leaves inside a domain, and the scan enable
+# registers are clocked as late as the registers of their phase.
 source [file join [file dirname [info script]] setup.tcl]
 
 define_corners SS FF
@@ -257,12 +257,12 @@ dict for {index slice} $slice_insts {
 arrival_report "after the tree builder"
 
 # Branches of the top's own trees
-# The tree builder leaves the clock gates of the east region about 450 ps ahead of the registers on
-# the ungated tree, which spans the die and itself spreads over some 240 ps. First every leaf that
-# drives ungated registers alone is brought up to the 90th percentile of their means (a few later
-# leaves stay, since waiting for them would delay every register of the top and the slices); then
-# each clock gate's registers are brought up to the ungated registers' mean at the gate's clock pin.
-set leaf_quantile 0.9
+# The local trees differ in depth: the east region's is the deepest, the south band's the shallowest.
+# First every leaf that drives ungated registers alone is brought up to the median of their means
+# (the later leaves stay, since waiting for them would delay every register of the top and the
+# slices); then each clock gate's registers are brought up to the ungated registers' mean at the
+# gate's clock pin.
+set leaf_quantile 0.5
 
 proc nearest_gate {pin mux} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -431,17 +431,71 @@ proc balance_enables {} {
   add_delays "scan enable registers" $requests
 }
 
+# Shared delay behind each top mux: the part of the gap to the slices' registers that func and test
+# have in common goes after the mux, on the domain's start buffer
+set start_buffers [dict create u_clock_east.u_mux clock_core_start u_clock_west.u_mux clock_west_start \
+  u_clock_apb.u_mux clock_apb_start]
+
+proc shared_delays {} {
+  set requests {}
+  foreach mux $::top_muxes {
+    set gaps {}
+    foreach mode {func test} {
+      if {$mode eq "func" && [$mux getName] eq $::apb_mux} {
+        continue
+      }
+      select_mode $mode
+      lappend gaps [expr {[slice_target $mode] - [domain_arrival $mux max]}]
+    }
+    set shared [tcl::mathfunc::min {*}$gaps]
+    puts [format "%s: gap to the slices' registers %s ps, shared %.1f ps" [$mux getName] \
+      [join [lmap gap $gaps {format %.1f $gap}] " / "] $shared]
+    if {$shared > $::balance_tolerance} {
+      set start [dict get $::start_buffers [$mux getName]]
+      lappend requests [list [get_pins $start/A] $shared [lindex [dict get $::domain_pins [$mux getName]] 0]]
+    }
+  }
+  add_delays "shared" $requests
+}
+
+# Slice stretches against the east region: the core trunk to the stretches starts at its root
+# buffer, which takes the delay that their shallow local trees lack against the east region's
+set row_end [[[dict get $slice_insts [expr {[dict size $slice_insts] - 1}]] getBBox] xMax]
+
+proc stretch_delay {} {
+  set east {}
+  set stretches {}
+  foreach pin [dict get $::domain_pins u_clock_east.u_mux] {
+    lassign [inst_centre [[sta::sta_to_db_pin $pin] getInst]] x y
+    if {$x > $::row_end} {
+      lappend east [pin_arrival $pin max]
+    } else {
+      lappend stretches $pin
+    }
+  }
+  set gap [expr {[mean $east] - [mean [lmap pin $stretches {pin_arrival $pin max}]]}]
+  puts [format "Core clock: east region %d registers, slice stretches %d registers, %.1f ps apart" \
+    [llength $east] [llength $stretches] $gap]
+  if {$gap > $::balance_tolerance} {
+    add_delays "slice stretches" [list [list [get_pins clock_core_root/A] $gap [lindex $stretches 0]]]
+  }
+}
+
 # In test every phase is balanced to the same latency, since data crosses from each phase to the
 # next a quarter period later.
 select_mode func
+stretch_delay
 foreach mux $top_muxes {
   balance_branches $mux
 }
 equalize "core clock" $slice_core_inputs
-balance_domains func [lrange $top_muxes 0 1] $slice_core_inputs A1
-
 select_mode test
 equalize "phases" $slice_phase_inputs
+shared_delays
+
+select_mode func
+balance_domains func [lrange $top_muxes 0 1] $slice_core_inputs A1
+select_mode test
 balance_domains test $top_muxes $slice_phase_inputs B1
 balance_enables
 

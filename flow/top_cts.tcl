@@ -1,4 +1,4 @@
-# Top clock trees: the core clock and the four phases to the slice clock muxes, and the top's own trees
+# Top clock distribution: matched trunks along the south band, local trees below their taps
 source [file join [file dirname [info script]] setup.tcl]
 
 define_corners SS FF
@@ -20,10 +20,33 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Slice clock muxes
-# The placer pulls every mux to the clock port, which would leave each slice at the end of its own
-# long wire. Each mux and its select inverter go into the south band right below the slice's clock
-# pin, so that both the core tree and the phase trees end at the slice.
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no instance $name"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    fail "no net $name"
+  }
+  return $net
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc move_iterm {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Slices and their clock pins
 set slice_insts [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $slice_master} {
@@ -31,35 +54,312 @@ foreach inst [$block getInsts] {
     dict set slice_insts $index $inst
   }
 }
+set slice_count [dict size $slice_insts]
+if {$slice_count != 8} {
+  fail "the trunks are drawn for eight slices, not $slice_count"
+}
+set leaf_x {}
+set slice_x0 {}
 dict for {index slice} $slice_insts {
   set pin_box [[$slice findITerm clk] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set band_y [expr {[[$slice getBBox] yMin] - [dbu $mux_band_offset]}]
-  set mux [$block findInst "g_slice\\\[$index\\\].u_clock.u_mux"]
-  set inverter [$block findInst "g_slice\\\[$index\\\].u_clock.u_select_inv"]
-  if {$mux eq "NULL" || $inverter eq "NULL"} {
-    fail "slice $index has no clock mux"
-  }
-  $mux setLocation [expr {$pin_x - [[$mux getMaster] getWidth] / 2}] $band_y
-  $mux setPlacementStatus PLACED
-  $inverter setLocation [expr {$pin_x - [[$mux getMaster] getWidth] / 2 - [[$inverter getMaster] getWidth]}] $band_y
-  $inverter setPlacementStatus PLACED
+  lappend leaf_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  lappend slice_x0 [um [[$slice getBBox] xMin]]
 }
-detailed_placement
+set slice_pitch [expr {[lindex $slice_x0 1] - [lindex $slice_x0 0]}]
+set slice_y [um [[[dict get $slice_insts 0] getBBox] yMin]]
+set core_box [$block getCoreArea]
+set core_x0 [um [$core_box xMin]]
+set core_x1 [um [$core_box xMax]]
+set core_y0 [um [$core_box yMin]]
+set row_end [um [[[dict get $slice_insts 7] getBBox] xMax]]
 
-# Trees
-# The tree builder balances each clock gate's subtree against the registers beside it; the slices
-# and the phases are balanced afterwards.
-set tree_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
+# Slice clock muxes
+# Each mux and its select inverter sit in the south band right below the slice's clock pin, so that
+# the core trunk and the phase trunks end at the slice.
+dict for {index slice} $slice_insts {
+  set mux [find_inst "g_slice\\\[$index\\\].u_clock.u_mux"]
+  set inverter [find_inst "g_slice\\\[$index\\\].u_clock.u_select_inv"]
+  set mux_x [expr {[lindex $leaf_x $index] - [um [[$mux getMaster] getWidth]] / 2}]
+  set mux_y [expr {$slice_y - $mux_band_offset}]
+  place_at $mux $mux_x $mux_y
+  place_at $inverter [expr {$mux_x - [um [[$inverter getMaster] getWidth]]}] $mux_y
+}
+
+# Trunk geometry
+# Every trunk is the same binary tree over the eight slice positions: the root between slices 3 and
+# 4, the first split between slices 1 and 2 and between 5 and 6, the second between each pair, and
+# the leaves at the slices. Buffers stand at every split and every half slice pitch in between, so
+# each root-to-leaf path passes seven equal stages and every leaf of a trunk sees the same delay.
+set trunk_master [$db findMaster $trunk_buffer]
+if {$trunk_master eq "NULL"} {
+  fail "no trunk buffer $trunk_buffer"
+}
+set segment_length [expr {$slice_pitch / 2}]
+
+proc node_x {level index offset} {
+  set span [expr {8 >> $level}]
+  set first [expr {$index * $span}]
+  set last [expr {$first + $span - 1}]
+  return [expr {([lindex $::leaf_x $first] + [lindex $::leaf_x $last]) / 2 + $offset}]
+}
+
+set buffer_count 0
+proc add_buffer {name x y input_net} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  place_at $inst [expr {$x - [um [$::trunk_master getWidth]] / 2}] $y
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $::block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  incr ::buffer_count
+  return $output_net
+}
+
+# A run of equal segments from one point to another along the band, each started by a buffer; the
+# last buffer stands at the far end and its net is returned
+proc add_run {name x0 x1 y input_net} {
+  set segments [expr {max(1, round(abs($x1 - $x0) / $::segment_length))}]
+  set net $input_net
+  for {set segment 1} {$segment <= $segments} {incr segment} {
+    set x [expr {$x0 + ($x1 - $x0) * $segment / double($segments)}]
+    set net [add_buffer ${name}_$segment $x $y $net]
+  }
+  return $net
+}
+
+# leaves: leaf index -> loads at that slice; extras: second-split index -> list of {x y loads},
+# loads that hang off a second split with a run of their own
+proc build_trunk {name source_net offset y leaves extras} {
+  set root_x [node_x 0 0 $offset]
+  set root_net [add_buffer ${name}_root $root_x $y $source_net]
+  for {set first 0} {$first < 2} {incr first} {
+    set used_first 0
+    for {set leaf [expr {4 * $first}]} {$leaf < 4 * $first + 4} {incr leaf} {
+      if {[dict exists $leaves $leaf]} {
+        set used_first 1
+      }
+    }
+    for {set second [expr {2 * $first}]} {$second < 2 * $first + 2} {incr second} {
+      if {[dict exists $extras $second]} {
+        set used_first 1
+      }
+    }
+    if {!$used_first} {
+      continue
+    }
+    set first_net [add_run ${name}_a$first $root_x [node_x 1 $first $offset] $y $root_net]
+    for {set second [expr {2 * $first}]} {$second < 2 * $first + 2} {incr second} {
+      set pair [list [expr {2 * $second}] [expr {2 * $second + 1}]]
+      if {![dict exists $leaves [lindex $pair 0]] && ![dict exists $leaves [lindex $pair 1]] \
+        && ![dict exists $extras $second]} {
+        continue
+      }
+      set second_net [add_run ${name}_b$second [node_x 1 $first $offset] [node_x 2 $second $offset] $y $first_net]
+      foreach leaf $pair {
+        if {[dict exists $leaves $leaf]} {
+          foreach iterm [dict get $leaves $leaf] {
+            move_iterm $iterm $second_net
+          }
+        }
+      }
+      if {[dict exists $extras $second]} {
+        set extra_index 0
+        foreach extra [dict get $extras $second] {
+          lassign $extra x extra_y loads
+          set extra_net [add_run ${name}_c${second}_$extra_index [node_x 2 $second $offset] $x $y $second_net]
+          foreach iterm $loads {
+            move_iterm $iterm $extra_net
+          }
+          incr extra_index
+        }
+      }
+    }
+  }
+}
+
+# Top clock muxes
+# The core clock's mux stands at the root, beside the clock port and the phase counter, and the
+# core trunk starts at its output. The west mux serves the west archive register and hangs off the
+# first second split; the APB mux serves the register file at the east end and hangs off the last.
+set east_mux [find_inst u_clock_east.u_mux]
+set west_mux [find_inst u_clock_west.u_mux]
+set apb_mux [find_inst u_clock_apb.u_mux]
+set root_y [expr {$core_y0 + 5.0}]
+set root_x [node_x 0 0 0.0]
+place_at $east_mux [expr {$root_x + 3.0}] [expr {$root_y + 2.0}]
+place_at [find_inst u_clock_east.u_select_inv] [expr {$root_x + 2.0}] [expr {$root_y + 2.0}]
+set west_x [expr {$core_x0 + 3.0}]
+place_at $west_mux $west_x $root_y
+place_at [find_inst u_clock_west.u_select_inv] [expr {$west_x + 1.5}] $root_y
+set east_x [expr {($row_end + $core_x1) / 2}]
+place_at $apb_mux $east_x $root_y
+place_at [find_inst u_clock_apb.u_select_inv] [expr {$east_x + 1.5}] $root_y
+
+proc mux_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "no pin $pin on [$inst getName]"
+  }
+  return $iterm
+}
+
+# Core clock and phase trunks to the slice muxes (A1 is the core clock, B1 the phase)
+set clk_leaves [dict create]
+set phase_leaves [dict create]
+dict for {index slice} $slice_insts {
+  set mux [find_inst "g_slice\\\[$index\\\].u_clock.u_mux"]
+  dict set clk_leaves $index [list [mux_iterm $mux A1]]
+  set phase [expr {($index + 8 - $slice_count) % 4}]
+  dict set phase_leaves $phase $index [list [mux_iterm $mux B1]]
+}
+set clk_net [find_net clk]
+build_trunk clock_clk $clk_net 0.0 [expr {$core_y0 + 1.0}] $clk_leaves \
+  [dict create 0 [list [list $west_x $root_y [list [mux_iterm $west_mux A1]]]]]
+for {set phase 0} {$phase < 4} {incr phase} {
+  set driver [find_inst u_phase.u_phase$phase]
+  set phase_net [[$driver findITerm Y] getNet]
+  set extras [dict create]
+  if {$phase == 0} {
+    set extras [dict create 0 [list [list $west_x $root_y [list [mux_iterm $west_mux B1]]]] \
+      3 [list [list $east_x $root_y [list [mux_iterm $apb_mux B1]]]]]
+  }
+  build_trunk clock_ph$phase $phase_net [expr {1.2 * ($phase + 1)}] [expr {$core_y0 + 2.0 + 1.5 * $phase}] \
+    [dict get $phase_leaves $phase] $extras
+}
+
+# The top's own registers
+# The core clock's registers are shared out by place: those of each slice's stretch of the south band
+# to a tap below the slice, those of its stretch of the north band to a tap above it, and those of
+# the east region to a tap there. A riser beside each south tap drives the wire over the slice to
+# the north tap, and a feed buffer of the same size drives the south tap, so that both see the trunk
+# through one more stage. Each tap gets its own local tree.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc add_tap {name x y} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  place_at $inst [expr {$x - [um [$::trunk_master getWidth]] / 2}] $y
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::tap_nets $net
+  incr ::buffer_count
+  return $inst
+}
+
+set core_net [[$east_mux findITerm Y] getNet]
+set west_net [[$west_mux findITerm Y] getNet]
+set apb_net [[$apb_mux findITerm Y] getNet]
+set core_loads [clock_loads $core_net]
+set die_top [um [[$block getDieArea] yMax]]
+set slice_top [um [[[dict get $slice_insts 0] getBBox] yMax]]
+set tap_y [expr {$core_y0 + 7.0}]
+set north_y [expr {$slice_top + 4.0}]
+set tap_nets {}
+set east_loads {}
+set region_loads [dict create]
+foreach iterm $core_loads {
+  set box [[$iterm getInst] getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$x > $row_end} {
+    lappend east_loads $iterm
+  } else {
+    set index [expr {max(0, min(7, int(floor(($x - [lindex $slice_x0 0] + 5.0) / $slice_pitch))))}]
+    set side [expr {$y > $slice_top - 1.0 ? "north" : "south"}]
+    dict lappend region_loads "$index $side" $iterm
+  }
+}
+set core_tap_leaves [dict create]
+for {set index 0} {$index < 8} {incr index} {
+  set centre [expr {[lindex $slice_x0 $index] + $slice_pitch / 2 - 5.0}]
+  set south [add_tap clock_core_tap$index $centre $tap_y]
+  set south_riser [add_tap clock_core_feed$index [expr {$centre - 2.0}] $tap_y]
+  set ::tap_nets [lrange $::tap_nets 0 end-1]
+  [$south findITerm A] connect [[$south_riser findITerm Y] getNet]
+  set leaf [list [$south_riser findITerm A]]
+  if {[dict exists $region_loads "$index south"]} {
+    foreach iterm [dict get $region_loads "$index south"] {
+      move_iterm $iterm [[$south findITerm Y] getNet]
+    }
+  }
+  if {[dict exists $region_loads "$index north"]} {
+    set riser [add_tap clock_core_riser$index [expr {$centre + 2.0}] $tap_y]
+    set north [add_tap clock_core_tap${index}n $centre $north_y]
+    set ::tap_nets [lrange $::tap_nets 0 end-2]
+    lappend ::tap_nets [[$north findITerm Y] getNet]
+    [$north findITerm A] connect [[$riser findITerm Y] getNet]
+    foreach iterm [dict get $region_loads "$index north"] {
+      move_iterm $iterm [[$north findITerm Y] getNet]
+    }
+    lappend leaf [$riser findITerm A]
+  }
+  dict set core_tap_leaves $index $leaf
+}
+set east_tap [add_tap clock_core_tap_east [expr {$east_x - 3.0}] [expr {($core_y0 + $die_top) / 2}]]
+foreach iterm $east_loads {
+  move_iterm $iterm [[$east_tap findITerm Y] getNet]
+}
+puts [format "Core clock loads: %d in the east region, %s south and north by slice" [llength $east_loads] \
+  [join [lmap key [lsort [dict keys $region_loads]] {format "%s:%d" [string map {" " ""} $key] [llength [dict get $region_loads $key]]}] " "]]
+
+# The core trunk starts at a buffer behind the mux. From there a run of its own reaches the east
+# region, whose deep local tree takes most of the slices' insertion by itself, and the trunk to the
+# slice stretches starts at a root buffer, where the balance puts the delay that their shallow local
+# trees lack.
+set core_start_net [add_buffer clock_core_start $root_x [expr {$root_y + 2.0}] $core_net]
+set east_net [add_run clock_core_east $root_x [expr {$east_x - 3.0}] $tap_y $core_start_net]
+move_iterm [$east_tap findITerm A] $east_net
+build_trunk clock_core $core_start_net -2.0 [expr {$core_y0 + 8.5}] $core_tap_leaves [dict create]
+
+# West and APB domains: a start buffer behind each mux, then a local tree
+foreach {name net x} [list west $west_net [expr {$west_x + 4.0}] apb $apb_net [expr {$east_x + 4.0}]] {
+  set loads [clock_loads $net]
+  set start [odb::dbInst_create $block $trunk_master clock_${name}_start]
+  place_at $start $x $root_y
+  set start_net [odb::dbNet_create $block clock_${name}_start_net]
+  $start_net setSigType CLOCK
+  foreach iterm $loads {
+    move_iterm $iterm $start_net
+  }
+  [$start findITerm A] connect $net
+  [$start findITerm Y] connect $start_net
+  lappend tap_nets $start_net
+  incr buffer_count
+}
+puts "Trunk and tap buffers: $buffer_count"
+
+# Local trees
+# Each tap net gets its own tree, and so does each clock gate's output, since the builder only
+# builds the nets it is given. Gated branches are balanced against their neighbours afterwards.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend gate_nets [$iterm getNet]
+      }
+    }
+  }
+}
+set tree_nets [lmap net [concat $tap_nets $gate_nets] {$net getName}]
+puts "Local trees: [llength $tap_nets] taps and [llength $gate_nets] clock gates: [join $tree_nets]"
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $tree_buffer -root_buf $tree_buffer \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
-  -repair_clock_nets -apply_ndr none
+  -apply_ndr none
 
 # Clones of clock-path cells
-# The tree builder splits a net that drives both gates and registers by cloning its driver, the
-# phase drivers and clock muxes too. The SDC defines the phase clocks on the drivers' pins, so a
-# slice behind a clone would get no clock in test: each clone is folded back into its original,
-# which then drives both trees.
+# The tree builder may split a net that drives both gates and registers by cloning its driver. The
+# SDC names the phase drivers and the clock muxes, so each clone is folded back into its original.
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -91,8 +391,7 @@ foreach inst [$block getInsts] {
   set original_net [[output_iterm $original] getNet]
   foreach iterm [$clone_net getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $original_net
+      move_iterm $iterm $original_net
     }
   }
   odb::dbInst_destroy $inst
@@ -102,5 +401,6 @@ foreach inst [$block getInsts] {
 puts "Clock-path clones folded back: $folded"
 
 detailed_placement
+check_placement
 
 save_stage tree

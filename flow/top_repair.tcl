@@ -33,11 +33,10 @@ puts [format "Before repair: setup WNS %.1f ps, hold WNS %.1f ps" \
 # test_mode is static, and its bound reaches the clock network through the muxes, where
 # repair_timing stops with a crash on the clock buffers it finds as endpoints. Repair leaves it out.
 set_false_path -from [get_ports test_mode]
-# The misses are mostly skew inside the top's core tree, which repair can't mend, so it is bounded
-# to the worst paths and kept from removing buffers, where it crashed.
+# Setup first, kept from removing buffers, where it crashed, then hold with a margin for the
+# routed parasitics. Hold buffers are held to 5% of the cells, well under the 8% of area allowed.
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 300 -skip_buffer_removal
-# Hold repair is left out: with the skew above it faced thousands of endpoints (-289 ps, TNS
-# -397 ns) and made no progress in five minutes.
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect

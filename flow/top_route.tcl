@@ -53,7 +53,7 @@ estimate_parasitics -global_routing
 set_false_path -from [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 300 -skip_buffer_removal
 
-# Hold repair is left out, as after the tree (see top_repair.tcl).
+repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -skip_buffer_removal
 read_constraints
 set_propagated_clock [all_clocks]
 global_route -start_incremental

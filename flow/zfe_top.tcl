@@ -30,6 +30,9 @@ set slice_halo 1.08
 # Clock trees
 # Each slice clock mux sits this far below its slice, in the south band
 set mux_band_offset 4.0
+# Trunk buffers every half slice pitch, and the tree builder's buffer below the taps
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set tree_buffer BUFx12f_ASAP7_75t_L
 # Cells on the clock paths that the SDC names, by pattern
 set clock_cells {u_phase.u_phase* *u_clock*.u_mux *u_clock*.u_select_inv}
 
