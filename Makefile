@@ -252,9 +252,14 @@ $(T)/stamp/tree: $(T)/stamp/placed flow/top_cts.tcl FORCE
 $(T)/tree.odb: $(T)/stamp/tree | $(T)/placed.odb
 	$(call run_stage,zfe_top,top_cts,tree)
 
-$(T)/stamp/balanced: $(T)/stamp/tree $(S)/reports/final.metrics flow/top_balance.tcl FORCE
+$(T)/stamp/local: $(T)/stamp/tree flow/top_local.tcl FORCE
 	$(call content_stamp)
-$(T)/balanced.odb: $(T)/stamp/balanced | $(T)/tree.odb
+$(T)/local.odb: $(T)/stamp/local | $(T)/tree.odb
+	$(call run_stage,zfe_top,top_local,local)
+
+$(T)/stamp/balanced: $(T)/stamp/local $(S)/reports/final.metrics flow/top_balance.tcl FORCE
+	$(call content_stamp)
+$(T)/balanced.odb: $(T)/stamp/balanced | $(T)/local.odb
 	$(call run_stage,zfe_top,top_balance,balance)
 
 $(T)/stamp/cts: $(T)/stamp/balanced flow/top_repair.tcl FORCE
@@ -277,6 +282,11 @@ runs/zfe_top_routed.png: $(T)/final.odb flow/picture.tcl flow/picture.py
 	@LEVEL=zfe_top STAGE=final PICTURE=$(PROJECT_ROOT)/$@ WIDTH=1400 HEIGHT=300 \
 	  $(OPENROAD) flow/picture.tcl > $(T)/picture_final.log 2>&1 \
 	  || { tail -20 $(T)/picture_final.log; exit 1; }
+
+# Overview of the top for the README: slices, regions and the clock trunks, without fill and taps
+runs/zfe_top_overview.png: $(T)/final.odb flow/overview.py
+	@openroad -python -no_init -threads 2 flow/overview.py $< $@ > $(T)/overview.log 2>&1 \
+	  || { tail -20 $(T)/overview.log; exit 1; }
 
 .PHONY: top-cts top-route top-final
 top-cts: $(T)/cts.odb
