@@ -10,43 +10,120 @@ specifications, which define the behaviour, the budgets and the register map.
 Views
 =====
 
+``make views`` builds every view of both levels from the checkout. It takes
+each level to GDS (``slice-final``, ``top-final``) and then writes the
+abstracts and timing models (``slice-views``, ``top-views``). The views are
+written under ``build/`` and none of them is committed. The chain-and-phase
+description is the one file that goes with them and is committed, as a
+document, together with its generator.
+
 .. list-table::
    :header-rows: 1
 
    * - View
      - Level
-     - Notes
+     - File
+     - Written by
+     - Checked by
    * - GDS
      - ``zfe_top``
-     - includes the slice instances and their SRAMs
+     - ``build/zfe_top/final.gds``
+     - ``make top-final``, finish stage, which merges the kit's cell layouts
+       and the slice's GDS, so the eight slice instances are in it
+     - sign-off ``drc`` and ``lvs`` of the top
+   * - GDS
+     - ``zfe_slice``
+     - ``build/zfe_slice/final.gds``
+     - ``make slice-final``, finish stage
+     - sign-off ``drc`` and ``lvs`` of the slice, and the top's ``levels``,
+       which takes the slice's own run on this GDS
    * - LEF abstract
      - ``zfe_slice``
-     - pins, obstructions and supply pins (``make slice-views``)
-   * - Liberty timing model
+     - ``build/zfe_slice/zfe_slice.lef``
+     - ``make slice-views``, ``write_abstract_lef`` on the final database
+     - the top's ``macros`` (LEF, Liberty and model agree on pins) and
+       ``lvs``
+   * - Liberty, SS, TT and FF
      - ``zfe_slice``
-     - one file per corner, SS, TT and FF, each written in a session of its
-       own from the routed slice and its SPEF, with an SDC that has no
-       driving cell on the clock port (``make slice-views``)
+     - ``build/zfe_slice/zfe_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make slice-views``, one session per corner (see below)
+     - the top's ``macros``, ``corners`` and ``slack``, and flat timing
+       across both netlists (``scripts/timing/flat.py``)
    * - Verilog netlist
      - both levels
-     - final, with scan chains and clock tree (``final.v``)
+     - ``build/<level>/final.v``
+     - finish stage, from the final database after fill, with the scan
+       chains, the clock trees and the fill and tap cells
+     - sign-off ``equiv``, ``rtl``, ``structure`` and ``gatesim`` on the
+       final database that the file is written from, and flat timing, which
+       reads the file
    * - SPEF
      - both levels
-     - one extraction, which serves every corner (``final.spef``)
-   * - SDC
+     - ``build/<level>/final.spef``
+     - finish stage, one extraction for every corner
+     - flat timing, which fails on a routed net without parasitics, and the
+       IR drop script (``scripts/targets/ir_drop.tcl``)
+   * - SDC, flow constraints
      - both levels
-     - the flow's constraints with propagated clocks (``final.sdc``); the
-       sign-off modes ``func``, ``shift`` and ``capture`` come from
-       ``constraints/`` with ``ZFE_MODE`` set
+     - ``build/<level>/final.sdc``
+     - finish stage, the constraints with ``ZFE_MODE`` unset and propagated
+       clocks
+     - none
+   * - SDC, sign-off modes
+     - both levels
+     - ``constraints/zfe_slice.sdc``, ``constraints/zfe_top.sdc`` read with
+       ``ZFE_MODE`` set to ``func``, ``shift`` or ``capture``
+     - committed sources, not written by ``make``
+     - sign-off ``sdc``, ``constrained``, ``exceptions``, ``corners`` and
+       ``slack`` in every mode
+   * - LEF abstract and Liberty
+     - ``zfe_top``
+     - ``build/zfe_top/zfe_top.lef``, ``zfe_top_SS.lib`` and so on
+     - ``make top-views``, as for the slice
+     - none
    * - Chain-and-phase description
      - ``zfe_top``
-     - each chain's ports, phase, length and order, and the share of flops
-       per phase edge
+     - ``doc/scan_chains.txt``
+     - ``scripts/scan/chain_description.py`` from the final databases of
+       both levels, in ``make signoff``
+     - the chain balance and phase share check
+       (``scripts/scan/chain_check.py``) and the shift simulations
+       (``scripts/scan/shift_sim.py``)
 
-The SRAM has only a typical view, so every timing figure that involves an
-SRAM pin is an estimate. The top's Liberty model times the top's own paths and
-leaves out the paths inside the slices, so flat timing across both netlists
-is the binding figure.
+Each Liberty model of the slice is written in an OpenROAD session of its
+own, which loads that corner's cell libraries, the routed slice and its SPEF.
+Its constraints are the slice SDC with every ``set_driving_cell`` removed
+(``build/zfe_slice/views_<corner>.sdc``), so the clock port has no driving
+cell. Otherwise ``write_timing_model`` would count the port driver into every
+arc. The top's flow reads the slice through this LEF and these models.
+
+On runs slice_route_6 and top_route_1 every sign-off check named in the table
+passed except the top's ``slack``, and the shift simulations passed on both
+levels. Flat timing, the IR drop script and the chain check ran on these
+views and miss their limits, on the top's clock tree, the power grids and the
+chain balance. Each miss is listed with its figure and cause in
+``signoff/pending``.
+
+Some views are not what a chip team might expect, and the integrator should
+know the following.
+
+* The SRAM ``fakeram_256x128`` has no layout. It stays an empty cell in both
+  GDS files, and its instances must be replaced by the real memory's layout.
+* The SPEF comes from one extraction with the kit's single rule file, and the
+  same file serves SS, TT and FF. No SPEF is written per corner.
+* ``final.sdc`` holds the flow's constraints. The top's has every clock at
+  once with ``test_mode`` and ``scan_en`` left free, and the slice's has its
+  functional clock with ``scan_en`` left free. Neither is a sign-off mode,
+  and ``make`` writes no SDC per mode. Each mode is read from
+  ``constraints/`` with ``ZFE_MODE`` set, as the sign-off configuration does.
+* Both constraint files source ``/opt/signoff/sdc.tcl`` for
+  ``at_mean_arrival``, which sets port delays from the mean clock arrival at
+  the registers. They must be read where that file is installed.
+* The SRAM has only a typical view, so every timing figure that involves an
+  SRAM pin is an estimate.
+* The top's sign-off timing uses the slice's Liberty model, which leaves out
+  the paths inside the slices. Flat timing across both netlists with both
+  SPEF files is the binding figure.
 
 Placement and ports
 ===================
@@ -129,14 +206,67 @@ are lost.
 Test
 ====
 
-Scan is full with four chains per slice and ``TOP_CHAINS`` chains in the top.
-In test the slices and the top run on four 200 MHz phases that the design
-derives from ``scan_clk``. Slice k runs on phase
-``(k + 8 - NUM_SLICES) mod 4``, and the top's flops run on phase 0. Each
-chain's ``scan_in`` is launched, and its ``scan_out`` sampled, on the chain's
-phase, as listed in the chain-and-phase description. The scan flops have only
-an inverted output, so data is inverted at every flop of a chain, and a chain
-of odd length delivers its input inverted at ``scan_out``.
+Scan is full. In test every flop of the slices and the top runs on one of
+four 200 MHz shift phases, which the design derives from ``scan_clk``
+(800 MHz). Slice k runs on phase ``(k + 8 - NUM_SLICES) mod 4`` and the top's
+flops run on phase 0, so with eight slices phase 0 clocks slices 0 and 4 and
+the top, phase 1 slices 1 and 5, phase 2 slices 2 and 6 and phase 3 slices 3
+and 7. Every chain stays inside one slice or inside the top, so each chain
+shifts on one phase and needs no lockup latch.
+
+Chain-and-phase description
+---------------------------
+
+The chains are ordered by placement, so they change with every layout. The
+chain-and-phase description (``doc/scan_chains.txt``) is written from the
+final databases of both levels and is the only source for pattern
+generation. Its first line gives the counts and its ``chain`` lines give each
+chain. With the chain lengths planned in the design specification, the first
+line and the first chain of slice 0 and of the top would read like this:
+
+.. code-block:: text
+
+   design zfe_top num_slices 8 slice_chains 5 top_chains 7
+   chain scan_in[0] scan_out[0] 0 g_slice[0].u_slice 0 619 yes 0
+   chain scan_in[40] scan_out[40] 0 top 0 616 no 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``num_slices``, ``slice_chains``, ``top_chains``
+     - slices, chains per slice, chains of the top's own flops
+   * - ``scan_in``, ``scan_out``
+     - the port bits of the chain
+   * - phase
+     - the shift phase that clocks every flop of the chain
+   * - owner, owner chain
+     - the slice instance or ``top``, and the chain's number there
+   * - length
+     - flops on the chain, which is the number of shift cycles that a bit
+       needs from ``scan_in`` to ``scan_out``
+   * - inverting
+     - ``yes`` when ``scan_out`` shows the complement of the bit shifted in
+       ``length`` cycles earlier
+   * - entry inversion
+     - inversion between the top's ``scan_in`` port and the slice's chain
+
+The lines after the chain table list every chain's flops in shift-in order
+with an inversion bit each. The scan flops have only an inverted output, so
+the bit stored in a flop is the bit at the chain's ``scan_in`` XOR the flop's
+inversion bit. When a chain is unloaded, the bit at ``scan_out`` for a flop
+is its stored value XOR its inversion bit XOR the chain's ``inverting``
+column. The inversion bits of the slice chains count from the slice's own
+``scan_in`` pin, so for those the chain's entry inversion is added in both
+rules.
+
+The slice has five chains and the top seven, which gives 47 scan port bits
+(``5 x NUM_SLICES + 7``). Bits ``5k`` to ``5k + 4`` are slice k's chains 0 to
+4, and bits 40 to 46 are the top's chains 0 to 6. The design specification
+puts the slice chains at 618 or 619 flops and the top chains at 615 or 616.
+The lengths of the delivered layout are those of the description, which must
+come from the same databases as the GDS.
 
 Phase edges
 -----------
@@ -164,33 +294,61 @@ is therefore the first ``scan_clk`` edge, and each shift cycle is four
      - 3
      - 0
 
-Slices on phases 2 and 3 see one rising edge at their clock pin when
-``test_mode`` rises with ``clk`` stopped low, because their phase rests high.
-The first scan load overwrites whatever that edge captures.
+Each chain's ``scan_in`` is launched, and its ``scan_out`` sampled, on the
+chain's own phase, with the 2 ns external delay given in the design
+specification's port windows. The tester changes ``scan_in`` of a chain on
+phase p within 2 ns after that phase's edge in shift cycle n, and samples its
+``scan_out`` in the last 2 ns before the same phase's edge in cycle n + 1.
+
+The clock muxes switch while ``test_mode`` changes. When ``test_mode`` rises
+with ``clk`` stopped low, the slices on phases 2 and 3 see one rising edge at
+their clock pin, because their phase rests high. With ``clk`` stopped high no
+domain sees a rising edge, so we stop it high, as the shift simulation does.
+The first scan load overwrites whatever such an edge captures.
 
 Scan enable
 -----------
 
-``scan_en`` is sampled at the phase 0 edge of a shift cycle and takes effect
-in every phase group in the next shift cycle, so the tester changes it one
-shift cycle ahead. Its 2 ns external delay is taken from that phase 0 edge.
+``scan_en`` is sampled at the phase 0 edge of a shift cycle, registered again
+on phases 1 to 3 of the same cycle, and takes effect in every phase group in
+the next shift cycle. The tester therefore changes it one shift cycle ahead,
+within 2 ns after a phase 0 edge. The four enable registers have no reset, so
+in cycle 0 of the first session after power-up each group may shift or
+capture, and no pattern may depend on that cycle.
+
+Procedure
+---------
 
 A test session runs like this:
 
-#. Stop all clocks, with ``scan_clk`` low, and raise ``test_mode``.
-#. Set ``scan_en`` to 1 before the first ``scan_clk`` edge.
-#. Start ``scan_clk``. Shift cycle 0 samples ``scan_en``, and every group
-   shifts from cycle 1 on. Shift each chain for its length. The scan enable
-   registers have no reset, so in cycle 0 of the first session after power-up
-   each group may shift or capture; no pattern may depend on that cycle.
-#. For a capture, set ``scan_en`` to 0 so that the phase 0 edge of cycle m
-   samples it. Cycle m + 1 is then the capture cycle of all groups, in
-   which each phase pulses once in the order 0, 1, 2, 3.
-#. Set ``scan_en`` back to 1 for the phase 0 edge of cycle m + 1, so that
-   cycle m + 2 shifts again and unloads the result while the next pattern
-   loads.
-#. To leave test, stop ``scan_clk``, lower ``test_mode``, start ``clk`` and
-   ``apb_clk`` and reset both domains.
+#. Stop ``clk`` high and ``apb_clk`` and ``scan_clk`` low.
+#. Set ``scan_en`` to 1 and raise ``test_mode``.
+#. Start ``scan_clk``. Shift cycle 0 (edges 1 to 4) loads the enable
+   registers, and every group shifts from cycle 1 on.
+#. Load the first pattern in as many shift cycles as the longest ``length``
+   of the description (about 619 with the planned lengths). A chain of length n takes
+   its bits in the last n cycles of the load, and the bits before those
+   leave at its ``scan_out``.
+#. For a capture after load cycle m, change ``scan_en`` to 0 within 2 ns
+   after the phase 0 edge of cycle m - 1. The phase 0 edge of cycle m
+   samples it, cycle m still shifts, and cycle m + 1 is the capture cycle of
+   all groups. Each phase pulses once in it, phase p at ``scan_clk`` edge
+   ``4(m + 1) + p + 1``, in the order 0, 1, 2, 3.
+#. Change ``scan_en`` back to 1 within 2 ns after the phase 0 edge of cycle m,
+   so that the capture cycle samples it and cycle m + 2 shifts again. After
+   the capture pulse of its phase, each chain shows the bit of its last flop
+   at ``scan_out``, and the following shift cycles unload the rest while the
+   next pattern loads.
+#. To leave test, stop ``scan_clk`` low, lower ``test_mode``, start ``clk``
+   and ``apb_clk`` and reset both domains. The resets clear whatever the
+   clock muxes pass while ``test_mode`` falls.
+
+Because the phases pulse in order, a group captures the new state of the
+groups on earlier phases of the capture cycle and the loaded state of those
+on later phases. For example, slice 1 (phase 1) captures the archive word
+that slice 0 (phase 0) has just captured, and the top (phase 0) captures the
+contrast beats of slices 3 and 7 (phase 3) as they were loaded. Pattern
+generation must model the four pulses in this order, as the timing modes do.
 
 The SRAMs are disabled (``ce_in`` and ``we_in`` low) in each shift cycle, so
 shifting never writes a line buffer. Their contents are unknown to the

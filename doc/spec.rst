@@ -323,11 +323,67 @@ derate on cells and nets, and hold also at FF.
 Core clock tree
 ---------------
 
-``clk`` enters at the middle of the south edge. A balanced tree in the south
-band reaches the eight slice clock muxes and the two end regions. The top's
-own flops are balanced to the slices' internal insertion delay, so the skew
-target holds for ``clk`` through the hierarchy. The skew
-script reports the SRAM clock pins apart from the flops (see below).
+``clk`` enters at the middle of the south edge, between slices 3 and 4, and
+the phase counter sits beside it. From there five trunks run along the south
+band: ``clk`` to the eight slice clock muxes, each shift phase to the muxes of
+its two slices, and the top's own core clock (the output of
+``u_clock_east``, whose mux stands at the root) to taps at every slice's
+stretch of the bands. All five follow one binary tree over the eight slice
+positions, so every root-to-slice path has the same shape and the trunks
+match by construction rather than by balancing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Slice pitch, and so the distance between leaves
+     - 127.872 um
+   * - Root to first split (between slices 1 and 2, and 5 and 6)
+     - 255.7 um, four segments
+   * - First to second split (between each pair of slices)
+     - 127.9 um, two segments
+   * - Second split to a slice mux
+     - 63.9 um, driven by the split's buffer
+   * - Stages from the root buffer to a mux, each ``BUFx12f`` driving 63.9 um
+     - 7
+   * - Delay per stage, SS / FF (placement parasitics, M5 wire)
+     - about 40 ps / 24 ps
+   * - Latency from the ``clk`` port to a slice clock pin, SS / FF
+     - 348 to 355 ps / 212 to 217 ps
+   * - Slice insertion to its registers, SS / FF (run slice_route_7)
+     - 305.0 ps / 152.2 ps
+   * - Latency from ``clk`` to a slice register, SS
+     - about 655 ps
+
+A stage is a buffer driving a half pitch of wire, which keeps the slew at the
+next input near 30 ps at SS. The phase trunks use the same tree with the
+branches that lead to no slice of their phase left out. Their stages then
+drive less wire and run about 10 ps faster in all, and the balance adds one
+buffer at the muxes of the faster phases.
+
+The top's registers must see the clock when the slices' registers do, that is
+some 305 ps after the slice clock pins at SS. The core trunk reaches a tap
+below each slice (a feed buffer and the tap) and a riser that carries the
+clock over the slice to a tap in the north band. The east region, with 654
+direct loads and most of the clock gates, has a run of its own from the root.
+The tree builder works only below the taps and the clock gates, so each local
+tree is small. Their depths differ (the east region's is the deepest), and
+the balance evens them out: a shared delay behind the mux brings the top to
+the slices, and short delays bring the early leaves and clock gates to the
+median of the leaves. The scan enable registers sit at the root and are
+clocked as late as the registers of their phase.
+
+On SS, with 5% derate each way, the part of two clock paths that is not shared
+costs 10% of its length. Two slices share the trunk down to their common
+split, so neighbours lose about 5% of two stages (4 ps) and slices at the far
+ends about 5% of 2 x 655 ps less the shared root (60 ps), which binds nothing
+because only neighbouring slices exchange data. The top's registers share only
+the port and the root with the slices, so a path between a slice and the top
+loses about 60 ps at SS, which the flat timing script sees on the paths
+across each slice port. The measured skew through the hierarchy, from the flat
+skew script, is given in the targets table. That script reports the SRAM clock
+pins apart from the flops (see below).
 
 SRAM clock offset
 -----------------

@@ -9,68 +9,19 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top: eight slices in a row, the shared logic at the east end](runs/zfe_top_routed.png)
+![Routed top of run top_route_1: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
-review table is `doc/design_review.rst`, and `doc/integration.rst` has the notes for chip
-integration.
+The picture shows the routed top of run top_route_1 as `flow/overview.py` draws it from the final
+database. The eight slices stand in a row with channels of about 10 um. The west region holds
+the west archive register and the east region the shared logic. The north band carries the
+contrast beats east, and the south band carries the configuration and reset broadcast and the
+clock trunks, whose branches rise through the channels to the north band. The top's cells are grey
+dots, with fill and taps left out. The clock trees are drawn as routed, the core clocks (`clk`,
+`apb_clk`) in red and the test clocks (`scan_clk` and the four shift phases) in blue, and the
+nets behind the clock muxes, which carry both, in red. A net is
+drawn thick where it drives further tree cells or a slice and light where it ends at registers.
 
-## Status
-
-The design is **not signed off**. Both levels are taken from RTL through scan, clock trees,
-routing, fill and GDS, and `signoff run` has been made in full on each, every check in every mode
-and corner. The slice is signed off (`SIGNOFF PASS`); the top is not. The RTL is frozen at commit
-7e6fbbb.
-
-Closed at this stage:
-- the slice: `signoff run signoff/zfe_slice.toml` gives `SIGNOFF PASS` with 28 checks passed
-  (DRC, LVS, equivalence, crossings, gate-level simulation of both netlists, power, IR drop,
-  slack in every mode and corner, clocks, electrical and the rest) on run slice_route_6, whose
-  layout the flow of commit 00bb4d1 builds; its gate-level runs were repeated with the bench of
-  a5baaa3 and pass 20 of 20;
-- the slice's own targets pass on the same run: utilization 53.78%, SLVT 7.9%, hold buffers
-  4.29% of cell area; the shift simulations flush every chain and check each phase's capture
-  cycle on the routed slice (4 chains, 3,093 flops) and on the routed top (38 chains, 29,055
-  flops);
-- the bench passes all ten runs on the RTL, covers 100% of its lines and branches, and the
-  mutants of both levels are caught within the bars; CI (`make ci`) also runs the model checks,
-  the four-state simulation, the slice flow through global placement with its checks, the
-  floorplan and scan check and `signoff run --early` on both levels.
-
-Open, each with its figure (the project's own checks also stand in `signoff/pending`):
-- the top (run top_route_1) is routed with no overflow and no router violations, and its GDS
-  holds the eight slices; its full sign-off run (`signoff run signoff/zfe_top.toml --record`,
-  bench of a5baaa3) passes 25 checks, among them DRC, LVS, equivalence, crossings, gate-level
-  simulation of both netlists, power, grid, routing and mutants, and misses `slack`, `clocks`,
-  `electrical` and `ir`, each in `signoff/pending`;
-- the top's own clock tree is the cause of its timing misses: the tree builder leaves the east
-  region's clock gates about 450 ps ahead of the die-wide ungated tree, which itself spreads over
-  some 240 ps; after our balance stage the top still sees about 400 ps of skew inside its core
-  domain (worst setup -322.2 ps at SS, worst hold -447.9 ps), and hold repair was left out because
-  it made no progress on thousands of endpoints (`runs/top_cts_1.rst`, `runs/top_route_1.rst`);
-- clock skew through the hierarchy is 291.7 ps (limit 100 ps), and phase 0 spreads over 339.3 ps;
-  the slices themselves are balanced within 43 ps of each other;
-- the top's electrical misses are long clock wires ahead of the balance's delay buffers (slew up
-  to 1.7 ns) and the phase 0 driver, which drives both halves of a tree that the tree builder had
-  split (174 fF against 92 fF);
-- static IR drop: the top's grid drops 3.13% on VDD and 3.94% on VSS at the workload's 393 mW
-  in sign-off (limit 1.6%); at 1.25 times the peak (own script) the slice reads 1.78% in func
-  (limit 1%; shift 0.22%) and the top 7.16% (limit 2%); the slice passes sign-off's own IR
-  check at 0.39%;
-- the top's six scan chains are 7.1% shorter than the slice chains (limit 5%), and phase 0 carries
-  36.1% of the flops (about a third asked);
-- three mutants survive within the bars: a deep carry bit of the filter's carry-save multiplier
-  that no bench run reaches, the SRAM chip enable of one RAM ungated by `scan_en` (reads in shift
-  change nothing at the ports), and the slice archive stage's data enable (not visible at the
-  top's ports, where the east register is gated by slice 7's valid).
-
-## RTL freeze
-
-The RTL is frozen at commit 7e6fbbb, the last change to `rtl/`, at the end of the first full
-pass. A later change to `rtl/` names in its commit message the report, review or failing test
-that calls for it.
-
-## Targets
+## Targets against measured results
 
 Timing figures of the placed runs are at SS (0.63 V, 100 C) with 5% derates, 3% setup
 uncertainty and ideal clocks on placement parasitics, so those are estimates. Routed runs were
@@ -109,6 +60,80 @@ so every figure that rests on it is an estimate.
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
 
+## Status
+
+The design is **not signed off**. Both levels are taken from RTL through scan, clock trees,
+routing, fill and GDS, and `signoff run` has been made in full on each, every check in every mode
+and corner. The slice is signed off (`SIGNOFF PASS`); the top is not.
+
+Closed at this stage:
+- the slice: `signoff run signoff/zfe_slice.toml` gives `SIGNOFF PASS` with 28 checks passed
+  (DRC, LVS, equivalence, crossings, gate-level simulation of both netlists, power, IR drop,
+  slack in every mode and corner, clocks, electrical and the rest) on run slice_route_6, whose
+  layout the flow of commit 00bb4d1 builds; its gate-level runs were repeated with the bench of
+  a5baaa3 and pass 20 of 20;
+- the slice's own targets pass on the same run: utilization 53.78%, SLVT 7.9%, hold buffers
+  4.29% of cell area; the shift simulations flush every chain and check each phase's capture
+  cycle on the routed slice (4 chains, 3,093 flops) and on the routed top (38 chains, 29,055
+  flops);
+- the bench passes all ten runs on the RTL, covers 100% of its lines and branches, and the
+  mutants of both levels are caught within the bars; CI (`make ci`) also runs the model checks,
+  the four-state simulation, the slice flow through global placement with its checks, the
+  floorplan and scan check and `signoff run --early` on both levels.
+
+Open, each with its figure (the project's own checks also stand in `signoff/pending`):
+- the top (run top_route_1) is routed with no overflow and no router violations, and its GDS
+  holds the eight slices; its full sign-off run (`signoff run signoff/zfe_top.toml --record`,
+  bench of a5baaa3) passes 25 checks, among them DRC, LVS, equivalence, crossings, gate-level
+  simulation of both netlists, power, grid, routing and mutants, and misses `slack`, `clocks`,
+  `electrical` and `ir`, each in `signoff/pending`;
+- the top's own clock tree is the cause of its timing misses: the tree builder leaves the east
+  region's clock gates about 450 ps ahead of the die-wide ungated tree, which itself spreads over
+  some 240 ps; after our balance stage the top still sees about 400 ps of skew inside its core
+  domain (worst setup -322.2 ps at SS, worst hold -447.9 ps), and hold repair was left out because
+  it made no progress on thousands of endpoints (`runs/top_cts_1.rst`, `runs/top_route_1.rst`);
+- clock skew through the hierarchy is 291.7 ps (limit 100 ps), and phase 0 spreads over 339.3 ps;
+  the slices themselves are balanced within 43 ps of each other;
+- the top's electrical misses are long clock wires ahead of the balance's delay buffers (slew up
+  to 1.7 ns) and the phase 0 driver, which drives both halves of a tree that the tree builder had
+  split (174 fF against 92 fF);
+- static IR drop: the top's grid drops 3.13% on VDD and 3.94% on VSS at the workload's 393 mW
+  in sign-off (limit 1.6%); at 1.25 times the peak (own script) the slice reads 1.78% in func
+  (limit 1%; shift 0.22%) and the top 7.16% (limit 2%); the slice passes sign-off's own IR
+  check at 0.39%;
+- the top's six scan chains are 7.1% shorter than the slice chains (limit 5%), and phase 0 carries
+  36.1% of the flops (about a third asked); commit 226ba27 moves to five chains per slice and
+  seven at the top, which the design specification puts at -0.5%, and no layout has been built
+  with it yet;
+- three mutants survive within the bars: a deep carry bit of the filter's carry-save multiplier
+  that no bench run reaches, the SRAM chip enable of one RAM ungated by `scan_en` (reads in shift
+  change nothing at the ports), and the slice archive stage's data enable (not visible at the
+  top's ports, where the east register is gated by slice 7's valid).
+
+The figures above come from commit 6a8a391. Its flow builds the layouts of runs slice_route_6 and
+top_route_1 (the slice flow is unchanged since 00bb4d1 and the top flow since d718eb9), and its
+sign-off runs use the bench of a5baaa3.
+
+## Hand-off
+
+`make views` builds every view from the checkout under `build/`, and no view is committed. The
+integration notes (`doc/integration.rst`) list each view of both levels with its file, the step
+that writes it and the check that covers it, and they give the test procedure beside the
+chain-and-phase description (`doc/scan_chains.txt`). Two views are not what a chip team might
+expect: the SPEF comes from one extraction that serves every corner, and the SDC per sign-off
+mode is the constraint file in `constraints/` read with `ZFE_MODE` set, not a file that `make`
+writes. The SRAM has no layout and stays an empty cell in the GDS.
+
+The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
+review table is `doc/design_review.rst`.
+
+## RTL freeze
+
+The RTL was frozen at commit 7e6fbbb, the last change to `rtl/` in the first full pass. A later
+change to `rtl/` names in its commit message the report, review or failing test that calls for
+it. Commit 226ba27 is such a change: it gives each slice five scan chains and the top seven, for
+the chain balance row of `signoff/pending`.
+
 ## Building and testing
 
 Required tools, as installed on the build machine: OpenROAD-flow-scripts and OpenROAD, Yosys with
@@ -120,9 +145,10 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 | `make ci` | the test command: bench and coverage on RTL, mutants, model checks, the slice flow through global placement with its checks, the floorplan and scan check, `signoff run --early` on both levels |
 | `make slice-place`, `make top-place` | each level through synthesis and the own placement stages |
 | `make slice-final`, `make top-final` | each level through clock tree, routing, fill and GDS |
-| `make slice-views`, `make top-views`, `make views` | abstracts and one timing model per corner; `views` builds every hand-off view of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make slice-views`, `make top-views`, `make views` | LEF abstract and one Liberty model per corner of each level; `views` first takes both levels to GDS, which also writes each level's netlist, SPEF and the flow's SDC (see the integration notes for what each view is and which check covers it) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
-| `make pictures` | layout pictures under `runs/` |
+| `make pictures` | layout pictures of the run records under `runs/` |
+| `openroad -python flow/overview.py build/zfe_top/final.odb runs/zfe_top_overview.png` | the overview picture at the top of this file |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` holds every result and is rebuilt
