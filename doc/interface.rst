@@ -145,9 +145,9 @@ Top ports
      - 1 shifts, 0 captures, one shift cycle ahead
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 32 + ``TOP_CHAINS`` each
+     - 47 each (``5 x NUM_SLICES + TOP_CHAINS``, ``TOP_CHAINS`` = 7)
      - the chain's phase
-     - bits ``4k+3:4k`` are slice k's chains, the highest ``TOP_CHAINS``
+     - bits ``5k+4:5k`` are slice k's chains, the highest ``TOP_CHAINS``
        bits are the top's own
 
 The pixel and fused-pixel ports of slice k lie on the south and north edge
@@ -229,7 +229,9 @@ own reset for that reason.
      - out
      - 1, 256
      - east
-     - archive word to the east neighbour
+     - archive word to the east neighbour, one cycle after ``arc_in_*``.
+       ``arc_out_data`` keeps the last word shown valid while
+       ``arc_out_valid`` is 0, also through a reset.
    * - ``scan_en``
      - in
      - 1
@@ -237,9 +239,9 @@ own reset for that reason.
      - this slice's phase group enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4 each
+     - 5 each
      - south
-     - four scan chains
+     - five scan chains
 
 Pixel input and lines
 =====================
@@ -722,25 +724,66 @@ effect is handled normally, and its effect is then cleared by the reset.
 Requests that meet
 ==================
 
+The table lists each place where two requests can reach the same register,
+state or resource in the same cycle, or within one refresh of each other, with
+the outcome and the bench run that checks it. Runs are named by their
+plusargs on the top's testbench (``test=NAME``). The slice testbench
+``zfe_slice_tb`` drives one slice at its own ports.
+
+A write reaches the core and the slices within the bounds given under
+Configuration and status refresh, which are 44 and 47 ``clk`` cycles at the
+nominal clocks. We call them the core bound and the slice bound below. A
+filter run takes its configuration in the cycle in which its window is
+classified, which is cycle 19 of the Latency table in the design
+specification, counted from the last ``pix_last`` in the input registers.
+
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 24 48 28
 
    * - Requests
      - Outcome
+     - Checked by
+   * - A change of CTRL.ENABLE in the middle of a line
+     - The slices take the new value at the next line boundary, so the line
+       in progress ends as it started. The top's collector takes it at once.
+       A disable therefore discards the beats of the line in progress and
+       empties the history, and after an enable the line in progress still
+       gives nothing and the next two lines fill.
+     - ``test=enable``: the load_enable case clears ENABLE during line 8 and
+       sets it during line 10
    * - A write of CTRL or THRESHOLD and a slice's line boundary
-     - A write completed more than the configuration refresh bound before a
-       slice's line boundary applies from the next line. A write completed
-       closer to it applies from that line or from the line after, and the
-       order is free. With aligned lines all slices apply the same values to
-       the same line. With lines misaligned across slices, the slices may
-       apply different values to that one line, and a mismatch then shows as
-       described under Line errors.
+     - A write completed more than the slice bound before the boundary
+       applies from the next line, and one completed after the boundary
+       applies from the line after. In between the order is free. With aligned
+       lines all slices apply the same value to the same line, so a change of
+       ENABLE never leaves a window partly delivered. With lines misaligned
+       across slices, the slices may apply different values to that one line,
+       and a mismatch then shows as described under Line errors.
+     - ``test=enable``: ENABLE set at 28 offsets around a boundary, with no
+       time-out, discard or mismatch. THRESHOLD travels in the same registers
+       and is not swept on its own, and misaligned lines are not checked.
+   * - A write of CTRL.ENABLE = 0 and a window that is being collected
+     - When the 0 reaches the core before the window's first beat, the
+       window is discarded and no setpoint is issued. When it arrives after
+       the window has closed, the run goes on and issues its setpoint, and the
+       history is emptied as for any disable. In between either happens, and
+       no time-out, discarded delivery or mismatch is reported.
+     - ``test=enable``: ENABLE cleared at 28 offsets around the end of a line
    * - A write of PLANE_STEP, KZ, KV, MIN_CONTRAST or CTRL.SURFACE and a
        filter run
-     - Each run uses one set of values, the set held by the core when the run
-       starts. A write that reaches the core after that applies from the next
-       run.
+     - A run uses one set of values, taken in cycle 19. A write completed
+       more than the core bound before that applies to this run, and one
+       completed after it applies from the next run. In between the order is
+       free.
+     - ``test=filter``: KZ writes started at 12 offsets from 70 cycles
+       before to 40 cycles after a line's last pixel. The other values are
+       taken in the same cycle and are not swept on their own.
+   * - An APB write and the start of a configuration transfer in the same
+       ``apb_clk`` cycle
+     - The transfer carries the values from before the write, and the next
+       transfer carries the new ones. The refresh bound allows for this.
+     - ``test=enable`` (the enable sweep above), ``test=resets``
    * - A read of TOTALp_LO or TOTALp_HI and a status refresh
      - Reading TOTALp_LO returns the current low word and freezes the high
        bit of the same total, which TOTALp_HI returns until TOTALp_LO is read
@@ -749,31 +792,101 @@ Requests that meet
        0x1_0000_0010, a refresh between the two reads still returns
        0x0_FFFF_FFF0. Note that even with eight slices a plane total stays
        below 2^32, so TOTALp_HI reads 0 in practice.
+     - ``test=apb``: back-to-back LO and HI reads while three lines end
    * - A read of any other read-only register and a status refresh
      - The read returns the value before or after the refresh, and the order
        is free. Different registers may come from different snapshots.
        Software that needs a consistent set reads LINE_COUNT before and after
        and repeats when it changed.
+     - ``test=apb``: LINE_COUNT read between the total reads above, which
+       must give a count that a run left and never go back
+   * - A write of 1 to a STATUS bit and a new event of that bit in the same
+       ``apb_clk`` cycle
+     - The event wins and the bit stays set.
+     - ``test=apb``: STATUS cleared and read back to back while 24 short
+       lines end, so that a read sees an event only when it came in the
+       cycle of a clear
+   * - A new setpoint and its read on ``sp_z``
+     - ``sp_z`` changes only in the ``sp_valid`` cycle and then holds for the
+       rest of the line, so a sample in blanking always sees a whole value.
+     - every run, in every cycle
+   * - A new setpoint and a read of SETPOINT
+     - SETPOINT follows ``sp_z`` within the status refresh bound. A read in
+       between returns the previous setpoint.
+     - ``test=lines``, ``test=resets`` and the register read-back of the
+       generated cases, 200 ns after the setpoint
    * - A LOAD_CMD and a filter run
      - A load captured between the run's state read and its write-back is
        applied in the cycle after the write-back and wins for the fields it
        loads. The setpoint of that run is the run's own result, and the next
        run starts from the loaded state. A load captured at any other time is
        applied at once.
+     - ``test=enable``: 80 loads across the run of a short line, and 8 on
+       updating runs with residuals near 2^31
+   * - A LOAD_CMD and the start of a configuration transfer in the same
+       ``apb_clk`` cycle
+     - The command goes with the next transfer, and PENDING clears when the
+       core has taken that transfer.
+     - ``test=enable``, ``test=resets``
    * - A write of LOAD_CMD, LOAD_Z or LOAD_V while PENDING is 1
      - Refused with ``apb_pslverr`` = 1. The pending load keeps the values
        written before it.
+     - ``test=apb``
    * - A LOAD_CMD and a core reset
      - A load not captured before the core reset ends is cancelled. Near the
        end of the reset the order is free, as given under Resets.
-   * - A write of 1 to a STATUS bit and a new event of that bit
-     - The event wins and the bit stays set.
-   * - A new setpoint and its read on ``sp_z``
-     - ``sp_z`` changes only in the ``sp_valid`` cycle and then holds for the
-       rest of the line, so a sample in blanking always sees a whole value.
-   * - A new setpoint and a read of SETPOINT
-     - SETPOINT follows ``sp_z`` within the status refresh bound. A read in
-       between returns the previous setpoint.
+     - ``test=apb`` (a load written during the reset), ``test=resets`` (a
+       reset at each of 55 offsets across a load and a CTRL write)
+   * - An APB reset and the load command
+     - The APB reset never causes a load.
+     - ``test=resets``: Z0 and V0 after 48 APB resets
+   * - A core reset in any cycle of a configuration transfer
+     - No part of the bundle is applied, neither handshake stays stuck, and
+       the next complete transfer carries the current values.
+     - ``test=resets``: a core reset at each of 55 offsets across a CTRL
+       write and its crossing
+   * - An APB reset in any cycle of a status transfer
+     - As above, and the read-only registers read 0 until the next snapshot.
+     - ``test=resets``: an APB reset at each of 48 offsets after a setpoint
+   * - A core reset during a status transfer, or an APB reset during a
+       configuration transfer
+     - As above. Both crossings refresh without pause, so the resets of the
+       two sweeps above also land in the other crossing, at phases that are
+       not swept one by one.
+     - ``test=resets``
+   * - A core reset and an APB reset that overlap
+     - Each must meet its own minimum, and they may end in either order. See
+       Resets.
+     - ``test=resets``, from random traffic and random offsets
+   * - A core reset and a line in progress
+     - The pixels before the reset ends are lost, the partial line gives
+       neither fused pixels nor totals, and the slice waits for the next
+       ``pix_last``. The two lines after it are fill lines.
+     - ``test=lines``: resets that end at columns 1, 700 and 1,500
+   * - The end of a core reset and a pixel with ``pix_last`` or an archive
+       word at the first edge after it
+     - Both are taken normally, as given under Resets.
+     - ``test=resets``
+   * - A core reset and archive words in flight
+     - The words in flight are lost without being shown, and
+       ``arc_out_data`` keeps the last word shown valid. At a slice's own
+       ports the same holds for its ``arc_out_data``.
+     - ``test=archive``, ``test=resets``, ``zfe_slice_tb``
+   * - The last beat of a window and its time-out in the same cycle
+     - The window closes complete, so the last slice's beat 0 may lag the
+       first by 123 cycles.
+     - ``test=lines``: one slice 123 cycles late
+   * - The time-out and a slice in the middle of its beats
+     - The window is dropped with BEAT_TIMEOUT and the rest of that delivery
+       is discarded.
+     - ``test=lines``: one slice 124 cycles late
+   * - A second delivery of a slice and the closing cycle of its window
+     - The window is dropped with BEAT_DISCARDED, as given under Line errors.
+     - ``test=lines``
+   * - Shift (all scan enable groups at 1) and the line-buffer SRAMs
+     - No SRAM is selected or written, whatever the slice logic requests.
+     - ``test=scan``: the SRAM models count every cycle with ``ce_in`` or
+       ``we_in`` at 1 during a shift of 2,088 cycles with a line presented
 
 Line errors
 ===========

@@ -226,6 +226,7 @@ task apb_access(input bit write, input logic [7:0] address, input logic [31:0] w
 endtask
 
 function void register_written(logic [7:0] address, logic [31:0] data);
+  write_done_edge = edge_count;
   case (address)
     A_CTRL: begin
       if (!data[0]) invalidate_history();
@@ -241,6 +242,7 @@ function void register_written(logic [7:0] address, logic [31:0] data);
       last_config_change = $realtime;
     end
     A_KZ: begin
+      gain_race_written = 1'b1;
       reg_kz = data & 32'h1FFFF;
       last_config_change = $realtime;
     end

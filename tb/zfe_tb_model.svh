@@ -48,6 +48,10 @@ logic [31:0] reg_load_z = 0;
 logic [31:0] reg_load_v = 0;
 logic [6:0] status_model = 0;
 real last_config_change = -1.0e9;
+longint write_done_edge = 0;
+
+// configuration refresh bound to the core, 4 apb_clk cycles, in clk cycles
+localparam int CORE_REFRESH_EDGES = 44;
 
 // clock edges and the core reset seen through its synchronizer and pipeline
 longint edge_count = 0;
@@ -141,12 +145,14 @@ longint last_totals_model [3];
 int last_peak_model = 0;
 int windows_closed = 0;
 int setpoints_seen = 0;
+int sp_pulses = 0;
 int updates_seen = 0;
 logic [31:0] setpoint_log [$];
 int kind_log [$];
 int peak_log [$];
 bit found_log [$];
 bit update_log [$];
+logic [31:0] carry_residuals [$];
 longint setpoint_edge_prev = -1;
 int latency_max = 0;
 int interval_max = 0;
@@ -304,6 +310,7 @@ function logic [31:0] filter_step(input setpoint_t item, input state_t start, ou
     logic [31:0] step = 32'((longint'(item.d) * longint'(reg_plane_step[15:0])) >>> 16);
     logic [31:0] measured = hist_value[1] + step;
     logic [31:0] residual = measured - predicted;
+    carry_residuals.push_back(residual);
     z = predicted + scaled_product({15'd0, reg_kz[16:0]}, residual);
     v = v + scaled_product({15'd0, reg_kv[16:0]}, residual);
   end else begin
@@ -341,9 +348,54 @@ function void settle_load();
 endfunction
 
 function void config_guard(string what);
+  if (gain_race) return;
   if ($realtime - last_config_change < CONFIG_SETTLE_NS)
     fail($sformatf("bench sequencing: %s within %0.0f ns of a configuration change at %0t", what,
                    CONFIG_SETTLE_NS, last_config_change));
+endfunction
+
+// A KZ write near a filter run: the run takes the old or the new KZ, the new one if the write
+// completed more than the core refresh bound before the run's configuration is taken (19 cycles
+// after the last pix_last), the old one if it completed after that.
+bit gain_race = 1'b0;
+bit gain_race_written = 1'b0;
+logic [31:0] gain_race_old;
+logic [31:0] gain_race_new;
+int gain_race_outcomes [2];
+localparam int RUN_CONFIG_EDGE = 19;
+
+function logic [31:0] gain_race_pick(input setpoint_t item, output state_t after, output bit updated);
+  logic [31:0] held = reg_kz;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  state_t old_state;
+  state_t new_state;
+  bit old_updated;
+  bit new_updated;
+  longint early = gain_race_written ? item.ref_edge + RUN_CONFIG_EDGE - write_done_edge : -1000;
+  reg_kz = gain_race_old;
+  old_value = filter_step(item, current_state(), old_state, old_updated);
+  reg_kz = gain_race_new;
+  new_value = filter_step(item, current_state(), new_state, new_updated);
+  reg_kz = held;
+  if (old_value === new_value) begin
+    after = old_state;
+    updated = old_updated;
+    return old_value;
+  end
+  if (bus.sp_z === new_value) begin
+    check(early > 0, $sformatf("setpoint %0d took the new KZ, written %0d cycles before its run", item.index, early));
+    gain_race_outcomes[1]++;
+    after = new_state;
+    updated = new_updated;
+    return new_value;
+  end
+  check(bus.sp_z !== old_value || early <= CORE_REFRESH_EDGES + 1,
+        $sformatf("setpoint %0d took the old KZ, written %0d cycles before its run", item.index, early));
+  if (bus.sp_z === old_value) gain_race_outcomes[0]++;
+  after = old_state;
+  updated = old_updated;
+  return old_value;
 endfunction
 
 // collector
@@ -670,6 +722,10 @@ function void check_setpoint(longint m);
       load_pending = 1'b0;
       loads_before_run++;
     end
+  end else if (gain_race) begin
+    use_load = 1'b0;
+    expect_a = 0;
+    expect_b = gain_race_pick(item, state_b, updated_b);
   end else begin
     use_load = 1'b0;
     expect_a = 0;
@@ -742,6 +798,7 @@ function void monitor_step();
   fused_t item;
   archive_t word;
   m = edge_count;
+  if (bus.sp_valid === 1'b1) sp_pulses++;
   if (monitors_on && reset_acted) begin
     // fused pixels
     for (int s = 0; s < NUM_SLICES; s++) begin

@@ -134,6 +134,53 @@ task test_filter();
     int lag = 1000000 + 80 * (k + 1) - int'(setpoint_log[k - 1]);
     check(lag >= -3 && lag <= 3, $sformatf("tilt: setpoint after line %0d lags by %0d", k, lag));
   end
+  deep_carry_case();
+endtask
+
+// With KZ = 0.4 (0x6666) and any residual from -5,000 to -1, the fifth level of the KZ product's
+// carry-save tree sees b = c = 1 and a = 0 at bit 40 of its first group, a carry that the gains
+// of the generated cases (one or two bits set) never produce. A focus offset of -0.5 plane steps
+// gives residuals of about -500 and -250 in the first two updates after enable.
+task deep_carry_case();
+  int first_update;
+  bring_up(26214, 6554);
+  first_update = update_log.size() + 3;
+  carry_residuals.delete();
+  for (int k = 0; k < 5; k++) drive_line(focus_image(image_line++, -0.5));
+  wait_clk(SETPOINT_LATENCY_MAX);
+  check(update_log.size() == first_update + 2 && update_log[first_update] && update_log[first_update + 1],
+        "deep carry case: the fourth and fifth lines after enable did not both update");
+  check(carry_residuals.size() == 2 && $signed(carry_residuals[0]) inside {[-5000:-1]} &&
+        $signed(carry_residuals[1]) inside {[-5000:-1]},
+        "deep carry case: the residuals of the updates are not between -5,000 and -1");
+  foreach (carry_residuals[k]) note($sformatf("deep carry case: update %0d with residual %0d", k, $signed(carry_residuals[k])));
+  check_state_registers("deep carry case");
+  gain_sweep();
+endtask
+
+// KZ written near each line's filter run, from 70 cycles before its last pixel to 40 after
+task gain_sweep();
+  gain_race_outcomes[0] = 0;
+  gain_race_outcomes[1] = 0;
+  gain_race = 1'b1;
+  for (int k = 0; k < 12; k++) begin
+    gain_race_old = reg_kz;
+    gain_race_new = (reg_kz == 26214) ? 45875 : 26214;
+    gain_race_written = 1'b0;
+    fork
+      drive_line(next_image());
+      begin
+        wait_clk(COLUMNS - 70 + 10 * k);
+        apb_write(A_KZ, gain_race_new);
+      end
+    join
+    wait_clk(SETPOINT_LATENCY_MAX);
+  end
+  gain_race = 1'b0;
+  note($sformatf("KZ sweep: %0d runs took the old KZ and %0d the new one", gain_race_outcomes[0],
+                 gain_race_outcomes[1]));
+  check(gain_race_outcomes[0] > 0 && gain_race_outcomes[1] > 0, "KZ sweep did not reach both outcomes");
+  check_state_registers("KZ sweep");
 endtask
 
 // surfaces: switch and dark lines
@@ -156,6 +203,91 @@ task test_enable();
         kind_log[9] == KIND_MEASURED && !update_log[9] && update_log[10],
         "first measured window after reset or enable updated, or the next one did not");
   load_sweep();
+  enable_sweep();
+endtask
+
+// CTRL.ENABLE written near a line boundary (rising) and near the close of a window (falling).
+// A rising write that completes more than the slice refresh bound (4 apb_clk and 3 clk cycles,
+// 47 clk cycles) before the boundary enables the next line, one after the boundary does not. A
+// falling write that reaches the core before the first beat discards the line, one completed
+// after the window closed (beat 5 at the boundary + 17) keeps its setpoint. In between either
+// outcome is allowed, but all slices and the collector must agree: no time-out, discarded
+// delivery or mismatch. The model is off for the sweep, which counts sp_valid pulses.
+localparam int SLICE_REFRESH_EDGES = 47;
+
+int enable_outcomes [4];
+
+task enable_sweep();
+  foreach (enable_outcomes[k]) enable_outcomes[k] = 0;
+  monitors_on = 1'b0;
+  apb_write(A_CTRL, 1);
+  wait_config_settled();
+  for (int offset = 0; offset < 140; offset += 5) begin
+    enable_trial(1'b0, offset);
+    enable_trial(1'b1, offset);
+  end
+  note($sformatf("enable sweep: rising %0d old and %0d new, falling %0d old and %0d new", enable_outcomes[2],
+                 enable_outcomes[3], enable_outcomes[0], enable_outcomes[1]));
+  check(enable_outcomes[0] > 0 && enable_outcomes[1] > 0 && enable_outcomes[2] > 0 && enable_outcomes[3] > 0,
+        "enable sweep did not reach both outcomes in each direction");
+
+  fork
+    reset_all();
+    begin
+      wait_clk(CORE_RESET_DEPTH + 1);
+      monitors_resume();
+    end
+  join
+  configure(1'b1, 1'b0, 64, 1000, 32768, 16384, 1000000);
+  wait_config_settled();
+  sync_line();
+  repeat (3) drive_line(next_image());
+  check_counters("after the enable sweep");
+endtask
+
+// outcome 1: the new value applied
+task enable_trial(bit rising, int offset);
+  slot_t first = line_slot(next_image(), 8, 60);
+  slot_t second = line_slot(next_image(), 8, 60);
+  int pulses_before;
+  int outcome;
+  longint boundary;
+  longint early;
+  logic [31:0] status;
+
+  // a line whose boundary takes the settled value, and its setpoint if it had one
+  drive_line(next_image(), 8, 60);
+  wait_clk(SETPOINT_LATENCY_MAX);
+  pulses_before = sp_pulses;
+  fork
+    begin
+      wait_clk(100);
+      boundary = slot_pixel_edge(7);
+      drive_slot(first);
+    end
+    begin
+      wait_clk(offset);
+      apb_write(A_CTRL, {31'd0, rising});
+    end
+  join
+  drive_slot(second);
+  wait_clk(220);
+  outcome = (sp_pulses - pulses_before) == (rising ? 1 : 0);
+  early = boundary - write_done_edge;
+  if (rising) begin
+    check(sp_pulses - pulses_before <= 1 && (early <= SLICE_REFRESH_EDGES || outcome) && (early >= 0 || !outcome),
+          $sformatf("ENABLE 1 completed %0d cycles before a line boundary: %0d setpoints", early, sp_pulses - pulses_before));
+  end else begin
+    early = early + 12;
+    check(sp_pulses - pulses_before <= 1 && (early <= CORE_REFRESH_EDGES || outcome) && (early >= -6 || !outcome),
+          $sformatf("ENABLE 0 completed %0d cycles before the first beat: %0d setpoints", early, sp_pulses - pulses_before));
+  end
+  enable_outcomes[2 * rising + outcome]++;
+  if (trace) note($sformatf("enable trial: ENABLE %0d, %0d cycles early, new value %0d", rising, early, outcome));
+  apb_read(A_STATUS, status);
+  check((status & 32'h0B) == 0, $sformatf("ENABLE %0d near a line end: STATUS 0x%02h", rising, status));
+  clear_status();
+  wait_config_settled();
 endtask
 
 // Each trial issues a load and then ends a short line at a later cycle, so that over the
@@ -239,6 +371,18 @@ task test_lines();
   slot.start[1] = 400;
   drive_slot(slot);
   expect_status("slice later than the owed time", 7'b0000001);
+  drive_line(next_image());
+
+  // beat 0 of the last slice 123 cycles after the first still completes the window, 124 cycles
+  // after it is cut off by the time-out in the middle of its beats
+  slot = line_slot(next_image(), COLUMNS, COLUMNS + 140);
+  slot.start[6] = 123;
+  drive_slot(slot);
+  check_status("slice 123 cycles late");
+  slot = line_slot(next_image(), COLUMNS, COLUMNS + 140);
+  slot.start[6] = 124;
+  drive_slot(slot);
+  expect_status("slice cut off by the time-out", 7'b0000001);
   drive_line(next_image());
 
   // short line in measured position with minimum blanking after it, two fills, then a long
@@ -578,6 +722,7 @@ task test_apb();
     apb_write(A_STATUS, 32'(1 << b));
     check_status($sformatf("after clearing bit %0d", b));
   end
+  status_clear_race();
 
   // measured windows: no peak with low contrast (three dark rows), then a clamp
   drive_line(dark_image());
@@ -594,8 +739,60 @@ task test_apb();
   apb_expect(A_INFO, NUM_SLICES, "INFO");
 endtask
 
+// A clear of STATUS in the same edge as a new event of that bit: the event wins. Each trial
+// ends a short line (LINE_ERROR) while the bench clears and reads STATUS back to back. Every
+// read follows a clear by one edge, so it can only see an event that came with that clear.
+task status_clear_race();
+  int hits = 0;
+  for (int k = 0; k < 24; k++) begin
+    int seen;
+    fork
+      drive_line(next_image(), 8, 40);
+      begin
+        wait_clk(k % 8);
+        status_clear_burst(32'(1 << EV_LINE_ERROR), 10, seen);
+      end
+    join
+    check(seen <= 1, $sformatf("STATUS race trial %0d: %0d reads saw LINE_ERROR after a clear", k, seen));
+    hits += seen;
+    wait_ns(STATUS_SETTLE_NS);
+    clear_status();
+  end
+  note($sformatf("STATUS race: %0d of 24 events came in the edge of a clear and were kept", hits));
+  check(hits > 0, "STATUS race: no event in the edge of a clear was kept");
+  check_status("after the clear race");
+endtask
+
+// Write and read of STATUS in consecutive transfers, repeated without an idle cycle
+task status_clear_burst(input logic [31:0] bits, input int pairs, output int seen);
+  seen = 0;
+  @(negedge bus.apb_clk);
+  bus.apb_psel = 1'b1;
+  bus.apb_paddr = A_STATUS;
+  for (int k = 0; k < pairs; k++) begin
+    bus.apb_penable = 1'b0;
+    bus.apb_pwrite = 1'b1;
+    bus.apb_pwdata = bits;
+    @(negedge bus.apb_clk);
+    bus.apb_penable = 1'b1;
+    @(negedge bus.apb_clk);
+    bus.apb_penable = 1'b0;
+    bus.apb_pwrite = 1'b0;
+    @(negedge bus.apb_clk);
+    bus.apb_penable = 1'b1;
+    #1;
+    check(bus.apb_pready === 1'b1 && bus.apb_pslverr === 1'b0, "STATUS burst: read not ready");
+    if ((bus.apb_prdata & bits) != 0) seen++;
+    @(negedge bus.apb_clk);
+  end
+  bus.apb_psel = 1'b0;
+  bus.apb_penable = 1'b0;
+  status_model &= ~bits[6:0];
+endtask
+
 typedef struct {
   longint total [3];
+  logic [31:0] line_count;
 } totals_t;
 
 totals_t totals_history [$];
@@ -603,13 +800,16 @@ totals_t totals_history [$];
 function totals_t totals_now();
   totals_t t;
   for (int p = 0; p < 3; p++) t.total[p] = last_totals_model[p];
+  t.line_count = line_count_model;
   return t;
 endfunction
 
-// LO then HI of each total back to back, while lines end; a pair must never mix two windows
+// LO then HI of each total back to back, while lines end; a pair must never mix two windows.
+// LINE_COUNT read after each pair comes from the snapshot before or after a refresh.
 task straddle_reads();
   int pairs = 0;
   bit done = 1'b0;
+  logic [31:0] count_read = 0;
   totals_history.delete();
   totals_history.push_back(totals_now());
   fork
@@ -633,6 +833,15 @@ task straddle_reads();
           if ({high[0], low} == totals_history[h].total[p][32:0] && high[31:1] == 0) found = 1'b1;
         check(found, $sformatf("TOTAL%0d read as 0x%0h_%08h, no window had it", p, high, low));
         pairs++;
+        begin
+          logic [31:0] count;
+          apb_read(A_LINE_COUNT, count);
+          found = 1'b0;
+          foreach (totals_history[h]) if (count == totals_history[h].line_count) found = 1'b1;
+          check(found && count >= count_read, $sformatf("LINE_COUNT read as %0d after %0d, no run gave it", count,
+                                                        count_read));
+          count_read = count;
+        end
       end
     end
     begin
@@ -865,11 +1074,14 @@ task test_scan();
   bus.apb_run = 1'b1;
   phase_archive_check("second entry");
 
-  // shift with a full line presented: the SRAMs must not be written
+  // Shift with a full line presented: the SRAMs must not be written, and the SRAM models count
+  // any cycle with ce_in or we_in while all four groups are in shift.
   line_s = dark_image();
   wait_phase0();
   bus.scan_en = 1'b1;
   repeat (3) wait_phase0();
+  fakeram_watch::shift_accesses = 0;
+  fakeram_watch::shift_quiet = 1'b1;
   for (int t = 0; t < COLUMNS + 40; t++) begin
     wait_phase0();
     bus.scan_in = {$urandom, $urandom};
@@ -882,6 +1094,9 @@ task test_scan();
       bus.pix_plane2[16*s +: 16] = image_pixel(line_s, s, 2, t);
     end
   end
+  fakeram_watch::shift_quiet = 1'b0;
+  check(fakeram_watch::shift_accesses == 0,
+        $sformatf("test mode: %0d SRAM accesses while scan_en was high", fakeram_watch::shift_accesses));
   bus.scan_en = 1'b0;
   repeat (4) wait_phase0();
 
