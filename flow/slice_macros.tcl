@@ -67,12 +67,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 # Rails that end at an SRAM halo are fed from one side only, and the tree buffers that tap the SRAM
 # clocks sit right there: a strap pair just inside each such row end keeps their drop local.
 set pair_width [expr {2 * 0.12 + 0.072}]
 set regular_starts {}
-for {set x [expr {$core_x0 + 0.3}]} {$x < $core_x1} {set x [expr {$x + $strap_pitch}]} {
+for {set x [expr {$core_x0 + 0.3}]} {$x < $core_x1} {set x [expr {$x + $m5_pitch}]} {
   lappend regular_starts $x
 }
 dict for {name edges} $regions {
@@ -97,7 +97,7 @@ dict for {name edges} $regions {
     lappend starts [expr {$row_x1 - 0.2 - $pair_width}]
   }
   foreach start $starts {
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
       -offset [format %.3f [expr {$start - $core_x0}]] -number_of_straps 1
   }
 }

@@ -66,6 +66,7 @@ dict for {index slice} $slice_insts {
   lappend slice_x0 [um [[$slice getBBox] xMin]]
 }
 set slice_pitch [expr {[lindex $slice_x0 1] - [lindex $slice_x0 0]}]
+set slice_width [um [[[dict get $slice_insts 0] getBBox] getDX]]
 set slice_y [um [[[dict get $slice_insts 0] getBBox] yMin]]
 set core_box [$block getCoreArea]
 set core_x0 [um [$core_box xMin]]
@@ -230,9 +231,8 @@ for {set phase 0} {$phase < 4} {incr phase} {
 # The top's own registers
 # The core clock's registers are shared out by place: those of each slice's stretch of the south band
 # to a tap below the slice, those of its stretch of the north band to a tap above it, and those of
-# the east region to a tap there. A riser beside each south tap drives the wire over the slice to
-# the north tap, and a feed buffer of the same size drives the south tap, so that both see the trunk
-# through one more stage. Each tap gets its own local tree.
+# the east region to a tap there. A riser in the channel beside each slice carries the clock up to
+# the north tap, and a feed buffer drives the south tap. Each tap gets its own local tree.
 proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -291,11 +291,22 @@ for {set index 0} {$index < 8} {incr index} {
     }
   }
   if {[dict exists $region_loads "$index north"]} {
-    set riser [add_tap clock_core_riser$index [expr {$centre + 2.0}] $tap_y]
-    set north [add_tap clock_core_tap${index}n $centre $north_y]
-    set ::tap_nets [lrange $::tap_nets 0 end-2]
-    lappend ::tap_nets [[$north findITerm Y] getNet]
-    [$north findITerm A] connect [[$riser findITerm Y] getNet]
+    # The riser climbs the channel east of the slice, a buffer every half slice pitch, since no
+    # cell stands over the slice
+    set channel_x [expr {[lindex $slice_x0 $index] + $slice_width + $channel_width / 2}]
+    if {$index == 7} {
+      set channel_x [expr {$row_end + 2.0}]
+    }
+    set riser [add_tap clock_core_riser$index $channel_x $tap_y]
+    set ::tap_nets [lrange $::tap_nets 0 end-1]
+    set riser_net [[$riser findITerm Y] getNet]
+    set steps [expr {max(1, round(($north_y - $tap_y) / $segment_length))}]
+    for {set step 1} {$step < $steps} {incr step} {
+      set y [expr {$tap_y + ($north_y - $tap_y) * $step / double($steps)}]
+      set riser_net [add_buffer clock_core_riser${index}_$step $channel_x $y $riser_net]
+    }
+    set north [add_tap clock_core_tap${index}n $channel_x $north_y]
+    [$north findITerm A] connect $riser_net
     foreach iterm [dict get $region_loads "$index north"] {
       move_iterm $iterm [[$north findITerm Y] getNet]
     }
@@ -336,6 +347,57 @@ foreach {name net x} [list west $west_net [expr {$west_x + 4.0}] apb $apb_net [e
 }
 puts "Trunk and tap buffers: $buffer_count"
 
+# Clock gates drive a tree each, which the smallest gate takes over 200 ps to start, so every gate
+# of the top is swapped to a strong one
+set gate_master [$db findMaster $gate_cell]
+if {$gate_master eq "NULL"} {
+  fail "no clock gate $gate_cell"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "Clock gates swapped to $gate_cell: $swapped"
+
+# Clock gates leave the tap nets for a buffer of their own, beside the gate and driven from the tap's
+# input. A tap net then holds registers alone, which the builder takes whole instead of splitting
+# the gates off to a clone of the tap with a long wire and no tree, and the gate and its tree stand
+# in for the tap and the ungated tree below it.
+set gate_feeds 0
+foreach net $tap_nets {
+  if {![string match clock_core_tap* [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feed_net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set box [$gate getBBox]
+    set gate_net [add_buffer clock_gate_feed$gate_feeds [um [$box xMin]] [um [$box yMin]] $feed_net]
+    move_iterm $iterm $gate_net
+    incr gate_feeds
+  }
+}
+puts "Clock gates with a feed of their own: $gate_feeds"
+
+# scan_clk meets the phase counter through a buffer, like every other port
+set scan_clk_net [find_net scan_clk]
+set ring_loads [clock_loads $scan_clk_net]
+set ring_box [[[lindex $ring_loads 0] getInst] getBBox]
+set ring_net [add_buffer clock_scan_clk [um [$ring_box xMin]] [um [$ring_box yMin]] $scan_clk_net]
+foreach iterm $ring_loads {
+  move_iterm $iterm $ring_net
+}
+
 # Local trees
 # Each tap net gets its own tree, and so does each clock gate's output, since the builder only
 # builds the nets it is given. Gated branches are balanced against their neighbours afterwards.
@@ -354,7 +416,7 @@ puts "Local trees: [llength $tap_nets] taps and [llength $gate_nets] clock gates
 detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $tree_buffer -root_buf $tree_buffer \
-  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
+  -sink_clustering_enable -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
   -apply_ndr none
 
 # Clones of clock-path cells

@@ -74,7 +74,7 @@ puts "Clone nets without a tree: [llength $nets]: [join $nets]"
 if {[llength $nets]} {
   estimate_parasitics -placement
   clock_tree_synthesis -clk_nets [join $nets] -buf_list $tree_buffer -root_buf $tree_buffer \
-    -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25 \
+    -sink_clustering_enable -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
     -apply_ndr none -dont_use_dummy_load
   detailed_placement
   check_placement

@@ -38,21 +38,24 @@ foreach row [$block getRows] {
 puts "Removed $channel_rows rows from the channels"
 
 # Power grid. Rails and M5/M6 straps feed the cells around the slices, M7 straps cross everything
-# and meet the slices' M6 pins, and M8/M9 carry the supply from bumps at 50 um pitch.
+# and meet the slices' M6 pins, and M8/M9 carry the supply from the bumps.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-set half_bump [expr {$bump_pitch / 2}]
+set top_strap_spacing [expr {$top_strap_pitch / 2 - $top_strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch [expr {2 * $strap_pitch}] -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$half_bump / 2 - 1.6}] -pitch $half_bump -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$half_bump - 1.6}] -pitch $bump_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_rail_step - $m7_width}] \
+  -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
+  -pitch $top_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing \
+  -pitch $top_strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

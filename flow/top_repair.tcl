@@ -34,9 +34,10 @@ puts [format "Before repair: setup WNS %.1f ps, hold WNS %.1f ps" \
 # repair_timing stops with a crash on the clock buffers it finds as endpoints. Repair leaves it out.
 set_false_path -from [get_ports test_mode]
 # Setup first, kept from removing buffers, where it crashed, then hold with a margin for the
-# routed parasitics. Hold buffers are held to 5% of the cells, well under the 8% of area allowed.
+# routed parasitics. Hold buffers are held to 10% of the cells, which at the size of a hold buffer
+# is about 6% of the cell area, under the 8% allowed.
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 300 -skip_buffer_removal
-if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -skip_buffer_removal} message]} {
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -skip_buffer_removal} message]} {
   puts "Hold repair stopped: $message"
 }
 detailed_placement

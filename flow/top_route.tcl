@@ -53,7 +53,7 @@ estimate_parasitics -global_routing
 set_false_path -from [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 300 -skip_buffer_removal
 
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -skip_buffer_removal} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -skip_buffer_removal} message]} {
   puts "Hold repair stopped: $message"
 }
 read_constraints

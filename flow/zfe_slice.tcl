@@ -36,8 +36,9 @@ set max_routing_layer M6
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Power grid
+# Power grid: M6 straps, which are the pins, and M5 straps, each at its pitch per rail
 set strap_pitch 5.4
+set m5_pitch 2.7
 
 # Pins: each group lists port patterns in order along its edge, and the logic region they face
 set pin_layer_vertical M5

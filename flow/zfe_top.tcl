@@ -33,6 +33,10 @@ set mux_band_offset 4.0
 # Trunk buffers every half slice pitch, and the tree builder's buffer below the taps
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set tree_buffer BUFx12f_ASAP7_75t_L
+set gate_cell ICGx4_ASAP7_75t_L
+# Clusters of up to 20 registers within 40 um keep the local trees two or three levels deep
+set tree_cluster_size 20
+set tree_cluster_diameter 40
 # Cells on the clock paths that the SDC names, by pattern
 set clock_cells {u_phase.u_phase* *u_clock*.u_mux *u_clock*.u_select_inv}
 
@@ -45,9 +49,20 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set sram_halo $slice_halo
 
-# Power grid: bumps at 50 um pitch on M9
+# Power grid: a 50 um bump array centred on the die, VDD and VSS in a checkerboard, pads 25 um
+# square on M9. M8 and M9 straps at an eighth of the bump pitch per rail, M7 straps over
+# everything, and M5/M6 straps for the cells around the slices.
 set strap_pitch 5.4
+set m5_pitch 2.7
 set bump_pitch 50.0
+set bump_pad 25.0
+set top_strap_width 1.6
+set top_strap_pitch 6.25
+# M7 straps: width, pitch per rail, centre of the first (VSS) and step to its VDD partner
+set m7_width 0.544
+set m7_pitch 2.7
+set m7_offset 1.0
+set m7_rail_step 1.35
 
 # Pins
 set pin_layer_vertical M5

@@ -3,6 +3,9 @@
 #   openroad -exit -no_init -threads 4 scripts/targets/ir_drop.tcl
 # The top also needs the slice's power in the same mode (SLICE_POWER, by default the file that the
 # slice's run writes under OUT).
+# Correlation with sign-off: FEED=pins feeds every block pin on its highest layer as sign-off does,
+# and POWER_FILE (an instance power table, watts in the last column), BLOCK_MW, SUPPLY and SCALE
+# replace the own power, the supply and the 1.25 scale.
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. .. flow setup.tcl]
@@ -20,18 +23,21 @@ if {$mode ni {func shift}} {
 set output_dir [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$project_root/build/targets"}]
 file mkdir $output_dir
 
-# Limits in % of 0.7 V: the 3% budget is shared as 1% for the slice and 2% for the top
+# Limits in % of the supply: the 3% budget is shared as 1% for the slice and 2% for the top
 set limits [dict create zfe_slice 1.0 zfe_top 2.0]
 set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : [dict get $limits $level]}]
-set nominal_volts 0.7
-set peak_scale 1.25
+set peak_scale [expr {[info exists ::env(SCALE)] ? $::env(SCALE) : 1.25}]
 set sram_master fakeram_256x128
 set sram_mw 3.0
+set feed [expr {[info exists ::env(FEED)] ? $::env(FEED) : "grid"}]
+if {$feed ni {grid pins}} {
+  fail "FEED must be grid or pins"
+}
 
-# Power is taken at the slow corner of the targets, and the currents at its library voltage, which
-# is below the 0.7 V that the limit is counted from
+# Power is taken at the slow corner of the targets, so the currents are those at its library
+# voltage, and the drop is counted as a share of that same supply
 set corner SS
-set supply_volts 0.63
+set supply_volts [expr {[info exists ::env(SUPPLY)] ? $::env(SUPPLY) : 0.63}]
 
 # Database, libraries and parasitics
 if {![info exists ::env(DB)] || ![file exists $::env(DB)]} {
@@ -226,6 +232,49 @@ if {[llength $slices]} {
   set slice_total_mw [expr {[llength $slices] * $slice_mw}]
 }
 set power_mw [expr {$cell_mw + $sram_total_mw + $slice_total_mw}]
+
+# Power of another tool, instance by instance, in place of the own
+if {[info exists ::env(POWER_FILE)] && $::env(POWER_FILE) ne ""} {
+  if {[catch {open $::env(POWER_FILE)} handle]} {
+    fail "cannot read $::env(POWER_FILE)"
+  }
+  set db_names [dict create]
+  foreach inst [$block getInsts] {
+    dict set db_names [$inst getName] [$inst getName]
+    dict set db_names [string map {\\ {}} [$inst getName]] [$inst getName]
+  }
+  gets $handle
+  set powered {}
+  set power_mw 0.0
+  set unknown 0
+  set unknown_mw 0.0
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    if {![dict exists $db_names [lindex $fields 0]]} {
+      incr unknown
+      set unknown_mw [expr {$unknown_mw + 1e3 * [lindex $fields end]}]
+      continue
+    }
+    set name [dict get $db_names [lindex $fields 0]]
+    set mw [expr {1e3 * [lindex $fields end]}]
+    if {[lsearch -exact $slices $name] >= 0} {
+      if {![info exists ::env(BLOCK_MW)]} {
+        fail "BLOCK_MW is needed for the blocks in $::env(POWER_FILE)"
+      }
+      set mw $::env(BLOCK_MW)
+    }
+    if {$mw > 0} {
+      lappend powered $name $mw
+      set power_mw [expr {$power_mw + $mw}]
+    }
+  }
+  close $handle
+  if {$power_mw == 0} {
+    fail "no power in $::env(POWER_FILE)"
+  }
+  puts [format "power of %d instances from %s: %.3f mW, and %d instances (%.3f mW) not in the database" \
+    [expr {[llength $powered] / 2}] $::env(POWER_FILE) $power_mw $unknown $unknown_mw]
+}
 puts [format "METRIC registers_with_activity %d of %d" $registers_active [llength $registers]]
 if {[llength $registers]} {
   # Densities are per second
@@ -242,28 +291,41 @@ puts $handle [format "power_mw %.4f" $power_mw]
 puts $handle "database [file normalize $::env(DB)]"
 close $handle
 
-# Every instance gets 1.25 times its own power, so the grid carries 1.25 times the total
+# Every instance gets 1.25 times its own power, so the grid carries 1.25 times the total. The
+# solver runs in a session of its own on the database alone: with the Liberty and the activity
+# loaded it did not keep to the instance powers given to it.
+set power_file $output_dir/$level.$mode.instances.tsv
+set handle [open $power_file w]
+puts $handle "instance\ttotal_w"
 foreach {name mw} $powered {
-  set_pdnsim_inst_power -inst $name -power [expr {1e-3 * $peak_scale * $mw}]
+  puts $handle "$name\t[expr {1e-3 * $peak_scale * $mw}]"
 }
+close $handle
 
 # Supply sources per rail
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 set sources [dict create VDD {} VSS {}]
-if {$level eq "zfe_slice"} {
-  # The slice is fed through its M6 pins from the top's M7 straps: 0.544 um wide, 10.8 um pitch,
-  # VSS centred 1.0 um from the core origin and VDD 1.024 um east of it. The pattern is placed
-  # from the slice's own core origin (STRAP_OFFSET moves it), and each crossing of a strap with a
-  # pin of its rail is a source.
-  set strap_pitch 10.8
-  set strap_width 0.544
-  set strap_offset [expr {[info exists ::env(STRAP_OFFSET)] ? $::env(STRAP_OFFSET) : 1.0}]
-  set rail_offsets [dict create VSS $strap_offset VDD [expr {$strap_offset + 1.024}]]
+set source_size 0.0
+if {$feed eq "pins"} {
+  puts "fed over every supply pin on its highest layer"
+} elseif {$level eq "zfe_slice"} {
+  # The slice is fed through its M6 pins from the top's M7 straps, whose width, pitch per rail and
+  # offsets come from the top's settings. The pattern is placed from the slice's own core origin
+  # (STRAP_OFFSET moves it), and each crossing of a strap with a pin of its rail is a source.
+  set handle [open $project_root/flow/zfe_top.tcl]
+  set top_settings [read $handle]
+  close $handle
+  foreach name {m7_width m7_pitch m7_offset m7_rail_step} {
+    if {![regexp -line "^set $name (\\S+)" $top_settings -> value]} {
+      fail "no $name in flow/zfe_top.tcl"
+    }
+    set $name $value
+  }
+  set strap_offset [expr {[info exists ::env(STRAP_OFFSET)] ? $::env(STRAP_OFFSET) : $m7_offset}]
+  set rail_offsets [dict create VSS $strap_offset VDD [expr {$strap_offset + $m7_rail_step}]]
   set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-  set source_size $strap_width
-  puts [format "M7 straps centred at x = %.3f (VSS) and %.3f (VDD) plus multiples of %.1f um" \
-    [expr {$core_x0 + [dict get $rail_offsets VSS]}] [expr {$core_x0 + [dict get $rail_offsets VDD]}] $strap_pitch]
+  set source_size $m7_width
+  puts [format "M7 straps centred at x = %.3f (VSS) and %.3f (VDD) plus multiples of %.2f um" \
+    [expr {$core_x0 + [dict get $rail_offsets VSS]}] [expr {$core_x0 + [dict get $rail_offsets VDD]}] $m7_pitch]
   foreach rail {VDD VSS} {
     set bterm [$block findBTerm $rail]
     if {$bterm eq "NULL"} {
@@ -274,8 +336,8 @@ if {$level eq "zfe_slice"} {
         set x0 [expr {double([$box xMin]) / $dbu}]
         set x1 [expr {double([$box xMax]) / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        for {set x [expr {$core_x0 + [dict get $rail_offsets $rail]}]} {$x < $x1} {set x [expr {$x + $strap_pitch}]} {
-          if {$x - $strap_width / 2 >= $x0 && $x + $strap_width / 2 <= $x1} {
+        for {set x [expr {$core_x0 + [dict get $rail_offsets $rail]}]} {$x < $x1} {set x [expr {$x + $m7_pitch}]} {
+          if {$x - $m7_width / 2 >= $x0 && $x + $m7_width / 2 <= $x1} {
             dict lappend sources $rail [list $x $y]
           }
         }
@@ -283,60 +345,37 @@ if {$level eq "zfe_slice"} {
     }
   }
 } else {
-  # One source a bump, on the M9 strap under it. Each rail has its own M9 straps at 50 um pitch, and
-  # its bumps stand 50 um apart along them on M8 straps of the same rail, so that a bump's current
-  # enters the M8 mesh where it lands. Of the rail's M8 straps every second one carries bumps, the
-  # set that centres the array on the die.
-  set die [$block getDieArea]
-  set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-  set source_size 0.0
+  # The bumps, as the sign-off configuration gives them: points on the M9 straps under each pad.
+  # Each must lie on an M9 strap of its rail.
+  set handle [open $project_root/signoff/zfe_top.toml]
+  set configuration [read $handle]
+  close $handle
   foreach rail {VDD VSS} {
-    set net [$block findNet $rail]
-    if {$net eq "NULL"} {
-      fail "no $rail net"
+    if {![regexp "\nsources\\.$rail = \\\[(.*?)\n\\\]" $configuration -> points]} {
+      fail "no power.sources for $rail in signoff/zfe_top.toml"
     }
-    set columns {}
-    set strap_rows {}
-    foreach swire [$net getSWires] {
+    set straps {}
+    foreach swire [[$block findNet $rail] getSWires] {
       foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          continue
-        }
-        set layer [[$box getTechLayer] getName]
-        if {$layer eq "M9" && [$box getDX] < [$box getDY]} {
-          lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [$box yMin] [$box yMax]]
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
           set source_size [expr {double([$box getDX]) / $dbu}]
-        } elseif {$layer eq "M8" && [$box getDX] > [$box getDY]} {
-          lappend strap_rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         }
       }
     }
-    set strap_rows [lsort -real -unique $strap_rows]
-    if {[llength $columns] == 0 || [llength $strap_rows] < 2} {
-      fail "no M9 and M8 straps of $rail"
-    }
-    set step [expr {max(1, round($bump_pitch / ([lindex $strap_rows 1] - [lindex $strap_rows 0])))}]
-    set rows {}
-    for {set phase 0} {$phase < $step} {incr phase} {
-      set candidate {}
-      for {set index $phase} {$index < [llength $strap_rows]} {incr index $step} {
-        lappend candidate [lindex $strap_rows $index]
-      }
-      set offset [expr {abs(([tcl::mathop::+ {*}$candidate]) / [llength $candidate] - $middle)}]
-      if {![info exists best] || $offset < $best} {
-        set best $offset
-        set rows $candidate
-      }
-    }
-    unset best
-    puts "$rail bump rows at y = [join [lmap y $rows {format %.2f $y}] {, }] um"
-    foreach column $columns {
-      lassign $column x y0 y1
-      foreach y $rows {
-        if {$y * $dbu > $y0 && $y * $dbu < $y1} {
-          dict lappend sources $rail [list $x $y]
+    foreach {- layer x y} [regexp -all -inline {\["(\w+)", ([-0-9.]+), ([-0-9.]+)\]} $points] {
+      set on_strap 0
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$x * $dbu >= $x0 && $x * $dbu <= $x1 && $y * $dbu >= $y0 && $y * $dbu <= $y1} {
+          set on_strap 1
+          break
         }
       }
+      if {$layer ne "M9" || !$on_strap} {
+        fail "source $layer ($x, $y) of $rail is not on an M9 strap of $rail"
+      }
+      dict lappend sources $rail [list $x $y]
     }
   }
 }
@@ -344,22 +383,34 @@ if {$level eq "zfe_slice"} {
 # Analysis per rail
 set verdict PASS
 foreach rail {VDD VSS} {
-  set points [dict get $sources $rail]
-  if {[llength $points] == 0} {
-    fail "no supply source for $rail"
-  }
   set volts [expr {$rail eq "VDD" ? $supply_volts : 0.0}]
-  set source_file $output_dir/$level.$mode.$rail.vsrc
-  set handle [open $source_file w]
-  foreach point $points {
-    puts $handle [format "%.4f, %.4f, %.4f, %.4f" {*}$point $source_size $volts]
-  }
-  close $handle
-  set_pdnsim_net_voltage -net $rail -voltage $volts
   set voltage_file $output_dir/$level.$mode.$rail.volt
   file delete $voltage_file
-  if {[catch {analyze_power_grid -net $rail -vsrc $source_file -voltage_file $voltage_file} message]} {
-    fail "analyze_power_grid on $rail: $message"
+  set source_args {}
+  set points [dict get $sources $rail]
+  if {$feed eq "grid"} {
+    if {[llength $points] == 0} {
+      fail "no supply source for $rail"
+    }
+    set source_file $output_dir/$level.$mode.$rail.vsrc
+    set handle [open $source_file w]
+    foreach point $points {
+      puts $handle [format "%.4f, %.4f, %.4f, %.4f" {*}$point $source_size $volts]
+    }
+    close $handle
+    set source_args [list VSRC=$source_file]
+  }
+  set solver_log $output_dir/$level.$mode.$rail.log
+  if {[catch {exec env DB=$::env(DB) NET=$rail VOLTS=$supply_volts POWERS=$power_file \
+      VOLTAGE_FILE=$voltage_file {*}$source_args \
+      openroad -exit -no_init -threads [ord::thread_count] $script_dir/ir_solve.tcl > $solver_log 2>@1} message]} {
+    fail "the solver on $rail stopped ($solver_log): $message"
+  }
+  set handle [open $solver_log]
+  set solver_output [read $handle]
+  close $handle
+  if {![regexp {SOLVED} $solver_output]} {
+    fail "the solver on $rail did not finish ($solver_log)"
   }
 
   # Worst voltage at a terminal of a cell or macro that draws current, and at the standard cells alone
@@ -390,7 +441,7 @@ foreach rail {VDD VSS} {
     fail "no terminal voltages for $rail in $voltage_file"
   }
   set drop_mv [expr {1e3 * $worst}]
-  set drop_pct [expr {100.0 * $worst / $nominal_volts}]
+  set drop_pct [expr {100.0 * $worst / $supply_volts}]
   set rail_verdict [expr {$drop_pct <= $limit ? "PASS" : "FAIL"}]
   if {$rail_verdict eq "FAIL"} {
     set verdict FAIL
@@ -400,8 +451,8 @@ foreach rail {VDD VSS} {
   puts [format "METRIC %s_drop_pct %.3f" $rail $drop_pct]
   puts [format "METRIC %s_cell_drop_mv %.3f" $rail [expr {1e3 * $worst_cell}]]
   lassign [split $worst_line ,] worst_inst - worst_layer worst_x worst_y
-  puts [format "ir drop %s %s %s: %s, %.2f mV (%.3f%% of %.1f V, limit %.1f%%) at %s (%.2f, %.2f) on %s" \
-    $level $mode $rail $rail_verdict $drop_mv $drop_pct $nominal_volts $limit $worst_inst $worst_x $worst_y $worst_layer]
+  puts [format "ir drop %s %s %s: %s, %.2f mV (%.3f%% of %.2f V, limit %.1f%%) at %s (%.2f, %.2f) on %s" \
+    $level $mode $rail $rail_verdict $drop_mv $drop_pct $supply_volts $limit $worst_inst $worst_x $worst_y $worst_layer]
 }
 
 puts [format "ir drop %s %s: %s, %.1f mW at %.2f times the %.1f mW peak (%s corner, %s, parasitics %s)" \
