@@ -481,6 +481,64 @@ would put 45.4% of the flops on phase 0, while the offset gives at most
 31.7%. The shares are replaced by the figures of the chain-and-phase
 description.
 
+The top's share of phase 0 comes from its own flop count. The top holds these
+flops, counted on the routed top of run top_route_2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Held state
+   * - ``u_collector``
+     - 852
+     - six 16-bit beats and their flags for each of eight slices, the heads
+   * - ``u_status_cross``
+     - 638
+     - the status bundle, held and copied across to ``apb_clk``
+   * - ``u_filter``
+     - 439
+     - position and velocity of two surfaces, history, pipeline
+   * - ``u_peak``
+     - 321
+     - totals, numerator and denominator of the interpolation
+   * - ``u_config_cross``
+     - 288
+     - the configuration bundle, held and captured in ``clk``
+   * - ``u_beat_delay``, eight copies
+     - 272
+     - two beat stages per slice (17 bits each)
+   * - ``u_archive_east``, ``u_archive_west``
+     - 514
+     - the 256-bit archive word and its valid at each end
+   * - ``u_reduce``
+     - 223
+     - the adder tree's two stages
+   * - ``u_regs``
+     - 217
+     - the APB register file
+   * - ``u_broadcast_copy``, eight copies
+     - 168
+     - the last configuration and reset stage per slice
+   * - ``u_divider``
+     - 148
+     - the restoring divider and its tokens
+   * - ``u_step``
+     - 119
+     - the window classification
+   * - run configuration, ``u_config_delay``, resets
+     - 112
+     - configuration taken per run, its delay, reset synchronizers
+   * - ``u_phase``
+     - 6
+     - phase counter and ``scan_en`` retiming, off the chains
+
+Every unit holds the state that its function in the interface specification
+needs, and the two clock crossings hold each bundle twice by design, so
+nothing is cut. With 4,311 chain flops in the top against a slice's 3,093,
+phase 0 carries 36% of the flops, not a third. The phase assignment stays as
+it is, and the shift IR drop is checked on phase 0, which switches the most.
+
 Scan enable
 -----------
 
@@ -746,9 +804,10 @@ band also takes some of the collector's beat registers, which placement puts
 on the way from each slice's contrast pins to the east end. These figures are
 those of run top_place_14. The top's ports are placed by the slice they serve, as
 listed in the integration notes, and the shared ports are at the east end.
-Signals route up to M7. Power comes from bumps at 50 um pitch onto M9 straps,
-with M8 straps every 12.5 um and M7 straps every 10.8 um over the slices,
-where they meet the slices' M6 supply pins.
+Signals route up to M7. Power comes from a 50 um bump array, VDD and VSS in a
+checkerboard, onto M9 and M8 straps every 6.25 um per rail, with M7 straps
+every 2.7 um per rail over the whole die, which meet the slices' M6 supply
+pins (see Power and IR drop).
 
 Power and IR drop
 =================
@@ -760,22 +819,25 @@ over four edges, with phase 0 carrying the largest share.
 
 The specification allows 3% static IR drop per rail at 1.25 times each mode's
 peak power. Because the drop in the top's grid and in a slice's grid add, we
-share the limit between the levels.
+share the limit between the levels. Our own IR script takes its currents at
+the slow corner, so it counts the drop as a share of that corner's 0.63 V.
+The sign-off command takes its currents at the typical corner and counts the
+drop as a share of 0.7 V.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share at 1.25 x peak
-     - At 0.7 V
-     - Sign-off limit at workload power
+     - At 0.63 V (own script, SS)
+     - Sign-off limit at workload power (0.7 V, TT)
    * - ``zfe_slice``
      - 1%
-     - 7 mV
+     - 6.3 mV
      - 0.8%
    * - ``zfe_top``
      - 2%
-     - 14 mV
+     - 12.6 mV
      - 1.6%
 
 The sign-off command measures the drop at the workload's power, so its limits
@@ -785,6 +847,253 @@ lines of the dense cluster image. A workload at 93% of the active-line peak
 would let a slice pass at 0.78% while it reaches 1.05% at 1.25 times the peak.
 Our own IR script, which scales each mode to 1.25 times its peak, is therefore
 the binding check, for ``func`` and for ``shift`` with random fill.
+
+Supply feed
+-----------
+
+The die is fed from a 50 um bump array centred on it, 21 columns by 4 rows.
+VDD and VSS bumps alternate in a checkerboard (VDD where column and row add
+up to an even number, counted from the south-west bump), so each rail has 42
+bumps and a bump's nearest neighbours of the same rail stand 70.7 um away on
+the diagonals. Each bump lands on a pad of 25 um by 25 um over the M9 straps.
+The sign-off configuration of the top lists, under ``power.sources``, one feed
+point at each crossing of an M9 and an M8 strap of the bump's rail under its
+pad: four M9 straps and four M8 straps of each rail pass under a pad, which
+gives 16 points a bump and 672 a rail. ``scripts/power/bump_sources.tcl``
+writes these points from the built grid, and our own IR script reads the same
+list and fails if a point is not on an M9 strap of its rail.
+
+A slice is fed through its M6 pins from the top's M7 straps. Sign-off holds the
+whole length of every M6 pin at the supply. Our own script feeds the pins
+only where an M7 strap of the same rail crosses them, as in the top, which is
+the closer model. At equal instance powers it reads 3% above sign-off's feed
+with the M7 straps every 2.7 um (2.66 against 2.59 mV on slice_route_6),
+and 12% above with the former 10.8 um.
+
+Currents
+--------
+
+Currents are those of our own IR script at 1.25 times the peak, at the slow
+corner and 0.63 V. Each SRAM counts 3 mW in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slice power (mW)
+     - Slice current per rail (mA)
+     - Top power (mW)
+     - Top current per rail (mA)
+     - Per bump (mA)
+   * - ``func``
+     - 51.6 (29.1 cells, 22.5 SRAMs)
+     - 82
+     - 432.0 (413 in slices)
+     - 686
+     - 16.3
+   * - ``shift``
+     - 27.5
+     - 44
+     - 228.1
+     - 362
+     - 8.6
+
+Over one slice's footprint (118 um by 179 um) stand about 4.2 bumps of each
+rail, which carry its 82 mA.
+
+Layer resistance
+----------------
+
+Both our script and sign-off take the kit's resistance per square and per
+cut. The platform's ``setRC.tcl`` gives the same values per micron of minimum
+width for M1 to M7, and none for M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Ohm per square
+     - Width in the grid (um)
+     - Ohm per um of strap
+     - Via below, ohm per cut
+   * - M1
+     - 1.268
+     - 0.018 (rail)
+     - 70.4
+     -
+   * - M2
+     - 0.832
+     - 0.018 (rail)
+     - 46.2
+     - V1 17.2
+   * - M5
+     - 0.463
+     - 0.12
+     - 3.86
+     - V4 11.8 (V2, V3 17.2)
+   * - M6
+     - 0.380
+     - 0.288
+     - 1.32
+     - V5 11.8
+   * - M7
+     - 0.401
+     - 0.544
+     - 0.74
+     - V6 8.2
+   * - M8
+     - 0.401
+     - 1.6
+     - 0.25
+     - V7 8.2
+   * - M9
+     - 0.401
+     - 1.6
+     - 0.25
+     - V8 6.3
+
+Slice grid
+----------
+
+The slice uses M1 to M6 only. The cells' M1 and M2 rails (0.018 um) run
+together at the row pitch, M5 straps join them through M2 to M5 via stacks,
+and the M6 straps, which are the slice's supply pins, cross the M5 straps.
+The SRAMs' M4 pins are joined from the M5 straps that cross them.
+
+The rails and the via stacks take most of the drop. A VDD rail serves a band
+0.54 um high, and in the densest logic (about three times the slice's average
+of 4.4 uA/um2, near the clock buffers and capture registers) a rail segment
+between two straps of length L carries about 13 uA/um2 x 0.54 um x L. The
+segment's midpoint drops I x 27.9 ohm/um x L / 8 (M1 and M2 in parallel), and
+each stack (V2, V3 and V4 in series, about 46 ohm) carries the segment's
+current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 pitch per rail
+     - Segment current
+     - Rail drop
+     - Stack drop
+   * - 5.4 um
+     - 38 uA
+     - 0.72 mV
+     - 1.7 mV
+   * - 2.7 um
+     - 19 uA
+     - 0.18 mV
+     - 0.87 mV
+
+The M5 straps therefore stand at 2.7 um per rail (0.12 um wide, pairs
+0.072 um apart), twice as dense as before. They take about 14% of the M5
+tracks. The slice routed with them (run slice_grid_1) used 12.5% of the
+remaining M5 resources in global routing, with no overflow on any layer, and
+ended with no router violations. The M6 straps stay at 5.4 um per rail and
+0.288 um, since M6 between the M7 feed points carries only a few microamps
+per micron. The strap pair just inside each row end at an SRAM halo stays.
+
+Top grid
+--------
+
+M8 and M9 carry only power, so they are used densely: straps 1.6 um wide at
+6.25 um per rail (an eighth of the bump pitch), VDD and VSS 3.125 um apart,
+which leaves the 1.0 um spacing that wide metal needs. Each rail takes 25.6%
+of each layer, and four straps of each rail pass under every pad. Spread
+from one bump over the cell of 5,000 um2 that it feeds, the two layers drop
+about I x Rs / 2 pi x (ln(R/r) - 1/2), with I = 16.3 mA, Rs = 0.401 / 0.256
+= 1.57 ohm/sq, R = 40 um and a pad radius r = 14 um, which is about 2.2 mV.
+The solver, with each layer carrying current in one direction only, gives
+4.1 mV in func (bumps against every M9 strap held at the supply).
+
+M7 is the only top layer over the slices, and the top's routing uses it for
+less than 100 um of wire. Its straps are 0.544 um wide (the widest on M7) at
+2.7 um per rail, VSS and VDD 1.35 um apart, over the whole die. Each slice
+M6 pin is then met by a strap of its rail every 2.7 um, some 1,400 crossings
+per rail and slice, about 60 uA each. The M5 straps of the top's bands and
+east region stand at 2.7 um per rail as in the slice, and the M6 straps at
+5.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch per rail (um)
+     - Share of the layer
+     - Vias (cut pitch)
+   * - M9
+     - 1.6
+     - 6.25
+     - 51%
+     - to M8, 0.114 um
+   * - M8
+     - 1.6
+     - 6.25
+     - 51%
+     - to M7, default
+   * - M7
+     - 0.544
+     - 2.7
+     - 40%
+     - to M6, 0.34 by 0.08 um
+   * - M6 (top)
+     - 0.288
+     - 5.4
+     - 11%
+     - to M5
+   * - M5 (top and slice)
+     - 0.12
+     - 2.7
+     - 9%
+     - to M2
+
+Budget and results
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path (func, 1.25 x peak)
+     - Budget
+     - Result
+   * - Top: bump spreading on M9 and M8
+     - 5 mV
+     - 4.1 mV
+   * - Top: M8 down to the slice pins and the band cells
+     - 7.6 mV
+     - 6.2 mV
+   * - Top total
+     - 12.6 mV (2%)
+     - 10.4 mV (1.64%)
+   * - Slice: M6 pins to the cells
+     - 6.3 mV (1%)
+     - 3.6 mV (0.56%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - ``func`` VDD / VSS
+     - ``shift`` VDD / VSS
+   * - Own script, ``zfe_slice``, slice_grid_1
+     - 1%
+     - 0.56 / 0.49%
+     - 0.09 / 0.09%
+   * - Own script, ``zfe_top``, top_route_1 cells on the new grid
+     - 2%
+     - 1.64 / 1.48%
+     - 0.75 / 0.79%
+   * - Sign-off ``ir``, ``zfe_slice``, slice_grid_1
+     - 0.8%
+     - 0.24% (47.1 mW)
+     -
+
+The top's figures come from the cells and parasitics of run top_route_1
+with the new grid put in place of the old one, since the top has not been
+placed and routed on it yet. Its worst cell is one of a clump of phase 0
+delay buffers in the north band, which the clock balance places close
+together. The slices' worst point is 9.3 mV (1.48%).
 
 Targets
 =======

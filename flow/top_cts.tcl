@@ -265,16 +265,24 @@ set north_y [expr {$slice_top + 4.0}]
 set tap_nets {}
 set east_loads {}
 set region_loads [dict create]
-foreach iterm $core_loads {
-  set box [[$iterm getInst] getBBox]
+# Region of a cell: east, or a slice's stretch of the north or the south band
+proc region_of {inst} {
+  set box [$inst getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$x > $row_end} {
+  if {$x > $::row_end} {
+    return east
+  }
+  set index [expr {max(0, min(7, int(floor(($x - [lindex $::slice_x0 0] + 5.0) / $::slice_pitch))))}]
+  return "$index [expr {$y > $::slice_top - 1.0 ? "north" : "south"}]"
+}
+
+foreach iterm $core_loads {
+  set region [region_of [$iterm getInst]]
+  if {$region eq "east"} {
     lappend east_loads $iterm
   } else {
-    set index [expr {max(0, min(7, int(floor(($x - [lindex $slice_x0 0] + 5.0) / $slice_pitch))))}]
-    set side [expr {$y > $slice_top - 1.0 ? "north" : "south"}]
-    dict lappend region_loads "$index $side" $iterm
+    dict lappend region_loads $region $iterm
   }
 }
 set core_tap_leaves [dict create]
@@ -362,32 +370,93 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates swapped to $gate_cell: $swapped"
 
-# Clock gates leave the tap nets for a buffer of their own, beside the gate and driven from the tap's
-# input. A tap net then holds registers alone, which the builder takes whole instead of splitting
-# the gates off to a clone of the tap with a long wire and no tree, and the gate and its tree stand
-# in for the tap and the ungated tree below it.
-set gate_feeds 0
+# Clock gates of the core clock
+# A gate whose registers lie in more than one region gets a copy in each further region, placed
+# among its registers there, with the same enable and test enable. Each gate and copy then takes
+# the clock from a buffer of its own beside it, driven from its region's tap input. Tap nets then
+# hold registers alone, which the tree builder takes whole (with a gate among them it splits the
+# gates off to a clone of the tap, far away and with no tree), every gated tree stays inside one
+# region, and a gate with its tree stands in for the tap and the ungated tree below it.
+set region_taps [dict create east $east_tap]
+for {set index 0} {$index < 8} {incr index} {
+  dict set region_taps "$index south" [$block findInst clock_core_tap$index]
+  set north [$block findInst clock_core_tap${index}n]
+  if {$north ne "NULL"} {
+    dict set region_taps "$index north" $north
+  }
+}
+
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+set core_gates {}
 foreach net $tap_nets {
   if {![string match clock_core_tap* [$net getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set feed_net [[[$iterm getInst] findITerm A] getNet]
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend core_gates [$iterm getInst]
     }
   }
-  foreach iterm [$net getITerms] {
-    set gate [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
-      continue
+}
+set gate_copies 0
+set gate_feeds 0
+foreach gate $core_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [clock_loads $gated_net] {
+    set region [region_of [$iterm getInst]]
+    if {![dict exists $region_taps $region]} {
+      set region "[lindex $region 0] south"
     }
-    set box [$gate getBBox]
-    set gate_net [add_buffer clock_gate_feed$gate_feeds [um [$box xMin]] [um [$box yMin]] $feed_net]
-    move_iterm $iterm $gate_net
+    dict lappend groups $region $iterm
+  }
+  set largest ""
+  dict for {region iterms} $groups {
+    if {$largest eq "" || [llength $iterms] > [llength [dict get $groups $largest]]} {
+      set largest $region
+    }
+  }
+  dict for {region iterms} $groups {
+    if {$region eq $largest} {
+      set member $gate
+    } else {
+      set member [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region$gate_copies]
+      foreach pin {ENA SE} {
+        [$member findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_region$gate_copies]
+      $copy_net setSigType CLOCK
+      [$member findITerm GCLK] connect $copy_net
+      foreach iterm $iterms {
+        move_iterm $iterm $copy_net
+      }
+      incr gate_copies
+    }
+    lassign [centre_of $iterms] x y
+    $member setLocation $x $y
+    $member setPlacementStatus PLACED
+    set tap [dict get $region_taps $region]
+    set feed_net [add_buffer clock_gate_feed$gate_feeds [um $x] [um $y] [[$tap findITerm A] getNet]]
+    set clock_pin [$member findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    $clock_pin connect $feed_net
     incr gate_feeds
   }
 }
-puts "Clock gates with a feed of their own: $gate_feeds"
+global_connect
+puts "Clock gates of the core clock: [llength $core_gates], copies for further regions: $gate_copies, feeds: $gate_feeds"
 
 # scan_clk meets the phase counter through a buffer, like every other port
 set scan_clk_net [find_net scan_clk]

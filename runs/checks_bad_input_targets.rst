@@ -76,6 +76,31 @@ The top's run, without the slice's power file of the same mode, stops before the
 
     ir drop zfe_top func: FAIL (no slice power for func (build/targets/bad/none.power))
 
+Corrected IR script and the bump sources
+----------------------------------------
+
+The IR script's solve moved into a session of its own, the top's feed points moved to the bumps,
+and a generator writes those points. Each changed check was given a bad input once, and each
+printed a failure and exited with status 1:
+
+- the slice's own grid thinned (three of every four M5 straps removed, a copy of the routed
+  slice)::
+
+    ir drop zfe_slice func VDD: FAIL, 30.50 mV (4.841% of 0.63 V, limit 1.0%) at _14997_ (84.24, 86.13) on M1
+
+- the VDD and VSS source lists swapped in a copy of the top's sign-off configuration::
+
+    ir drop zfe_top shift: FAIL (source M9 (21.614, 66.660) of VDD is not on an M9 strap of VDD)
+
+- a power table that names an instance the database does not hold::
+
+    ir solve: FAIL (no instance no_such_cell)
+
+- the source generator run on the old top grid (M9 at 50 um per rail), which leaves the
+  configuration untouched::
+
+    bump sources: FAIL (no strap crossing of VSS under the bump at 30.28, 77.60)
+
 Checks that cannot run
 ----------------------
 

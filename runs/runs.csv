@@ -29,3 +29,5 @@ slice_route_4,zfe_slice,routed (sign-off),29.4,0.0,8.8,0,0,2569.0,55.85,17631,sl
 slice_route_5,zfe_slice,routed (sign-off),25.3,0.0,5.1,0,0,2431.9,55.16,15751,slice_route_2.rst
 slice_route_6,zfe_slice,routed (sign-off),26.3,0.0,4.9,0,0,2412.7,53.78,15500,slice_route_6.rst
 top_route_1,zfe_top,routed (sign-off),-322.2,-52200.0,-447.9,0,0,3905.3,81.43,23764,top_route_1.rst
+slice_route_7,zfe_slice,routed (sign-off),23.9,0.0,4.9,0,0,2419.2,53.81,15568,slice_route_7.rst
+top_route_2,zfe_top,routed (sign-off timing only),-24.2,-83.4,-151.8,0,,3603.2,,23025,top_route_2.rst
