@@ -317,7 +317,70 @@ proc pure_leaf {inst} {
   return 1
 }
 
+# The tap or gate feed that a register's clock comes through: the nearest cell named so on its path
+proc tap_of {pin mux} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {$inst eq $mux} {
+      return ""
+    }
+    if {[regexp {^clock_(core_tap|gate_feed|west_start|apb_start)} [$inst getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# Taps and gate feeds: each is brought up to the median of their registers' means by
+# delay at its input, so that all the registers below a tap move together
+proc balance_taps {mux} {
+  set taps [dict create]
+  foreach pin [dict get $::domain_pins [$mux getName]] {
+    set tap [tap_of $pin $mux]
+    if {$tap ne ""} {
+      dict lappend taps [$tap getName] $pin
+    }
+  }
+  if {[dict size $taps] < 2} {
+    return
+  }
+  set means [dict create]
+  dict for {name pins} $taps {
+    dict set means $name [mean [lmap pin $pins {pin_arrival $pin max}]]
+  }
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int($::tap_quantile * ([llength $sorted] - 1))}]]
+  puts [format "%s: %d taps and gate feeds, %.1f to %.1f ps, target %.1f ps" [$mux getName] \
+    [dict size $taps] [lindex $sorted 0] [lindex $sorted end] $target]
+  set requests {}
+  dict for {name pins} $taps {
+    set gap [expr {$target - [dict get $means $name]}]
+    if {$gap > $::balance_tolerance} {
+      lappend requests [list [get_pins "$name/A"] $gap [lindex $pins 0]]
+    }
+  }
+  add_delays "[$mux getName] tap" $requests
+}
+set tap_quantile 0.5
+
 proc balance_branches {mux} {
+  balance_taps $mux
   set gates [dict create]
   set ungated {}
   foreach pin [dict get $::domain_pins [$mux getName]] {
