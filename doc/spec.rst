@@ -686,8 +686,60 @@ of those.
 
 In test the archive, beat, configuration and reset paths cross to the
 adjacent phase, 1.25 ns away, so their slice delays carry the other 3.75 ns of
-the 5 ns period. The 90 ps share is an estimate and is replaced by the top's
-measured buffer and band delay.
+the 5 ns period.
+
+The 90 ps share was an estimate. On the routed top of run top_route_2 we
+measured it with ``scripts/timing/port_budgets.tcl`` (sessions of the slice
+and of the top in ``func`` and ``shift`` at SS and FF). Counted from the mean
+arrivals, the pixel input share comes out at 88.6 ps, but its make-up differs:
+the port buffer and wire take 22 to 30 ps at SS and no port needs a repeater,
+while the top's registers see the clock 24 to 58 ps after the slice's (45 to
+71 ps at FF). The two trees part at the clock root, so the 5% derates act on
+both and add about 43 ps, which a budget counted from the means leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports (worst slice), ``func`` at SS
+     - Top's side
+     - Budget needed, from the means / as timed
+     - Present budget
+   * - ``pix_*``, ``scan_in``
+     - 22 to 30 ps
+     - 499 / 542 ps
+     - 500 ps
+   * - ``fuse_*``, ``scan_out``
+     - 41 to 53 ps
+     - 393 / 395 ps
+     - 455 ps
+   * - ``cfg_*``, ``rst``
+     - 70 to 211 ps
+     - 194 / 238 ps
+     - 580 ps
+   * - ``con_*``
+     - up to 425 ps
+     - 497 / 577 ps
+     - 580 ps
+   * - ``arc_*`` between slices 3 and 4
+     - 0.1 to 3 ps
+     - 459 / 494 ps
+     - 455 ps
+
+Added to the slice's own use of the window, every path still fits the cycle:
+the least left is 44.4 ps on ``scan_in`` of slice 7 (539.0 ps in the slice and
+298.3 ps in the top, of 881.7 ps), and the top's setup check against the
+slice's timing view is positive on every class. The budgets for ``pix_*``,
+``scan_in`` and ``arc_*`` are therefore too tight by up to 42 ps as written,
+and those for the shift archive hop cannot hold by construction: the hop to
+the next slice crosses to the next phase, so both slices and the channel share
+1,250 - 150 = 1,100 ps, of which each slice keeps 645 ps. The hold side
+assumes ``-min 0``, and the top's check with the slice's view reads
+-10 / -21 ps (SS / FF) on ``cfg_*`` and ``rst``, -59 / -112 ps on ``con_*`` and
+-72 / -91 ps at the east archive register, which the top mends with hold
+delay. A new set of budgets (545 ps for ``pix_*`` and ``scan_in``, 600 ps for
+``con_*``, 475 ps for ``arc_*`` in ``func``; 2,200 ps and 4,355 ps in shift)
+leaves the slice positive slack and is open: it changes the slice's
+constraints, so the slice must be built and signed off again with it.
 
 The archive bus runs from slice to slice across a channel. Each slice keeps
 426.7 ps on each side, so two neighbours use 853.4 ps of the 881.7 ps and

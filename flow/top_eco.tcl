@@ -8,7 +8,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $file
   }
 }
-read_db $build_dir/routed.odb
+read_db [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "$build_dir/routed.odb"}]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $dont_use_cells
@@ -41,14 +41,6 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco.h
 report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/eco.setup_before.rpt
 
 # Repair. Cells that were there stay where they are: only new and resized cells move.
-set nets_before [dict create]
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  dict set nets_before [$net getName] [lsort $pins]
-}
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -87,25 +79,19 @@ foreach inst $moved {
 }
 check_placement
 
-# Wires of every net whose pins changed are rebuilt
+# Routing again. The router stopped on a pin of an untouched net when only the changed nets lost
+# their wires, so every signal wire goes and the router follows the global routes.
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 set rerouted 0
 foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
 puts "Nets to route again: $rerouted"
-global_connect
-
-global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
 if {![design_is_routed]} {
   fail "unrouted nets remain after the ECO"

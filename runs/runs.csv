@@ -31,3 +31,4 @@ slice_route_6,zfe_slice,routed (sign-off),26.3,0.0,4.9,0,0,2412.7,53.78,15500,sl
 top_route_1,zfe_top,routed (sign-off),-322.2,-52200.0,-447.9,0,0,3905.3,81.43,23764,top_route_1.rst
 slice_route_7,zfe_slice,routed (sign-off),23.9,0.0,4.9,0,0,2419.2,53.81,15568,slice_route_7.rst
 top_route_2,zfe_top,routed (sign-off timing only),-24.2,-83.4,-151.8,0,,3603.2,,23025,top_route_2.rst
+slice_route_8,zfe_slice,routed (sign-off),5.9,0.0,6.7,0,0,2412.4,53.78,15498,slice_route_8.rst
