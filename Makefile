@@ -273,9 +273,14 @@ $(T)/stamp/route: $(T)/stamp/cts flow/top_route.tcl FORCE
 $(T)/routed.odb: $(T)/stamp/route | $(T)/cts.odb
 	$(call run_stage,zfe_top,top_route,route)
 
-$(T)/stamp/final: $(T)/stamp/route $(S)/final.gds flow/top_finish.tcl FORCE
+$(T)/stamp/eco: $(T)/stamp/route flow/top_eco.tcl FORCE
 	$(call content_stamp)
-$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/routed.odb
+$(T)/eco.odb: $(T)/stamp/eco | $(T)/routed.odb
+	$(call run_stage,zfe_top,top_eco,eco)
+
+$(T)/stamp/final: $(T)/stamp/eco $(S)/final.gds flow/top_finish.tcl FORCE
+	$(call content_stamp)
+$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/eco.odb
 	$(call run_stage,zfe_top,top_finish,final)
 
 runs/zfe_top_routed.png: $(T)/final.odb flow/picture.tcl flow/picture.py
@@ -308,6 +313,15 @@ $(T)/zfe_top_%.lib: $(T)/stamp/views | $(T)/final.odb
 	$(call run_stage,zfe_top,views,views_$*,VIEW=lib CORNER=$*)
 
 # Every hand-off view of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-.PHONY: top-views views
+# Constraints of each mode, one file a level and mode
+MODES := func shift capture
+MODE_SDCS := $(foreach level,$(S) $(T),$(foreach mode,$(MODES),$(level)/$(notdir $(level))_$(mode).sdc))
+$(S)/zfe_slice_%.sdc: $(S)/stamp/final flow/mode_sdc.tcl $(SLICE_SDC) | $(S)/final.odb
+	$(call run_stage,zfe_slice,mode_sdc,sdc_$*,MODE=$*)
+$(T)/zfe_top_%.sdc: $(T)/stamp/final flow/mode_sdc.tcl $(TOP_SDC) | $(T)/final.odb
+	$(call run_stage,zfe_top,mode_sdc,sdc_$*,MODE=$*)
+
+.PHONY: top-views views mode-sdcs
+mode-sdcs: $(MODE_SDCS)
 top-views: $(TOP_VIEWS)
-views: slice-final slice-views top-final top-views
+views: slice-final slice-views top-final top-views mode-sdcs

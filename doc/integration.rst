@@ -73,9 +73,17 @@ document, together with its generator.
      - both levels
      - ``constraints/zfe_slice.sdc``, ``constraints/zfe_top.sdc`` read with
        ``ZFE_MODE`` set to ``func``, ``shift`` or ``capture``
-     - committed sources, not written by ``make``
+     - committed sources
      - sign-off ``sdc``, ``constrained``, ``exceptions``, ``corners`` and
        ``slack`` in every mode
+   * - SDC per mode, resolved
+     - both levels
+     - ``build/<level>/<level>_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - ``make mode-sdcs`` (part of ``make views``), ``flow/mode_sdc.tcl``:
+       the committed SDC read with the mode set on the routed layout and
+       written back, with the port delays as numbers against a reference
+       register pin
+     - none; the same constraints as read by sign-off
    * - LEF abstract and Liberty
      - ``zfe_top``
      - ``build/zfe_top/zfe_top.lef``, ``zfe_top_SS.lib`` and so on
@@ -113,12 +121,15 @@ know the following.
   same file serves SS, TT and FF. No SPEF is written per corner.
 * ``final.sdc`` holds the flow's constraints. The top's has every clock at
   once with ``test_mode`` and ``scan_en`` left free, and the slice's has its
-  functional clock with ``scan_en`` left free. Neither is a sign-off mode,
-  and ``make`` writes no SDC per mode. Each mode is read from
-  ``constraints/`` with ``ZFE_MODE`` set, as the sign-off configuration does.
-* Both constraint files source ``/opt/signoff/sdc.tcl`` for
+  functional clock with ``scan_en`` left free. Neither is a sign-off mode.
+  The files of each mode (``<level>_<mode>.sdc``) are the ones to use.
+* Both committed constraint files source ``/opt/signoff/sdc.tcl`` for
   ``at_mean_arrival``, which sets port delays from the mean clock arrival at
-  the registers. They must be read where that file is installed.
+  the registers, so they must be read where that file is installed. The
+  files of each mode that ``make mode-sdcs`` writes need no such file: the
+  arrivals are resolved on the routed layout into delays against a
+  reference register pin. Their comments, which give each exception's
+  reason, stay in the committed files.
 * The SRAM has only a typical view, so every timing figure that involves an
   SRAM pin is an estimate.
 * The top's sign-off timing uses the slice's Liberty model, which leaves out

@@ -8,10 +8,12 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $file
   }
 }
-read_db [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "$build_dir/routed.odb"}]
+read_db $build_dir/routed.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $dont_use_cells
+# The hold cells give the most delay for their area, and hold buffers are held to 8% of the area
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -56,7 +58,7 @@ set_false_path -from [get_ports test_mode]
 global_route -start_incremental
 estimate_parasitics -global_routing
 slack_line "routed, global-route parasitics"
-if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -skip_buffer_removal} message]} {
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 12 -skip_buffer_removal} message]} {
   puts "Hold repair stopped: $message"
 }
 if {[catch {repair_timing -setup -setup_margin 3 -repair_tns 0 -max_iterations 200 -skip_buffer_removal} message]} {
