@@ -75,3 +75,17 @@ it fails too::
 
     vt share zfe_slice: FAIL, 1130 of 13512 cells SLVT (8.4%, limit 5.0%)
     vt share zfe_slice: FAIL (no database build/nothing.odb)
+
+Slice shift simulation against the slice's scan ports
+-----------------------------------------------------
+
+With five chains in the slice, the slice's shift testbench still had four chains written into it,
+and Icarus padded the port, so the fifth chain was neither flushed nor compared while the run read
+PASS. The testbench now takes the chain count from ``scripts/scan/shift_sim.py``, which fails when
+the chains it traces do not match the slice's ``scan_in`` bits. Given a copy of the slice netlist
+with the port cut to four bits (run slice_route_8), it exits with a failure::
+
+    scan shift simulation: FAIL (5 chains traced, but the slice has 4 scan_in bits)
+
+On the real netlist it flushes and compares all five chains (3,417 strobes, lengths 618 to 619)
+and 12,372 unloaded bits after capture.

@@ -156,6 +156,13 @@ def main():
         testbench = "tests/scan/slice_shift_tb.sv"
         top_module = "slice_shift_tb"
         flops = write_include(os.path.join(work, "chains.svh"), chains, rams)
+        with open(slice_netlist) as handle:
+            ports = re.search(r"input\s+\[(\d+):0\]\s+scan_in\s*;", handle.read())
+        if not ports:
+            fail(f"no scan_in port in {slice_netlist}")
+        if int(ports.group(1)) + 1 != len(chains):
+            fail(f"{len(chains)} chains traced, but the slice has {int(ports.group(1)) + 1} scan_in bits")
+        defines = [f"-DCHAINS={len(chains)}"]
     else:
         top_trace, top_netlist = trace_database(arguments.top_db, work, "zfe_top", arguments.threads)
         netlists.append(top_netlist)

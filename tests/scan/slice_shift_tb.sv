@@ -2,7 +2,7 @@
 // Scan shift and capture of the stitched zfe_slice netlist
 module slice_shift_tb;
 
-  localparam int CHAINS = 4;
+  localparam int CHAINS = `CHAINS;
   localparam int FLOPS  = `FLOPS;
   localparam int RAMS   = `RAMS;
   localparam int PERIOD = 5000;
@@ -10,8 +10,8 @@ module slice_shift_tb;
   logic         clk = 1'b0;
   logic         rst;
   logic         scan_en;
-  logic [3:0]   scan_in;
-  wire  [3:0]   scan_out;
+  logic [CHAINS-1:0] scan_in;
+  wire  [CHAINS-1:0] scan_out;
   logic         cfg_enable;
   logic [18:0]  cfg_threshold;
   logic         pix_valid;
@@ -122,7 +122,7 @@ module slice_shift_tb;
 
   // One shift cycle, called while clk is low: drive scan_in, strobe scan_out just before the
   // rising edge, return at the falling edge
-  task automatic shift_cycle(input logic [3:0] bits, output logic [3:0] strobe);
+  task automatic shift_cycle(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] strobe);
     scan_in = bits;
     #(PERIOD / 2 - 20);
     strobe = scan_out;
@@ -144,14 +144,14 @@ module slice_shift_tb;
     end
   endtask
 
-  logic [3:0] strobe;
-  logic [3:0] pattern [];
+  logic [CHAINS-1:0] strobe;
+  logic [CHAINS-1:0] pattern [];
   int total;
   int unknown_expected = 0;
   int clocked = 0;
   int j;
   logic expected;
-  logic [3:0] word;
+  logic [CHAINS-1:0] word;
   int compared = 0;
 
   initial begin
@@ -179,8 +179,9 @@ module slice_shift_tb;
         end
       end
     end
-    $display("flush: %0d strobes compared on %0d chains (lengths %0d %0d %0d %0d)", compared, CHAINS,
-             chain_length[0], chain_length[1], chain_length[2], chain_length[3]);
+    $write("flush: %0d strobes compared on %0d chains (lengths", compared, CHAINS);
+    for (int c = 0; c < CHAINS; c++) $write(" %0d", chain_length[c]);
+    $display(")");
 
     // Capture: load, one cycle with scan_en low, then unload and compare with what each flop took.
     // The unload shifts in the next load.
