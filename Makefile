@@ -273,14 +273,9 @@ $(T)/stamp/route: $(T)/stamp/cts flow/top_route.tcl FORCE
 $(T)/routed.odb: $(T)/stamp/route | $(T)/cts.odb
 	$(call run_stage,zfe_top,top_route,route)
 
-$(T)/stamp/eco: $(T)/stamp/route flow/top_eco.tcl FORCE
+$(T)/stamp/final: $(T)/stamp/route $(S)/final.gds flow/top_finish.tcl FORCE
 	$(call content_stamp)
-$(T)/eco.odb: $(T)/stamp/eco | $(T)/routed.odb
-	$(call run_stage,zfe_top,top_eco,eco)
-
-$(T)/stamp/final: $(T)/stamp/eco $(S)/final.gds flow/top_finish.tcl FORCE
-	$(call content_stamp)
-$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/eco.odb
+$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/routed.odb
 	$(call run_stage,zfe_top,top_finish,final)
 
 runs/zfe_top_routed.png: $(T)/final.odb flow/picture.tcl flow/picture.py
@@ -293,7 +288,16 @@ runs/zfe_top_overview.png: $(T)/final.odb flow/overview.py
 	@openroad -python -no_init -threads 2 flow/overview.py $< $@ > $(T)/overview.log 2>&1 \
 	  || { tail -20 $(T)/overview.log; exit 1; }
 
-.PHONY: top-cts top-route top-final
+# Hold and setup ECO on the routed top, kept out of top-final: on run top_eco_1 it took hold from
+# -113.6 to -51.3 ps, but its hold cells reached 13.5 % of the cell area and two of its M2 shapes
+# went missing from the GDS. make top-eco writes build/zfe_top/eco.odb for study.
+$(T)/stamp/eco: $(T)/stamp/route flow/top_eco.tcl FORCE
+	$(call content_stamp)
+$(T)/eco.odb: $(T)/stamp/eco | $(T)/routed.odb
+	$(call run_stage,zfe_top,top_eco,eco)
+top-eco: $(T)/eco.odb
+
+.PHONY: top-cts top-route top-final top-eco
 top-cts: $(T)/cts.odb
 top-route: $(T)/routed.odb
 top-final: $(T)/final.odb $(T)/final.gds

@@ -143,7 +143,10 @@ current RTL.
      - Slice k on phase ``(k + 8 - NUM_SLICES) mod 4``.
      - phase shares of the chain-and-phase description
      - with eight slices the offset is 0; phase 0 carries 36.1% because of
-       the top's 4,311 chain flops, open (runs slice_place_6, top_place_14)
+       the top's 4,311 chain flops, which the specification gives by unit,
+       each holding the state its function needs; phase 0's shift IR drop at
+       1.25 x peak is 0.742% / 0.835% at the top and 0.087% / 0.089% in a
+       slice; open (runs slice_route_8, top_route_3)
    * - R14
      - Sized on synthesis area, the slice came out at 55% after placement,
        because taps, hold, tree and port buffers add about 210 um2.
@@ -160,9 +163,12 @@ current RTL.
      - Set the power window to the active lines and make our own 1.25 x
        peak script the binding check.
      - IR script in ``func`` and ``shift``
-     - fails in func: slice 1.78% (limit 1%), top 7.16% (limit 2%); shift
-       passes on the slice (0.22%); sign-off's own IR check passes on the
-       slice at 0.39%
+     - passes after the script was corrected (the solve runs in a session
+       of its own, the drop counts against 0.63 V, the top is fed at its
+       bumps) and the grids were made denser: slice func 0.586% / 0.572%,
+       shift 0.087% / 0.089% (slice_route_8); top func 1.396% / 1.438%,
+       shift 0.742% / 0.835% (top_route_3); sign-off ``ir`` passes at both
+       levels
    * - R16
      - The port windows left out the setup uncertainty, giving 499 ps and
        544 ps instead of 471.7 ps and 516.7 ps.
@@ -170,9 +176,15 @@ current RTL.
      - Derive the slice port delays from the corrected windows less the
        top's measured buffer and band delay.
      - timing at both levels, flat timing script
-     - the slice passes sign-off timing (slice_route_6); flat timing on
-       top_route_1 fails inside the top and at its edge (-322.2 ps setup,
-       -337.1 ps hold in func at SS), from the top's clock tree
+     - the top's side of each slice port was measured on top_route_2
+       (``scripts/timing/port_budgets.tcl``): counted from the means the
+       90 ps estimate holds (88.6 ps), but as timed the ``pix_*``,
+       ``scan_in`` and ``arc_*`` budgets are up to 42 ps tight and the hold
+       side needs negative minima; new budgets are derived in the
+       specification and wait for a slice run, open. The slice passes
+       sign-off timing (slice_route_8); flat timing on top_route_3 misses
+       setup by 38.2 ps and hold by up to 118.9 ps inside the top and at its
+       edge
    * - R17
      - Far from focus on the convex tail (C0 = 900, C1 = 500, C2 = 400) the
        denominator is +300 and d = +0.83. Clamping by the sign of d drives

@@ -349,12 +349,13 @@ match by construction rather than by balancing.
      - 7
    * - Delay per stage, SS / FF (placement parasitics, M5 wire)
      - about 40 ps / 24 ps
-   * - Latency from the ``clk`` port to a slice clock pin, SS / FF
-     - 348 to 355 ps / 212 to 217 ps
-   * - Slice insertion to its registers, SS / FF (run slice_route_7)
-     - 305.0 ps / 152.2 ps
+   * - Latency from the ``clk`` port to a slice clock pin, SS / FF (run
+       top_route_3, balance stage)
+     - 353 to 360 ps / 214 to 219 ps
+   * - Slice insertion to its registers, SS / FF (run slice_route_8)
+     - 313.4 ps / 155.3 ps
    * - Latency from ``clk`` to a slice register, SS
-     - about 655 ps
+     - about 670 ps
 
 A stage is a buffer driving a half pitch of wire, which keeps the slew at the
 next input near 30 ps at SS. The phase trunks use the same tree with the
@@ -363,16 +364,28 @@ drive less wire and run about 10 ps faster in all, and the balance adds one
 buffer at the muxes of the faster phases.
 
 The top's registers must see the clock when the slices' registers do, that is
-some 305 ps after the slice clock pins at SS. The core trunk reaches a tap
-below each slice (a feed buffer and the tap) and a riser that carries the
-clock over the slice to a tap in the north band. The east region, with 654
-direct loads and most of the clock gates, has a run of its own from the root.
-The tree builder works only below the taps and the clock gates, so each local
-tree is small. Their depths differ (the east region's is the deepest), and
-the balance evens them out: a shared delay behind the mux brings the top to
-the slices, and short delays bring the early leaves and clock gates to the
-median of the leaves. The scan enable registers sit at the root and are
-clocked as late as the registers of their phase.
+some 310 ps after the slice clock pins at SS. The core trunk reaches a feed
+buffer and a tap below each slice, and a riser that climbs the channel beside
+the slice, a buffer every half pitch, to a tap in the north band. The east
+region, with 654 direct loads and most of the clock gates, has a run of its
+own from the root. A clock gate whose registers lie in more than one of these
+regions gets a copy in each further region, and every gate takes the clock
+from a buffer of its own beside it, driven from its region's tap input. The
+tree builder works only below the taps and the clock gates, so each local tree
+is small and stays inside its region. The balance then brings every tap and
+gate feed to the median of their registers' arrivals, trims the leaves, puts a
+shared delay behind each top mux for the slices' insertion, and clocks the
+scan enable registers, which sit at the root, as late as the registers of
+their phase. On the routed top of run top_route_3 it adds 336 delay buffers,
+and the 3,674 core registers (func, SS, placement parasitics) see the clock
+between 625 and 756 ps, with the slices' registers near 670 ps.
+
+The balance works at SS. At FF the top's registers come about 50 ps after the
+slices' (420 against 371 ps), because more of the top's latency is wire, which
+the fast corner does not speed up, while the slice's insertion is mostly
+cells. The flat skew script therefore reads 215 ps for ``clk`` at SS and
+163 ps at FF, and the hold misses at the slices' ports and between the APB
+and core trees come at FF (see Targets).
 
 On SS, with 5% derate each way, the part of two clock paths that is not shared
 costs 10% of its length. Two slices share the trunk down to their common

@@ -11,7 +11,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $file
   }
 }
-read_db $build_dir/eco.odb
+read_db $build_dir/routed.odb
 source $platform_dir/setRC.tcl
 
 set report_dir $build_dir/reports

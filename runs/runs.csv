@@ -32,3 +32,5 @@ top_route_1,zfe_top,routed (sign-off),-322.2,-52200.0,-447.9,0,0,3905.3,81.43,23
 slice_route_7,zfe_slice,routed (sign-off),23.9,0.0,4.9,0,0,2419.2,53.81,15568,slice_route_7.rst
 top_route_2,zfe_top,routed (sign-off timing only),-24.2,-83.4,-151.8,0,,3603.2,,23025,top_route_2.rst
 slice_route_8,zfe_slice,routed (sign-off),5.9,0.0,6.7,0,0,2412.4,53.78,15498,slice_route_8.rst
+top_route_3,zfe_top,routed (sign-off timing),-38.2,-70.6,-113.0,0,,3753.4,,25116,top_route_3.rst
+top_eco_1,zfe_top,ECO on top_route_3 (sign-off timing),-40.9,-212.4,-50.7,0,,4003.3,,27565,top_route_3.rst

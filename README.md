@@ -9,53 +9,55 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top of run top_route_1: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
+![Routed top of run top_route_3: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of run top_route_1 as `flow/overview.py` draws it from the final
-database. The eight slices stand in a row with channels of about 10 um. The west region holds
-the west archive register and the east region the shared logic. The north band carries the
-contrast beats east, and the south band carries the configuration and reset broadcast and the
-clock trunks, whose branches rise through the channels to the north band. The top's cells are grey
-dots, with fill and taps left out. The clock trees are drawn as routed, the core clocks (`clk`,
-`apb_clk`) in red and the test clocks (`scan_clk` and the four shift phases) in blue, and the
-nets behind the clock muxes, which carry both, in red. A net is
-drawn thick where it drives further tree cells or a slice and light where it ends at registers.
+The picture shows the routed top of run top_route_3 as `flow/overview.py` draws it from the final
+database. The eight slices stand in a row with channels of about 10 um. The west region holds the
+west archive register and the east region the shared logic. The north band carries the contrast
+beats east, and the south band carries the configuration and reset broadcast and the clock
+trunks, which start at the middle of the south edge and branch to every slice; risers in the
+channels take the core clock up to the north band. The top's cells are grey dots, with fill and
+taps left out. The clock trees are drawn as routed, the core clocks (`clk`, `apb_clk`) in red and
+the test clocks (`scan_clk` and the four shift phases) in blue, and the nets behind the clock
+muxes, which carry both, in red. A net is drawn thick where it drives further tree cells or a
+slice and light where it ends at registers.
 
 ## Targets against measured results
 
 Timing figures of the placed runs are at SS (0.63 V, 100 C) with 5% derates, 3% setup
 uncertainty and ideal clocks on placement parasitics, so those are estimates. Routed runs were
 timed by sign-off with extracted parasitics at SS, TT and FF. The SRAM has only a typical view,
-so every figure that rests on it is an estimate.
+so every figure that rests on it is an estimate. Own scripts at 1.25 times the peak take their
+currents at SS and count the drop against that corner's 0.63 V.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice: sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 28 checks | slice_route_6, full sign-off run |
-| slice: worst setup / hold over modes and corners | 0 / 0 | +26.3 ps (func SS) / +4.9 ps (FF) | slice_route_6, sign-off `slack` |
-| slice: clock skew, port skew, clock slew (TT) | 100 ps, 45.45 ps, 60 ps | 55.7 ps, 24.4 ps (SS), 17.7 ps | slice_route_6, sign-off `clocks` |
-| slice: SRAM clock offset ahead of the registers | sized at FF | 26 to 52 ps at FF, 43 to 82 ps at SS | slice_route_6, `scripts/timing/flat.py skew` |
-| slice: utilization | 54% | 53.78% | slice_route_6, `scripts/targets/utilization.tcl` |
-| slice: static IR drop, sign-off (workload power) | 0.8% | 0.39% | slice_route_6, sign-off `ir` |
-| slice: static IR drop at 1.25 x peak | 1% | func 1.78%, shift 0.22% | slice_route_6, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | not signed off: 25 checks pass; `slack`, `clocks`, `electrical`, `ir` miss | top_route_1, full sign-off run |
-| top: worst setup over modes and corners | 0 | -322.2 ps (func SS), -92.8 ps (func TT), +41.0 ps (func FF) | top_route_1, sign-off `slack` |
-| top: worst hold over modes and corners | 0 | -349.5 ps (func SS), -447.9 ps (capture SS), -325.7 ps (FF) | top_route_1, sign-off `slack` |
-| top: DRC, LVS, router violations | clean | pass, pass, 0 | top_route_1, sign-off `drc`, `lvs`, `routing` |
-| top: static IR drop, sign-off (workload power, 393.3 mW) | 1.6% | 3.13% VDD, 3.94% VSS | top_route_1, sign-off `ir` |
-| flat timing across the hierarchy, worst setup / hold | 0 / 0 | -322.2 / -337.1 ps (func SS), inside the slices +26.3 / +18.0 ps | top_route_1, `scripts/timing/flat.py timing` |
-| clock skew through the hierarchy (`clk`) | 100 ps | 291.7 ps SS, 254.3 ps FF | top_route_1, `scripts/timing/flat.py skew` |
-| clock skew per shift phase | 100 ps | 339.3, 115.8, 84.5, 59.2 ps (phases 0 to 3, SS) | top_route_1, `scripts/timing/flat.py skew` |
-| static IR drop at 1.25 x peak, top | 2% | func 7.16% | top_route_1, `scripts/targets/ir_drop.tcl` |
-| SLVT share of cells | at most 35% | 7.9% slice, 8.7% top | slice_route_6, top_route_1, `scripts/targets/vt_share.tcl` |
-| hold buffers | under 8% of cell area | 4.29% slice, 0% top (hold repair left out) | slice_route_6, top_route_1, `scripts/targets/hold_area.tcl` |
-| chain length, top against the slice phase-0 chains | within 5% | -7.1% | `doc/scan_chains.txt` (routed databases) |
+| slice: sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 28 checks | slice_route_8, full sign-off run with `--record` |
+| slice: worst setup / hold over modes and corners | 0 / 0 | +5.9 ps (func SS) / +6.7 ps (FF) | slice_route_8, sign-off `slack` |
+| slice: clock skew, port skew, clock slew (TT) | 100 ps, 45.45 ps, 60 ps | 47.9 ps, 32.1 ps, 54.9 ps | slice_route_8, sign-off `clocks` |
+| slice: utilization | 54% | 53.78% | slice_route_8, `scripts/targets/utilization.tcl` |
+| slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_8, sign-off `goals` |
+| slice: static IR drop, sign-off (workload power) | 0.8% | 0.22% | slice_route_8, sign-off `ir` |
+| slice: static IR drop at 1.25 x peak | 1% | func 0.586% / 0.572%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_8, `scripts/targets/ir_drop.tcl` |
+| top: sign-off | SIGNOFF PASS in every mode | not signed off: `slack`, `clocks`, `electrical` open | top_route_3, full sign-off run with `--record` |
+| top: worst setup over modes and corners | 0 | -38.2 ps (func SS, 5 endpoints), +153.9 ps (func FF); shift and capture pass | top_route_3, sign-off `slack` |
+| top: worst hold over modes and corners | 0 | -67.2 / -84.6 / -96.9 ps (func SS / TT / FF), -89.3 / -104.6 / -113.0 ps (shift and capture), 674 to 1,428 endpoints | top_route_3, sign-off `slack` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | passes | top_route_3, sign-off `ir` |
+| top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.835% | top_route_3, `scripts/targets/ir_drop.tcl` |
+| flat timing across the hierarchy, worst setup / hold | 0 / 0 | -38.2 ps (func SS) / -118.9 ps (func FF) | top_route_3, `scripts/timing/flat.py timing` |
+| clock skew through the hierarchy (`clk`) | 100 ps | 215.0 ps SS, 163.3 ps FF | top_route_3, `scripts/timing/flat.py skew` |
+| clock skew per shift phase | 100 ps | 216.9, 70.9, 62.8, 64.4 ps (phases 0 to 3, SS) | top_route_3, `scripts/timing/flat.py skew` |
+| top: clock latency, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | latency about 0.67 ns at SS, slew within 60 ps, port skew 115 ps | top_route_3, sign-off `clocks` |
+| SLVT share of cells | at most 35% | 7.9% slice, 11.1% top | slice_route_8, top_route_3, `scripts/targets/vt_share.tcl` |
+| hold buffers | under 8% of cell area | 4.30% slice, 7.77% top | slice_route_8, top_route_3, `scripts/targets/hold_area.tcl` |
+| chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (slice_route_8, top_route_3) |
 | flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
-| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (4 chains, 3,093 flops) and on the top (38 chains, 29,055 flops) | slice_route_6, top_route_1, `scripts/scan/shift_sim.py` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops); the top's run is listed under Status | slice_route_8, `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
-| slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_6 |
-| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 147,764 (8 x 15,500 + 23,764, without taps and fill) | slice_route_6, top_route_1 |
+| slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_8 |
+| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,100 (8 x 15,498 + 25,116, without taps and fill) | slice_route_8, top_route_3 |
 
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
@@ -63,66 +65,98 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 ## Status
 
 The design is **not signed off**. Both levels are taken from RTL through scan, clock trees,
-routing, fill and GDS, and `signoff run` has been made in full on each, every check in every mode
-and corner. The slice is signed off (`SIGNOFF PASS`); the top is not.
+routing, fill and GDS, and `signoff run` has been made in full on each. The slice is signed off
+(`SIGNOFF PASS`); the top is not.
 
 Closed at this stage:
-- the slice: `signoff run signoff/zfe_slice.toml` gives `SIGNOFF PASS` with 28 checks passed
-  (DRC, LVS, equivalence, crossings, gate-level simulation of both netlists, power, IR drop,
-  slack in every mode and corner, clocks, electrical and the rest) on run slice_route_6, whose
-  layout the flow of commit 00bb4d1 builds; its gate-level runs were repeated with the bench of
-  a5baaa3 and pass 20 of 20;
-- the slice's own targets pass on the same run: utilization 53.78%, SLVT 7.9%, hold buffers
-  4.29% of cell area; the shift simulations flush every chain and check each phase's capture
-  cycle on the routed slice (4 chains, 3,093 flops) and on the routed top (38 chains, 29,055
-  flops);
-- the bench passes all ten runs on the RTL, covers 100% of its lines and branches, and the
-  mutants of both levels are caught within the bars; CI (`make ci`) also runs the model checks,
-  the four-state simulation, the slice flow through global placement with its checks, the
-  floorplan and scan check and `signoff run --early` on both levels.
+- the slice (run slice_route_8, five scan chains, M5 straps at 2.7 um per rail) passes every check
+  of `signoff run signoff/zfe_slice.toml` and its own targets: utilization, SLVT share, hold
+  buffers and static IR drop at 1.25 times the peak in func and shift;
+- the top's clock distribution is the planned one (specification, Core clock tree): five matched
+  trunks along the south band, seven equal stages to every slice mux, risers in the channels,
+  local trees below the taps and clock gates, with 336 balance buffers where top_route_1 had 2,270
+  (records `runs/top_route_2.rst`, `runs/top_tree_2.rst`);
+- the power grids are derived from the current they carry (specification, Power and IR drop), the
+  top is fed at its bumps in sign-off and in the own script, and the own script agrees with
+  sign-off at equal powers and feed (record `runs/power_grid_1.rst`); both levels pass IR in
+  sign-off and in the own script at 1.25 times the peak;
+- scan: five chains per slice and seven at the top put every phase-0 chain within 0.5% of the
+  others;
+- the bench passes all ten runs on the RTL and covers 100% of its lines (746) and branches (275);
+  the places where two requests can meet at the ports and registers are listed, each with its
+  outcome and the run that checks it, under Requests that meet in the interface specification;
+- the mutants of both levels are all caught: 30 of 30 and 20 of 20 at the top, and 30 of 30 and
+  20 of 20 in the slice, where the slice testbench `tb/zfe_slice_tb.sv` catches one of them (see
+  Mutants below).
 
-Open, each with its figure (the project's own checks also stand in `signoff/pending`):
-- the top (run top_route_1) is routed with no overflow and no router violations, and its GDS
-  holds the eight slices; its full sign-off run (`signoff run signoff/zfe_top.toml --record`,
-  bench of a5baaa3) passes 25 checks, among them DRC, LVS, equivalence, crossings, gate-level
-  simulation of both netlists, power, grid, routing and mutants, and misses `slack`, `clocks`,
-  `electrical` and `ir`, each in `signoff/pending`;
-- the top's own clock tree is the cause of its timing misses: the tree builder leaves the east
-  region's clock gates about 450 ps ahead of the die-wide ungated tree, which itself spreads over
-  some 240 ps; after our balance stage the top still sees about 400 ps of skew inside its core
-  domain (worst setup -322.2 ps at SS, worst hold -447.9 ps), and hold repair was left out because
-  it made no progress on thousands of endpoints (`runs/top_cts_1.rst`, `runs/top_route_1.rst`);
-- clock skew through the hierarchy is 291.7 ps (limit 100 ps), and phase 0 spreads over 339.3 ps;
-  the slices themselves are balanced within 43 ps of each other;
-- the top's electrical misses are long clock wires ahead of the balance's delay buffers (slew up
-  to 1.7 ns) and the phase 0 driver, which drives both halves of a tree that the tree builder had
-  split (174 fF against 92 fF);
-- static IR drop: the top's grid drops 3.13% on VDD and 3.94% on VSS at the workload's 393 mW
-  in sign-off (limit 1.6%); at 1.25 times the peak (own script) the slice reads 1.78% in func
-  (limit 1%; shift 0.22%) and the top 7.16% (limit 2%); the slice passes sign-off's own IR
-  check at 0.39%;
-- the top's six scan chains are 7.1% shorter than the slice chains (limit 5%), and phase 0 carries
-  36.1% of the flops (about a third asked); commit 226ba27 moves to five chains per slice and
-  seven at the top, which the design specification puts at -0.5%, and no layout has been built
-  with it yet;
-- three mutants survive within the bars: a deep carry bit of the filter's carry-save multiplier
-  that no bench run reaches, the SRAM chip enable of one RAM ungated by `scan_en` (reads in shift
-  change nothing at the ports), and the slice archive stage's data enable (not visible at the
-  top's ports, where the east register is gated by slice 7's valid).
+Open, each with its figure (and in `signoff/pending`):
+- top timing (run top_route_3): setup -38.2 ps at func SS on five clock gate enables of the
+  collector, which `cfg_enable` reaches across some 500 um of the north band; hold -96.9 ps (func
+  FF) and -113.0 ps (shift FF) on 1,372 and 1,424 endpoints. The balance evens the top's registers
+  against the slices' at SS, where they meet within 6 ps; at FF they come about 50 ps after the
+  slices', since more of the top's latency is wire, and the APB tree comes about 20 ps before the
+  core tree. Hold buffers already take 7.77% of the top's cell area (limit 8%). A hold ECO on the
+  routed top (`make top-eco`, run top_eco_1) took sign-off hold to -32.9 ps (func FF) and
+  -50.7 ps (shift FF), but its hold cells reached 13.53% of the cell area and two of its M2 shapes
+  went missing from the GDS (sign-off `lvs`), so it is kept out of `make top-final`
+  (record `runs/top_route_3.rst`);
+- top clocks: port skew 115 ps against 45.45 ps at the west archive register, whose valid
+  register is ungated and comes ahead of its gated data registers;
+- top electrical: slew up to 0.45 ns at SS on ten data pins against 0.32 ns;
+- flat timing and skew through the hierarchy: `clk` spreads over 215 ps at SS (limit 100 ps),
+  shift phase 0 over 217 ps, for the same reasons;
+- the slice's port budgets, measured on the routed top, are up to 42 ps tight for `pix_*`,
+  `scan_in` and `arc_*`, and new budgets wait for a slice run (specification, Timing budgets);
+- phase 0 carries 36.1% of the flops, because the top's 4,311 chain flops join two slices there
+  and every top unit holds the state its function needs (specification, Phase assignment).
 
-The figures above come from commit 6a8a391. Its flow builds the layouts of runs slice_route_6 and
-top_route_1 (the slice flow is unchanged since 00bb4d1 and the top flow since d718eb9), and its
-sign-off runs use the bench of a5baaa3.
+## Mutants
+
+Each level draws 30 mutants over all modules and 20 in control logic. The table gives the share
+caught before and after the three former survivors were answered with better tests. Nothing in
+`rtl/` or in the draw was changed for them.
+
+| level | draw | before | after |
+|---|---|---|---|
+| top | all | 29 of 30 | 30 of 30 |
+| top | control | 19 of 20 | 20 of 20 |
+| slice | all | 29 of 30 | 30 of 30 (29 by the top's bench alone) |
+| slice | control | 20 of 20 | 20 of 20 |
+
+The deep carry of the filter's KZ product (bit 40 of `b & c` in the fifth level of the carry-save
+tree, stuck at 0) needs a gain with several bits set and a negative residual. The generated cases
+use gains with one or two bits set, so no run reached it. `test=filter` now ends with a directed
+case at KZ = 0.4 (0x6666) and KV = 0.1, whose first two updates see residuals of -500 and -249 z
+units. With KZ = 0x6666 every residual from -5,000 to -1 sets that carry, and losing it moves `z`
+by 2^25.
+
+The SRAM chip enable while `scan_en` is high (`ce & ~scan_en` with `~scan_en` stuck at 1) only
+adds reads in shift, and those change nothing at the ports. The SRAM model now counts every cycle
+in which `ce_in` or `we_in` is high while the bench holds all four scan enable groups in shift,
+and `test=scan` fails on any such cycle.
+
+The slice archive stage's data enable stuck at 1 loads `arc_in_data` in every cycle outside
+reset. At the top's ports this mutant is equivalent. A stage downstream (the next slice or the
+east register) loads its data only in a cycle after the upstream `arc_out_valid` was 1, and that
+valid was 1 only if the upstream stage had `arc_in_valid` = 1 outside reset in the cycle before,
+when both versions loaded the same word. So every word that moves on is the same, and only the
+slice's own `arc_out_data` differs, while its `arc_out_valid` is 0. In shift the gate is held
+open by `scan_en` in both versions. The slice testbench `tb/zfe_slice_tb.sv` drives one slice
+with new archive data in every cycle, valid or not, and with short resets, and fails when
+`arc_out_data` changes while `arc_out_valid` is 0. It is an extra bench of the slice's sign-off,
+which counts for coverage and mutants but not at a release, so the release bar still sees 29 of
+30 for the slice.
 
 ## Hand-off
 
 `make views` builds every view from the checkout under `build/`, and no view is committed. The
 integration notes (`doc/integration.rst`) list each view of both levels with its file, the step
 that writes it and the check that covers it, and they give the test procedure beside the
-chain-and-phase description (`doc/scan_chains.txt`). Two views are not what a chip team might
-expect: the SPEF comes from one extraction that serves every corner, and the SDC per sign-off
-mode is the constraint file in `constraints/` read with `ZFE_MODE` set, not a file that `make`
-writes. The SRAM has no layout and stays an empty cell in the GDS.
+chain-and-phase description (`doc/scan_chains.txt`). The SPEF comes from one extraction that
+serves every corner, since the kit has one set of RC rules. Each level's constraints of `func`,
+`shift` and `capture` are written by `make mode-sdcs` with the clock arrivals resolved, so they
+can be read without the sign-off command's helper file. The SRAM has no layout and stays an empty
+cell in the GDS.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 review table is `doc/design_review.rst`.
@@ -144,9 +178,12 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 |---|---|
 | `make ci` | the test command: bench and coverage on RTL, mutants, model checks, the slice flow through global placement with its checks, the floorplan and scan check, `signoff run --early` on both levels |
 | `make slice-place`, `make top-place` | each level through synthesis and the own placement stages |
-| `make slice-final`, `make top-final` | each level through clock tree, routing, fill and GDS |
-| `make slice-views`, `make top-views`, `make views` | LEF abstract and one Liberty model per corner of each level; `views` first takes both levels to GDS, which also writes each level's netlist, SPEF and the flow's SDC (see the integration notes for what each view is and which check covers it) |
+| `make slice-final`, `make top-final` | each level through clock tree, routing, fill and GDS; the top through its trunks and local trees, balance, repair, routing and the ECO stage |
+| `make slice-views`, `make top-views`, `make views` | LEF abstract and one Liberty model per corner of each level; `views` first takes both levels to GDS, which also writes each level's netlist, SPEF and the flow's SDC, and adds the constraints of each mode (see the integration notes for what each view is and which check covers it) |
+| `make mode-sdcs` | each level's constraints of `func`, `shift` and `capture`, resolved on the routed layout |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
+| `scripts/timing/port_budgets.tcl` | the top's side of each slice port class, measured on the routed top (usage in the file) |
+| `LEVEL=zfe_top DB=build/zfe_top/macros.odb openroad -exit -no_init scripts/power/bump_sources.tcl` | writes the top's supply feed points at the bumps into its sign-off configuration, after a change of the top's grid or outline |
 | `make pictures` | layout pictures of the run records under `runs/` |
 | `openroad -python flow/overview.py build/zfe_top/final.odb runs/zfe_top_overview.png` | the overview picture at the top of this file |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
