@@ -39,20 +39,20 @@ currents at SS and count the drop against that corner's 0.63 V.
 | slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_8, sign-off `goals` |
 | slice: static IR drop, sign-off (workload power) | 0.8% | 0.22% | slice_route_8, sign-off `ir` |
 | slice: static IR drop at 1.25 x peak | 1% | func 0.586% / 0.572%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_8, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | not signed off: `slack`, `clocks`, `electrical` open | top_route_3, full sign-off run with `--record` |
-| top: worst setup over modes and corners | 0 | -38.2 ps (func SS, 5 endpoints), +153.9 ps (func FF); shift and capture pass | top_route_3, sign-off `slack` |
+| top: sign-off | SIGNOFF PASS in every mode | SIGNOFF OPEN, 26 checks pass (DRC, LVS, IR, equivalence, gate-level runs and the rest); `slack`, `clocks`, `electrical` open | top_route_3, full sign-off run with `--record` |
+| top: worst setup over modes and corners | 0 | -38.2 ps (func SS, 5 endpoints), +117.1 ps (func TT), +156.9 ps (func FF); shift and capture +529.3 ps (SS) | top_route_3, sign-off `slack` |
 | top: worst hold over modes and corners | 0 | -67.2 / -84.6 / -96.9 ps (func SS / TT / FF), -89.3 / -104.6 / -113.0 ps (shift and capture), 674 to 1,428 endpoints | top_route_3, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | passes | top_route_3, sign-off `ir` |
+| top: static IR drop, sign-off (workload power 384 mW, fed at the bumps) | 1.6% | 1.07% (7.49 mV) | top_route_3, sign-off `ir` |
 | top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.835% | top_route_3, `scripts/targets/ir_drop.tcl` |
 | flat timing across the hierarchy, worst setup / hold | 0 / 0 | -38.2 ps (func SS) / -118.9 ps (func FF) | top_route_3, `scripts/timing/flat.py timing` |
 | clock skew through the hierarchy (`clk`) | 100 ps | 215.0 ps SS, 163.3 ps FF | top_route_3, `scripts/timing/flat.py skew` |
 | clock skew per shift phase | 100 ps | 216.9, 70.9, 62.8, 64.4 ps (phases 0 to 3, SS) | top_route_3, `scripts/timing/flat.py skew` |
-| top: clock latency, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | latency about 0.67 ns at SS, slew within 60 ps, port skew 115 ps | top_route_3, sign-off `clocks` |
+| top: clock latency, clock skew, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | 0.84 ns, 217 ps, 55.6 ps, 115 ps (SS) | top_route_3, sign-off `clocks` |
 | SLVT share of cells | at most 35% | 7.9% slice, 11.1% top | slice_route_8, top_route_3, `scripts/targets/vt_share.tcl` |
 | hold buffers | under 8% of cell area | 4.30% slice, 7.77% top | slice_route_8, top_route_3, `scripts/targets/hold_area.tcl` |
 | chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (slice_route_8, top_route_3) |
 | flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
-| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops); the top's run is listed under Status | slice_route_8, `scripts/scan/shift_sim.py` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | slice_route_8, top_route_3, `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
@@ -66,7 +66,9 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 
 The design is **not signed off**. Both levels are taken from RTL through scan, clock trees,
 routing, fill and GDS, and `signoff run` has been made in full on each. The slice is signed off
-(`SIGNOFF PASS`); the top is not.
+(`SIGNOFF PASS`, run slice_route_8); the top gives `SIGNOFF OPEN` (run top_route_3): 26 checks
+pass, among them DRC, LVS, IR drop, equivalence and the gate-level runs, and `slack`, `clocks` and
+`electrical` stay open in `signoff/pending`.
 
 Closed at this stage:
 - the slice (run slice_route_8, five scan chains, M5 straps at 2.7 um per rail) passes every check
@@ -109,6 +111,10 @@ Open, each with its figure (and in `signoff/pending`):
   `scan_in` and `arc_*`, and new budgets wait for a slice run (specification, Timing budgets);
 - phase 0 carries 36.1% of the flops, because the top's 4,311 chain flops join two slices there
   and every top unit holds the state its function needs (specification, Phase assignment).
+
+The figures above come from the layouts of runs slice_route_8 and top_route_3. The slice's flow
+is unchanged since commit bb4075e and the top's flow up to routing since d99b095; the top's finish
+stage reads the routed database as it did there.
 
 ## Mutants
 
