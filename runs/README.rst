@@ -19,6 +19,19 @@ dark blue, other logic blue, buffers teal, supply straps pale (M5 green, M6 yell
   facing west, the logic of planes 0 and 1 between the first two columns and the rest between
   the last two.
 * ``zfe_top_placed.png``: the top, eight slices in a row, the shared logic at the east end.
-* ``zfe_slice_routed.png``: the routed slice of run slice_route_6, fill and taps in grey.
-* ``zfe_top_routed.png``: the routed top of run top_route_1, the slices in red, the top's logic in
+* ``zfe_slice_routed.png``: the routed slice of run slice_route_8, fill and taps in grey.
+* ``zfe_top_routed.png``: the routed top of run top_route_3, the slices in red, the top's logic in
   the bands and at the east end, fill in grey.
+* ``zfe_top_overview.png``: the routed top of run top_route_3 as ``flow/overview.py`` draws it for
+  the README, with the slices, the regions and bands and the clock trees, fill and taps left out.
+
+Records of the closure runs:
+
+* ``slice_route_7.rst``: five scan chains in the slice.
+* ``power_grid_1.rst``: the own IR script against sign-off, the grids of both levels and the
+  top's bumps.
+* ``slice_route_8.rst``: the slice with the denser M5 grid, signed off and recorded.
+* ``top_route_2.rst``: the first top with matched trunks in place of the tree builder's tree.
+* ``top_tree_2.rst``: the local trees, clock gates and balance, variant by variant.
+* ``top_route_3.rst``: the top on the new grid with even local trees, its sign-off, and the hold
+  ECO of run top_eco_1, kept out of the flow.
