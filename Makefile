@@ -114,6 +114,10 @@ $(S)/zfe_slice.lef: $(S)/stamp/views | $(S)/final.odb
 	$(call run_stage,zfe_slice,views,views_lef,VIEW=lef)
 $(S)/zfe_slice_%.lib: $(S)/stamp/views | $(S)/final.odb
 	$(call run_stage,zfe_slice,views,views_$*,VIEW=lib CORNER=$*)
+# Mean register clock insertion per corner, from the same session setup as the timing models
+SLICE_LATENCY := $(S)/zfe_slice_SS.latency $(S)/zfe_slice_FF.latency
+$(S)/zfe_slice_%.latency: $(S)/stamp/views | $(S)/final.odb
+	$(call run_stage,zfe_slice,views,latency_$*,VIEW=latency CORNER=$*)
 
 slice: $(S)/synth.v
 slice-place: $(S)/reports/placed.metrics
@@ -257,25 +261,31 @@ $(T)/stamp/local: $(T)/stamp/tree flow/top_local.tcl FORCE
 $(T)/local.odb: $(T)/stamp/local | $(T)/tree.odb
 	$(call run_stage,zfe_top,top_local,local)
 
-$(T)/stamp/balanced: $(T)/stamp/local $(S)/reports/final.metrics flow/top_balance.tcl FORCE
+$(T)/stamp/balanced: $(T)/stamp/local $(SLICE_LATENCY) flow/top_balance.tcl FORCE
 	$(call content_stamp)
 $(T)/balanced.odb: $(T)/stamp/balanced | $(T)/local.odb
 	$(call run_stage,zfe_top,top_balance,balance)
 
-$(T)/stamp/cts: $(T)/stamp/balanced flow/top_repair.tcl FORCE
+$(T)/stamp/cts: $(T)/stamp/balanced flow/top_repair.tcl flow/clock_network.tcl FORCE
 	$(call content_stamp)
 $(T)/cts.odb: $(T)/stamp/cts | $(T)/balanced.odb
 	@mkdir -p $(T)/reports
 	$(call run_stage,zfe_top,top_repair,cts)
 
-$(T)/stamp/route: $(T)/stamp/cts flow/top_route.tcl FORCE
+$(T)/stamp/route: $(T)/stamp/cts flow/top_route.tcl flow/clock_network.tcl FORCE
 	$(call content_stamp)
 $(T)/routed.odb: $(T)/stamp/route | $(T)/cts.odb
 	$(call run_stage,zfe_top,top_route,route)
 
-$(T)/stamp/final: $(T)/stamp/route $(S)/final.gds flow/top_finish.tcl FORCE
+# Hold ECO on the routed top, on its extracted parasitics, within the hold-cell area allowed
+$(T)/stamp/hold_eco: $(T)/stamp/route flow/top_hold_eco.tcl flow/clock_network.tcl FORCE
 	$(call content_stamp)
-$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/routed.odb
+$(T)/routed_eco.odb: $(T)/stamp/hold_eco | $(T)/routed.odb
+	$(call run_stage,zfe_top,top_hold_eco,hold_eco)
+
+$(T)/stamp/final: $(T)/stamp/hold_eco $(S)/final.gds flow/top_finish.tcl FORCE
+	$(call content_stamp)
+$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/routed_eco.odb
 	$(call run_stage,zfe_top,top_finish,final)
 
 runs/zfe_top_routed.png: $(T)/final.odb flow/picture.tcl flow/picture.py
@@ -291,7 +301,7 @@ runs/zfe_top_overview.png: $(T)/final.odb flow/overview.py
 # Hold and setup ECO on the routed top, kept out of top-final: on run top_eco_1 it took hold from
 # -113.6 to -51.3 ps, but its hold cells reached 13.5 % of the cell area and two of its M2 shapes
 # went missing from the GDS. make top-eco writes build/zfe_top/eco.odb for study.
-$(T)/stamp/eco: $(T)/stamp/route flow/top_eco.tcl FORCE
+$(T)/stamp/eco: $(T)/stamp/route flow/top_eco.tcl flow/clock_network.tcl FORCE
 	$(call content_stamp)
 $(T)/eco.odb: $(T)/stamp/eco | $(T)/routed.odb
 	$(call run_stage,zfe_top,top_eco,eco)

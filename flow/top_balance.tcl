@@ -30,6 +30,9 @@ for {set phase 0} {$phase < 4} {incr phase} {
   create_clock -name shift_ph$phase -period 5000 [get_pins u_phase.u_phase$phase/Y]
 }
 set_propagated_clock [all_clocks]
+# The clock ports are driven as the constraints and sign-off drive them, which slows the first
+# stages behind each port by its slew
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk apb_clk scan_clk}]
 estimate_parasitics -placement
 
 proc inst_centre {inst} {
@@ -141,15 +144,19 @@ proc add_delays {title requests} {
   set state {}
   foreach request $requests {
     lassign $request target amount probe
-    lappend state [list $target $amount $probe [pin_arrival $probe max] 0.0 \
-      [llength [delay_chain $target]] 18.0]
+    set existing [llength [delay_chain $target]]
+    lappend state [list $target $amount $probe [pin_arrival $probe max] 0.0 $existing 18.0 0.0 $existing]
   }
-  for {set round 0} {$round < 8} {incr round} {
+  # The count of each round is rounded down from the delay per buffer, which is taken from the last
+  # round's buffers alone: the first buffer ahead of a pin adds less than the later ones, since it
+  # also takes the pin's load off the net before it, and an estimate from it alone asked for too
+  # many (run top_route_3: 145 ps for 44 asked). Rounds stop within the tolerance.
+  for {set round 0} {$round < 10} {incr round} {
     set pending 0
     foreach entry $state {
       lassign $entry target amount probe start added existing per_buffer
       if {$added < $amount - $::balance_tolerance / 2} {
-        insert_delay $target [expr {max(1, int(($amount - $added) / $per_buffer) - 1)}]
+        insert_delay $target [expr {max(1, int(($amount - $added) / $per_buffer))}]
         incr pending
       }
     }
@@ -159,11 +166,14 @@ proc add_delays {title requests} {
     estimate_parasitics -placement
     set next {}
     foreach entry $state {
-      lassign $entry target amount probe start added existing per_buffer
-      set added [expr {[pin_arrival $probe max] - $start}]
-      set buffers [expr {[llength [delay_chain $target]] - $existing}]
-      set per_buffer [expr {$buffers > 0 ? max(5.0, $added / $buffers) : $per_buffer}]
-      lappend next [list $target $amount $probe $start $added $existing $per_buffer]
+      lassign $entry target amount probe start added existing per_buffer last_added last_buffers
+      set now [expr {[pin_arrival $probe max] - $start}]
+      set buffers [llength [delay_chain $target]]
+      if {$buffers > $last_buffers} {
+        set step [expr {($now - $last_added) / ($buffers - $last_buffers)}]
+        set per_buffer [expr {min(25.0, max(12.0, $step))}]
+      }
+      lappend next [list $target $amount $probe $start $now $existing $per_buffer $now $buffers]
     }
     set state $next
   }
@@ -227,20 +237,52 @@ proc arrival_report {title} {
   }
 }
 
-# Slice insertion, from the routed slice's figures
-set slice_metrics [open $project_root/build/zfe_slice/reports/final.metrics]
+# Slice insertion: the mean register clock arrival behind the slice's clock pin at each corner,
+# measured like its timing models (one corner a session, no driving cell on the clock port). The
+# figure of the slice's own report counts its port driver, 59 ps at SS, which the top doesn't have.
 set slice_latency [dict create]
-while {[gets $slice_metrics line] >= 0} {
-  if {[regexp {^register_latency_(\w+)_ps\s+(\S+)} $line -> corner value]} {
-    dict set slice_latency $corner $value
+foreach corner {SS FF} {
+  set path $project_root/build/zfe_slice/zfe_slice_$corner.latency
+  if {![file exists $path]} {
+    fail "no slice insertion figure at $corner ($path)"
+  }
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^register_latency_ps\s+(\S+)} $line -> value]} {
+      dict set slice_latency $corner $value
+    }
+  }
+  close $handle
+  if {![dict exists $slice_latency $corner]} {
+    fail "no register latency in $path"
   }
 }
-close $slice_metrics
-if {![dict exists $slice_latency SS]} {
-  fail "the routed slice's figures give no register latency"
-}
 set slice_insertion [dict get $slice_latency SS]
-puts "Slice insertion delay at SS: $slice_insertion ps"
+set slice_insertion_fast [dict get $slice_latency FF]
+puts "Slice insertion delay: $slice_insertion ps at SS, $slice_insertion_fast ps at FF"
+
+# The top's paths to its registers carry more wire than a slice's, so they shrink less from SS to
+# FF: a top balanced to the slices at SS alone came about 50 ps late at FF (run top_route_3). A
+# domain's gap is therefore split between the corners: delay d at SS adds about rho x d at FF,
+# with rho the FF/SS delay ratio of the delay buffers, and d = (gap SS + gap FF) / (1 + rho)
+# leaves the two corners equally far off, in opposite directions.
+set delay_ratio 0.6
+
+# Routing moves the sides apart, since the placement estimate here overstates the load of some long
+# clock nets: from this estimate to the extracted top of run top_route_4 (func, clock ports driven as
+# signed off), the slices' clock pins came 73 ps sooner at SS and 42 ps at FF, where the trunk to
+# them read 8 fF a segment against 13 fF estimated; the east region's registers came 33 and 10 ps
+# sooner on their mean, the west region's 118 and 69 ps, and in test the APB registers 66 ps and
+# the east region's 5 ps sooner at FF, where the slices' came 46 ps sooner. Each domain is therefore
+# balanced before (positive) or after (negative) the slices' registers as estimated here, by the
+# difference, at SS and at FF.
+set routed_offset [dict create \
+  u_clock_east.u_mux {40.0 32.0} \
+  u_clock_west.u_mux {-45.0 -27.0} \
+  u_clock_apb.u_mux {-35.0 -20.0}]
+proc combined_gap {gap_slow gap_fast} {
+  return [expr {($gap_slow + $gap_fast) / (1.0 + $::delay_ratio)}]
+}
 
 set balance_tolerance 10.0
 set apb_mux u_clock_apb.u_mux
@@ -258,11 +300,12 @@ arrival_report "after the tree builder"
 
 # Branches of the top's own trees
 # The local trees differ in depth: the east region's is the deepest, the south band's the shallowest.
-# First every leaf that drives ungated registers alone is brought up to the median of their means
-# (the later leaves stay, since waiting for them would delay every register of the top and the
-# slices); then each clock gate's registers are brought up to the ungated registers' mean at the
-# gate's clock pin.
-set leaf_quantile 0.5
+# First every leaf that drives ungated registers alone is brought up to the latest of their means;
+# then the clock gates and those leaves are brought up to the latest of the gates' and the ungated
+# registers' means. Waiting for the latest delays every register of the top and, through the domain
+# balance, the slices too; with the median as target (run top_route_3) the later half stayed late
+# and the top's registers spread over 160 ps at SS.
+set leaf_quantile 1.0
 
 proc nearest_gate {pin mux} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -347,8 +390,12 @@ proc tap_of {pin mux} {
   }
 }
 
-# Taps and gate feeds: each is brought up to the median of their registers' means by
-# delay at its input, so that all the registers below a tap move together
+# Taps and gate feeds: each is brought up to the tap_quantile of their registers' means (the latest)
+# by delay at its input, so that all the registers below a tap move together
+proc compare_means {means a b} {
+  return [expr {[dict get $means $a] < [dict get $means $b] ? -1 : 1}]
+}
+
 proc balance_taps {mux} {
   set taps [dict create]
   foreach pin [dict get $::domain_pins [$mux getName]] {
@@ -366,6 +413,9 @@ proc balance_taps {mux} {
   }
   set sorted [lsort -real [dict values $means]]
   set target [lindex $sorted [expr {int($::tap_quantile * ([llength $sorted] - 1))}]]
+  foreach name [lsort -command [list compare_means $means] [dict keys $means]] {
+    puts [format "  %s %d registers, mean %.1f ps" $name [llength [dict get $taps $name]] [dict get $means $name]]
+  }
   puts [format "%s: %d taps and gate feeds, %.1f to %.1f ps, target %.1f ps" [$mux getName] \
     [dict size $taps] [lindex $sorted 0] [lindex $sorted end] $target]
   set requests {}
@@ -377,7 +427,7 @@ proc balance_taps {mux} {
   }
   add_delays "[$mux getName] tap" $requests
 }
-set tap_quantile 0.5
+set tap_quantile 1.0
 
 proc balance_branches {mux} {
   balance_taps $mux
@@ -421,7 +471,14 @@ proc balance_branches {mux} {
   }
   add_delays "[$mux getName] leaf" $requests
 
-  set target [mean [lmap pin $ungated {pin_arrival $pin max}]]
+  # Clock gates and the ungated leaves are brought up to the latest of their means: a gate that
+  # comes late can't be made earlier here, and the registers of one domain should meet within it
+  # (run top_route_3: the west archive's ungated valid register came 80 ps before its gated data)
+  set ungated_mean [mean [lmap pin $ungated {pin_arrival $pin max}]]
+  set target $ungated_mean
+  dict for {name pins} $gates {
+    set target [expr {max($target, [mean [lmap pin $pins {pin_arrival $pin max}]])}]
+  }
   set requests {}
   dict for {name pins} $gates {
     set gap [expr {$target - [mean [lmap pin $pins {pin_arrival $pin max}]]}]
@@ -429,17 +486,36 @@ proc balance_branches {mux} {
       lappend requests [list [get_pins "$name/CLK"] $gap [lindex $pins 0]]
     }
   }
-  puts [format "%s: %d clock gates, ungated mean %.1f ps" [$mux getName] [dict size $gates] $target]
-  add_delays "[$mux getName] gate" $requests
+  dict for {name pins} $leaves {
+    set gap [expr {$target - [mean [lmap pin $pins {pin_arrival $pin max}]]}]
+    if {$gap > $::balance_tolerance} {
+      lappend requests [list [get_pins "$name/A"] $gap [lindex $pins 0]]
+    }
+  }
+  puts [format "%s: %d clock gates, ungated mean %.1f ps, target %.1f ps" [$mux getName] \
+    [dict size $gates] $ungated_mean $target]
+  add_delays "[$mux getName] gate or leaf" $requests
 }
 
-# Mean slice register arrival: the slices' clock pins plus their insertion
-proc slice_target {mode} {
+# Mean slice register arrival: the slices' clock pins plus their insertion, at SS (max) or FF (min)
+proc slice_target {mode {kind max}} {
   set values {}
   dict for {index slice} $::slice_insts {
-    lappend values [pin_arrival [slice_clock_pin $index] max]
+    lappend values [pin_arrival [slice_clock_pin $index] $kind]
   }
-  return [expr {[mean $values] + $::slice_insertion}]
+  set insertion [expr {$kind eq "max" ? $::slice_insertion : $::slice_insertion_fast}]
+  return [expr {[mean $values] + $insertion}]
+}
+
+# Gap of a domain to the slices' registers, both corners counted
+proc domain_gap {mode mux} {
+  lassign [dict get $::routed_offset [$mux getName]] offset_slow offset_fast
+  set slow [expr {[slice_target $mode max] - $offset_slow - [domain_arrival $mux max]}]
+  set fast [expr {[slice_target $mode min] - $offset_fast - [domain_arrival $mux min]}]
+  set gap [combined_gap $slow $fast]
+  puts [format "%s %s: gap to the slices' registers %.1f ps at SS, %.1f ps at FF, taken as %.1f ps" \
+    $mode [$mux getName] $slow $fast $gap]
+  return $gap
 }
 
 # The slices and the top's domains meet at the mux inputs, the core clock on A1 and the phase on B1.
@@ -448,7 +524,7 @@ proc slice_target {mode} {
 proc balance_domains {mode muxes slice_pins input} {
   set lag 0.0
   foreach mux $muxes {
-    set gap [expr {[slice_target $mode] - [domain_arrival $mux max]}]
+    set gap [domain_gap $mode $mux]
     set lag [expr {max($lag, -$gap)}]
   }
   if {$lag > $::balance_tolerance} {
@@ -456,7 +532,7 @@ proc balance_domains {mode muxes slice_pins input} {
   }
   set requests {}
   foreach mux $muxes {
-    set gap [expr {[slice_target $mode] - [domain_arrival $mux max]}]
+    set gap [domain_gap $mode $mux]
     if {$gap > $::balance_tolerance} {
       lappend requests [list [mux_pin $mux $input] $gap [lindex [dict get $::domain_pins [$mux getName]] 0]]
     }
@@ -476,17 +552,20 @@ dict for {index mux} $slice_muxes {
 proc balance_enables {} {
   set requests {}
   for {set phase 0} {$phase < 4} {incr phase} {
-    set values {}
+    set slow {}
+    set fast {}
     dict for {index slice} $::slice_insts {
       if {($index + 8 - [dict size $::slice_insts]) % 4 == $phase} {
-        lappend values [pin_arrival [slice_clock_pin $index] max]
+        lappend slow [pin_arrival [slice_clock_pin $index] max]
+        lappend fast [pin_arrival [slice_clock_pin $index] min]
       }
     }
     set pin [get_pins u_phase.enable_ph${phase}*/CLK]
     if {[llength $pin] != 1} {
       fail "no single scan enable register on phase $phase"
     }
-    set gap [expr {[mean $values] + $::slice_insertion - [pin_arrival $pin max]}]
+    set gap [combined_gap [expr {[mean $slow] + $::slice_insertion - [pin_arrival $pin max]}] \
+      [expr {[mean $fast] + $::slice_insertion_fast - [pin_arrival $pin min]}]]
     if {$gap > $::balance_tolerance} {
       lappend requests [list $pin $gap $pin]
     }
@@ -508,7 +587,7 @@ proc shared_delays {} {
         continue
       }
       select_mode $mode
-      lappend gaps [expr {[slice_target $mode] - [domain_arrival $mux max]}]
+      lappend gaps [domain_gap $mode $mux]
     }
     set shared [tcl::mathfunc::min {*}$gaps]
     puts [format "%s: gap to the slices' registers %s ps, shared %.1f ps" [$mux getName] \

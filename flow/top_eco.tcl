@@ -12,6 +12,8 @@ read_db $build_dir/routed.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $dont_use_cells
+source $flow_dir/clock_network.tcl
+protect_clock_network
 # The hold cells give the most delay for their area, and hold buffers are held to 8% of the area
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
@@ -83,6 +85,7 @@ check_placement
 
 # Routing again. The router stopped on a pin of an untouched net when only the changed nets lost
 # their wires, so every signal wire goes and the router follows the global routes.
+release_clock_network
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 set rerouted 0

@@ -11,7 +11,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $file
   }
 }
-read_db $build_dir/routed.odb
+read_db $build_dir/routed_eco.odb
 source $platform_dir/setRC.tcl
 
 set report_dir $build_dir/reports

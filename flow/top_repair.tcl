@@ -13,6 +13,8 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
+source $flow_dir/clock_network.tcl
+protect_clock_network
 
 # Port delays count from the registers' mean clock arrival, which needs the tree's parasitics first
 read_constraints
@@ -34,14 +36,21 @@ puts [format "Before repair: setup WNS %.1f ps, hold WNS %.1f ps" \
 # repair_timing stops with a crash on the clock buffers it finds as endpoints. Repair leaves it out.
 set_false_path -from [get_ports test_mode]
 # Setup first, kept from removing buffers, where it crashed, then hold with a margin for the
-# routed parasitics. Hold buffers are held to 10% of the cells, which at the size of a hold buffer
-# is about 6% of the cell area, under the 8% allowed.
+# routed parasitics. Hold repair may use the platform's hold cells (HB*), which give about 2.7 times
+# the delay of a BUFx2 at FF for 1.4 times its area: with BUFx2 alone, 4,046 hold buffers took
+# 7.72% of the cell area on run top_route_4 and left misses. They are held to 7% of the cells here
+# (about 5% of the area); the hold ECO after routing adds cells up to 7.9% of the area, under the
+# 8% allowed.
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 300 -skip_buffer_removal
-if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -skip_buffer_removal} message]} {
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 7 -skip_buffer_removal} message]} {
   puts "Hold repair stopped: $message"
 }
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
+release_clock_network
 global_connect
 estimate_parasitics -placement
 puts [format "After repair: setup WNS %.1f ps, hold WNS %.1f ps (placement parasitics, both corners)" \

@@ -16,6 +16,8 @@ read_db $build_dir/cts.odb
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+source $flow_dir/clock_network.tcl
+protect_clock_network
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -42,7 +44,13 @@ set_propagated_clock [all_clocks]
 slack_line "global route"
 
 # Repair on global-route parasitics
-repair_design
+# Slew with a margin: detailed routing lengthened some long nets past the limit that they met on
+# global-route parasitics (run top_route_3: 0.45 ns at SS against 0.32 on a slice output net)
+release_clock_network
+# Long wires are cut at 120 um: the enable of the collector's clock gates crossed some 1,000 um of the
+# north band with stages of up to 131 ps at SS, buffered only for slew (run top_route_4)
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 120
+protect_clock_network
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair.rpt
@@ -53,9 +61,10 @@ estimate_parasitics -global_routing
 set_false_path -from [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 300 -skip_buffer_removal
 
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -skip_buffer_removal} message]} {
-  puts "Hold repair stopped: $message"
-}
+# No hold repair here: on global-route parasitics it chased misses that the extracted top does not
+# have (run top_route_5: 1,941 hold cells, the hold cells at 9.7% of the cell area and setup at
+# -53 ps on 286 endpoints). The hold ECO after routing (flow/top_hold_eco.tcl) works on the
+# extracted parasitics instead.
 read_constraints
 set_propagated_clock [all_clocks]
 global_route -start_incremental
@@ -75,5 +84,6 @@ check_antennas -report_file $report_dir/route.antenna.rpt
 if {![design_is_routed]} {
   fail "unrouted nets remain"
 }
+release_clock_network
 global_connect
 save_stage routed

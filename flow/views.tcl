@@ -29,4 +29,33 @@ set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 
+if {$view eq "latency"} {
+  # Mean clock arrival at the registers from the clock port, in the same session as the timing
+  # model: one corner, no driving cell, so that the top sees the insertion that its model implies.
+  # The top's clock balance reads it.
+  set sum 0.0
+  set registers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      if {$arrival eq ""} {
+        puts "FLOW-ERROR no clock arrival at [$inst getName]/CLK"
+        exit 1
+      }
+      set sum [expr {$sum + $arrival}]
+      incr registers
+    }
+  }
+  if {!$registers} {
+    puts "FLOW-ERROR no registers"
+    exit 1
+  }
+  set out [open $build_dir/${level}_$corner.latency w]
+  puts $out [format "register_latency_ps %.1f" [expr {$sum / $registers}]]
+  puts $out "registers $registers"
+  close $out
+  exit
+}
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib

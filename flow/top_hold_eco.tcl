@@ -1,0 +1,223 @@
+# Top hold ECO on the routed database, on its extracted parasitics
+# The hold misses left after routing are mended one endpoint at a time: a hold cell goes in ahead of
+# the endpoint's pin while the endpoint's setup slack can spare it, round by round, with timing on
+# the extracted parasitics of the routed nets (new nets have only their pins' load), until the hold
+# cells reach the area that the specification allows. Repair on global-route parasitics
+# (flow/top_eco.tcl, and the hold repair after global routing on run top_route_5) chased misses
+# that the extracted top does not have: it took the hold cells to 13.5% of the cell area on run
+# top_eco_1 and 9.7% on top_route_5, and setup to -53 ps on 286 endpoints.
+source [file join [file dirname [info script]] setup.tcl]
+
+define_corners SS FF
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {SS FF} {
+  foreach file [concat [library_files $corner] [macro_libraries $corner]] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $build_dir/routed.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $dont_use_cells
+source $flow_dir/clock_network.tcl
+protect_clock_network
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+proc slack_line {stage} {
+  puts [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" $stage \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
+    [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+}
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/hold_eco.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::build_dir/hold_eco.spef
+  }
+}
+
+extract
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+slack_line "routed, extracted"
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold_eco.hold_before.rpt
+
+# Hold target and setup reserve, in ps (the Liberty unit, which get_property and -slack_max use):
+# an endpoint takes a cell only while its setup slack stays
+# above the reserve after the cell's delay at SS, taken as twice its delay at FF.
+set hold_target 4.0
+set setup_reserve 25.0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Delay of each hold cell at FF into about 1 fF at 10 to 20 ps slew, in ps, from the Liberty tables
+set cell_delay [dict create HB1xp67_ASAP7_75t_R 15.0 HB2xp67_ASAP7_75t_R 22.0 \
+  HB3xp67_ASAP7_75t_R 30.0 HB4xp67_ASAP7_75t_R 40.0]
+
+# Hold cells are counted as the hold-area target counts them (scripts/targets/hold_area.tcl): the
+# platform's HB cells and the hold repair's hold<N> buffers, against every standard cell but fill,
+# decap and taps. The ECO stops short of the limit of 8%.
+set hold_budget_pct 7.9
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || [$master isFiller] || [regexp {^(FILLER|DECAP|TAPCELL)} $master_name]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^HB[0-9]} $master_name] || ([regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^(BUF|HB)} $master_name])} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "Hold cells before the ECO: %.1f of %.1f um2 (%.2f%%)" $hold_area $cell_area \
+  [expr {100.0 * $hold_area / $cell_area}]]
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set inserted 0
+set budget_reached 0
+set skipped [dict create]
+set new_cells {}
+set touched_nets {}
+for {set round 0} {$round < 8} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+    -slack_max $hold_target]
+  # Endpoints and slacks are read before any change, since a change ends the paths found
+  set endpoints {}
+  foreach path $paths {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set done 0
+  foreach endpoint $endpoints {
+    lassign $endpoint name slack
+    if {[dict exists $skipped $name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    set need [expr {$hold_target - $slack}]
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup > 1e5} {
+      set setup_ps 1e6
+    } else {
+      set setup_ps $setup
+    }
+    set cell ""
+    foreach candidate $hold_cells {
+      set delay [dict get $cell_delay $candidate]
+      if {$setup_ps - 2.0 * $delay > $setup_reserve} {
+        set cell $candidate
+        if {$delay >= $need} {
+          break
+        }
+      }
+    }
+    if {$cell eq ""} {
+      dict set skipped $name [format "setup %.1f ps, hold %.1f ps short" $setup_ps $need]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set area [master_area $cell]
+    if {100.0 * ($hold_area + $area) / ($cell_area + $area) > $hold_budget_pct} {
+      set budget_reached 1
+      break
+    }
+    set cell_name hold_eco_$inserted
+    if {[catch {insert_buffer -net [get_nets [$net getName]] -load_pins [list $pin] -buffer_cell $cell \
+          -location [list [um $x] [um $y]] -buffer_name $cell_name -net_name ${cell_name}_net} message]} {
+      dict set skipped $name "no cell could go in: $message"
+      continue
+    }
+    # insert_buffer may add a number to the names given, so the new cell is found as the driver
+    # of the net that now reaches the endpoint
+    set new_net [$iterm getNet]
+    set new_inst ""
+    foreach candidate [$new_net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set new_inst [$candidate getInst]
+      }
+    }
+    if {$new_inst eq "" || [[$new_inst getMaster] getName] ne $cell} {
+      fail "no new hold cell drives [get_full_name $pin]"
+    }
+    set cell_name [$new_inst getName]
+    lappend new_cells $cell_name
+    set hold_area [expr {$hold_area + $area}]
+    set cell_area [expr {$cell_area + $area}]
+    lappend touched_nets [$net getName] [$new_net getName]
+    incr inserted
+    incr done
+  }
+  slack_line "round $round: $done cells"
+  if {!$done || $budget_reached} {
+    break
+  }
+}
+puts [format "Hold cells inserted: %d; hold cells now %.1f of %.1f um2 (%.2f%%)%s" $inserted $hold_area \
+  $cell_area [expr {100.0 * $hold_area / $cell_area}] [expr {$budget_reached ? ", budget reached" : ""}]]
+dict for {name reason} $skipped {
+  puts "left: $name ($reason)"
+}
+
+# Only the new cells move: every other cell is locked around the legalization
+set new_set [dict create]
+foreach name $new_cells {
+  dict set new_set $name 1
+  [$block findInst $name] setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_set [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Routing again. Routing only the changed nets over incremental global routes left the router
+# with broken nets on a test of this script, and the router is known to stop on a pin of an
+# untouched net when only the changed nets lose their wires; so every signal net is routed again
+# over a new global route, as in flow/top_eco.tcl.
+release_clock_network
+global_connect
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_report_file $report_dir/hold_eco.congestion.rpt
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "Nets to route again: $rerouted"
+detailed_route -output_drc $report_dir/hold_eco.drc.rpt -verbose 1
+if {![design_is_routed]} {
+  fail "unrouted nets remain after the hold ECO"
+}
+global_connect
+# Saved before extraction, which drops the router's patches from the database
+save_stage routed_eco
+
+extract
+read_constraints
+set_propagated_clock [all_clocks]
+slack_line "after the hold ECO, extracted"
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold_eco.hold.rpt
+report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/hold_eco.setup.rpt
+file delete $build_dir/hold_eco.spef
