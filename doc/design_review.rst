@@ -145,8 +145,8 @@ current RTL.
      - with eight slices the offset is 0; phase 0 carries 36.1% because of
        the top's 4,311 chain flops, which the specification gives by unit,
        each holding the state its function needs; phase 0's shift IR drop at
-       1.25 x peak is 0.742% / 0.835% at the top and 0.087% / 0.089% in a
-       slice; open (runs slice_route_8, top_route_3)
+       1.25 x peak is 0.742% / 0.795% at the top and 0.087% / 0.089% in a
+       slice; open (runs slice_route_8, top_route_6)
    * - R14
      - Sized on synthesis area, the slice came out at 55% after placement,
        because taps, hold, tree and port buffers add about 210 um2.
@@ -167,7 +167,7 @@ current RTL.
        of its own, the drop counts against 0.63 V, the top is fed at its
        bumps) and the grids were made denser: slice func 0.586% / 0.572%,
        shift 0.087% / 0.089% (slice_route_8); top func 1.396% / 1.438%,
-       shift 0.742% / 0.835% (top_route_3); sign-off ``ir`` passes at both
+       shift 0.742% / 0.795% (top_route_6); sign-off ``ir`` passes at both
        levels
    * - R16
      - The port windows left out the setup uncertainty, giving 499 ps and
@@ -182,9 +182,9 @@ current RTL.
        ``scan_in`` and ``arc_*`` budgets are up to 42 ps tight and the hold
        side needs negative minima; new budgets are derived in the
        specification and wait for a slice run, open. The slice passes
-       sign-off timing (slice_route_8); flat timing on top_route_3 misses
-       setup by 38.2 ps and hold by up to 118.9 ps inside the top and at its
-       edge
+       sign-off timing (slice_route_8); flat timing on top_route_6 misses
+       setup by 45.8 ps inside the top and hold by up to 53.8 ps at the
+       slices' edge and between the APB and core trees
    * - R17
      - Far from focus on the convex tail (C0 = 900, C1 = 500, C2 = 400) the
        denominator is +300 and d = +0.83. Clamping by the sign of d drives

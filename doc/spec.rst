@@ -350,12 +350,17 @@ match by construction rather than by balancing.
    * - Delay per stage, SS / FF (placement parasitics, M5 wire)
      - about 40 ps / 24 ps
    * - Latency from the ``clk`` port to a slice clock pin, SS / FF (run
-       top_route_3, balance stage)
-     - 353 to 360 ps / 214 to 219 ps
-   * - Slice insertion to its registers, SS / FF (run slice_route_8)
-     - 313.4 ps / 155.3 ps
-   * - Latency from ``clk`` to a slice register, SS
-     - about 670 ps
+       top_route_6, balance stage, port driven by a ``BUFx2``, with the delay that the
+       balance puts ahead of the slice muxes)
+     - 517 to 524 ps / 296 to 300 ps
+   * - Slice insertion to its registers, SS / FF (run slice_route_8, measured like its
+       timing models)
+     - 254.6 ps / 160.2 ps
+   * - Mean latency from ``clk`` to the registers of each slice, SS / FF (run top_route_6,
+       extracted, flat skew script)
+     - 673 to 702 ps / 399 to 420 ps
+   * - Mean latency to the east region's registers, SS / FF (same run)
+     - 688 ps / 442 ps
 
 A stage is a buffer driving a half pitch of wire, which keeps the slew at the
 next input near 30 ps at SS. The phase trunks use the same tree with the
@@ -363,38 +368,56 @@ branches that lead to no slice of their phase left out. Their stages then
 drive less wire and run about 10 ps faster in all, and the balance adds one
 buffer at the muxes of the faster phases.
 
-The top's registers must see the clock when the slices' registers do, that is
-some 310 ps after the slice clock pins at SS. The core trunk reaches a feed
-buffer and a tap below each slice, and a riser that climbs the channel beside
-the slice, a buffer every half pitch, to a tap in the north band. The east
-region, with 654 direct loads and most of the clock gates, has a run of its
-own from the root. A clock gate whose registers lie in more than one of these
-regions gets a copy in each further region, and every gate takes the clock
-from a buffer of its own beside it, driven from its region's tap input. The
-tree builder works only below the taps and the clock gates, so each local tree
-is small and stays inside its region. The balance then brings every tap and
-gate feed to the median of their registers' arrivals, trims the leaves, puts a
-shared delay behind each top mux for the slices' insertion, and clocks the
-scan enable registers, which sit at the root, as late as the registers of
-their phase. On the routed top of run top_route_3 it adds 336 delay buffers,
-and the 3,674 core registers (func, SS, placement parasitics) see the clock
-between 625 and 756 ps, with the slices' registers near 670 ps.
+The top's registers must see the clock when the slices' registers do. The core trunk reaches a
+feed buffer and a tap below each slice, and a riser that climbs the channel beside the slice, a
+buffer every half pitch, to a tap in the north band. The east region, with 654 direct loads and
+most of the clock gates, has a run of its own from the root. A clock gate whose registers lie in
+more than one of these regions gets a copy in each further region, and every gate takes the clock
+from a buffer of its own beside it, driven from its region's tap input. The tree builder works
+only below the taps and the clock gates, so each local tree is small and stays inside its region.
 
-The balance works at SS. At FF the top's registers come about 50 ps after the
-slices' (420 against 371 ps), because more of the top's latency is wire, which
-the fast corner does not speed up, while the slice's insertion is mostly
-cells. The flat skew script therefore reads 215 ps for ``clk`` at SS and
-163 ps at FF, and the hold misses at the slices' ports and between the APB
-and core trees come at FF (see Targets).
+The balance (``flow/top_balance.tcl``) then works on placement parasitics with the clock ports
+driven as the constraints drive them:
 
-On SS, with 5% derate each way, the part of two clock paths that is not shared
-costs 10% of its length. Two slices share the trunk down to their common
+- every tap and gate feed is brought up to the latest of their registers' means, then the leaves
+  that drive registers alone and the clock gates up to the latest of theirs. With the median as
+  target (run top_route_3) the later half stayed late and the top's registers spread over 160 ps
+  at SS; with the latest they spread over 54 ps (run top_route_4);
+- a shared delay behind each top mux, and delay at the slice mux inputs where the top is later,
+  bring each domain to the slices' registers. The slices' insertion is measured like their timing
+  models, one corner a session and no driving cell on the clock port (``VIEW=latency`` of
+  ``flow/views.tcl``): 254.6 ps at SS and 160.2 ps at FF (run slice_route_8). The slice's own
+  report gives 313.4 ps at SS because it counts its port driver, and a top balanced to it came
+  59 ps late;
+- a domain's gap is split between the corners: delay d at SS adds about 0.6 d at FF, and
+  d = (gap SS + gap FF) / 1.6 leaves both corners equally far off in opposite directions, since
+  the top's paths carry more wire than the slices' and shrink less at FF;
+- the placement estimate errs differently on the two sides: from it to the extracted top of run
+  top_route_4 the slices' clock pins came 73 ps sooner at SS (42 ps at FF), where the trunk read
+  about 8 fF a segment against 13 fF estimated, while the east region's registers came 33 ps
+  (10 ps) sooner, the west region's 118 ps (69 ps), and in test the APB registers 66 ps sooner
+  at FF against 5 ps for the east region's. Each domain is therefore balanced before or after the
+  slices' estimate by that difference (east 40 / 32 ps before, west 45 / 27 ps after, APB in test
+  35 / 20 ps after, at SS / FF);
+- the scan enable registers, which sit at the root, are clocked as late as the registers of
+  their phase.
+
+Every cell that drives a clock is set dont_touch for timing repair (``flow/clock_network.tcl``):
+on run top_route_3 setup repair had swapped 18 trunk and delay buffers and the east mux to SLVT
+after the balance and moved whole branches by up to 90 ps. The hold is lifted around
+repair_design and global_connect, which can't work on held cells.
+
+On SS, with the 5% derate each way that sign-off applies, the part of two clock paths that is
+not shared costs 10% of its length. Two slices share the trunk down to their common
 split, so neighbours lose about 5% of two stages (4 ps) and slices at the far
 ends about 5% of 2 x 655 ps less the shared root (60 ps), which binds nothing
 because only neighbouring slices exchange data. The top's registers share only
-the port and the root with the slices, so a path between a slice and the top
-loses about 60 ps at SS, which the flat timing script sees on the paths
-across each slice port. The measured skew through the hierarchy, from the flat
+the port with the slices, so a path between a slice and the top
+loses about 70 ps at SS and 40 ps at FF, which the flat timing script sees on the paths
+across each slice port; in test the APB and core trees share only the phase trunk up to their
+muxes, with the same cost on the scan paths between them. No balance removes this: those paths
+need that much data delay beyond any skew, which the hold cells give (repair after the tree,
+with the platform's HB cells, and the hold ECO after routing, ``flow/top_hold_eco.tcl``). The measured skew through the hierarchy, from the flat
 skew script, is given in the targets table. That script reports the SRAM clock
 pins apart from the flops (see below).
 

@@ -20,9 +20,9 @@ dark blue, other logic blue, buffers teal, supply straps pale (M5 green, M6 yell
   the last two.
 * ``zfe_top_placed.png``: the top, eight slices in a row, the shared logic at the east end.
 * ``zfe_slice_routed.png``: the routed slice of run slice_route_8, fill and taps in grey.
-* ``zfe_top_routed.png``: the routed top of run top_route_3, the slices in red, the top's logic in
+* ``zfe_top_routed.png``: the routed top of run top_route_6, the slices in red, the top's logic in
   the bands and at the east end, fill in grey.
-* ``zfe_top_overview.png``: the routed top of run top_route_3 as ``flow/overview.py`` draws it for
+* ``zfe_top_overview.png``: the routed top of run top_route_6 as ``flow/overview.py`` draws it for
   the README, with the slices, the regions and bands and the clock trees, fill and taps left out.
 
 Records of the closure runs:
@@ -35,3 +35,10 @@ Records of the closure runs:
 * ``top_tree_2.rst``: the local trees, clock gates and balance, variant by variant.
 * ``top_route_3.rst``: the top on the new grid with even local trees, its sign-off, and the hold
   ECO of run top_eco_1, kept out of the flow.
+* ``top_route_4.rst``: runs top_route_4 and top_route_5, the balance to the slices' measured
+  insertion at both corners and to the routed top, the clock network held from repair, and hold
+  cells in repair.
+* ``top_route_6.rst``: the hold ECO on the extracted top within the area allowed, and the full
+  sign-off of the top of commit 90751a1.
+* ``release_1.rst``: ``make signoff`` from a clean checkout of f6faee1 and the ``--release`` runs
+  of both levels (release 1.0).

@@ -34,3 +34,8 @@ top_route_2,zfe_top,routed (sign-off timing only),-24.2,-83.4,-151.8,0,,3603.2,,
 slice_route_8,zfe_slice,routed (sign-off),5.9,0.0,6.7,0,0,2412.4,53.78,15498,slice_route_8.rst
 top_route_3,zfe_top,routed (sign-off timing),-38.2,-70.6,-113.0,0,,3753.4,,25116,top_route_3.rst
 top_eco_1,zfe_top,ECO on top_route_3 (sign-off timing),-40.9,-212.4,-50.7,0,,4003.3,,27565,top_route_3.rst
+top_route_4,zfe_top,routed (sign-off timing),-45.8,-157.3,-106.1,0,,3818.5,,25632,top_route_4.rst
+top_route_5,zfe_top,routed (sign-off timing),-53.3,-8125.0,-43.4,0,,3959.6,,25594,top_route_4.rst
+release_1,zfe_slice,make signoff from a clean checkout of f6faee1 (sign-off),5.9,0.0,6.7,0,0,2412.4,53.78,15498,release_1.rst
+release_1,zfe_top,make signoff from a clean checkout of f6faee1 (sign-off),-38.2,-70.6,-113.0,0,0,3753.4,,25116,release_1.rst
+top_route_6,zfe_top,routed with hold ECO (sign-off),-45.8,-344.0,-45.2,0,0,3880.6,,25273,top_route_6.rst
