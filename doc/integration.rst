@@ -103,14 +103,16 @@ own, which loads that corner's cell libraries, the routed slice and its SPEF.
 Its constraints are the slice SDC with every ``set_driving_cell`` removed
 (``build/zfe_slice/views_<corner>.sdc``), so the clock port has no driving
 cell. Otherwise ``write_timing_model`` would count the port driver into every
-arc. The top's flow reads the slice through this LEF and these models.
+arc. The top's flow reads the slice through this LEF and these models. In
+the same session setup, ``VIEW=latency`` writes the mean clock insertion of
+the slice's registers at SS and FF (``build/zfe_slice/zfe_slice_<corner>.latency``),
+which the top's clock balance aims at; it is a flow file, not a hand-off view.
 
-On runs slice_route_6 and top_route_1 every sign-off check named in the table
-passed except the top's ``slack``, and the shift simulations passed on both
-levels. Flat timing, the IR drop script and the chain check ran on these
-views and miss their limits, on the top's clock tree, the power grids and the
-chain balance. Each miss is listed with its figure and cause in
-``signoff/pending``.
+On runs slice_route_8 and top_route_6 every sign-off check named in the table
+passed except the top's ``slack`` and ``electrical``, and the shift simulations
+passed on both levels. The IR drop script passes at both levels; flat timing,
+flat skew and the chain check ran on these views and miss their limits. Each
+miss is listed with its figure and cause in ``signoff/pending``.
 
 Some views are not what a chip team might expect, and the integrator should
 know the following.
