@@ -283,7 +283,7 @@ $(T)/stamp/hold_eco: $(T)/stamp/route flow/top_hold_eco.tcl flow/clock_network.t
 $(T)/routed_eco.odb: $(T)/stamp/hold_eco | $(T)/routed.odb
 	$(call run_stage,zfe_top,top_hold_eco,hold_eco)
 
-$(T)/stamp/final: $(T)/stamp/hold_eco $(S)/final.gds flow/top_finish.tcl FORCE
+$(T)/stamp/final: $(T)/stamp/hold_eco $(S)/final.gds flow/top_finish.tcl flow/clock_network.tcl FORCE
 	$(call content_stamp)
 $(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/routed_eco.odb
 	$(call run_stage,zfe_top,top_finish,final)

@@ -146,7 +146,8 @@ current RTL.
        the top's 4,311 chain flops, which the specification gives by unit,
        each holding the state its function needs; phase 0's shift IR drop at
        1.25 x peak is 0.742% / 0.795% at the top and 0.087% / 0.089% in a
-       slice; open (runs slice_route_8, top_route_6)
+       slice; open (runs slice_route_8, top_route_6; top_route_9 gives
+       0.742% / 0.840%)
    * - R14
      - Sized on synthesis area, the slice came out at 55% after placement,
        because taps, hold, tree and port buffers add about 210 um2.
@@ -167,8 +168,8 @@ current RTL.
        of its own, the drop counts against 0.63 V, the top is fed at its
        bumps) and the grids were made denser: slice func 0.586% / 0.572%,
        shift 0.087% / 0.089% (slice_route_8); top func 1.396% / 1.438%,
-       shift 0.742% / 0.795% (top_route_6); sign-off ``ir`` passes at both
-       levels
+       shift 0.742% / 0.795% (top_route_6); top_route_9: func 1.396% /
+       1.438%, shift 0.742% / 0.840%; sign-off ``ir`` passes at both levels
    * - R16
      - The port windows left out the setup uncertainty, giving 499 ps and
        544 ps instead of 471.7 ps and 516.7 ps.
@@ -182,9 +183,10 @@ current RTL.
        ``scan_in`` and ``arc_*`` budgets are up to 42 ps tight and the hold
        side needs negative minima; new budgets are derived in the
        specification and wait for a slice run, open. The slice passes
-       sign-off timing (slice_route_8); flat timing on top_route_6 misses
-       setup by 45.8 ps inside the top and hold by up to 53.8 ps at the
-       slices' edge and between the APB and core trees
+       sign-off timing (slice_route_8); flat timing on top_route_9 (one core
+       trunk) misses setup by 20.9 ps inside the top and hold by up to
+       21.8 ps at FF at the slices' ports, where sign-off on the slice's
+       timing model passes; the two disagree there by up to 22 ps, open
    * - R17
      - Far from focus on the convex tail (C0 = 900, C1 = 500, C2 = 400) the
        denominator is +300 and d = +0.83. Clamping by the sign of d drives

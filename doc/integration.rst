@@ -108,9 +108,11 @@ the same session setup, ``VIEW=latency`` writes the mean clock insertion of
 the slice's registers at SS and FF (``build/zfe_slice/zfe_slice_<corner>.latency``),
 which the top's clock balance aims at; it is a flow file, not a hand-off view.
 
-On runs slice_route_8 and top_route_6 every sign-off check named in the table
-passed except the top's ``slack`` and ``electrical``, and the shift simulations
-passed on both levels. The IR drop script passes at both levels; flat timing,
+On runs slice_route_8 and top_route_9 every sign-off check named in the table
+passed except the top's ``slack`` (open) and ``drc`` (48 markers of the
+top's double-width wires, M4.W.3 and M5.W.3), and the shift simulations
+passed on both levels. Release 1.0 (commit a7efe23, run top_route_6) passes
+``drc`` and leaves ``slack`` and ``electrical`` open. The IR drop script passes at both levels; flat timing,
 flat skew and the chain check ran on these views and miss their limits. Each
 miss is listed with its figure and cause in ``signoff/pending``.
 
@@ -122,8 +124,11 @@ know the following.
 * The SPEF comes from one extraction with the kit's single rule file, and the
   same file serves SS, TT and FF. No SPEF is written per corner.
 * ``final.sdc`` holds the flow's constraints. The top's has every clock at
-  once with ``test_mode`` and ``scan_en`` left free, and the slice's has its
-  functional clock with ``scan_en`` left free. Neither is a sign-off mode.
+  once with ``test_mode`` and ``scan_en`` left free, with the stops that keep
+  each clock mux input to the clock its mux passes from it and the ports'
+  test budgets beside the functional ones (``flow/clock_network.tcl``), and
+  the slice's has its functional clock with ``scan_en`` left free. Neither is
+  a sign-off mode.
   The files of each mode (``<level>_<mode>.sdc``) are the ones to use.
 * Both committed constraint files source ``/opt/signoff/sdc.tcl`` for
   ``at_mean_arrival``, which sets port delays from the mean clock arrival at

@@ -324,13 +324,33 @@ Core clock tree
 ---------------
 
 ``clk`` enters at the middle of the south edge, between slices 3 and 4, and
-the phase counter sits beside it. From there five trunks run along the south
-band: ``clk`` to the eight slice clock muxes, each shift phase to the muxes of
-its two slices, and the top's own core clock (the output of
-``u_clock_east``, whose mux stands at the root) to taps at every slice's
-stretch of the bands. All five follow one binary tree over the eight slice
-positions, so every root-to-slice path has the same shape and the trunks
-match by construction rather than by balancing.
+the phase counter sits beside it. The core clock mux (``u_clock_east``) stands
+at the root: it passes ``clk`` in func and phase 0 in test, and one core trunk
+starts at its output. That trunk reaches the eight slice clock muxes and the
+top's own taps at every slice's stretch of the bands, and the four phase trunks
+run beside it to the muxes of each phase's two slices. All five follow one
+binary tree over the eight slice positions, so every root-to-slice path has the
+same shape and the trunks match by construction rather than by balancing.
+
+Each slice mux takes ``clk`` from the core trunk at its second split, beside
+the branch buffer that feeds the top's taps of the two stretches there. A slice
+mux selects that input in func only, when the core trunk carries ``clk``, so
+each slice still sees ``clk`` in func and its own phase in test. A path between
+a slice and the top's registers beside it then shares the trunk from the port
+to that split, and CRPR gives back the derate on the shared part. Until run
+top_route_6 the slices had a ``clk`` trunk of their own beside the core trunk,
+and such a path shared only the port. The west mux hangs off the first second
+split of the core trunk in the same way. The APB mux takes phase 0 from the end
+of the core trunk's east run, which stands beside it: in test that run carries
+phase 0, and the APB's registers and the east region's then share the trunk
+down to its last buffer. In func the APB mux selects ``apb_clk``.
+
+The flow times every clock at once, with ``test_mode`` free, so ``clk`` and
+phase 0 both travel on the core trunk there. Each mux input that takes the
+trunk therefore stops the clock that its mux never passes from it (phase 0 at
+the slice and west muxes' ``clk`` inputs, ``clk`` at the APB mux's phase input,
+``flow/clock_network.tcl``). Sign-off's modes hold ``test_mode``, which selects
+one input of every mux, and need no such stop.
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +370,18 @@ match by construction rather than by balancing.
    * - Delay per stage, SS / FF (placement parasitics, M5 wire)
      - about 40 ps / 24 ps
    * - Latency from the ``clk`` port to a slice clock pin, SS / FF (run
-       top_route_6, balance stage, port driven by a ``BUFx2``, with the delay that the
-       balance puts ahead of the slice muxes)
-     - 517 to 524 ps / 296 to 300 ps
+       top_route_9, balance stage, port driven by a ``BUFx2``, through the core mux and
+       the core trunk, with the delay that the balance puts ahead of the slice muxes)
+     - 520 to 526 ps / 288 to 293 ps
    * - Slice insertion to its registers, SS / FF (run slice_route_8, measured like its
        timing models)
      - 254.6 ps / 160.2 ps
-   * - Mean latency from ``clk`` to the registers of each slice, SS / FF (run top_route_6,
+   * - Mean latency from ``clk`` to the registers of each slice, SS / FF (run top_route_9,
        extracted, flat skew script)
-     - 673 to 702 ps / 399 to 420 ps
-   * - Mean latency to the east region's registers, SS / FF (same run)
-     - 688 ps / 442 ps
+     - 715 to 747 ps / 429 to 453 ps
+   * - Mean latency to the top's core-clock registers and to the west region's, SS / FF
+       (same run)
+     - 715 ps and 722 ps / 456 ps and 445 ps
 
 A stage is a buffer driving a half pitch of wire, which keeps the slew at the
 next input near 30 ps at SS. The phase trunks use the same tree with the
@@ -383,8 +404,10 @@ driven as the constraints drive them:
   that drive registers alone and the clock gates up to the latest of theirs. With the median as
   target (run top_route_3) the later half stayed late and the top's registers spread over 160 ps
   at SS; with the latest they spread over 54 ps (run top_route_4);
-- a shared delay behind each top mux, and delay at the slice mux inputs where the top is later,
-  bring each domain to the slices' registers. The slices' insertion is measured like their timing
+- a shared delay behind the west and APB muxes, delay at the core trunk's branch buffers and at
+  the head of its east run (in func) or behind the core mux's phase input (in test), and delay at
+  the slice mux inputs where the top is later, bring each domain to the slices' registers. The
+  core domain takes no delay behind its mux, since that would move the slices with it. The slices' insertion is measured like their timing
   models, one corner a session and no driving cell on the clock port (``VIEW=latency`` of
   ``flow/views.tcl``): 254.6 ps at SS and 160.2 ps at FF (run slice_route_8). The slice's own
   report gives 313.4 ps at SS because it counts its port driver, and a top balanced to it came
@@ -397,8 +420,22 @@ driven as the constraints drive them:
   about 8 fF a segment against 13 fF estimated, while the east region's registers came 33 ps
   (10 ps) sooner, the west region's 118 ps (69 ps), and in test the APB registers 66 ps sooner
   at FF against 5 ps for the east region's. Each domain is therefore balanced before or after the
-  slices' estimate by that difference (east 40 / 32 ps before, west 45 / 27 ps after, APB in test
-  35 / 20 ps after, at SS / FF);
+  slices' estimate by that difference (at SS / FF: the core domain 40 / 32 ps before in test, west
+  45 / 27 ps after). In func the core trunk now carries the slices' clock too, so its error moves
+  both sides nearly alike. With one trunk the offsets were measured again on run top_route_7
+  (at SS / FF): in func the core's registers came 3 / 9 ps later than estimated against the
+  slices' and the west region's 33 / 7 ps sooner; in test the core's 41 / 45 ps later, the west
+  region's 55 / 23 ps sooner and the APB's 17 / 31 ps later. Run top_route_8 and later balance by
+  these;
+- where every branch leaving a trunk or tree buffer starts with delay buffers, the shortest
+  chain's count moves up ahead of that buffer (run top_route_7: 138 buffers fewer, among them six
+  on each of the 17 branches behind the east run's last buffer). Delay below a branch point is not
+  shared by the paths between the branches, and the derate counts it against them;
+- ``cfg_enable``'s register takes its clock at the input of the east region's tap, about 100 ps
+  at SS ahead of the region's registers (useful skew). It drives the enables of the collector's
+  clock gates along the north band, 400 to 700 um away, and each gate takes its clock some 200 ps
+  before the registers it gates; on run top_route_6 the gate of slice 1 missed setup by 45.8 ps.
+  That run gave the register 70 ps of hold at FF on its loads and 450 ps of setup at its input;
 - the scan enable registers, which sit at the root, are clocked as late as the registers of
   their phase.
 
@@ -408,18 +445,22 @@ after the balance and moved whole branches by up to 90 ps. The hold is lifted ar
 repair_design and global_connect, which can't work on held cells.
 
 On SS, with the 5% derate each way that sign-off applies, the part of two clock paths that is
-not shared costs 10% of its length. Two slices share the trunk down to their common
-split, so neighbours lose about 5% of two stages (4 ps) and slices at the far
-ends about 5% of 2 x 655 ps less the shared root (60 ps), which binds nothing
-because only neighbouring slices exchange data. The top's registers share only
-the port with the slices, so a path between a slice and the top
-loses about 70 ps at SS and 40 ps at FF, which the flat timing script sees on the paths
-across each slice port; in test the APB and core trees share only the phase trunk up to their
-muxes, with the same cost on the scan paths between them. No balance removes this: those paths
-need that much data delay beyond any skew, which the hold cells give (repair after the tree,
-with the platform's HB cells, and the hold ECO after routing, ``flow/top_hold_eco.tcl``). The measured skew through the hierarchy, from the flat
-skew script, is given in the targets table. That script reports the SRAM clock
-pins apart from the flops (see below).
+not shared costs 10% of its length. Two slices share the trunk down to their common split, so
+neighbours lose about 5% of two stages (4 ps) and slices at the far ends about 5% of 2 x 655 ps
+less the shared root (60 ps), which binds nothing because only neighbouring slices exchange data.
+A slice and the top's registers beside it now share the core trunk down to their second split
+(some 380 ps at SS, about half of the latency to the registers), so such a path loses the derate only on the
+slice's mux and insertion on one side and the branch, tap and local tree on the other, about
+30 ps at SS instead of the 70 ps it lost when the two trunks met only at the port (run
+top_route_6). In test the APB's registers and the east region's share the trunk down to the east
+run's last buffer. What remains is given by hold cells: repair after the tree with the
+platform's HB cells, capped at 4% of the instances, and the hold ECO after routing
+(``flow/top_hold_eco.tcl``), which works on the extracted parasitics and stops at 7.9% of the cell
+area. The flow times func and test at once, so it adds the ports' test budgets to the func ones
+(``flow/clock_network.tcl``); without them the ECO could not see the ports' hold in test. The
+measured skew through the hierarchy, from the flat skew script, is given in the targets table.
+That script reports the SRAM clock pins and ``cfg_enable``'s register apart from the flops (see
+below and the balance above).
 
 SRAM clock offset
 -----------------
@@ -477,7 +518,9 @@ test starts (see the integration notes). A ``zfe_clock_mux`` under each slice's
 clock pin, and one for each clock domain at the top, selects ``clk`` (or
 ``apb_clk``) when ``test_mode`` is 0 and the assigned phase when it is 1.
 Four balanced phase trees run from the counter beside the core clock root to
-the same muxes, and each phase meets the skew target within itself.
+the slice muxes and the west mux; the core mux passes phase 0 onto the core
+trunk in test, and the APB mux takes phase 0 from that trunk's east end (see
+Core clock tree). Each phase meets the skew target within itself.
 
 Capture uses the same staggered phases as shift, one pulse each, so no clock
 is switched while test clocks run.

@@ -77,7 +77,9 @@ proc mux_pin {inst pin} {
   return [get_pins "[$inst getName]/$pin"]
 }
 
-# Registers behind a mux, through tree buffers, inverters and clock gates
+# Registers behind a mux, through tree buffers, inverters and clock gates. Another clock mux ends
+# the walk: the slices' muxes and the west and APB muxes hang on the core trunk, and their registers
+# belong to their own domains.
 proc domain_registers {mux} {
   set pins {}
   set pending [list [[$mux findITerm Y] getNet]]
@@ -100,6 +102,9 @@ proc domain_registers {mux} {
       }
       if {[$master isSequential] && ![string match ICG* [$master getName]]} {
         lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        continue
+      }
+      if {$inst ne $mux && [regexp {u_clock[^.]*\.u_mux$} [$inst getName]]} {
         continue
       }
       foreach output [$inst getITerms] {
@@ -276,10 +281,20 @@ set delay_ratio 0.6
 # the east region's 5 ps sooner at FF, where the slices' came 46 ps sooner. Each domain is therefore
 # balanced before (positive) or after (negative) the slices' registers as estimated here, by the
 # difference, at SS and at FF.
+#
+# With one core trunk for the core's registers and the slices (flow/top_cts.tcl) the offsets were
+# measured again on run top_route_7, from its balance estimate to its extracted top, each domain's
+# mean register arrival against the slices' registers (pins plus insertion), at SS / FF: in func
+# the core's registers came 3 / 9 ps later and the west region's 33 / 7 ps sooner; in test the
+# core's 41 / 45 ps later, the west region's 55 / 23 ps sooner and the APB's 17 / 31 ps later.
+# (Before, with a clock trunk of the slices' own beside the core trunk, the slices' pins came
+# 73 / 42 ps sooner against 33 / 10 ps for the east region, run top_route_4.)
 set routed_offset [dict create \
-  u_clock_east.u_mux {40.0 32.0} \
-  u_clock_west.u_mux {-45.0 -27.0} \
-  u_clock_apb.u_mux {-35.0 -20.0}]
+  {func u_clock_east.u_mux} {3.0 9.0} \
+  {test u_clock_east.u_mux} {41.0 45.0} \
+  {func u_clock_west.u_mux} {-33.0 -7.0} \
+  {test u_clock_west.u_mux} {-55.0 -23.0} \
+  {test u_clock_apb.u_mux} {17.0 31.0}]
 proc combined_gap {gap_slow gap_fast} {
   return [expr {($gap_slow + $gap_fast) / (1.0 + $::delay_ratio)}]
 }
@@ -509,7 +524,7 @@ proc slice_target {mode {kind max}} {
 
 # Gap of a domain to the slices' registers, both corners counted
 proc domain_gap {mode mux} {
-  lassign [dict get $::routed_offset [$mux getName]] offset_slow offset_fast
+  lassign [dict get $::routed_offset [list $mode [$mux getName]]] offset_slow offset_fast
   set slow [expr {[slice_target $mode max] - $offset_slow - [domain_arrival $mux max]}]
   set fast [expr {[slice_target $mode min] - $offset_fast - [domain_arrival $mux min]}]
   set gap [combined_gap $slow $fast]
@@ -520,7 +535,26 @@ proc domain_gap {mode mux} {
 
 # The slices and the top's domains meet at the mux inputs, the core clock on A1 and the phase on B1.
 # If a domain's registers come after the slices', every slice input moves later; then each domain
-# that comes early moves later at its own mux input.
+# that comes early moves later at its own mux input, one domain at a time, since in test the APB's
+# phase input hangs on the core trunk and moves with the core's. In func the slices hang on the
+# core trunk too, so the core domain moves later below the trunk instead: at the input of each
+# branch that leaves it for the core's registers (the branch buffer at each second split, which
+# feeds two slices' stretches, and the east run).
+set core_mux u_clock_east.u_mux
+
+proc core_branch_inputs {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^clock_core_(branch\d+|east_1)$} [$inst getName]]} {
+      lappend pins [get_pins "[$inst getName]/A"]
+    }
+  }
+  if {![llength $pins]} {
+    fail "no branch of the core trunk found"
+  }
+  return $pins
+}
+
 proc balance_domains {mode muxes slice_pins input} {
   set lag 0.0
   foreach mux $muxes {
@@ -530,14 +564,18 @@ proc balance_domains {mode muxes slice_pins input} {
   if {$lag > $::balance_tolerance} {
     add_delays "$mode, slices after the top's registers" [lmap pin $slice_pins {list $pin $lag $pin}]
   }
-  set requests {}
   foreach mux $muxes {
     set gap [domain_gap $mode $mux]
-    if {$gap > $::balance_tolerance} {
-      lappend requests [list [mux_pin $mux $input] $gap [lindex [dict get $::domain_pins [$mux getName]] 0]]
+    if {$gap <= $::balance_tolerance} {
+      continue
+    }
+    if {$mode eq "func" && [$mux getName] eq $::core_mux} {
+      add_delays "$mode, [$mux getName] below the trunk" [lmap pin [core_branch_inputs] {list $pin $gap $pin}]
+    } else {
+      add_delays "$mode, [$mux getName]" \
+        [list [list [mux_pin $mux $input] $gap [lindex [dict get $::domain_pins [$mux getName]] 0]]]
     }
   }
-  add_delays "$mode, top's registers" $requests
 }
 
 set slice_core_inputs {}
@@ -578,9 +616,14 @@ proc balance_enables {} {
 set start_buffers [dict create u_clock_east.u_mux clock_core_start u_clock_west.u_mux clock_west_start \
   u_clock_apb.u_mux clock_apb_start]
 
+# The core trunk carries the slices' clock in func, so a delay behind the core mux would move them
+# with the core's registers: the core domain takes no shared delay (balance_domains closes its gaps).
 proc shared_delays {} {
   set requests {}
   foreach mux $::top_muxes {
+    if {[$mux getName] eq $::core_mux} {
+      continue
+    }
     set gaps {}
     foreach mode {func test} {
       if {$mode eq "func" && [$mux getName] eq $::apb_mux} {
@@ -642,6 +685,145 @@ balance_domains test $top_muxes $slice_phase_inputs B1
 balance_enables
 
 catch {unset_case_analysis [get_ports test_mode]}
+
+# Shared delay
+# Each request above put its buffers ahead of its own pin, so branches that leave one driver often
+# carry chains of equal length side by side (run top_route_6: 6 to 10 buffers on each of the 16
+# branches behind the east run's last buffer). Delay below a branch point is not shared by the paths
+# between the branches, and the 5% derate counts it against them; above it, CRPR gives it back.
+# Wherever every branch of a trunk or tree buffer starts with delay buffers, the shortest chain's
+# count moves up ahead of that buffer, which leaves each register's count of buffers as it was.
+# Repeated until nothing moves. Dummy loads (clkload*) count as no branch.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Delay buffers that start at a load, in order, while each drives one load
+proc delay_run {iterm} {
+  set run {}
+  while {1} {
+    set inst [$iterm getInst]
+    if {![string match clock_delay_* [$inst getName]]} {
+      return $run
+    }
+    lappend run $inst
+    set loads [net_loads [[$inst findITerm Y] getNet]]
+    if {[llength $loads] != 1} {
+      return $run
+    }
+    set iterm [lindex $loads 0]
+  }
+}
+
+proc hoist_delays {} {
+  set saved 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set drivers {}
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {[regexp {^(clock_|clkbuf)} $name] && ![string match clock_delay_* $name]
+          && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend drivers $name
+      }
+    }
+    # The moves of a pass are independent: every run is made of delay buffers below its own driver
+    set plan {}
+    foreach name $drivers {
+      set inst [$::block findInst $name]
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
+        continue
+      }
+      set runs {}
+      foreach load [net_loads $net] {
+        if {![string match clkload* [[$load getInst] getName]]} {
+          lappend runs [delay_run $load]
+        }
+      }
+      if {[llength $runs] < 2} {
+        continue
+      }
+      set count [tcl::mathfunc::min {*}[lmap run $runs {llength $run}]]
+      if {$count > 0} {
+        lappend plan [list $name [$net getName] $runs $count]
+      }
+    }
+    if {![llength $plan]} {
+      break
+    }
+    # The edits go through the timer's netlist commands, and the estimate is made again before any
+    # buffer goes in (editing the database directly, or inserting right after a removal, left the
+    # parasitics estimate inconsistent, EST-0104)
+    foreach entry $plan {
+      lassign $entry name net_name runs count
+      foreach run $runs {
+        set cells [lrange $run 0 [expr {$count - 1}]]
+        set after_name [[[[lindex $cells end] findITerm Y] getNet] getName]
+        set load_pins [lmap load [net_loads [[[lindex $cells end] findITerm Y] getNet]] \
+          {get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"}]
+        set cell_names [lmap cell $cells {$cell getName}]
+        set cell_nets [lmap cell $cells {[[$cell findITerm Y] getNet] getName}]
+        foreach pin $load_pins {
+          disconnect_pin [get_nets $after_name] $pin
+          connect_pin [get_nets $net_name] $pin
+        }
+        foreach cell_name $cell_names {
+          delete_instance [get_cells $cell_name]
+        }
+        foreach cell_net $cell_nets {
+          delete_net [get_nets $cell_net]
+        }
+      }
+    }
+    estimate_parasitics -placement
+    foreach entry $plan {
+      lassign $entry name net_name runs count
+      insert_delay [get_pins "$name/A"] $count
+      puts [format "Shared delay: %d buffers ahead of %s in place of %d on each of its %d branches" \
+        $count $name $count [llength $runs]]
+      incr saved [expr {$count * ([llength $runs] - 1)}]
+    }
+    estimate_parasitics -placement
+  }
+  puts "Shared delay: $saved delay buffers fewer"
+}
+hoist_delays
+
+# Early clock for the enable of the collector's clock gates
+# cfg_enable's register, in the east region, drives the enables of the collector's clock gates along
+# the north band, 400 to 700 um away, and each gate takes its clock some 200 ps before the registers
+# that it gates. On run top_route_6 the gate of slice 1 missed setup by 45.8 ps at SS. The register
+# takes its clock at the input of its tap, ahead of the tap and its local tree (about 100 ps at SS);
+# on that run its paths had 70 ps of hold at FF and its own input 450 ps of setup at SS, and the
+# hold ECO mends what the earlier clock takes from the shortest.
+set early_clock_registers {u_config_cross.cfg_enable*}
+foreach pattern $early_clock_registers {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] != 1} {
+    fail "no single register $pattern for an early clock"
+  }
+  set name [get_full_name $cells]
+  set clock_pin [get_pins "$name/CLK"]
+  set tap [tap_of $clock_pin [mux_inst $core_mux]]
+  if {$tap eq ""} {
+    fail "no tap on the clock path of $name"
+  }
+  set before_slow [pin_arrival $clock_pin max]
+  set before_fast [pin_arrival $clock_pin min]
+  set leaf_net [get_nets -of_objects $clock_pin]
+  disconnect_pin $leaf_net $clock_pin
+  connect_pin [get_nets [[[$tap findITerm A] getNet] getName]] $clock_pin
+  estimate_parasitics -placement
+  puts [format "Early clock: %s from the input of %s, %.1f / %.1f ps (SS / FF), was %.1f / %.1f ps" $name \
+    [$tap getName] [pin_arrival $clock_pin max] [pin_arrival $clock_pin min] $before_slow $before_fast]
+}
+
 detailed_placement
 estimate_parasitics -placement
 arrival_report "balanced"

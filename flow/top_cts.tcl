@@ -204,7 +204,9 @@ proc mux_iterm {inst pin} {
   return $iterm
 }
 
-# Core clock and phase trunks to the slice muxes (A1 is the core clock, B1 the phase)
+# Phase trunks to the slice muxes (B1 is the phase, A1 the core clock)
+# The slices take the core clock from the core trunk below (one trunk for both), and their phases
+# from a trunk each.
 set clk_leaves [dict create]
 set phase_leaves [dict create]
 dict for {index slice} $slice_insts {
@@ -213,16 +215,12 @@ dict for {index slice} $slice_insts {
   set phase [expr {($index + 8 - $slice_count) % 4}]
   dict set phase_leaves $phase $index [list [mux_iterm $mux B1]]
 }
-set clk_net [find_net clk]
-build_trunk clock_clk $clk_net 0.0 [expr {$core_y0 + 1.0}] $clk_leaves \
-  [dict create 0 [list [list $west_x $root_y [list [mux_iterm $west_mux A1]]]]]
 for {set phase 0} {$phase < 4} {incr phase} {
   set driver [find_inst u_phase.u_phase$phase]
   set phase_net [[$driver findITerm Y] getNet]
   set extras [dict create]
   if {$phase == 0} {
-    set extras [dict create 0 [list [list $west_x $root_y [list [mux_iterm $west_mux B1]]]] \
-      3 [list [list $east_x $root_y [list [mux_iterm $apb_mux B1]]]]]
+    set extras [dict create 0 [list [list $west_x $root_y [list [mux_iterm $west_mux B1]]]]]
   }
   build_trunk clock_ph$phase $phase_net [expr {1.2 * ($phase + 1)}] [expr {$core_y0 + 2.0 + 1.5 * $phase}] \
     [dict get $phase_leaves $phase] $extras
@@ -333,10 +331,60 @@ puts [format "Core clock loads: %d in the east region, %s south and north by sli
 # region, whose deep local tree takes most of the slices' insertion by itself, and the trunk to the
 # slice stretches starts at a root buffer, where the balance puts the delay that their shallow local
 # trees lack.
+# One trunk serves the slices too. Each slice mux takes the core clock at the same second split as
+# its stretch's taps, and the west mux hangs off the first second split; the core trunk carries the
+# core clock in func, and a slice or west mux selects that input in func alone, so each mux still
+# passes the core clock in func and its phase in test. A path between a slice and the top's
+# registers beside it then shares the trunk down to that split, where CRPR gives back the derate
+# on it. On two trunks side by side (run top_route_6) such a path shared only the clock port, and
+# the 5% derate cost it about 70 ps at SS and 40 ps at FF each way.
+# The APB mux takes phase 0 from the end of the east run, beside it, since in test the core trunk
+# carries phase 0: the APB's registers and the east region's then share the trunk down to that
+# buffer in test (on run top_route_6 they shared only the phase counter's output, and 519 hold
+# paths between them missed at FF in shift). In func the APB mux selects apb_clk.
 set core_start_net [add_buffer clock_core_start $root_x [expr {$root_y + 2.0}] $core_net]
 set east_net [add_run clock_core_east $root_x [expr {$east_x - 3.0}] $tap_y $core_start_net]
 move_iterm [$east_tap findITerm A] $east_net
-build_trunk clock_core $core_start_net -2.0 [expr {$core_y0 + 8.5}] $core_tap_leaves [dict create]
+move_iterm [mux_iterm $apb_mux B1] $east_net
+dict for {index iterms} $clk_leaves {
+  dict set core_tap_leaves $index [concat [dict get $core_tap_leaves $index] $iterms]
+}
+build_trunk clock_core $core_start_net -2.0 [expr {$core_y0 + 8.5}] $core_tap_leaves \
+  [dict create 0 [list [list $west_x $root_y [list [mux_iterm $west_mux A1]]]]]
+
+# At each second split the core's own branches (the feeds and risers of two stretches) leave through
+# a branch buffer, the slice muxes beside it directly: the delay that the core's registers need
+# beyond the split to meet the slices' registers (the slices' own insertion, 255 ps at SS) then goes
+# ahead of the branch buffer, shared by the two stretches, rather than on each feed and riser.
+set branch_count 0
+set split_nets [dict create]
+dict for {index iterms} $clk_leaves {
+  foreach iterm $iterms {
+    dict set split_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+dict for {name net} $split_nets {
+  set branch_loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^clock_core_(feed|riser)\d+$} [[$iterm getInst] getName]]} {
+      lappend branch_loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $branch_loads]} {
+    fail "no core branch at the split net $name"
+  }
+  set box [$driver getBBox]
+  set branch_net [add_buffer clock_core_branch$branch_count [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [expr {[um [$box yMax]] + 1.0}] $net]
+  foreach iterm $branch_loads {
+    move_iterm $iterm $branch_net
+  }
+  incr branch_count
+}
+puts "Core branch buffers at the second splits: $branch_count"
 
 # West and APB domains: a start buffer behind each mux, then a local tree
 foreach {name net x} [list west $west_net [expr {$west_x + 4.0}] apb $apb_net [expr {$east_x + 4.0}]] {

@@ -12,6 +12,7 @@ foreach corner {SS FF} {
   }
 }
 read_db $build_dir/routed_eco.odb
+source $flow_dir/clock_network.tcl
 source $platform_dir/setRC.tcl
 
 set report_dir $build_dir/reports

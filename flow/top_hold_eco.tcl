@@ -126,7 +126,12 @@ for {set round 0} {$round < 8} {incr round} {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     set net [$iterm getNet]
-    lassign [$inst getLocation] x y
+    # The cell goes beside the endpoint's pin: for a slice that is the pin on its edge, not the
+    # block's origin, where a cell on run top_route_8 drove some 80 um to the pin at 0.343 ns of slew
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [$inst getLocation] x y
+    }
     set area [master_area $cell]
     if {100.0 * ($hold_area + $area) / ($cell_area + $area) > $hold_budget_pct} {
       set budget_reached 1

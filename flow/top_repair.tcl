@@ -35,16 +35,18 @@ puts [format "Before repair: setup WNS %.1f ps, hold WNS %.1f ps" \
 # test_mode is static, and its bound reaches the clock network through the muxes, where
 # repair_timing stops with a crash on the clock buffers it finds as endpoints. Repair leaves it out.
 set_false_path -from [get_ports test_mode]
-# Setup first, kept from removing buffers, where it crashed, then hold with a margin for the
-# routed parasitics. Hold repair may use the platform's hold cells (HB*), which give about 2.7 times
-# the delay of a BUFx2 at FF for 1.4 times its area: with BUFx2 alone, 4,046 hold buffers took
-# 7.72% of the cell area on run top_route_4 and left misses. They are held to 7% of the cells here
-# (about 5% of the area); the hold ECO after routing adds cells up to 7.9% of the area, under the
-# 8% allowed.
+# Setup first, kept from removing buffers, where it crashed, then hold. Hold repair may use the
+# platform's hold cells (HB*), which give about 2.7 times the delay of a BUFx2 at FF for 1.4 times
+# its area: with BUFx2 alone, 4,046 hold buffers took 7.72% of the cell area on run top_route_4 and
+# left misses. Here hold is repaired without margin and to at most 4% of the cells: with a margin
+# of 8 ps and 7% (run top_route_7, one core trunk) repair put in 3,296 cells, 8.60% of the area,
+# and left the hold ECO after routing no room, while the routed top then missed hold by only
+# 1.7 ns in all. The ECO, on extracted parasitics, adds cells up to 7.9% of the area, under the 8%
+# allowed.
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 300 -skip_buffer_removal
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
-if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 7 -skip_buffer_removal} message]} {
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 4 -skip_buffer_removal} message]} {
   puts "Hold repair stopped: $message"
 }
 set_dont_use $hold_cells

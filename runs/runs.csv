@@ -39,3 +39,8 @@ top_route_5,zfe_top,routed (sign-off timing),-53.3,-8125.0,-43.4,0,,3959.6,,2559
 release_1,zfe_slice,make signoff from a clean checkout of f6faee1 (sign-off),5.9,0.0,6.7,0,0,2412.4,53.78,15498,release_1.rst
 release_1,zfe_top,make signoff from a clean checkout of f6faee1 (sign-off),-38.2,-70.6,-113.0,0,0,3753.4,,25116,release_1.rst
 top_route_6,zfe_top,routed with hold ECO (sign-off),-45.8,-344.0,-45.2,0,0,3880.6,,25273,top_route_6.rst
+release_2,zfe_slice,make signoff from a clean checkout of a7efe23 (sign-off),5.9,0.0,6.7,0,0,2412.4,53.78,15498,release_2.rst
+release_2,zfe_top,make signoff from a clean checkout of a7efe23 (sign-off),-45.8,-344.0,-45.2,0,0,3880.6,,25273,release_2.rst
+top_route_7,zfe_top,one core trunk; routed with hold ECO (sign-off slack only),-16.8,-76.4,-56.2,0,,3910.8,,25164,top_route_7.rst
+top_route_8,zfe_top,one core trunk; routed with hold ECO (sign-off slack only),-21.8,-36.8,-37.2,0,,3862.1,,25761,top_route_7.rst
+top_route_9,zfe_top,one core trunk; routed with hold ECO (sign-off),-20.9,-51.0,-1.1,0,48,3873.1,,25906,top_route_7.rst

@@ -38,15 +38,17 @@ proc arrivals {pin} {
   return $found
 }
 
-# The clock mux that a clock path passes last, named without the tree builder's clone prefix
+# The clock mux that a clock path passes last, named without the tree builder's clone prefix. The
+# path's pins run from the register back to the clock's source, so that is the first mux found:
+# the core clock reaches a slice's mux through the core mux (one core trunk), and the slice's own
+# mux is the one that counts.
 proc clock_mux {path} {
-  set mux ""
   foreach pin [$path pins] {
     if {[regexp {^(?:clone_\d+_)?(.*u_clock\w*)\.u_mux/Y$} [get_full_name $pin] -> name]} {
-      set mux $name
+      return $name
     }
   }
-  return $mux
+  return ""
 }
 
 proc spread {values} {
@@ -89,7 +91,41 @@ if {$top_wires ne "extracted"} {
 }
 puts $out "Arrivals are of the rising edge at each register's clock pin, midway between early and late, in ps."
 puts $out "SRAM clock pins are left out of every spread and reported as offsets."
+puts $out "Registers with a designed early clock are left out of the spreads and reported as offsets."
 puts $out ""
+
+# Registers with a designed early clock (useful skew), as flow/top_balance.tcl lists them in
+# early_clock_registers: cfg_enable's register takes its clock ahead of the east region's tap,
+# since it drives the enables of the collector's clock gates. They are reported apart, by their
+# offset from their domain's mean, and each pattern must match a register.
+set early_clock_patterns {u_config_cross.cfg_enable*}
+proc split_early {entries} {
+  set balanced {}
+  set early {}
+  foreach entry $entries {
+    set matched 0
+    foreach pattern $::early_clock_patterns {
+      if {[string match $pattern [lindex $entry 0]]} {
+        set matched 1
+      }
+    }
+    if {$matched} {
+      lappend early $entry
+    } else {
+      lappend balanced $entry
+    }
+  }
+  return [list $balanced $early]
+}
+set early_offsets {}
+set early_found 0
+proc report_early {clock balanced early} {
+  set arrivals [lmap entry $balanced {lindex $entry 3}]
+  foreach entry $early {
+    lappend ::early_offsets [list $clock [lindex $entry 0] [expr {[mean $arrivals] - [lindex $entry 3]}]]
+    incr ::early_found
+  }
+}
 
 # One domain: its spread, and its registers grouped by owner and clock mux
 proc report_domain {out clock entries} {
@@ -134,9 +170,11 @@ if {$mode eq "func"} {
     if {$wrong > 10} {
       lappend problems "[expr {$wrong - 10}] more slice registers behind another slice's mux or none"
     }
-    set skew [report_domain $out clk $members(clk)]
+    lassign [split_early $members(clk)] balanced early
+    report_early clk $balanced $early
+    set skew [report_domain $out clk $balanced]
     metric clk_skew_ps [format %.1f $skew]
-    metric clk_registers [llength $members(clk)]
+    metric clk_registers [llength $balanced]
     if {$skew > $limit} {
       lappend problems [format "clk skew %.1f ps over %.0f ps" $skew $limit]
     }
@@ -205,6 +243,8 @@ if {$mode eq "func"} {
         }
       }
     }
+    lassign [split_early $shifting] shifting early
+    report_early $clock $shifting $early
     if {![llength $shifting]} {
       lappend problems "no register is clocked by $clock"
       continue
@@ -247,6 +287,15 @@ if {$mode eq "func"} {
   puts $out ""
 } else {
   lappend problems "mode $mode has no skew check: use func or shift"
+}
+
+puts $out [format "%-10s %-50s %s" clock "register with a designed early clock" "domain mean less its arrival"]
+foreach entry $early_offsets {
+  puts $out [format "%-10s %-50s %8.1f" {*}$entry]
+}
+puts $out ""
+if {$early_found < [llength $early_clock_patterns]} {
+  lappend problems "a register with a designed early clock was not found ($early_clock_patterns)"
 }
 
 set domains [expr {$mode eq "func" ? {clk apb_clk} : {shift_ph0 shift_ph1 shift_ph2 shift_ph3}}]

@@ -9,14 +9,14 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top of run top_route_6: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
+![Routed top of run top_route_9: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of run top_route_6 as `flow/overview.py` draws it from the final
+The picture shows the routed top of run top_route_9 as `flow/overview.py` draws it from the final
 database. The eight slices stand in a row with channels of about 10 um. The west region holds the
 west archive register and the east region the shared logic. The north band carries the contrast
 beats east, and the south band carries the configuration and reset broadcast and the clock
 trunks, which start at the middle of the south edge and branch to every slice; risers in the
-channels take the core clock up to the north band. The top's cells are grey dots, with fill and
+channels take the core clock up to the north band. One core trunk serves the top's registers and the slices' muxes. The top's cells are grey dots, with fill and
 taps left out. The clock trees are drawn as routed, the core clocks (`clk`, `apb_clk`) in red and
 the test clocks (`scan_clk` and the four shift phases) in blue, and the nets behind the clock
 muxes, which carry both, in red. A net is drawn thick where it drives further tree cells or a
@@ -39,25 +39,25 @@ currents at SS and count the drop against that corner's 0.63 V.
 | slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_8, sign-off `goals` |
 | slice: static IR drop, sign-off (workload power) | 0.8% | 0.22% | slice_route_8, sign-off `ir` |
 | slice: static IR drop at 1.25 x peak | 1% | func 0.586% / 0.572%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_8, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | 27 checks pass (DRC, LVS, `clocks`, IR, equivalence, gate-level runs and the rest); `slack` and `electrical` open, on the pending list (full run and reruns, see the status below) | top_route_6, full sign-off run with `--record` |
-| top: worst setup over modes and corners | 0 | -45.8 ps (func SS, 22 endpoints), +142.4 ps (func TT), +194.9 ps (func FF); shift and capture +510.4 ps (SS) | top_route_6, sign-off `slack` |
-| top: worst hold over modes and corners | 0 | func: +1.0 / +1.9 / -17.3 ps (SS / TT / FF, 148 endpoints at FF); shift and capture: -39.6 / -22.7 / -45.2 ps (SS / TT / FF, 181 / 240 / 519 endpoints) | top_route_6, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 384.3 mW | top_route_6, sign-off `ir` |
-| top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.795% (VDD / VSS) | top_route_6, `scripts/targets/ir_drop.tcl` |
-| flat timing across the hierarchy, worst setup / hold | 0 / 0 | -45.8 ps (func SS) / -10.9 ps (func SS), -39.2 ps (func FF), -53.8 ps (shift SS) | top_route_6, `scripts/timing/flat.py timing` |
-| clock skew through the hierarchy (`clk`) | 100 ps | 108.5 ps SS, 81.2 ps FF | top_route_6, `scripts/timing/flat.py skew` |
-| clock skew per shift phase | 100 ps | 116.6, 67.3, 65.2, 77.2 ps (phases 0 to 3, SS); 91.9, 61.5, 61.2, 71.0 ps (FF) | top_route_6, `scripts/timing/flat.py skew` |
-| top: clock latency, clock skew, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | 0.92 ns, 123 ps, 56.1 ps, 22.8 ps (FF; 21.6 ps SS) | top_route_6, sign-off `clocks` |
-| SLVT share of cells | at most 35% | 7.9% slice, 10.4% top | slice_route_8, top_route_6, `scripts/targets/vt_share.tcl` |
-| hold buffers | under 8% of cell area | 4.30% slice, 7.90% top | slice_route_8, top_route_6, `scripts/targets/hold_area.tcl` |
-| chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (slice_route_8, top_route_6; unchanged from top_route_3) |
+| top: sign-off | SIGNOFF PASS in every mode | 26 checks pass (LVS, `clocks`, IR, equivalence, gate-level runs and the rest); `slack` open on the pending list; `drc` fails on 48 markers of the double-width wires (M4.W.3, M5.W.3: a width may not be an even multiple of the minimum); `electrical` passes every figure and fails only because its pending row was still listed | top_route_9, full sign-off run with `--record` |
+| top: worst setup over modes and corners | 0 | -20.9 ps (func SS, 5 endpoints), +170.9 ps (func TT), +216.1 ps (func FF); shift and capture +511.7 ps (SS) | top_route_9, sign-off `slack` |
+| top: worst hold over modes and corners | 0 | func: +3.4 / +2.5 / -1.1 ps (SS / TT / FF, 2 endpoints at FF); shift and capture: the same | top_route_9, sign-off `slack` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 383.8 mW | top_route_9, sign-off `ir` |
+| top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.840% (VDD / VSS) | top_route_9, `scripts/targets/ir_drop.tcl` |
+| flat timing across the hierarchy, worst setup / hold | 0 / 0 | -20.9 ps (func SS) / -6.5 ps (func SS), -21.8 ps (func FF, 428 endpoints), -8.1 / -17.5 ps (shift SS / FF) | top_route_9, `scripts/timing/flat.py timing` |
+| clock skew through the hierarchy (`clk`) | 100 ps | 131.6 ps SS, 85.7 ps FF (`cfg_enable`'s register, a designed early clock, reported apart: 122.6 ps before the mean at SS) | top_route_9, `scripts/timing/flat.py skew` |
+| clock skew per shift phase | 100 ps | 113.6, 67.3, 67.9, 90.2 ps (phases 0 to 3, SS); 83.6, 62.4, 62.7, 77.2 ps (FF) | top_route_9, `scripts/timing/flat.py skew` |
+| top: clock latency, clock skew, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean register latency 0.72 ns (SS), clock slew 46.8 ps, port skew 16.7 ps (FF; 15.5 ps SS) | top_route_9, sign-off `clocks` |
+| SLVT share of cells | at most 35% | 7.9% slice, 9.3% top | slice_route_8, top_route_9, `scripts/targets/vt_share.tcl` |
+| hold buffers | under 8% of cell area | 4.30% slice, 7.68% top | slice_route_8, top_route_9, `scripts/targets/hold_area.tcl` |
+| chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (slice_route_8, top_route_9; unchanged from top_route_3) |
 | flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
-| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | slice_route_8, top_route_6, `scripts/scan/shift_sim.py` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | slice_route_8, top_route_9, `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
 | slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_8 |
-| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,257 (8 x 15,498 + 25,273, without taps and fill) | slice_route_8, top_route_6 |
+| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,890 (8 x 15,498 + 25,906, without taps and fill) | slice_route_8, top_route_9 |
 
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
@@ -66,26 +66,23 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 
 The design is **not signed off**. Both levels are taken from RTL through scan, clock trees,
 routing, fill and GDS, and `signoff run` has been made in full on each. The slice is signed off
-(`SIGNOFF PASS`, run slice_route_8, also with `--release`); the top (run top_route_6) gives
-27 passing checks, among them DRC, LVS, `clocks`, IR drop, equivalence and the gate-level runs,
-and `slack` and `electrical` open in `signoff/pending`. That verdict comes from a full `signoff run
---record` and two short reruns: the full run also failed `clocks`, whose only failing item asked
-for the pending `clocks` row to be removed (it is), and `levels`, because the working copy that
-ran it held no sign-off run of the slice; it also counted the slices with no power, since that
-run was missing. `--only clocks,levels` and `--only power,ir --record` then passed with the
-slice's run in place (IR 1.07% at 384.3 mW). See `runs/top_route_6.rst`.
+(`SIGNOFF PASS`, run slice_route_8, also with `--release`). The top (run top_route_9) gives
+26 passing checks, among them LVS, `clocks`, IR drop, equivalence and the gate-level runs (full `signoff run --record`). `slack` is open in `signoff/pending` (setup -20.9 ps, hold -1.1 ps). `drc` fails: the wires that run at double width to bring the slew within the limit break the kit's rule that an M4 to M7 wire may not be an even multiple of its minimum width (48 markers in the windows drawn); the next run uses three times the width there. `electrical` passes every figure and failed only on its pending row, which is now removed. See `runs/top_route_7.rst` for runs top_route_7 to top_route_9.
 
 Closed at this stage:
 - the slice (run slice_route_8, five scan chains, M5 straps at 2.7 um per rail) passes every check
   of `signoff run signoff/zfe_slice.toml` and its own targets: utilization, SLVT share, hold
   buffers and static IR drop at 1.25 times the peak in func and shift;
-- the top's clocks (run top_route_6): sign-off `clocks` passes, port skew included. The balance
-  aims at the slices' insertion as their timing models see it, raises every tap, gate and leaf to
-  the latest of their means, splits each gap between SS and FF, and corrects for what routing
-  changes against its estimate; the clock network is held from timing repair (specification,
-  Core clock tree; records `runs/top_route_4.rst`, `runs/top_route_6.rst`);
-- top hold in func at SS and TT; hold cells are the platform's HB cells, put in after the tree and
-  by an ECO on the extracted top (`flow/top_hold_eco.tcl`) within the 8% of the cell area;
+- the top's clocks: one core trunk now serves the top's registers and the slices' muxes, so that
+  a path between a slice and the top shares the trunk down to their split, and the APB's
+  registers take phase 0 from the same trunk in test. The balance aims at the slices' insertion as
+  their timing models see it, corrects for what routing changes against its estimate (measured
+  again for the one trunk on run top_route_7), and moves delay shared by all branches of a buffer
+  ahead of it (specification, Core clock tree);
+- top hold in func at SS and TT, and top electrical (slew, capacitance): hold cells are the
+  platform's HB cells, put in after the tree (capped) and by an ECO on the extracted top
+  (`flow/top_hold_eco.tcl`) at 7.68% of the cell area; the flow times the ports' test budgets
+  too; nets across a slice's height and long local-tree nets are routed at double width;
 - the power grids are derived from the current they carry (specification, Power and IR drop), the
   top is fed at its bumps in sign-off and in the own script, and the own script agrees with
   sign-off at equal powers and feed (record `runs/power_grid_1.rst`); both levels pass IR in
@@ -100,49 +97,50 @@ Closed at this stage:
   Mutants below).
 
 Open, each with its figure (and in `signoff/pending`):
-- top setup (run top_route_6): -45.8 ps at func SS on 22 endpoints, the collector's clock gate
-  enables, which `cfg_enable` reaches from the east region across some 1,000 um of the north band,
-  while each gate takes its clock about 190 ps before `cfg_enable`'s register;
-- top hold (run top_route_6): -17.3 ps at func FF (148 endpoints) and -39.6 / -22.7 / -45.2 ps in
-  shift and capture at SS / TT / FF (181 / 240 / 519 endpoints). These are the paths between the
-  slices and the top and, in test, between the APB and core trees: they share only the clock
-  port or the phase trunk, so sign-off's 5% derate each way costs them about 70 ps at SS and 40 ps
-  at FF whatever the skew, and the hold cells reached the 8% of the cell area (7.90%) before all
-  were mended. A top clock taken from the slices' trunk, so that the paths share more of it, is
-  the next step;
-- top electrical: slew up to 0.337 ns at SS on four input pins of long-wire buffers against
-  0.32 ns;
-- flat timing through the hierarchy: setup -45.8 ps, hold -10.9 ps (func SS), -39.2 ps (func FF),
-  -53.8 / -45.2 ps (shift SS / FF); flat skew: `clk` 108.5 ps at SS (81.2 ps at FF, within the
-  100 ps), shift phase 0 116.6 ps at SS (91.9 ps at FF);
+- top setup (run top_route_9): -20.9 ps at func SS on 5 endpoints, the collector's word registers
+  of slice 1 into the reduce chain, whose gate copy near the capture takes its clock some 116 ps
+  before the collector's gate; `cfg_enable` into the collector's gate enables, which has a
+  designed early clock, is at -9.0 ps;
+- top hold (run top_route_9): -1.1 ps at FF in func, shift and capture, on 2 endpoints (the beat
+  delay registers of slices 4 and 7 into the collector and the reduce chain);
+- flat timing through the hierarchy: setup -20.9 ps; hold -6.5 ps (func SS), -21.8 ps (func FF,
+  428 endpoints at the slices' ports, which sign-off on the slice's timing model passes: the model
+  and the flat netlist disagree there by up to 22 ps, not yet explained), -8.1 / -17.5 ps (shift
+  SS / FF);
+- flat skew at SS: `clk` 131.6 ps (85.7 ps at FF, within the 100 ps), shift phase 0 113.6 ps
+  (83.6 ps at FF). As routed, the west half of the trunk comes about 30 ps after the east half,
+  and the west region's first reset delay stage is the earliest register;
 - the slice's port budgets, measured on the routed top, are up to 42 ps tight for `pix_*`,
   `scan_in` and `arc_*`, and new budgets wait for a slice run (specification, Timing budgets);
 - phase 0 carries 36.1% of the flops, because the top's 4,311 chain flops join two slices there
   and every top unit holds the state its function needs (specification, Phase assignment).
 
-The figures above come from the layouts of runs slice_route_8 and top_route_6, built by the flow
-of commit 90751a1. The slice's flow is unchanged since commit bb4075e.
+The figures above come from the layouts of runs slice_route_8 and top_route_9. The top's come
+from the flow of the commit that brings this README; the slice's flow is unchanged since commit
+bb4075e. Release 1.0 (below) is the earlier flow of run top_route_6.
 
 ## Release 1.0
 
-Release 1.0 is commit f6faee1, the state that landed before the closure runs of top_route_4 to
-top_route_6. `make signoff` ran on a fresh clone of it with an empty `build/` in 2 h 48 min wall
-time (record `runs/release_1.rst`) and ended `signoff: 18 passed, 3 failed`. Then `signoff run
---release` was run on each level of the same checkout:
+Release 1.0 is commit a7efe23, the flow of run top_route_6. `make signoff` ran on a fresh clone of
+it with an empty `build/` in 2 h 36 min wall time (record `runs/release_2.rst`) and ended
+`signoff: 18 passed, 3 failed`; its layouts equal those of runs slice_route_8 and top_route_6
+figure for figure. Then `signoff run --release` was run on each level of the same checkout:
 
 | level | `make signoff` | `signoff run --release` |
 |---|---|---|
-| zfe_slice | `SIGNOFF PASS`, 29 checks (run slice_route_8) | `SIGNOFF PASS`, 29 checks; mutants at the release bar 29 of 30 and 20 of 20 |
-| zfe_top | `SIGNOFF OPEN`, 27 checks pass; `slack`, `clocks`, `electrical` on the pending list (run top_route_3) | `SIGNOFF FAIL`: at a release nothing may be open, so the same three checks fail; 27 pass, mutants 30 of 30 and 20 of 20 |
+| zfe_slice | `SIGNOFF PASS`, 29 checks (run slice_route_8) | `SIGNOFF PASS`, 29 checks; mutants at the release bar with the one survivor explained under Mutants |
+| zfe_top | `SIGNOFF OPEN`, 28 checks pass; `slack` and `electrical` on the pending list (run top_route_6) | `SIGNOFF FAIL`: at a release nothing may be open, so `slack` and `electrical` fail; 28 pass, DRC, LVS, the gate-level runs (20 of 20) and mutants among them |
 
-Not signed off in release 1.0: the top's timing (setup -38.2 ps, hold down to -113.0 ps), its
-port skew (115 ps against 45.45 ps) and slew (0.45 ns on ten pins against 0.32 ns); the own
-scripts' flat timing (setup -38.2 ps, hold -118.9 ps), flat skew (`clk` 215 ps against 100 ps) and
-the chain balance and phase share (phase 0 at 36.1%). The slice is signed off.
+Not signed off in release 1.0: the top's timing (setup -45.8 ps at func SS; hold -17.3 ps at func
+FF and down to -45.2 ps in shift and capture) and slew (0.337 ns on four pins against 0.32 ns);
+the own scripts' flat timing (setup -45.8 ps, hold down to -53.8 ps), flat skew (`clk` 108.5 ps
+and shift phase 0 116.6 ps at SS, against 100 ps) and the chain balance and phase share (phase 0
+at 36.1%). The slice is signed off. An earlier release run, of commit f6faee1, is recorded in
+`runs/release_1.rst`.
 
-The top of the later run top_route_6 (commit 90751a1, figures above) passes `clocks` and func hold
-at SS and TT and is much nearer closure, but no `make signoff` from a clean checkout has been run
-on it yet, so it is not part of release 1.0.
+The later runs top_route_7 to top_route_9 (one core trunk for the slices and the top, figures
+above) are not part of release 1.0: no `make signoff` from a clean checkout has been run on
+their flow yet.
 
 ## Mutants
 
