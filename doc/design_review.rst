@@ -183,9 +183,9 @@ current RTL.
        ``scan_in`` and ``arc_*`` budgets are up to 42 ps tight and the hold
        side needs negative minima; new budgets are derived in the
        specification and wait for a slice run, open. The slice passes
-       sign-off timing (slice_route_8); flat timing on top_route_9 (one core
-       trunk) misses setup by 20.9 ps inside the top and hold by up to
-       21.8 ps at FF at the slices' ports, where sign-off on the slice's
+       sign-off timing (slice_route_8); flat timing on top_route_10 (one core
+       trunk) misses setup by 22.6 ps inside the top and hold by up to
+       20.6 ps at FF at the slices' ports, where sign-off on the slice's
        timing model passes; the two disagree there by up to 22 ps, open
    * - R17
      - Far from focus on the convex tail (C0 = 900, C1 = 500, C2 = 400) the

@@ -108,10 +108,10 @@ the same session setup, ``VIEW=latency`` writes the mean clock insertion of
 the slice's registers at SS and FF (``build/zfe_slice/zfe_slice_<corner>.latency``),
 which the top's clock balance aims at; it is a flow file, not a hand-off view.
 
-On runs slice_route_8 and top_route_9 every sign-off check named in the table
-passed except the top's ``slack`` (open) and ``drc`` (48 markers of the
-top's double-width wires, M4.W.3 and M5.W.3), and the shift simulations
-passed on both levels. Release 1.0 (commit a7efe23, run top_route_6) passes
+On runs slice_route_8 and top_route_10 every sign-off check named in the
+table passed except the top's ``slack`` (open), and the shift simulations
+passed on both levels (the top's on top_route_9, whose netlist differs only
+in its hold cells). Release 1.0 (commit a7efe23, run top_route_6) passes
 ``drc`` and leaves ``slack`` and ``electrical`` open. The IR drop script passes at both levels; flat timing,
 flat skew and the chain check ran on these views and miss their limits. Each
 miss is listed with its figure and cause in ``signoff/pending``.

@@ -370,18 +370,18 @@ one input of every mux, and need no such stop.
    * - Delay per stage, SS / FF (placement parasitics, M5 wire)
      - about 40 ps / 24 ps
    * - Latency from the ``clk`` port to a slice clock pin, SS / FF (run
-       top_route_9, balance stage, port driven by a ``BUFx2``, through the core mux and
+       top_route_10, balance stage, port driven by a ``BUFx2``, through the core mux and
        the core trunk, with the delay that the balance puts ahead of the slice muxes)
      - 520 to 526 ps / 288 to 293 ps
    * - Slice insertion to its registers, SS / FF (run slice_route_8, measured like its
        timing models)
      - 254.6 ps / 160.2 ps
-   * - Mean latency from ``clk`` to the registers of each slice, SS / FF (run top_route_9,
+   * - Mean latency from ``clk`` to the registers of each slice, SS / FF (run top_route_10,
        extracted, flat skew script)
-     - 715 to 747 ps / 429 to 453 ps
+     - 716 to 748 ps / 429 to 454 ps
    * - Mean latency to the top's core-clock registers and to the west region's, SS / FF
        (same run)
-     - 715 ps and 722 ps / 456 ps and 445 ps
+     - 715 ps and 721 ps / 456 ps and 444 ps
 
 A stage is a buffer driving a half pitch of wire, which keeps the slew at the
 next input near 30 ps at SS. The phase trunks use the same tree with the

@@ -81,20 +81,24 @@ global_route -end_incremental -congestion_report_file $report_dir/route.congesti
 # a BUFx16f driving the same crossing gave 0.334 and 0.327 ns: the wire sets the slew, not the
 # driver. The same run had one clock pin at 63.3 ps of slew at TT against 60, at the end of a leaf
 # net of the local tree spanning 88 um. Each such net (a signal net whose pins lie further apart
-# in height than 80% of a slice, or a tree net over 80 um of half perimeter) is routed at double
-# width and double spacing, which halves its resistance. This comes after the last legalization,
+# in height than 80% of a slice, or a tree net over 80 um of half perimeter) is routed wide and at
+# double spacing, which cuts its resistance. This comes after the last legalization,
 # since repair's buffers stand over the slices until then.
 # (create_ndr takes pairs of a layer range and a value; written as layer:value pairs on run
-# top_route_8 the rule fell back to the default width and left those nets as they were)
-create_ndr -name wide_wire -width {M2:M7 *2} -spacing {M2:M7 *2}
+# top_route_8 the rule fell back to the default width and left those nets as they were.) On M4 to
+# M7 a wire may not be an even multiple of the minimum width (M4.W.3 to M7.W.3 of the sign-off
+# deck, broken 48 times on run top_route_9 at double width), so the rule takes three times the
+# width there and twice on M2 and M3, which have no such rule.
+create_ndr -name wide_wire -width {M2:M3 *2 M4:M7 *3} -spacing {M2:M7 *2}
 set wide_rule [[ord::get_db_block] findNonDefaultRule wide_wire]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7} {
     continue
   }
   set layer_rule [$wide_rule getLayerRule $layer]
-  if {$layer_rule eq "NULL" || [$layer_rule getWidth] < 2 * [$layer getWidth]} {
-    fail "the wide-wire rule is not double width on [$layer getName]"
+  set factor [expr {[$layer getRoutingLevel] >= 4 ? 3 : 2}]
+  if {$layer_rule eq "NULL" || [$layer_rule getWidth] != $factor * [$layer getWidth]} {
+    fail "the wide-wire rule is not $factor times the width on [$layer getName]"
   }
 }
 set cross_height 0.0
@@ -138,7 +142,7 @@ foreach net [[ord::get_db_block] getNets] {
     incr wide_clock
   }
 }
-puts "Nets at double width and spacing: $wide_signal across a slice, $wide_clock of the local trees"
+puts "Nets at wide width and double spacing: $wide_signal across a slice, $wide_clock of the local trees"
 
 estimate_parasitics -global_routing
 slack_line "global route after repair"

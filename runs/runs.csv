@@ -44,3 +44,4 @@ release_2,zfe_top,make signoff from a clean checkout of a7efe23 (sign-off),-45.8
 top_route_7,zfe_top,one core trunk; routed with hold ECO (sign-off slack only),-16.8,-76.4,-56.2,0,,3910.8,,25164,top_route_7.rst
 top_route_8,zfe_top,one core trunk; routed with hold ECO (sign-off slack only),-21.8,-36.8,-37.2,0,,3862.1,,25761,top_route_7.rst
 top_route_9,zfe_top,one core trunk; routed with hold ECO (sign-off),-20.9,-51.0,-1.1,0,48,3873.1,,25906,top_route_7.rst
+top_route_10,zfe_top,one core trunk; wide wires at a legal width; routed with hold ECO (sign-off),-22.6,-46.5,-1.8,0,0,3872.8,,25897,top_route_7.rst

@@ -1,5 +1,5 @@
-Top routes 7 and 8: one core trunk for the slices and the top
-==============================================================
+Top routes 7 to 10: one core trunk for the slices and the top
+=============================================================
 
 On run top_route_6 the paths between a slice and the top's registers shared only the ``clk`` port:
 the slices took ``clk`` from a trunk of their own, beside the core trunk that starts behind the
@@ -159,3 +159,28 @@ row is removed. ``drc`` failed with 44 markers of M4.W.3 and 4 of M5.W.3 in the 
 (at 1052, 70 and 1035, 81 um, the east region's local-tree nets): an M4 or M5 wire may not be an
 even multiple of its minimum width, and the wide-wire rule doubled it. M6 and M7 carry the same
 rule; M2 and M3 do not. The next run takes three times the width on M4 to M7.
+
+Run top_route_10
+----------------
+
+Run top_route_9 from routing, with the wide-wire rule at three times the minimum width on M4 to
+M7 and twice on M2 and M3, at double spacing (``-width {M2:M3 *2 M4:M7 *3}``), on the same 14
+nets across a slice and 9 local-tree nets. Routing ended with no violation; the hold ECO put in
+2,978 cells in two rounds (7.68% of the cell area). The flow's extracted timing read setup
+-19.5 / hold -42.2 ps before the ECO and -22.6 / -1.8 ps after it and its routing. Ran through
+``make`` at 8 threads.
+
+The full ``signoff run signoff/zfe_top.toml --record`` (12 jobs, 28 minutes) read ``SIGNOFF OPEN``:
+28 checks passed, DRC (1,647 s) and ``electrical`` among them, and ``slack`` was open on the
+pending list: setup -22.6 ps at func SS (5 endpoints, ``u_collector.head`` into
+``u_reduce.chain``, and ``cfg_enable`` into the collector's gate at -6.4 ps), +171.4 / +217.3 ps at
+TT / FF, +504.9 ps in shift; hold +4.1 / +2.6 / -1.8 ps at SS / TT / FF in every mode, one endpoint
+at FF (slice 4's beat delay register into the collector). ``clocks``: clock slew 46.0 ps at TT,
+port skew 17.2 ps at FF and 15.1 ps at SS. IR 1.07% (VSS) at 383.8 mW.
+
+Own scripts: hold cells 7.68%, SLVT 9.3% (2,409 of 25,897 cells). Flat timing: setup -22.6 ps;
+hold -5.5 / -20.6 ps func SS / FF (1 / 404 endpoints), -8.1 / -18.2 ps shift SS / FF (1 / 75).
+Flat skew: ``clk`` 133.2 ps at SS and 87.0 ps at FF (``cfg_enable``'s register apart, 124.5 ps
+ahead at SS), shift phases 113.6 / 66.8 / 70.4 / 90.2 ps at SS and 82.8 / 62.1 / 65.2 / 77.2 ps at
+FF. The IR script and the shift simulation ran on top_route_9, whose netlist differs only in its
+hold cells, and not again here.

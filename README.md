@@ -9,9 +9,9 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top of run top_route_9: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
+![Routed top of run top_route_10: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of run top_route_9 as `flow/overview.py` draws it from the final
+The picture shows the routed top of run top_route_10 as `flow/overview.py` draws it from the final
 database. The eight slices stand in a row with channels of about 10 um. The west region holds the
 west archive register and the east region the shared logic. The north band carries the contrast
 beats east, and the south band carries the configuration and reset broadcast and the clock
@@ -39,25 +39,25 @@ currents at SS and count the drop against that corner's 0.63 V.
 | slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_8, sign-off `goals` |
 | slice: static IR drop, sign-off (workload power) | 0.8% | 0.22% | slice_route_8, sign-off `ir` |
 | slice: static IR drop at 1.25 x peak | 1% | func 0.586% / 0.572%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_8, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | 26 checks pass (LVS, `clocks`, IR, equivalence, gate-level runs and the rest); `slack` open on the pending list; `drc` fails on 48 markers of the double-width wires (M4.W.3, M5.W.3: a width may not be an even multiple of the minimum); `electrical` passes every figure and fails only because its pending row was still listed | top_route_9, full sign-off run with `--record` |
-| top: worst setup over modes and corners | 0 | -20.9 ps (func SS, 5 endpoints), +170.9 ps (func TT), +216.1 ps (func FF); shift and capture +511.7 ps (SS) | top_route_9, sign-off `slack` |
-| top: worst hold over modes and corners | 0 | func: +3.4 / +2.5 / -1.1 ps (SS / TT / FF, 2 endpoints at FF); shift and capture: the same | top_route_9, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 383.8 mW | top_route_9, sign-off `ir` |
-| top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.840% (VDD / VSS) | top_route_9, `scripts/targets/ir_drop.tcl` |
-| flat timing across the hierarchy, worst setup / hold | 0 / 0 | -20.9 ps (func SS) / -6.5 ps (func SS), -21.8 ps (func FF, 428 endpoints), -8.1 / -17.5 ps (shift SS / FF) | top_route_9, `scripts/timing/flat.py timing` |
-| clock skew through the hierarchy (`clk`) | 100 ps | 131.6 ps SS, 85.7 ps FF (`cfg_enable`'s register, a designed early clock, reported apart: 122.6 ps before the mean at SS) | top_route_9, `scripts/timing/flat.py skew` |
-| clock skew per shift phase | 100 ps | 113.6, 67.3, 67.9, 90.2 ps (phases 0 to 3, SS); 83.6, 62.4, 62.7, 77.2 ps (FF) | top_route_9, `scripts/timing/flat.py skew` |
-| top: clock latency, clock skew, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean register latency 0.72 ns (SS), clock slew 46.8 ps, port skew 16.7 ps (FF; 15.5 ps SS) | top_route_9, sign-off `clocks` |
-| SLVT share of cells | at most 35% | 7.9% slice, 9.3% top | slice_route_8, top_route_9, `scripts/targets/vt_share.tcl` |
-| hold buffers | under 8% of cell area | 4.30% slice, 7.68% top | slice_route_8, top_route_9, `scripts/targets/hold_area.tcl` |
+| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF OPEN`: 28 checks pass (DRC, LVS, `clocks`, `electrical`, IR, equivalence, gate-level runs and the rest); `slack` open on the pending list | top_route_10, full sign-off run with `--record` |
+| top: worst setup over modes and corners | 0 | -22.6 ps (func SS, 5 endpoints), +171.4 ps (func TT), +217.3 ps (func FF); shift and capture +504.9 ps (SS) | top_route_10, sign-off `slack` |
+| top: worst hold over modes and corners | 0 | func: +4.1 / +2.6 / -1.8 ps (SS / TT / FF, 1 endpoint at FF); shift and capture: the same | top_route_10, sign-off `slack` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 383.8 mW | top_route_10, sign-off `ir` |
+| top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.840% (VDD / VSS) | top_route_9 (the layout before top_route_10's wider wires), `scripts/targets/ir_drop.tcl` |
+| flat timing across the hierarchy, worst setup / hold | 0 / 0 | -22.6 ps (func SS) / -5.5 ps (func SS), -20.6 ps (func FF, 404 endpoints), -8.1 / -18.2 ps (shift SS / FF) | top_route_10, `scripts/timing/flat.py timing` |
+| clock skew through the hierarchy (`clk`) | 100 ps | 133.2 ps SS, 87.0 ps FF (`cfg_enable`'s register, a designed early clock, reported apart: 124.5 ps before the mean at SS) | top_route_10, `scripts/timing/flat.py skew` |
+| clock skew per shift phase | 100 ps | 113.6, 66.8, 70.4, 90.2 ps (phases 0 to 3, SS); 82.8, 62.1, 65.2, 77.2 ps (FF) | top_route_10, `scripts/timing/flat.py skew` |
+| top: clock latency, clock skew, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean register latency 0.70 ns (SS), clock slew 46.0 ps, port skew 17.2 ps (FF; 15.1 ps SS) | top_route_10, sign-off `clocks` |
+| SLVT share of cells | at most 35% | 7.9% slice, 9.3% top | slice_route_8, top_route_10, `scripts/targets/vt_share.tcl` |
+| hold buffers | under 8% of cell area | 4.30% slice, 7.68% top | slice_route_8, top_route_10, `scripts/targets/hold_area.tcl` |
 | chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (slice_route_8, top_route_9; unchanged from top_route_3) |
 | flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
-| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | slice_route_8, top_route_9, `scripts/scan/shift_sim.py` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | slice_route_8, top_route_9 (top_route_10's netlist differs from it only in its hold cells and was not simulated), `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
 | slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_8 |
-| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,890 (8 x 15,498 + 25,906, without taps and fill) | slice_route_8, top_route_9 |
+| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,881 (8 x 15,498 + 25,897, without taps and fill) | slice_route_8, top_route_10 |
 
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
@@ -66,8 +66,8 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 
 The design is **not signed off**. Both levels are taken from RTL through scan, clock trees,
 routing, fill and GDS, and `signoff run` has been made in full on each. The slice is signed off
-(`SIGNOFF PASS`, run slice_route_8, also with `--release`). The top (run top_route_9) gives
-26 passing checks, among them LVS, `clocks`, IR drop, equivalence and the gate-level runs (full `signoff run --record`). `slack` is open in `signoff/pending` (setup -20.9 ps, hold -1.1 ps). `drc` fails: the wires that run at double width to bring the slew within the limit break the kit's rule that an M4 to M7 wire may not be an even multiple of its minimum width (48 markers in the windows drawn); the next run uses three times the width there. `electrical` passes every figure and failed only on its pending row, which is now removed. See `runs/top_route_7.rst` for runs top_route_7 to top_route_9.
+(`SIGNOFF PASS`, run slice_route_8, also with `--release`). The top (run top_route_10) gives
+`SIGNOFF OPEN`: 28 passing checks, among them DRC, LVS, `clocks`, `electrical`, IR drop, equivalence and the gate-level runs (full `signoff run --record`), and `slack` open in `signoff/pending` (setup -22.6 ps on 5 endpoints, hold -1.8 ps on one). See `runs/top_route_7.rst` for runs top_route_7 to top_route_10.
 
 Closed at this stage:
 - the slice (run slice_route_8, five scan chains, M5 straps at 2.7 um per rail) passes every check
@@ -82,7 +82,8 @@ Closed at this stage:
 - top hold in func at SS and TT, and top electrical (slew, capacitance): hold cells are the
   platform's HB cells, put in after the tree (capped) and by an ECO on the extracted top
   (`flow/top_hold_eco.tcl`) at 7.68% of the cell area; the flow times the ports' test budgets
-  too; nets across a slice's height and long local-tree nets are routed at double width;
+  too; nets across a slice's height and long local-tree nets are routed wide (three times the
+  minimum width on M4 to M7, whose rules forbid even multiples);
 - the power grids are derived from the current they carry (specification, Power and IR drop), the
   top is fed at its bumps in sign-off and in the own script, and the own script agrees with
   sign-off at equal powers and feed (record `runs/power_grid_1.rst`); both levels pass IR in
@@ -97,25 +98,25 @@ Closed at this stage:
   Mutants below).
 
 Open, each with its figure (and in `signoff/pending`):
-- top setup (run top_route_9): -20.9 ps at func SS on 5 endpoints, the collector's word registers
+- top setup (run top_route_10): -22.6 ps at func SS on 5 endpoints, the collector's word registers
   of slice 1 into the reduce chain, whose gate copy near the capture takes its clock some 116 ps
   before the collector's gate; `cfg_enable` into the collector's gate enables, which has a
-  designed early clock, is at -9.0 ps;
-- top hold (run top_route_9): -1.1 ps at FF in func, shift and capture, on 2 endpoints (the beat
-  delay registers of slices 4 and 7 into the collector and the reduce chain);
-- flat timing through the hierarchy: setup -20.9 ps; hold -6.5 ps (func SS), -21.8 ps (func FF,
-  428 endpoints at the slices' ports, which sign-off on the slice's timing model passes: the model
-  and the flat netlist disagree there by up to 22 ps, not yet explained), -8.1 / -17.5 ps (shift
+  designed early clock, is at -6.4 ps;
+- top hold (run top_route_10): -1.8 ps at FF in func, shift and capture, on 1 endpoint (the beat
+  delay register of slice 4 into the collector);
+- flat timing through the hierarchy: setup -22.6 ps; hold -5.5 ps (func SS), -20.6 ps (func FF,
+  404 endpoints at the slices' ports, which sign-off on the slice's timing model passes: the model
+  and the flat netlist disagree there by up to 22 ps, not yet explained), -8.1 / -18.2 ps (shift
   SS / FF);
-- flat skew at SS: `clk` 131.6 ps (85.7 ps at FF, within the 100 ps), shift phase 0 113.6 ps
-  (83.6 ps at FF). As routed, the west half of the trunk comes about 30 ps after the east half,
+- flat skew at SS: `clk` 133.2 ps (87.0 ps at FF, within the 100 ps), shift phase 0 113.6 ps
+  (82.8 ps at FF). As routed, the west half of the trunk comes about 30 ps after the east half,
   and the west region's first reset delay stage is the earliest register;
 - the slice's port budgets, measured on the routed top, are up to 42 ps tight for `pix_*`,
   `scan_in` and `arc_*`, and new budgets wait for a slice run (specification, Timing budgets);
 - phase 0 carries 36.1% of the flops, because the top's 4,311 chain flops join two slices there
   and every top unit holds the state its function needs (specification, Phase assignment).
 
-The figures above come from the layouts of runs slice_route_8 and top_route_9. The top's come
+The figures above come from the layouts of runs slice_route_8 and top_route_10. The top's come
 from the flow of the commit that brings this README; the slice's flow is unchanged since commit
 bb4075e. Release 1.0 (below) is the earlier flow of run top_route_6.
 
@@ -138,7 +139,7 @@ and shift phase 0 116.6 ps at SS, against 100 ps) and the chain balance and phas
 at 36.1%). The slice is signed off. An earlier release run, of commit f6faee1, is recorded in
 `runs/release_1.rst`.
 
-The later runs top_route_7 to top_route_9 (one core trunk for the slices and the top, figures
+The later runs top_route_7 to top_route_10 (one core trunk for the slices and the top, figures
 above) are not part of release 1.0: no `make signoff` from a clean checkout has been run on
 their flow yet.
 
