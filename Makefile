@@ -278,14 +278,22 @@ $(T)/routed.odb: $(T)/stamp/route | $(T)/cts.odb
 	$(call run_stage,zfe_top,top_route,route)
 
 # Hold ECO on the routed top, on its extracted parasitics, within the hold-cell area allowed
-$(T)/stamp/hold_eco: $(T)/stamp/route flow/top_hold_eco.tcl flow/clock_network.tcl FORCE
+# (after a clock trim and useful skew at a register's clock)
+$(T)/stamp/hold_eco: $(T)/stamp/route flow/top_hold_eco.tcl flow/clock_trim.tcl flow/useful_skew.tcl \
+  flow/clock_network.tcl FORCE
 	$(call content_stamp)
 $(T)/routed_eco.odb: $(T)/stamp/hold_eco | $(T)/routed.odb
 	$(call run_stage,zfe_top,top_hold_eco,hold_eco)
 
-$(T)/stamp/final: $(T)/stamp/hold_eco $(S)/final.gds flow/top_finish.tcl flow/clock_network.tcl FORCE
+# Threshold-flavor trim on the routed top: swaps only, which top_finish applies (trim_swaps.txt)
+$(T)/stamp/trim_eco: $(T)/stamp/hold_eco flow/top_trim_eco.tcl flow/clock_network.tcl FORCE
 	$(call content_stamp)
-$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/routed_eco.odb
+$(T)/trim_swaps.txt: $(T)/stamp/trim_eco | $(T)/routed_eco.odb
+	$(call run_stage,zfe_top,top_trim_eco,trim_eco)
+
+$(T)/stamp/final: $(T)/stamp/trim_eco $(S)/final.gds flow/top_finish.tcl flow/clock_network.tcl FORCE
+	$(call content_stamp)
+$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/routed_eco.odb $(T)/trim_swaps.txt
 	$(call run_stage,zfe_top,top_finish,final)
 
 runs/zfe_top_routed.png: $(T)/final.odb flow/picture.tcl flow/picture.py

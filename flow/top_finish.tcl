@@ -15,6 +15,33 @@ read_db $build_dir/routed_eco.odb
 source $flow_dir/clock_network.tcl
 source $platform_dir/setRC.tcl
 
+# Threshold-flavor swaps of the trim ECO (flow/top_trim_eco.tcl): same footprint and pins, so the
+# routed wires stay as they are
+set block [ord::get_db_block]
+set swap_file [open $build_dir/trim_swaps.txt]
+set swapped 0
+while {[gets $swap_file line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  set fields [split [string trim $line] " "]
+  if {[llength $fields] != 2} {
+    fail "trim_swaps.txt: cannot read line '$line'"
+  }
+  lassign $fields name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    fail "trim_swaps.txt: no instance $name or master $master_name"
+  }
+  if {![$inst swapMaster $master]} {
+    fail "trim_swaps.txt: $name cannot take $master_name"
+  }
+  incr swapped
+}
+close $swap_file
+puts "Trim ECO swaps applied: $swapped"
+
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

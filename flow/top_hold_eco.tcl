@@ -46,6 +46,20 @@ read_constraints
 set_propagated_clock [all_clocks]
 slack_line "routed, extracted"
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold_eco.hold_before.rpt
+report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/hold_eco.setup_before.rpt
+
+# Clock trim and useful skew, ahead of the hold cells, whose need they change
+# (flow/clock_trim.tcl, flow/useful_skew.tcl). Setup misses inside the top are mended at a
+# register's clock while paths out of the capturing register keep 25 ps and its data pins keep the
+# hold target or room for a hold cell; at most six rounds and three steps a register.
+source $flow_dir/clock_trim.tcl
+source $flow_dir/useful_skew.tcl
+release_clock_network
+clock_trim
+slack_line "after the clock trim"
+useful_skew 10.0 25.0 4.0 6 3
+slack_line "after the useful skew"
+protect_clock_network
 
 # Hold target and setup reserve, in ps (the Liberty unit, which get_property and -slack_max use):
 # an endpoint takes a cell only while its setup slack stays
@@ -176,7 +190,7 @@ dict for {name reason} $skipped {
 
 # Only the new cells move: every other cell is locked around the legalization
 set new_set [dict create]
-foreach name $new_cells {
+foreach name [concat $new_cells $trim_cells $skew_cells] {
   dict set new_set $name 1
   [$block findInst $name] setPlacementStatus PLACED
 }

@@ -91,14 +91,28 @@ if {$top_wires ne "extracted"} {
 }
 puts $out "Arrivals are of the rising edge at each register's clock pin, midway between early and late, in ps."
 puts $out "SRAM clock pins are left out of every spread and reported as offsets."
-puts $out "Registers with a designed early clock are left out of the spreads and reported as offsets."
+puts $out "Registers with a designed clock offset (cfg_enable's early clock, useful skew) are left out of the spreads and reported as offsets."
 puts $out ""
 
 # Registers with a designed early clock (useful skew), as flow/top_balance.tcl lists them in
 # early_clock_registers: cfg_enable's register takes its clock ahead of the east region's tap,
 # since it drives the enables of the collector's clock gates. They are reported apart, by their
 # offset from their domain's mean, and each pattern must match a register.
+# Registers whose clock pin is driven by a delay cell of the useful skew (clock_skew_N, placed by
+# flow/useful_skew.tcl) have a designed offset too, and are reported apart in the same way.
 set early_clock_patterns {u_config_cross.cfg_enable*}
+set pattern_found 0
+proc useful_skew_register {name} {
+  if {[catch {get_pins $name} pin] || ![llength $pin]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match clock_skew_* [get_full_name [get_cells -of_objects $driver]]]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc split_early {entries} {
   set balanced {}
   set early {}
@@ -107,7 +121,11 @@ proc split_early {entries} {
     foreach pattern $::early_clock_patterns {
       if {[string match $pattern [lindex $entry 0]]} {
         set matched 1
+        incr ::pattern_found
       }
+    }
+    if {!$matched && [lindex $entry 1] eq "top" && [useful_skew_register [lindex $entry 0]]} {
+      set matched 1
     }
     if {$matched} {
       lappend early $entry
@@ -289,12 +307,12 @@ if {$mode eq "func"} {
   lappend problems "mode $mode has no skew check: use func or shift"
 }
 
-puts $out [format "%-10s %-50s %s" clock "register with a designed early clock" "domain mean less its arrival"]
+puts $out [format "%-10s %-50s %s" clock "register with a designed clock offset" "domain mean less its arrival"]
 foreach entry $early_offsets {
   puts $out [format "%-10s %-50s %8.1f" {*}$entry]
 }
 puts $out ""
-if {$early_found < [llength $early_clock_patterns]} {
+if {$pattern_found < [llength $early_clock_patterns]} {
   lappend problems "a register with a designed early clock was not found ($early_clock_patterns)"
 }
 

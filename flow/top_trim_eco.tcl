@@ -1,0 +1,225 @@
+# Threshold-voltage trim of the routed top, on its extracted parasitics
+# The hold ECO routes the whole top again, which moves slack by a few ps. This stage moves no wire:
+# it swaps cells on the paths still short to another threshold flavor of the same cell, whose
+# footprint and pins are the same, so the routed wires stay as they are. A hold path takes one
+# flavor slower (SLVT to LVT, LVT to RVT) on a cell of its data path, the launching register
+# included; a setup path takes one flavor faster (RVT to LVT, LVT to SLVT). Each swap is timed and
+# kept only while the endpoint's slack improves, every path through the cell keeps the floor of the
+# other check (setup 10 ps for a hold swap, hold 2 ps for a setup swap), and a swapped register
+# keeps both floors at its own data pins. Clock network cells, the slices and the capturing register
+# are never swapped.
+# No database is saved here: a database saved after extraction lost three of the router's M2
+# patches on a test of this stage, so the swaps are written to trim_swaps.txt, one "instance master"
+# a line, and flow/top_finish.tcl applies them to routed_eco.odb.
+source [file join [file dirname [info script]] setup.tcl]
+
+define_corners SS FF
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {SS FF} {
+  foreach file [concat [library_files $corner] [macro_libraries $corner]] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $build_dir/routed_eco.odb
+source $platform_dir/setRC.tcl
+source $flow_dir/clock_network.tcl
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/trim_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/trim_eco.spef
+}
+file delete $build_dir/trim_eco.spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+proc slack_line {stage} {
+  puts [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $stage \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
+slack_line "routed after the hold ECO, extracted"
+
+# Goals and floors in ps
+set hold_goal 3.0
+set setup_goal 3.0
+set setup_floor 10.0
+set hold_floor 2.0
+set flavors {R L SL}
+
+proc pin_slack {pin kind} {
+  set value [get_property $pin slack_$kind]
+  if {$value eq "" || $value > 1e5} {
+    return 1e6
+  }
+  return $value
+}
+
+# The master one flavor slower (step -1) or faster (step 1), or ""
+proc flavor_master {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch $::flavors $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $::flavors]} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $base[lindex $::flavors $index]]
+  if {$other eq "NULL"} {
+    return ""
+  }
+  if {[$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $other
+}
+
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set name [$inst getName]
+  if {[regexp {^(clock_|clkbuf|clkload)} $name] || [regexp {u_clock[^.]*\.u_(mux|select_inv)$} $name]
+      || [regexp {^u_phase\.u_phase\d$} $name] || [string match ICG* [$master getName]]
+      || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    return 0
+  }
+  return 1
+}
+
+# Worst slack of a kind over a cell's outputs (every path through it), or over a register's own
+# data inputs
+proc cell_slack {inst kind {side output}} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    set mterm [$iterm getMTerm]
+    if {$side eq "output" ? [$iterm isOutputSignal] : ([$iterm isInputSignal] && [$mterm getName] ne "CLK")} {
+      set worst [expr {min($worst, [pin_slack [get_pins [$inst getName]/[$mterm getName]] $kind])}]
+    }
+  }
+  return $worst
+}
+
+# A swap is kept while the paths through the cell keep the other check's floor and a register keeps
+# both floors at its own data pins
+proc swap_holds {inst other floor} {
+  if {[cell_slack $inst $other] < $floor} {
+    return 0
+  }
+  if {[[$inst getMaster] isSequential]} {
+    if {[cell_slack $inst max input] < $::setup_floor || [cell_slack $inst min input] < $::hold_floor} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Cells of a path's data part, from the launching register to the cell before the endpoint
+proc path_cells {path} {
+  set cells {}
+  set seen [dict create]
+  set end_inst ""
+  set end_iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$end_iterm ne "" && $end_iterm ne "NULL"} {
+    set end_inst [$end_iterm getInst]
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $end_inst || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    lappend cells $inst
+  }
+  return $cells
+}
+
+set swaps [dict create]
+
+# One kind of trim: kind is min (hold swaps, one flavor slower) or max (setup swaps, one faster)
+proc trim {kind} {
+  if {$kind eq "min"} {
+    set goal $::hold_goal
+    set step -1
+    set other max
+    set floor $::setup_floor
+  } else {
+    set goal $::setup_goal
+    set step 1
+    set other min
+    set floor $::hold_floor
+  }
+  set paths [find_timing_paths -path_delay $kind -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $goal]
+  set work {}
+  foreach path $paths {
+    lappend work [list [get_full_name [get_property $path endpoint]] [path_cells $path]]
+  }
+  set count 0
+  foreach entry $work {
+    lassign $entry endpoint cells
+    if {[catch {get_pins $endpoint} end_pin] || ![llength $end_pin]} {
+      set end_slack_cmd [list get_property [get_ports $endpoint] slack_$kind]
+    } else {
+      set end_slack_cmd [list pin_slack $end_pin $kind]
+    }
+    foreach inst $cells {
+      set slack [{*}$end_slack_cmd]
+      if {$slack >= $goal} {
+        break
+      }
+      if {![swappable $inst]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set target [flavor_master $master $step]
+      if {$target eq ""} {
+        continue
+      }
+      $inst swapMaster $target
+      set after [{*}$end_slack_cmd]
+      if {$after > $slack + 0.2 && [swap_holds $inst $other $floor]} {
+        puts [format "Trim (%s): %s %s to %s, %s %.1f to %.1f ps" [expr {$kind eq "min" ? "hold" : "setup"}] \
+          [$inst getName] [$master getName] [$target getName] $endpoint $slack $after]
+        dict set ::swaps [$inst getName] [$target getName]
+        incr count
+      } else {
+        $inst swapMaster $master
+      }
+    }
+  }
+  return $count
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set hold [trim min]
+  set setup [trim max]
+  slack_line "trim round $round: $hold hold swaps, $setup setup swaps"
+  if {!$hold && !$setup} {
+    break
+  }
+}
+
+set out [open $build_dir/trim_swaps.txt.new w]
+puts $out "# Threshold-flavor swaps of the trim ECO (flow/top_trim_eco.tcl): instance master"
+dict for {name master} $swaps {
+  puts $out "$name $master"
+}
+close $out
+file rename -force $build_dir/trim_swaps.txt.new $build_dir/trim_swaps.txt
+puts "Trim ECO: [dict size $swaps] cells swapped"
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/trim_eco.hold.rpt
+report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/trim_eco.setup.rpt
