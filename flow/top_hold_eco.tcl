@@ -96,6 +96,28 @@ proc master_area {name} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
+# A register whose clock pin the clock trim or the useful skew moved behind a new delay cell is
+# timed here with the cell's input on the old net's parasitics, which lack the wire to it. On run
+# top_route_11 the four endpoints of slice 4's beat delay registers raised by the trim read at
+# least +4.0 ps of hold here and -6.7 ps in sign-off (shift and capture, FF), their trim cell 25 ps
+# late at FF as routed. Their data pins are mended to a larger target.
+set new_clock_margin 15.0
+proc behind_new_clock_cell {pin} {
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "" || $iterm eq "NULL"} {
+    return 0
+  }
+  set clock [[$iterm getInst] findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach candidate [[$clock getNet] getITerms] {
+    if {[$candidate isOutputSignal] && [regexp {^clock_(trim|skew)_} [[$candidate getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set inserted 0
 set budget_reached 0
 set skipped [dict create]
@@ -103,7 +125,7 @@ set new_cells {}
 set touched_nets {}
 for {set round 0} {$round < 8} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
-    -slack_max $hold_target]
+    -slack_max [expr {$hold_target + $new_clock_margin}]]
   # Endpoints and slacks are read before any change, since a change ends the paths found
   set endpoints {}
   foreach path $paths {
@@ -115,8 +137,21 @@ for {set round 0} {$round < 8} {incr round} {
     if {[dict exists $skipped $name]} {
       continue
     }
-    set pin [get_pins $name]
-    set need [expr {$hold_target - $slack}]
+    # A port ends no path that a cell here can mend
+    if {[catch {get_pins $name} pin] || ![llength $pin]} {
+      if {$slack < $hold_target} {
+        dict set skipped $name "a port"
+      }
+      continue
+    }
+    set target $hold_target
+    if {[behind_new_clock_cell $pin]} {
+      set target [expr {$hold_target + $new_clock_margin}]
+    }
+    if {$slack >= $target} {
+      continue
+    }
+    set need [expr {$target - $slack}]
     set setup [get_property $pin slack_max]
     if {$setup eq "" || $setup > 1e5} {
       set setup_ps 1e6
