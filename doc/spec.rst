@@ -462,6 +462,38 @@ measured skew through the hierarchy, from the flat skew script, is given in the 
 That script reports the SRAM clock pins and ``cfg_enable``'s register apart from the flops (see
 below and the balance above).
 
+Routing moves the clock away from the balance's estimate, so the hold ECO first trims the clock on
+the extracted parasitics of the routed top (``flow/clock_trim.tcl``), with ``test_mode`` at 0:
+
+- each slice mux gives up delay buffers of the chain ahead of its core input, nearest the mux
+  first, while a buffer's own delay fits into the slice's lead over the earliest slice at SS (late
+  arrival) and at FF (early arrival), within 3 ps. On runs top_route_10 to top_route_12 the west
+  half of the trunk was slower as routed, and slices 0 to 3 led the earliest slice by 19 to 34 ps
+  at SS. On run top_route_12 six buffers came out ahead of them, and the eight slices' clock pins
+  then lay within 10.4 ps at SS (498.3 to 508.7 ps) and 7.9 ps at FF;
+- a register of the core clock more than 55 ps at SS before the mean of the top's registers of
+  that clock takes delay buffers at its clock pin until it lies within that margin. The slices'
+  registers spread about 48 ps about their mean, 29 ps of it after the mean, so with the top's
+  mean at theirs this keeps the spread through the hierarchy under about 85 ps at SS (run
+  top_route_12: 18 registers, 19 buffers; ``cfg_enable``'s register, early by design, is left as
+  it is).
+
+Then setup is mended at the clock of one register (``flow/useful_skew.tcl``): a delay cell goes
+ahead of the capturing register's clock pin while every path out of that register keeps 25 ps of
+setup and each of its data pins keeps 4 ps of hold or room for a hold cell; else the launching
+register takes its clock from the input of the buffer that drives it while its inputs keep 25 ps
+(run top_route_12: 16 delay cells and one launching register, setup from -19.6 to +10.3 ps before
+the hold cells). The flat skew script reports these registers apart, by their offset from the
+mean, like ``cfg_enable``'s. The ECO times a new clock cell's input on the old leaf net's
+parasitics, which lack the wire to it: on run top_route_11 a trimmed register's data pins read
++4.0 ps of hold there and -6.7 ps in sign-off, so the data pins of registers behind a new clock
+cell are mended to 15 ps more than the 4 ps target. The ECO then routes the whole top again,
+which moves slack by a few ps, and the last stage (``flow/top_trim_eco.tcl``) moves no wire: it
+swaps cells on the paths still under 3 ps to another threshold flavor of the same footprint and
+pins, one flavor slower on a hold path and one faster on a setup path (the launching register
+included), each kept only while 10 ps of setup or 2 ps of hold stay through the cell (run
+top_route_12: 23 hold swaps, hold at FF from -1.2 to +2.1 ps in the flow's timing).
+
 SRAM clock offset
 -----------------
 
