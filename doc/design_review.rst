@@ -147,7 +147,7 @@ current RTL.
        each holding the state its function needs; phase 0's shift IR drop at
        1.25 x peak is 0.742% / 0.795% at the top and 0.087% / 0.089% in a
        slice; open (runs slice_route_8, top_route_6; top_route_9 gives
-       0.742% / 0.840%)
+       0.742% / 0.840%; top_route_12 gives 0.742% / 0.839%)
    * - R14
      - Sized on synthesis area, the slice came out at 55% after placement,
        because taps, hold, tree and port buffers add about 210 um2.
@@ -169,7 +169,8 @@ current RTL.
        bumps) and the grids were made denser: slice func 0.586% / 0.572%,
        shift 0.087% / 0.089% (slice_route_8); top func 1.396% / 1.438%,
        shift 0.742% / 0.795% (top_route_6); top_route_9: func 1.396% /
-       1.438%, shift 0.742% / 0.840%; sign-off ``ir`` passes at both levels
+       1.438%, shift 0.742% / 0.840%; top_route_12: func 1.396% / 1.438%,
+       shift 0.742% / 0.839%; sign-off ``ir`` passes at both levels
    * - R16
      - The port windows left out the setup uncertainty, giving 499 ps and
        544 ps instead of 471.7 ps and 516.7 ps.
@@ -183,10 +184,13 @@ current RTL.
        ``scan_in`` and ``arc_*`` budgets are up to 42 ps tight and the hold
        side needs negative minima; new budgets are derived in the
        specification and wait for a slice run, open. The slice passes
-       sign-off timing (slice_route_8); flat timing on top_route_10 (one core
-       trunk) misses setup by 22.6 ps inside the top and hold by up to
-       20.6 ps at FF at the slices' ports, where sign-off on the slice's
-       timing model passes; the two disagree there by up to 22 ps, open
+       sign-off timing (slice_route_8) and so does the top (top_route_12,
+       setup +7.5 ps, hold +2.3 ps); flat timing on top_route_12 passes setup
+       and misses hold by up to 21.2 ps at FF (302 endpoints in func),
+       at the slices' ports, where sign-off on the slice's timing model
+       passes. The model has one clock-to-output arc for both analyses,
+       without derates, where the slice's own session at FF reads
+       ``con_data[6]`` at 194.6 ps early and 224.5 ps late; open
    * - R17
      - Far from focus on the convex tail (C0 = 900, C1 = 500, C2 = 400) the
        denominator is +300 and d = +0.83. Clamping by the sign of d drives

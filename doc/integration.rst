@@ -108,12 +108,11 @@ the same session setup, ``VIEW=latency`` writes the mean clock insertion of
 the slice's registers at SS and FF (``build/zfe_slice/zfe_slice_<corner>.latency``),
 which the top's clock balance aims at; it is a flow file, not a hand-off view.
 
-On runs slice_route_8 and top_route_10 every sign-off check named in the
-table passed except the top's ``slack`` (open), and the shift simulations
-passed on both levels (the top's on top_route_9, whose netlist differs only
-in its hold cells). Release 1.0 (commit a7efe23, run top_route_6) passes
-``drc`` and leaves ``slack`` and ``electrical`` open. The IR drop script passes at both levels; flat timing,
-flat skew and the chain check ran on these views and miss their limits. Each
+On runs slice_route_8 and top_route_12 every sign-off check named in the
+table passed on both levels (``SIGNOFF PASS``), and the shift simulations
+passed on both levels (release run 3). The IR drop script passes at both
+levels; flat timing and the phase share ran on these views and miss their
+limits. Each
 miss is listed with its figure and cause in ``signoff/pending``.
 
 Some views are not what a chip team might expect, and the integrator should

@@ -376,12 +376,13 @@ one input of every mux, and need no such stop.
    * - Slice insertion to its registers, SS / FF (run slice_route_8, measured like its
        timing models)
      - 254.6 ps / 160.2 ps
-   * - Mean latency from ``clk`` to the registers of each slice, SS / FF (run top_route_10,
-       extracted, flat skew script)
-     - 716 to 748 ps / 429 to 454 ps
+   * - Mean latency from ``clk`` to the registers of each slice, SS / FF (run top_route_12,
+       extracted, after the clock trim, flat skew script)
+     - 712 to 721 ps / 429 to 437 ps (top_route_10, before the trim: 716 to 748 ps / 429 to
+       454 ps)
    * - Mean latency to the top's core-clock registers and to the west region's, SS / FF
        (same run)
-     - 715 ps and 721 ps / 456 ps and 444 ps
+     - 715 ps and 719 ps / 456 ps and 443 ps
 
 A stage is a buffer driving a half pitch of wire, which keeps the slew at the
 next input near 30 ps at SS. The phase trunks use the same tree with the

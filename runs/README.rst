@@ -20,9 +20,9 @@ dark blue, other logic blue, buffers teal, supply straps pale (M5 green, M6 yell
   the last two.
 * ``zfe_top_placed.png``: the top, eight slices in a row, the shared logic at the east end.
 * ``zfe_slice_routed.png``: the routed slice of run slice_route_8, fill and taps in grey.
-* ``zfe_top_routed.png``: the routed top of run top_route_10, the slices in red, the top's logic in
+* ``zfe_top_routed.png``: the routed top of run top_route_12, the slices in red, the top's logic in
   the bands and at the east end, fill in grey.
-* ``zfe_top_overview.png``: the routed top of run top_route_10 as ``flow/overview.py`` draws it for
+* ``zfe_top_overview.png``: the routed top of run top_route_12 as ``flow/overview.py`` draws it for
   the README, with the slices, the regions and bands and the clock trees, fill and taps left out.
 
 Records of the closure runs:
@@ -47,3 +47,7 @@ Records of the closure runs:
 * ``top_route_7.rst``: runs top_route_7 to top_route_10, one core trunk for the slices and the top,
   the routed offsets measured again, repair's hold cells capped, the ports' test budgets in the
   flow and wide wires across the slices; the full sign-offs of top_route_9 and top_route_10.
+* ``top_route_11.rst``: runs top_route_11 and top_route_12, the clock trim and useful skew ahead
+  of the hold ECO and the threshold-flavor trim after it; the top's first ``SIGNOFF PASS``.
+* ``release_3.rst``: the release run of the flow of top_route_12 and the ``--release`` runs of
+  both levels (release 1.1).
