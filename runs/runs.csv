@@ -47,3 +47,5 @@ top_route_9,zfe_top,one core trunk; routed with hold ECO (sign-off),-20.9,-51.0,
 top_route_10,zfe_top,one core trunk; wide wires at a legal width; routed with hold ECO (sign-off),-22.6,-46.5,-1.8,0,0,3872.8,,25897,top_route_7.rst
 top_route_11,zfe_top,clock trim and useful skew before the hold ECO; trim ECO; routed (sign-off slack only),8.6,0.0,-6.7,0,,3875.5,,25917,top_route_11.rst
 top_route_12,zfe_top,top_route_11 with more hold behind new clock cells (sign-off),7.5,0.0,2.3,0,0,3878.2,,25954,top_route_11.rst
+release_3,zfe_slice,make signoff in a clone built from empty; flow of e3bd32c at ed26018 (sign-off),5.9,0.0,6.7,0,0,2412.4,53.78,15498,release_3.rst
+release_3,zfe_top,make signoff in a clone built from empty; flow of e3bd32c at ed26018 (sign-off),7.5,0.0,2.3,0,0,3878.2,,25954,release_3.rst

@@ -9,9 +9,9 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top of run top_route_10: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
+![Routed top of run top_route_12: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of run top_route_10 as `flow/overview.py` draws it from the final
+The picture shows the routed top of run top_route_12 as `flow/overview.py` draws it from the final
 database. The eight slices stand in a row with channels of about 10 um. The west region holds the
 west archive register and the east region the shared logic. The north band carries the contrast
 beats east, and the south band carries the configuration and reset broadcast and the clock
@@ -39,51 +39,61 @@ currents at SS and count the drop against that corner's 0.63 V.
 | slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_8, sign-off `goals` |
 | slice: static IR drop, sign-off (workload power) | 0.8% | 0.22% | slice_route_8, sign-off `ir` |
 | slice: static IR drop at 1.25 x peak | 1% | func 0.586% / 0.572%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_8, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF OPEN`: 28 checks pass (DRC, LVS, `clocks`, `electrical`, IR, equivalence, gate-level runs and the rest); `slack` open on the pending list | top_route_10, full sign-off run with `--record` |
-| top: worst setup over modes and corners | 0 | -22.6 ps (func SS, 5 endpoints), +171.4 ps (func TT), +217.3 ps (func FF); shift and capture +504.9 ps (SS) | top_route_10, sign-off `slack` |
-| top: worst hold over modes and corners | 0 | func: +4.1 / +2.6 / -1.8 ps (SS / TT / FF, 1 endpoint at FF); shift and capture: the same | top_route_10, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 383.8 mW | top_route_10, sign-off `ir` |
-| top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.840% (VDD / VSS) | top_route_9 (the layout before top_route_10's wider wires), `scripts/targets/ir_drop.tcl` |
-| flat timing across the hierarchy, worst setup / hold | 0 / 0 | -22.6 ps (func SS) / -5.5 ps (func SS), -20.6 ps (func FF, 404 endpoints), -8.1 / -18.2 ps (shift SS / FF) | top_route_10, `scripts/timing/flat.py timing` |
-| clock skew through the hierarchy (`clk`) | 100 ps | 133.2 ps SS, 87.0 ps FF (`cfg_enable`'s register, a designed early clock, reported apart: 124.5 ps before the mean at SS) | top_route_10, `scripts/timing/flat.py skew` |
-| clock skew per shift phase | 100 ps | 113.6, 66.8, 70.4, 90.2 ps (phases 0 to 3, SS); 82.8, 62.1, 65.2, 77.2 ps (FF) | top_route_10, `scripts/timing/flat.py skew` |
-| top: clock latency, clock skew, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean register latency 0.70 ns (SS), clock slew 46.0 ps, port skew 17.2 ps (FF; 15.1 ps SS) | top_route_10, sign-off `clocks` |
-| SLVT share of cells | at most 35% | 7.9% slice, 9.3% top | slice_route_8, top_route_10, `scripts/targets/vt_share.tcl` |
-| hold buffers | under 8% of cell area | 4.30% slice, 7.68% top | slice_route_8, top_route_10, `scripts/targets/hold_area.tcl` |
+| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS`, 29 checks (DRC, LVS, `slack`, `clocks`, `electrical`, IR, equivalence, gate-level runs and the rest) | top_route_12, full sign-off run with `--record` |
+| top: worst setup over modes and corners | 0 | +7.5 ps (func SS), +172.6 ps (func TT), +214.8 ps (func FF); shift and capture +504.8 ps (SS) | top_route_12, sign-off `slack` |
+| top: worst hold over modes and corners | 0 | func +4.8 / +3.8 / +2.3 ps (SS / TT / FF); shift and capture +4.8 / +3.8 / +3.0 ps | top_route_12, sign-off `slack` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 383.9 mW | top_route_12, sign-off `ir` |
+| top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.839% (VDD / VSS) | top_route_12, `scripts/targets/ir_drop.tcl` |
+| flat timing across the hierarchy, worst setup / hold | 0 / 0 | +7.4 ps (func SS) / -3.1 ps (func SS, 2 endpoints), -21.2 ps (func FF, 302 endpoints), -8.0 / -18.9 ps (shift SS / FF) | top_route_12, `scripts/timing/flat.py timing` |
+| clock skew through the hierarchy (`clk`) | 100 ps | 85.1 ps SS, 63.3 ps FF (reported apart: `cfg_enable`'s register, a designed early clock, 130.4 ps before the mean at SS, and the 11 registers behind useful-skew delay cells, 2.3 to 50.8 ps after it) | top_route_12, `scripts/timing/flat.py skew` |
+| clock skew per shift phase | 100 ps | 96.4, 66.9, 70.3, 90.3 ps (phases 0 to 3, SS); 76.8, 62.1, 65.2, 77.3 ps (FF) | top_route_12, `scripts/timing/flat.py skew` |
+| top: clock latency, clock skew, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers 0.715 ns (SS), clock slew 46.3 ps, port skew 18.2 ps (FF; 15.2 ps SS) | top_route_12, sign-off `clocks` |
+| SLVT share of cells | at most 35% | 7.9% slice, 9.3% top | slice_route_8, top_route_12, `scripts/targets/vt_share.tcl` |
+| hold buffers | under 8% of cell area | 4.30% slice, 7.72% top | slice_route_8, top_route_12, `scripts/targets/hold_area.tcl` |
 | chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (slice_route_8, top_route_9; unchanged from top_route_3) |
 | flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
-| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | slice_route_8, top_route_9 (top_route_10's netlist differs from it only in its hold cells and was not simulated), `scripts/scan/shift_sim.py` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | slice_route_8, top_route_12 (release run 3), `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
 | slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_8 |
-| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,881 (8 x 15,498 + 25,897, without taps and fill) | slice_route_8, top_route_10 |
+| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,938 (8 x 15,498 + 25,954, without taps and fill) | slice_route_8, top_route_12 |
 
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
 
 ## Status
 
-The design is **not signed off**. Both levels are taken from RTL through scan, clock trees,
-routing, fill and GDS, and `signoff run` has been made in full on each. The slice is signed off
-(`SIGNOFF PASS`, run slice_route_8, also with `--release`). The top (run top_route_10) gives
-`SIGNOFF OPEN`: 28 passing checks, among them DRC, LVS, `clocks`, `electrical`, IR drop, equivalence and the gate-level runs (full `signoff run --record`), and `slack` open in `signoff/pending` (setup -22.6 ps on 5 endpoints, hold -1.8 ps on one). See `runs/top_route_7.rst` for runs top_route_7 to top_route_10.
+Both levels are signed off: `signoff run` gives `SIGNOFF PASS` on the slice of run slice_route_8
+and on the top of run top_route_12 (29 checks each in full runs with `--record`, and again in the
+release run below, where the top's run also passes the release bars). DRC, LVS, `slack` in every
+mode at SS, TT and FF, `clocks`, `electrical`, IR drop, equivalence and the gate-level runs are
+among them. Three targets that sign-off does not judge are still missed, each in
+`signoff/pending` with its figure: the flat timing through the hierarchy, the slice's port
+budgets and the phase share (see Open below). See `runs/top_route_11.rst` for runs top_route_11
+and top_route_12, and `runs/top_route_7.rst` for runs top_route_7 to top_route_10.
 
 Closed at this stage:
 - the slice (run slice_route_8, five scan chains, M5 straps at 2.7 um per rail) passes every check
   of `signoff run signoff/zfe_slice.toml` and its own targets: utilization, SLVT share, hold
   buffers and static IR drop at 1.25 times the peak in func and shift;
-- the top's clocks: one core trunk now serves the top's registers and the slices' muxes, so that
-  a path between a slice and the top shares the trunk down to their split, and the APB's
-  registers take phase 0 from the same trunk in test. The balance aims at the slices' insertion as
-  their timing models see it, corrects for what routing changes against its estimate (measured
-  again for the one trunk on run top_route_7), and moves delay shared by all branches of a buffer
-  ahead of it (specification, Core clock tree);
-- top hold in func at SS and TT, and top electrical (slew, capacitance): hold cells are the
-  platform's HB cells, put in after the tree (capped) and by an ECO on the extracted top
-  (`flow/top_hold_eco.tcl`) at 7.68% of the cell area; the flow times the ports' test budgets
-  too; nets across a slice's height and long local-tree nets are routed wide (three times the
-  minimum width on M4 to M7, whose rules forbid even multiples);
+- the top (run top_route_12) passes every check of `signoff run signoff/zfe_top.toml`: setup
+  +7.5 ps and hold +2.3 ps over every mode and corner;
+- the top's clocks: one core trunk serves the top's registers and the slices' muxes, so that a
+  path between a slice and the top shares the trunk down to their split, and the APB's registers
+  take phase 0 from the same trunk in test. The balance aims at the slices' insertion as their
+  timing models see it, corrects for what routing changes against its estimate, and moves delay
+  shared by all branches of a buffer ahead of it. On the extracted routed top, the hold ECO first
+  trims the clock (delay buffers out ahead of the slices that routing made late, delay buffers in
+  at the top's earliest registers) and mends the last setup misses by useful skew at a register's
+  clock (specification, Core clock tree); the flat skew script then reads `clk` at 85.1 ps at SS (63.3 ps at FF) and
+  every shift phase within 96.4 ps at SS (phase 0; 76.8 ps at FF) (limit 100 ps);
+- top hold and electrical: hold cells are the platform's HB cells, put in after the tree (capped)
+  and by the ECO on the extracted top (`flow/top_hold_eco.tcl`) at 7.72% of the cell area; a last
+  stage swaps cells of the paths still short to another threshold flavor without moving a wire
+  (`flow/top_trim_eco.tcl`, 23 swaps); the flow times the ports' test budgets too; nets across a
+  slice's height and long local-tree nets are routed wide (three times the minimum width on M4 to
+  M7, whose rules forbid even multiples);
 - the power grids are derived from the current they carry (specification, Power and IR drop), the
   top is fed at its bumps in sign-off and in the own script, and the own script agrees with
   sign-off at equal powers and feed (record `runs/power_grid_1.rst`); both levels pass IR in
@@ -98,27 +108,35 @@ Closed at this stage:
   Mutants below).
 
 Open, each with its figure (and in `signoff/pending`):
-- top setup (run top_route_10): -22.6 ps at func SS on 5 endpoints, the collector's word registers
-  of slice 1 into the reduce chain, whose gate copy near the capture takes its clock some 116 ps
-  before the collector's gate; `cfg_enable` into the collector's gate enables, which has a
-  designed early clock, is at -6.4 ps;
-- top hold (run top_route_10): -1.8 ps at FF in func, shift and capture, on 1 endpoint (the beat
-  delay register of slice 4 into the collector);
-- flat timing through the hierarchy: setup -22.6 ps; hold -5.5 ps (func SS), -20.6 ps (func FF,
-  404 endpoints at the slices' ports, which sign-off on the slice's timing model passes: the model
-  and the flat netlist disagree there by up to 22 ps, not yet explained), -8.1 / -18.2 ps (shift
-  SS / FF);
-- flat skew at SS: `clk` 133.2 ps (87.0 ps at FF, within the 100 ps), shift phase 0 113.6 ps
-  (82.8 ps at FF). As routed, the west half of the trunk comes about 30 ps after the east half,
-  and the west region's first reset delay stage is the earliest register;
+- flat timing through the hierarchy (run top_route_12): setup +7.4 ps; hold -3.1 ps at func SS (2 endpoints, `pix_valid` into the slices' `in_valid` register), -21.2 ps at func FF (302 endpoints) and -8.0 / -18.9 ps in shift and capture at SS / FF (1 / 83), at the slices' ports. Sign-off, which times each slice
+  by its Liberty model, passes the same ports. The model and the flat netlist disagree there:
+  `write_timing_model` writes one clock-to-output arc for both analyses and without the derates,
+  where a session of the slice alone at FF (run slice_route_8) reads `con_data[6]` at 194.6 ps early and 224.5 ps late; how
+  much of the disagreement that explains is not yet measured;
 - the slice's port budgets, measured on the routed top, are up to 42 ps tight for `pix_*`,
   `scan_in` and `arc_*`, and new budgets wait for a slice run (specification, Timing budgets);
 - phase 0 carries 36.1% of the flops, because the top's 4,311 chain flops join two slices there
   and every top unit holds the state its function needs (specification, Phase assignment).
 
-The figures above come from the layouts of runs slice_route_8 and top_route_10. The top's come
-from the flow of the commit that brings this README; the slice's flow is unchanged since commit
-bb4075e. Release 1.0 (below) is the earlier flow of run top_route_6.
+The figures above come from the layouts of runs slice_route_8 and top_route_12, built by the flow
+of the commits from e3bd32c on (the slice's flow is unchanged since commit bb4075e).
+
+## Release 1.1
+
+Release 1.1 is the flow of run top_route_12 (commits from e3bd32c on; the layouts' inputs are the
+same in commit ed26018 and later). Its build started from an empty `build/` in a fresh clone, which
+`make` took from the RTL through both levels while the top's flow commits came in, and
+`make signoff` then ran there at commit ed26018 (record `runs/release_3.rst`, which gives each
+step and how the build was made). Then `signoff run --release` was run on each level:
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| zfe_slice | `SIGNOFF PASS`, 29 checks (run slice_route_8) | `SIGNOFF PASS`, 29 checks; mutants at the release bar with the one survivor explained under Mutants |
+| zfe_top | `SIGNOFF PASS`, 30 checks (run top_route_12) | `SIGNOFF PASS`, 30 checks, DRC, LVS, the gate-level runs (20 of 20) and mutants among them |
+
+`make signoff` ended `signoff: 19 passed, 2 failed`. Not met in release 1.1, each in `signoff/pending`: the flat timing
+through the hierarchy (hold at the slices' ports, figures above), the slice's port budgets and
+the phase share (phase 0 at 36.1%). Both levels are signed off.
 
 ## Release 1.0
 
@@ -139,9 +157,8 @@ and shift phase 0 116.6 ps at SS, against 100 ps) and the chain balance and phas
 at 36.1%). The slice is signed off. An earlier release run, of commit f6faee1, is recorded in
 `runs/release_1.rst`.
 
-The later runs top_route_7 to top_route_10 (one core trunk for the slices and the top, figures
-above) are not part of release 1.0: no `make signoff` from a clean checkout has been run on
-their flow yet.
+The later runs top_route_7 to top_route_12 are not part of release 1.0; release 1.1 above takes the
+flow of run top_route_12.
 
 ## Mutants
 
@@ -211,7 +228,7 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 |---|---|
 | `make ci` | the test command: bench and coverage on RTL, mutants, model checks, the slice flow through global placement with its checks, the floorplan and scan check, `signoff run --early` on both levels |
 | `make slice-place`, `make top-place` | each level through synthesis and the own placement stages |
-| `make slice-final`, `make top-final` | each level through clock tree, routing, fill and GDS; the top through its trunks and local trees, balance, repair, routing and the hold ECO on the extracted top (`flow/top_hold_eco.tcl`) |
+| `make slice-final`, `make top-final` | each level through clock tree, routing, fill and GDS; the top through its trunks and local trees, balance, repair, routing, the hold ECO on the extracted top with its clock trim and useful skew (`flow/top_hold_eco.tcl`, `flow/clock_trim.tcl`, `flow/useful_skew.tcl`) and the threshold-flavor trim (`flow/top_trim_eco.tcl`) |
 | `make slice-views`, `make top-views`, `make views` | LEF abstract and one Liberty model per corner of each level; `views` first takes both levels to GDS, which also writes each level's netlist, SPEF and the flow's SDC, and adds the constraints of each mode (see the integration notes for what each view is and which check covers it) |
 | `make mode-sdcs` | each level's constraints of `func`, `shift` and `capture`, resolved on the routed layout |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
