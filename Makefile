@@ -108,7 +108,7 @@ $(S)/reports/placed.metrics: $(S)/stamp/report | $(S)/placed.odb
 
 # Abstract and timing models of the routed slice, one session per corner
 SLICE_VIEWS := $(S)/zfe_slice.lef $(S)/zfe_slice_SS.lib $(S)/zfe_slice_TT.lib $(S)/zfe_slice_FF.lib
-$(S)/stamp/views: $(S)/stamp/final flow/views.tcl FORCE
+$(S)/stamp/views: $(S)/stamp/final flow/views.tcl flow/views_zfe_slice.tcl FORCE
 	$(call content_stamp)
 $(S)/zfe_slice.lef: $(S)/stamp/views | $(S)/final.odb
 	$(call run_stage,zfe_slice,views,views_lef,VIEW=lef)
