@@ -9,6 +9,15 @@
 #   the top's core-clock registers at SS takes delay buffers (clock_trim_N) at its clock pin, one at
 #   a time, until it lies within that margin. cfg_enable's register, clocked early by design
 #   (flow/top_balance.tcl), is left as it is.
+# - in test, a slice of shift phase 1, 2 or 3 whose clock pin comes later than its phase partner's
+#   gives up delay buffers ahead of its mux's phase input (B1), by the same rule as the first;
+# - a clock gate of the top whose registers capture from a slice and miss the hold target with the
+#   margin for a slice's edge (flow/top_hold_eco.tcl: boundary_margin) gives up delay buffers of the
+#   balance on its feed, nearest the gate first, while each buffer's delay at FF fits into the hold
+#   that they lack, the setup into them keeps a reserve after the buffer's delay at SS, and the
+#   paths from them to output ports, which no hold cell mends, keep the hold target. On run top_route_12 the east archive's 243 data
+#   registers missed hold in flat timing by up to 21.2 ps at FF, their clock some 30 ps after the
+#   last slice's archive registers, which one gate's feed can give back instead of 243 hold cells.
 # Every change is by name and query; nothing is routed here. The caller releases the clock network
 # before and holds it again after.
 
@@ -81,9 +90,10 @@ proc trim_slice_mux {index} {
   return $inst
 }
 
-# The delay buffer nearest the mux's core input, if it drives that input alone
-proc trim_candidate {mux} {
-  set driver [trim_driver [[$mux findITerm A1] getNet]]
+# The delay buffer nearest a mux input (the core input A1, or the phase input B1), if it drives
+# that input alone
+proc trim_candidate {mux {input A1}} {
+  set driver [trim_driver [[$mux findITerm $input] getNet]]
   if {$driver eq ""} {
     return ""
   }
@@ -139,6 +149,68 @@ proc trim_slices {} {
       [trim_arrival $pin max] [trim_arrival $pin min]]
   }
   puts "Clock trim: $removed delay buffers out ahead of the slice muxes"
+  return $removed
+}
+
+# The same in test, within each shift phase that holds slices alone (phases 1 to 3; phase 0 also
+# clocks every register of the top): a slice whose clock pin comes later than its phase partner's
+# gives up delay buffers ahead of its mux's phase input (B1). The balance puts those buffers in
+# steps of about 20 ps at SS; on run top_route_13 it left slice 7 33 ps after slice 3 at their
+# phase inputs, and phase 3 spread over 107.7 ps at SS in the flat skew script.
+proc trim_phase_slices {} {
+  set pins [trim_slice_pins]
+  set count [dict size $pins]
+  set removed 0
+  for {set phase 1} {$phase < 4} {incr phase} {
+    set group {}
+    dict for {index pin} $pins {
+      if {($index + 8 - $count) % 4 == $phase} {
+        lappend group $index
+      }
+    }
+    if {[llength $group] < 2} {
+      continue
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set early_ss 1e9
+      set early_ff 1e9
+      foreach index $group {
+        set pin [dict get $pins $index]
+        set early_ss [expr {min($early_ss, [trim_arrival $pin max])}]
+        set early_ff [expr {min($early_ff, [trim_arrival $pin min])}]
+      }
+      set changed 0
+      foreach index $group {
+        set pin [dict get $pins $index]
+        set lead_ss [expr {[trim_arrival $pin max] - $early_ss}]
+        set lead_ff [expr {[trim_arrival $pin min] - $early_ff}]
+        set buffer [trim_candidate [trim_slice_mux $index] B1]
+        if {$buffer eq ""} {
+          continue
+        }
+        set name [$buffer getName]
+        set delay_ss [expr {[trim_arrival [get_pins $name/Y] max] - [trim_arrival [get_pins $name/A] max]}]
+        set delay_ff [expr {[trim_arrival [get_pins $name/Y] min] - [trim_arrival [get_pins $name/A] min]}]
+        if {$delay_ss <= $lead_ss + $::trim_tolerance && $delay_ff <= $lead_ff + $::trim_tolerance} {
+          puts [format "Clock trim: phase %d, slice %d leads by %.1f ps SS, %.1f ps FF; %s out (%.1f / %.1f ps)" \
+            $phase $index $lead_ss $lead_ff $name $delay_ss $delay_ff]
+          bypass_buffer $buffer
+          incr removed
+          set changed 1
+          break
+        }
+      }
+      if {!$changed} {
+        break
+      }
+    }
+    foreach index $group {
+      set pin [dict get $pins $index]
+      puts [format "Clock trim: phase %d, slice %d clock pin %.1f ps SS, %.1f ps FF" $phase $index \
+        [trim_arrival $pin max] [trim_arrival $pin min]]
+    }
+  }
+  puts "Clock trim: $removed delay buffers out ahead of the slice muxes' phase inputs"
   return $removed
 }
 
@@ -208,6 +280,175 @@ proc trim_registers {} {
   puts "Clock trim: $raised registers raised by $buffers buffers"
 }
 
+# Registers behind a top clock gate, through the buffers of its local tree
+proc gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend registers $inst
+        }
+      } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+# Delay buffers of the balance on a gate's feed: from the gate's clock input upward through
+# buffers that drive one load each, the clock_delay_* among them, nearest the gate first
+proc gate_feed_buffers {gate} {
+  set buffers {}
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      break
+    }
+    set driver [trim_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    # The session times a bypassed buffer's loads on its input net's old parasitics, which lack
+    # the wire to them: only a buffer whose input wire is short (under 5 ps at SS) is a candidate.
+    # On a test on run top_route_12 a buffer behind 60 ps of wire read 80 ps early once bypassed.
+    set name [$inst getName]
+    if {[string match clock_delay_* $name]} {
+      set wire 0.0
+      set upstream [trim_driver [[$inst findITerm A] getNet]]
+      if {$upstream ne ""} {
+        set driver_pin [get_pins "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]"]
+        set wire [expr {[trim_arrival [get_pins $name/A] max] - [trim_arrival $driver_pin max]}]
+      }
+      if {$wire < 5.0} {
+        lappend buffers $inst
+      }
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $buffers
+}
+
+proc pin_slack {pin kind} {
+  set value [get_property $pin slack_$kind]
+  if {$value eq "" || $value > 1e5} {
+    return 1e6
+  }
+  return $value
+}
+
+# Worst hold slack at an output port of the paths that start at each register, by name: a hold cell
+# cannot mend those, while the hold cells that follow mend paths to registers
+proc port_hold_by_register {} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 10000 \
+                  -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    set register [string map {\\ ""} [file dirname $start]]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $register] || $slack < [dict get $slacks $register]} {
+      dict set slacks $register $slack
+    }
+  }
+  return $slacks
+}
+
+# Worst hold and setup slack at the registers' data pins, hold at the ports of the paths out of
+# them, and the worst hold at a data pin whose path starts at a slice
+proc gate_slacks {registers} {
+  set hold_in 1e6
+  set setup_in 1e6
+  set hold_out 1e6
+  set boundary_in 1e6
+  set port_hold [port_hold_by_register]
+  foreach inst $registers {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[dict exists $port_hold $name]} {
+      set hold_out [expr {min($hold_out, [dict get $port_hold $name])}]
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] || [$mterm getName] eq "CLK"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[$mterm getName]"]
+      set hold [pin_slack $pin min]
+      set hold_in [expr {min($hold_in, $hold)}]
+      set setup_in [expr {min($setup_in, [pin_slack $pin max])}]
+      if {$hold < $::hold_target + $::boundary_margin} {
+        set path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $path] && [crosses_slice [get_full_name [get_property [lindex $path 0] startpoint]]]} {
+          set boundary_in [expr {min($boundary_in, $hold)}]
+        }
+      }
+    }
+  }
+  return [list $hold_in $setup_in $hold_out $boundary_in]
+}
+
+proc trim_gates {} {
+  set removed 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set registers [gate_registers $gate]
+    if {![llength $registers]} {
+      continue
+    }
+    for {set step 0} {$step < $::gate_trim_max} {incr step} {
+      lassign [gate_slacks $registers] hold_in setup_in hold_out boundary_in
+      set need [expr {$::hold_target + $::boundary_margin - $boundary_in}]
+      if {$need <= 0} {
+        break
+      }
+      set buffers [gate_feed_buffers $gate]
+      if {![llength $buffers]} {
+        break
+      }
+      set buffer [lindex $buffers 0]
+      set name [$buffer getName]
+      set delay_ss [expr {[trim_arrival [get_pins $name/Y] max] - [trim_arrival [get_pins $name/A] max]}]
+      set delay_ff [expr {[trim_arrival [get_pins $name/Y] min] - [trim_arrival [get_pins $name/A] min]}]
+      if {$delay_ff > $need + $::trim_tolerance || $setup_in - $delay_ss < $::gate_trim_reserve
+          || $hold_out - $delay_ff < $::hold_target} {
+        puts [format "Clock trim: gate %s keeps %s (%.1f / %.1f ps): hold %.1f ps short at the slice's edge, setup in %.1f ps, hold out %.1f ps" \
+          [$gate getName] $name $delay_ss $delay_ff $need $setup_in $hold_out]
+        break
+      }
+      puts [format "Clock trim: gate %s, %d registers, hold %.1f ps short at the slice's edge; %s out (%.1f / %.1f ps)" \
+        [$gate getName] [llength $registers] $need $name $delay_ss $delay_ff]
+      bypass_buffer $buffer
+      incr removed
+    }
+  }
+  puts "Clock trim: $removed delay buffers out ahead of top clock gates"
+  return $removed
+}
+set gate_trim_reserve 25.0
+set gate_trim_max 4
+
 # cfg_enable's register is clocked early on purpose (flow/top_balance.tcl, early_clock_registers)
 set trim_exempt {u_config_cross.cfg_enable*}
 set trim_cells {}
@@ -216,5 +457,9 @@ proc clock_trim {} {
   set_case_analysis 0 [get_ports test_mode]
   trim_slices
   trim_registers
+  trim_gates
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  trim_phase_slices
   unset_case_analysis [get_ports test_mode]
 }

@@ -8,9 +8,11 @@
 # top_eco_1 and 9.7% on top_route_5, and setup to -53 ps on 286 endpoints.
 source [file join [file dirname [info script]] setup.tcl]
 
-define_corners SS FF
+# TT joins SS and FF: the slice's typical view carries the earliest clock-to-output arcs as the
+# fast one does (flow/views_zfe_slice.tcl), and sign-off times hold at TT too.
+define_corners SS TT FF
 source $platform_dir/liberty_suppressions.tcl
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   foreach file [concat [library_files $corner] [macro_libraries $corner]] {
     read_liberty -corner $corner $file
   }
@@ -35,7 +37,7 @@ proc slack_line {stage} {
 proc extract {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build_dir/hold_eco.spef
-  foreach corner {SS FF} {
+  foreach corner {SS TT FF} {
     read_spef -corner $corner $::build_dir/hold_eco.spef
   }
 }
@@ -52,6 +54,18 @@ report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/hold_
 # (flow/clock_trim.tcl, flow/useful_skew.tcl). Setup misses inside the top are mended at a
 # register's clock while paths out of the capturing register keep 25 ps and its data pins keep the
 # hold target or room for a hold cell; at most six rounds and three steps a register.
+# Hold target, in ps (the Liberty unit, which get_property and -slack_max use), and the further
+# margin on paths that cross a slice's edge. The slice's timing views read hold at its pins better
+# than flat timing does, since a model lumps the clock pin's load and counts the output pin's wire
+# twice: with the views of flow/views.tcl (earliest clock-to-output arcs at FF), the top's check
+# at FF on run top_route_12 read the slice-to-top endpoints 16.4 ps better than flat timing on the
+# mean (19.0 at most) and the top-to-slice ones 18.2 ps (26.2 at most).
+set hold_target 4.0
+set boundary_margin 20.0
+proc crosses_slice {name} {
+  return [regexp {^g_slice\[[0-9]+\]\.u_slice/} $name]
+}
+
 source $flow_dir/clock_trim.tcl
 source $flow_dir/useful_skew.tcl
 release_clock_network
@@ -61,10 +75,8 @@ useful_skew 10.0 25.0 4.0 6 3
 slack_line "after the useful skew"
 protect_clock_network
 
-# Hold target and setup reserve, in ps (the Liberty unit, which get_property and -slack_max use):
-# an endpoint takes a cell only while its setup slack stays
-# above the reserve after the cell's delay at SS, taken as twice its delay at FF.
-set hold_target 4.0
+# Setup reserve, in ps: an endpoint takes a cell only while its setup slack stays above the reserve
+# after the cell's delay at SS, taken as twice its delay at FF.
 set setup_reserve 25.0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Delay of each hold cell at FF into about 1 fF at 10 to 20 ps slew, in ps, from the Liberty tables
@@ -123,17 +135,23 @@ set budget_reached 0
 set skipped [dict create]
 set new_cells {}
 set touched_nets {}
-for {set round 0} {$round < 8} {incr round} {
+# Two passes: the first mends every endpoint to the hold target (and behind a new clock cell to the
+# larger one), which is what sign-off needs; the second adds the margin at a slice's edge for flat
+# timing, while the budget lasts.
+foreach {pass round_limit} {target 8 boundary 8} {
+for {set round 0} {$round < $round_limit} {incr round} {
+  set margin [expr {$pass eq "boundary" ? $boundary_margin : 0.0}]
   set paths [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
-    -slack_max [expr {$hold_target + $new_clock_margin}]]
+    -slack_max [expr {$hold_target + max($new_clock_margin, $margin)}]]
   # Endpoints and slacks are read before any change, since a change ends the paths found
   set endpoints {}
   foreach path $paths {
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]]]
   }
   set done 0
   foreach endpoint $endpoints {
-    lassign $endpoint name slack
+    lassign $endpoint name slack start
     if {[dict exists $skipped $name]} {
       continue
     }
@@ -147,6 +165,9 @@ for {set round 0} {$round < 8} {incr round} {
     set target $hold_target
     if {[behind_new_clock_cell $pin]} {
       set target [expr {$hold_target + $new_clock_margin}]
+    }
+    if {[crosses_slice $name] || [crosses_slice $start]} {
+      set target [expr {max($target, $hold_target + $margin)}]
     }
     if {$slack >= $target} {
       continue
@@ -212,10 +233,16 @@ for {set round 0} {$round < 8} {incr round} {
     incr inserted
     incr done
   }
-  slack_line "round $round: $done cells"
+  slack_line "$pass pass, round $round: $done cells"
   if {!$done || $budget_reached} {
     break
   }
+}
+if {$budget_reached} {
+  break
+}
+# An endpoint skipped for the target may take a cell for the margin once others have changed
+set skipped [dict create]
 }
 puts [format "Hold cells inserted: %d; hold cells now %.1f of %.1f um2 (%.2f%%)%s" $inserted $hold_area \
   $cell_area [expr {100.0 * $hold_area / $cell_area}] [expr {$budget_reached ? ", budget reached" : ""}]]
