@@ -129,6 +129,20 @@ Four inputs were then made wrong on purpose, each with the routed top and slice:
       none _15402_/Y (its net is not among the nets without wire)
       FLAT-FAIL func SS: setup -322.2 ps, hold -337.1 ps, 53 drivers without full parasitics
 
+Port reference inside a slice
+-----------------------------
+
+The flat session filters the registers that the SDC's ``at_mean_arrival`` ranks to the top's
+own, since sign-off, which times each slice as a macro, never sees the slices' registers
+(``scripts/timing/flat_design.tcl``). A scratch copy of the session script with that filter off
+was run on the routed top of run top_route_14 (func, FF). The helper then took a register inside
+slice 0 as the reference of ``clk``, and the session stopped before timing with status 1::
+
+    flat: ports of apb_clk count from u_regs.reg_load_z[14]$_SDFFE_PN0P_/CLK, the top's register nearest its mean arrival
+    FLAT-ERROR port reference of clk is g_slice[0].u_slice/g_plane[0].u_line_buffer.capture_b[26]$_DFF_P_/CLK, inside a slice
+
+With the filter on, the same session took ``u_collector.g_slice[0].word[57]$_DFF_P_/CLK``.
+
 Not checked
 -----------
 

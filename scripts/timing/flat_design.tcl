@@ -79,10 +79,53 @@ puts "flat: parasitics read, top wires $top_wires ([elapsed])"
 
 # Constraints
 # The SDC's port budgets need the propagated tree, which is there once clock_tree_built is set.
+# They count from the register whose clock comes nearest the mean clock arrival
+# (at_mean_arrival of /opt/signoff/sdc.tcl, which the SDC sources). Sign-off times the top with
+# each slice as a macro, whose registers that helper leaves out, so the mean is the top's own
+# registers'. This session sees the slices' 24,744 registers as well, and the helper would take a
+# slice register at the mean of all (run top_route_14 at FF: a reference some 25 ps from
+# sign-off's, and every path from a port moved by that). So each time the SDC sources the
+# helper, its register list is filtered to the top's own registers, and the reference pins chosen
+# are printed beside sign-off's rule.
+rename source ::flat_source
+proc source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""} {
+    if {[info commands ::clock_arrival::flat_latencies_all] ne ""} {
+      rename ::clock_arrival::flat_latencies_all ""
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::flat_latencies_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::flat_latencies_all $skip] {
+        dict for {pin corners} $pins {
+          if {[owner $pin] eq "top"} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+  }
+  return $result
+}
 set ::ZFE_MODE $mode
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/zfe_top.sdc
+rename source ""
+rename ::flat_source source
 set_propagated_clock [all_clocks]
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    if {[owner $::clock_arrival::chosen($key)] ne "top"} {
+      fail "port reference of $clock is $pin, inside a slice"
+    }
+    puts "flat: ports of $clock count from $pin, the top's register nearest its mean arrival"
+  }
+} else {
+  fail "the SDC chose no port reference"
+}
 puts "flat: constraints read, mode $mode ([elapsed])"
 
 # Annotation
