@@ -147,7 +147,8 @@ current RTL.
        each holding the state its function needs; phase 0's shift IR drop at
        1.25 x peak is 0.742% / 0.795% at the top and 0.087% / 0.089% in a
        slice; open (runs slice_route_8, top_route_6; top_route_9 gives
-       0.742% / 0.840%; top_route_12 gives 0.742% / 0.839%)
+       0.742% / 0.840%; top_route_12 gives 0.742% / 0.839%; top_route_14
+       gives 0.742% / 0.840%)
    * - R14
      - Sized on synthesis area, the slice came out at 55% after placement,
        because taps, hold, tree and port buffers add about 210 um2.
@@ -184,13 +185,16 @@ current RTL.
        ``scan_in`` and ``arc_*`` budgets are up to 42 ps tight and the hold
        side needs negative minima; new budgets are derived in the
        specification and wait for a slice run, open. The slice passes
-       sign-off timing (slice_route_8) and so does the top (top_route_12,
-       setup +7.5 ps, hold +2.3 ps); flat timing on top_route_12 passes setup
-       and misses hold by up to 21.2 ps at FF (302 endpoints in func),
-       at the slices' ports, where sign-off on the slice's timing model
-       passes. The model has one clock-to-output arc for both analyses,
-       without derates, where the slice's own session at FF reads
-       ``con_data[6]`` at 194.6 ps early and 224.5 ps late; open
+       sign-off timing (slice_route_8) and so does the top (top_route_14,
+       setup +10.6 ps, hold +3.1 ps). Flat timing on top_route_14, counted
+       from sign-off's port reference, passes setup in every mode and
+       corner and hold at SS, so as built both sides of every slice port
+       fit the cycle; it misses hold at FF by up to 11.4 ps (195 endpoints
+       in func, 15 in shift and capture) at the slices' edges. The slice's
+       models now carry the top's clock slew and, at TT and FF, the
+       earliest clock-to-output arcs; they still read hold there about
+       15 ps better than flat timing, and the margin that would cover it
+       does not fit the hold-cell budget (``runs/top_route_13.rst``); open
    * - R17
      - Far from focus on the convex tail (C0 = 900, C1 = 500, C2 = 400) the
        denominator is +300 and d = +0.83. Clamping by the sign of d drives

@@ -103,16 +103,39 @@ own, which loads that corner's cell libraries, the routed slice and its SPEF.
 Its constraints are the slice SDC with every ``set_driving_cell`` removed
 (``build/zfe_slice/views_<corner>.sdc``), so the clock port has no driving
 cell. Otherwise ``write_timing_model`` would count the port driver into every
-arc. The top's flow reads the slice through this LEF and these models. In
+arc. In its place the clock port gets the slew that the top's slice clock
+muxes deliver (116, 75 and 54 ps at SS, TT and FF, the mean of the eight
+slices on run top_route_12; ``flow/views_zfe_slice.tcl``), since with an
+ideal edge the model's insertion, clock-to-output arcs and hold constraints
+came out 3 to 5 ps short at FF.
+
+``write_timing_model`` gives each output one clock-to-output arc, taken from
+the latest path: the upper end of every pin's capacitance range and the
+slower edge, without derates. The level above derates that arc, but for hold
+it should start from the earliest path, which on the slice at FF lies about
+10 ps sooner. The TT and FF models, where hold binds, therefore carry the
+earliest arcs: ``flow/views.tcl`` measures, in the model's own session, the
+earliest and the latest arrival at each output for each edge and each load of
+the table, without derates, and moves the arc by the difference (at FF 9.9 ps
+on the mean, 7.6 to 11.2 ps; at TT 13.8 ps). The SS model keeps the latest
+arcs, for setup; the top's setup at TT and FF has over 170 ps to spare. Even
+so, a model lumps the clock pin's load into one capacitance and the output
+pin's wire is counted both in the arc and in the pin's capacitance, so the
+top's check at a slice's edge still reads hold some 16 to 19 ps better than
+flat timing (FF, run top_route_12). The top's hold ECO mends the endpoints
+at a slice's edge to a 20 ps larger target where the hold-cell budget allows
+(``flow/top_hold_eco.tcl``), and flat timing is the check that sees the rest.
+
+The top's flow reads the slice through this LEF and these models. In
 the same session setup, ``VIEW=latency`` writes the mean clock insertion of
 the slice's registers at SS and FF (``build/zfe_slice/zfe_slice_<corner>.latency``),
 which the top's clock balance aims at; it is a flow file, not a hand-off view.
 
-On runs slice_route_8 and top_route_12 every sign-off check named in the
-table passed on both levels (``SIGNOFF PASS``), and the shift simulations
-passed on both levels (release run 3). The IR drop script passes at both
-levels; flat timing and the phase share ran on these views and miss their
-limits. Each
+On runs slice_route_8 and top_route_14 every sign-off check named in the
+table passed on both levels (``SIGNOFF PASS``); the shift simulations
+passed on both levels (release run 3, on top_route_12, and the top's again
+on top_route_14). The IR drop script passes at both levels; flat timing and
+the phase share ran on these views and miss their limits. Each
 miss is listed with its figure and cause in ``signoff/pending``.
 
 Some views are not what a chip team might expect, and the integrator should

@@ -374,8 +374,8 @@ one input of every mux, and need no such stop.
        the core trunk, with the delay that the balance puts ahead of the slice muxes)
      - 520 to 526 ps / 288 to 293 ps
    * - Slice insertion to its registers, SS / FF (run slice_route_8, measured like its
-       timing models)
-     - 254.6 ps / 160.2 ps
+       timing models, with the clock slew that the top delivers)
+     - 269.9 ps / 164.5 ps (254.6 ps / 160.2 ps with an ideal clock edge)
    * - Mean latency from ``clk`` to the registers of each slice, SS / FF (run top_route_12,
        extracted, after the clock trim, flat skew script)
      - 712 to 721 ps / 429 to 437 ps (top_route_10, before the trim: 716 to 748 ps / 429 to
@@ -409,8 +409,9 @@ driven as the constraints drive them:
   the head of its east run (in func) or behind the core mux's phase input (in test), and delay at
   the slice mux inputs where the top is later, bring each domain to the slices' registers. The
   core domain takes no delay behind its mux, since that would move the slices with it. The slices' insertion is measured like their timing
-  models, one corner a session and no driving cell on the clock port (``VIEW=latency`` of
-  ``flow/views.tcl``): 254.6 ps at SS and 160.2 ps at FF (run slice_route_8). The slice's own
+  models, one corner a session, no driving cell and the top's clock slew on the clock port
+  (``VIEW=latency`` of ``flow/views.tcl``): 269.9 ps at SS and 164.5 ps at FF (run slice_route_8;
+  254.6 ps and 160.2 ps with an ideal edge, which runs up to top_route_12 used). The slice's own
   report gives 313.4 ps at SS because it counts its port driver, and a top balanced to it came
   59 ps late;
 - a domain's gap is split between the corners: delay d at SS adds about 0.6 d at FF, and
@@ -477,7 +478,25 @@ the extracted parasitics of the routed top (``flow/clock_trim.tcl``), with ``tes
   registers spread about 48 ps about their mean, 29 ps of it after the mean, so with the top's
   mean at theirs this keeps the spread through the hierarchy under about 85 ps at SS (run
   top_route_12: 18 registers, 19 buffers; ``cfg_enable``'s register, early by design, is left as
-  it is).
+  it is);
+- a clock gate of the top whose registers capture from a slice and lack hold against the target
+  with the margin at a slice's edge (below) gives up delay buffers of the balance on its feed,
+  nearest the gate first, while a buffer's delay at FF fits into that lack, the setup into the
+  registers keeps 25 ps after its delay at SS, and their paths to output ports keep the hold
+  target. Only a buffer whose input wire is under 5 ps at SS qualifies: the ECO times the bypassed
+  loads on the old input net's parasitics, and on a test on run top_route_12 a buffer behind 60 ps
+  of wire read 80 ps early once bypassed. On run top_route_14 the east archive's data gate (256
+  registers that capture from slice 7) gave up one buffer (19.0 ps at SS, 9.2 ps at FF); the next
+  on its feed sits behind such a wire.
+
+In test (``test_mode`` at 1) the same rule as for the core input trims the chains ahead of each
+slice mux's phase input, within each shift phase that holds slices alone (phases 1 to 3; phase 0
+also clocks every register of the top). The balance puts those chains in steps of about 17 ps at
+SS and one more step where a phase is matched, and on run top_route_13 it left slice 7 62 ps at
+SS after slice 3, its phase partner, at their clock pins: phase 3 spread over 107.7 ps at SS in
+the flat skew script. On run top_route_14 five buffers came out (one ahead of slices 5 and 2,
+three ahead of slice 7), and the two slices of each phase then lay within 0.3, 1.6 and 8.3 ps at
+SS.
 
 Then setup is mended at the clock of one register (``flow/useful_skew.tcl``): a delay cell goes
 ahead of the capturing register's clock pin while every path out of that register keeps 25 ps of
@@ -488,12 +507,55 @@ the hold cells). The flat skew script reports these registers apart, by their of
 mean, like ``cfg_enable``'s. The ECO times a new clock cell's input on the old leaf net's
 parasitics, which lack the wire to it: on run top_route_11 a trimmed register's data pins read
 +4.0 ps of hold there and -6.7 ps in sign-off, so the data pins of registers behind a new clock
-cell are mended to 15 ps more than the 4 ps target. The ECO then routes the whole top again,
+cell are mended to 15 ps more than the 4 ps target. The hold cells go in two passes. The first
+mends every endpoint to its target, which is what sign-off needs. The second adds 20 ps at a
+slice's edge (an endpoint on a slice pin, or a path that starts at one) while the budget lasts,
+since the slice's timing views read hold there better than flat timing does (see Slice timing
+views below). On run top_route_14 the first pass took 2,997 cells and the second 41 before the
+budget of 7.9% was reached. The ECO then routes the whole top again,
 which moves slack by a few ps, and the last stage (``flow/top_trim_eco.tcl``) moves no wire: it
 swaps cells on the paths still under 3 ps to another threshold flavor of the same footprint and
 pins, one flavor slower on a hold path and one faster on a setup path (the launching register
 included), each kept only while 10 ps of setup or 2 ps of hold stay through the cell (run
 top_route_12: 23 hold swaps, hold at FF from -1.2 to +2.1 ps in the flow's timing).
+
+Slice timing views
+------------------
+
+The top's flow and sign-off time each slice by its Liberty model (``flow/views.tcl``), written one
+corner a session from the routed slice without a driving cell on any port. Two things set those
+models apart from the slice in place, and each has been measured.
+
+- The clock port gets the slew that the top's slice clock muxes deliver, the mean of the eight
+  slices on run top_route_12: 116, 75 and 54 ps at SS, TT and FF (``flow/views_zfe_slice.tcl``).
+  With an ideal edge the model's arcs and hold constraints came out 3 to 5 ps short at FF. The
+  slice's mean register insertion, written in the same session setup, is then 269.9 ps at SS and
+  164.5 ps at FF (254.6 ps and 160.2 ps with an ideal edge), and the top's balance aims at it.
+- ``write_timing_model`` gives each output one clock-to-output arc, from the latest path (the
+  upper end of each pin's capacitance range, the slower edge) and without derates. The top derates
+  the arc, but for hold it should start from the earliest path. The TT and FF models, where hold
+  binds, carry the earliest arcs: in the model's own session the earliest and latest arrival at
+  each output are measured without derates, for each edge and each load of the table, and the arc
+  moves by the difference (9.9 ps on the mean at FF, 7.6 to 11.2 ps; 13.8 ps at TT). The SS model
+  keeps the latest arcs for setup, and setup at TT and FF has some 170 ps to spare at the top.
+
+A model still lumps the slice's clock net into one pin capacitance (15 fF), which slows the top's
+mux driving it in the model against the distributed net in flat timing, and it counts each
+output's wire both in the arc and in the pin's capacitance. On the routed top of run top_route_12,
+timed once with the models and once flat at FF in func, the slice-to-top endpoints read 21.9 ps
+more hold on the mean with the old models (24.4 ps at most) and 16.4 ps with the new ones (19.0 ps
+at most); the top-to-slice endpoints 25.2 ps and 18.2 ps (26.2 ps at most). The hold ECO mends the
+endpoints at a slice's edge to 20 ps more than its target in a second pass, within its budget.
+
+That budget binds. On run top_route_12, 2,196 of the 3,006 hold cells sat on scan-in pins, 740
+on data pins and 70 at slice pins: the scan chains, stitched by location before the tree is
+built, step between local trees and regional copies of a clock gate whose latencies differ by
+tens of ps, and a scan-in pin has no logic ahead of it. With the first pass at some 7.7% of the
+cell area, the margin at the slices' edges, which would take about 600 cells more (about 0.9% of
+the area, counted on a test of the ECO without a budget on top_route_12's routed database), does
+not fit within 8%. Flat timing therefore still misses hold at the slices' edges (targets table).
+Stitching the chains by clock branch would free most of the scan-in cells, but the chains are
+stitched before the tree exists; it is the next step.
 
 SRAM clock offset
 -----------------

@@ -49,3 +49,5 @@ top_route_11,zfe_top,clock trim and useful skew before the hold ECO; trim ECO; r
 top_route_12,zfe_top,top_route_11 with more hold behind new clock cells (sign-off),7.5,0.0,2.3,0,0,3878.2,,25954,top_route_11.rst
 release_3,zfe_slice,make signoff in a clone built from empty; flow of e3bd32c at ed26018 (sign-off),5.9,0.0,6.7,0,0,2412.4,53.78,15498,release_3.rst
 release_3,zfe_top,make signoff in a clone built from empty; flow of e3bd32c at ed26018 (sign-off),7.5,0.0,2.3,0,0,3878.2,,25954,release_3.rst
+top_route_13,zfe_top,slice views with the delivered clock slew and earliest arcs at TT and FF; gate trim; hold ECO at SS TT FF in two passes (sign-off slack),9.5,0.0,1.0,0,,3884.2,,25962,top_route_13.rst
+top_route_14,zfe_top,top_route_13 from its routed database with the phase-input trim in test (sign-off),10.6,0.0,3.1,0,0,3883.5,,25968,top_route_13.rst

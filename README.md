@@ -9,9 +9,9 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top of run top_route_12: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
+![Routed top of run top_route_14: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of run top_route_12 as `flow/overview.py` draws it from the final
+The picture shows the routed top of run top_route_14 as `flow/overview.py` draws it from the final
 database. The eight slices stand in a row with channels of about 10 um. The west region holds the
 west archive register and the east region the shared logic. The north band carries the contrast
 beats east, and the south band carries the configuration and reset broadcast and the clock
@@ -39,25 +39,25 @@ currents at SS and count the drop against that corner's 0.63 V.
 | slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_8, sign-off `goals` |
 | slice: static IR drop, sign-off (workload power) | 0.8% | 0.22% | slice_route_8, sign-off `ir` |
 | slice: static IR drop at 1.25 x peak | 1% | func 0.586% / 0.572%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_8, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS`, 29 checks (DRC, LVS, `slack`, `clocks`, `electrical`, IR, equivalence, gate-level runs and the rest) | top_route_12, full sign-off run with `--record` |
-| top: worst setup over modes and corners | 0 | +7.5 ps (func SS), +172.6 ps (func TT), +214.8 ps (func FF); shift and capture +504.8 ps (SS) | top_route_12, sign-off `slack` |
-| top: worst hold over modes and corners | 0 | func +4.8 / +3.8 / +2.3 ps (SS / TT / FF); shift and capture +4.8 / +3.8 / +3.0 ps | top_route_12, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 383.9 mW | top_route_12, sign-off `ir` |
-| top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.839% (VDD / VSS) | top_route_12, `scripts/targets/ir_drop.tcl` |
-| flat timing across the hierarchy, worst setup / hold | 0 / 0 | +7.4 ps (func SS) / -3.1 ps (func SS, 2 endpoints), -21.2 ps (func FF, 302 endpoints), -8.0 / -18.9 ps (shift SS / FF) | top_route_12, `scripts/timing/flat.py timing` |
-| clock skew through the hierarchy (`clk`) | 100 ps | 85.1 ps SS, 63.3 ps FF (reported apart: `cfg_enable`'s register, a designed early clock, 130.4 ps before the mean at SS, and the 11 registers behind useful-skew delay cells, 2.3 to 50.8 ps after it) | top_route_12, `scripts/timing/flat.py skew` |
-| clock skew per shift phase | 100 ps | 96.4, 66.9, 70.3, 90.3 ps (phases 0 to 3, SS); 76.8, 62.1, 65.2, 77.3 ps (FF) | top_route_12, `scripts/timing/flat.py skew` |
-| top: clock latency, clock skew, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers 0.715 ns (SS), clock slew 46.3 ps, port skew 18.2 ps (FF; 15.2 ps SS) | top_route_12, sign-off `clocks` |
-| SLVT share of cells | at most 35% | 7.9% slice, 9.3% top | slice_route_8, top_route_12, `scripts/targets/vt_share.tcl` |
-| hold buffers | under 8% of cell area | 4.30% slice, 7.72% top | slice_route_8, top_route_12, `scripts/targets/hold_area.tcl` |
-| chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (slice_route_8, top_route_9; unchanged from top_route_3) |
+| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS`, 29 checks (DRC, LVS, `slack`, `clocks`, `electrical`, IR, equivalence, gate-level runs and the rest) | top_route_14, full sign-off run with `--record` |
+| top: worst setup over modes and corners | 0 | +10.6 ps (func SS), +169.8 ps (func TT), +214.9 ps (func FF); shift and capture +512.4 ps (SS) | top_route_14, sign-off `slack` |
+| top: worst hold over modes and corners | 0 | func +9.3 / +7.8 / +3.1 ps (SS / TT / FF); shift and capture +8.7 / +7.8 / +3.1 ps | top_route_14, sign-off `slack` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 383.9 mW | top_route_14, sign-off `ir` |
+| top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.840% (VDD / VSS) | top_route_14, `scripts/targets/ir_drop.tcl` |
+| flat timing across the hierarchy, worst setup / hold | 0 / 0 | setup +10.6 ps (func SS); hold +8.3 ps (func SS), -11.4 ps (func FF, 195 endpoints), +8.7 / -7.6 ps (shift and capture SS / FF, 15 endpoints) | top_route_14, `scripts/timing/flat.py timing` |
+| clock skew through the hierarchy (`clk`) | 100 ps | 77.4 ps SS, 73.4 ps FF (reported apart: `cfg_enable`'s register, a designed early clock, 119.7 ps before the mean at SS, and the registers behind useful-skew delay cells) | top_route_14, `scripts/timing/flat.py skew` |
+| clock skew per shift phase | 100 ps | 84.7, 49.2, 51.7, 58.3 ps (phases 0 to 3, SS); 78.2, 51.2, 54.3, 58.7 ps (FF) | top_route_14, `scripts/timing/flat.py skew` |
+| top: clock latency, clock skew, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers 0.714 ns (SS), clock slew 45.8 ps, port skew 30.3 ps (SS; 22.5 ps TT, 20.0 ps FF; the east archive's registers, clocked earlier by the trim of their gate's feed, set it) | top_route_14, sign-off `clocks` |
+| SLVT share of cells | at most 35% | 7.9% slice, 9.3% top | slice_route_8, top_route_14, `scripts/targets/vt_share.tcl` |
+| hold buffers | under 8% of cell area | 4.30% slice, 7.90% top | slice_route_8, top_route_14, `scripts/targets/hold_area.tcl` |
+| chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (slice_route_8, top_route_14; unchanged since top_route_3) |
 | flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
-| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | slice_route_8, top_route_12 (release run 3), `scripts/scan/shift_sim.py` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | slice_route_8 (release run 3), top_route_14, `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
 | slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_8 |
-| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,938 (8 x 15,498 + 25,954, without taps and fill) | slice_route_8, top_route_12 |
+| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,952 (8 x 15,498 + 25,968, without taps and fill) | slice_route_8, top_route_14 |
 
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
@@ -65,33 +65,38 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 ## Status
 
 Both levels are signed off: `signoff run` gives `SIGNOFF PASS` on the slice of run slice_route_8
-and on the top of run top_route_12 (29 checks each in full runs with `--record`, and again in the
-release run below, where the top's run also passes the release bars). DRC, LVS, `slack` in every
+and on the top of run top_route_14 (29 checks each in full runs with `--record`; the release run
+below, at run top_route_12, passed the release bars on both levels). DRC, LVS, `slack` in every
 mode at SS, TT and FF, `clocks`, `electrical`, IR drop, equivalence and the gate-level runs are
 among them. Three targets that sign-off does not judge are still missed, each in
 `signoff/pending` with its figure: the flat timing through the hierarchy, the slice's port
-budgets and the phase share (see Open below). See `runs/top_route_11.rst` for runs top_route_11
-and top_route_12, and `runs/top_route_7.rst` for runs top_route_7 to top_route_10.
+budgets and the phase share (see Open below). See `runs/top_route_13.rst` for runs top_route_13
+and top_route_14, `runs/top_route_11.rst` for runs top_route_11 and top_route_12, and
+`runs/top_route_7.rst` for runs top_route_7 to top_route_10.
 
 Closed at this stage:
 - the slice (run slice_route_8, five scan chains, M5 straps at 2.7 um per rail) passes every check
   of `signoff run signoff/zfe_slice.toml` and its own targets: utilization, SLVT share, hold
   buffers and static IR drop at 1.25 times the peak in func and shift;
-- the top (run top_route_12) passes every check of `signoff run signoff/zfe_top.toml`: setup
-  +7.5 ps and hold +2.3 ps over every mode and corner;
+- the top (run top_route_14) passes every check of `signoff run signoff/zfe_top.toml`: setup
+  +10.6 ps and hold +3.1 ps over every mode and corner, on slice timing models that carry the
+  clock slew the top delivers and, at TT and FF, the earliest clock-to-output arcs
+  (specification, Slice timing views);
 - the top's clocks: one core trunk serves the top's registers and the slices' muxes, so that a
   path between a slice and the top shares the trunk down to their split, and the APB's registers
   take phase 0 from the same trunk in test. The balance aims at the slices' insertion as their
   timing models see it, corrects for what routing changes against its estimate, and moves delay
   shared by all branches of a buffer ahead of it. On the extracted routed top, the hold ECO first
-  trims the clock (delay buffers out ahead of the slices that routing made late, delay buffers in
-  at the top's earliest registers) and mends the last setup misses by useful skew at a register's
-  clock (specification, Core clock tree); the flat skew script then reads `clk` at 85.1 ps at SS (63.3 ps at FF) and
-  every shift phase within 96.4 ps at SS (phase 0; 76.8 ps at FF) (limit 100 ps);
+  trims the clock (delay buffers out ahead of the slices that routing made late, in func at their
+  core inputs and in test at their phase inputs, delay buffers in at the top's earliest registers,
+  and out on the feed of a gate whose registers capture from a slice) and mends the last setup
+  misses by useful skew at a register's clock (specification, Core clock tree); the flat skew
+  script then reads `clk` at 77.4 ps at SS (73.4 ps at FF) and every shift phase within 84.7 ps at
+  SS (phase 0; 78.2 ps at FF) (limit 100 ps);
 - top hold and electrical: hold cells are the platform's HB cells, put in after the tree (capped)
-  and by the ECO on the extracted top (`flow/top_hold_eco.tcl`) at 7.72% of the cell area; a last
-  stage swaps cells of the paths still short to another threshold flavor without moving a wire
-  (`flow/top_trim_eco.tcl`, 23 swaps); the flow times the ports' test budgets too; nets across a
+  and by the ECO on the extracted top (`flow/top_hold_eco.tcl`, timed at SS, TT and FF) at 7.90%
+  of the cell area; a last stage swaps cells of the paths still short to another threshold flavor
+  without moving a wire (`flow/top_trim_eco.tcl`, 9 swaps); the flow times the ports' test budgets too; nets across a
   slice's height and long local-tree nets are routed wide (three times the minimum width on M4 to
   M7, whose rules forbid even multiples);
 - the power grids are derived from the current they carry (specification, Power and IR drop), the
@@ -108,18 +113,24 @@ Closed at this stage:
   Mutants below).
 
 Open, each with its figure (and in `signoff/pending`):
-- flat timing through the hierarchy (run top_route_12): setup +7.4 ps; hold -3.1 ps at func SS (2 endpoints, `pix_valid` into the slices' `in_valid` register), -21.2 ps at func FF (302 endpoints) and -8.0 / -18.9 ps in shift and capture at SS / FF (1 / 83), at the slices' ports. Sign-off, which times each slice
-  by its Liberty model, passes the same ports. The model and the flat netlist disagree there:
-  `write_timing_model` writes one clock-to-output arc for both analyses and without the derates,
-  where a session of the slice alone at FF (run slice_route_8) reads `con_data[6]` at 194.6 ps early and 224.5 ps late; how
-  much of the disagreement that explains is not yet measured;
+- flat timing through the hierarchy (run top_route_14): setup +10.6 ps and hold +8.3 / +8.7 ps at
+  SS (func / shift and capture) pass; hold misses at FF by 11.4 ps in func (195 endpoints, 170 of
+  them the east archive's data registers behind slice 7 and 24 beat delay registers) and by 7.6 ps
+  in shift and capture (15), at the slices' edges, which sign-off passes on the slices' models.
+  The models still read hold there about 15 ps better than flat timing, and the ECO's second pass,
+  which adds 20 ps at a slice's edge, would need about 600 hold cells beyond the 8% budget, over
+  70% of which scan-in pins take (record `runs/top_route_13.rst`). The flat session now counts
+  the port budgets from the same reference as sign-off, the top's own registers; before, it took a
+  register inside a slice some 25 ps away;
 - the slice's port budgets, measured on the routed top, are up to 42 ps tight for `pix_*`,
   `scan_in` and `arc_*`, and new budgets wait for a slice run (specification, Timing budgets);
 - phase 0 carries 36.1% of the flops, because the top's 4,311 chain flops join two slices there
   and every top unit holds the state its function needs (specification, Phase assignment).
 
-The figures above come from the layouts of runs slice_route_8 and top_route_12, built by the flow
-of the commits from e3bd32c on (the slice's flow is unchanged since commit bb4075e).
+The figures above come from the layouts of runs slice_route_8 and top_route_14, built by the flow
+of this commit (the slice's layout flow is unchanged since commit bb4075e; its timing views changed
+here). Run top_route_14 was built in a clone from run top_route_13's routed database; a build from
+an empty `build/` has not been run on this commit.
 
 ## Release 1.1
 
