@@ -149,6 +149,10 @@ step and how the build was made). Then `signoff run --release` was run on each l
 through the hierarchy (hold at the slices' ports, figures above), the slice's port budgets and
 the phase share (phase 0 at 36.1%). Both levels are signed off.
 
+Runs top_route_13 and top_route_14 came after release 1.1, and the targets table above gives the
+figures of run top_route_14 (its own `signoff run --record`, `SIGNOFF PASS`). No `make signoff`
+from an empty `build/` and no `--release` run has been made of the commit that built it yet.
+
 ## Release 1.0
 
 Release 1.0 is commit a7efe23, the flow of run top_route_6. `make signoff` ran on a fresh clone of
