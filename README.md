@@ -152,9 +152,9 @@ the phase share (phase 0 at 36.1%). Both levels are signed off.
 Runs top_route_13 and top_route_14 came after release 1.1, and the targets table above gives the
 figures of run top_route_14 (its own `signoff run --record`, `SIGNOFF PASS`). On the committed
 `runs/signoff.csv`, `signoff run` without `--record` then gave `SIGNOFF PASS` with 30 checks on the
-top (`record` among them; DRC, the longest check, 3,108 s at 8 jobs) and 29 on the slice, on the same
-build. No
-`make signoff` from an empty `build/` and no `--release` run has been made of this commit yet.
+top (`record` among them; its last check, DRC, ended 3,108 s into the run at 8 jobs) and 29 on the
+slice, on the same build. No `make signoff` from an empty `build/` and no `--release` run has been
+made of this commit yet.
 
 ## Release 1.0
 
