@@ -67,29 +67,32 @@ set archive_outputs [get_ports {arc_out_valid arc_out_data}]
 set scan_inputs [get_ports {scan_in}]
 set scan_outputs [get_ports {scan_out}]
 
-# The delays come from the top's windows. At 909 ps less 27.3 ps of uncertainty a cycle has
-# 881.7 ps. Pixels and fused pixels get the top's 410 ps and 365 ps outside plus 90 ps for the top's
-# port buffer, band wire and the offset of the slice's clock from the top's mean. The archive gets
-# 455 ps a side, so that 426.7 ps in each of two slices and 28.3 ps of channel make one cycle. Beats,
-# configuration and reset get 580 ps for clock-to-output and up to 950 um of repeated band wire from
-# the top's single pipeline registers. In shift and capture the top times the archive, beats,
-# configuration and reset across adjacent phases, 1,250 ps apart, so those delays carry the other
-# 3,750 ps of the 5 ns period, and the pixel and scan ports get the top's 2 ns plus 90 ps.
+# The delays come from the top's windows (specification, Timing budgets). At 909 ps less 27.3 ps of
+# uncertainty a cycle has 881.7 ps. The first budgets took the top's side as an estimate; these are
+# the ones measured on the routed top with the derates of both clock trees counted: pixels and scan
+# in get the top's 410 ps outside plus 135 ps for its port buffer, band wire and clock offset, fused
+# pixels and scan out 365 ps plus 90 ps, the contrast beats 600 ps for up to 950 um of repeated band
+# wire to the top's pipeline registers, configuration and reset 580 ps from them, and the archive
+# 475 ps a side. In shift and capture the top times the archive, beats, configuration and reset
+# across adjacent phases, 1,250 ps apart, so those delays carry the other 3,750 ps of the 5 ns
+# period; the archive hop to the next slice shares 1,250 - 150 ps of uncertainty between two slices
+# and the channel, so each slice keeps 495 ps of it, and the pixel and scan inputs get the top's
+# 2 ns plus 200 ps.
 if {$zfe_test} {
-  set pixel_delay 2090
+  set pixel_delay 2200
   set fused_delay 2090
   set contrast_delay 4330
   set config_delay 4330
-  set archive_delay 4205
-  set scan_in_delay 2090
+  set archive_delay 4355
+  set scan_in_delay 2200
   set scan_out_delay 2090
 } else {
-  set pixel_delay 500
+  set pixel_delay 545
   set fused_delay 455
-  set contrast_delay 580
+  set contrast_delay 600
   set config_delay 580
-  set archive_delay 455
-  set scan_in_delay 500
+  set archive_delay 475
+  set scan_in_delay 545
   set scan_out_delay 455
 }
 
@@ -100,8 +103,14 @@ set_output_delay {*}$outside -max $fused_delay $fused_outputs
 set_output_delay {*}$outside -min 0 $fused_outputs
 
 # Contrast beats, configuration and reset from the top's pipelines
+# The top's beat delay registers take their clock from a tap beside the slice, later than the
+# slice's own registers: flat timing of run top_route_14 at func FF put their hold requirement up
+# to 63 ps after the slice's mean register arrival. The contrast outputs therefore hold 60 ps past
+# that reference (with the 8 ps of hold uncertainty, 5 ps past the latest of those registers), so
+# that each slice pads its 17 beat outputs itself, where the hold-cell budget has room. The east
+# archive's registers, behind the last slice alone, wait up to 81 ps; the top mends those.
 set_output_delay {*}$outside -max $contrast_delay $contrast_outputs
-set_output_delay {*}$outside -min 0 $contrast_outputs
+set_output_delay {*}$outside -min -60 $contrast_outputs
 set_input_delay {*}$outside -max $config_delay $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
 

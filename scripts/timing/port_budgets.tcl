@@ -33,8 +33,8 @@ proc fmt {value} {
 
 # Present slice budgets, as constraints/zfe_slice.sdc sets them
 set budgets {
-  func  {pix 500 scan_in 500 fuse 455 scan_out 455 con 580 cfg 580 arc_in 455 arc_out 455}
-  shift {pix 2090 scan_in 2090 fuse 2090 scan_out 2090 con 4330 cfg 4330 arc_in 4205 arc_out 4205}
+  func  {pix 545 scan_in 545 fuse 455 scan_out 455 con 600 cfg 580 arc_in 475 arc_out 475}
+  shift {pix 2200 scan_in 2200 fuse 2090 scan_out 2090 con 4330 cfg 4330 arc_in 4355 arc_out 4355}
 }
 set periods {func 909.0 shift 5000.0}
 set uncertainties {func 27.3 shift 150.0}
