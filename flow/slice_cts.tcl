@@ -45,6 +45,76 @@ clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
   -balance_levels -repair_clock_nets -apply_ndr none
 detailed_placement
 
+# Leaves whose sinks lie far apart
+# The clustering leaves a stray sink now and then: on run slice_route_9 one leaf buffer beside the
+# archive drove two registers 113 um below it besides four 55 um above, and those six read 68 to
+# 91 ps of clock slew at TT (limit 60). Sinks farther than leaf_reach from their leaf buffer go
+# behind a buffer of their own, one for each group of such sinks within leaf_reach of its first.
+set leaf_reach 40.0
+set split_count 0
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [um $x] [um $y]]
+}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  lassign [iterm_xy $output] driver_x driver_y
+  set far {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [iterm_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $leaf_reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      lassign $entry iterm x y
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        fail "no single pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name clock_split_$split_count
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -buffer_cell $tree_buffer -location [list [expr {$sum_x / [llength $pins]}] \
+      [expr {$sum_y / [llength $pins]}]] -buffer_name $name -net_name ${name}_net
+    puts [format "Leaf %s: %d sinks from %.0f um away behind %s" [$inst getName] [llength $pins] \
+      [expr {abs($first_x - $driver_x) + abs($first_y - $driver_y)}] $name]
+    incr split_count
+  }
+}
+puts "Leaf splits: $split_count"
+detailed_placement
+
 # Port delays count from the registers' mean clock arrival, which needs the tree's parasitics first
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
