@@ -438,13 +438,6 @@ driven as the constraints drive them:
   clock gates along the north band, 400 to 700 um away, and each gate takes its clock some 200 ps
   before the registers it gates; on run top_route_6 the gate of slice 1 missed setup by 45.8 ps.
   That run gave the register 70 ps of hold at FF on its loads and 450 ps of setup at its input;
-- the east archive's data registers aim 40 ps at SS before the other taps and clock gates of the
-  east region (useful skew), and set no target for them. They take the last slice's archive
-  outputs a few tens of um away; on run top_route_14 their clock came up to 81 ps after that
-  slice's mean register arrival at FF in flat timing, and 170 of them missed hold there by up to
-  10.5 ps, while no slice-to-top path had less than 95.9 ps of setup at SS. Their paths out go
-  to the archive output ports, which an earlier clock helps. The clock trim after routing leaves
-  them early;
 - the scan enable registers, which sit at the root, are clocked as late as the registers of
   their phase.
 
@@ -484,8 +477,8 @@ the extracted parasitics of the routed top (``flow/clock_trim.tcl``), with ``tes
   that clock takes delay buffers at its clock pin until it lies within that margin. The slices'
   registers spread about 48 ps about their mean, 29 ps of it after the mean, so with the top's
   mean at theirs this keeps the spread through the hierarchy under about 85 ps at SS (run
-  top_route_12: 18 registers, 19 buffers; ``cfg_enable``'s register and the east archive's, early
-  by design, are left as they are);
+  top_route_12: 18 registers, 19 buffers; ``cfg_enable``'s register, early by design, is left as
+  it is);
 - a clock gate of the top whose registers capture from a slice and lack hold against the target
   with the margin at a slice's edge (below) gives up delay buffers of the balance on its feed,
   nearest the gate first, while a buffer's delay at FF fits into that lack, the setup into the
@@ -937,8 +930,10 @@ register arrival, and 24 of them missed hold by up to 11.4 ps. With
 uncertainty is 5 ps past the latest of those registers, each slice pads its
 17 beat outputs itself, where the hold-cell budget has room (4.3% of the
 slice's cell area against 7.9% at the top). The east archive's registers,
-behind the last slice alone, waited up to 81 ps; the top clocks them earlier
-instead (Core clock tree).
+behind the last slice alone, waited up to 81 ps; the top mends those with
+hold cells. Clocking them earlier would not serve: they drive the archive
+output ports, and at SS they already set the top's port skew (30.3 ps of the
+45.45 ps allowed, run top_route_14).
 
 The archive bus runs from slice to slice across a channel. Each slice keeps
 426.7 ps on each side, so two neighbours use 853.4 ps of the 881.7 ps and

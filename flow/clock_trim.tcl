@@ -7,8 +7,8 @@
 #   delay fits into that lead at SS (late arrival) and at FF (early arrival), within a tolerance;
 # - a register of the core clock in the top whose clock comes more than a margin before the mean of
 #   the top's core-clock registers at SS takes delay buffers (clock_trim_N) at its clock pin, one at
-#   a time, until it lies within that margin. cfg_enable's register and the east archive's,
-#   clocked early by design (flow/top_balance.tcl), are left as they are.
+#   a time, until it lies within that margin. cfg_enable's register, clocked early by design
+#   (flow/top_balance.tcl), is left as it is.
 # - in test, a slice of shift phase 1, 2 or 3 whose clock pin comes later than its phase partner's
 #   gives up delay buffers ahead of its mux's phase input (B1), by the same rule as the first;
 # - a clock gate of the top whose registers capture from a slice and miss the hold target with the
@@ -223,13 +223,7 @@ proc trim_core_registers {} {
     if {[$master isBlock] || [string match ICG* [$master getName]]} {
       continue
     }
-    set exempt 0
-    foreach pattern $::trim_exempt {
-      if {[string match $pattern [$inst getName]]} {
-        set exempt 1
-      }
-    }
-    if {$exempt} {
+    if {[string match $::trim_exempt [$inst getName]]} {
       continue
     }
     lappend pins $pin
@@ -455,9 +449,8 @@ proc trim_gates {} {
 set gate_trim_reserve 25.0
 set gate_trim_max 4
 
-# Registers clocked early on purpose (flow/top_balance.tcl): cfg_enable's (early_clock_registers)
-# and the east archive's (early_registers)
-set trim_exempt {u_config_cross.cfg_enable* u_archive_east.*}
+# cfg_enable's register is clocked early on purpose (flow/top_balance.tcl, early_clock_registers)
+set trim_exempt {u_config_cross.cfg_enable*}
 set trim_cells {}
 
 proc clock_trim {} {

@@ -407,31 +407,6 @@ proc tap_of {pin mux} {
 
 # Taps and gate feeds: each is brought up to the tap_quantile of their registers' means (the latest)
 # by delay at its input, so that all the registers below a tap move together
-
-# Registers that capture from a slice across a short path aim before the others by an offset (ps at
-# SS), when every register below a tap, gate feed or clock gate matches. The east archive's data
-# registers take the last slice's archive outputs a few tens of um away; on run top_route_14 their
-# clock came up to 81 ps after that slice's mean register arrival at FF in flat timing, and 170 of
-# them missed hold there by up to 10.5 ps, where no slice-to-top path had less than 95.9 ps of setup
-# at SS. Their paths out go to the archive output ports, which an earlier clock helps.
-set early_registers {u_archive_east.* 40.0}
-
-proc early_offset {pins} {
-  dict for {pattern offset} $::early_registers {
-    set all 1
-    foreach pin $pins {
-      if {![string match $pattern [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
-        set all 0
-        break
-      }
-    }
-    if {$all && [llength $pins]} {
-      return $offset
-    }
-  }
-  return 0.0
-}
-
 proc compare_means {means a b} {
   return [expr {[dict get $means $a] < [dict get $means $b] ? -1 : 1}]
 }
@@ -448,15 +423,10 @@ proc balance_taps {mux} {
     return
   }
   set means [dict create]
-  set aims {}
   dict for {name pins} $taps {
     dict set means $name [mean [lmap pin $pins {pin_arrival $pin max}]]
-    if {[early_offset $pins] == 0} {
-      lappend aims [dict get $means $name]
-    }
   }
-  # Taps that aim early set no target
-  set sorted [lsort -real $aims]
+  set sorted [lsort -real [dict values $means]]
   set target [lindex $sorted [expr {int($::tap_quantile * ([llength $sorted] - 1))}]]
   foreach name [lsort -command [list compare_means $means] [dict keys $means]] {
     puts [format "  %s %d registers, mean %.1f ps" $name [llength [dict get $taps $name]] [dict get $means $name]]
@@ -465,11 +435,7 @@ proc balance_taps {mux} {
     [dict size $taps] [lindex $sorted 0] [lindex $sorted end] $target]
   set requests {}
   dict for {name pins} $taps {
-    set early [early_offset $pins]
-    if {$early > 0} {
-      puts [format "  %s aims %.1f ps before the target" $name $early]
-    }
-    set gap [expr {$target - $early - [dict get $means $name]}]
+    set gap [expr {$target - [dict get $means $name]}]
     if {$gap > $::balance_tolerance} {
       lappend requests [list [get_pins "$name/A"] $gap [lindex $pins 0]]
     }
@@ -526,13 +492,11 @@ proc balance_branches {mux} {
   set ungated_mean [mean [lmap pin $ungated {pin_arrival $pin max}]]
   set target $ungated_mean
   dict for {name pins} $gates {
-    if {[early_offset $pins] == 0} {
-      set target [expr {max($target, [mean [lmap pin $pins {pin_arrival $pin max}]])}]
-    }
+    set target [expr {max($target, [mean [lmap pin $pins {pin_arrival $pin max}]])}]
   }
   set requests {}
   dict for {name pins} $gates {
-    set gap [expr {$target - [early_offset $pins] - [mean [lmap pin $pins {pin_arrival $pin max}]]}]
+    set gap [expr {$target - [mean [lmap pin $pins {pin_arrival $pin max}]]}]
     if {$gap > $::balance_tolerance} {
       lappend requests [list [get_pins "$name/CLK"] $gap [lindex $pins 0]]
     }
