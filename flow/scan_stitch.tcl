@@ -1,4 +1,4 @@
-# Scan chains stitched in placement order
+# Scan chains stitched in placement order, the flops of one clock group together
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage global_place
@@ -61,8 +61,75 @@ foreach entry $flops {
   }
 }
 
-set placed [lsort -real -index 1 $placed]
+# Clock group of a flop: the clock gate that drives it, through buffers and inverters, or else the
+# cell or port where its clock starts (a clock mux). The local trees are built later, below taps
+# and gates; flops of one group share a gate's tree, flops of two groups meet only far up.
+proc clock_group {inst} {
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  for {set step 0} {$step < 50} {incr step} {
+    if {$net eq "NULL"} {
+      return none
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return "net:[$net getName]"
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master] || ![regexp {^(BUF|INV)} $master]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return none
+}
+
+# Within each half of a chain, the flops of one clock group run together, the groups in the order
+# of their mean depth and each group's flops by depth. A scan hop between two groups crosses two
+# local trees, whose latencies differ by tens of ps: on run top_route_14, 2,331 of the 3,038 hold
+# cells sat on scan-in pins of such hops and none on a hop within one leaf. With the groups run
+# together a half crosses each group's edge about once.
+proc group_order {entries direction} {
+  set sums [dict create]
+  set counts [dict create]
+  foreach entry $entries {
+    set group [lindex $entry 3]
+    dict incr counts $group
+    if {![dict exists $sums $group]} {
+      dict set sums $group 0.0
+    }
+    dict set sums $group [expr {[dict get $sums $group] + [lindex $entry 2]}]
+  }
+  set keyed {}
+  foreach entry $entries {
+    set group [lindex $entry 3]
+    set mean [expr {[dict get $sums $group] / [dict get $counts $group]}]
+    if {$direction eq "decreasing"} {
+      lappend keyed [list [expr {-$mean}] $group [expr {-[lindex $entry 2]}] $entry]
+    } else {
+      lappend keyed [list $mean $group [lindex $entry 2] $entry]
+    }
+  }
+  # lsort is a merge sort, so each pass keeps the order of the one before
+  set keyed [lsort -real -index 2 $keyed]
+  set keyed [lsort -index 1 $keyed]
+  set keyed [lsort -real -index 0 $keyed]
+  return [lmap item $keyed {lindex $item 3}]
+}
+
+set grouped {}
+foreach entry $placed {
+  lappend grouped [concat $entry [list [clock_group [lindex $entry 0]]]]
+}
+set placed [lsort -real -index 1 $grouped]
 set chains {}
+set crossings 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
   set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
@@ -70,9 +137,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set half [expr {[llength $part] / 2}]
   set out [lsort -real -increasing -index 2 [lrange $part 0 [expr {$half - 1}]]]
   set back [lsort -real -decreasing -index 2 [lrange $part $half end]]
+  if {[info exists scan_group_by_clock] && $scan_group_by_clock} {
+    set out [group_order $out increasing]
+    set back [group_order $back decreasing]
+  }
   set order {}
+  set previous ""
   foreach entry [concat $out $back] {
     lappend order [lindex $entry 0]
+    if {$previous ne "" && [lindex $entry 3] ne $previous} {
+      incr crossings
+    }
+    set previous [lindex $entry 3]
   }
 
   # A chain never ends on a synchronizer's first stage
@@ -127,5 +203,6 @@ foreach order $chains {
   incr chain
 }
 close $report
+puts "Scan hops between clock groups: $crossings"
 
 save_stage stitched

@@ -87,6 +87,8 @@ set scan_master_map {
 set scan_chains 7
 set slice_chains 5
 set scan_order fan
+# The flops of one clock group run together within each half of a chain (flow/scan_stitch.tcl)
+set scan_group_by_clock 1
 set scan_port_side east
 set scan_enable_net {group_scan_en\[0\]}
 set scan_excluded {u_phase.*}
