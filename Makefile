@@ -256,7 +256,7 @@ $(T)/stamp/tree: $(T)/stamp/placed flow/top_cts.tcl FORCE
 $(T)/tree.odb: $(T)/stamp/tree | $(T)/placed.odb
 	$(call run_stage,zfe_top,top_cts,tree)
 
-$(T)/stamp/local: $(T)/stamp/tree flow/top_local.tcl FORCE
+$(T)/stamp/local: $(T)/stamp/tree flow/top_local.tcl flow/leaf_split.tcl FORCE
 	$(call content_stamp)
 $(T)/local.odb: $(T)/stamp/local | $(T)/tree.odb
 	$(call run_stage,zfe_top,top_local,local)

@@ -80,4 +80,15 @@ if {[llength $nets]} {
   check_placement
 }
 
+# Sinks far from their tree buffer (flow/leaf_split.tcl). On run top_route_16 one buffer of the
+# tap beside slice 4 stood 65 um from the nine beat delay registers that it drove, and they read
+# 62 to 65 ps of clock slew at TT in sign-off (limit 60 ps).
+source $flow_dir/leaf_split.tcl
+set far_splits [split_far_sinks clkbuf_* 45.0 $tree_buffer clock_far]
+puts "Far sinks: $far_splits buffers"
+if {$far_splits} {
+  detailed_placement
+  check_placement
+}
+
 save_stage local
