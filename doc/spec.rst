@@ -397,6 +397,12 @@ most of the clock gates, has a run of its own from the root. A clock gate whose 
 more than one of these regions gets a copy in each further region, and every gate takes the clock
 from a buffer of its own beside it, driven from its region's tap input. The tree builder works
 only below the taps and the clock gates, so each local tree is small and stays inside its region.
+It still leaves a buffer now and then far from the registers it drives: on run top_route_16 one
+buffer of the tap beside slice 4 stood 65 um from its nine beat delay registers, whose clock slew
+then read 62 to 65 ps at TT (limit 60 ps). Every register or clock gate more than 45 um from its
+tree buffer therefore goes behind a buffer of its own, one for each group of such sinks
+(``flow/leaf_split.tcl``), before the balance. The slice's tree step does the same within 40 um,
+where one leaf had driven archive registers 113 um away (run slice_route_9).
 
 The balance (``flow/top_balance.tcl``) then works on placement parasitics with the clock ports
 driven as the constraints drive them:
@@ -547,15 +553,18 @@ more hold on the mean with the old models (24.4 ps at most) and 16.4 ps with the
 at most); the top-to-slice endpoints 25.2 ps and 18.2 ps (26.2 ps at most). The hold ECO mends the
 endpoints at a slice's edge to 20 ps more than its target in a second pass, within its budget.
 
-That budget binds. On run top_route_12, 2,196 of the 3,006 hold cells sat on scan-in pins, 740
-on data pins and 70 at slice pins: the scan chains, stitched by location before the tree is
-built, step between local trees and regional copies of a clock gate whose latencies differ by
-tens of ps, and a scan-in pin has no logic ahead of it. With the first pass at some 7.7% of the
-cell area, the margin at the slices' edges, which would take about 600 cells more (about 0.9% of
-the area, counted on a test of the ECO without a budget on top_route_12's routed database), does
-not fit within 8%. Flat timing therefore still misses hold at the slices' edges (targets table).
-Stitching the chains by clock branch would free most of the scan-in cells, but the chains are
-stitched before the tree exists; it is the next step.
+That budget bound until run top_route_15. On run top_route_12, 2,196 of the 3,006 hold cells sat
+on scan-in pins, 740 on data pins and 70 at slice pins: the scan chains, stitched by location
+before the tree is built, stepped between local trees and regional copies of a clock gate whose
+latencies differ by tens of ps, and a scan-in pin has no logic ahead of it. On run top_route_14,
+2,331 hold cells fed scan-in pins of hops between two clock groups and none a hop within one
+leaf. With the first pass at some 7.7% of the cell area, the margin at the slices' edges did not
+fit within 8%, and flat timing missed hold there.
+
+The top's chains now keep each clock group together (Scan chains). On run top_route_16, with the
+slice's beat outputs padded in the slice (Timing budgets), the first pass took 858 cells, the
+margin pass 606, and the top's hold cells came to 5.18% of its cell area, 307 of them on scan-in
+pins (traced as before). Flat timing then passed hold in every mode and corner (targets table).
 
 SRAM clock offset
 -----------------
@@ -733,7 +742,14 @@ Scan is full. Synthesis maps to non-scan flops and a script swaps them for
 ``zfe_clock_gate`` with their test enable on ``scan_en``. Each slice has five
 chains that stay inside the slice and so inside one phase, which is why no
 chain needs a lockup latch. Chains are ordered by placement and never end on a
-synchronizer's first stage.
+synchronizer's first stage. At the top, within each half of a chain, the flops
+of one clock group (one clock gate's registers, or the ungated registers of
+one clock mux) run together, the groups in the order of their mean distance
+from the scan ports: a hop between two groups crosses two local trees whose
+latencies differ by tens of picoseconds, and every such hop took hold cells
+on its scan-in pin (see Slice timing views). On run top_route_16 the
+top's chains hop between groups 164 times, where ordering by place alone gave
+2,124.
 
 The top's chains shift beside the phase 0 slice chains, so their length must
 be within 5% of those, or the top adds shift cycles to every pattern or leaves

@@ -19,10 +19,10 @@ dark blue, other logic blue, buffers teal, supply straps pale (M5 green, M6 yell
   facing west, the logic of planes 0 and 1 between the first two columns and the rest between
   the last two.
 * ``zfe_top_placed.png``: the top, eight slices in a row, the shared logic at the east end.
-* ``zfe_slice_routed.png``: the routed slice of run slice_route_8, fill and taps in grey.
-* ``zfe_top_routed.png``: the routed top of run top_route_12, the slices in red, the top's logic in
+* ``zfe_slice_routed.png``: the routed slice of run slice_route_10, fill and taps in grey.
+* ``zfe_top_routed.png``: the routed top of run top_route_17, the slices in red, the top's logic in
   the bands and at the east end, fill in grey.
-* ``zfe_top_overview.png``: the routed top of run top_route_12 as ``flow/overview.py`` draws it for
+* ``zfe_top_overview.png``: the routed top of run top_route_17 as ``flow/overview.py`` draws it for
   the README, with the slices, the regions and bands and the clock trees, fill and taps left out.
 
 Records of the closure runs:
@@ -51,3 +51,9 @@ Records of the closure runs:
   of the hold ECO and the threshold-flavor trim after it; the top's first ``SIGNOFF PASS``.
 * ``release_3.rst``: the release run of the flow of top_route_12 and the ``--release`` runs of
   both levels (release 1.1).
+* ``top_route_13.rst``: runs top_route_13 and top_route_14, slice views for hold, a phase trim, and
+  flat timing against sign-off's port reference.
+* ``slice_route_9.rst``: runs slice_route_9 and slice_route_10, the measured port budgets, a hold
+  budget on the beat outputs and split tree leaves; the slice signed off again.
+* ``top_route_15.rst``: runs top_route_15 to top_route_17, the top on the new slice, scan chains
+  that keep to their clock groups, split tree leaves at the top, flat timing passed.

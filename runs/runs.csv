@@ -51,3 +51,7 @@ release_3,zfe_slice,make signoff in a clone built from empty; flow of e3bd32c at
 release_3,zfe_top,make signoff in a clone built from empty; flow of e3bd32c at ed26018 (sign-off),7.5,0.0,2.3,0,0,3878.2,,25954,release_3.rst
 top_route_13,zfe_top,slice views with the delivered clock slew and earliest arcs at TT and FF; gate trim; hold ECO at SS TT FF in two passes (sign-off slack),9.5,0.0,1.0,0,,3884.2,,25962,top_route_13.rst
 top_route_14,zfe_top,top_route_13 from its routed database with the phase-input trim in test (sign-off),10.6,0.0,3.1,0,0,3883.5,,25968,top_route_13.rst
+slice_route_9,zfe_slice,measured port budgets and a hold budget on con_*; from an empty build/ (flow's final report; sign-off failed clocks on a stray leaf's slew),6.9,0.0,4.1,0,0,2418.4,,15593,slice_route_9.rst
+slice_route_10,zfe_slice,slice_route_9's placement from the tree step with far sinks split from their leaves (sign-off),5.5,0.0,2.6,0,0,2419.4,53.81,15596,slice_route_9.rst
+top_route_15,zfe_top,slice_route_10's views; chains stitched by place (flow's final report; not signed off),-1.2,-1.2,3.0,0,,3879.4,,25587,top_route_15.rst
+top_route_16,zfe_top,chains kept to their clock groups (flow's final report; sign-off failed clocks on one leaf's slew),13.9,0.0,3.2,0,,3780.8,,24425,top_route_15.rst
