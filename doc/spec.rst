@@ -525,6 +525,19 @@ pins, one flavor slower on a hold path and one faster on a setup path (the launc
 included), each kept only while 10 ps of setup or 2 ps of hold stay through the cell (run
 top_route_12: 23 hold swaps, hold at FF from -1.2 to +2.1 ps in the flow's timing).
 
+Before those swaps the same stage takes in the leaves that routing left late. The balance places
+its delay buffers on placement parasitics, and on run release_4 two leaves of the east tap's tree,
+each behind a delay buffer of the balance, brought their latest registers 18 and 21 ps (SS) after
+the median leaf of that tree, where every other leaf of it lay within 10 ps; they set the flat
+skew of ``clk`` at 102.1 ps at SS (limit 100 ps). The tree builder balances the leaves of one tree to a
+few ps, so a leaf whose latest register comes more than 8 ps after its tree's median leaf takes
+the faster flavor on its buffer, and on the buffer that feeds it where that drives this leaf
+alone, kept only while every register behind it keeps 2 ps of hold at its outputs and 10 ps of
+setup at its data inputs (or what it had, where that was less). On run top_route_18 (the layout
+of release_4 with this step) it swapped 7 cells on four leaves, three of the east tap's tree and
+one of the east archive's data gate, which took their latest registers 7 to 10 ps earlier; the
+flat skew of ``clk`` fell to 93.4 ps at SS and 87.9 ps at FF, and phase 0 to 93.0 and 87.9 ps.
+
 Slice timing views
 ------------------
 

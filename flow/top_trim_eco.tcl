@@ -7,7 +7,7 @@
 # kept only while the endpoint's slack improves, every path through the cell keeps the floor of the
 # other check (setup 10 ps for a hold swap, hold 2 ps for a setup swap), and a swapped register
 # keeps both floors at its own data pins. Clock network cells, the slices and the capturing register
-# are never swapped.
+# are never swapped by this data trim; the clock's late leaves get a step of their own first (below).
 # No database is saved here: a database saved after extraction lost three of the router's M2
 # patches on a test of this stage, so the swaps are written to trim_swaps.txt, one "instance master"
 # a line, and flow/top_finish.tcl applies them to routed_eco.odb.
@@ -203,6 +203,124 @@ proc trim {kind} {
   }
   return $count
 }
+
+# Late clock leaves. The balance places its delay buffers on placement parasitics, and routing then
+# leaves a leaf of a local tree now and then well after the other leaves of its tree: on run
+# release_4 two leaves of the east tap's tree, each behind a delay buffer of the balance, brought
+# their latest registers 18 and 21 ps after the median leaf of that tree, and they set the flat
+# clock skew of clk at 102.1 ps at SS (limit 100 ps). The tree builder balances the leaves of one tree to a few ps, so a leaf
+# whose latest register comes more than leaf_late_limit after its tree's median leaf takes the
+# faster flavor on its buffer, and on the buffer that feeds it where that drives this leaf alone.
+# The swaps are kept only while every register behind the leaf keeps the hold floor at its outputs
+# and the setup floor at its data inputs (or the slack it had, where that was less).
+set leaf_late_limit 8.0
+
+proc leaf_sinks {leaf} {
+  set sinks {}
+  set net [[$leaf findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]
+        && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+
+proc latest_arrival {sinks} {
+  set latest -1e6
+  foreach inst $sinks {
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival ne ""} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+# The buffer that feeds a leaf, where it drives nothing else
+proc leaf_feed {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set trees [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+    set sinks [leaf_sinks $inst]
+    if {[llength $sinks]} {
+      dict lappend trees $tree [list $inst $sinks [latest_arrival $sinks]]
+    }
+  }
+}
+set leaf_swaps 0
+dict for {tree leaves} $trees {
+  if {[llength $leaves] < 4} {
+    continue
+  }
+  set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  foreach leaf $leaves {
+    lassign $leaf inst sinks latest
+    if {$latest <= $median + $leaf_late_limit} {
+      continue
+    }
+    set floors {}
+    foreach sink $sinks {
+      lappend floors [list $sink [expr {min($hold_floor, [cell_slack $sink min])}] \
+        [expr {min($setup_floor, [cell_slack $sink max input])}]]
+    }
+    set changed {}
+    foreach cell [list $inst [leaf_feed $inst]] {
+      if {$cell eq ""} {
+        continue
+      }
+      set target [flavor_master [$cell getMaster] 1]
+      if {$target ne ""} {
+        lappend changed [list $cell [$cell getMaster]]
+        $cell swapMaster $target
+      }
+    }
+    set after [latest_arrival $sinks]
+    set kept [expr {[llength $changed] && $after < $latest - 0.2}]
+    foreach floor $floors {
+      lassign $floor sink hold setup
+      if {[cell_slack $sink min] < $hold || [cell_slack $sink max input] < $setup} {
+        set kept 0
+      }
+    }
+    if {$kept} {
+      foreach change $changed {
+        set cell [lindex $change 0]
+        dict set swaps [$cell getName] [[$cell getMaster] getName]
+        incr leaf_swaps
+      }
+      puts [format "Late leaf: %s of %s, latest register %.1f ps against a median leaf of %.1f, now %.1f ps (%s)" \
+        [$inst getName] $tree $latest $median $after \
+        [join [lmap change $changed {[lindex $change 0] getName}] ", "]]
+    } else {
+      foreach change [lreverse $changed] {
+        [lindex $change 0] swapMaster [lindex $change 1]
+      }
+      puts [format "Late leaf: %s of %s, latest register %.1f ps against a median leaf of %.1f, left as it was" \
+        [$inst getName] $tree $latest $median]
+    }
+  }
+}
+slack_line "late clock leaves: $leaf_swaps swaps"
 
 for {set round 0} {$round < 3} {incr round} {
   set hold [trim min]

@@ -3,18 +3,18 @@ zfe_slice,bench_cycles,27254
 zfe_slice,bench_fused_pixels_per_line,2048
 zfe_slice,bench_setpoint_interval_cycles,2200
 zfe_slice,bench_setpoint_latency_cycles,52
-zfe_slice,cell_area_um2,2412.44
+zfe_slice,cell_area_um2,2419.38
 zfe_slice,core_area_um2,20331.8
 zfe_slice,die_area_um2,21143.6
 zfe_slice,excepted_endpoints,0
 zfe_slice,exceptions,2
-zfe_slice,hold_slack_ns,0.006737
+zfe_slice,hold_slack_ns,0.00261
 zfe_slice,period_ns,0.909
-zfe_slice,power_mw,47.0739
-zfe_slice,setup_slack_ns,0.00594
+zfe_slice,power_mw,47.0921
+zfe_slice,setup_slack_ns,0.005522
 zfe_slice,synth_cells,12875
 zfe_slice,timed_endpoints,25141
-zfe_slice,wire_length_um,146220
+zfe_slice,wire_length_um,146741
 zfe_top,bench_cycles,27254
 zfe_top,bench_fused_pixels_per_line,2048
 zfe_top,bench_setpoint_interval_cycles,2200
