@@ -373,16 +373,15 @@ one input of every mux, and need no such stop.
        top_route_10, balance stage, port driven by a ``BUFx2``, through the core mux and
        the core trunk, with the delay that the balance puts ahead of the slice muxes)
      - 520 to 526 ps / 288 to 293 ps
-   * - Slice insertion to its registers, SS / FF (run slice_route_8, measured like its
+   * - Slice insertion to its registers, SS / FF (run slice_route_10, measured like its
        timing models, with the clock slew that the top delivers)
-     - 269.9 ps / 164.5 ps (254.6 ps / 160.2 ps with an ideal clock edge)
-   * - Mean latency from ``clk`` to the registers of each slice, SS / FF (run top_route_12,
+     - 268.7 ps / 162.8 ps (slice_route_8: 269.9 ps / 164.5 ps)
+   * - Mean latency from ``clk`` to the registers of each slice, SS / FF (run top_route_18,
        extracted, after the clock trim, flat skew script)
-     - 712 to 721 ps / 429 to 437 ps (top_route_10, before the trim: 716 to 748 ps / 429 to
-       454 ps)
+     - 731.7 to 745.2 ps / 441.0 to 449.9 ps (top_route_12: 712 to 721 ps / 429 to 437 ps)
    * - Mean latency to the top's core-clock registers and to the west region's, SS / FF
        (same run)
-     - 715 ps and 719 ps / 456 ps and 443 ps
+     - 743.1 ps and 739.5 ps / 473.2 ps and 451.0 ps
 
 A stage is a buffer driving a half pitch of wire, which keeps the slew at the
 next input near 30 ps at SS. The phase trunks use the same tree with the

@@ -55,3 +55,7 @@ slice_route_9,zfe_slice,measured port budgets and a hold budget on con_*; from a
 slice_route_10,zfe_slice,slice_route_9's placement from the tree step with far sinks split from their leaves (sign-off),5.5,0.0,2.6,0,0,2419.4,53.81,15596,slice_route_9.rst
 top_route_15,zfe_top,slice_route_10's views; chains stitched by place (flow's final report; not signed off),-1.2,-1.2,3.0,0,,3879.4,,25587,top_route_15.rst
 top_route_16,zfe_top,chains kept to their clock groups (flow's final report; sign-off failed clocks on one leaf's slew),13.9,0.0,3.2,0,,3780.8,,24425,top_route_15.rst
+top_route_17,zfe_top,leaves split where sinks stood over 45 um from their tree buffer (flow's final report; its sign-off run was cut off by a machine shutdown),10.7,0.0,2.9,0,,3817.2,,24748,top_route_15.rst
+release_4,zfe_slice,make signoff in a fresh clone from an empty build/ on a new machine; flow of 25a58d6 (sign-off),5.5,0.0,2.6,0,0,2419.4,53.81,15596,release_4.rst
+release_4,zfe_top,make signoff in the same clone (sign-off: every check but record; the recorded figures were those of top_route_14),10.7,0.0,2.9,0,0,3817.2,,24748,release_4.rst
+top_route_18,zfe_top,release_4's top with late clock leaves given the faster flavor in the trim ECO (sign-off),10.7,0.0,2.9,0,0,3817.2,,24748,top_route_18.rst

@@ -104,3 +104,23 @@ one for each group of such sinks, at the group's centre. The balance and everyth
 see the new buffers. On run top_route_16's tree it put in 4 buffers for 14 sinks (with a reach of
 40 um, 9 buffers; the marginal ones at 40 to 42 um were left alone). The slice's tree step does the
 same since slice_route_10, in a copy of its own (``flow/slice_cts.tcl``).
+
+Run top_route_17
+----------------
+
+Run top_route_17 was built in the third clone from run top_route_16's local-tree step with the leaf
+split. In the rebuild of the same flow below (release run 4; the log of run top_route_17 was lost)
+the split put in four buffers for 14 sinks: 1 archive data register of the east
+archive's gate (51 um away), the 9 beat delay registers beside slice 4 (67 um), 2 registers of the
+east tap's tree (56 um) and 2 of the west start (47 um). The flow's final report read setup
++10.7 ps at SS and hold +2.9 ps at FF, with 24,748 cells and 3,817.2 um2 of cell area. Its sign-off
+run was cut off when the machine was shut down, and every result of that clone was lost with it.
+
+The flow of run top_route_17 (commit 25a58d6) was then built again from an empty ``build/`` in a
+fresh clone, the release run ``release_4.rst``. That build gave the same cell count, cell area,
+setup at SS and hold at FF in the flow's final report, and sign-off passed every check of the top
+but ``record`` (the recorded figures were still those of run top_route_14). Its clock slew at TT
+was 56.7 ps on the east archive's data registers (limit 60 ps), and no clock pin was over the
+limit. Flat timing passed in every mode and corner (setup +10.7 ps at func SS, hold +2.6 ps at
+FF). Flat clock skew missed by 2.1 ps: ``clk`` and phase 0 spread 102.1 ps at SS, set by two late
+leaves of the east tap's tree; record ``top_route_18.rst`` gives the cause and the fix.
