@@ -20,9 +20,9 @@ dark blue, other logic blue, buffers teal, supply straps pale (M5 green, M6 yell
   the last two.
 * ``zfe_top_placed.png``: the top, eight slices in a row, the shared logic at the east end.
 * ``zfe_slice_routed.png``: the routed slice of run slice_route_10, fill and taps in grey.
-* ``zfe_top_routed.png``: the routed top of run top_route_17, the slices in red, the top's logic in
+* ``zfe_top_routed.png``: the routed top of run top_route_18, the slices in red, the top's logic in
   the bands and at the east end, fill in grey.
-* ``zfe_top_overview.png``: the routed top of run top_route_17 as ``flow/overview.py`` draws it for
+* ``zfe_top_overview.png``: the routed top of run top_route_18 as ``flow/overview.py`` draws it for
   the README, with the slices, the regions and bands and the clock trees, fill and taps left out.
 
 Records of the closure runs:
@@ -57,3 +57,8 @@ Records of the closure runs:
   budget on the beat outputs and split tree leaves; the slice signed off again.
 * ``top_route_15.rst``: runs top_route_15 to top_route_17, the top on the new slice, scan chains
   that keep to their clock groups, split tree leaves at the top, flat timing passed.
+* ``release_4.rst``: the release run of the flow of run top_route_17 from an empty ``build/`` on a
+  new machine, its sign-off and ``--release`` runs, and the flat clock skew that it missed by 2.1 ps.
+* ``top_route_18.rst``: run top_route_18, late clock leaves of the east tap's tree found and given
+  the faster flavor in the trim ECO; flat clock skew passed.
+* ``release_5.rst``: the release run of the flow of run top_route_18 (release 1.2).
