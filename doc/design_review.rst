@@ -145,10 +145,10 @@ current RTL.
      - with eight slices the offset is 0; phase 0 carries 36.1% because of
        the top's 4,311 chain flops, which the specification gives by unit,
        each holding the state its function needs; phase 0's shift IR drop at
-       1.25 x peak is 0.742% / 0.795% at the top and 0.087% / 0.089% in a
-       slice; open (runs slice_route_8, top_route_6; top_route_9 gives
-       0.742% / 0.840%; top_route_12 gives 0.742% / 0.839%; top_route_14
-       gives 0.742% / 0.840%)
+       1.25 x peak is 0.742% / 0.800% (VDD / VSS) at the top (limit 2%) and 0.087% /
+       0.089% in a slice (limit 1%) on run release_5; open, in the pending
+       list as ``phase_share`` (earlier: 0.742% / 0.795% on top_route_6,
+       0.742% / 0.840% on top_route_14)
    * - R14
      - Sized on synthesis area, the slice came out at 55% after placement,
        because taps, hold, tree and port buffers add about 210 um2.
@@ -167,11 +167,10 @@ current RTL.
      - IR script in ``func`` and ``shift``
      - passes after the script was corrected (the solve runs in a session
        of its own, the drop counts against 0.63 V, the top is fed at its
-       bumps) and the grids were made denser: slice func 0.586% / 0.572%,
-       shift 0.087% / 0.089% (slice_route_8); top func 1.396% / 1.438%,
-       shift 0.742% / 0.795% (top_route_6); top_route_9: func 1.396% /
-       1.438%, shift 0.742% / 0.840%; top_route_12: func 1.396% / 1.438%,
-       shift 0.742% / 0.839%; sign-off ``ir`` passes at both levels
+       bumps) and the grids were made denser: slice func 0.529% / 0.573%,
+       shift 0.087% / 0.089% (slice_route_10); top func 1.399% / 1.441%,
+       shift 0.742% / 0.800% (VDD / VSS) (release_5, the flow of top_route_18); sign-off
+       ``ir`` passes at both levels (slice 0.28%, top 1.07%)
    * - R16
      - The port windows left out the setup uncertainty, giving 499 ps and
        544 ps instead of 471.7 ps and 516.7 ps.
@@ -179,22 +178,13 @@ current RTL.
      - Derive the slice port delays from the corrected windows less the
        top's measured buffer and band delay.
      - timing at both levels, flat timing script
-     - the top's side of each slice port was measured on top_route_2
-       (``scripts/timing/port_budgets.tcl``): counted from the means the
-       90 ps estimate holds (88.6 ps), but as timed the ``pix_*``,
-       ``scan_in`` and ``arc_*`` budgets are up to 42 ps tight and the hold
-       side needs negative minima; new budgets are derived in the
-       specification and wait for a slice run, open. The slice passes
-       sign-off timing (slice_route_8) and so does the top (top_route_14,
-       setup +10.6 ps, hold +3.1 ps). Flat timing on top_route_14, counted
-       from sign-off's port reference, passes setup in every mode and
-       corner and hold at SS, so as built both sides of every slice port
-       fit the cycle; it misses hold at FF by up to 11.4 ps (195 endpoints
-       in func, 15 in shift and capture) at the slices' edges. The slice's
-       models now carry the top's clock slew and, at TT and FF, the
-       earliest clock-to-output arcs; they still read hold there about
-       15 ps better than flat timing, and the margin that would cover it
-       does not fit the hold-cell budget (``runs/top_route_13.rst``); open
+     - closed: the top's side of each slice port was measured on the
+       routed top (``scripts/timing/port_budgets.tcl``) and the slice's
+       budgets derived again from it (specification, Timing budgets); the
+       slice was signed off on them (slice_route_10), and flat timing
+       through both netlists passes setup and hold in every mode at SS and
+       FF on release_5 (setup +2.5 ps at func SS, hold +2.6 ps at FF), so
+       both sides of every slice port fit the cycle as timed
    * - R17
      - Far from focus on the convex tail (C0 = 900, C1 = 500, C2 = 400) the
        denominator is +300 and d = +0.83. Clamping by the sign of d drives

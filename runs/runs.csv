@@ -59,3 +59,5 @@ top_route_17,zfe_top,leaves split where sinks stood over 45 um from their tree b
 release_4,zfe_slice,make signoff in a fresh clone from an empty build/ on a new machine; flow of 25a58d6 (sign-off),5.5,0.0,2.6,0,0,2419.4,53.81,15596,release_4.rst
 release_4,zfe_top,make signoff in the same clone (sign-off: every check but record; the recorded figures were those of top_route_14),10.7,0.0,2.9,0,0,3817.2,,24748,release_4.rst
 top_route_18,zfe_top,release_4's top with late clock leaves given the faster flavor in the trim ECO (sign-off),10.7,0.0,2.9,0,0,3817.2,,24748,top_route_18.rst
+release_5,zfe_slice,make signoff in a fresh clone from an empty build/; flow of 414fb11 (sign-off),5.5,0.0,2.6,0,0,2419.4,53.81,15596,release_5.rst
+release_5,zfe_top,make signoff in the same clone; the flow of top_route_18 with a detailed routing of its own (sign-off),2.5,0.0,3.4,0,0,3817.2,,24748,release_5.rst

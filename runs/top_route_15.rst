@@ -1,5 +1,5 @@
 Top routes 15 to 17: the new slice, scan chains that keep to their clock groups, split leaves
-============================================================================================
+=============================================================================================
 
 Run top_route_14 left flat timing the one own timing check that failed: hold at func FF missed by
 11.4 ps on 195 endpoints at the slices' edges (170 of the east archive's data registers behind

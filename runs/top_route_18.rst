@@ -1,5 +1,5 @@
 Top route 18: late clock leaves take the faster flavor
-=====================================================
+======================================================
 
 Run top_route_18 is the routed top of release run 4 (record ``release_4.rst``, the flow of run
 top_route_17 built from an empty ``build/``) with one more step in the trim ECO. It was built in a

@@ -9,18 +9,19 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top of run top_route_14: slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
+![Routed top of release run 5 (release 1.2): slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of run top_route_14 as `flow/overview.py` draws it from the final
-database. The eight slices stand in a row with channels of about 10 um. The west region holds the
-west archive register and the east region the shared logic. The north band carries the contrast
-beats east, and the south band carries the configuration and reset broadcast and the clock
-trunks, which start at the middle of the south edge and branch to every slice; risers in the
-channels take the core clock up to the north band. One core trunk serves the top's registers and the slices' muxes. The top's cells are grey dots, with fill and
-taps left out. The clock trees are drawn as routed, the core clocks (`clk`, `apb_clk`) in red and
-the test clocks (`scan_clk` and the four shift phases) in blue, and the nets behind the clock
-muxes, which carry both, in red. A net is drawn thick where it drives further tree cells or a
-slice and light where it ends at registers.
+The picture shows the routed top of release run 5 (release 1.2) as `flow/overview.py` draws it
+from the final database. The eight slices stand in a row with channels of about 10 um. The west
+region holds the west archive register and the east region the shared logic. The north band
+carries the contrast beats east, and the south band carries the configuration and reset broadcast
+and the clock trunks, which start at the middle of the south edge and branch to every slice;
+risers in the channels take the core clock up to the north band. One core trunk serves the top's
+registers and the slices' muxes. The top's cells are grey dots, with fill and taps left out. The
+clock trees are drawn as routed, the core clocks (`clk`, `apb_clk`) in red and the test clocks
+(`scan_clk` and the four shift phases) in blue, and the nets behind the clock muxes, which carry
+both, in red. A net is drawn thick where it drives further tree cells or a slice and light where
+it ends at registers.
 
 ## Targets against measured results
 
@@ -28,77 +29,80 @@ Timing figures of the placed runs are at SS (0.63 V, 100 C) with 5% derates, 3% 
 uncertainty and ideal clocks on placement parasitics, so those are estimates. Routed runs were
 timed by sign-off with extracted parasitics at SS, TT and FF. The SRAM has only a typical view,
 so every figure that rests on it is an estimate. Own scripts at 1.25 times the peak take their
-currents at SS and count the drop against that corner's 0.63 V.
+currents at SS and count the drop against that corner's 0.63 V. Run release_5 is the release
+run of release 1.2 below, built from an empty `build/`: its slice equals run slice_route_10, and
+its top is the flow of run top_route_18, whose detailed routing came out differently (setup
++2.5 ps at SS in the release against +10.7 ps on top_route_18, record `runs/release_5.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice: sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 28 checks | slice_route_8, full sign-off run with `--record` |
-| slice: worst setup / hold over modes and corners | 0 / 0 | +5.9 ps (func SS) / +6.7 ps (FF) | slice_route_8, sign-off `slack` |
-| slice: clock skew, port skew, clock slew (TT) | 100 ps, 45.45 ps, 60 ps | 47.9 ps, 32.1 ps, 54.9 ps | slice_route_8, sign-off `clocks` |
-| slice: utilization | 54% | 53.78% | slice_route_8, `scripts/targets/utilization.tcl` |
-| slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_8, sign-off `goals` |
-| slice: static IR drop, sign-off (workload power) | 0.8% | 0.22% | slice_route_8, sign-off `ir` |
-| slice: static IR drop at 1.25 x peak | 1% | func 0.586% / 0.572%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_8, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS`, 29 checks (DRC, LVS, `slack`, `clocks`, `electrical`, IR, equivalence, gate-level runs and the rest) | top_route_14, full sign-off run with `--record` |
-| top: worst setup over modes and corners | 0 | +10.6 ps (func SS), +169.8 ps (func TT), +214.9 ps (func FF); shift and capture +512.4 ps (SS) | top_route_14, sign-off `slack` |
-| top: worst hold over modes and corners | 0 | func +9.3 / +7.8 / +3.1 ps (SS / TT / FF); shift and capture +8.7 / +7.8 / +3.1 ps | top_route_14, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 383.9 mW | top_route_14, sign-off `ir` |
-| top: static IR drop at 1.25 x peak | 2% | func 1.396% / 1.438%, shift 0.742% / 0.840% (VDD / VSS) | top_route_14, `scripts/targets/ir_drop.tcl` |
-| flat timing across the hierarchy, worst setup / hold | 0 / 0 | setup +10.6 ps (func SS); hold +8.3 ps (func SS), -11.4 ps (func FF, 195 endpoints), +8.7 / -7.6 ps (shift and capture SS / FF, 15 endpoints) | top_route_14, `scripts/timing/flat.py timing` |
-| clock skew through the hierarchy (`clk`) | 100 ps | 77.4 ps SS, 73.4 ps FF (reported apart: `cfg_enable`'s register, a designed early clock, 119.7 ps before the mean at SS, and the registers behind useful-skew delay cells) | top_route_14, `scripts/timing/flat.py skew` |
-| clock skew per shift phase | 100 ps | 84.7, 49.2, 51.7, 58.3 ps (phases 0 to 3, SS); 78.2, 51.2, 54.3, 58.7 ps (FF) | top_route_14, `scripts/timing/flat.py skew` |
-| top: clock latency, clock skew, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers 0.714 ns (SS), clock slew 45.8 ps, port skew 30.3 ps (SS; 22.5 ps TT, 20.0 ps FF; the east archive's registers, clocked earlier by the trim of their gate's feed, set it) | top_route_14, sign-off `clocks` |
-| SLVT share of cells | at most 35% | 7.9% slice, 9.3% top | slice_route_8, top_route_14, `scripts/targets/vt_share.tcl` |
-| hold buffers | under 8% of cell area | 4.30% slice, 7.90% top | slice_route_8, top_route_14, `scripts/targets/hold_area.tcl` |
-| chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (slice_route_8, top_route_14; unchanged since top_route_3) |
-| flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` |
-| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | slice_route_8 (release run 3), top_route_14, `scripts/scan/shift_sim.py` |
+| slice: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS`, 29 checks | slice_route_10 (release_5), `signoff run` and `--release` |
+| slice: worst setup / hold over modes and corners | 0 / 0 | setup +5.5 ps (func SS), +117.4 ps (TT), +175.5 ps (FF), +140.2 ps in shift and capture (SS); hold +17.2 / +12.8 / +2.6 ps (SS / TT / FF) in every mode | slice_route_10, sign-off `slack` |
+| slice: clock skew, port skew, clock slew (TT) | 100 ps, 45.45 ps, 60 ps | 56.1 ps, 38.7 ps (SS), 17.7 ps | slice_route_10, sign-off `clocks` |
+| slice: utilization | 54% | 53.81% | slice_route_10, `scripts/targets/utilization.tcl` |
+| slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_10, sign-off `goals` |
+| slice: static IR drop, sign-off (workload power) | 0.8% | 0.28% (VDD; VSS 0.20%) at 47.09 mW | slice_route_10, sign-off `ir` |
+| slice: static IR drop at 1.25 x peak | 1% | func 0.529% / 0.573%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_10, `scripts/targets/ir_drop.tcl` |
+| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS`, 30 checks, in `make signoff` and with `--release` | release_5 (the flow of top_route_18), `signoff run` and `--release` |
+| top: worst setup over modes and corners | 0 | +2.5 ps (func SS), +111.7 ps (func TT), +172.5 ps (func FF); shift and capture +508.9 ps (SS) | release_5, sign-off `slack` |
+| top: worst hold over modes and corners | 0 | +5.0 / +6.6 / +3.4 ps (SS / TT / FF) in func, shift and capture | release_5, sign-off `slack` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 384.9 mW | release_5, sign-off `ir` |
+| top: static IR drop at 1.25 x peak | 2% | func 1.399% / 1.441%, shift 0.742% / 0.800% (VDD / VSS) | release_5, `scripts/targets/ir_drop.tcl` |
+| flat timing across the hierarchy, worst setup / hold | 0 / 0 | setup +2.5 ps (func SS), +518.0 ps (shift and capture SS); hold +5.0 ps (SS), +2.6 ps (FF) in every mode | release_5, `scripts/timing/flat.py timing` |
+| clock skew through the hierarchy (`clk`) | 100 ps | 93.7 ps SS, 88.8 ps FF (reported apart: `cfg_enable`'s register, a designed early clock, and the registers behind useful-skew delay cells); `apb_clk` 63.2 ps SS, 37.6 ps FF | release_5, `scripts/timing/flat.py skew` |
+| clock skew per shift phase | 100 ps | 93.7, 61.6, 62.5, 71.5 ps (phases 0 to 3, SS); 89.6, 59.9, 61.7, 69.4 ps (FF) | release_5, `scripts/timing/flat.py skew` |
+| top: clock latency, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers of `clk` 0.743 ns (SS), 0.570 ns (TT), 0.472 ns (FF); clock slew 56.6 ps; port skew of `clk` 40.4 ps (SS; 31.9 ps TT, 28.2 ps FF), set by the east archive's output registers | release_5, sign-off `clocks` |
+| SLVT share of cells | at most 35% | 7.8% slice, 10.1% top | release_5, `scripts/targets/vt_share.tcl` |
+| hold buffers | under 8% of cell area | 4.53% slice, 5.12% top | release_5, `scripts/targets/hold_area.tcl` |
+| chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (release_5) |
+| flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` (release_5), pending row `phase_share` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | release_5, `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
-| slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_8 |
-| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,952 (8 x 15,498 + 25,968, without taps and fill) | slice_route_8, top_route_14 |
+| slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_10 |
+| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,516 (8 x 15,596 + 24,748, without taps and fill) | release_5 |
 
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
 
 ## Status
 
-Both levels are signed off: `signoff run` gives `SIGNOFF PASS` on the slice of run slice_route_8
-and on the top of run top_route_14 (29 checks each in full runs with `--record`; the release run
-below, at run top_route_12, passed the release bars on both levels). DRC, LVS, `slack` in every
-mode at SS, TT and FF, `clocks`, `electrical`, IR drop, equivalence and the gate-level runs are
-among them. Three targets that sign-off does not judge are still missed, each in
-`signoff/pending` with its figure: the flat timing through the hierarchy, the slice's port
-budgets and the phase share (see Open below). See `runs/top_route_13.rst` for runs top_route_13
-and top_route_14, `runs/top_route_11.rst` for runs top_route_11 and top_route_12, and
-`runs/top_route_7.rst` for runs top_route_7 to top_route_10.
+Both levels are signed off, and every own script passes but the phase share. In release run 5
+(release 1.2), `signoff run` gives `SIGNOFF PASS` on the slice (29 checks) and on the top (30
+checks, `record` among them), and `signoff run --release` gives `SIGNOFF PASS` on both. DRC, LVS,
+`slack` in every mode at SS, TT and FF, `clocks`, `electrical`, IR drop, equivalence, the
+gate-level runs and mutants are among sign-off's checks. The flat timing and flat clock skew
+through the hierarchy pass in every mode at SS and FF, and so do the own targets of utilization,
+SLVT share, hold-cell area, static IR drop at 1.25 times the peak, the chain lengths and the shift
+simulations. One target that sign-off does not judge is missed and stays in `signoff/pending`:
+the phase share (Open below), on which the chain check fails.
 
 Closed at this stage:
-- the slice (run slice_route_8, five scan chains, M5 straps at 2.7 um per rail) passes every check
-  of `signoff run signoff/zfe_slice.toml` and its own targets: utilization, SLVT share, hold
-  buffers and static IR drop at 1.25 times the peak in func and shift;
-- the top (run top_route_14) passes every check of `signoff run signoff/zfe_top.toml`: setup
-  +10.6 ps and hold +3.1 ps over every mode and corner, on slice timing models that carry the
-  clock slew the top delivers and, at TT and FF, the earliest clock-to-output arcs
-  (specification, Slice timing views);
-- the top's clocks: one core trunk serves the top's registers and the slices' muxes, so that a
-  path between a slice and the top shares the trunk down to their split, and the APB's registers
-  take phase 0 from the same trunk in test. The balance aims at the slices' insertion as their
-  timing models see it, corrects for what routing changes against its estimate, and moves delay
-  shared by all branches of a buffer ahead of it. On the extracted routed top, the hold ECO first
-  trims the clock (delay buffers out ahead of the slices that routing made late, in func at their
-  core inputs and in test at their phase inputs, delay buffers in at the top's earliest registers,
-  and out on the feed of a gate whose registers capture from a slice) and mends the last setup
-  misses by useful skew at a register's clock (specification, Core clock tree); the flat skew
-  script then reads `clk` at 77.4 ps at SS (73.4 ps at FF) and every shift phase within 84.7 ps at
-  SS (phase 0; 78.2 ps at FF) (limit 100 ps);
+- the slice (run slice_route_10: the port budgets measured on the routed top, the contrast outputs
+  held 60 ps past the slice's mean register arrival, tree leaves split where sinks stood far from
+  their buffer) passes every check of `signoff run signoff/zfe_slice.toml` and its own targets
+  (record `runs/slice_route_9.rst`);
+- the top (release run 5) passes every check of `signoff run signoff/zfe_top.toml`: setup
+  +2.5 ps and hold +3.4 ps over every mode and corner, on the slice timing models of run
+  slice_route_10;
+- flat timing through both netlists passes setup and hold in func, shift and capture at SS and FF
+  (setup +2.5 ps, hold +2.6 ps); the top's scan chains keep the flops of one clock group
+  together, which took the hold cells from 7.90% to 5.12% of the top's cell area and left room for
+  the hold margin at the slices' edges (record `runs/top_route_15.rst`);
+- the slice's port budgets are the ones measured on the routed top (specification, Timing
+  budgets), and the slice was signed off on them;
+- the top's clocks: one core trunk serves the top's registers and the slices' muxes; below the
+  taps the local trees are balanced to the slices' insertion, sinks far from their tree buffer get
+  a buffer of their own, and the trim ECO gives leaves that routing left late the faster flavor
+  (record `runs/top_route_18.rst`); the flat skew script reads `clk` at 93.7 ps at SS (88.8 ps at
+  FF) and every shift phase within 93.7 ps (limit 100 ps);
 - top hold and electrical: hold cells are the platform's HB cells, put in after the tree (capped)
-  and by the ECO on the extracted top (`flow/top_hold_eco.tcl`, timed at SS, TT and FF) at 7.90%
-  of the cell area; a last stage swaps cells of the paths still short to another threshold flavor
-  without moving a wire (`flow/top_trim_eco.tcl`, 9 swaps); the flow times the ports' test budgets too; nets across a
-  slice's height and long local-tree nets are routed wide (three times the minimum width on M4 to
-  M7, whose rules forbid even multiples);
+  and by the ECO on the extracted top (`flow/top_hold_eco.tcl`, timed at SS, TT and FF) at 5.12%
+  of the cell area; the last stage swaps cells to another threshold flavor without moving a wire
+  (`flow/top_trim_eco.tcl`: 5 swaps on late clock leaves, 8 on data paths); nets across a slice's
+  height and long local-tree nets are routed wide (three times the minimum width on M4 to M7,
+  whose rules forbid even multiples);
 - the power grids are derived from the current they carry (specification, Power and IR drop), the
   top is fed at its bumps in sign-off and in the own script, and the own script agrees with
   sign-off at equal powers and feed (record `runs/power_grid_1.rst`); both levels pass IR in
@@ -112,25 +116,37 @@ Closed at this stage:
   20 of 20 in the slice, where the slice testbench `tb/zfe_slice_tb.sv` catches one of them (see
   Mutants below).
 
-Open, each with its figure (and in `signoff/pending`):
-- flat timing through the hierarchy (run top_route_14): setup +10.6 ps and hold +8.3 / +8.7 ps at
-  SS (func / shift and capture) pass; hold misses at FF by 11.4 ps in func (195 endpoints, 170 of
-  them the east archive's data registers behind slice 7 and 24 beat delay registers) and by 7.6 ps
-  in shift and capture (15), at the slices' edges, which sign-off passes on the slices' models.
-  The models still read hold there about 15 ps better than flat timing, and the ECO's second pass,
-  which adds 20 ps at a slice's edge, would need about 600 hold cells beyond the 8% budget, over
-  70% of which scan-in pins take (record `runs/top_route_13.rst`). The flat session now counts
-  the port budgets from the same reference as sign-off, the top's own registers; before, it took a
-  register inside a slice some 25 ps away;
-- the slice's port budgets, measured on the routed top, are up to 42 ps tight for `pix_*`,
-  `scan_in` and `arc_*`, and new budgets wait for a slice run (specification, Timing budgets);
-- phase 0 carries 36.1% of the flops, because the top's 4,311 chain flops join two slices there
-  and every top unit holds the state its function needs (specification, Phase assignment).
+Open, with its figure (and in `signoff/pending`):
+- phase 0 carries 36.1% of the flops (10,498 of 29,059), because the top's 4,311 chain flops join
+  two slices there and every top unit holds the state its function needs (specification, Phase
+  assignment). Phase 0's shift IR drop at 1.25 times the peak is 0.742% / 0.800% (VDD / VSS) at the top
+  (limit 2%) and 0.087% / 0.089% in a slice (limit 1%), run release_5.
 
-The figures above come from the layouts of runs slice_route_8 and top_route_14, built by the flow
-of this commit (the slice's layout flow is unchanged since commit bb4075e; its timing views changed
-here). Run top_route_14 was built in a clone from run top_route_13's routed database; a build from
-an empty `build/` has not been run on this commit.
+The figures above come from the layouts of release run 5, built from an empty `build/` by the
+flow of commit 414fb11 (release 1.2 below). The flow is
+the same in every later commit. See `runs/release_5.rst`, `runs/top_route_18.rst`, `runs/release_4.rst`,
+`runs/top_route_15.rst` and `runs/slice_route_9.rst` for the runs of this stage.
+
+## Release 1.2
+
+Release 1.2 is commit 414fb11, the flow of run top_route_18; the commits after it change no input
+of the layouts (records, documents and the recorded figures in `runs/signoff.csv`). `make signoff`
+ran in a fresh clone of it with an empty `build/` from 18:18 to 20:59 UTC (2 h 40 min wall time,
+record `runs/release_5.rst`), and the clone took the top's recorded figures (commit e55828d) before
+its top's sign-off step. Then `signoff run --release` was run on each level in the same clone:
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| zfe_slice | `SIGNOFF PASS`, 29 checks (the layout of run slice_route_10) | `SIGNOFF PASS`, 29 checks; mutants at the release bar with the one survivor explained under Mutants |
+| zfe_top | `SIGNOFF PASS`, 30 checks (`record` among them) | `SIGNOFF PASS`, 30 checks, DRC (4,187 s at 4 jobs), LVS, the gate-level runs (20 of 20) and mutants (30 of 30, control 20 of 20) among them |
+
+`make signoff` ended `signoff: 20 passed, 1 failed`: the chain check's phase share (phase 0 at 36.1%) is the one
+miss, listed in `signoff/pending`. Both levels are signed off. The top's detailed routing is not
+repeatable run to run: the release's top came out with setup +2.5 ps at SS where run top_route_18,
+built from the same flow in a copy of release run 4's `build/`, had +10.7 ps; the targets table
+gives the release's figures. Release run 4 (`runs/release_4.rst`), of commit 25a58d6 from an empty
+`build/` on the new machine, had missed the flat clock skew by 2.1 ps, which run top_route_18
+mended.
 
 ## Release 1.1
 
@@ -149,12 +165,8 @@ step and how the build was made). Then `signoff run --release` was run on each l
 through the hierarchy (hold at the slices' ports, figures above), the slice's port budgets and
 the phase share (phase 0 at 36.1%). Both levels are signed off.
 
-Runs top_route_13 and top_route_14 came after release 1.1, and the targets table above gives the
-figures of run top_route_14 (its own `signoff run --record`, `SIGNOFF PASS`). On the committed
-`runs/signoff.csv`, `signoff run` without `--record` then gave `SIGNOFF PASS` with 30 checks on the
-top (`record` among them; its last check, DRC, ended 3,108 s into the run at 8 jobs) and 29 on the
-slice, on the same build. No `make signoff` from an empty `build/` and no `--release` run has been
-made of this commit yet.
+Runs top_route_13 and top_route_14 came after release 1.1; each had its own full `signoff run`
+(`SIGNOFF PASS` on run top_route_14, record `runs/top_route_13.rst`), but no release run.
 
 ## Release 1.0
 
