@@ -78,6 +78,53 @@ Own scripts: flat timing setup +2.5 ps (func SS) and +518.0 ps (shift and captur
 1.441% and shift 0.742% / 0.800%, slice func 0.529% / 0.573% and shift 0.087% / 0.089% (VDD /
 VSS); SLVT 10.1% top, 7.8% slice; hold cells 5.12% top, 4.53% slice; slice utilization 53.81%.
 
+Worst paths
+-----------
+
+The worst setup and hold path of each mode at SS and FF, as
+``scripts/timing/path_excerpts.py`` reads them from this run's sign-off reports
+(``build/signoff/zfe_slice`` and ``build/signoff/zfe_top``, read again after the run). The
+dominant stage is the cell arc, with the net into it, that adds the most delay on the data path,
+or the clock skew where that costs the check more. Shift and capture time the same paths.
+
+.. table:: Worst paths of zfe_slice
+
+   =======  ======  ====================  ========  ===================================================  ==================================================  ==================================================================================================
+   mode     corner  check                 slack ps  startpoint                                           endpoint                                            dominant stage
+   =======  ======  ====================  ========  ===================================================  ==================================================  ==================================================================================================
+   func     SS      setup                 5.5       ``cfg_threshold[7]`` (port)                          ``in_threshold[7]$_DFF_P_``                         29.0 ps, net and arc to ``hold4094/Y`` (BUFx2_ASAP7_75t_R)
+   func     SS      hold                  17.2      ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_``      ``g_plane[1].u_line_buffer.capture_b[83]$_DFF_P_``  70.0 ps, arc CLK to QN of ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   func     FF      setup                 175.5     ``cfg_threshold[7]`` (port)                          ``in_threshold[7]$_DFF_P_``                         13.3 ps, net and arc to ``hold4094/Y`` (BUFx2_ASAP7_75t_R)
+   func     FF      hold                  2.6       ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_``  ``g_plane[1].u_focus.pair_horizontal[8]$_DFF_P_``   38.3 ps, arc CLK to QN of ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   shift    SS      setup (clock gating)  140.2     ``arc_in_valid`` (port)                              ``u_archive.u_data_gate.u_icg``                     clock skew 180.3 ps (launch 306.3 ps, capture 126.0 ps) over a largest stage of 47.3 ps
+   shift    SS      hold                  17.2      ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_``      ``g_plane[1].u_line_buffer.capture_b[83]$_DFF_P_``  70.0 ps, arc CLK to QN of ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   shift    FF      setup (clock gating)  303.6     ``arc_in_valid`` (port)                              ``u_archive.u_data_gate.u_icg``                     clock skew 106.8 ps (launch 177.6 ps, capture 70.8 ps) over a largest stage of 25.8 ps
+   shift    FF      hold                  2.6       ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_``  ``g_plane[1].u_focus.pair_horizontal[8]$_DFF_P_``   38.3 ps, arc CLK to QN of ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   capture  SS      setup (clock gating)  140.2     ``arc_in_valid`` (port)                              ``u_archive.u_data_gate.u_icg``                     clock skew 180.3 ps (launch 306.3 ps, capture 126.0 ps) over a largest stage of 47.3 ps
+   capture  SS      hold                  17.2      ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_``      ``g_plane[1].u_line_buffer.capture_b[83]$_DFF_P_``  70.0 ps, arc CLK to QN of ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   capture  FF      setup (clock gating)  303.6     ``arc_in_valid`` (port)                              ``u_archive.u_data_gate.u_icg``                     clock skew 106.8 ps (launch 177.6 ps, capture 70.8 ps) over a largest stage of 25.8 ps
+   capture  FF      hold                  2.6       ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_``  ``g_plane[1].u_focus.pair_horizontal[8]$_DFF_P_``   38.3 ps, arc CLK to QN of ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   =======  ======  ====================  ========  ===================================================  ==================================================  ==================================================================================================
+
+.. table:: Worst paths of zfe_top
+
+   =======  ======  =====  ========  ===========================================  =============================================  ===============================================================================================================================
+   mode     corner  check  slack ps  startpoint                                   endpoint                                       dominant stage
+   =======  ======  =====  ========  ===========================================  =============================================  ===============================================================================================================================
+   func     SS      setup  2.5       ``u_peak.surface_delay[1]$_DFF_P_``          ``g_slice[1].u_broadcast_copy.q[20]$_DFF_P_``  134.2 ps, net and arc to ``wire8112/Y`` (BUFx16f_ASAP7_75t_SL)
+   func     SS      hold   5.0       ``u_collector.g_slice[4].word[75]$_DFF_P_``  ``u_collector.g_slice[4].word[73]$_DFF_P_``    61.5 ps, arc CLK to QN of ``u_collector.g_slice[4].word[75]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   func     FF      setup  172.5     ``u_peak.surface_delay[1]$_DFF_P_``          ``g_slice[1].u_broadcast_copy.q[20]$_DFF_P_``  119.7 ps, net and arc to ``wire8112/Y`` (BUFx16f_ASAP7_75t_SL)
+   func     FF      hold   3.4       ``u_peak.magnitude[32]$_DFF_P_``             ``u_divider.remainder[32]$_DFF_P_``            clock skew 38.4 ps (launch 438.8 ps, capture 517.6 ps, less 40.4 ps of reconvergence pessimism) over a largest stage of 36.9 ps
+   shift    SS      setup  508.9     ``g_slice[5].u_slice``                       ``g_slice[6].u_slice``                         438.0 ps, arc clk to arc_out_valid of ``g_slice[5].u_slice`` (zfe_slice)
+   shift    SS      hold   5.0       ``u_collector.g_slice[4].word[75]$_DFF_P_``  ``u_collector.g_slice[4].word[73]$_DFF_P_``    61.5 ps, arc CLK to QN of ``u_collector.g_slice[4].word[75]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   shift    FF      setup  792.0     ``g_slice[5].u_slice``                       ``g_slice[6].u_slice``                         236.6 ps, arc clk to arc_out_valid of ``g_slice[5].u_slice`` (zfe_slice)
+   shift    FF      hold   3.4       ``u_peak.magnitude[32]$_DFF_P_``             ``u_divider.remainder[32]$_DFF_P_``            clock skew 38.3 ps (launch 513.4 ps, capture 605.2 ps, less 53.5 ps of reconvergence pessimism) over a largest stage of 36.9 ps
+   capture  SS      setup  508.9     ``g_slice[5].u_slice``                       ``g_slice[6].u_slice``                         438.0 ps, arc clk to arc_out_valid of ``g_slice[5].u_slice`` (zfe_slice)
+   capture  SS      hold   5.0       ``u_collector.g_slice[4].word[75]$_DFF_P_``  ``u_collector.g_slice[4].word[73]$_DFF_P_``    61.5 ps, arc CLK to QN of ``u_collector.g_slice[4].word[75]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   capture  FF      setup  792.0     ``g_slice[5].u_slice``                       ``g_slice[6].u_slice``                         236.6 ps, arc clk to arc_out_valid of ``g_slice[5].u_slice`` (zfe_slice)
+   capture  FF      hold   3.4       ``u_peak.magnitude[32]$_DFF_P_``             ``u_divider.remainder[32]$_DFF_P_``            clock skew 38.3 ps (launch 513.4 ps, capture 605.2 ps, less 53.5 ps of reconvergence pessimism) over a largest stage of 36.9 ps
+   =======  ======  =====  ========  ===========================================  =============================================  ===============================================================================================================================
+
 Release bars
 ------------
 
