@@ -84,7 +84,9 @@
       "+test=enable",
       "+test=apb",
       "+test=archive",
-      "+test=scan"
+      "+test=scan",
+      "+test=line_count",
+      "+test=peak_hold"
     ],
     "timescale": "1ns/1ps"
   },

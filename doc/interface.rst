@@ -567,7 +567,8 @@ that were in place when the command was written.
      - LINE_COUNT
      - r
      - 0
-     - setpoints issued since the core reset, wraps at 2^32
+     - setpoints issued since the core reset or since the core's copy of
+       CTRL.ENABLE last rose, wraps at 2^32
    * - 0x2C
      - SETPOINT
      - r
@@ -592,7 +593,7 @@ that were in place when the command was written.
      - PEAK
      - r
      - 0
-     - last ``d``, sign-extended
+     - ``d`` of the last measured window, sign-extended
    * - 0x4C, 0x50
      - Z0, V0
      - r
@@ -612,9 +613,22 @@ that were in place when the command was written.
 Bits that are not listed read as 0 and ignore writes. The totals are the sums
 of the last window in which each slice delivered once and that was not
 marked bad (see Line errors). They are 0 for a fill line, and a window that
-timed out or was marked bad leaves them unchanged. PEAK is the
-``d`` of the last run, which is 0 for a fill or dropped window and when no
-peak was found. ``Z0`` to ``V1`` are the states after the last run or load.
+timed out or was marked bad leaves them unchanged. ``Z0`` to ``V1`` are the
+states after the last run or load.
+
+PEAK is the ``d`` of the last measured window that was not dropped, and 0 when
+no peak was found in it. A fill line, and a window that was dropped for any
+reason under Line errors, timed out included, leave it unchanged. A core reset
+clears it.
+
+LINE_COUNT counts the setpoints issued since the core last saw CTRL.ENABLE
+rise. The count returns to 0 when the core takes a configuration copy with
+ENABLE = 1 while its own copy is 0, and counts each setpoint issued after that
+cycle, also the setpoint of a window that closed before the rise. A core reset
+clears it, and the first copy with ENABLE = 1 after the reset is such a rise.
+Software therefore reads the setpoints of the current imaging run without a
+read at its start. The cases in which the change meets other events are listed
+under Requests that meet.
 
 Configuration and status refresh
 --------------------------------
@@ -858,6 +872,59 @@ specification, counted from the last ``pix_last`` in the input registers.
      - Each must meet its own minimum, and they may end in either order. See
        Resets.
      - ``test=resets``, from random traffic and random offsets
+   * - The configuration copy that brings ENABLE = 1 to a core whose copy
+       is 0, and a setpoint issued in the same ``clk`` cycle
+     - The rise wins: that setpoint is not counted, LINE_COUNT reads 0
+       from the next cycle, and the next setpoint counts 1. A setpoint
+       issued in any later cycle is counted, also one whose window closed
+       before the rise.
+     - ``test=line_count``: ENABLE cleared during a line and set again at
+       offsets swept across the setpoint of a window that closed before the
+       clear, so that the rise lands before, in and after the setpoint's
+       cycle
+   * - A write of CTRL.ENABLE = 0 and a write of ENABLE = 1 less than a
+       configuration refresh apart (an ENABLE pulse shorter than a refresh)
+     - When a configuration copy takes the 0, the core disables as for any
+       clear, and the copy that brings the 1 is a rise that restarts the
+       count. When no copy takes it, the core neither disables nor restarts
+       the count. A 0 that stands in CTRL for 4 ``apb_clk`` cycles or more,
+       the bound for a write to reach the core, is always taken.
+     - ``test=line_count``: pulses of ENABLE = 0 from 2 to 8 ``apb_clk``
+       cycles long at several phases, each checked against the copies that
+       the core took
+   * - A core reset in the middle of an imaging run, and LINE_COUNT and PEAK
+     - The core clears both with the rest of its state. The first copy with
+       ENABLE = 1 after the reset is a rise, so the count starts from 0
+       there. Until the core's first snapshot after the reset arrives, both
+       registers still show their values from before the reset, as every
+       read-only register does, and that snapshot can arrive in the first
+       ``apb_clk`` cycles after the reset.
+     - ``test=line_count``; ``test=resets``, from random traffic and random
+       offsets, with both registers checked after each reset
+   * - An APB reset in the middle of an imaging run, and LINE_COUNT and PEAK
+     - The core keeps its count and peak. The reset clears the core's copy
+       of ENABLE as a refresh with ENABLE = 0 would, so the next write of
+       ENABLE = 1 is a rise and restarts the count. Both registers read 0
+       until the next snapshot arrives, and then the kept values.
+     - ``test=line_count``; ``test=resets``, as above
+   * - A read of LINE_COUNT or PEAK in the first ``apb_clk`` cycle after a
+       reset in which a transfer can complete
+     - After an APB reset, or after both resets, the read returns 0. After a
+       core reset alone it returns the value from before the reset or 0, and
+       the order is free, because a snapshot that was in flight when the
+       reset began can be copied with the values that the core takes as it
+       leaves reset. Once the first snapshot after the reset has arrived,
+       both read 0 until a setpoint is issued.
+     - ``test=line_count``: a read whose setup phase ends at the 3rd edge
+       after the rise of each reset, with counts and peaks that are not 0
+       before it
+   * - A fill line, or a window dropped by a time-out, a discarded
+       delivery, a line error or a mismatch, and PEAK
+     - PEAK keeps the ``d`` of the last measured window. A measured window
+       in which no peak was found sets it to 0.
+     - ``test=peak_hold``: each kind of dropped window and the fill lines
+       after an enable, each between two measured windows with different
+       peaks, and a window with no peak
    * - A core reset and a line in progress
      - The pixels before the reset ends are lost, the partial line gives
        neither fused pixels nor totals, and the slice waits for the next

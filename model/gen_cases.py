@@ -438,7 +438,7 @@ def run_words(case):
             continue
         flags = run.events | (int(run.updated) << 8) | (run.surface << 9) | (run.kind << 12)
         word = index
-        for value, bits in ((run.line_count, 32), (flags, 16), (run.d, 20), (run.setpoint, 32),
+        for value, bits in ((run.line_count, 32), (flags, 16), (run.peak, 20), (run.setpoint, 32),
                             (run.z[0], 32), (run.v[0], 32), (run.z[1], 32), (run.v[1], 32),
                             (run.totals[2], 36), (run.totals[1], 36), (run.totals[0], 36)):
             word = (word << bits) | (value & ((1 << bits) - 1))
@@ -447,7 +447,7 @@ def run_words(case):
 
 
 def run_file(case):
-    out = [header(case, "expected filter runs {line[15:0], line_count[31:0], flags[15:0], d[19:0], "
+    out = [header(case, "expected filter runs {line[15:0], line_count[31:0], flags[15:0], peak[19:0], "
                         "setpoint, z0, v0, z1, v1 [31:0], total2, total1, total0 [35:0]}")]
     out.extend(hexword(w, 88) + "\n" for w in run_words(case))
     return "".join(out)

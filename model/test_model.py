@@ -4,8 +4,9 @@ import sys
 
 import numpy as np
 
-from zfe_model import (COLUMNS, CTRL, LOAD_CMD, LOAD_Z, NO_PEAK, ONE, PEAK_CLAMPED, Config,
-                       Engine, SliceLine, TopModel, focus_measure, peak, signed32)
+from zfe_model import (COLUMNS, CTRL, DROPPED, FILL, LOAD_CMD, LOAD_Z, MEASURED, NO_PEAK, ONE,
+                       PEAK_CLAMPED, Config, Engine, SliceLine, TopModel, focus_measure, peak,
+                       signed32)
 
 STEP = 1000
 PEAK_TOTAL = 1_000_000_000
@@ -259,6 +260,72 @@ def test_history_cleared_by_disable():
     runs = run_loop(loop, 20, settings, kind)
     assert all(run is None for run in runs[10:13])
     assert [run.updated for run in runs[13:17]] == [False, False, False, True]
+
+
+# PEAK and LINE_COUNT
+
+def window_lines(kind, totals=(0, 0, 0), slices=2):
+    """Slice lines of one window: measured, fill, error or mismatch."""
+    if kind == "measured":
+        return [SliceLine(sent=True, measured=True, totals=totals) for _ in range(slices)]
+    if kind == "fill":
+        return [SliceLine(sent=True) for _ in range(slices)]
+    if kind == "error":
+        return [SliceLine(sent=True, measured=True, error=True, totals=totals) for _ in range(slices)]
+    return [SliceLine(sent=True, measured=True, totals=totals)] + [SliceLine(sent=True)] * (slices - 1)
+
+
+def test_peak_held_over_fill_and_dropped_windows():
+    top = TopModel()
+    settings = config()
+    first = top.window(window_lines("measured", parabola(300)), settings)
+    assert first.kind == MEASURED and first.peak == first.d and first.d != 0
+    for kind in ("fill", "error", "mismatch"):
+        run = top.window(window_lines(kind, parabola(-500)), settings)
+        assert run.kind in (FILL, DROPPED) and run.d == 0, (kind, run)
+        assert run.peak == first.d, (kind, run.peak, first.d)
+    second = top.window(window_lines("measured", parabola(-400)), settings)
+    assert second.peak == second.d and second.d not in (0, first.d)
+    flat = top.window(window_lines("measured", (500, 500, 500)), settings)
+    assert flat.events & NO_PEAK and flat.peak == 0
+    top.reset()
+    assert top.window(window_lines("fill"), settings).peak == 0
+
+
+def test_line_count_restarts_on_enable_rise():
+    engine = Engine(1)
+    engine.write(CTRL, 1)
+    lines = window_lines("fill", slices=1)
+    counts = [engine.top.window(lines, engine.config).line_count for _ in range(3)]
+    assert counts == [1, 2, 3], counts
+
+    # a write of 1 while enabled is no rise; a clear and a set restart the count
+    engine.write(CTRL, 3)
+    assert engine.top.window(lines, engine.config).line_count == 4
+    engine.write(CTRL, 0)
+    assert engine.top.line_count == 4 and engine.top.window(lines, engine.config) is None
+    engine.write(CTRL, 1)
+    assert engine.top.line_count == 0
+    assert engine.top.window(lines, engine.config).line_count == 1
+
+    # a core reset clears the count and the peak
+    engine.top.window(window_lines("measured", parabola(200), slices=1), engine.config)
+    assert engine.top.peak != 0
+    engine.reset()
+    assert engine.top.line_count == 0 and engine.top.peak == 0 and engine.top.enabled
+
+
+def test_apb_reset_keeps_count_and_peak():
+    engine = Engine(1)
+    engine.write(CTRL, 1)
+    for _ in range(3):
+        run = engine.top.window(window_lines("measured", parabola(250), slices=1), engine.config)
+    assert run.line_count == 3 and run.peak == run.d != 0
+    engine.apb_reset()
+    assert engine.top.line_count == 3 and engine.top.peak == run.d
+    assert not engine.config.enable and not any(h.valid for h in engine.top.history)
+    engine.write(CTRL, 1)
+    assert engine.top.line_count == 0 and engine.top.peak == run.d
 
 
 def test_load_then_enable():

@@ -231,6 +231,7 @@ class Run:
     v: tuple
     totals: tuple
     line_count: int
+    peak: int
 
 
 class TopModel:
@@ -242,9 +243,19 @@ class TopModel:
         self.v = [0, 0]
         self.history = [History() for _ in range(3)]
         self.line_count = 0
+        self.peak = 0
+        self.enabled = False
 
     def invalidate(self):
         self.history = [History() for _ in range(3)]
+
+    def set_enable(self, enable):
+        """The core takes a configuration copy; a rise of its ENABLE restarts the line count."""
+        if enable and not self.enabled:
+            self.line_count = 0
+        if not enable:
+            self.invalidate()
+        self.enabled = enable
 
     def load(self, surface, z=None, v=None):
         if z is not None:
@@ -283,6 +294,7 @@ class TopModel:
             contrast_ok = sum(totals) >= config.min_contrast
             if not contrast_ok:
                 events |= LOW_CONTRAST
+            self.peak = d
 
         s = config.surface
         history_ok = all(h.valid and h.surface == s for h in self.history)
@@ -301,7 +313,7 @@ class TopModel:
         self.history = [History(setpoint, s, True)] + self.history[:2]
         self.line_count = wrap32(self.line_count + 1)
         return Run(kind, events, updated, s, d, setpoint, tuple(self.z), tuple(self.v),
-                   totals, self.line_count)
+                   totals, self.line_count, self.peak)
 
 
 # whole engine
@@ -322,9 +334,16 @@ class Engine:
         self.top = TopModel()
 
     def reset(self):
+        """Core reset: the registers stay, and the first copy after it brings their ENABLE."""
         for piece in self.slices:
             piece.reset()
         self.top.reset()
+        self.top.set_enable(self.config.enable)
+
+    def apb_reset(self):
+        """APB reset: registers to 0, and the core's copy of ENABLE with them."""
+        self.registers = {}
+        self.top.set_enable(False)
 
     def write(self, address, data):
         data &= MASK32
@@ -335,6 +354,8 @@ class Engine:
             self.top.load(surface, z, v)
         else:
             self.registers[address] = data
+            if address == CTRL:
+                self.top.set_enable(bool(data & 1))
 
     @property
     def config(self):

@@ -190,6 +190,7 @@ module zfe_top #(
   );
 
   logic        cfg_enable;
+  logic        enable_rise;
   logic        cfg_surface;
   logic [18:0] cfg_threshold;
   logic [15:0] cfg_plane_step;
@@ -224,6 +225,7 @@ module zfe_top #(
     .clk               (clk_core),
     .rst               (cross_rst),
     .cfg_enable        (cfg_enable),
+    .enable_rise       (enable_rise),
     .cfg_surface       (cfg_surface),
     .cfg_threshold     (cfg_threshold),
     .cfg_plane_step    (cfg_plane_step),
@@ -505,25 +507,27 @@ module zfe_top #(
   logic               step_valid;
   logic               step_surface;
   logic               step_use;
+  logic               step_measured;
   logic signed [17:0] step_peak;
   logic signed [17:0] step_offset;
 
   zfe_top_step u_step (
-    .clk         (clk_core),
-    .rst         (rst),
-    .in_valid    (divided_valid),
-    .in_measured (divided_measured),
-    .in_surface  (divided_surface),
-    .quotient    (quotient),
-    .negative    (quotient_negative),
-    .found       (peak_found),
-    .contrast_ok (contrast_ok),
-    .plane_step  (run_plane_step),
-    .out_valid   (step_valid),
-    .out_surface (step_surface),
-    .out_use     (step_use),
-    .out_peak    (step_peak),
-    .out_offset  (step_offset)
+    .clk          (clk_core),
+    .rst          (rst),
+    .in_valid     (divided_valid),
+    .in_measured  (divided_measured),
+    .in_surface   (divided_surface),
+    .quotient     (quotient),
+    .negative     (quotient_negative),
+    .found        (peak_found),
+    .contrast_ok  (contrast_ok),
+    .plane_step   (run_plane_step),
+    .out_valid    (step_valid),
+    .out_surface  (step_surface),
+    .out_use      (step_use),
+    .out_measured (step_measured),
+    .out_peak     (step_peak),
+    .out_offset   (step_offset)
   );
 
   // Filter and setpoint
@@ -533,30 +537,32 @@ module zfe_top #(
   logic [17:0]      last_peak;
 
   zfe_top_filter u_filter (
-    .clk           (clk_core),
-    .rst           (rst),
-    .scan_en       (group_scan_en[0]),
-    .enable        (cfg_enable),
-    .in_valid      (step_valid),
-    .in_surface    (step_surface),
-    .in_use        (step_use),
-    .in_peak       (step_peak),
-    .in_offset     (step_offset),
-    .kz            (run_kz),
-    .kv            (run_kv),
-    .load_request  (load_request),
-    .load_surface  (load_surface),
-    .load_z_enable (load_z_enable),
-    .load_v_enable (load_v_enable),
-    .load_z        (load_z),
-    .load_v        (load_v),
-    .sp_valid      (sp_valid),
-    .sp_z          (sp_z),
-    .sp_surface    (sp_surface),
-    .state_z       (state_z),
-    .state_v       (state_v),
-    .line_count    (line_count),
-    .peak          (last_peak)
+    .clk             (clk_core),
+    .rst             (rst),
+    .scan_en         (group_scan_en[0]),
+    .enable          (cfg_enable),
+    .enable_rise     (enable_rise),
+    .in_valid        (step_valid),
+    .in_surface      (step_surface),
+    .in_use          (step_use),
+    .in_measured     (step_measured),
+    .in_peak         (step_peak),
+    .in_offset       (step_offset),
+    .kz              (run_kz),
+    .kv              (run_kv),
+    .load_request    (load_request),
+    .load_surface    (load_surface),
+    .load_z_enable   (load_z_enable),
+    .load_v_enable   (load_v_enable),
+    .load_z          (load_z),
+    .load_v          (load_v),
+    .sp_valid        (sp_valid),
+    .sp_z            (sp_z),
+    .sp_surface      (sp_surface),
+    .state_z         (state_z),
+    .state_v         (state_v),
+    .line_count_read (line_count),
+    .peak            (last_peak)
   );
 
   // Status back to the register file

@@ -6,7 +6,8 @@
 // which the register file holds still while a command is pending. After a core reset the core
 // adopts the toggle of each captured bundle without loading until one matches the register's
 // toggle, synchronized on its own, so a command written before the reset ended is cancelled even
-// when the bundle in flight then was held before it.
+// when the bundle in flight then was held before it. enable_rise marks the cycle in which the
+// core takes a copy with ENABLE = 1 while its own copy is 0.
 module zfe_top_config_cross (
   // APB side
   input  logic        scan_en,
@@ -30,6 +31,7 @@ module zfe_top_config_cross (
   input  logic        clk,
   input  logic        rst,
   output logic        cfg_enable,
+  output logic        enable_rise,
   output logic        cfg_surface,
   output logic [18:0] cfg_threshold,
   output logic [15:0] cfg_plane_step,
@@ -131,6 +133,10 @@ module zfe_top_config_cross (
   );
 
   assign capture  = request_sync != acknowledge;
+
+  // The core's copy of ENABLE rises: a copy with ENABLE = 1 is taken while the copy held is 0.
+  // An APB reset clears the copy a few cycles before the held bundle, so no rise is seen in reset.
+  assign enable_rise = ~rst & capture & held_enable & ~cfg_enable;
   assign load_new = capture & primed & (held_load_toggle != load_seen);
 
   always_ff @(posedge clk) begin

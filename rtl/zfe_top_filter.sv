@@ -11,9 +11,11 @@ module zfe_top_filter (
   input  logic               rst,
   input  logic               scan_en,
   input  logic               enable,
+  input  logic               enable_rise,
   input  logic               in_valid,
   input  logic               in_surface,
   input  logic               in_use,
+  input  logic               in_measured,
   input  logic signed [17:0] in_peak,
   input  logic signed [17:0] in_offset,
   input  logic [16:0]        kz,
@@ -29,7 +31,7 @@ module zfe_top_filter (
   output logic               sp_surface,
   output logic [1:0][31:0]   state_z,
   output logic [1:0][31:0]   state_v,
-  output logic [31:0]        line_count,
+  output logic [31:0]        line_count_read,
   output logic [17:0]        peak
 );
 
@@ -235,6 +237,22 @@ module zfe_top_filter (
     surface_4 <= surface_3;
   end
 
+  // Line count: setpoints issued since the core reset or since the core's copy of ENABLE last
+  // rose. A rise sets count_restart, under which the count reads 0, and the next setpoint counts
+  // 1 again and clears it. A setpoint issued in the cycle of the rise is not counted.
+  logic        count_restart;
+  logic [31:0] line_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_restart <= 1'b0;
+    end else begin
+      count_restart <= enable_rise | (count_restart & ~valid_4);
+    end
+  end
+
+  assign line_count_read = count_restart ? 32'd0 : line_count;
+
   // Stage 4: setpoint from the state just written, pushed into the history
   logic [31:0] setpoint_z;
   logic [31:0] setpoint_v;
@@ -260,7 +278,7 @@ module zfe_top_filter (
     end else begin
       sp_z       <= setpoint_next;
       sp_surface <= surface_4;
-      line_count <= line_count + 32'd1;
+      line_count <= (count_restart ? 32'd0 : line_count) + 32'd1;
     end
   end
 
@@ -285,12 +303,12 @@ module zfe_top_filter (
     end
   end
 
-  // Peak of the last run
+  // Peak of the last measured run; fill lines and dropped windows leave it
   logic peak_clk;
 
   zfe_clock_gate u_peak_gate (
     .clk       (clk),
-    .enable    (rst | in_valid),
+    .enable    (rst | (in_valid & in_measured)),
     .scan_en   (scan_en),
     .gated_clk (peak_clk)
   );

@@ -1,7 +1,8 @@
 // Peak offset d in Q1.16 and the measurement offset (d * PLANE_STEP) >>> 16, over two stages.
 // The first stage reduces the partial products of |d| * PLANE_STEP to carry-save form; the second
 // adds them, negating on the way for a negative d (-(S + C) = ~S + ~C + 2), so that the shift
-// rounds towards minus infinity as the arithmetic shift of the signed product does.
+// rounds towards minus infinity as the arithmetic shift of the signed product does. The window's
+// measured flag (measured and not dropped) travels with it, so that PEAK takes only measured runs.
 module zfe_top_step (
   input  logic               clk,
   input  logic               rst,
@@ -16,6 +17,7 @@ module zfe_top_step (
   output logic               out_valid,
   output logic               out_surface,
   output logic               out_use,
+  output logic               out_measured,
   output logic signed [17:0] out_peak,
   output logic signed [17:0] out_offset
 );
@@ -31,6 +33,7 @@ module zfe_top_step (
   logic               use_1;
   logic               valid_1;
   logic               surface_1;
+  logic               measured_1;
   logic               measured_found;
 
   for (genvar i = 0; i < 16; i++) begin : g_partial
@@ -105,8 +108,10 @@ module zfe_top_step (
   end
 
   always_ff @(posedge clk) begin
-    surface_1   <= in_surface;
-    out_surface <= surface_1;
+    surface_1    <= in_surface;
+    out_surface  <= surface_1;
+    measured_1   <= in_measured;
+    out_measured <= measured_1;
   end
 
 endmodule

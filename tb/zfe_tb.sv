@@ -9,6 +9,7 @@ interface zfe_tb_bus #(parameter int NUM_SLICES = 8, parameter int SCAN_WIDTH = 
   bit apb_run = 1'b1;
   bit scan_run = 1'b0;
   int scan_edges = 0;
+  int apb_edges = 0;
   logic rst_n;
   logic apb_rst_n;
   logic scan_en;
@@ -40,6 +41,7 @@ interface zfe_tb_bus #(parameter int NUM_SLICES = 8, parameter int SCAN_WIDTH = 
   logic sp_surface;
 
   always @(posedge scan_clk) scan_edges = scan_edges + 1;
+  always @(posedge apb_clk) apb_edges = apb_edges + 1;
 endinterface
 
 module zfe_tb;
@@ -179,6 +181,7 @@ module zfe_tb;
     `include "zfe_tb_model.svh"
     `include "zfe_tb_drive.svh"
     `include "zfe_tb_tests.svh"
+    `include "zfe_tb_count.svh"
 
     task run();
       model_init();
@@ -202,6 +205,8 @@ module zfe_tb;
         "apb":      test_apb();
         "archive":  test_archive();
         "scan":     test_scan();
+        "line_count": test_line_count();
+        "peak_hold": test_peak_hold();
         default:    fail($sformatf("unknown test %s", test_name));
       endcase
       finish_checks();
@@ -210,7 +215,7 @@ module zfe_tb;
 
   zfe_bench bench;
 
-  // watchdog: the longest run takes about 120 us
+  // watchdog: the longest run takes about 150 us
   initial begin
     #4.0e5;
     $display("BENCH FAIL watchdog: the run did not finish within 400 us");

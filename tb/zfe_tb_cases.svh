@@ -106,7 +106,12 @@ task case_readback(int index);
   logic [351:0] run = case_runs[index];
   string what = $sformatf("case %s run %0d", case_name, index);
   logic [31:0] peak = {{12{run[287]}}, run[287:268]};
-  apb_expect(A_LINE_COUNT, run[335:304], {what, " LINE_COUNT"});
+  logic [31:0] count = count_restarted ? 32'd0 : run[335:304];
+  check(line_count_model === count, $sformatf("%s: bench model LINE_COUNT %0d, expected %0d (file %0d)", what,
+                                              line_count_model, count, run[335:304]));
+  check(last_peak_model === int'($signed(run[287:268])), $sformatf("%s: bench model PEAK %0d, file %0d", what,
+                                                                   last_peak_model, $signed(run[287:268])));
+  apb_expect(A_LINE_COUNT, count, {what, " LINE_COUNT"});
   apb_expect(A_SETPOINT, run[267:236], {what, " SETPOINT"});
   apb_expect(A_PEAK, peak, {what, " PEAK"});
   apb_expect(A_TOTAL0_LO, run[31:0], {what, " TOTAL0_LO"});

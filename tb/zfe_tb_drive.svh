@@ -230,6 +230,7 @@ function void register_written(logic [7:0] address, logic [31:0] data);
   case (address)
     A_CTRL: begin
       if (!data[0]) invalidate_history();
+      if (data[0] && !reg_ctrl[0]) enable_rise_model();
       reg_ctrl = data & 32'h3;
       last_config_change = $realtime;
     end

@@ -140,12 +140,15 @@ logic [31:0] hist_value [3];
 bit hist_surface [3];
 bit hist_valid [3];
 logic [31:0] line_count_model = 0;
+bit count_restarted = 1'b0;
+longint rise_written_edge = -1000000;
 logic [31:0] last_setpoint_model = 0;
 longint last_totals_model [3];
 int last_peak_model = 0;
 int windows_closed = 0;
 int setpoints_seen = 0;
 int sp_pulses = 0;
+longint sp_pulse_edges [$];
 int updates_seen = 0;
 logic [31:0] setpoint_log [$];
 int kind_log [$];
@@ -452,7 +455,7 @@ function void close_window(longint edge_now, bit timeout);
     last_totals_model[1] = item.c1;
     last_totals_model[2] = item.c2;
   end
-  last_peak_model = item.d;
+  if (item.kind == KIND_MEASURED) last_peak_model = item.d;
   status_model |= events;
   item.surface = int'(reg_ctrl[1]);
   item.ref_edge = timeout ? window_first + BEAT_WAIT : window_last;
@@ -610,6 +613,7 @@ function void core_reset_model(longint e);
     hist_surface[k] = 1'b0;
   end
   line_count_model = 0;
+  count_restarted = 1'b0;
   last_setpoint_model = 0;
   for (int k = 0; k < 3; k++) last_totals_model[k] = 0;
   last_peak_model = 0;
@@ -632,6 +636,15 @@ endfunction
 
 function void invalidate_history();
   for (int k = 0; k < 3; k++) hist_valid[k] = 1'b0;
+endfunction
+
+// A write of CTRL.ENABLE = 1 over a 0: the core's copy rises within the core refresh bound,
+// which restarts LINE_COUNT. A setpoint inside that bound may or may not be counted, so the
+// runs that check the count keep their setpoints clear of it.
+function void enable_rise_model();
+  line_count_model = 0;
+  count_restarted = 1'b1;
+  rise_written_edge = edge_count;
 endfunction
 
 function void model_init();
@@ -763,7 +776,11 @@ function void check_setpoint(longint m);
   hist_value[0] = bus.sp_z;
   hist_surface[0] = item.surface[0];
   hist_valid[0] = 1'b1;
+  if (m - rise_written_edge <= CORE_REFRESH_EDGES + 2)
+    fail($sformatf("bench sequencing: setpoint %0d %0d cycles after a write of CTRL.ENABLE = 1", item.index,
+                   m - rise_written_edge));
   line_count_model++;
+  count_restarted = 1'b0;
   last_setpoint_model = bus.sp_z;
   setpoint_log.push_back(bus.sp_z);
   kind_log.push_back(item.kind);
@@ -798,7 +815,10 @@ function void monitor_step();
   fused_t item;
   archive_t word;
   m = edge_count;
-  if (bus.sp_valid === 1'b1) sp_pulses++;
+  if (bus.sp_valid === 1'b1) begin
+    sp_pulses++;
+    sp_pulse_edges.push_back(m);
+  end
   if (monitors_on && reset_acted) begin
     // fused pixels
     for (int s = 0; s < NUM_SLICES; s++) begin

@@ -68,6 +68,7 @@ task check_counters(string what);
   settle_load();
   apb_expect(A_LINE_COUNT, line_count_model, {what, " LINE_COUNT"});
   apb_expect(A_SETPOINT, last_setpoint_model, {what, " SETPOINT"});
+  apb_expect(A_PEAK, last_peak_model, {what, " PEAK"});
   apb_expect(A_Z0, filter_z[0], {what, " Z0"});
   apb_expect(A_V0, filter_v[0], {what, " V0"});
 endtask
@@ -450,6 +451,8 @@ task test_resets();
   load_state(0, 1'b1, 32'd77777, 1'b1, 32'd9);
   wait_load_taken();
   repeat (3) drive_line(next_image());
+  check_counters("before core reset");
+  check(line_count_model != 0 && last_peak_model != 0, "bench: LINE_COUNT or PEAK is 0 before the core reset");
   first = slot_pixel_edge(12);
   fork
     line_with_reset(next_image(), COLUMNS - 1);
@@ -483,6 +486,9 @@ task test_resets();
       apb_write(A_THRESHOLD, 64);
       apb_expect(A_THRESHOLD, 64, "THRESHOLD written after APB reset");
       check_status("after APB reset");
+      wait_ns(STATUS_SETTLE_NS);
+      apb_expect(A_LINE_COUNT, line_count_model, "LINE_COUNT kept over APB reset");
+      apb_expect(A_PEAK, last_peak_model, "PEAK kept over APB reset");
     end
   join
   fork
@@ -565,6 +571,8 @@ endtask
 task check_register_resets();
   logic [7:0] zero_after_reset [10] = '{A_CTRL, A_THRESHOLD, A_PLANE_STEP, A_KZ, A_KV, A_MIN_CONTRAST,
                                          A_LOAD_Z, A_LOAD_V, A_LOAD_CMD, A_STATUS};
+  apb_expect(A_LINE_COUNT, 0, "LINE_COUNT after both resets");
+  apb_expect(A_PEAK, 0, "PEAK after both resets");
   foreach (zero_after_reset[k]) apb_expect(zero_after_reset[k], 0, "reset value");
   apb_expect(A_INFO, NUM_SLICES, "INFO");
 endtask
@@ -593,6 +601,9 @@ task config_transfer_resets();
     check(sp_hold_value == 0 && sp_hold_surface == surface,
           $sformatf("first setpoint after core reset at offset %0d: %0d surface %0d", offset,
                     $signed(sp_hold_value), sp_hold_surface));
+    wait_ns(STATUS_SETTLE_NS);
+    apb_expect(A_LINE_COUNT, line_count_model, $sformatf("LINE_COUNT after core reset at offset %0d", offset));
+    apb_expect(A_PEAK, last_peak_model, $sformatf("PEAK after core reset at offset %0d", offset));
     trials++;
   end
   check_counters("after configuration crossing resets");
@@ -604,6 +615,11 @@ task status_transfer_resets();
   int seen;
   load_state(0, 1'b1, 32'd500, 1'b1, 32'd5);
   wait_load_taken();
+
+  // a measured window first, so that the APB resets have a PEAK to keep
+  repeat (3) drive_line(next_image());
+  check_counters("before status crossing resets");
+  check(last_peak_model != 0, "bench: PEAK is 0 before the status crossing resets");
   clear_status();
   for (int offset = 0; offset < 48; offset++) begin
     seen = setpoints_seen;
@@ -617,6 +633,7 @@ task status_transfer_resets();
     clear_status();
     apb_expect(A_LINE_COUNT, line_count_model, $sformatf("LINE_COUNT after APB reset at offset %0d", offset));
     apb_expect(A_SETPOINT, last_setpoint_model, $sformatf("SETPOINT after APB reset at offset %0d", offset));
+    apb_expect(A_PEAK, last_peak_model, $sformatf("PEAK after APB reset at offset %0d", offset));
     configure(1'b1, 1'b0, 64, 1000, 32768, 16384, 1000000);
     wait_config_settled();
   end

@@ -246,7 +246,11 @@ review table is `doc/design_review.rst`.
 The RTL was frozen at commit 7e6fbbb, the last change to `rtl/` in the first full pass. A later
 change to `rtl/` names in its commit message the report, review or failing test that calls for
 it. Commit 226ba27 is such a change: it gives each slice five scan chains and the top seven, for
-the chain balance row of `signoff/pending`.
+the chain balance row of `signoff/pending`. The next one changes LINE_COUNT and PEAK for release
+1.3, for the change of the interface specification (Registers, and Requests that meet): LINE_COUNT
+counts from the last rise of ENABLE, and PEAK keeps the last measured window's `d` over fill lines
+and dropped windows. That change reaches the top only, and goes into the routed top of release 1.2
+as a functional ECO.
 
 ## Building and testing
 

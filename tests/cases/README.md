@@ -45,7 +45,7 @@ was in progress when the reset ended (columns 1000 to 2047), in the other cases 
 | fused output of slice s | its j-th `fuse_valid` of line k carries field s of fused word `fuse_offset + j`, for j below `fuse_count` of that slice line. Lines with `fuse_count` 0 give no output. |
 | contrast beats of slice s | six beats after every line with `sent` = 1, built from the slice line's totals and flags as the specification gives them, none after the others |
 | setpoints | the n-th `sp_valid` pulse carries `setpoint` and `surface` of the n-th run record |
-| read-back (optional) | after run n, `LINE_COUNT`, `SETPOINT`, `PEAK`, `TOTALp`, `Z0`, `V0`, `Z1`, `V1` hold that record's values once the status refresh has passed. The sticky `STATUS` bits are the OR of the events of all runs so far. |
+| read-back (optional) | after run n, `LINE_COUNT`, `SETPOINT`, `PEAK`, `TOTALp`, `Z0`, `V0`, `Z1`, `V1` hold that record's values once the status refresh has passed, except that `LINE_COUNT` reads 0 when CTRL.ENABLE rose after run n. The sticky `STATUS` bits are the OR of the events of all runs so far. |
 
 ## Files
 
@@ -98,7 +98,7 @@ Run record (`NAME.runs.hex`), all values as the registers hold them:
 | 351:336 | line whose end closed the window |
 | 335:304 | `LINE_COUNT` after the run |
 | 303:288 | flags: bits 288 to 294 the events in `STATUS` bit order (bit 290 LINE_ERROR, 291 SLICE_MISMATCH, 292 PEAK_CLAMPED, 293 NO_PEAK, 294 LOW_CONTRAST), 296 updated, 297 surface, 301:300 window kind (0 fill, 1 measured, 2 dropped) |
-| 287:268 | d, Q1.16 plane steps, sign-extended to 20 bits |
+| 287:268 | `PEAK` after the run, Q1.16 plane steps, sign-extended to 20 bits |
 | 267:236 | setpoint (`sp_z`) |
 | 235:204 | `Z0` |
 | 203:172 | `V0` |
@@ -108,7 +108,8 @@ Run record (`NAME.runs.hex`), all values as the registers hold them:
 | 71:36 | total of plane 1 |
 | 35:0 | total of plane 0 |
 
-d is 0 for a window that is not measured or has no peak. The totals are those of the window
+`PEAK` is the d of the last measured window. A fill or dropped window leaves it unchanged, and a
+measured window without a peak sets it to 0. The totals are those of the window
 that closed, so they are 0 for a fill line.
 
 ## Cases
