@@ -11,9 +11,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/setup.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all ci slice-ci bench early check check-ci pictures slice slice-place slice-views top top-place clean FORCE
+.PHONY: all ci slice-ci bench early check check-ci pictures slice slice-place top top-place clean FORCE
 
-all: slice-place slice-views top-place
+all: slice-place top-place
 
 # Content stamps
 # A stamp holds a hash of its prerequisites' content and of the given text, and is rewritten only
@@ -59,6 +59,7 @@ SLICE_SDC := constraints/zfe_slice.sdc
 SLICE_FLOW := $(FLOW_COMMON) flow/zfe_slice.tcl
 
 $(S)/stamp/synth: $(RTL) flow/zfe_slice.mk $(SLICE_SDC) FORCE
+	@if [ -L $(S) ]; then echo "$(S) is release 1.2's slice (make slice-link); its flow does not run here"; exit 1; fi
 	$(call content_stamp,$(SLICE_DONT_USE))
 $(S)/synth.v: $(S)/stamp/synth
 	$(call synthesize,zfe_slice,$(SLICE_DONT_USE),$(SLICE_SDC))
@@ -106,22 +107,38 @@ $(S)/reports/placed.metrics: $(S)/stamp/report | $(S)/placed.odb
 	$(call run_stage,zfe_slice,report_timing,reports/placed,STAGE=placed)
 	@cat $@
 
-# Abstract and timing models of the routed slice, one session per corner
-SLICE_VIEWS := $(S)/zfe_slice.lef $(S)/zfe_slice_SS.lib $(S)/zfe_slice_TT.lib $(S)/zfe_slice_FF.lib
-$(S)/stamp/views: $(S)/stamp/final flow/views.tcl flow/views_zfe_slice.tcl FORCE
-	$(call content_stamp)
-$(S)/zfe_slice.lef: $(S)/stamp/views | $(S)/final.odb
-	$(call run_stage,zfe_slice,views,views_lef,VIEW=lef)
-$(S)/zfe_slice_%.lib: $(S)/stamp/views | $(S)/final.odb
-	$(call run_stage,zfe_slice,views,views_$*,VIEW=lib CORNER=$*)
-# Mean register clock insertion per corner, from the same session setup as the timing models
-SLICE_LATENCY := $(S)/zfe_slice_SS.latency $(S)/zfe_slice_FF.latency
-$(S)/zfe_slice_%.latency: $(S)/stamp/views | $(S)/final.odb
-	$(call run_stage,zfe_slice,views,latency_$*,VIEW=latency CORNER=$*)
+# Release 1.2, built by the files of its own commit in a folder of its own. Its slice is the slice
+# of every later release, and its routed top is where the functional ECO of release 1.3 starts.
+RELEASE_1_2 := 414fb11c4bfb91d27958ee8b9efb5679126a2193
+R12 := $(BUILD)/release_1.2
+R12_SLICE := $(R12)/build/zfe_slice
+R12_TOP := $(R12)/build/zfe_top
+R12_SLICE_SDCS := $(foreach mode,func shift capture,build/zfe_slice/zfe_slice_$(mode).sdc)
+
+$(R12)/Makefile:
+	@rm -rf $(R12)
+	@mkdir -p $(R12)
+	git archive $(RELEASE_1_2) | tar -x -C $(R12)
+
+.PHONY: release-1.2 slice-link
+release-1.2: $(R12)/Makefile
+	@echo "release 1.2: both levels to GDS, the slice's views and mode constraints"
+	@$(MAKE) --no-print-directory -C $(R12) NUM_CORES=$(NUM_CORES) slice-final slice-views top-final \
+	  $(R12_SLICE_SDCS)
+
+# build/zfe_slice becomes release 1.2's slice, which every step after it reads
+slice-link: release-1.2
+	@if [ ! -L $(S) ]; then rm -rf $(S); fi
+	@ln -sfn release_1.2/build/zfe_slice $(S)
+
+SLICE_VIEWS := $(R12_SLICE)/zfe_slice.lef $(R12_SLICE)/zfe_slice_SS.lib $(R12_SLICE)/zfe_slice_TT.lib \
+  $(R12_SLICE)/zfe_slice_FF.lib
+SLICE_LATENCY := $(R12_SLICE)/zfe_slice_SS.latency $(R12_SLICE)/zfe_slice_FF.latency
+$(SLICE_VIEWS) $(SLICE_LATENCY) $(R12_SLICE)/final.gds $(R12_TOP)/final.odb $(R12_TOP)/final.v $(R12_TOP)/synth.v:
+	@$(MAKE) --no-print-directory release-1.2
 
 slice: $(S)/synth.v
 slice-place: $(S)/reports/placed.metrics
-slice-views: $(SLICE_VIEWS)
 
 # Top, with the slice by its abstract and timing models
 T := $(BUILD)/zfe_top
@@ -222,32 +239,13 @@ ci:
 clean:
 	rm -rf $(BUILD)/zfe_slice $(BUILD)/zfe_top
 
-# Slice after placement: clock tree and repair at both corners, routing, fill and the GDS
-$(S)/stamp/cts: $(S)/stamp/placed flow/slice_cts.tcl FORCE
-	$(call content_stamp)
-$(S)/cts.odb: $(S)/stamp/cts | $(S)/placed.odb
-	@mkdir -p $(S)/reports
-	$(call run_stage,zfe_slice,slice_cts,cts)
-
-$(S)/stamp/route: $(S)/stamp/cts flow/slice_route.tcl FORCE
-	$(call content_stamp)
-$(S)/routed.odb: $(S)/stamp/route | $(S)/cts.odb
-	$(call run_stage,zfe_slice,slice_route,route)
-
-$(S)/stamp/final: $(S)/stamp/route flow/slice_finish.tcl FORCE
-	$(call content_stamp)
-$(S)/final.odb $(S)/final.gds &: $(S)/stamp/final | $(S)/routed.odb
-	$(call run_stage,zfe_slice,slice_finish,final)
-
-runs/zfe_slice_routed.png: $(S)/final.odb flow/picture.tcl flow/picture.py
+# The slice after placement is release 1.2's: its clock tree, routing, fill and GDS come from
+# flow/slice_cts.tcl, flow/slice_route.tcl and flow/slice_finish.tcl as that release's commit
+# holds them, built under $(R12).
+runs/zfe_slice_routed.png: $(R12_SLICE)/final.gds flow/picture.tcl flow/picture.py
 	@LEVEL=zfe_slice STAGE=final PICTURE=$(PROJECT_ROOT)/$@ WIDTH=600 HEIGHT=900 \
-	  $(OPENROAD) flow/picture.tcl > $(S)/picture_final.log 2>&1 \
-	  || { tail -20 $(S)/picture_final.log; exit 1; }
-
-.PHONY: slice-cts slice-route slice-final
-slice-cts: $(S)/cts.odb
-slice-route: $(S)/routed.odb
-slice-final: $(S)/final.odb $(S)/final.gds
+	  $(OPENROAD) flow/picture.tcl > $(BUILD)/picture_slice.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture_slice.log; exit 1; }
 
 # Top after placement: trees, their balance to the slices, repair at both corners, routing, fill
 # and the GDS with the slices
@@ -291,10 +289,49 @@ $(T)/stamp/trim_eco: $(T)/stamp/hold_eco flow/top_trim_eco.tcl flow/clock_networ
 $(T)/trim_swaps.txt: $(T)/stamp/trim_eco | $(T)/routed_eco.odb
 	$(call run_stage,zfe_top,top_trim_eco,trim_eco)
 
-$(T)/stamp/final: $(T)/stamp/trim_eco $(S)/final.gds flow/top_finish.tcl flow/clock_network.tcl FORCE
+# Functional ECO of release 1.3 on release 1.2's routed top
+# The plan names the endpoints that the change of LINE_COUNT and PEAK reaches, and takes their cones
+# from the new netlist (scripts/eco/cone_diff.py). The patch places the new cells beside their logic
+# with every other cell locked, only the nets whose pins changed are routed again, then hold cells
+# and threshold-flavor swaps close timing at SS, TT and FF, and the finish fills and writes the GDS.
+ECO_ENDPOINTS := u_filter.line_count*/D u_status_cross.held_line_count*/D u_filter.u_peak_gate.u_icg/ENA
+ECO_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_*.lib*) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(R12_SLICE)/zfe_slice_TT.lib
+
+$(T)/stamp/eco_plan: $(T)/synth.v $(R12_TOP)/synth.v $(R12_TOP)/final.v scripts/eco/cone_diff.py FORCE
+	$(call content_stamp,$(ECO_ENDPOINTS))
+$(T)/eco_plan.json: $(T)/stamp/eco_plan
+	@echo "zfe_top: ECO plan"
+	@python3 scripts/eco/cone_diff.py --start $(R12_TOP)/synth.v --new $(T)/synth.v \
+	  --routed $(R12_TOP)/final.v --liberty $(ECO_LIBERTY) --macros fakeram_256x128 zfe_slice \
+	  --endpoints $(foreach point,$(ECO_ENDPOINTS),'$(point)') --plan $@ > $(T)/eco_plan.log 2>&1 \
+	  || { tail -20 $(T)/eco_plan.log; exit 1; }
+	@head -1 $(T)/eco_plan.log
+
+$(T)/stamp/eco_patch: $(T)/stamp/eco_plan $(R12_TOP)/final.odb $(TOP_FLOW) flow/eco_patch.tcl FORCE
 	$(call content_stamp)
-$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/routed_eco.odb $(T)/trim_swaps.txt
-	$(call run_stage,zfe_top,top_finish,final)
+$(T)/eco_patched.odb: $(T)/stamp/eco_patch | $(T)/eco_plan.json
+	$(call run_stage,zfe_top,eco_patch,eco_patch,ECO_START=$(R12_TOP))
+
+$(T)/stamp/eco_route: $(T)/stamp/eco_patch flow/eco_route.tcl FORCE
+	$(call content_stamp)
+$(T)/eco_routed.odb: $(T)/stamp/eco_route | $(T)/eco_patched.odb
+	$(call run_stage,zfe_top,eco_route,eco_route)
+
+$(T)/stamp/eco_hold: $(T)/stamp/eco_route flow/eco_hold.tcl flow/clock_network.tcl FORCE
+	$(call content_stamp)
+$(T)/eco_hold.odb: $(T)/stamp/eco_hold | $(T)/eco_routed.odb
+	$(call run_stage,zfe_top,eco_hold,eco_hold)
+
+$(T)/stamp/eco_trim: $(T)/stamp/eco_hold flow/top_trim_eco.tcl FORCE
+	$(call content_stamp)
+$(T)/eco_trim_swaps.txt: $(T)/stamp/eco_trim | $(T)/eco_hold.odb
+	$(call run_stage,zfe_top,top_trim_eco,eco_trim,TRIM_FROM=eco_hold TRIM_SWAPS=eco_trim_swaps.txt TRIM_LEAVES=0)
+
+$(T)/stamp/final: $(T)/stamp/eco_trim $(R12_SLICE)/final.gds flow/top_finish.tcl FORCE
+	$(call content_stamp)
+$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/eco_hold.odb $(T)/eco_trim_swaps.txt
+	$(call run_stage,zfe_top,top_finish,final,FINISH_FROM=eco_hold TRIM_SWAPS=eco_trim_swaps.txt)
 
 runs/zfe_top_routed.png: $(T)/final.odb flow/picture.tcl flow/picture.py
 	@LEVEL=zfe_top STAGE=final PICTURE=$(PROJECT_ROOT)/$@ WIDTH=1400 HEIGHT=300 \
@@ -337,13 +374,11 @@ $(T)/zfe_top_%.lib: $(T)/stamp/views | $(T)/final.odb
 # Every hand-off view of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 # Constraints of each mode, one file a level and mode
 MODES := func shift capture
-MODE_SDCS := $(foreach level,$(S) $(T),$(foreach mode,$(MODES),$(level)/$(notdir $(level))_$(mode).sdc))
-$(S)/zfe_slice_%.sdc: $(S)/stamp/final flow/mode_sdc.tcl $(SLICE_SDC) | $(S)/final.odb
-	$(call run_stage,zfe_slice,mode_sdc,sdc_$*,MODE=$*)
+MODE_SDCS := $(foreach mode,$(MODES),$(T)/zfe_top_$(mode).sdc)
 $(T)/zfe_top_%.sdc: $(T)/stamp/final flow/mode_sdc.tcl $(TOP_SDC) | $(T)/final.odb
 	$(call run_stage,zfe_top,mode_sdc,sdc_$*,MODE=$*)
 
 .PHONY: top-views views mode-sdcs
 mode-sdcs: $(MODE_SDCS)
 top-views: $(TOP_VIEWS)
-views: slice-final slice-views top-final top-views mode-sdcs
+views: slice-link top-final top-views mode-sdcs

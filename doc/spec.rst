@@ -647,7 +647,8 @@ Phase assignment
 Slice ``k`` runs on phase ``(k + 8 - NUM_SLICES) mod 4`` in test, and all
 flops of the top, in both clock domains, run on phase 0. The offset keeps the
 top's phase from carrying the most slices when ``NUM_SLICES`` is 6 or 7.
-With the flop counts above the shares per phase edge are these.
+The chain-and-phase description of the routed design gives the flops per
+phase edge. Release run 5 (release 1.2) counted these.
 
 .. list-table::
    :header-rows: 1
@@ -656,25 +657,24 @@ With the flop counts above the shares per phase edge are these.
      - Flops
      - Share
    * - 0
-     - slices 0 and 4, top (10,268)
-     - 35.6%
+     - slices 0 and 4, top (10,498)
+     - 36.1%
    * - 1
-     - slices 1 and 5 (6,184)
-     - 21.5%
+     - slices 1 and 5 (6,187)
+     - 21.3%
    * - 2
-     - slices 2 and 6 (6,184)
-     - 21.5%
+     - slices 2 and 6 (6,187)
+     - 21.3%
    * - 3
-     - slices 3 and 7 (6,184)
-     - 21.5%
+     - slices 3 and 7 (6,187)
+     - 21.3%
 
 The plan assumed 2,000 flops in the top, which gave 31.1% on phase 0. With
 the top at twice that, phase 0 is a little over the third that the
 specification allows per edge, so the top's flop count decides this figure
 too. With six slices the offset matters most. Slice k on phase ``k mod 4``
 would put 45.4% of the flops on phase 0, while the offset gives at most
-31.7%. The shares are replaced by the figures of the chain-and-phase
-description.
+31.7%.
 
 The top's share of phase 0 comes from its own flop count. The top holds these
 flops, counted on the routed top of run top_route_2.

@@ -11,14 +11,17 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $file
   }
 }
-read_db $build_dir/routed_eco.odb
+# The functional ECO finishes its own database with its own swaps
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "routed_eco"}]
+set trim_swaps [expr {[info exists ::env(TRIM_SWAPS)] ? $::env(TRIM_SWAPS) : "trim_swaps.txt"}]
+read_db $build_dir/$finish_from.odb
 source $flow_dir/clock_network.tcl
 source $platform_dir/setRC.tcl
 
 # Threshold-flavor swaps of the trim ECO (flow/top_trim_eco.tcl): same footprint and pins, so the
 # routed wires stay as they are
 set block [ord::get_db_block]
-set swap_file [open $build_dir/trim_swaps.txt]
+set swap_file [open $build_dir/$trim_swaps]
 set swapped 0
 while {[gets $swap_file line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
@@ -26,16 +29,16 @@ while {[gets $swap_file line] >= 0} {
   }
   set fields [split [string trim $line] " "]
   if {[llength $fields] != 2} {
-    fail "trim_swaps.txt: cannot read line '$line'"
+    fail "$trim_swaps: cannot read line '$line'"
   }
   lassign $fields name master_name
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
-    fail "trim_swaps.txt: no instance $name or master $master_name"
+    fail "$trim_swaps: no instance $name or master $master_name"
   }
   if {![$inst swapMaster $master]} {
-    fail "trim_swaps.txt: $name cannot take $master_name"
+    fail "$trim_swaps: $name cannot take $master_name"
   }
   incr swapped
 }

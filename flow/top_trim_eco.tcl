@@ -20,7 +20,11 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $file
   }
 }
-read_db $build_dir/routed_eco.odb
+# The functional ECO runs this stage on its own database, with the clock tree left as it is
+set trim_from [expr {[info exists ::env(TRIM_FROM)] ? $::env(TRIM_FROM) : "routed_eco"}]
+set trim_swaps [expr {[info exists ::env(TRIM_SWAPS)] ? $::env(TRIM_SWAPS) : "trim_swaps.txt"}]
+set trim_leaves [expr {[info exists ::env(TRIM_LEAVES)] ? $::env(TRIM_LEAVES) : 1}]
+read_db $build_dir/$trim_from.odb
 source $platform_dir/setRC.tcl
 source $flow_dir/clock_network.tcl
 
@@ -267,6 +271,9 @@ foreach inst [$block getInsts] {
   }
 }
 set leaf_swaps 0
+if {!$trim_leaves} {
+  set trees [dict create]
+}
 dict for {tree leaves} $trees {
   if {[llength $leaves] < 4} {
     continue
@@ -331,13 +338,13 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-set out [open $build_dir/trim_swaps.txt.new w]
+set out [open $build_dir/$trim_swaps.new w]
 puts $out "# Threshold-flavor swaps of the trim ECO (flow/top_trim_eco.tcl): instance master"
 dict for {name master} $swaps {
   puts $out "$name $master"
 }
 close $out
-file rename -force $build_dir/trim_swaps.txt.new $build_dir/trim_swaps.txt
+file rename -force $build_dir/$trim_swaps.new $build_dir/$trim_swaps
 puts "Trim ECO: [dict size $swaps] cells swapped"
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/trim_eco.hold.rpt
 report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/trim_eco.setup.rpt

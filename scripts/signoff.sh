@@ -25,14 +25,18 @@ step() {
     fi
 }
 
-# Layouts and views
-step "slice to GDS and its views" make --no-print-directory slice-final slice-views NUM_CORES="$JOBS"
-step "top to GDS and its views" make --no-print-directory top-final top-views NUM_CORES="$JOBS"
+# Layouts and views: release 1.2's slice and routed top from that release's commit, then the
+# functional ECO of release 1.3 on that top
+step "release 1.2 layouts and the slice's views" make --no-print-directory slice-link NUM_CORES="$JOBS"
+step "top ECO to GDS and its views" make --no-print-directory top-final top-views NUM_CORES="$JOBS"
 step "layout pictures" make --no-print-directory runs/zfe_slice_routed.png runs/zfe_top_routed.png
 
 # Sign-off of each level, every check and mode
 step "signoff zfe_slice" signoff run signoff/zfe_slice.toml -j "$JOBS" --out build/signoff/zfe_slice
 step "signoff zfe_top" signoff run signoff/zfe_top.toml -j "$JOBS" --out build/signoff/zfe_top
+
+step "worst paths of each level" sh -c \
+    'python3 scripts/timing/path_excerpts.py build/signoff/zfe_slice build/signoff/zfe_top > build/signoff/paths.rst'
 
 # Own checks: targets that signoff does not measure
 step "slice utilization" env LEVEL=zfe_slice DB=build/zfe_slice/final.odb \

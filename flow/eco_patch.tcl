@@ -1,0 +1,358 @@
+# Functional ECO on the routed top: the plan's cones go in beside their logic, every other cell stays
+source [file join [file dirname [info script]] setup.tcl]
+package require json
+
+read_libraries SS
+read_db $::env(ECO_START)/final.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set plan_file [open $build_dir/eco_plan.json]
+set plan [json::json2dict [read $plan_file]]
+close $plan_file
+set prefix [dict get $plan prefix]
+set report [open $build_dir/eco_changes.txt w]
+
+# The database keeps a bracket of an instance name escaped, as the netlist's escaped names give it
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    fail "no instance $name in the start database"
+  }
+  return $inst
+}
+
+proc find_iterm {inst_name pin} {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "no pin $pin on $inst_name"
+  }
+  return $iterm
+}
+
+# Nets whose pins change lose their wires later
+set changed_nets [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && $net ne ""} {
+    dict set ::changed_nets [$net getName] 1
+  }
+}
+
+# Fill goes back in after the patch
+set fill_before 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    incr fill_before
+  }
+}
+remove_fillers
+puts "Fill cells removed: $fill_before"
+
+# Cells that drive nothing any more go, with their nets; the clock network, macros, taps and ties
+# stay whatever their loads
+proc removable {inst} {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]
+      || [regexp {^(TAPCELL|TIE|FILLER|DECAP|ICG)} $master_name]
+      || [regexp {^(clock_|clkbuf|clkload)} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Cells that drive nothing already in the start are not the patch's to remove
+set unloaded_at_start [dict create]
+foreach inst [$block getInsts] {
+  if {[removable $inst]} {
+    dict set unloaded_at_start [$inst getName] 1
+  }
+}
+puts "Cells without loads in the start: [dict size $unloaded_at_start]"
+
+# New nets and cells
+set new_nets [dict create]
+proc new_net {name} {
+  if {![dict exists $::new_nets $name]} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+      fail "net $name exists in the start database"
+    }
+    dict set ::new_nets $name $net
+  }
+  return [dict get $::new_nets $name]
+}
+
+proc driver_net {reference} {
+  switch [dict get $reference kind] {
+    new {
+      return [new_net [dict get $reference net]]
+    }
+    pin {
+      set iterm [find_iterm [dict get $reference inst] [dict get $reference pin]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net_name [regsub -all {[^A-Za-z0-9_]} "${::prefix}_[dict get $reference inst]_[dict get $reference pin]" _]
+        set net [odb::dbNet_create [ord::get_db_block] $net_name]
+        $iterm connect $net
+      }
+      touch $net
+      return $net
+    }
+    port {
+      set bterm [[ord::get_db_block] findBTerm [dict get $reference name]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "no port [dict get $reference name]"
+      }
+      touch [$bterm getNet]
+      return [$bterm getNet]
+    }
+    default {
+      fail "the plan has a reference of kind [dict get $reference kind]"
+    }
+  }
+}
+
+set added {}
+foreach cell [dict get $plan cells] {
+  set master [$db findMaster [dict get $cell master]]
+  if {$master eq "NULL"} {
+    fail "no master [dict get $cell master]"
+  }
+  set inst [odb::dbInst_create $block $master [dict get $cell name]]
+  dict for {pin net_name} [dict get $cell outputs] {
+    [$inst findITerm $pin] connect [new_net $net_name]
+  }
+  lappend added $inst
+}
+foreach cell [dict get $plan cells] {
+  set inst [$block findInst [dict get $cell name]]
+  dict for {pin reference} [dict get $cell inputs] {
+    [$inst findITerm $pin] connect [driver_net $reference]
+  }
+}
+puts "Cells copied from the new netlist: [llength [dict get $plan cells]]"
+
+# New registers take the scan twin of their flop
+set new_registers {}
+foreach register [dict get $plan registers_added] {
+  set name [dict get $register name]
+  set synth_master [dict get $register master]
+  if {![dict exists $scan_master_map $synth_master]} {
+    fail "register $name: $synth_master has no scan twin"
+  }
+  set master [$db findMaster [dict get $scan_master_map $synth_master]]
+  set inst [odb::dbInst_create $block $master [db_name $name]]
+  dict for {pin reference} [dict get $register pins] {
+    if {[dict get $reference kind] eq "output"} {
+      [$inst findITerm $pin] connect [new_net [dict get $reference net]]
+    } elseif {$pin ne "CLK"} {
+      [$inst findITerm $pin] connect [driver_net $reference]
+    }
+  }
+  lappend new_registers [list $inst [dict get $register clock_peers]]
+  lappend added $inst
+  puts $report "added register $name [$master getName]"
+}
+
+# Changed endpoints move to their new cones
+foreach endpoint [dict get $plan endpoints] {
+  set iterm [find_iterm [dict get $endpoint inst] [dict get $endpoint pin]]
+  set net [driver_net [dict get $endpoint driver]]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+puts "Endpoints reconnected: [llength [dict get $plan endpoints]]"
+dict for {name net} $new_nets {
+  touch $net
+}
+
+set removed 0
+set removed_nets 0
+while {1} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $unloaded_at_start [$inst getName]] && [removable $inst]} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} {
+    break
+  }
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    puts $report "removed [$inst getName] [[$inst getMaster] getName]"
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset changed_nets [$net getName]
+        odb::dbNet_destroy $net
+        incr removed_nets
+      } else {
+        touch $net
+      }
+    }
+  }
+}
+puts "Cells removed: $removed, nets removed: $removed_nets"
+
+# Places: each new cell at the mean of the placed cells on its nets, over a few passes, so that a
+# cone settles between its registers
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set positioned [dict create]
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[lsearch -exact $added $other_inst] >= 0 && ![dict exists $positioned [$other_inst getName]]} {
+          continue
+        }
+        if {[[$other_inst getMaster] isBlock]} {
+          lassign [$other getAvgXY] found x y
+          if {!$found} {
+            continue
+          }
+        } else {
+          lassign [cell_centre $other_inst] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+      $inst setPlacementStatus PLACED
+      dict set positioned [$inst getName] 1
+    }
+  }
+}
+foreach inst $added {
+  if {![dict exists $positioned [$inst getName]]} {
+    fail "new cell [$inst getName] has no placed neighbour"
+  }
+}
+
+# Clock: the leaf that clocks the nearest register of the same clock
+set sequential_peers {}
+foreach entry $new_registers {
+  lassign $entry inst peers
+  lassign [cell_centre $inst] x y
+  set best ""
+  set best_distance 1e18
+  foreach peer_name $peers {
+    set peer [$block findInst [db_name $peer_name]]
+    if {$peer eq "NULL"} {
+      continue
+    }
+    lassign [cell_centre $peer] peer_x peer_y
+    set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $peer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    fail "no register on the clock of [$inst getName]"
+  }
+  set clock_net [[$best findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  touch $clock_net
+  lappend sequential_peers [list $inst $best]
+  puts $report "clock [$inst getName] [$clock_net getName] beside [$best getName]"
+}
+
+# Scan: each new flop goes in ahead of the register beside it on the same clock leaf, on that
+# register's scan enable
+foreach entry $sequential_peers {
+  lassign $entry inst peer
+  set scan_in [[$peer findITerm SI] getNet]
+  set scan_enable [[$peer findITerm SE] getNet]
+  if {$scan_in eq "NULL" || $scan_enable eq "NULL"} {
+    fail "register [$peer getName] has no scan connection"
+  }
+  [$inst findITerm SI] connect $scan_in
+  [$inst findITerm SE] connect $scan_enable
+  [$peer findITerm SI] disconnect
+  [$peer findITerm SI] connect [[$inst findITerm QN] getNet]
+  touch $scan_in
+  touch $scan_enable
+  puts $report "scan [$inst getName] ahead of [$peer getName]"
+}
+
+# Only the new cells move: every other cell is locked around the legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set moved 0
+foreach inst $added {
+  lassign [cell_centre $inst] x y
+  puts $report "placed [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]"
+}
+global_connect
+
+set net_file [open $build_dir/eco_nets.txt w]
+foreach name [lsort [dict keys $changed_nets]] {
+  puts $net_file $name
+}
+close $net_file
+puts "Cells added: [llength $added], removed: $removed; nets whose pins changed: [dict size $changed_nets]"
+puts $report "summary added [llength $added] removed $removed nets [dict size $changed_nets]"
+close $report
+save_stage eco_patched
