@@ -310,15 +310,10 @@ $(T)/eco_plan.json: $(T)/stamp/eco_plan
 
 $(T)/stamp/eco_patch: $(T)/stamp/eco_plan $(R12_TOP)/final.odb $(TOP_FLOW) flow/eco_patch.tcl FORCE
 	$(call content_stamp)
-$(T)/eco_patched.odb: $(T)/stamp/eco_patch | $(T)/eco_plan.json
+$(T)/eco_routed.odb: $(T)/stamp/eco_patch | $(T)/eco_plan.json
 	$(call run_stage,zfe_top,eco_patch,eco_patch,ECO_START=$(R12_TOP))
 
-$(T)/stamp/eco_route: $(T)/stamp/eco_patch flow/eco_route.tcl FORCE
-	$(call content_stamp)
-$(T)/eco_routed.odb: $(T)/stamp/eco_route | $(T)/eco_patched.odb
-	$(call run_stage,zfe_top,eco_route,eco_route)
-
-$(T)/stamp/eco_hold: $(T)/stamp/eco_route flow/eco_hold.tcl flow/clock_network.tcl FORCE
+$(T)/stamp/eco_hold: $(T)/stamp/eco_patch flow/eco_hold.tcl flow/clock_network.tcl FORCE
 	$(call content_stamp)
 $(T)/eco_hold.odb: $(T)/stamp/eco_hold | $(T)/eco_routed.odb
 	$(call run_stage,zfe_top,eco_hold,eco_hold)

@@ -43,6 +43,10 @@ slack_line "routed ECO, extracted"
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/eco_hold.hold_before.rpt
 report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/eco_hold.setup_before.rpt
 
+# The incremental router starts before the first hold cell, so that it routes their nets
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -start_incremental
+
 # Hold target, in ps, and the margin at a slice's edge (not used by the single pass below)
 set hold_target 4.0
 set boundary_margin 20.0
@@ -220,8 +224,6 @@ check_placement
 # Incremental routing of the nets that the hold cells split
 release_clock_network
 global_connect
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -start_incremental
 set rerouted 0
 foreach name [lsort -unique $touched_nets] {
   set net [$block findNet $name]
@@ -232,9 +234,9 @@ foreach name [lsort -unique $touched_nets] {
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_hold.congestion.rpt
 puts "Nets routed again: $rerouted"
-# As in flow/eco_route.tcl, the router stops short of the start's own violations
+# As in flow/eco_patch.tcl, the router stops short of the start's own violations
 detailed_route -output_drc $report_dir/eco_hold.drc.rpt -verbose 1 -droute_end_iter 8
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   fail "unrouted nets remain after the ECO's hold cells"
 }
 global_connect

@@ -1,4 +1,5 @@
-# Functional ECO on the routed top: the plan's cones go in beside their logic, every other cell stays
+# Functional ECO on the routed top: the plan's cones go in beside their logic, every other cell stays,
+# and only the nets whose pins changed are routed again
 source [file join [file dirname [info script]] setup.tcl]
 package require json
 
@@ -6,6 +7,14 @@ read_libraries SS
 read_db $::env(ECO_START)/final.odb
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+
+# The incremental router starts before the patch, so that every net the patch makes or changes is
+# routed again, and only those
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -start_incremental
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -355,4 +364,25 @@ close $net_file
 puts "Cells added: [llength $added], removed: $removed; nets whose pins changed: [dict size $changed_nets]"
 puts $report "summary added [llength $added] removed $removed nets [dict size $changed_nets]"
 close $report
+
+# Incremental routing: the nets whose pins changed lose their wires
+dict for {name flag} $changed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_patch.congestion.rpt
 save_stage eco_patched
+
+# The router reads violations in the untouched wiring of the start too: a detailed route of release
+# 1.2's top with nothing to route found 59 (56 M2 spacing, beside the rails under the wide wires that
+# cross a slice, and 3 M4 rectangles), which release 1.2's sign-off passed, and it does not get
+# below them. On the first run of this stage it reached them after five iterations and then
+# iterated on them for 20 minutes, so it stops at eight.
+detailed_route -output_drc $report_dir/eco_patch.drc.rpt -verbose 1 -droute_end_iter 8
+if {![design_is_routed -verbose]} {
+  fail "unrouted nets remain after the ECO's routing"
+}
+global_connect
+save_stage eco_routed
