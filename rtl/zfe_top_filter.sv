@@ -278,7 +278,7 @@ module zfe_top_filter (
     end else begin
       sp_z       <= setpoint_next;
       sp_surface <= surface_4;
-      line_count <= (count_restart ? 32'd0 : line_count) + 32'd1;
+      line_count <= count_restart ? 32'd1 : line_count + 32'd1;
     end
   end
 
