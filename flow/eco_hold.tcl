@@ -47,6 +47,50 @@ report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/eco_h
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 
+# Setup on the extracted parasitics: the patch's cells take a larger size or a faster flavor, with
+# every other cell and every net held, as in the patch's own sizing on placement parasitics
+set eco_cells [dict create]
+set change_file [open $build_dir/eco_changes.txt]
+while {[gets $change_file line] >= 0} {
+  if {[lindex $line 0] eq "placed"} {
+    set inst [$block findInst [lindex $line 1]]
+    if {$inst ne "NULL"} {
+      dict set eco_cells [lindex $line 1] [[$inst getMaster] getName]
+    }
+  }
+}
+close $change_file
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set_false_path -from [get_ports test_mode]
+repair_timing -setup -setup_margin 10 -sequence "vt_swap,sizeup" -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_last_gasp -max_iterations 200
+foreach object $held {
+  $object setDoNotTouch 0
+}
+read_constraints
+set_propagated_clock [all_clocks]
+set sized_cells {}
+dict for {name master} $eco_cells {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend sized_cells $name
+  }
+}
+puts "Patch cells resized for setup: [llength $sized_cells]"
+slack_line "after the sizing of the patch's cells"
+
 # Hold target, in ps, and the margin at a slice's edge (not used by the single pass below)
 set hold_target 4.0
 set boundary_margin 20.0
@@ -203,10 +247,17 @@ dict for {name reason} $skipped {
   puts "left: $name ($reason)"
 }
 
-# Only the new cells move: every other cell is locked around the legalization
+# Only the new and resized cells move: every other cell is locked around the legalization
 set new_set [dict create]
-foreach name $new_cells {
+foreach name [concat $new_cells $sized_cells] {
   dict set new_set $name 1
+}
+foreach name $sized_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend touched_nets [[$iterm getNet] getName]
+    }
+  }
 }
 set locked {}
 foreach inst [$block getInsts] {

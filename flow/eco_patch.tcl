@@ -53,6 +53,10 @@ proc touch {net} {
   }
 }
 
+# Cells and nets of the start, after its fill is gone
+set start_cells [dict create]
+set start_nets [dict create]
+
 # Fill goes back in after the patch
 set fill_before 0
 foreach inst [$block getInsts] {
@@ -62,6 +66,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 puts "Fill cells removed: $fill_before"
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] 1
+}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 
 # Cells that drive nothing any more go, with their nets; the clock network, macros, taps and ties
 # stay whatever their loads
@@ -334,6 +344,66 @@ foreach entry $sequential_peers {
   touch $scan_in
   touch $scan_enable
   puts $report "scan [$inst getName] ahead of [$peer getName]"
+}
+
+# Drive of the new logic, on placement parasitics at SS. Every start cell and net is held, so repair
+# sizes only the patch's cells and buffers only its nets; the copied cells come at the smallest size
+# and one new register drives the 64 gates of the count.
+source $flow_dir/clock_network.tcl
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+# Setup slack at the changed endpoints
+proc endpoint_slack {} {
+  set worst 1e6
+  foreach endpoint [dict get $::plan endpoints] {
+    set slack [get_property [get_pins [db_name [dict get $endpoint inst]]/[dict get $endpoint pin]] slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+puts [format "Changed endpoints, placement parasitics at SS: setup %.1f ps" [endpoint_slack]]
+repair_design -slew_margin 40 -cap_margin 10 -max_wire_length 120
+puts [format "Changed endpoints after repair_design: setup %.1f ps" [endpoint_slack]]
+# Setup by sizes and flavors alone: a buffer or a swap of pins would reach a held net
+set_false_path -from [get_ports test_mode]
+repair_timing -setup -setup_margin 20 -sequence "vt_swap,sizeup" -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_last_gasp -max_iterations 200
+puts [format "Changed endpoints after sizing: setup %.1f ps" [endpoint_slack]]
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+    lappend added $inst
+    puts $report "added by repair [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $start_nets [$net getName]]} {
+    touch $net
+  }
 }
 
 # Only the new cells move: every other cell is locked around the legalization

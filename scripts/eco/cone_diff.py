@@ -155,6 +155,14 @@ class Netlist:
                     self.driver[net] = (name, pin)
         self.memo = {}
 
+    def rename(self, names):
+        for old_name, new_name in names.items():
+            self.instances[new_name] = self.instances.pop(old_name)
+        for net, (name, pin) in list(self.driver.items()):
+            if name in names:
+                self.driver[net] = (names[name], pin)
+        self.memo = {}
+
     def cell(self, type_name):
         if type_name not in self.library:
             fail(f"{self.path}: no Liberty for cell {type_name}")
@@ -262,6 +270,27 @@ def main():
     new = Netlist(arguments.new, library)
     routed = read_netlist(arguments.routed)
     routed_instances = routed["instances"]
+
+    # Yosys names a register after its signal and the kind of flop it inferred, so a register whose
+    # reset or enable the change turned into logic, or the reverse, comes back under a new suffix.
+    # It is the same register: it keeps its start name.
+    def base_name(name):
+        return name.split("$", 1)[0]
+
+    start_registers = {}
+    for name in start.instances:
+        if start.is_boundary(name):
+            start_registers.setdefault(base_name(name), []).append(name)
+    renamed = {}
+    for name in list(new.instances):
+        if name in start.instances or not new.is_boundary(name):
+            continue
+        candidates = [other for other in start_registers.get(base_name(name), [])
+                      if other not in new.instances
+                      and start.instances[other]["type"] == new.instances[name]["type"]]
+        if len(candidates) == 1:
+            renamed[name] = candidates[0]
+    new.rename(renamed)
 
     # Start nets by signature, driven by a gate that the routed database still holds
     start_by_signature = {}
@@ -391,6 +420,7 @@ def main():
         "new": arguments.new,
         "registers_added": registers,
         "registers_removed": removed,
+        "registers_renamed": renamed,
         "endpoints": endpoints,
         "restructured": [f"{name}/{pin}" for name, pin in restructured],
         "cells": sorted(cells.values(), key=lambda cell: cell["name"]),
@@ -399,6 +429,8 @@ def main():
         json.dump(plan, handle, indent=1)
     print(f"cone_diff: {len(endpoints)} changed endpoints, {len(registers)} registers added, "
           f"{len(removed)} removed, {len(cells)} cells to copy, {len(restructured)} endpoints restructured only")
+    for old_name, new_name in sorted(renamed.items()):
+        print(f"  register {old_name} is the start's {new_name}")
     for endpoint in endpoints:
         print(f"  endpoint {endpoint['inst']}/{endpoint['pin']}")
     for register in registers:
