@@ -262,10 +262,12 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 |---|---|
 | `make ci` | the test command: bench and coverage on RTL, mutants, model checks, the slice flow through global placement with its checks, the floorplan and scan check, `signoff run --early` on both levels |
 | `make slice-place`, `make top-place` | each level through synthesis and the own placement stages |
-| `make slice-final`, `make top-final` | each level through clock tree, routing, fill and GDS; the top through its trunks and local trees, balance, repair, routing, the hold ECO on the extracted top with its clock trim and useful skew (`flow/top_hold_eco.tcl`, `flow/clock_trim.tcl`, `flow/useful_skew.tcl`) and the threshold-flavor trim (`flow/top_trim_eco.tcl`) |
-| `make slice-views`, `make top-views`, `make views` | LEF abstract and one Liberty model per corner of each level; `views` first takes both levels to GDS, which also writes each level's netlist, SPEF and the flow's SDC, and adds the constraints of each mode (see the integration notes for what each view is and which check covers it) |
-| `make mode-sdcs` | each level's constraints of `func`, `shift` and `capture`, resolved on the routed layout |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
+| `make release-1.2` | release 1.2's layouts under `build/release_1.2`, built by the files of its own commit (414fb11, taken by `git archive`): the slice to GDS with its views and mode constraints, and the top to GDS through its trunks and local trees, balance, repair, routing, the hold ECO (`flow/top_hold_eco.tcl`) and the threshold-flavor trim (`flow/top_trim_eco.tcl`) |
+| `make slice-link` | runs `release-1.2` and makes `build/zfe_slice` its slice, which every later step reads: the slice has not changed since release 1.2 |
+| `make top-final` | the top of release 1.3: the functional ECO on release 1.2's routed top, planned by `scripts/eco/cone_diff.py` and made by `flow/eco_patch.tcl` (patch and incremental routing), `flow/eco_hold.tcl` (hold cells), `flow/top_trim_eco.tcl` (flavor swaps) and `flow/top_finish.tcl` (fill, GDS) |
+| `make top-views`, `make views` | LEF abstract and one Liberty model per corner of the top; `views` also takes both levels to GDS, which writes each level's netlist, SPEF and the flow's SDC, and adds the constraints of each mode (see the integration notes for what each view is and which check covers it) |
+| `make mode-sdcs` | the top's constraints of `func`, `shift` and `capture`, resolved on the routed layout (the slice's come with `release-1.2`) |
+| `make signoff` | both levels from a clean checkout to GDS (release 1.2's layouts, then the ECO), `signoff run` on each, the worst paths of each level (`scripts/timing/path_excerpts.py`), and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
 | `scripts/timing/port_budgets.tcl` | the top's side of each slice port class, measured on the routed top (usage in the file) |
 | `LEVEL=zfe_top DB=build/zfe_top/macros.odb openroad -exit -no_init scripts/power/bump_sources.tcl` | writes the top's supply feed points at the bumps into its sign-off configuration, after a change of the top's grid or outline |
 | `make pictures` | layout pictures of the run records under `runs/` |
@@ -274,3 +276,9 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 
 `.ci/run` installs what is missing and calls `make ci`. `build/` holds every result and is rebuilt
 from the committed files.
+
+Each release is built by `make signoff` in a clone of its commit with an empty `build/`. Releases
+1.0 (a7efe23), 1.1 (ed26018) and 1.2 (414fb11) build both levels from the RTL through their own
+flow. Release 1.3 and later build release 1.2's layouts from commit 414fb11 first, as
+`make release-1.2` does, and change the top by the functional ECO; `git archive` needs the clone's
+history, so a shallow clone does not build them.
