@@ -232,6 +232,44 @@ early: $(S)/stitched.odb $(T)/synth.v
 
 slice-ci: $(S)/reports/flow.checked
 
+# Formal proof on the collector at the top's parameters: a slice is never owed while its delivery
+# is taken. Only a PASS from sby passes, so a failed, undecided or broken proof fails the target.
+FORMAL := $(BUILD)/formal
+FORMAL_BAD := $(BUILD)/formal_bad
+
+.PHONY: formal formal-bad
+formal:
+	@rm -rf $(FORMAL)
+	@mkdir -p $(FORMAL)
+	@sby -d $(FORMAL)/collector_owed tests/formal/collector_owed.sby prove > $(FORMAL)/collector_owed.log 2>&1; \
+	  rc=$$?; grep -E 'summary|DONE' $(FORMAL)/collector_owed.log; \
+	  [ $$rc -eq 0 ] && grep -q '^PASS 0 ' $(FORMAL)/collector_owed/status \
+	  || { tail -20 $(FORMAL)/collector_owed.log; echo "formal: no PASS (sby rc $$rc)"; exit 1; }
+
+# The proof on a copy of the collector that takes a late start and keeps the slice owed through it,
+# which must not pass, and a bounded check from reset that must find the failing trace (about 130
+# cycles, 30 s). Dropping ~owed from take alone keeps the property, because the late start clears
+# owed in the same cycle.
+formal-bad:
+	@rm -rf $(FORMAL_BAD)
+	@mkdir -p $(FORMAL_BAD)
+	@sed -e 's/^\(  *assign take\[k\] .*\) & ~owed\[k\]/\1/' -e 's/owed\[k\] & ~late\[k\] & /owed[k] \& /' \
+	  rtl/zfe_top_collector.sv > $(FORMAL_BAD)/zfe_top_collector.sv
+	@sed 's|^rtl/zfe_top_collector.sv$$|$(FORMAL_BAD)/zfe_top_collector.sv|' tests/formal/collector_owed.sby \
+	  > $(FORMAL_BAD)/collector_owed.sby
+	@[ $$(diff rtl/zfe_top_collector.sv $(FORMAL_BAD)/zfe_top_collector.sv | grep -c '^>') -eq 2 ] \
+	  && grep -qx '$(FORMAL_BAD)/zfe_top_collector.sv' $(FORMAL_BAD)/collector_owed.sby \
+	  || { echo "formal-bad: the edits no longer match the collector"; exit 1; }
+	@diff rtl/zfe_top_collector.sv $(FORMAL_BAD)/zfe_top_collector.sv | grep '^>'
+	@sby -d $(FORMAL_BAD)/prove $(FORMAL_BAD)/collector_owed.sby prove > $(FORMAL_BAD)/prove.log 2>&1; \
+	  rc=$$?; grep -E 'summary|DONE' $(FORMAL_BAD)/prove.log; \
+	  [ $$rc -ne 0 ] && [ -f $(FORMAL_BAD)/prove/status ] && ! grep -q '^PASS' $(FORMAL_BAD)/prove/status \
+	  || { echo "formal-bad: the proof passed or did not run (sby rc $$rc)"; exit 1; }
+	@sby -d $(FORMAL_BAD)/bmc $(FORMAL_BAD)/collector_owed.sby bmc > $(FORMAL_BAD)/bmc.log 2>&1; \
+	  rc=$$?; grep -E 'summary|DONE' $(FORMAL_BAD)/bmc.log; \
+	  [ $$rc -eq 2 ] && grep -q '^FAIL' $(FORMAL_BAD)/bmc/status \
+	  || { echo "formal-bad: no failing trace from reset (sby rc $$rc)"; exit 1; }
+
 # The test command: every step runs, and the last line counts the passes and failures
 ci:
 	scripts/ci.sh
