@@ -227,6 +227,19 @@ with new archive data in every cycle, valid or not, and with short resets, and f
 which counts for coverage and mutants but not at a release, so the release bar still sees 29 of
 30 for the slice.
 
+The RTL change of release 1.3 redrew the top's mutants (run in `build/signoff/mutants_top` at
+commit d9a3a41: 29 of 30 caught over all modules and 20 of 20 in control logic, both above the
+release bar).
+The survivor holds `~owed[k]` at 1 in the collector's `duplicate` term (`rtl/zfe_top_collector.sv`,
+line 65). That term only differs when a slice is owed while its delivery is taken, and this never
+happens after reset. At a timeout `got` is cleared and `owed` takes `~got_next`, and while a slice
+is owed `take` is blocked, so `got` stays 0 until `owed` clears. `make formal` proves the
+invariant with SymbiYosys in prove mode, at the parameters that the top gives the collector and
+with every input free after reset (`tests/formal/collector_owed.sv`). Induction closes after one
+step in 1.5 s, so the mutant is equivalent and no test can kill it. `make formal-bad` shows that
+the proof fails on a collector that takes a late start and keeps the slice owed, where a bounded
+run finds the failure about 130 cycles after reset.
+
 ## Hand-off
 
 `make views` builds every view from the checkout under `build/`, and no view is committed. The
