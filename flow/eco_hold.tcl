@@ -286,7 +286,8 @@ foreach name [lsort -unique $touched_nets] {
 global_route -end_incremental -congestion_report_file $report_dir/eco_hold.congestion.rpt
 puts "Nets routed again: $rerouted"
 # As in flow/eco_patch.tcl, the router stops short of the start's own violations
-detailed_route -output_drc $report_dir/eco_hold.drc.rpt -verbose 1 -droute_end_iter 8
+source $flow_dir/eco_route.tcl
+eco_detailed_route $report_dir/eco_hold.drc.rpt
 if {![design_is_routed -verbose]} {
   fail "unrouted nets remain after the ECO's hold cells"
 }

@@ -450,7 +450,8 @@ save_stage eco_patched
 # cross a slice, and 3 M4 rectangles), which release 1.2's sign-off passed, and it does not get
 # below them. On the first run of this stage it reached them after five iterations and then
 # iterated on them for 20 minutes, so it stops at eight.
-detailed_route -output_drc $report_dir/eco_patch.drc.rpt -verbose 1 -droute_end_iter 8
+source $flow_dir/eco_route.tcl
+eco_detailed_route $report_dir/eco_patch.drc.rpt
 if {![design_is_routed -verbose]} {
   fail "unrouted nets remain after the ECO's routing"
 }
