@@ -42,7 +42,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# The worst slack that OpenSTA keeps is not brought up to date after a swap on a clock buffer: on
+# release 1.2's rebuilt top it read -1133.4 ps after the late-leaf swaps, where every path and every
+# data pin read +5.9 ps. The delays are invalidated before each figure, which costs a full update.
 proc slack_line {stage} {
+  sta::delays_invalid
   puts [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" $stage \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }
