@@ -62,3 +62,5 @@ Records of the closure runs:
 * ``top_route_18.rst``: run top_route_18, late clock leaves of the east tap's tree found and given
   the faster flavor in the trim ECO; flat clock skew passed.
 * ``release_5.rst``: the release run of the flow of run top_route_18 (release 1.2).
+* ``release_6.rst``: release 1.2 rebuilt twice side by side (the first stage that differs), the
+  trim ECO's stale log line, and the first ECO of release 1.3, stopped in its detailed route.

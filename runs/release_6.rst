@@ -1,0 +1,141 @@
+Release run 6: release 1.2 rebuilt twice, and the first ECO of release 1.3 (stopped)
+===================================================================================
+
+Release 1.3 is the functional ECO on release 1.2's routed top (LINE_COUNT from the last rise of
+CTRL.ENABLE, PEAK held over fill lines; interface specification, Registers). This run was meant to
+be its release run. It rebuilt release 1.2's layouts, and its ECO stopped in the patch's detailed
+routing, so release 1.3 is not made yet. The run also answers two findings on release 1.2, the
+repeatability of the top and a false line in the trim ECO's log.
+
+Clones and builds
+-----------------
+
+A fresh clone of commit b1941b6 with an empty ``build/`` (build A, ``/work/rel11``) ran
+``SIGNOFF_JOBS=8 make signoff`` on cores 0 to 7 from 02:58 UTC. Beside it, the working tree
+(build B) ran ``make slice-link NUM_CORES=8`` on cores 7 to 14 from 02:59, from its own empty
+``build/``. Both took the files of commit 414fb11 into ``build/release_1.2`` by ``git archive``
+and built both levels with them. The two builds ran side by side, so each took longer than a
+build alone (top route 3,380 s and hold ECO 3,268 s in each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.2 rebuilt
+     - build A
+     - build B
+   * - slice done
+     - 03:25
+     - 03:25
+   * - top done
+     - 05:42
+     - 05:42
+   * - top after the hold ECO
+     - setup -16.2 ps, hold +2.1 ps
+     - setup +5.9 ps, hold +2.2 ps
+   * - top after the trim ECO
+     - setup +3.1 ps (SS), hold +3.3 ps (FF)
+     - setup +5.9 ps (SS), hold +3.0 ps (FF)
+
+The slack figures are the flow's own (``top_hold_eco.log``, ``trim_eco.log`` and the final
+report of ``top_finish``, extracted parasitics at SS and FF), not sign-off's.
+
+Repeatability of the top
+------------------------
+
+``scripts/repeat/compare_builds.py`` compares two builds stage by stage: a netlist as text without
+its source attributes (they name the build's folder), a database through its DEF, item by item
+(components with master, place and orientation, pins, special nets, nets with their wires). On
+builds A and B:
+
+.. code-block:: text
+
+   zfe_slice: every stage equal
+   zfe_top synth.v: equal (text without source attributes)
+   zfe_top floorplan.odb ... balanced.odb: equal (same bytes)
+   zfe_top cts.odb: equal (same bytes)
+   zfe_top routed.odb: DIFFERS, the first stage that does
+     NETS: 26032 and 26032 items, 0 only in A, 0 only in B, 49 differ
+
+The slice repeats byte for byte up to its final database and GDS, detailed routing included. The
+top repeats through its clock repair, and its route stage is the first that differs: the global
+route and its repair logged the same figures, and the detailed router's first pass counted 2,867
+violations at 70% in build B against 2,871 in build A, as release runs 4 and 5 did. From there 49
+nets come out with other wires, and the hold ECO, which routes the whole top again, takes the two
+layouts further apart (104 hold cells placed elsewhere and 10,472 nets with other wires in
+``routed_eco.odb``). The divergence lies inside the router at 8 threads. The top's router spends
+1 h 34 min of processor time in its first pass alone, so a single-thread route, which might
+repeat, would take several hours a build, and we did not try it.
+
+The closing ECO therefore has to bring any outcome to a stated margin. In release 1.2's flow the
+trim ECO does that: it swaps flavors until setup at SS and hold at FF reach +3 ps or no swap
+helps, and it brought build A from -16.2 ps to +3.1 ps and build B, already at +5.9 ps, to hold
++3.0 ps. The ECO of release 1.3 runs the same trim as its last timing stage (``eco_trim``, with
+the late-leaf step left out because the clock tree is frozen), so its outcome is held to the same
++3 ps goal from whichever rebuild it starts. That the ECO's own router meets this on both
+rebuilds is still to be shown (below).
+
+The check was seen to fail on a bad input: with a stitched database in place of the placed one of
+build A, it reported the global placement stage as differing (5 components and 3,103 nets apart)
+and exited 1.
+
+The trim ECO's late-leaf line
+-----------------------------
+
+Release 1.2's trim ECO printed ``late clock leaves: 5 swaps: setup WNS -1133.4 ps`` before its
+data trim started from -16.8 ps. Both rebuilds printed it again (-1132.6 ps in build A, -1133.4 ps
+in build B). A copy of the stage, stopped after the late-leaf step on build B's
+``routed_eco.odb``, read:
+
+.. code-block:: text
+
+   routed after the hold ECO, extracted: setup WNS 5.9 ps, hold WNS 2.2 ps
+   late clock leaves: 7 swaps: setup WNS -1133.4 ps, hold WNS 2.2 ps
+   worst slack max -1133.4
+   probe path: slack 5.932477 at u_step.product_carry[19]$_DFF_P_/D
+   probe: worst D pin slack_max 5.932477 at u_step.product_carry[19]$_DFF_P_/D
+   probe after sta::delays_invalid: setup WNS 5.9 ps
+
+No path is broken: every path search and every data pin read +5.9 ps, and OpenSTA's worst-slack
+figure came back to +5.9 ps once its delays were invalidated. The figure is read in a stale state
+after the swaps (and swaps back) of clock buffers. ``flow/top_trim_eco.tcl`` now invalidates the
+delays before each log line. On build B's layout the mended stage printed
+``late clock leaves: 7 swaps: setup WNS 5.9 ps`` and chose the same 13 swaps as release 1.2's
+own script (the swap lists are equal line for line). Release 1.2 is built by its own commit, so
+its log keeps the old line.
+
+The ECO in build A
+------------------
+
+The plan (``scripts/eco/cone_diff.py``) gave 65 changed endpoints, 3 new registers and 111 cells
+to copy. The patch removed 157 cells (103 gates and 2 repair buffers of the old cones and 52 of
+release 1.2's hold cells on their old data nets), added 116 and changed the pins of 192 nets.
+Its sizing on placement parasitics at SS took the changed endpoints from -45.4 ps to -22.8 ps.
+The incremental detailed route then stopped in its third iteration, 30 minutes in:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 40% with 251 violations.
+   [ERROR DRT-1231] Pin u_collector.g_slice\[3\].word\[89\]$_DFF_P_/SE does not have access point
+
+That register and its scan-enable net are not part of the patch, and no new cell lies within 3 um
+of it (read on build B's ``eco_patched.odb``). The database holds a preferred access point on
+each of its pins. Build B's patch stopped at the same pin in the same iteration. The next step of
+``make signoff``, the layout pictures, asked for the top's final database and started the patch
+again, and the run was stopped at 06:21.
+
+``flow/eco_route.tcl`` now runs the detailed route of the patch and of the hold stage: on
+DRT-1231 the pin's net loses its wires, the incremental global route runs again and so does the
+detailed route, at most three times. The pin is read from the router's own messages. The parser
+was seen to take the pin and its net (``group_scan_en_0_tree_0_353228``, 18 pins, 58 guides) from
+the message above on release 1.2's database, and to fail on a message without a pin. Whether the
+router then finishes is not known yet: build A's ECO was started again with it, and its outcome
+is below.
+
+Not run
+-------
+
+Nothing of release 1.3 was signed off: the top's ECO did not reach its hold stage, so there is no
+final database, sign-off run, flat timing or chain description of release 1.3, and the
+``[frozen]`` check has not run on a finished ECO. ``signoff run signoff/zfe_slice.toml --release``
+ran in build A on release 1.2's rebuilt slice (below).

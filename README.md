@@ -68,6 +68,17 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 
 ## Status
 
+Release 1.3, the functional ECO of LINE_COUNT and PEAK on release 1.2's routed top, is not made
+yet. Its RTL, interface specification, bench runs and ECO stages are in the tree, and
+`make signoff` now builds release 1.2's layouts from commit 414fb11 before the ECO. In release run
+6 (`runs/release_6.rst`) that rebuild came out as release 1.2 again on the slice, byte for byte,
+and with another detailed routing on the top; the ECO's patch then stopped in its incremental
+detailed route with DRT-1231 on a pin that the patch does not touch, and its routing step now
+routes such a net again. The top's detailed routing at 8 threads is the first stage of a build
+that does not repeat (`scripts/repeat/compare_builds.py`), so the ECO ends, as release 1.2 does,
+with a trim to +3 ps of setup at SS and hold at FF. Everything else in this section is release
+1.2 (release run 5), whose layouts are still the signed-off ones.
+
 Both levels are signed off, and every own script passes but the phase share. In release run 5
 (release 1.2), `signoff run` gives `SIGNOFF PASS` on the slice (29 checks) and on the top (30
 checks, `record` among them), and `signoff run --release` gives `SIGNOFF PASS` on both. DRC, LVS,
@@ -109,7 +120,8 @@ Closed at this stage:
   sign-off and in the own script at 1.25 times the peak;
 - scan: five chains per slice and seven at the top put every phase-0 chain within 0.5% of the
   others;
-- the bench passes all ten runs on the RTL and covers 100% of its lines (746) and branches (275);
+- the bench passes all 17 runs on the RTL of release 1.3 and covers 100% of its lines (754) and
+  branches (281) (CI run of commit 1e735d3);
   the places where two requests can meet at the ports and registers are listed, each with its
   outcome and the run that checks it, under Requests that meet in the interface specification;
 - the mutants of both levels are all caught: 30 of 30 and 20 of 20 at the top, and 30 of 30 and
@@ -263,7 +275,9 @@ the chain balance row of `signoff/pending`. The next one changes LINE_COUNT and 
 1.3, for the change of the interface specification (Registers, and Requests that meet): LINE_COUNT
 counts from the last rise of ENABLE, and PEAK keeps the last measured window's `d` over fill lines
 and dropped windows. That change reaches the top only, and goes into the routed top of release 1.2
-as a functional ECO.
+as a functional ECO. Commit d9a3a41 then gives LINE_COUNT's next value the counter's own
+incrementer (`count_restart ? 1 : line_count + 1`), because the first trial of the ECO read setup
+-300.3 ps at SS on LINE_COUNT, through a chain of 13 gates from the restart flag into the adder.
 
 ## Building and testing
 
