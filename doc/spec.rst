@@ -187,6 +187,21 @@ per-register write event. Status crosses back the same way, started by the
 core side. Each synchronizer's first stage sees only one signal from the
 other domain, and the bundles are qualified by the synchronized toggle.
 
+Two status registers follow the imaging run rather than the reset. LINE_COUNT
+counts the setpoints issued since the core last took a configuration copy with
+ENABLE = 1 while its own copy was 0, so software reads the setpoints of the
+current run without a read at its start. The core detects that rise on the
+copy it takes, and the crossing's reset gates it, so an APB reset alone never
+restarts the count. A setpoint issued in the cycle of the rise is not counted,
+and one issued in any later cycle is. PEAK keeps the ``d`` of the last measured
+window, so a fill line or a dropped or timed-out window leaves it, and a
+measured window with no peak sets it to 0. A core reset clears both. The
+interface specification (Requests that meet) gives the outcome of each event
+that can meet these rules, an ENABLE pulse shorter than a refresh, a reset of
+either domain in mid-run and a read in the first cycle after each reset among
+them, with the bench run that checks each (``test=line_count``,
+``test=peak_hold`` and ``test=resets``).
+
 Latency
 =======
 

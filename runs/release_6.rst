@@ -132,6 +132,15 @@ the message above on release 1.2's database, and to fail on a message without a 
 router then finishes is not known yet: build A's ECO was started again with it, and its outcome
 is below.
 
+Release bars of the slice
+-------------------------
+
+The slice does not change in release 1.3. ``signoff run signoff/zfe_slice.toml --release -j 3``
+ran in build A at commit 32f08b8 on the rebuilt slice from 05:57 to 06:57 UTC: ``SIGNOFF PASS``,
+29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable), among them DRC,
+LVS, ``slack``, the gate-level runs (20 of 20) and mutants at the release bar with the archive
+survivor explained under Mutants in the README.
+
 Not run
 -------
 
