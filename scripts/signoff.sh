@@ -29,7 +29,10 @@ step() {
 # functional ECO of release 1.3 on that top
 step "release 1.2 layouts and the slice's views" make --no-print-directory slice-link NUM_CORES="$JOBS"
 step "top ECO to GDS and its views" make --no-print-directory top-final top-views NUM_CORES="$JOBS"
-step "layout pictures" make --no-print-directory runs/zfe_slice_routed.png runs/zfe_top_routed.png
+# The pictures build no layout: after a failed layout step they fail at once, where make would
+# start that layout again
+step "layout pictures" sh -c '[ -f build/zfe_top/final.odb ] && [ -f build/zfe_slice/final.gds ] &&
+    make --no-print-directory runs/zfe_slice_routed.png runs/zfe_top_routed.png'
 
 # Sign-off of each level, every check and mode
 step "signoff zfe_slice" signoff run signoff/zfe_slice.toml -j "$JOBS" --out build/signoff/zfe_slice
