@@ -1,28 +1,23 @@
 # Detailed routing of an ECO, sourced by the patch and the hold stage
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, once new cells
-# beside it have taken its access points (seen on u_collector.g_slice[3].word[89]$_DFF_P_/SE in a
-# release run of the patch). That net loses its wires too and the router runs again, at most three
-# times. The error names the pin only in the router's messages, which are kept as they are printed.
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch (seen on
+# u_collector.g_slice[3].word[89]$_DFF_P_/SE in the third iteration, 30 minutes in, on both
+# rebuilds of release run 6). A second detailed_route in the same session, after that net lost its
+# wires, read 8,446 violations in its first pass against 712 in the first route, so the failed
+# route leaves the wiring changed and the stage does not retry: it names the pin and its net and
+# fails.
 proc eco_detailed_route {drc_report} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8} message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {[string match *DRT-1231* $message]} {
     set pin_name [eco_access_pin $messages]
     set net [eco_pin_net $pin_name]
-    puts "ECO route, attempt $attempt: $pin_name has no access point; net [$net getName] is routed again"
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
+    error "ECO route: $pin_name has no access point, on net [$net getName], which the ECO did not change"
   }
+  error $message
 }
 
 # The pin of the last DRT-1231 in the router's messages
