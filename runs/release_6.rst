@@ -124,13 +124,25 @@ each of its pins. Build B's patch stopped at the same pin in the same iteration.
 ``make signoff``, the layout pictures, asked for the top's final database and started the patch
 again, and the run was stopped at 06:21.
 
-``flow/eco_route.tcl`` now runs the detailed route of the patch and of the hold stage: on
-DRT-1231 the pin's net loses its wires, the incremental global route runs again and so does the
-detailed route, at most three times. The pin is read from the router's own messages. The parser
-was seen to take the pin and its net (``group_scan_en_0_tree_0_353228``, 18 pins, 58 guides) from
-the message above on release 1.2's database, and to fail on a message without a pin. Whether the
-router then finishes is not known yet: build A's ECO was started again with it, and its outcome
-is below.
+We first gave the routing step a retry (``flow/eco_route.tcl``, commit 5cdb5d0): on DRT-1231
+the pin's net lost its wires, the incremental global route ran again and so did the detailed
+route. In build A, started again at commit 1e735d3 on cores 0 to 7 from 06:22, the patch stopped
+at the same pin in the same iteration, the retry took the net ``group_scan_en_0_tree_0_353228``
+(18 pins, 58 guides in the database), and the second route began:
+
+.. code-block:: text
+
+   ECO route, attempt 1: u_collector.g_slice\[3\].word\[89\]$_DFF_P_/SE has no access point; net group_scan_en_0_tree_0_353228 is routed again
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 8446.
+
+Its first pass read 8,446 violations, against 712 in the first route of the same patch, and took
+15.6 minutes. The failed route therefore leaves the wiring changed, and a retry in the same
+session is no longer an incremental route of the patch. The routing step now names the pin and
+its net and fails. Routing the patch past this stop is open. The next step is a
+route in a session of its own from the saved ``eco_patched.odb``, where the failing pin's net and
+the new nets get their guides from an incremental global route of that session, since new nets
+made in an earlier session had no guides in an earlier trial of the patch (135 of 201).
 
 Release bars of the slice
 -------------------------
