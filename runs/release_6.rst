@@ -144,6 +144,30 @@ route in a session of its own from the saved ``eco_patched.odb``, where the fail
 the new nets get their guides from an incremental global route of that session, since new nets
 made in an earlier session had no guides in an earlier trial of the patch (135 of 201).
 
+The retry itself went on in build A, since that clone still held commit 1e735d3. Its route
+ended after nine passes at 293 violations (the untouched start reads 59), and the hold stage
+then timed the routed patch on extracted parasitics:
+
+.. code-block:: text
+
+   routed ECO, extracted, SS: setup WNS -60.5 ps, hold WNS -33.8 ps
+   routed ECO, extracted, TT: setup WNS 115.9 ps, hold WNS -35.1 ps
+   routed ECO, extracted, FF: setup WNS 176.6 ps, hold WNS -39.2 ps
+   Patch cells resized for setup: 5
+   target pass, round 0: 40 cells, SS: setup WNS -58.4 ps, hold WNS 7.7 ps
+   target pass, round 0: 40 cells, FF: setup WNS 176.6 ps, hold WNS 4.2 ps
+   Hold cells inserted: 40; hold cells now 194.7 of 3820.1 um2 (5.10%)
+
+Forty hold cells mend hold at every corner. Setup at SS misses on seven endpoints. Six are
+LINE_COUNT's bits 26 to 31 (-60.5 ps at bit 31): the counter's increment is a ripple of 17 OR
+gates from ``u_filter.line_count[1]``, six of them release 1.2's own cells and eleven copied by
+the patch, and the restart's AND and OAI gates come after it, about 64 ps at bit 31. The seventh,
+``u_reset_delay.q`` to ``u_collector.event_mismatch`` at -38.2 ps, is outside the patch, and
+release 1.2 had it met, so the retry's route moved wires beyond the patch. Sizing the patch's
+cells gained 2.1 ps. The increment needs a shorter structure, with a carry of log depth in the
+RTL, before the ECO can close at SS; that is a change of ``rtl/zfe_top_filter.sv`` for this
+report, not made yet.
+
 Release bars of the slice
 -------------------------
 

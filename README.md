@@ -75,7 +75,9 @@ yet. Its RTL, interface specification, bench runs and ECO stages are in the tree
 and with another detailed routing on the top; the ECO's patch then stopped in its incremental
 detailed route with DRT-1231 on a pin that the patch does not touch, on both rebuilds. A second
 route in the same session started from ten times the violations of the first, so the routing
-step now names the pin and its net and fails; routing the ECO past that stop is open. The top's detailed routing at 8 threads is the first stage of a build
+step now names the pin and its net and fails; routing the ECO past that stop is open. On the
+route that the retry gave, LINE_COUNT's ripple increment missed setup at SS by 60.5 ps, so the
+increment needs a carry of log depth in the RTL before the ECO can close. The top's detailed routing at 8 threads is the first stage of a build
 that does not repeat (`scripts/repeat/compare_builds.py`), so the ECO ends, as release 1.2 does,
 with a trim to +3 ps of setup at SS and hold at FF. Everything else in this section is release
 1.2 (release run 5), whose layouts are still the signed-off ones.
