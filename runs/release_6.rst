@@ -168,6 +168,23 @@ cells gained 2.1 ps. The increment needs a shorter structure, with a carry of lo
 RTL, before the ECO can close at SS; that is a change of ``rtl/zfe_top_filter.sv`` for this
 report, not made yet.
 
+The hold stage's own route of those 40 cells on that layout then stopped with 825 connectivity
+breaks (``checkConnectivity break``) and 3,142 nets with pins that the route did
+not reach, so the layout that the retry left can't be routed further.
+
+A last trial in build B routed the scan-enable net of the first stop with the patch, as a net of
+the patch from the start (a copy of the patch stage, not committed). Its route passed the first
+two iterations at 693 violations and stopped in the third on another untouched pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_reduce.chain\[29\]$_DFF_P_/D does not have access point
+   ECO route: u_reduce.chain\[29\]$_DFF_P_/D has no access point, on net u_reduce.chain\[10\], which the ECO did not change
+
+So the stop is not tied to one net: in its third iteration the incremental route rips up nets that
+the patch did not change and finds pins without access points on them. Naming nets one by one
+costs 30 minutes a trial, and the cause lies in how the router takes up the untouched wiring.
+
 Release bars of the slice
 -------------------------
 
