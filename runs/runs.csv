@@ -61,3 +61,5 @@ release_4,zfe_top,make signoff in the same clone (sign-off: every check but reco
 top_route_18,zfe_top,release_4's top with late clock leaves given the faster flavor in the trim ECO (sign-off),10.7,0.0,2.9,0,0,3817.2,,24748,top_route_18.rst
 release_5,zfe_slice,make signoff in a fresh clone from an empty build/; flow of 414fb11 (sign-off),5.5,0.0,2.6,0,0,2419.4,53.81,15596,release_5.rst
 release_5,zfe_top,make signoff in the same clone; the flow of top_route_18 with a detailed routing of its own (sign-off),2.5,0.0,3.4,0,0,3817.2,,24748,release_5.rst
+release_6,zfe_slice,release 1.2's slice rebuilt from 414fb11 by git archive in a fresh clone; equal byte for byte to release_5's (signoff --release),5.5,0.0,2.6,0,0,2419.4,53.81,15596,release_6.rst
+release_6,zfe_top,functional ECO on release 1.2's rebuilt top: patch stopped on DRT-1231 in its incremental detailed route (not signed off; no figures),,,,,,,,,release_6.rst
