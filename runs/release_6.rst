@@ -10,7 +10,7 @@ repeatability of the top and a false line in the trim ECO's log.
 Clones and builds
 -----------------
 
-A fresh clone of commit b1941b6 with an empty ``build/`` (build A, ``/work/rel11``) ran
+A fresh clone of commit b1941b6 with an empty ``build/`` (build A) ran
 ``SIGNOFF_JOBS=8 make signoff`` on cores 0 to 7 from 02:58 UTC. Beside it, the working tree
 (build B) ran ``make slice-link NUM_CORES=8`` on cores 7 to 14 from 02:59, from its own empty
 ``build/``. Both took the files of commit 414fb11 into ``build/release_1.2`` by ``git archive``
@@ -56,7 +56,7 @@ builds A and B:
    zfe_top routed.odb: DIFFERS, the first stage that does
      NETS: 26032 and 26032 items, 0 only in A, 0 only in B, 49 differ
 
-The slice repeats byte for byte up to its final database and GDS, detailed routing included. The
+The slice repeats byte for byte up to its final database, detailed routing included. The
 top repeats through its clock repair, and its route stage is the first that differs: the global
 route and its repair logged the same figures, and the detailed router's first pass counted 2,867
 violations at 70% in build B against 2,871 in build A, as release runs 4 and 5 did. From there 49
@@ -139,10 +139,7 @@ at the same pin in the same iteration, the retry took the net ``group_scan_en_0_
 Its first pass read 8,446 violations, against 712 in the first route of the same patch, and took
 15.6 minutes. The failed route therefore leaves the wiring changed, and a retry in the same
 session is no longer an incremental route of the patch. The routing step now names the pin and
-its net and fails. Routing the patch past this stop is open. The next step is a
-route in a session of its own from the saved ``eco_patched.odb``, where the failing pin's net and
-the new nets get their guides from an incremental global route of that session, since new nets
-made in an earlier session had no guides in an earlier trial of the patch (135 of 201).
+its net and fails. Routing the patch past this stop is open (see the last trial below).
 
 The retry itself went on in build A, since that clone still held commit 1e735d3. Its route
 ended after nine passes at 293 violations (the untouched start reads 59), and the hold stage
@@ -181,9 +178,10 @@ two iterations at 693 violations and stopped in the third on another untouched p
    [ERROR DRT-1231] Pin u_reduce.chain\[29\]$_DFF_P_/D does not have access point
    ECO route: u_reduce.chain\[29\]$_DFF_P_/D has no access point, on net u_reduce.chain\[10\], which the ECO did not change
 
-So the stop is not tied to one net: in its third iteration the incremental route rips up nets that
-the patch did not change and finds pins without access points on them. Naming nets one by one
-costs 30 minutes a trial, and the cause lies in how the router takes up the untouched wiring.
+So the stop is not tied to one net: in its third iteration the incremental route takes up nets
+that the patch did not change and stops on a pin of one of them that it finds without an access
+point. Naming nets one by one costs 30 minutes a trial, and the cause lies in how the router takes
+up the untouched wiring.
 
 Release bars of the slice
 -------------------------
@@ -197,7 +195,7 @@ survivor explained under Mutants in the README.
 Not run
 -------
 
-Nothing of release 1.3 was signed off: the top's ECO did not reach its hold stage, so there is no
-final database, sign-off run, flat timing or chain description of release 1.3, and the
-``[frozen]`` check has not run on a finished ECO. ``signoff run signoff/zfe_slice.toml --release``
-ran in build A on release 1.2's rebuilt slice (below).
+Nothing of release 1.3 was signed off: the top's ECO has no finished layout, so there is no
+final database, sign-off run, flat timing, skew, IR drop, hold share or chain description of
+release 1.3, and the ``[frozen]`` check has not run on a finished ECO. ``signoff run
+signoff/zfe_slice.toml --release`` ran in build A on release 1.2's rebuilt slice (above).
