@@ -68,19 +68,20 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 
 ## Status
 
-Release 1.3, the functional ECO of LINE_COUNT and PEAK on release 1.2's routed top, is not made
-yet. Its RTL, interface specification, bench runs and ECO stages are in the tree, and
-`make signoff` now builds release 1.2's layouts from commit 414fb11 before the ECO. In release run
-6 (`runs/release_6.rst`) that rebuild came out as release 1.2 again on the slice, byte for byte,
-and with another detailed routing on the top; the ECO's patch then stopped in its incremental
-detailed route with DRT-1231 on a pin that the patch does not touch, on both rebuilds. A second
-route in the same session started from ten times the violations of the first, so the routing
-step now names the pin and its net and fails; routing the ECO past that stop is open. On the
-route that the retry gave, LINE_COUNT's ripple increment missed setup at SS by 60.5 ps, so the
-increment needs a carry of log depth in the RTL before the ECO can close. The top's detailed routing at 8 threads is the first stage of a build
-that does not repeat (`scripts/repeat/compare_builds.py`), so the ECO ends, as release 1.2 does,
-with a trim to +3 ps of setup at SS and hold at FF. Everything else in this section is release
-1.2 (release run 5), whose layouts are still the signed-off ones.
+Release 1.3, the functional ECO of LINE_COUNT and PEAK on release 1.2's routed top, is not made yet.
+Its RTL, interface specification, bench runs and ECO stages are in the tree, and `make signoff` now
+builds release 1.2's layouts from commit 414fb11 before the ECO. In release run 6
+(`runs/release_6.rst`) that rebuild came out as release 1.2 again on the slice, byte for byte, and
+with another detailed routing on the top. The top's detailed routing at 8 threads is the first stage
+of a build that does not repeat (`scripts/repeat/compare_builds.py`), so the ECO ends, as release
+1.2 does, with a trim to +3 ps of setup at SS and hold at FF. The ECO's patch stopped in its
+incremental detailed route with DRT-1231 on pins that the patch does not touch, on both rebuilds and
+on another net when the first was routed with the patch. A second route in the same session started
+from twelve times the violations of the first, so the routing step now names the pin and its net and
+fails. Routing the ECO past that stop is open. On the route that the retry gave, LINE_COUNT's ripple
+increment missed setup at SS by 60.5 ps, so the increment needs a carry of log depth in the RTL
+before the ECO can close. Everything else in this section is release 1.2 (release run 5), whose
+layouts are still the signed-off ones.
 
 Both levels are signed off, and every own script passes but the phase share. In release run 5
 (release 1.2), `signoff run` gives `SIGNOFF PASS` on the slice (29 checks) and on the top (30
