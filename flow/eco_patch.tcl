@@ -445,13 +445,13 @@ dict for {name flag} $changed_nets {
 global_route -end_incremental -congestion_report_file $report_dir/eco_patch.congestion.rpt
 save_stage eco_patched
 
-# The router reads violations in the untouched wiring of the start too: a detailed route of release
-# 1.2's top with nothing to route found 59 (56 M2 spacing, beside the rails under the wide wires that
-# cross a slice, and 3 M4 rectangles), which release 1.2's sign-off passed, and it does not get
-# below them. On the first run of this stage it reached them after five iterations and then
-# iterated on them for 20 minutes, so it stops at eight.
+# Detailed route of the changed nets, with every other routed net held (flow/eco_route.tcl)
 source $flow_dir/eco_route.tcl
-eco_detailed_route $report_dir/eco_patch.drc.rpt
+set added_names {}
+foreach inst $added {
+  lappend added_names [$inst getName]
+}
+eco_detailed_route $report_dir/eco_patch.drc.rpt $added_names
 if {![design_is_routed -verbose]} {
   fail "unrouted nets remain after the ECO's routing"
 }

@@ -1,47 +1,197 @@
-# Detailed routing of an ECO, sourced by the patch and the hold stage
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch (seen on
-# u_collector.g_slice[3].word[89]$_DFF_P_/SE in the third iteration, 30 minutes in, on both
-# rebuilds of release run 6). A second detailed_route in the same session, after that net lost its
-# wires, read 8,446 violations in its first pass against 712 in the first route, so the failed
-# route leaves the wiring changed and the stage does not retry: it names the pin and its net and
-# fails.
-proc eco_detailed_route {drc_report} {
+# Detailed routing of an ECO, sourced by the patch and the hold stage: the nets without wires are
+# routed, and every other routed net keeps its wires as they are, except a net whose wire on M1 or
+# M2 runs over a cell that the ECO placed or resized.
+#
+# The router alone does not do that. Given the routed top with the changed nets' wires removed, it
+# rips up untouched nets near its violations and then stopped with DRT-1231 on pins of nets that
+# the ECO did not change (u_collector.g_slice[3].word[89]$_DFF_P_/SE in its third iteration, 30
+# minutes in, on both rebuilds of release run 6; with that net routed as part of the patch, on
+# u_reduce.chain[29]$_DFF_P_/D); a second route in the same session read 8,446 violations in its
+# first pass and moved wires beyond the patch. So each routed net is held for the route: its
+# wire's shapes are copied into special wiring, which the router takes as fixed shapes of that net
+# and never rips up, its guides are cleared, and its wire is detached (the router removed the
+# wires of the held nets when they stayed attached). After the route the special wiring goes, each
+# held net is regular again, and its own wire is attached to it again.
+#
+# The patch puts its cells in free sites, over which the start's M1 and M2 wires may run: held,
+# such a wire covers the new cell's pins. On a trial on the patch of release run 6 with only the
+# changed nets routed, the router ended after nine iterations with 77 violations, all beside the
+# new cells (53 of them shorts on M2). With the nets whose M1 or M2
+# wires cross a new cell's outline routed again too (185 nets on that patch) it ended with none,
+# after five iterations and 10 minutes at 4 threads.
+#
+# With the pin access that the start's database keeps, the router crashed when it wrote its own
+# (in odb::dbITerm::setAccessPoint, after routing); eco_clear_access removes it first, and the
+# router's own pin access replaces it.
+proc eco_detailed_route {drc_report new_cells} {
+  set block [ord::get_db_block]
+  set cell_boxes {}
+  foreach name $new_cells {
+    set box [[$block findInst $name] getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set held {}
+  set to_route {}
+  set released {}
+  set held_length 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend to_route [$net getName]
+      continue
+    }
+    if {[eco_wire_over_cells $wire $cell_boxes]} {
+      odb::dbWire_destroy $wire
+      lappend to_route [$net getName]
+      lappend released [$net getName]
+      continue
+    }
+    incr held_length [$wire length]
+    eco_hold_net $net $wire
+    lappend held [list $net $wire]
+  }
+  puts "ECO route: [llength $to_route] nets to route, [llength $released] of them with wires over a new\
+    cell, [llength $held] routed nets held"
+  foreach name $released {
+    puts "ECO route: over a new cell: $name"
+  }
+  eco_clear_access $block
+
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 8} message]
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
   set messages [utl::teeStringEnd]
-  if {!$failed} {
-    return
-  }
-  if {[string match *DRT-1231* $message]} {
-    set pin_name [eco_access_pin $messages]
-    set net [eco_pin_net $pin_name]
-    error "ECO route: $pin_name has no access point, on net [$net getName], which the ECO did not change"
-  }
-  error $message
-}
 
-# The pin of the last DRT-1231 in the router's messages
-proc eco_access_pin {messages} {
-  set pin_name ""
+  # The held nets become regular again, with the wires that they kept
+  set length 0
+  foreach pair $held {
+    lassign $pair net wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "ECO route: the router gave held net [$net getName] a wire"
+    }
+    $wire attach $net
+    incr length [$wire length]
+  }
+  if {$length != $held_length} {
+    error "ECO route: the held nets' wire data changed from $held_length to $length"
+  }
+  if {$failed} {
+    error "ECO route: $message"
+  }
+  # The router's last count of violations, which the DRC report lists
+  set violations -1
   foreach line [split $messages "\n"] {
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    regexp {Number of violations = (\d+)} $line -> violations
   }
-  if {$pin_name eq ""} {
-    error "DRT-1231 without a pin in the router's messages"
+  if {$violations < 0} {
+    error "ECO route: no count of violations in the router's messages"
   }
-  return $pin_name
+  puts "ECO route: $violations violations after the last iteration"
+  if {$violations > 0} {
+    error "ECO route: $violations violations remain (see $drc_report)"
+  }
+  foreach name $to_route {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      error "ECO route: $name has no wire after the route"
+    }
+  }
 }
 
-# The net on a pin as the router names it (instance/pin, brackets escaped as in the database)
-proc eco_pin_net {pin_name} {
-  set split [string last / $pin_name]
-  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "no instance for $pin_name"
+# Whether a wire has a shape on M1 or M2, or a via to them, over one of the cells' boxes
+proc eco_wire_over_cells {wire cell_boxes} {
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $path_iterator $wire
+  set over 0
+  while {!$over && [odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+    while {!$over && [odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[odb::dbShape_isVia $shape]} {
+        set via [odb::dbShape_getTechVia $shape]
+        if {$via eq "NULL"} {
+          set via [odb::dbShape_getVia $shape]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[odb::dbShape_getTechLayer $shape] getName]
+      }
+      if {$layer ne "M1" && $layer ne "M2"} {
+        continue
+      }
+      set x0 [odb::dbShape_xMin $shape]
+      set y0 [odb::dbShape_yMin $shape]
+      set x1 [odb::dbShape_xMax $shape]
+      set y1 [odb::dbShape_yMax $shape]
+      foreach box $cell_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+          set over 1
+          break
+        }
+      }
+    }
   }
-  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "no net on $pin_name"
+  odb::delete_dbWirePathItr $path_iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $over
+}
+
+# Special wiring for a routed net: one box for each segment and one via at each via of its wire
+proc eco_hold_net {net wire} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $path_iterator $wire
+  while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+    while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[odb::dbShape_isVia $shape]} {
+        lassign [odb::dbShape_getViaXY $shape] x y
+        set via [odb::dbShape_getTechVia $shape]
+        if {$via eq "NULL"} {
+          set via [odb::dbShape_getVia $shape]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [odb::dbShape_getTechLayer $shape] [odb::dbShape_xMin $shape] \
+          [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape] NONE
+      }
+    }
   }
-  return [$iterm getNet]
+  odb::delete_dbWirePathItr $path_iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+}
+
+# The pin access that the database keeps from the start's route: with it, the router crashed
+# while writing its own (in odb::dbITerm::setAccessPoint, after routing). Its own pin access
+# replaces it.
+proc eco_clear_access {block} {
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  set masters [dict create]
+  set indices [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    dict set indices [$inst getPinAccessIdx] 1
+  }
+  dict for {name master} $masters {
+    foreach index [dict keys $indices] {
+      $master clearPinAccess $index
+    }
+  }
 }
