@@ -232,8 +232,9 @@ early: $(S)/stitched.odb $(T)/synth.v
 
 slice-ci: $(S)/reports/flow.checked
 
-# Formal proof on the collector at the top's parameters: a slice is never owed while its delivery
-# is taken. Only a PASS from sby passes, so a failed, undecided or broken proof fails the target.
+# Formal proofs: on the collector at the top's parameters, a slice is never owed while its delivery
+# is taken; on the filter, LINE_COUNT's two halves equal a 32-bit count. Only a PASS from sby
+# passes, so a failed, undecided or broken proof fails the target.
 FORMAL := $(BUILD)/formal
 FORMAL_BAD := $(BUILD)/formal_bad
 
@@ -245,11 +246,16 @@ formal:
 	  rc=$$?; grep -E 'summary|DONE' $(FORMAL)/collector_owed.log; \
 	  [ $$rc -eq 0 ] && grep -q '^PASS 0 ' $(FORMAL)/collector_owed/status \
 	  || { tail -20 $(FORMAL)/collector_owed.log; echo "formal: no PASS (sby rc $$rc)"; exit 1; }
+	@sby -d $(FORMAL)/line_count tests/formal/line_count.sby > $(FORMAL)/line_count.log 2>&1; \
+	  rc=$$?; grep -E 'summary|DONE' $(FORMAL)/line_count.log; \
+	  [ $$rc -eq 0 ] && grep -q '^PASS 0 ' $(FORMAL)/line_count/status \
+	  || { tail -20 $(FORMAL)/line_count.log; echo "formal: no PASS (sby rc $$rc)"; exit 1; }
 
 # The proof on a copy of the collector that takes a late start and keeps the slice owed through it,
 # which must not pass, and a bounded check from reset that must find the failing trace (about 130
 # cycles, 30 s). Dropping ~owed from take alone keeps the property, because the late start clears
-# owed in the same cycle.
+# owed in the same cycle. Then the LINE_COUNT proof on a filter whose low_full rises one count
+# early (at 0xFFFD), which must not pass.
 formal-bad:
 	@rm -rf $(FORMAL_BAD)
 	@mkdir -p $(FORMAL_BAD)
@@ -269,6 +275,17 @@ formal-bad:
 	  rc=$$?; grep -E 'summary|DONE' $(FORMAL_BAD)/bmc.log; \
 	  [ $$rc -eq 2 ] && grep -q '^FAIL' $(FORMAL_BAD)/bmc/status \
 	  || { echo "formal-bad: no failing trace from reset (sby rc $$rc)"; exit 1; }
+	@sed "s/== 16'hFFFE)/== 16'hFFFD)/" rtl/zfe_top_filter.sv > $(FORMAL_BAD)/zfe_top_filter.sv
+	@sed 's|^rtl/zfe_top_filter.sv$$|$(FORMAL_BAD)/zfe_top_filter.sv|' tests/formal/line_count.sby \
+	  > $(FORMAL_BAD)/line_count.sby
+	@[ $$(diff rtl/zfe_top_filter.sv $(FORMAL_BAD)/zfe_top_filter.sv | grep -c '^>') -eq 1 ] \
+	  && grep -qx '$(FORMAL_BAD)/zfe_top_filter.sv' $(FORMAL_BAD)/line_count.sby \
+	  || { echo "formal-bad: the edit no longer matches the filter"; exit 1; }
+	@diff rtl/zfe_top_filter.sv $(FORMAL_BAD)/zfe_top_filter.sv | grep '^>'
+	@sby -d $(FORMAL_BAD)/line_count $(FORMAL_BAD)/line_count.sby > $(FORMAL_BAD)/line_count.log 2>&1; \
+	  rc=$$?; grep -E 'summary|DONE' $(FORMAL_BAD)/line_count.log; \
+	  [ $$rc -ne 0 ] && [ -f $(FORMAL_BAD)/line_count/status ] && ! grep -q '^PASS' $(FORMAL_BAD)/line_count/status \
+	  || { echo "formal-bad: the LINE_COUNT proof passed or did not run (sby rc $$rc)"; exit 1; }
 
 # The test command: every step runs, and the last line counts the passes and failures
 ci:

@@ -626,6 +626,8 @@ rise. The count returns to 0 when the core takes a configuration copy with
 ENABLE = 1 while its own copy is 0, and counts each setpoint issued after that
 cycle, also the setpoint of a window that closed before the rise. A core reset
 clears it, and the first copy with ENABLE = 1 after the reset is such a rise.
+The count wraps from 2^32 - 1 to 0; no bench run reaches that, and the proof
+of the split counter under ``make formal`` covers it.
 Software therefore reads the setpoints of the current imaging run without a
 read at its start. The cases in which the change meets other events are listed
 under Requests that meet.

@@ -240,8 +240,11 @@ module zfe_top_filter (
   // Line count: setpoints issued since the core reset or since the core's copy of ENABLE last
   // rose. A rise sets count_restart, under which the count reads 0, and the next setpoint counts
   // 1 again and clears it. A setpoint issued in the cycle of the rise is not counted.
+  // The count is two halves: low_full is 1 exactly when the low half is all ones, so the high
+  // half's carry comes from a flop and not through the low half's carry chain.
   logic        count_restart;
   logic [31:0] line_count;
+  logic        low_full;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -275,10 +278,13 @@ module zfe_top_filter (
       sp_z       <= 32'd0;
       sp_surface <= 1'b0;
       line_count <= 32'd0;
+      low_full   <= 1'b0;
     end else begin
       sp_z       <= setpoint_next;
       sp_surface <= surface_4;
-      line_count <= count_restart ? 32'd1 : line_count + 32'd1;
+      line_count[15:0]  <= count_restart ? 16'd1 : line_count[15:0] + 16'd1;
+      line_count[31:16] <= count_restart ? 16'd0 : line_count[31:16] + {15'd0, low_full};
+      low_full          <= ~count_restart & (line_count[15:0] == 16'hFFFE);
     end
   end
 

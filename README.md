@@ -282,6 +282,15 @@ and dropped windows. That change reaches the top only, and goes into the routed 
 as a functional ECO. Commit d9a3a41 then gives LINE_COUNT's next value the counter's own
 incrementer (`count_restart ? 1 : line_count + 1`), because the first trial of the ECO read setup
 -300.3 ps at SS on LINE_COUNT, through a chain of 13 gates from the restart flag into the adder.
+The next change splits LINE_COUNT into two 16-bit halves, whose carry into the high half comes
+from a flop (`low_full`) that is 1 exactly when the low half is all ones. Its reason is the ECO's
+extracted timing before the hold cells (`reports/eco_hold.setup_before.rpt` of the patch of this
+RTL's parent): setup -56.1 ps at SS at `u_filter.line_count[31]`, through 17 OR gates from
+`line_count[1]`, where the same ripple of release 1.2 had +35.6 ps before the restart term came
+in. The count does not change: `make formal` proves with SymbiYosys that it equals a 32-bit count
+that the core reset clears, a restart sets to 1 and every other setpoint raises by one
+(`tests/formal/line_count.sv`), and `make formal-bad` shows the proof failing when `low_full`
+is set one count early.
 
 ## Building and testing
 
