@@ -346,6 +346,74 @@ foreach entry $sequential_peers {
   puts $report "scan [$inst getName] ahead of [$peer getName]"
 }
 
+# Loads on repeater trees: where the start's repair split a net with buffers, a new cell's input on
+# that net goes to the buffered copy whose buffer stands nearest to it, never to the root, whose
+# driver was sized for the loads that it has. On the first patch of release 1.3 three new cells
+# took the core reset register's output itself (u_reset_delay.q, from 4 loads to 7, 8.1 fF to
+# 14.5 fF), its clock-to-output delay grew from 105.6 ps to 140.5 ps at SS, and the path from
+# it to u_collector.event_mismatch, which the patch does not touch, went from +13.4 ps to -31.6 ps.
+proc buffer_copies {net added_set} {
+  set copies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $added_set [$inst getName]]} {
+      continue
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set copy [$output getNet]
+      if {![$output isOutputSignal] || $copy eq "NULL" || [$copy isSpecial] || [$copy getSigType] eq "CLOCK"} {
+        continue
+      }
+      lappend copies [list $copy $inst]
+      lappend copies {*}[buffer_copies $copy $added_set]
+    }
+  }
+  return $copies
+}
+
+set added_set [dict create]
+foreach inst $added {
+  dict set added_set [$inst getName] 1
+}
+set moved_loads 0
+foreach inst $added {
+  lassign [cell_centre $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || $pin in {CLK SE SI}} {
+      continue
+    }
+    if {[dict exists $new_nets [$net getName]] || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set best ""
+    set best_distance 1e18
+    foreach entry [buffer_copies $net $added_set] {
+      lassign $entry copy buffer
+      lassign [cell_centre $buffer] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    touch $net
+    touch $best
+    incr moved_loads
+    puts $report "load [$inst getName]/$pin from [$net getName] to [$best getName]"
+  }
+}
+puts "New loads moved from a buffered net's root to its nearest copy: $moved_loads"
+
 # Drive of the new logic, on placement parasitics at SS. Every start cell and net is held, so repair
 # sizes only the patch's cells and buffers only its nets; the copied cells come at the smallest size
 # and one new register drives the 64 gates of the count.

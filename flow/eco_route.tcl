@@ -11,7 +11,10 @@
 # wire's shapes are copied into special wiring, which the router takes as fixed shapes of that net
 # and never rips up, its guides are cleared, and its wire is detached (the router removed the
 # wires of the held nets when they stayed attached). After the route the special wiring goes, each
-# held net is regular again, and its own wire is attached to it again.
+# held net is regular again, and its own wire and guides are put back on it. The guides must come
+# back: the next ECO route releases nets from this database too, and the router leaves a net
+# without guides unrouted (on the first trial without them, the hold stage's route ended with
+# _00315_, released over a hold cell, without a wire).
 #
 # The patch puts its cells in free sites, over which the start's M1 and M2 wires may run: held,
 # such a wire covers the new cell's pins. On a trial on the patch of release run 6 with only the
@@ -34,6 +37,7 @@ proc eco_detailed_route {drc_report new_cells} {
   set to_route {}
   set released {}
   set held_length 0
+  set held_guides 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -50,8 +54,10 @@ proc eco_detailed_route {drc_report new_cells} {
       continue
     }
     incr held_length [$wire length]
+    set guides [eco_guides $net]
+    incr held_guides [llength $guides]
     eco_hold_net $net $wire
-    lappend held [list $net $wire]
+    lappend held [list $net $wire $guides]
   }
   puts "ECO route: [llength $to_route] nets to route, [llength $released] of them with wires over a new\
     cell, [llength $held] routed nets held"
@@ -66,8 +72,9 @@ proc eco_detailed_route {drc_report new_cells} {
 
   # The held nets become regular again, with the wires that they kept
   set length 0
-  foreach pair $held {
-    lassign $pair net wire
+  set guide_count 0
+  foreach entry $held {
+    lassign $entry net wire guides
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -77,9 +84,14 @@ proc eco_detailed_route {drc_report new_cells} {
     }
     $wire attach $net
     incr length [$wire length]
+    eco_restore_guides $net $guides
+    incr guide_count [llength [$net getGuides]]
   }
   if {$length != $held_length} {
     error "ECO route: the held nets' wire data changed from $held_length to $length"
+  }
+  if {$guide_count != $held_guides} {
+    error "ECO route: the held nets had $held_guides guides and have $guide_count after the route"
   }
   if {$failed} {
     error "ECO route: $message"
@@ -143,6 +155,27 @@ proc eco_wire_over_cells {wire cell_boxes} {
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $path_shape
   return $over
+}
+
+# A net's route guides, each as its layer, via layer, box and flags
+proc eco_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+      [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $guides
+}
+
+proc eco_restore_guides {net guides} {
+  $net clearGuides
+  foreach entry $guides {
+    lassign $entry layer via_layer x0 y0 x1 y1 congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
 }
 
 # Special wiring for a routed net: one box for each segment and one via at each via of its wire

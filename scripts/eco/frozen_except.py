@@ -14,7 +14,7 @@ import sys
 
 BEGIN = "  # begin: written by scripts/eco/frozen_except.py from the patch's change list"
 END = "  # end: written by scripts/eco/frozen_except.py"
-KINDS = ("added register", "removed", "clock", "scan", "added by repair", "placed", "summary")
+KINDS = ("added register", "removed", "clock", "scan", "load", "added by repair", "placed", "summary")
 
 
 def fail(message):
@@ -63,7 +63,8 @@ def main():
     block = [BEGIN]
     if registers:
         block.append("  # Added registers, on the clock leaf of the nearest register of their clock and in its scan")
-        block.append("  # chain: the restart flag of LINE_COUNT and the measured flags of a window beside its peak")
+        block.append("  # chain: the restart flag and the low half's carry flag of LINE_COUNT, and the measured flags of a")
+        block.append("  # window beside its peak")
         block += quoted(sorted(registers))
     if gates:
         block.append("  # Gates of the old cones of LINE_COUNT's counter, the status copy of LINE_COUNT and the enable")
