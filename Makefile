@@ -287,6 +287,16 @@ formal-bad:
 	  [ $$rc -ne 0 ] && [ -f $(FORMAL_BAD)/line_count/status ] && ! grep -q '^PASS' $(FORMAL_BAD)/line_count/status \
 	  || { echo "formal-bad: the LINE_COUNT proof passed or did not run (sby rc $$rc)"; exit 1; }
 
+# The checks of the ECO's route, each seen to fail on a bad outcome of the router, on the patched
+# top of the build (tests/eco/route_bad.tcl)
+.PHONY: eco-route-bad
+eco-route-bad: $(T)/eco_routed.odb
+	@for case in wire_on_held violations no_count unrouted guides_lost; do \
+	  CASE=$$case openroad -exit -no_init -threads 1 tests/eco/route_bad.tcl > $(T)/route_bad_$$case.log 2>&1 \
+	    && grep '^bad input' $(T)/route_bad_$$case.log \
+	    || { tail -5 $(T)/route_bad_$$case.log; exit 1; }; \
+	done
+
 # The test command: every step runs, and the last line counts the passes and failures
 ci:
 	scripts/ci.sh
