@@ -388,7 +388,7 @@ $(T)/stamp/eco_trim: $(T)/stamp/eco_hold flow/top_trim_eco.tcl FORCE
 $(T)/eco_trim_swaps.txt: $(T)/stamp/eco_trim | $(T)/eco_hold.odb
 	$(call run_stage,zfe_top,top_trim_eco,eco_trim,TRIM_FROM=eco_hold TRIM_SWAPS=eco_trim_swaps.txt TRIM_LEAVES=0)
 
-$(T)/stamp/final: $(T)/stamp/eco_trim $(R12_SLICE)/final.gds flow/top_finish.tcl FORCE
+$(T)/stamp/final: $(T)/stamp/eco_trim $(R12_SLICE)/final.gds flow/top_finish.tcl flow/wire_ends.tcl FORCE
 	$(call content_stamp)
 $(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/eco_hold.odb $(T)/eco_trim_swaps.txt
 	$(call run_stage,zfe_top,top_finish,final,FINISH_FROM=eco_hold TRIM_SWAPS=eco_trim_swaps.txt)

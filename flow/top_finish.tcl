@@ -57,6 +57,10 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Wire ends that the database and the DEF read differently (flow/wire_ends.tcl)
+source $flow_dir/wire_ends.tcl
+puts "Wire ends made to read alike in the database and the DEF: [wire_ends_fix $block] nets"
+
 # Hand-off files, written before extraction, which drops the router's patches
 save_stage final
 write_def $build_dir/final.def
