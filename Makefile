@@ -378,9 +378,11 @@ $(T)/stamp/eco_patch: $(T)/stamp/eco_plan $(R12_TOP)/final.odb $(TOP_FLOW) flow/
 $(T)/eco_routed.odb: $(T)/stamp/eco_patch | $(T)/eco_plan.json
 	$(call run_stage,zfe_top,eco_patch,eco_patch,ECO_START=$(R12_TOP))
 
-$(T)/stamp/eco_hold: $(T)/stamp/eco_patch flow/eco_hold.tcl flow/eco_route.tcl flow/clock_network.tcl FORCE
+$(T)/stamp/eco_hold: $(T)/stamp/eco_patch flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_route.tcl \
+  flow/clock_network.tcl FORCE
 	$(call content_stamp)
 $(T)/eco_hold.odb: $(T)/stamp/eco_hold | $(T)/eco_routed.odb
+	$(call run_stage,zfe_top,eco_extract,eco_extract)
 	$(call run_stage,zfe_top,eco_hold,eco_hold)
 
 $(T)/stamp/eco_trim: $(T)/stamp/eco_hold flow/top_trim_eco.tcl FORCE

@@ -31,8 +31,8 @@ proc slack_line {stage} {
   }
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_hold.spef
+# Parasitics of eco_routed.odb, extracted in a session of their own (flow/eco_extract.tcl), so that
+# this database keeps the router's patches
 foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/eco_hold.spef
 }
