@@ -7,6 +7,14 @@
 # reads the SPEF.
 source [file join [file dirname [info script]] setup.tcl]
 
+# The corners and libraries of the hold stage, whose extraction this was
+define_corners SS TT FF
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {SS TT FF} {
+  foreach file [concat [library_files $corner] [macro_libraries $corner]] {
+    read_liberty -corner $corner $file
+  }
+}
 read_db $build_dir/eco_routed.odb
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
