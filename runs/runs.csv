@@ -63,3 +63,5 @@ release_5,zfe_slice,make signoff in a fresh clone from an empty build/; flow of 
 release_5,zfe_top,make signoff in the same clone; the flow of top_route_18 with a detailed routing of its own (sign-off),2.5,0.0,3.4,0,0,3817.2,,24748,release_5.rst
 release_6,zfe_slice,release 1.2's slice rebuilt from 414fb11 by git archive in a fresh clone; equal byte for byte to release_5's (signoff --release),5.5,0.0,2.6,0,0,2419.4,53.81,15596,release_6.rst
 release_6,zfe_top,functional ECO on release 1.2's rebuilt top: patch stopped on DRT-1231 in its incremental detailed route (not signed off; no figures),,,,,,,,,release_6.rst
+release_7,zfe_slice,release 1.2's slice rebuilt from 414fb11 in a fresh clone; signoff run and --release PASS,5.5,0.0,2.6,0,0,2419.4,53.81,15596,release_7.rst
+release_7,zfe_top,functional ECO of release 1.3 on release 1.2's rebuilt top (sign-off; routing check fails with 91 spacing violations),0.8,0.0,3.1,0,91,3819.7,,24734,release_7.rst

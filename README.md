@@ -68,20 +68,29 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 
 ## Status
 
-Release 1.3, the functional ECO of LINE_COUNT and PEAK on release 1.2's routed top, is not made yet.
-Its RTL, interface specification, bench runs and ECO stages are in the tree, and `make signoff` now
-builds release 1.2's layouts from commit 414fb11 before the ECO. In release run 6
-(`runs/release_6.rst`) that rebuild came out as release 1.2 again on the slice, byte for byte, and
-with another detailed routing on the top. The top's detailed routing at 8 threads is the first stage
-of a build that does not repeat (`scripts/repeat/compare_builds.py`), so the ECO ends, as release
-1.2 does, with a trim to +3 ps of setup at SS and hold at FF. The ECO's patch stopped in its
-incremental detailed route with DRT-1231 on pins that the patch does not touch, on both rebuilds and
-on another net when the first was routed with the patch. A second route in the same session started
-from twelve times the violations of the first, so the routing step now names the pin and its net and
-fails. Routing the ECO past that stop is open. On the route that the retry gave, LINE_COUNT's ripple
-increment missed setup at SS by 60.5 ps, so the increment needs a carry of log depth in the RTL
-before the ECO can close. Everything else in this section is release 1.2 (release run 5), whose
-layouts are still the signed-off ones.
+Release 1.3, the functional ECO of LINE_COUNT and PEAK on release 1.2's routed top (interface
+specification, Registers), is built but not signed off on the top. In release run 7
+(`runs/release_7.rst`) `make signoff` built release 1.2's layouts from commit 414fb11, applied the
+ECO and ran sign-off on both levels. The slice, unchanged, passes again (`SIGNOFF PASS` with
+`signoff run` and with `--release`). The top fails `routing`, `drc` and `record`. Sign-off's router-based
+check counts 91 spacing violations (corner spacing on M2 to M4, end-of-line keep-out on M3 to M5),
+all in the east region, and each of them involves a net that the ECO routed, 78 of them against a
+net that the ECO held as it was. The ECO's own router had counted none. Its other checks pass,
+`frozen`, `slack`, `clocks`, `electrical`, IR drop, LVS, equivalence, the gate-level runs and
+mutants among them (28 of 31 checks). KLayout's DRC finds the same spacing faults in the GDS (77
+markers), and `record` misses by 2 endpoints under timing exceptions (1,054 against release 1.2's
+1,052), which the new registers bring. As sign-off counts it, the ECO added 151 cells (125
+copied from the new netlist, 4 registers, each on the clock leaf and in the scan chain of the
+nearest register of its clock, 2 repair buffers and 20 hold cells), removed 165 (the old cones,
+two repair buffers and 52 of release 1.2's hold cells on the old data nets), resized and moved
+none, and routed 615 nets again. Setup at
+SS is +0.8 ps, under the trim's +3 ps goal, on a path of release 1.2 (+2.5 ps there) whose cells
+are all SLVT already. The top's detailed routing still does not repeat between builds of the
+same inputs; the ECO on a second rebuild of release 1.2 ended at +6.1 ps setup at SS and +4.0 ps
+hold at FF in the flow's timing, and on this one at +0.8 ps and +3.1 ps.
+
+The paragraphs below, up to Release 1.2, give release 1.2's state (release run 5), on which
+release 1.3 builds.
 
 Both levels are signed off, and every own script passes but the phase share. In release run 5
 (release 1.2), `signoff run` gives `SIGNOFF PASS` on the slice (29 checks) and on the top (30
@@ -124,8 +133,8 @@ Closed at this stage:
   sign-off and in the own script at 1.25 times the peak;
 - scan: five chains per slice and seven at the top put every phase-0 chain within 0.5% of the
   others;
-- the bench passes all 17 runs on the RTL of release 1.3 and covers 100% of its lines (754) and
-  branches (281) (CI run of commit 1e735d3);
+- the bench passes all 17 runs on the RTL of release 1.3 and covers 100% of its lines (757) and
+  branches (283) (`signoff run` of the top in release run 7);
   the places where two requests can meet at the ports and registers are listed, each with its
   outcome and the run that checks it, under Requests that meet in the interface specification;
 - the mutants of both levels are all caught: 30 of 30 and 20 of 20 at the top, and 30 of 30 and
@@ -139,9 +148,29 @@ Open, with its figure (and in `signoff/pending`):
   (limit 2%) and 0.087% / 0.089% in a slice (limit 1%), run release_5.
 
 The figures above come from the layouts of release run 5, built from an empty `build/` by the
-flow of commit 414fb11 (release 1.2 below). The flow is
-the same in every later commit. See `runs/release_5.rst`, `runs/top_route_18.rst`, `runs/release_4.rst`,
+flow of commit 414fb11 (release 1.2 below). Every later commit builds release 1.2's layouts by the
+files of that commit (`make release-1.2`). See `runs/release_5.rst`, `runs/top_route_18.rst`, `runs/release_4.rst`,
 `runs/top_route_15.rst` and `runs/slice_route_9.rst` for the runs of this stage.
+
+## Release 1.3
+
+Release 1.3 is the functional ECO of LINE_COUNT and PEAK on release 1.2's routed top, built by
+`make signoff` from commit ace341e (release run 7, `runs/release_7.rst`). The run's clone was made
+at commit a3edaaf with an empty `build/` and built release 1.2's layouts (08:42 to 11:17 UTC);
+in the next session it was fast-forwarded to ace341e, and `make signoff` ran there from 16:47 UTC,
+redoing only the ECO's stages, whose inputs had changed (ECO to GDS and views 1,339 s). Then
+`signoff run --release` ran on each level in the same clone:
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| zfe_slice | `SIGNOFF PASS`, 29 checks (release 1.2's slice, rebuilt from 414fb11) | `SIGNOFF PASS`, 29 checks; mutants at the release bar with the archive survivor explained under Mutants |
+| zfe_top | `SIGNOFF FAIL`: 28 checks pass (`frozen`, `slack`, LVS, the gate-level runs and mutants among them); `routing` (91 spacing violations), `drc` (77 markers, the same faults) and `record` (1,054 excepted endpoints against 1,052) fail | started at 17:26 on 4 jobs; `routing` failed on the same 91 violations, and the run had not ended when this was written |
+
+Not signed off: the top, on the `routing` and `drc` checks (91 spacing violations beside the
+patch, each with a net that the ECO routed) and on `record`. The targets table above keeps release 1.2's figures, which are
+signed off; release 1.3's figures are in its record. The ECO's routing is the open item: its
+router holds every untouched net as fixed special wiring and counts no violation, and sign-off's
+check, which sees them as regular wires, counts 91.
 
 ## Release 1.2
 
@@ -304,7 +333,9 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 | `make slice-place`, `make top-place` | each level through synthesis and the own placement stages |
 | `make release-1.2` | release 1.2's layouts under `build/release_1.2`, built by the files of its own commit (414fb11, taken by `git archive`): the slice to GDS with its views and mode constraints, and the top to GDS through its trunks and local trees, balance, repair, routing, the hold ECO (`flow/top_hold_eco.tcl`) and the threshold-flavor trim (`flow/top_trim_eco.tcl`) |
 | `make slice-link` | runs `release-1.2` and makes `build/zfe_slice` its slice, which every later step reads: the slice has not changed since release 1.2 |
-| `make top-final` | the top of release 1.3: the functional ECO on release 1.2's routed top, planned by `scripts/eco/cone_diff.py` and made by `flow/eco_patch.tcl` (patch and incremental routing), `flow/eco_hold.tcl` (hold cells), `flow/top_trim_eco.tcl` (flavor swaps) and `flow/top_finish.tcl` (fill, GDS) |
+| `make top-final` | the top of release 1.3: the functional ECO on release 1.2's routed top, planned by `scripts/eco/cone_diff.py` and made by `flow/eco_patch.tcl` (patch and incremental routing, `flow/eco_route.tcl`), `flow/eco_extract.tcl` (extraction in a session of its own), `flow/eco_hold.tcl` (hold cells), `flow/top_trim_eco.tcl` (flavor swaps) and `flow/top_finish.tcl` (wire ends by `flow/wire_ends.tcl`, fill, GDS) |
+| `make formal`, `make formal-bad` | the proofs of the collector's owed marks and of LINE_COUNT's split counter with SymbiYosys, and the same proofs on broken copies, which must not pass |
+| `make eco-route-bad` | each check of the ECO's route on a bad router outcome, which it must catch (on the build's patched top) |
 | `make top-views`, `make views` | LEF abstract and one Liberty model per corner of the top; `views` also takes both levels to GDS, which writes each level's netlist, SPEF and the flow's SDC, and adds the constraints of each mode (see the integration notes for what each view is and which check covers it) |
 | `make mode-sdcs` | the top's constraints of `func`, `shift` and `capture`, resolved on the routed layout (the slice's come with `release-1.2`) |
 | `make signoff` | both levels from a clean checkout to GDS (release 1.2's layouts, then the ECO), `signoff run` on each, the worst paths of each level (`scripts/timing/path_excerpts.py`), and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
