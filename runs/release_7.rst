@@ -173,8 +173,15 @@ changed wires; every violation names at least one of them, 13 name two, and 78 n
 net and one held net. The ECO's router counted 0 violations in both of its routes. It saw each
 held net as fixed special wiring; the rules that fail here are the ones that depend on the shape
 of a wire's end and corner, and the check that sign-off makes sees every net as a regular routed
-net. Which of the two readings of a held wire lets the router place a wire too close is not found
-yet, and so the routing of the ECO stays open.
+net. 78 of the 91 lie within 60 nm of a patch (a RECT shape that the router adds for minimum area)
+on the violation's layer of one of the two nets. The held wiring is copied from each held wire
+with ``dbWirePathItr``, and that iterator gives no patch: on ``_01013_``, held, the M4 patch from
+1,050.860 to 1,050.921 um at y 87.708 um is not among its shapes, and the end-of-line violations
+with ``_09751_`` lie at x 1,050.847 um, 13 nm from that patch's edge. So the router did not see
+the held nets' patches, and routed beside them. Copying each held wire's patches into its fixed
+wiring (they can be read from the wire's data, as ``flow/wire_ends.tcl`` reads them) is the next
+change of ``flow/eco_route.tcl``; it is not made, and the 13 violations away from a patch are not
+explained yet. The routing of the ECO stays open.
 
 ``drc`` (KLayout on 450 of the die's 2,247 windows) finds the same faults in the GDS: 11
 corner-to-corner spacings on M2 (M2.S.6), 62 on M3 (M3.S.6) and 4 horizontal spacings on M4

@@ -75,7 +75,11 @@ ECO and ran sign-off on both levels. The slice, unchanged, passes again (`SIGNOF
 `signoff run` and with `--release`). The top fails `routing`, `drc` and `record`. Sign-off's router-based
 check counts 91 spacing violations (corner spacing on M2 to M4, end-of-line keep-out on M3 to M5),
 all in the east region, and each of them involves a net that the ECO routed, 78 of them against a
-net that the ECO held as it was. The ECO's own router had counted none. Its other checks pass,
+net that the ECO held as it was. The ECO's own router had counted none. 78 of the 91 lie within
+60 nm of a router patch (minimum-area RECT) of one of their nets: the ECO's route hands every
+untouched net to the router as fixed wiring copied by `dbWirePathItr`, which leaves the patches
+out, so the router did not see them. Copying the patches too is the next change of
+`flow/eco_route.tcl`, not made yet. Its other checks pass,
 `frozen`, `slack`, `clocks`, `electrical`, IR drop, LVS, equivalence, the gate-level runs and
 mutants among them (28 of 31 checks). KLayout's DRC finds the same spacing faults in the GDS (77
 markers), and `record` misses by 2 endpoints under timing exceptions (1,054 against release 1.2's
