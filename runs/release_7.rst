@@ -178,10 +178,15 @@ on the violation's layer of one of the two nets. The held wiring is copied from 
 with ``dbWirePathItr``, and that iterator gives no patch: on ``_01013_``, held, the M4 patch from
 1,050.860 to 1,050.921 um at y 87.708 um is not among its shapes, and the end-of-line violations
 with ``_09751_`` lie at x 1,050.847 um, 13 nm from that patch's edge. So the router did not see
-the held nets' patches, and routed beside them. Copying each held wire's patches into its fixed
-wiring (they can be read from the wire's data, as ``flow/wire_ends.tcl`` reads them) is the next
-change of ``flow/eco_route.tcl``; it is not made, and the 13 violations away from a patch are not
-explained yet. The routing of the ECO stays open.
+the held nets' patches, and routed beside them. That is not the whole cause, though. A trial in
+the working tree (not committed) copied each held wire's patches into its fixed wiring too (35,908
+patches on that patch), and the patch's route again ended with 0 violations; but the router's own
+checker (``drt::check_drc``) over the east region (x 1,020 to 1,060 um, y 60 to 140 um) then read
+115 markers on that patch's routed database, 95 of them corner spacings, against 113 on this run's
+final top (80 corner spacings) and 34 on the rebuilt release 1.2 top (4 corner spacings), whose
+sign-off passes, in the same box. The corner spacings come with the ECO's route whether or not the
+patches are held, and the router's last iteration does not count them. The routing of the ECO stays
+open.
 
 ``drc`` (KLayout on 450 of the die's 2,247 windows) finds the same faults in the GDS: 11
 corner-to-corner spacings on M2 (M2.S.6), 62 on M3 (M3.S.6) and 4 horizontal spacings on M4
@@ -203,6 +208,27 @@ static IR drop of 1.07%.
 ``frozen`` passes (placement: 165 listed exceptions; clock tree: 4, the new registers), and so do
 ``slack``, ``clocks``, ``electrical``, IR drop, LVS, ``equiv``, ``rtl``, the gate-level runs and
 mutants.
+
+Own checks
+----------
+
+``make signoff``'s own steps on this run's layouts, as far as they had run when this record was
+written (19:45 UTC):
+
+- slice utilization, SLVT share and hold-buffer area: pass; the top has 10.1% SLVT cells (2,503 of
+  24,734) and hold cells of 193.5 of 3,819.7 um2 (5.07%, limit under 8%);
+- static IR drop at 1.25 times the peak, all pass: slice func 0.529% / 0.573% and shift 0.087% /
+  0.089%, top func 1.399% / 1.441% at 423.8 mW and shift 0.742% / 0.800% (VDD / VSS), as in
+  release 1.2;
+- flat timing across the hierarchy, pass: setup +0.8 ps (func SS), +171.5 ps (func FF), +518.0 ps
+  (shift and capture SS); hold +5.0 ps at SS, +2.3 ps (func FF) and +2.6 ps (shift and capture
+  FF);
+- flat clock skew, pass: ``clk`` 96.5 ps at SS and 90.8 ps at FF (release 1.2: 93.7 and 88.8 ps),
+  ``apb_clk`` 63.3 and 38.0 ps, shift phases 96.5, 61.6, 62.5 and 71.5 ps at SS (limit 100 ps);
+  phase 0 now has 10,489 registers; why ``clk``'s skew grew by 2.8 ps was not looked into;
+- the chain-and-phase description, the chain check and the shift and four-state simulations were
+  still to run; their results, and so the regenerated ``doc/scan_chains.txt`` and the phase
+  share's new figure, are not in this record.
 
 Worst paths
 -----------

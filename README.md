@@ -78,8 +78,9 @@ all in the east region, and each of them involves a net that the ECO routed, 78 
 net that the ECO held as it was. The ECO's own router had counted none. 78 of the 91 lie within
 60 nm of a router patch (minimum-area RECT) of one of their nets: the ECO's route hands every
 untouched net to the router as fixed wiring copied by `dbWirePathItr`, which leaves the patches
-out, so the router did not see them. Copying the patches too is the next change of
-`flow/eco_route.tcl`, not made yet. Its other checks pass,
+out, so the router did not see them. A trial that copied the patches too still left 115 markers
+of the router's own checker in the east region after the patch's route, so the cause is not found
+yet. Its other checks pass,
 `frozen`, `slack`, `clocks`, `electrical`, IR drop, LVS, equivalence, the gate-level runs and
 mutants among them (28 of 31 checks). KLayout's DRC finds the same spacing faults in the GDS (77
 markers), and `record` misses by 2 endpoints under timing exceptions (1,054 against release 1.2's
@@ -91,7 +92,11 @@ none, and routed 615 nets again. Setup at
 SS is +0.8 ps, under the trim's +3 ps goal, on a path of release 1.2 (+2.5 ps there) whose cells
 are all SLVT already. The top's detailed routing still does not repeat between builds of the
 same inputs; the ECO on a second rebuild of release 1.2 ended at +6.1 ps setup at SS and +4.0 ps
-hold at FF in the flow's timing, and on this one at +0.8 ps and +3.1 ps.
+hold at FF in the flow's timing, and on this one at +0.8 ps and +3.1 ps. The own checks that had
+run by the time of writing pass on release 1.3's layouts: flat timing (setup +0.8 ps, hold +2.3
+ps at FF), flat skew (`clk` 96.5 ps at SS, limit 100 ps), static IR drop at 1.25 times the peak,
+SLVT share and hold-cell area (5.07%); the chain description and the shift simulations had not
+run, so `doc/scan_chains.txt` is still release 1.2's.
 
 The paragraphs below, up to Release 1.2, give release 1.2's state (release run 5), on which
 release 1.3 builds.
