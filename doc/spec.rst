@@ -663,7 +663,8 @@ Slice ``k`` runs on phase ``(k + 8 - NUM_SLICES) mod 4`` in test, and all
 flops of the top, in both clock domains, run on phase 0. The offset keeps the
 top's phase from carrying the most slices when ``NUM_SLICES`` is 6 or 7.
 The chain-and-phase description of the routed design gives the flops per
-phase edge. Release run 5 (release 1.2) counted these.
+phase edge. Release run 7 (the ECO of release 1.3, with its four new top flops) counted these;
+release run 5 (release 1.2) counted 10,498 on phase 0.
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +673,7 @@ phase edge. Release run 5 (release 1.2) counted these.
      - Flops
      - Share
    * - 0
-     - slices 0 and 4, top (10,498)
+     - slices 0 and 4, top (10,502)
      - 36.1%
    * - 1
      - slices 1 and 5 (6,187)

@@ -226,9 +226,12 @@ written (19:45 UTC):
 - flat clock skew, pass: ``clk`` 96.5 ps at SS and 90.8 ps at FF (release 1.2: 93.7 and 88.8 ps),
   ``apb_clk`` 63.3 and 38.0 ps, shift phases 96.5, 61.6, 62.5 and 71.5 ps at SS (limit 100 ps);
   phase 0 now has 10,489 registers; why ``clk``'s skew grew by 2.8 ps was not looked into;
-- the chain-and-phase description, the chain check and the shift and four-state simulations were
-  still to run; their results, and so the regenerated ``doc/scan_chains.txt`` and the phase
-  share's new figure, are not in this record.
+- chain-and-phase description: 47 chains, no problem; written to ``doc/scan_chains.txt``, which
+  is committed from this run (4,321 top flops, 4,315 of them in the top chains);
+- chain check: the top's chains hold 615, 617, 617, 618, 616, 616 and 616 flops against the
+  slices' phase-0 chains of 618 to 619 (within 5%); it fails on the phase share alone, 36.1%
+  (10,502 of 29,063 flops on phase 0, at most 34% allowed), the one row of ``signoff/pending``;
+- the shift and four-state simulations had not ended when this record was written.
 
 Worst paths
 -----------

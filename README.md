@@ -95,8 +95,10 @@ same inputs; the ECO on a second rebuild of release 1.2 ended at +6.1 ps setup a
 hold at FF in the flow's timing, and on this one at +0.8 ps and +3.1 ps. The own checks that had
 run by the time of writing pass on release 1.3's layouts: flat timing (setup +0.8 ps, hold +2.3
 ps at FF), flat skew (`clk` 96.5 ps at SS, limit 100 ps), static IR drop at 1.25 times the peak,
-SLVT share and hold-cell area (5.07%); the chain description and the shift simulations had not
-run, so `doc/scan_chains.txt` is still release 1.2's.
+SLVT share and hold-cell area (5.07%). The chain-and-phase description `doc/scan_chains.txt`
+is regenerated from these layouts: the top's chains hold 615 to 618 flops against the slices'
+618 to 619, and the chain check fails only on the phase share, 36.1% (10,502 of 29,063 flops on
+phase 0). The shift simulations had not ended when this was written.
 
 The paragraphs below, up to Release 1.2, give release 1.2's state (release run 5), on which
 release 1.3 builds.
