@@ -231,7 +231,10 @@ written (19:45 UTC):
 - chain check: the top's chains hold 615, 617, 617, 618, 616, 616 and 616 flops against the
   slices' phase-0 chains of 618 to 619 (within 5%); it fails on the phase share alone, 36.1%
   (10,502 of 29,063 flops on phase 0, at most 34% allowed), the one row of ``signoff/pending``;
-- the shift and four-state simulations had not ended when this record was written.
+- shift simulation of the slice: pass (219 s); the top's shift simulation, the four-state
+  simulation and the top's ``signoff run --release`` (4 jobs, from 17:26; its ``routing`` had
+  failed on the same 91 violations and its DRC had covered 377 of 450 windows at 19:59 UTC) had
+  not ended when this record was written, and the session's stop ended them.
 
 Worst paths
 -----------

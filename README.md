@@ -98,7 +98,7 @@ ps at FF), flat skew (`clk` 96.5 ps at SS, limit 100 ps), static IR drop at 1.25
 SLVT share and hold-cell area (5.07%). The chain-and-phase description `doc/scan_chains.txt`
 is regenerated from these layouts: the top's chains hold 615 to 618 flops against the slices'
 618 to 619, and the chain check fails only on the phase share, 36.1% (10,502 of 29,063 flops on
-phase 0). The shift simulations had not ended when this was written.
+phase 0). The slice's shift simulation passes; the top's had not ended when this was written.
 
 The paragraphs below, up to Release 1.2, give release 1.2's state (release run 5), on which
 release 1.3 builds.
@@ -175,7 +175,7 @@ redoing only the ECO's stages, whose inputs had changed (ECO to GDS and views 1,
 | level | `make signoff` | `signoff run --release` |
 |---|---|---|
 | zfe_slice | `SIGNOFF PASS`, 29 checks (release 1.2's slice, rebuilt from 414fb11) | `SIGNOFF PASS`, 29 checks; mutants at the release bar with the archive survivor explained under Mutants |
-| zfe_top | `SIGNOFF FAIL`: 28 checks pass (`frozen`, `slack`, LVS, the gate-level runs and mutants among them); `routing` (91 spacing violations), `drc` (77 markers, the same faults) and `record` (1,054 excepted endpoints against 1,052) fail | started at 17:26 on 4 jobs; `routing` failed on the same 91 violations, and the run had not ended when this was written |
+| zfe_top | `SIGNOFF FAIL`: 28 checks pass (`frozen`, `slack`, LVS, the gate-level runs and mutants among them); `routing` (91 spacing violations), `drc` (77 markers, the same faults) and `record` (1,054 excepted endpoints against 1,052) fail | started at 17:26 on 4 jobs; `routing` failed on the same 91 violations, and the run had not ended when this was written (no verdict) |
 
 Not signed off: the top, on the `routing` and `drc` checks (91 spacing violations beside the
 patch, each with a net that the ECO routed) and on `record`. The targets table above keeps release 1.2's figures, which are
