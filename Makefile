@@ -290,8 +290,9 @@ formal-bad:
 # The checks of the ECO's route, each seen to fail on a bad outcome of the router, on the patched
 # top of the build (tests/eco/route_bad.tcl)
 .PHONY: eco-route-bad
-eco-route-bad: $(T)/eco_routed.odb
-	@for case in wire_on_held violations no_count unrouted guides_lost; do \
+eco-route-bad:
+	@[ -f $(T)/eco_patched.odb ] || { echo "eco-route-bad: no patched top ($(T)/eco_patched.odb); run the ECO's patch first"; exit 1; }
+	@for case in wire_on_held violations no_count unrouted guides_lost markers checker_garbled checker_missing; do \
 	  CASE=$$case openroad -exit -no_init -threads 1 tests/eco/route_bad.tcl > $(T)/route_bad_$$case.log 2>&1 \
 	    && grep '^bad input' $(T)/route_bad_$$case.log \
 	    || { tail -5 $(T)/route_bad_$$case.log; exit 1; }; \
@@ -373,10 +374,11 @@ $(T)/eco_plan.json: $(T)/stamp/eco_plan
 	  || { tail -20 $(T)/eco_plan.log; exit 1; }
 	@head -1 $(T)/eco_plan.log
 
-$(T)/stamp/eco_patch: $(T)/stamp/eco_plan $(R12_TOP)/final.odb $(TOP_FLOW) flow/eco_patch.tcl flow/eco_route.tcl FORCE
+$(T)/stamp/eco_patch: $(T)/stamp/eco_plan $(R12_TOP)/final.odb $(TOP_FLOW) flow/eco_patch.tcl flow/eco_route.tcl flow/eco_route_check.tcl FORCE
 	$(call content_stamp)
 $(T)/eco_routed.odb: $(T)/stamp/eco_patch | $(T)/eco_plan.json
 	$(call run_stage,zfe_top,eco_patch,eco_patch,ECO_START=$(R12_TOP))
+	$(call run_stage,zfe_top,eco_route_check,eco_routed_check,ECO_DB=eco_routed)
 
 $(T)/stamp/eco_hold: $(T)/stamp/eco_patch flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_route.tcl \
   flow/clock_network.tcl FORCE
@@ -384,6 +386,7 @@ $(T)/stamp/eco_hold: $(T)/stamp/eco_patch flow/eco_extract.tcl flow/eco_hold.tcl
 $(T)/eco_hold.odb: $(T)/stamp/eco_hold | $(T)/eco_routed.odb
 	$(call run_stage,zfe_top,eco_extract,eco_extract)
 	$(call run_stage,zfe_top,eco_hold,eco_hold)
+	$(call run_stage,zfe_top,eco_route_check,eco_hold_check,ECO_DB=eco_hold)
 
 $(T)/stamp/eco_trim: $(T)/stamp/eco_hold flow/top_trim_eco.tcl FORCE
 	$(call content_stamp)

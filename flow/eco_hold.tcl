@@ -287,7 +287,8 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_hold.conge
 puts "Nets routed again: $rerouted"
 # Detailed route of the changed nets, with every other routed net held (flow/eco_route.tcl)
 source $flow_dir/eco_route.tcl
-eco_detailed_route $report_dir/eco_hold.drc.rpt [concat $new_cells $sized_cells]
+eco_detailed_route $report_dir/eco_hold.drc.rpt [concat $new_cells $sized_cells] \
+  $build_dir/eco_hold_nets.txt
 if {![design_is_routed -verbose]} {
   fail "unrouted nets remain after the ECO's hold cells"
 }

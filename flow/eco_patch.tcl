@@ -519,7 +519,7 @@ set added_names {}
 foreach inst $added {
   lappend added_names [$inst getName]
 }
-eco_detailed_route $report_dir/eco_patch.drc.rpt $added_names
+eco_detailed_route $report_dir/eco_patch.drc.rpt $added_names $build_dir/eco_routed_nets.txt
 if {![design_is_routed -verbose]} {
   fail "unrouted nets remain after the ECO's routing"
 }
