@@ -64,3 +64,8 @@ Records of the closure runs:
 * ``release_5.rst``: the release run of the flow of run top_route_18 (release 1.2).
 * ``release_6.rst``: release 1.2 rebuilt twice side by side (the first stage that differs), the
   trim ECO's stale log line, and the first ECO of release 1.3, stopped in its detailed route.
+* ``release_7.rst``: the release run of release 1.3's ECO; the slice signed off, the top failing
+  ``routing``, ``drc`` and ``record``.
+* ``eco_route_1.rst``: trials on the working build for the ECO route's spacing faults: the router
+  does not apply corner spacing against held special wiring, every route that leaves nets
+  regular stops on DRT-1231 at one pin, and the checker after each routing stage.

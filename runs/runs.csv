@@ -65,3 +65,4 @@ release_6,zfe_slice,release 1.2's slice rebuilt from 414fb11 by git archive in a
 release_6,zfe_top,functional ECO on release 1.2's rebuilt top: patch stopped on DRT-1231 in its incremental detailed route (not signed off; no figures),,,,,,,,,release_6.rst
 release_7,zfe_slice,release 1.2's slice rebuilt from 414fb11 in a fresh clone; signoff run and --release PASS,5.5,0.0,2.6,0,0,2419.4,53.81,15596,release_7.rst
 release_7,zfe_top,functional ECO of release 1.3 on release 1.2's rebuilt top (sign-off; routing check fails with 91 spacing violations),0.8,0.0,3.1,0,91,3819.7,,24734,release_7.rst
+eco_route_1,zfe_top,ECO patch route on the working rebuild of release 1.2 with held patches; checker in a new session finds 94 markers naming a routed net (no sign-off; no timing figures),,,,,94,,,,eco_route_1.rst

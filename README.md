@@ -75,12 +75,18 @@ ECO and ran sign-off on both levels. The slice, unchanged, passes again (`SIGNOF
 `signoff run` and with `--release`). The top fails `routing`, `drc` and `record`. Sign-off's router-based
 check counts 91 spacing violations (corner spacing on M2 to M4, end-of-line keep-out on M3 to M5),
 all in the east region, and each of them involves a net that the ECO routed, 78 of them against a
-net that the ECO held as it was. The ECO's own router had counted none. 78 of the 91 lie within
-60 nm of a router patch (minimum-area RECT) of one of their nets: the ECO's route hands every
-untouched net to the router as fixed wiring copied by `dbWirePathItr`, which leaves the patches
-out, so the router did not see them. A trial that copied the patches too still left 115 markers
-of the router's own checker in the east region after the patch's route, so the cause is not found
-yet. Its other checks pass,
+net that the ECO held as it was. The ECO's own router had counted none. The trials of record
+`runs/eco_route_1.rst` found why: the ECO's route holds every untouched net as special wiring, and
+the router and its checker do not apply the corner spacing rule against special wiring (the same
+saved database read 77 corner spacings as saved and 22 with the neighbours made special). Holding
+the router's patches too, which the held copy had left out, took the faults on the working build
+from 117 to 94. Every route tried that leaves the neighbours as regular wires, so that the router
+sees them, stopped in its third pass on DRT-1231 at one pin half the top away from the patch
+(`u_collector.g_slice[3].word[89]$_DFF_P_/SE`, where release run 6's ECO stopped too); that cause
+is open. The flow now runs the router's checker over the routed nets' region after each routing
+stage, in a session of its own (`flow/eco_route_check.tcl`), and stops on any marker that names a
+net the ECO routed: on the working build it stops after the patch with 94. Release run 7's other
+checks pass,
 `frozen`, `slack`, `clocks`, `electrical`, IR drop, LVS, equivalence, the gate-level runs and
 mutants among them (28 of 31 checks). KLayout's DRC finds the same spacing faults in the GDS (77
 markers), and `record` misses by 2 endpoints under timing exceptions (1,054 against release 1.2's
@@ -180,8 +186,11 @@ redoing only the ECO's stages, whose inputs had changed (ECO to GDS and views 1,
 Not signed off: the top, on the `routing` and `drc` checks (91 spacing violations beside the
 patch, each with a net that the ECO routed) and on `record`. The targets table above keeps release 1.2's figures, which are
 signed off; release 1.3's figures are in its record. The ECO's routing is the open item: its
-router holds every untouched net as fixed special wiring and counts no violation, and sign-off's
-check, which sees them as regular wires, counts 91.
+router holds every untouched net as special wiring, against which neither the router nor its
+checker applies the corner spacing rule, and sign-off's check, which sees them as regular wires,
+counts 91 (record `runs/eco_route_1.rst`). Since then the flow's checker stops the ECO after the
+patch's route on such faults, so `make signoff` of the current commit does not reach the top's
+sign-off until the route is fixed.
 
 ## Release 1.2
 
