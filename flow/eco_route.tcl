@@ -93,8 +93,9 @@ proc eco_read_routed {file} {
 # with both nets of each marker routed again inside guides drawn from their old wires, the rest
 # held as above, the router's first pass counted 1,103 violations and its third pass stopped with
 # DRT-1231 on a held net's pin far from the patch (u_collector.g_slice[3].word[89]$_DFF_P_/SE, the
-# pin of release run 6's stop); with no net held, or with held nets left regular without guides,
-# the route stopped on the same pin. So the check fails, and the ECO stops there.
+# pin of release run 6's stop); with only the markers' routed nets routed again (78) and every
+# other net held, with no net held, or with held nets left regular without guides, the route
+# stopped on the same pin. So the check fails, and the ECO stops there.
 proc eco_route_check {report routed_file} {
   set routed [eco_read_routed $routed_file]
   set markers [eco_spacing_markers $report $routed]

@@ -62,14 +62,20 @@ Routing the faults again
   with DRT-1231, a pin without access point: ``u_collector.g_slice[3].word[89]$_DFF_P_/SE``, on
   the held net ``group_scan_en_0_tree_0_353228``, at x 522.6 um, y 193.9 um, half the top away
   from the patch. This is the pin on which release run 6's ECO stopped.
+* From the saved patch with the patches held, in a session of its own, only the markers' nets
+  that the ECO had routed (78) routed again, every other net held as in the stage, with the guides
+  of the patch's global route: 699 violations in the first pass, 89 in the second, DRT-1231 on the
+  same pin in the third. The stage's own route, from the same placement, had passed 220
+  violations in its first pass and ended with none.
 * The patch with no net held (nets over new cells released as in the stage): 1,192 violations in
   the first pass, 161 in the second, DRT-1231 on the same pin in the third.
 * The patch with the untouched nets regular, wires attached and guides removed for the route:
   1,391, 163, DRT-1231 on the same pin, 2,026 s; no untouched net's wire had changed.
 
-Every route that lets the router work on regular wires round the patch stops on that pin, and
-the route that holds them cannot see the corner spacings. The cause of DRT-1231 on a pin that no
-trial touched is open.
+Every route after the patch's first one stops on that pin, whether it holds the neighbours or
+not, and the route that holds them cannot see the corner spacings. A fresh ``pin_access`` on the
+patched top gives that pin one preferred access point, as release 1.2's route had; so the cause of
+DRT-1231 on a pin that no trial touched is open.
 
 What the flow does now
 ----------------------

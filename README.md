@@ -80,10 +80,10 @@ net that the ECO held as it was. The ECO's own router had counted none. The tria
 the router and its checker do not apply the corner spacing rule against special wiring (the same
 saved database read 77 corner spacings as saved and 22 with the neighbours made special). Holding
 the router's patches too, which the held copy had left out, took the faults on the working build
-from 117 to 94. Every route tried that leaves the neighbours as regular wires, so that the router
-sees them, stopped in its third pass on DRT-1231 at one pin half the top away from the patch
-(`u_collector.g_slice[3].word[89]$_DFF_P_/SE`, where release run 6's ECO stopped too); that cause
-is open. The flow now runs the router's checker over the routed nets' region after each routing
+from 117 to 94. Every route tried after the patch's first one, whether it left the neighbours as
+regular wires so that the router sees them or held them, stopped in its third pass on DRT-1231 at
+one pin half the top away from the patch (`u_collector.g_slice[3].word[89]$_DFF_P_/SE`, where
+release run 6's ECO stopped too); that cause is open. The flow now runs the router's checker over the routed nets' region after each routing
 stage, in a session of its own (`flow/eco_route_check.tcl`), and stops on any marker that names a
 net the ECO routed: on the working build it stops after the patch with 94. Release run 7's other
 checks pass,
