@@ -33,6 +33,23 @@ define run_stage
 	  || { tail -40 $(BUILD)/$(1)/$(3).log; exit 1; }
 endef
 
+# $(call run_route_stage,level,script,log,vars,stops): a stage that ends in the ECO's detailed
+# route (flow/eco_route.tcl). When the router stops with DRT-1231 (a pin without access point), the
+# stage adds the pin to its list of router stops (stops, in the build folder) and fails, and it runs
+# again with that pin's net routed too, at most four runs in all. The list starts empty with each
+# make of the stage, so the outcome depends on the stage's inputs alone.
+define run_route_stage
+	@rm -f $(BUILD)/$(1)/$(5)
+	@for attempt in 1 2 3 4; do \
+	  echo "$(1): $(2) $(4) (route attempt $$attempt)"; \
+	  if LEVEL=$(1) $(4) /usr/bin/time -f "$(1) $(2) $(4): %e s, %M KB" -a -o $(BUILD)/$(1)/times.log \
+	    $(OPENROAD) flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1; then exit 0; fi; \
+	  grep 'ECO route: router stopped with DRT-1231 at' $(BUILD)/$(1)/$(3).log \
+	    || { tail -40 $(BUILD)/$(1)/$(3).log; exit 1; }; \
+	  cp $(BUILD)/$(1)/$(3).log $(BUILD)/$(1)/$(3).attempt$$attempt.log; \
+	done; echo "$(1): $(2): the router stopped with DRT-1231 in four runs"; exit 1
+endef
+
 # Synthesis
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin,
 # which leaves DFFHQNx* as the only flops; the top keeps DFFASRHQNx1 for the phase counter.
@@ -292,7 +309,7 @@ formal-bad:
 .PHONY: eco-route-bad
 eco-route-bad:
 	@[ -f $(T)/eco_patched.odb ] || { echo "eco-route-bad: no patched top ($(T)/eco_patched.odb); run the ECO's patch first"; exit 1; }
-	@for case in wire_on_held violations no_count unrouted guides_lost markers checker_garbled checker_missing; do \
+	@for case in violations no_count unrouted wire_removed stop stop_again markers checker_garbled checker_missing; do \
 	  CASE=$$case openroad -exit -no_init -threads 1 tests/eco/route_bad.tcl > $(T)/route_bad_$$case.log 2>&1 \
 	    && grep '^bad input' $(T)/route_bad_$$case.log \
 	    || { tail -5 $(T)/route_bad_$$case.log; exit 1; }; \
@@ -374,18 +391,18 @@ $(T)/eco_plan.json: $(T)/stamp/eco_plan
 	  || { tail -20 $(T)/eco_plan.log; exit 1; }
 	@head -1 $(T)/eco_plan.log
 
-$(T)/stamp/eco_patch: $(T)/stamp/eco_plan $(R12_TOP)/final.odb $(TOP_FLOW) flow/eco_patch.tcl flow/eco_route.tcl flow/eco_route_check.tcl FORCE
+$(T)/stamp/eco_patch: $(T)/stamp/eco_plan $(R12_TOP)/final.odb $(TOP_FLOW) flow/eco_patch.tcl flow/eco_route.tcl flow/eco_route_stops.txt flow/eco_route_check.tcl FORCE
 	$(call content_stamp)
 $(T)/eco_routed.odb: $(T)/stamp/eco_patch | $(T)/eco_plan.json
-	$(call run_stage,zfe_top,eco_patch,eco_patch,ECO_START=$(R12_TOP))
+	$(call run_route_stage,zfe_top,eco_patch,eco_patch,ECO_START=$(R12_TOP),eco_patch_route_stops.txt)
 	$(call run_stage,zfe_top,eco_route_check,eco_routed_check,ECO_DB=eco_routed)
 
-$(T)/stamp/eco_hold: $(T)/stamp/eco_patch flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_route.tcl \
+$(T)/stamp/eco_hold: $(T)/stamp/eco_patch flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_stops.txt \
   flow/clock_network.tcl FORCE
 	$(call content_stamp)
 $(T)/eco_hold.odb: $(T)/stamp/eco_hold | $(T)/eco_routed.odb
 	$(call run_stage,zfe_top,eco_extract,eco_extract)
-	$(call run_stage,zfe_top,eco_hold,eco_hold)
+	$(call run_route_stage,zfe_top,eco_hold,eco_hold,,eco_hold_route_stops.txt)
 	$(call run_stage,zfe_top,eco_route_check,eco_hold_check,ECO_DB=eco_hold)
 
 $(T)/stamp/eco_trim: $(T)/stamp/eco_hold flow/top_trim_eco.tcl FORCE

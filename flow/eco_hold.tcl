@@ -285,10 +285,10 @@ foreach name [lsort -unique $touched_nets] {
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_hold.congestion.rpt
 puts "Nets routed again: $rerouted"
-# Detailed route of the changed nets, with every other routed net held (flow/eco_route.tcl)
+# Detailed route of the changed nets (flow/eco_route.tcl)
 source $flow_dir/eco_route.tcl
 eco_detailed_route $report_dir/eco_hold.drc.rpt [concat $new_cells $sized_cells] \
-  $build_dir/eco_hold_nets.txt
+  $build_dir/eco_hold_nets.txt $build_dir/eco_hold_route_stops.txt
 if {![design_is_routed -verbose]} {
   fail "unrouted nets remain after the ECO's hold cells"
 }

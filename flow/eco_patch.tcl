@@ -513,13 +513,14 @@ dict for {name flag} $changed_nets {
 global_route -end_incremental -congestion_report_file $report_dir/eco_patch.congestion.rpt
 save_stage eco_patched
 
-# Detailed route of the changed nets, with every other routed net held (flow/eco_route.tcl)
+# Detailed route of the changed nets (flow/eco_route.tcl)
 source $flow_dir/eco_route.tcl
 set added_names {}
 foreach inst $added {
   lappend added_names [$inst getName]
 }
-eco_detailed_route $report_dir/eco_patch.drc.rpt $added_names $build_dir/eco_routed_nets.txt
+eco_detailed_route $report_dir/eco_patch.drc.rpt $added_names $build_dir/eco_routed_nets.txt \
+  $build_dir/eco_patch_route_stops.txt
 if {![design_is_routed -verbose]} {
   fail "unrouted nets remain after the ECO's routing"
 }

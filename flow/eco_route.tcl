@@ -1,27 +1,30 @@
-# Detailed routing of an ECO, sourced by the patch and the hold stage: the nets without wires are
-# routed, and every other routed net keeps its wires as they are, except a net whose wire on M1 or
-# M2 runs over a cell that the ECO placed or resized.
+# Detailed routing of an ECO, sourced by the patch and the hold stage. The nets without wires are
+# routed, and so are the nets whose wire on M1 or M2 runs over a cell that the ECO placed or
+# resized, and the nets of the pins listed as router stops (below). The router sees every other net
+# as the regular, routed net that it is, and may move a neighbour's wire where its spacing rules
+# ask for it; the neighbours whose wires changed are counted, listed and checked with the routed
+# nets.
 #
-# The router alone does not do that. Given the routed top with the changed nets' wires removed, it
-# rips up untouched nets near its violations and then stopped with DRT-1231 on pins of nets that
-# the ECO did not change (u_collector.g_slice[3].word[89]$_DFF_P_/SE in its third iteration, 30
-# minutes in, on both rebuilds of release run 6; with that net routed as part of the patch, on
-# u_reduce.chain[29]$_DFF_P_/D); a second route in the same session read 8,446 violations in its
-# first pass and moved wires beyond the patch. So each routed net is held for the route: its
-# wire's shapes are copied into special wiring, which the router takes as fixed shapes of that net
-# and never rips up, its guides are cleared, and its wire is detached (the router removed the
-# wires of the held nets when they stayed attached). After the route the special wiring goes, each
-# held net is regular again, and its own wire and guides are put back on it. The guides must come
-# back: the next ECO route releases nets from this database too, and the router leaves a net
-# without guides unrouted (on the first trial without them, the hold stage's route ended with
-# _00315_, released over a hold cell, without a wire).
+# The patch puts its cells in free sites, over which the start's M1 and M2 wires may run: such a
+# wire covers the new cell's pins. On a trial on the patch of release run 6 with only the changed
+# nets routed, the router ended after nine iterations with 77 violations, all beside the new cells
+# (53 of them shorts on M2). With the nets whose M1 or M2 wires cross a new cell's outline routed
+# again too (185 nets on that patch) it ended with none.
 #
-# The patch puts its cells in free sites, over which the start's M1 and M2 wires may run: held,
-# such a wire covers the new cell's pins. On a trial on the patch of release run 6 with only the
-# changed nets routed, the router ended after nine iterations with 77 violations, all beside the
-# new cells (53 of them shorts on M2). With the nets whose M1 or M2
-# wires cross a new cell's outline routed again too (185 nets on that patch) it ended with none,
-# after five iterations and 10 minutes at 4 threads.
+# Up to release run 7 every other routed net was held for the route as special wiring, which the
+# router never rips up. The router and its checker do not apply the corner spacing rule against
+# special wiring: the route passed with no violation, and sign-off's routing check found 91, each
+# between a net that the ECO routed and a held one (record eco_route_1). So no net is held now.
+#
+# Router stops: a route on the patched top stopped in its third iteration with DRT-1231 (a pin
+# without access point) on the pin of a net that the ECO did not change, far from the patch
+# (u_collector.g_slice[3].word[89]$_DFF_P_/SE on the working build and on both rebuilds of release
+# run 6), although the router's pin access gives that pin the same preferred access point as the
+# start's database holds. With that net's wire removed too, the next route stopped in the same way
+# on u_reduce.chain[29]$_DFF_P_/D, and with both removed it went on (record eco_route_2). The pins
+# of flow/eco_route_stops.txt have their nets routed again on every build; a stop on another pin
+# is added to the stage's own list in the build folder (stops_file), the stage fails, and make
+# runs it again (at most three times).
 #
 # With the pin access that the start's database keeps, the router crashed when it wrote its own
 # (in odb::dbITerm::setAccessPoint, after routing); eco_clear_access removes it first, and the
@@ -29,8 +32,11 @@
 #
 # The router's count is not the last word. After the stage the router's checker (drt::check_drc)
 # runs over the routed nets' region in a session of its own (eco_route_check,
-# flow/eco_route_check.tcl), and the ECO fails on any marker that names a net that it routed.
-proc eco_detailed_route {drc_report new_cells routed_file} {
+# flow/eco_route_check.tcl), and the ECO fails on any marker that names a net that it routed or
+# moved.
+set ::eco_route_dir [file dirname [file normalize [info script]]]
+
+proc eco_detailed_route {drc_report new_cells routed_file stops_file} {
   set block [ord::get_db_block]
   set cell_boxes {}
   foreach name $new_cells {
@@ -57,8 +63,45 @@ proc eco_detailed_route {drc_report new_cells routed_file} {
   foreach name $released {
     puts "ECO route: over a new cell: $name"
   }
-  eco_route_round $drc_report $to_route
-  eco_write_routed $routed_file $to_route
+  foreach pin [eco_route_stops $stops_file] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      puts "ECO route: router stop $pin: no such pin in this top"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "ECO route: router stop $pin has no signal net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend to_route [$net getName]
+    }
+    puts "ECO route: router stop $pin: net [$net getName] routed again"
+  }
+  set to_route [lsort -unique $to_route]
+  set moved [eco_route_round $drc_report $to_route $stops_file]
+  eco_write_routed $routed_file [concat $to_route $moved]
+}
+
+# The pins where the router stopped: the project's list (flow/eco_route_stops.txt, one pin a line,
+# # comments) and the build's (stops_file, written by eco_route_round)
+proc eco_route_stops {stops_file} {
+  set pins {}
+  foreach file [list [file join $::eco_route_dir eco_route_stops.txt] $stops_file] {
+    if {![file exists $file]} {
+      continue
+    }
+    set in [open $file]
+    foreach line [split [read $in] "\n"] {
+      set line [string trim $line]
+      if {$line ne "" && ![string match "#*" $line]} {
+        lappend pins $line
+      }
+    }
+    close $in
+  }
+  return [lsort -unique $pins]
 }
 
 # The list of nets that the ECO's stage routed, which the checker reads
@@ -85,17 +128,10 @@ proc eco_read_routed {file} {
 
 # The router's checker on a database that an ECO stage routed and saved (flow/eco_route_check.tcl
 # runs it in a session of its own: in the routing session the checker read the router's own data,
-# in which the held nets are special wiring, and counted 4 markers on the working build's patch
-# where a new session counted 139 on the saved database). Fails on any marker that names a net
-# the ECO routed.
+# in which the nets then held were special wiring, and counted 4 markers on the working build's
+# patch where a new session counted 139 on the saved database). Fails on any marker that names a
+# net the ECO routed or the router moved.
 #
-# Routing the markers' nets again did not work out on the working build (record eco_route_1):
-# with both nets of each marker routed again inside guides drawn from their old wires, the rest
-# held as above, the router's first pass counted 1,103 violations and its third pass stopped with
-# DRT-1231 on a held net's pin far from the patch (u_collector.g_slice[3].word[89]$_DFF_P_/SE, the
-# pin of release run 6's stop); with only the markers' routed nets routed again (78) and every
-# other net held, with no net held, or with held nets left regular without guides, the route
-# stopped on the same pin. So the check fails, and the ECO stops there.
 proc eco_route_check {report routed_file} {
   set routed [eco_read_routed $routed_file]
   set markers [eco_spacing_markers $report $routed]
@@ -109,29 +145,18 @@ proc eco_route_check {report routed_file} {
   puts "ECO route check: no checker marker names a net that the ECO routed"
 }
 
-# One route of the nets in to_route (which have no wires), with every other routed net held.
-# The router's own count of violations is checked, and so is each net's wire afterwards.
-#
-# The router does not see every spacing rule against a held wire. On release run 7 it ended the
-# patch's route with 0 violations, and its checker (drt::check_drc) then found 77 corner spacings
-# beside the patch in the saved database, and sign-off's routing check 91 violations, each with a
-# net that the ECO had routed. A trial route of that database with every net regular (no net held)
-# did not see them either: in its first two iterations it counted 1 corner spacing in the whole
-# top. A check of the saved database of release run 7 with the markers' held nets made special
-# as the route holds them counted 22 corner spacings where the same check of the database as saved
-# counted 77 (record eco_route_1): the router and its checker do not apply the corner spacing rule
-# against special wiring, which is how this route holds a net. So the checker runs after the
-# stage (eco_route_check).
-proc eco_route_round {drc_report to_route} {
+# One route of the nets in to_route (which have no wires); every other net keeps its wire unless
+# the router moves it. The router's own count of violations is checked, and so is each routed net's
+# wire afterwards. Returns the other nets whose wires the router changed (compared by wire length,
+# entry count and four sampled entries before and after). A stop on DRT-1231 adds its pin to
+# stops_file and fails.
+proc eco_route_round {drc_report to_route stops_file} {
   set block [ord::get_db_block]
   set routing [dict create]
   foreach name $to_route {
     dict set routing $name 1
   }
-  set held {}
-  set ::eco_held_patches 0
-  set held_length 0
-  set held_guides 0
+  set before [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -147,44 +172,42 @@ proc eco_route_round {drc_report to_route} {
     if {[dict exists $routing [$net getName]]} {
       error "ECO route: [$net getName] is to be routed but has a wire"
     }
-    incr held_length [$wire length]
-    set guides [eco_guides $net]
-    incr held_guides [llength $guides]
-    eco_hold_net $net $wire
-    lappend held [list $net $wire $guides]
+    dict set before [$net getName] [eco_wire_signature $wire]
   }
-  puts "ECO route: [llength $to_route] nets to route, [llength $held] routed nets held with\
-    $::eco_held_patches router patches"
+  puts "ECO route: [llength $to_route] nets to route, [dict size $before] routed nets kept"
+  # The kept nets leave the wide-wire rule (flow/top_route.tcl) for the route and take it back
+  # after. With the rule on them the router counted 34 metal spacings on M2 from its fourth
+  # iteration to its sixth on the working build, each between a kept net of that rule (tree and
+  # crossing nets that the ECO did not change) and a supply rail or a cell, and could not clear
+  # them; the checker counts none of them on the start (record eco_route_2).
+  set rule_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [dict exists $before [$net getName]]} {
+      lappend rule_nets [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "ECO route: [llength $rule_nets] kept nets leave their non-default rule for the route"
   eco_clear_access $block
 
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
   set messages [utl::teeStringEnd]
-
-  # The held nets become regular again, with the wires that they kept
-  set length 0
-  set guide_count 0
-  foreach entry $held {
-    lassign $entry net wire guides
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      error "ECO route: the router gave held net [$net getName] a wire"
-    }
-    $wire attach $net
-    incr length [$wire length]
-    eco_restore_guides $net $guides
-    incr guide_count [llength [$net getGuides]]
-  }
-  if {$length != $held_length} {
-    error "ECO route: the held nets' wire data changed from $held_length to $length"
-  }
-  if {$guide_count != $held_guides} {
-    error "ECO route: the held nets had $held_guides guides and have $guide_count after the route"
+  foreach entry $rule_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
   }
   if {$failed} {
+    if {[regexp {Pin (\S+) does not have access point} $messages -> pin]} {
+      if {[lsearch -exact [eco_route_stops $stops_file] $pin] >= 0} {
+        error "ECO route: the router stopped again with DRT-1231 at $pin, whose net it was routing"
+      }
+      set out [open $stops_file a]
+      puts $out $pin
+      close $out
+      error "ECO route: router stopped with DRT-1231 at $pin, added to $stops_file"
+    }
     error "ECO route: $message"
   }
   # The router's last count of violations, which the DRC report lists
@@ -199,12 +222,39 @@ proc eco_route_round {drc_report to_route} {
   if {$violations > 0} {
     error "ECO route: $violations violations remain (see $drc_report)"
   }
+  set moved {}
+  dict for {name signature} $before {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      error "ECO route: the router removed the wire of $name"
+    }
+    if {[eco_wire_signature $wire] ne $signature} {
+      lappend moved $name
+    }
+  }
   foreach name $to_route {
     set net [$block findNet $name]
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
       error "ECO route: $name has no wire after the route"
     }
   }
+  puts "ECO route: the router moved the wires of [llength $moved] other nets"
+  foreach name $moved {
+    set rule [[$block findNet $name] getNonDefaultRule]
+    puts "ECO route: moved: $name[expr {$rule ne "NULL" ? " (rule [$rule getName])" : ""}]"
+  }
+  return $moved
+}
+
+proc eco_wire_signature {wire} {
+  set count [$wire count]
+  set data {}
+  foreach index [list 0 [expr {$count / 3}] [expr {2 * $count / 3}] [expr {$count - 1}]] {
+    if {$index >= 0 && $index < $count} {
+      lappend data [$wire getData $index]
+    }
+  }
+  return [list [$wire length] $count $data]
 }
 
 # The checker's markers that name a net the ECO routed, each as {type layer nets}. The checker runs
@@ -330,118 +380,6 @@ proc eco_wire_over_cells {wire cell_boxes} {
   odb::delete_dbWirePathShape $path_shape
   return $over
 }
-
-# A net's route guides, each as its layer, via layer, box and flags
-proc eco_guides {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
-      [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  return $guides
-}
-
-proc eco_restore_guides {net guides} {
-  $net clearGuides
-  foreach entry $guides {
-    lassign $entry layer via_layer x0 y0 x1 y1 congested to_term jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsConnectedToTerm $to_term
-    $guide setIsJumper $jumper
-  }
-}
-
-# Special wiring for a routed net: one box for each segment and one via at each via of its wire
-proc eco_hold_net {net wire} {
-  set swire [odb::dbSWire_create $net ROUTED]
-  set path_iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  odb::dbWirePathItr_begin $path_iterator $wire
-  while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
-    while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[odb::dbShape_isVia $shape]} {
-        lassign [odb::dbShape_getViaXY $shape] x y
-        set via [odb::dbShape_getTechVia $shape]
-        if {$via eq "NULL"} {
-          set via [odb::dbShape_getVia $shape]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [odb::dbShape_getTechLayer $shape] [odb::dbShape_xMin $shape] \
-          [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape] NONE
-      }
-    }
-  }
-  odb::delete_dbWirePathItr $path_iterator
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathShape $path_shape
-  # The patches too: the router's model of a held net is its special wiring, and without them the
-  # router's own check of the patch's route in the same session counted 4 markers, where the checker
-  # counted 139 on the saved database (117 naming a routed net), mostly corner spacings
-  foreach patch [eco_wire_patches $wire] {
-    lassign $patch layer x0 y0 x1 y1
-    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-    incr ::eco_held_patches
-  }
-  $net clearGuides
-  $wire detach
-  $net setSpecial
-}
-
-# The router's patches (RECT) of a wire as boxes in the block's coordinates, {layer x0 y0 x1 y1}.
-# A patch is stored as offsets from the wire's current point, and dbWirePathItr leaves it out.
-proc eco_wire_patches {wire} {
-  set names [dict create]
-  foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
-    dict set names [set ::odb::dbWireDecoder_$name] $name
-  }
-  set decoder [odb::new_dbWireDecoder]
-  odb::dbWireDecoder_begin $decoder $wire
-  set points [dict create]
-  set layer ""
-  set x 0
-  set y 0
-  set patches {}
-  while {1} {
-    set kind [dict get $names [odb::dbWireDecoder_next $decoder]]
-    switch $kind {
-      END_DECODE { break }
-      PATH { set layer [odb::dbWireDecoder_getLayer $decoder] }
-      JUNCTION - SHORT - VWIRE {
-        set layer [odb::dbWireDecoder_getLayer $decoder]
-        lassign [dict get $points [odb::dbWireDecoder_getJunctionValue $decoder]] x y
-      }
-      POINT {
-        lassign [odb::dbWireDecoder_getPoint $decoder] x y
-        dict set points [odb::dbWireDecoder_getJunctionId $decoder] [list $x $y]
-      }
-      POINT_EXT {
-        lassign [odb::dbWireDecoder_getPoint_ext $decoder] x y
-        dict set points [odb::dbWireDecoder_getJunctionId $decoder] [list $x $y]
-      }
-      VIA - TECH_VIA {
-        if {$kind eq "VIA"} { set via [odb::dbWireDecoder_getVia $decoder] } else { set via [odb::dbWireDecoder_getTechVia $decoder] }
-        lassign [odb::dbWireDecoder_getPoint $decoder] x y
-        dict set points [odb::dbWireDecoder_getJunctionId $decoder] [list $x $y]
-        set layer [odb::dbWireDecoder_getLayer $decoder]
-      }
-      RECT {
-        set index [odb::dbWireDecoder_getJunctionId $decoder]
-        set d {}
-        for {set k 0} {$k < 4} {incr k} { lappend d [$wire getData [expr {$index + $k}]] }
-        lassign $d dx0 dy0 dx1 dy1
-        lappend patches [list [odb::dbWireDecoder_getLayer $decoder] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
-      }
-      default {}
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-  return $patches
-}
-
 
 # The pin access that the database keeps from the start's route: with it, the router crashed
 # while writing its own (in odb::dbITerm::setAccessPoint, after routing). Its own pin access

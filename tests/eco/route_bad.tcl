@@ -2,17 +2,18 @@
 # replaced by a procedure that gives one bad outcome (CASE), on the patched database of the build
 # (build/zfe_top/eco_patched.odb), and the case passes only if the route ends in the check's own
 # error. make eco-route-bad runs every case. The checker's cases (markers, checker_garbled,
-# checker_missing) replace drt::check_drc too. The check on the held wires' total length has no case:
-# the held wires are detached from their nets for the route, so no outcome of the router reaches
-# them, and no bad input was found for it.
+# checker_missing) replace drt::check_drc too. The router's stops (stop: DRT-1231 at a pin, which the
+# stage adds to its list of stops and fails so that make runs it again; stop_again: DRT-1231 at a pin
+# whose net it was routing) have cases of their own.
 set project_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source $project_root/flow/eco_route.tcl
 set expected [dict create \
-  wire_on_held {the router gave held net} \
   violations {violations remain} \
   no_count {no count of violations} \
   unrouted {has no wire after the route} \
-  guides_lost {guides and have} \
+  wire_removed {the router removed the wire of} \
+  stop {router stopped with DRT-1231 at} \
+  stop_again {the router stopped again with DRT-1231} \
   markers {spacing markers with a routed net} \
   checker_garbled {checker report line not understood} \
   checker_missing {the checker wrote no report}]
@@ -25,20 +26,23 @@ rename detailed_route real_detailed_route
 proc detailed_route {args} {
   set block [ord::get_db_block]
   switch $::case {
-    wire_on_held {
+    violations {
+      puts "\[INFO DRT-0199\]   Number of violations = 3."
+    }
+    unrouted {
+      puts "\[INFO DRT-0199\]   Number of violations = 0."
+    }
+    wire_removed {
       foreach net [$block getNets] {
-        if {[$net isSpecial] && [$net getSigType] eq "SIGNAL" && [llength [$net getSWires]]} {
-          odb::dbWire_create $net
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
           break
         }
       }
       puts "\[INFO DRT-0199\]   Number of violations = 0."
     }
-    violations {
-      puts "\[INFO DRT-0199\]   Number of violations = 3."
-    }
-    unrouted - guides_lost {
-      puts "\[INFO DRT-0199\]   Number of violations = 0."
+    stop - stop_again {
+      utl::error DRT 1231 "Pin $::stop_pin does not have access point"
     }
   }
 }
@@ -76,16 +80,18 @@ proc drt::check_drc {args} {
     }
   }
 }
-# A restore that drops the last guide of the first held net that has one
-if {$case eq "guides_lost"} {
-  rename eco_restore_guides real_restore_guides
-  set dropped 0
-  proc eco_restore_guides {net guides} {
-    if {!$::dropped && [llength $guides]} {
-      set guides [lrange $guides 0 end-1]
-      set ::dropped 1
+# The pin of the router's stop: for stop, the first pin of the first routed net; for stop_again, the
+# first of the project's router stops, whose net the stage routes again
+set stops [file tempfile stops_path]
+close $stops
+if {$case eq "stop_again"} {
+  set stop_pin [lindex [eco_route_stops $stops_path] 0]
+} else {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getITerms]]} {
+      set stop_pin [[lindex [$net getITerms] 0] getName]
+      break
     }
-    real_restore_guides $net $guides
   }
 }
 if {$case in {markers checker_garbled checker_missing}} {
@@ -95,8 +101,12 @@ if {$case in {markers checker_garbled checker_missing}} {
   set failed [catch {eco_route_check /tmp/route_bad_$case.check.rpt $path} message]
   file delete $path
 } else {
-  set failed [catch {eco_detailed_route /dev/null {} /dev/null} message]
+  set failed [catch {eco_detailed_route /dev/null {} /dev/null $stops_path} message]
+  if {$case eq "stop" && $failed && [lsearch -exact [eco_route_stops $stops_path] $stop_pin] < 0} {
+    set message "the stop's pin is not in the list of stops: $message"
+  }
 }
+file delete $stops_path
 if {$failed && [string match "*[dict get $expected $case]*" $message]} {
   puts "bad input $case: caught ($message)"
 } else {
