@@ -50,6 +50,29 @@ define run_route_stage
 	done; echo "$(1): $(2): the router stopped with DRT-1231 in four runs"; exit 1
 endef
 
+# $(call check_route,db): the router's checker on an ECO stage's routed database (db.odb) in a
+# session of its own (flow/eco_route_check.tcl). When it finds markers with a net that the stage
+# routed or moved, both nets of each marker are routed again in a session of their own
+# (flow/eco_reroute.tcl) and the checker runs again, at most two such routes.
+define check_route
+	@for round in 0 1 2; do \
+	  if [ $$round -gt 0 ]; then \
+	    echo "zfe_top: eco_reroute ECO_DB=$(1) (round $$round)"; \
+	    LEVEL=zfe_top ECO_DB=$(1) /usr/bin/time -f "zfe_top eco_reroute ECO_DB=$(1): %e s, %M KB" \
+	      -a -o $(T)/times.log $(OPENROAD) flow/eco_reroute.tcl > $(T)/$(1)_reroute$$round.log 2>&1 \
+	      || { tail -40 $(T)/$(1)_reroute$$round.log; exit 1; }; \
+	  fi; \
+	  echo "zfe_top: eco_route_check ECO_DB=$(1)"; \
+	  rm -f $(T)/$(1)_recheck_nets.txt $(T)/$(1)_recheck_nets.boxes; \
+	  if LEVEL=zfe_top ECO_DB=$(1) /usr/bin/time -f "zfe_top eco_route_check ECO_DB=$(1): %e s, %M KB" \
+	    -a -o $(T)/times.log $(OPENROAD) flow/eco_route_check.tcl > $(T)/$(1)_check.log 2>&1; then \
+	    exit 0; fi; \
+	  [ -s $(T)/$(1)_recheck_nets.txt ] || { tail -40 $(T)/$(1)_check.log; exit 1; }; \
+	  grep 'ECO route check: marker' $(T)/$(1)_check.log; \
+	  cp $(T)/$(1)_check.log $(T)/$(1)_check$$round.log; \
+	done; echo "zfe_top: $(1): the checker still finds markers after two routes of their nets"; exit 1
+endef
+
 # Synthesis
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin,
 # which leaves DFFHQNx* as the only flops; the top keeps DFFASRHQNx1 for the phase counter.
@@ -391,11 +414,12 @@ $(T)/eco_plan.json: $(T)/stamp/eco_plan
 	  || { tail -20 $(T)/eco_plan.log; exit 1; }
 	@head -1 $(T)/eco_plan.log
 
-$(T)/stamp/eco_patch: $(T)/stamp/eco_plan $(R12_TOP)/final.odb $(TOP_FLOW) flow/eco_patch.tcl flow/eco_route.tcl flow/eco_route_stops.txt flow/eco_route_check.tcl FORCE
+$(T)/stamp/eco_patch: $(T)/stamp/eco_plan $(R12_TOP)/final.odb $(TOP_FLOW) flow/eco_patch.tcl flow/eco_route.tcl flow/eco_route_stops.txt flow/eco_route_check.tcl \
+  flow/eco_reroute.tcl FORCE
 	$(call content_stamp)
 $(T)/eco_routed.odb: $(T)/stamp/eco_patch | $(T)/eco_plan.json
 	$(call run_route_stage,zfe_top,eco_patch,eco_patch,ECO_START=$(R12_TOP),eco_patch_route_stops.txt)
-	$(call run_stage,zfe_top,eco_route_check,eco_routed_check,ECO_DB=eco_routed)
+	$(call check_route,eco_routed)
 
 $(T)/stamp/eco_hold: $(T)/stamp/eco_patch flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_stops.txt \
   flow/clock_network.tcl FORCE
@@ -403,7 +427,7 @@ $(T)/stamp/eco_hold: $(T)/stamp/eco_patch flow/eco_extract.tcl flow/eco_hold.tcl
 $(T)/eco_hold.odb: $(T)/stamp/eco_hold | $(T)/eco_routed.odb
 	$(call run_stage,zfe_top,eco_extract,eco_extract)
 	$(call run_route_stage,zfe_top,eco_hold,eco_hold,,eco_hold_route_stops.txt)
-	$(call run_stage,zfe_top,eco_route_check,eco_hold_check,ECO_DB=eco_hold)
+	$(call check_route,eco_hold)
 
 $(T)/stamp/eco_trim: $(T)/stamp/eco_hold flow/top_trim_eco.tcl FORCE
 	$(call content_stamp)

@@ -130,16 +130,31 @@ proc eco_read_routed {file} {
 # runs it in a session of its own: in the routing session the checker read the router's own data,
 # in which the nets then held were special wiring, and counted 4 markers on the working build's
 # patch where a new session counted 139 on the saved database). Fails on any marker that names a
-# net the ECO routed or the router moved.
-#
-proc eco_route_check {report routed_file} {
+# net the ECO routed or the router moved. With recheck_file, the markers' signal nets are listed
+# there and their layers and boxes in its .boxes twin, for a route of their own
+# (flow/eco_reroute.tcl).
+proc eco_route_check {report routed_file {recheck_file ""}} {
   set routed [eco_read_routed $routed_file]
   set markers [eco_spacing_markers $report $routed]
+  set nets {}
+  set boxes {}
   foreach marker $markers {
-    lassign $marker type layer nets
-    puts "ECO route check: marker: $type on $layer, [join $nets {, }]"
+    lassign $marker type layer marker_nets box
+    puts "ECO route check: marker: $type on $layer, [join $marker_nets {, }]"
+    lappend boxes "$layer [join $box { }]"
+    foreach name $marker_nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $name
+      }
+    }
   }
   if {[llength $markers]} {
+    # The markers' signal nets, for a route of their own (flow/eco_reroute.tcl)
+    if {$recheck_file ne ""} {
+      eco_write_routed $recheck_file $nets
+      eco_write_routed [file rootname $recheck_file].boxes $boxes
+    }
     error "ECO route: [llength $markers] spacing markers with a routed net (see $report)"
   }
   puts "ECO route check: no checker marker names a net that the ECO routed"
@@ -175,28 +190,35 @@ proc eco_route_round {drc_report to_route stops_file} {
     dict set before [$net getName] [eco_wire_signature $wire]
   }
   puts "ECO route: [llength $to_route] nets to route, [dict size $before] routed nets kept"
-  # The kept nets leave the wide-wire rule (flow/top_route.tcl) for the route and take it back
-  # after. With the rule on them the router counted 34 metal spacings on M2 from its fourth
-  # iteration to its sixth on the working build, each between a kept net of that rule (tree and
-  # crossing nets that the ECO did not change) and a supply rail or a cell, and could not clear
-  # them; the checker counts none of them on the start (record eco_route_2).
-  set rule_nets {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [dict exists $before [$net getName]]} {
-      lappend rule_nets [list $net $rule]
-      $net setNonDefaultRule NULL
+  # The wide-wire rule (flow/top_route.tcl) keeps its widths for the route, and its spacing falls to
+  # the layer's own until the route ends. With the rule's double spacing the router counted 34
+  # metal spacings on M2 from its fourth iteration to its tenth on the working build, each between a
+  # kept net of the rule (tree and crossing nets that the ECO did not change) and a supply rail, a
+  # cell or another net, and could not clear them; the checker counts none of them. With the rule
+  # taken off the kept nets instead, the router moved all 22 of them (record eco_route_2).
+  set rule_layers {}
+  foreach rule [$block getNonDefaultRules] {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+        lappend rule_layers [list $layer_rule [$layer_rule getSpacing]]
+        $layer_rule setSpacing [$layer getSpacing]
+      }
     }
   }
-  puts "ECO route: [llength $rule_nets] kept nets leave their non-default rule for the route"
+  puts "ECO route: [llength $rule_layers] layers of the non-default rules at the layer's spacing for\
+    the route"
   eco_clear_access $block
 
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
   set messages [utl::teeStringEnd]
-  foreach entry $rule_nets {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
+  foreach entry $rule_layers {
+    lassign $entry layer_rule spacing
+    $layer_rule setSpacing $spacing
   }
   if {$failed} {
     if {[regexp {Pin (\S+) does not have access point} $messages -> pin]} {
@@ -257,7 +279,8 @@ proc eco_wire_signature {wire} {
   return [list [$wire length] $count $data]
 }
 
-# The checker's markers that name a net the ECO routed, each as {type layer nets}. The checker runs
+# The checker's markers that name a net the ECO routed, each as {type layer nets box}, the box in
+# database units. The checker runs
 # over the box of the routed nets' guides and 1 um round it; markers that name none of them are
 # the start's own (34 in the east region of the rebuilt release 1.2 top, whose sign-off passes).
 # A line of the report that is not understood is an error, and so is a missing report.
@@ -318,7 +341,8 @@ proc eco_spacing_markers {report routed_names} {
           lappend nets [string range $source 4 end]
         }
       }
-    } elseif {[regexp {^\s+bbox = .* on Layer (\S+)$} $line -> layer]} {
+    } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+      $line -> bx0 by0 bx1 by1 layer]} {
       if {$type eq ""} {
         error "ECO route: checker report line without a type: $line"
       }
@@ -329,7 +353,9 @@ proc eco_spacing_markers {report routed_names} {
         }
       }
       if {$ours} {
-        lappend markers [list $type $layer $nets]
+        set units [$block getDbUnitsPerMicron]
+        lappend markers [list $type $layer $nets [list [expr {round($bx0 * $units)}] \
+          [expr {round($by0 * $units)}] [expr {round($bx1 * $units)}] [expr {round($by1 * $units)}]]]
       }
       set type ""
     } else {
