@@ -35,8 +35,15 @@ step "layout pictures" sh -c '[ -f build/zfe_top/final.odb ] && [ -f build/zfe_s
     make --no-print-directory runs/zfe_slice_routed.png runs/zfe_top_routed.png'
 
 # Sign-off of each level, every check and mode
-step "signoff zfe_slice" signoff run signoff/zfe_slice.toml -j "$JOBS" --out build/signoff/zfe_slice
+# The levels' sign-off runs side by side: the slice's (about 22 minutes at 8 jobs) in the background
+# on SLICE_JOBS, with its messages in build/signoff/zfe_slice.log, while the top's runs
+mkdir -p build/signoff
+signoff run signoff/zfe_slice.toml -j "${SLICE_JOBS:-4}" --out build/signoff/zfe_slice \
+    > build/signoff/zfe_slice.log 2>&1 &
+slice_signoff=$!
 step "signoff zfe_top" signoff run signoff/zfe_top.toml -j "$JOBS" --out build/signoff/zfe_top
+step "signoff zfe_slice" wait "$slice_signoff"
+cat build/signoff/zfe_slice.log
 
 step "worst paths of each level" sh -c \
     'python3 scripts/timing/path_excerpts.py build/signoff/zfe_slice build/signoff/zfe_top > build/signoff/paths.rst'
