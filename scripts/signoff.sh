@@ -30,9 +30,13 @@ step() {
 step "release 1.2 layouts and the slice's views" make --no-print-directory slice-link NUM_CORES="$JOBS"
 step "top ECO to GDS and its views" make --no-print-directory top-final top-views NUM_CORES="$JOBS"
 # The pictures build no layout: after a failed layout step they fail at once, where make would
-# start that layout again
-step "layout pictures" sh -c '[ -f build/zfe_top/final.odb ] && [ -f build/zfe_slice/final.gds ] &&
-    make --no-print-directory runs/zfe_slice_routed.png runs/zfe_top_routed.png'
+# start that layout again (an older final.odb may still stand in build/ after a failed ECO stage)
+if [ "$failed" -eq 0 ]; then
+    step "layout pictures" sh -c '[ -f build/zfe_top/final.odb ] && [ -f build/zfe_slice/final.gds ] &&
+        make --no-print-directory runs/zfe_slice_routed.png runs/zfe_top_routed.png'
+else
+    step "layout pictures (not made: a layout step failed)" false
+fi
 
 # Sign-off of each level, every check and mode
 # The levels' sign-off runs side by side: the slice's (about 22 minutes at 8 jobs) in the background
