@@ -69,42 +69,29 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 ## Status
 
 Release 1.3, the functional ECO of LINE_COUNT and PEAK on release 1.2's routed top (interface
-specification, Registers), is built but not signed off on the top. In release run 7
-(`runs/release_7.rst`) `make signoff` built release 1.2's layouts from commit 414fb11, applied the
-ECO and ran sign-off on both levels. The slice, unchanged, passes again (`SIGNOFF PASS` with
-`signoff run` and with `--release`). The top fails `routing`, `drc` and `record`. Sign-off's router-based
-check counts 91 spacing violations (corner spacing on M2 to M4, end-of-line keep-out on M3 to M5),
-all in the east region, and each of them involves a net that the ECO routed, 78 of them against a
-net that the ECO held as it was. The ECO's own router had counted none. The trials of record
-`runs/eco_route_1.rst` found why: the ECO's route holds every untouched net as special wiring, and
-the router and its checker do not apply the corner spacing rule against special wiring (the same
-saved database read 77 corner spacings as saved and 22 with the neighbours made special). Holding
-the router's patches too, which the held copy had left out, took the faults on the working build
-from 117 to 94. Every route tried after the patch's first one, whether it left the neighbours as
-regular wires so that the router sees them or held them, stopped in its third pass on DRT-1231 at
-one pin half the top away from the patch (`u_collector.g_slice[3].word[89]$_DFF_P_/SE`, where
-release run 6's ECO stopped too); that cause is open. The flow now runs the router's checker over the routed nets' region after each routing
-stage, in a session of its own (`flow/eco_route_check.tcl`), and stops on any marker that names a
-net the ECO routed: on the working build it stops after the patch with 94. Release run 7's other
-checks pass,
-`frozen`, `slack`, `clocks`, `electrical`, IR drop, LVS, equivalence, the gate-level runs and
-mutants among them (28 of 31 checks). KLayout's DRC finds the same spacing faults in the GDS (77
-markers), and `record` misses by 2 endpoints under timing exceptions (1,054 against release 1.2's
-1,052), which the new registers bring. As sign-off counts it, the ECO added 151 cells (125
-copied from the new netlist, 4 registers, each on the clock leaf and in the scan chain of the
-nearest register of its clock, 2 repair buffers and 20 hold cells), removed 165 (the old cones,
-two repair buffers and 52 of release 1.2's hold cells on the old data nets), resized and moved
-none, and routed 615 nets again. Setup at
-SS is +0.8 ps, under the trim's +3 ps goal, on a path of release 1.2 (+2.5 ps there) whose cells
-are all SLVT already. The top's detailed routing still does not repeat between builds of the
-same inputs; the ECO on a second rebuild of release 1.2 ended at +6.1 ps setup at SS and +4.0 ps
-hold at FF in the flow's timing, and on this one at +0.8 ps and +3.1 ps. The own checks that had
-run by the time of writing pass on release 1.3's layouts: flat timing (setup +0.8 ps, hold +2.3
-ps at FF), flat skew (`clk` 96.5 ps at SS, limit 100 ps), static IR drop at 1.25 times the peak,
-SLVT share and hold-cell area (5.07%). The chain-and-phase description `doc/scan_chains.txt`
-is regenerated from these layouts: the top's chains hold 615 to 618 flops against the slices'
-618 to 619, and the chain check fails only on the phase share, 36.1% (10,502 of 29,063 flops on
-phase 0). The slice's shift simulation passes; the top's had not ended when this was written.
+specification, Registers), is not signed off on the top. Release run 7 (`runs/release_7.rst`)
+signed off the slice again (`SIGNOFF PASS` with `signoff run` and with `--release`) and failed the
+top's `routing` (91 spacing violations), `drc` (77 KLayout markers, the same faults) and `record`
+(1,054 excepted endpoints against release 1.2's 1,052, which the new registers bring); its other
+28 checks passed, `frozen`, `slack`, LVS, equivalence, the gate-level runs and mutants among them.
+The faults came from the ECO's route, which held every untouched net as special wiring, against
+which neither the router nor its checker applies the corner spacing rule (record
+`runs/eco_route_1.rst`).
+
+The route is now made differently (record `runs/eco_route_2.rst`): no net is held; the nets of
+two pins at which the router stopped with DRT-1231 (`flow/eco_route_stops.txt`) are routed again
+too, and a stop on another pin makes make run the stage again; the wide-wire rule keeps its
+widths and takes each layer's own spacing for the route, since with its double spacing the router
+kept 34 M2 spacings to rails that it could not clear; and the router's checker, in a session of
+its own, checks every net that the route routed or changed. On a marker with such a net, both
+nets of each marker are routed again in a session of their own with the marker's box as a routing
+obstruction, at most twice. On the working build, trials of these steps (in separate sessions)
+ended with no checker marker on a routed net. Release run 8 (`runs/release_8.rst`) runs it on the release clone: after the patch the
+checker found 10 markers with a routed net, 1 after the first second route and none after the
+next; after the route of the 15 hold cells' nets it found 5, and none after their second route. The
+ECO then ran to GDS and views (setup +10.0 ps at SS and hold +3.1 ps at FF in the trim stage's
+timing, no swap). Sign-off of release run 8 has not run: the session ended its work after the
+layout steps, and the top's sign-off takes about 95 minutes; it is the next run on that clone.
 
 The paragraphs below, up to Release 1.2, give release 1.2's state (release run 5), on which
 release 1.3 builds.
@@ -184,13 +171,12 @@ redoing only the ECO's stages, whose inputs had changed (ECO to GDS and views 1,
 | zfe_top | `SIGNOFF FAIL`: 28 checks pass (`frozen`, `slack`, LVS, the gate-level runs and mutants among them); `routing` (91 spacing violations), `drc` (77 markers, the same faults) and `record` (1,054 excepted endpoints against 1,052) fail | started at 17:26 on 4 jobs; `routing` failed on the same 91 violations, and the run had not ended when this was written (no verdict) |
 
 Not signed off: the top, on the `routing` and `drc` checks (91 spacing violations beside the
-patch, each with a net that the ECO routed) and on `record`. The targets table above keeps release 1.2's figures, which are
-signed off; release 1.3's figures are in its record. The ECO's routing is the open item: its
-router holds every untouched net as special wiring, against which neither the router nor its
-checker applies the corner spacing rule, and sign-off's check, which sees them as regular wires,
-counts 91 (record `runs/eco_route_1.rst`). Since then the flow's checker stops the ECO after the
-patch's route on such faults, so `make signoff` of the current commit does not reach the top's
-sign-off until the route is fixed.
+patch, each with a net that the ECO routed) and on `record`. The targets table above keeps release
+1.2's figures, which are signed off; release 1.3's figures are in its record. The ECO's route has
+been made again since (records `runs/eco_route_2.rst` and `runs/release_8.rst`); `make signoff` of
+the current commit runs it, and release run 8, the first on the release clone, took the ECO to
+GDS and views with no checker marker on a routed net; its sign-off has not run yet.
+`record` stays to be re-recorded (`signoff run --record`) once the top passes.
 
 ## Release 1.2
 
@@ -353,7 +339,7 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 | `make slice-place`, `make top-place` | each level through synthesis and the own placement stages |
 | `make release-1.2` | release 1.2's layouts under `build/release_1.2`, built by the files of its own commit (414fb11, taken by `git archive`): the slice to GDS with its views and mode constraints, and the top to GDS through its trunks and local trees, balance, repair, routing, the hold ECO (`flow/top_hold_eco.tcl`) and the threshold-flavor trim (`flow/top_trim_eco.tcl`) |
 | `make slice-link` | runs `release-1.2` and makes `build/zfe_slice` its slice, which every later step reads: the slice has not changed since release 1.2 |
-| `make top-final` | the top of release 1.3: the functional ECO on release 1.2's routed top, planned by `scripts/eco/cone_diff.py` and made by `flow/eco_patch.tcl` (patch and incremental routing, `flow/eco_route.tcl`), `flow/eco_extract.tcl` (extraction in a session of its own), `flow/eco_hold.tcl` (hold cells), `flow/top_trim_eco.tcl` (flavor swaps) and `flow/top_finish.tcl` (wire ends by `flow/wire_ends.tcl`, fill, GDS) |
+| `make top-final` | the top of release 1.3: the functional ECO on release 1.2's routed top, planned by `scripts/eco/cone_diff.py` and made by `flow/eco_patch.tcl` (patch and incremental routing, `flow/eco_route.tcl`, with the router's checker in `flow/eco_route_check.tcl` and a second route of its markers' nets in `flow/eco_reroute.tcl`), `flow/eco_extract.tcl` (extraction in a session of its own), `flow/eco_hold.tcl` (hold cells), `flow/top_trim_eco.tcl` (flavor swaps) and `flow/top_finish.tcl` (wire ends by `flow/wire_ends.tcl`, fill, GDS) |
 | `make formal`, `make formal-bad` | the proofs of the collector's owed marks and of LINE_COUNT's split counter with SymbiYosys, and the same proofs on broken copies, which must not pass |
 | `make eco-route-bad` | each check of the ECO's route on a bad router outcome, which it must catch (on the build's patched top) |
 | `make top-views`, `make views` | LEF abstract and one Liberty model per corner of the top; `views` also takes both levels to GDS, which writes each level's netlist, SPEF and the flow's SDC, and adds the constraints of each mode (see the integration notes for what each view is and which check covers it) |
