@@ -174,7 +174,8 @@ slice-link: release-1.2
 SLICE_VIEWS := $(R12_SLICE)/zfe_slice.lef $(R12_SLICE)/zfe_slice_SS.lib $(R12_SLICE)/zfe_slice_TT.lib \
   $(R12_SLICE)/zfe_slice_FF.lib
 SLICE_LATENCY := $(R12_SLICE)/zfe_slice_SS.latency $(R12_SLICE)/zfe_slice_FF.latency
-$(SLICE_VIEWS) $(SLICE_LATENCY) $(R12_SLICE)/final.gds $(R12_TOP)/final.odb $(R12_TOP)/final.v $(R12_TOP)/synth.v:
+$(SLICE_VIEWS) $(SLICE_LATENCY) $(R12_SLICE)/final.gds $(R12_TOP)/final.odb $(R12_TOP)/final.def $(R12_TOP)/final.v \
+  $(R12_TOP)/synth.v:
 	@$(MAKE) --no-print-directory release-1.2
 
 slice: $(S)/synth.v
@@ -429,15 +430,47 @@ $(T)/eco_hold.odb: $(T)/stamp/eco_hold | $(T)/eco_routed.odb
 	$(call run_route_stage,zfe_top,eco_hold,eco_hold,,eco_hold_route_stops.txt)
 	$(call check_route,eco_hold)
 
-$(T)/stamp/eco_trim: $(T)/stamp/eco_hold flow/top_trim_eco.tcl FORCE
+# The wide-wire rule after the ECO's routes (flow/eco_wide.tcl): the DEF is checked at the drawn
+# widths and the spacing tables (scripts/eco/wide_check.py); the rule's nets get back the tapers of
+# the start's paths that the router wrote at the rule's width, and the nets too close to a wide wire
+# are routed again beside obstructions that mark the drawn wire's spacing, at most two repairs;
+# then the router's checker, and this check once more.
+WIDE_CHECK = python3 scripts/eco/wide_check.py $(T)/eco_wide_wide.def \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --start $(R12_TOP)/final.def \
+  --out $(T)/eco_wide_wide
+WIDE_DEF = LEVEL=zfe_top WIDE_MODE=def WIDE_DB=eco_wide $(OPENROAD) flow/eco_wide.tcl > $(T)/eco_wide_def.log 2>&1 \
+  || { tail -20 $(T)/eco_wide_def.log; exit 1; }
+$(T)/stamp/eco_wide: $(T)/stamp/eco_hold $(R12_TOP)/final.def flow/eco_wide.tcl flow/eco_route.tcl \
+  scripts/eco/wide_check.py FORCE
 	$(call content_stamp)
-$(T)/eco_trim_swaps.txt: $(T)/stamp/eco_trim | $(T)/eco_hold.odb
-	$(call run_stage,zfe_top,top_trim_eco,eco_trim,TRIM_FROM=eco_hold TRIM_SWAPS=eco_trim_swaps.txt TRIM_LEAVES=0)
+$(T)/eco_wide.odb: $(T)/stamp/eco_wide | $(T)/eco_hold.odb
+	@cp $(T)/eco_hold.odb $(T)/eco_wide.odb.tmp
+	@cp $(T)/eco_hold_nets.txt $(T)/eco_wide_nets.txt
+	@mv $(T)/eco_wide.odb.tmp $(T)/eco_wide.odb
+	@for round in 0 1 2; do \
+	  $(WIDE_DEF); \
+	  if $(WIDE_CHECK) > $(T)/eco_wide_check$$round.log 2>&1; then tail -1 $(T)/eco_wide_check$$round.log; exit 0; fi; \
+	  grep -v ' at ' $(T)/eco_wide_check$$round.log; \
+	  [ $$round -lt 2 ] || { cat $(T)/eco_wide_check$$round.log; exit 1; }; \
+	  echo "zfe_top: eco_wide repair (round $$((round + 1)))"; \
+	  LEVEL=zfe_top WIDE_MODE=repair WIDE_DB=eco_wide /usr/bin/time -f "zfe_top eco_wide repair: %e s, %M KB" \
+	    -a -o $(T)/times.log $(OPENROAD) flow/eco_wide.tcl > $(T)/eco_wide_repair$$((round + 1)).log 2>&1 \
+	    || { tail -40 $(T)/eco_wide_repair$$((round + 1)).log; exit 1; }; \
+	done
+	$(call check_route,eco_wide)
+	@$(WIDE_DEF)
+	@$(WIDE_CHECK) > $(T)/eco_wide_check.log 2>&1 || { cat $(T)/eco_wide_check.log; exit 1; }
+	@tail -1 $(T)/eco_wide_check.log
+
+$(T)/stamp/eco_trim: $(T)/stamp/eco_wide flow/top_trim_eco.tcl FORCE
+	$(call content_stamp)
+$(T)/eco_trim_swaps.txt: $(T)/stamp/eco_trim | $(T)/eco_wide.odb
+	$(call run_stage,zfe_top,top_trim_eco,eco_trim,TRIM_FROM=eco_wide TRIM_SWAPS=eco_trim_swaps.txt TRIM_LEAVES=0)
 
 $(T)/stamp/final: $(T)/stamp/eco_trim $(R12_SLICE)/final.gds flow/top_finish.tcl flow/wire_ends.tcl FORCE
 	$(call content_stamp)
-$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/eco_hold.odb $(T)/eco_trim_swaps.txt
-	$(call run_stage,zfe_top,top_finish,final,FINISH_FROM=eco_hold TRIM_SWAPS=eco_trim_swaps.txt)
+$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/eco_wide.odb $(T)/eco_trim_swaps.txt
+	$(call run_stage,zfe_top,top_finish,final,FINISH_FROM=eco_wide TRIM_SWAPS=eco_trim_swaps.txt)
 
 runs/zfe_top_routed.png: $(T)/final.odb flow/picture.tcl flow/picture.py
 	@LEVEL=zfe_top STAGE=final PICTURE=$(PROJECT_ROOT)/$@ WIDTH=1400 HEIGHT=300 \

@@ -22,7 +22,7 @@ zfe_top,bench_setpoint_latency_cycles,52
 zfe_top,cell_area_um2,3817.25
 zfe_top,core_area_um2,212698
 zfe_top,die_area_um2,217627
-zfe_top,excepted_endpoints,1052
+zfe_top,excepted_endpoints,1054
 zfe_top,exceptions,11
 zfe_top,hold_slack_ns,0.002938
 zfe_top,max_delays_ns,0.909
