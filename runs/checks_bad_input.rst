@@ -89,3 +89,15 @@ with the port cut to four bits (run slice_route_8), it exits with a failure::
 
 On the real netlist it flushes and compares all five chains (3,417 strobes, lengths 618 to 619)
 and 12,372 unloaded bits after capture.
+
+Wide-wire spacing check of the ECO
+----------------------------------
+
+``scripts/eco/wide_check.py`` (2026-12-29), with release 1.2's rebuilt top as ``--start``:
+
+- on release run 8's final top DEF, whose sign-off failed ``lvs``, ``routing`` and ``drc`` beside
+  the wide-wire rule's nets, it exited with status 1: 72 shapes closer to a wide segment than the
+  spacing needed, on 24 nets (every signal net of sign-off's violations), and 22 nets with tapers
+  drawn wide;
+- on release 1.2's rebuilt top DEF itself, whose sign-off passed, it exited with status 0;
+- on a DEF path that does not exist, it exited with status 2.

@@ -68,9 +68,89 @@ Times are make's ``times.log`` of the clone.
 Sign-off
 --------
 
-Not run in this session. The session's time ended its work at about 07:50 UTC, and the top's
-sign-off takes about 95 minutes at 8 jobs (release run 7), so ``make signoff`` was stopped after
-its layout steps; its sign-off steps and ``signoff run --release`` on each level are the next
-runs on this clone, whose ``build/`` keeps the layouts of this run. No figure of sign-off is
-given for release 1.3's top from this run: the stages' own timing above is the flow's, and the
-checker's count is the flow's own check of the route, not sign-off's ``routing`` check.
+The session of 2026-12-29 ended the first sign-off of this run (started at 07:22 UTC) before its
+verdict; the checks that had reported by then had passed (``lock``, ``size``, ``structure``,
+``design``, ``bench``, ``coverage``, ``equiv``, ``frozen``, ``rtl``, ``placement``, ``crossings``,
+``gatesim``, ``power``, ``grid``, ``mutants``, ``parasitics``, ``electrical``, ``corners``,
+``slack``, ``macros``). In the next session ``make signoff`` ran again on the clone from 14:31 UTC
+(``scripts/signoff.sh``, 8 jobs), at commit 547ed5c; its layout steps found every stage up to date
+and took 4 s. ``runs/signoff.csv`` of the clone took the ECO's excepted endpoints from
+``signoff run --record --only exceptions`` before the top's ``record`` check ran (record
+``eco_route_3.rst``). It ended ``signoff: 20 passed, 2 failed``:
+
+==================================  ==========================================================
+step                                outcome
+==================================  ==========================================================
+``signoff zfe_top`` (5,660 s)       ``SIGNOFF FAIL``: 28 checks pass (``frozen``, ``slack``,
+                                    ``clocks``, ``electrical``, IR drop, ``equiv``, ``rtl``,
+                                    gate-level runs, mutants, ``record``); ``lvs`` (3 shorts),
+                                    ``routing`` (43 violations) and ``drc`` (29 markers in 4
+                                    rules) fail, each fault beside a net of the wide-wire rule
+                                    (record ``eco_route_3.rst``)
+``signoff zfe_slice``               ``SIGNOFF PASS``, 29 checks (release 1.2's slice)
+own checks                          utilization 53.81%; SLVT 7.8% slice, 10.1% top; hold cells
+                                    4.53% slice, 5.06% top; IR drop at 1.25 x peak: top func
+                                    1.399% / 1.441%, shift 0.742% / 0.800% (VDD / VSS), slice
+                                    func 0.529% / 0.573%, shift 0.087% / 0.089%; flat timing
+                                    setup +8.2 ps (func SS), hold +2.6 ps (FF) in every mode;
+                                    flat skew of ``clk`` 94.2 ps SS, 89.1 ps FF, shift phases
+                                    94.2 / 61.6 / 62.5 / 71.5 ps (SS); shift simulation passes
+                                    on the slice and on the top (47 chains, 29,059 flops);
+                                    four-state simulation passes
+chain-and-phase description         ``doc/scan_chains.txt`` written again, byte for byte as
+                                    committed (top chains 615 to 618, slice phase-0 chains 618
+                                    to 619)
+chain balance and phase share       fails on the phase share alone: phase 0 carries 36.1%
+                                    (10,502 of 29,063 flops), the pending row ``phase_share``
+==================================  ==========================================================
+
+``signoff run signoff/zfe_slice.toml --release`` on the clone (15:16 to 15:53 UTC, 4 jobs) gave
+``SIGNOFF PASS``, 29 checks. The top's ``--release`` run was not started, since its ``make
+signoff`` run failed.
+
+The top's sign-off figures: setup +10.0 ps (func SS), hold +3.1 ps (FF), 384.9 mW, 44,303 timed
+endpoints, 1,054 under exceptions, 18,267 cells after synthesis, 3,819.4 um2 of cells.
+
+Worst paths
+-----------
+
+Written by ``scripts/timing/path_excerpts.py`` from this run's sign-off reports (the slice's are
+release 1.2's layout; the top's are this run's layout, which fails sign-off on the faults above):
+
+.. table:: Worst paths of zfe_slice
+
+   =======  ======  ====================  ========  ===================================================  ==================================================  ==================================================================================================
+   mode     corner  check                 slack ps  startpoint                                           endpoint                                            dominant stage
+   =======  ======  ====================  ========  ===================================================  ==================================================  ==================================================================================================
+   func     SS      setup                 5.5       ``cfg_threshold[7]`` (port)                          ``in_threshold[7]$_DFF_P_``                         29.0 ps, net and arc to ``hold4094/Y`` (BUFx2_ASAP7_75t_R)
+   func     SS      hold                  17.2      ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_``      ``g_plane[1].u_line_buffer.capture_b[83]$_DFF_P_``  70.0 ps, arc CLK to QN of ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   func     FF      setup                 175.5     ``cfg_threshold[7]`` (port)                          ``in_threshold[7]$_DFF_P_``                         13.3 ps, net and arc to ``hold4094/Y`` (BUFx2_ASAP7_75t_R)
+   func     FF      hold                  2.6       ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_``  ``g_plane[1].u_focus.pair_horizontal[8]$_DFF_P_``   38.3 ps, arc CLK to QN of ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   shift    SS      setup (clock gating)  140.2     ``arc_in_valid`` (port)                              ``u_archive.u_data_gate.u_icg``                     clock skew 180.3 ps (launch 306.3 ps, capture 126.0 ps) over a largest stage of 47.3 ps
+   shift    SS      hold                  17.2      ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_``      ``g_plane[1].u_line_buffer.capture_b[83]$_DFF_P_``  70.0 ps, arc CLK to QN of ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   shift    FF      setup (clock gating)  303.6     ``arc_in_valid`` (port)                              ``u_archive.u_data_gate.u_icg``                     clock skew 106.8 ps (launch 177.6 ps, capture 70.8 ps) over a largest stage of 25.8 ps
+   shift    FF      hold                  2.6       ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_``  ``g_plane[1].u_focus.pair_horizontal[8]$_DFF_P_``   38.3 ps, arc CLK to QN of ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   capture  SS      setup (clock gating)  140.2     ``arc_in_valid`` (port)                              ``u_archive.u_data_gate.u_icg``                     clock skew 180.3 ps (launch 306.3 ps, capture 126.0 ps) over a largest stage of 47.3 ps
+   capture  SS      hold                  17.2      ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_``      ``g_plane[1].u_line_buffer.capture_b[83]$_DFF_P_``  70.0 ps, arc CLK to QN of ``g_plane[0].u_focus.centre_pixel[14]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   capture  FF      setup (clock gating)  303.6     ``arc_in_valid`` (port)                              ``u_archive.u_data_gate.u_icg``                     clock skew 106.8 ps (launch 177.6 ps, capture 70.8 ps) over a largest stage of 25.8 ps
+   capture  FF      hold                  2.6       ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_``  ``g_plane[1].u_focus.pair_horizontal[8]$_DFF_P_``   38.3 ps, arc CLK to QN of ``g_plane[1].u_focus.diff_antidiagonal[8]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   =======  ======  ====================  ========  ===================================================  ==================================================  ==================================================================================================
+
+.. table:: Worst paths of zfe_top
+
+   =======  ======  =====  ========  ===========================================  =============================================  ===============================================================================================================================
+   mode     corner  check  slack ps  startpoint                                   endpoint                                       dominant stage
+   =======  ======  =====  ========  ===========================================  =============================================  ===============================================================================================================================
+   func     SS      setup  10.0      ``u_collector.head[21]$_DFF_P_``             ``u_reduce.chain[17]$_DFF_P_``                 82.0 ps, arc CLK to QN of ``u_collector.head[21]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   func     SS      hold   5.0       ``u_collector.g_slice[4].word[75]$_DFF_P_``  ``u_collector.g_slice[4].word[73]$_DFF_P_``    61.5 ps, arc CLK to QN of ``u_collector.g_slice[4].word[75]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   func     FF      setup  184.0     ``u_peak.surface_delay[1]$_DFF_P_``          ``g_slice[1].u_broadcast_copy.q[20]$_DFF_P_``  109.6 ps, net and arc to ``wire8112/Y`` (BUFx16f_ASAP7_75t_SL)
+   func     FF      hold   3.1       ``u_peak.magnitude[32]$_DFF_P_``             ``u_divider.remainder[32]$_DFF_P_``            clock skew 38.6 ps (launch 439.1 ps, capture 518.1 ps, less 40.4 ps of reconvergence pessimism) over a largest stage of 36.9 ps
+   shift    SS      setup  508.9     ``g_slice[5].u_slice``                       ``g_slice[6].u_slice``                         438.0 ps, arc clk to arc_out_valid of ``g_slice[5].u_slice`` (zfe_slice)
+   shift    SS      hold   5.0       ``u_collector.g_slice[4].word[75]$_DFF_P_``  ``u_collector.g_slice[4].word[73]$_DFF_P_``    61.5 ps, arc CLK to QN of ``u_collector.g_slice[4].word[75]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   shift    FF      setup  792.0     ``g_slice[5].u_slice``                       ``g_slice[6].u_slice``                         236.6 ps, arc clk to arc_out_valid of ``g_slice[5].u_slice`` (zfe_slice)
+   shift    FF      hold   3.1       ``u_peak.magnitude[32]$_DFF_P_``             ``u_divider.remainder[32]$_DFF_P_``            clock skew 38.6 ps (launch 513.7 ps, capture 605.8 ps, less 53.5 ps of reconvergence pessimism) over a largest stage of 36.9 ps
+   capture  SS      setup  508.9     ``g_slice[5].u_slice``                       ``g_slice[6].u_slice``                         438.0 ps, arc clk to arc_out_valid of ``g_slice[5].u_slice`` (zfe_slice)
+   capture  SS      hold   5.0       ``u_collector.g_slice[4].word[75]$_DFF_P_``  ``u_collector.g_slice[4].word[73]$_DFF_P_``    61.5 ps, arc CLK to QN of ``u_collector.g_slice[4].word[75]$_DFF_P_`` (SDFHx1_ASAP7_75t_L)
+   capture  FF      setup  792.0     ``g_slice[5].u_slice``                       ``g_slice[6].u_slice``                         236.6 ps, arc clk to arc_out_valid of ``g_slice[5].u_slice`` (zfe_slice)
+   capture  FF      hold   3.1       ``u_peak.magnitude[32]$_DFF_P_``             ``u_divider.remainder[32]$_DFF_P_``            clock skew 38.6 ps (launch 513.7 ps, capture 605.8 ps, less 53.5 ps of reconvergence pessimism) over a largest stage of 36.9 ps
+   =======  ======  =====  ========  ===========================================  =============================================  ===============================================================================================================================

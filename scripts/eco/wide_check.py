@@ -319,6 +319,10 @@ def main():
         print(f"wide_check: {shape[0]}: {name} at {gap} nm from {wide_name}, {s} nm needed "
               f"(shape {shape[1:]}, wide shape {wide[1:]})")
     others = sorted({f[1] for f in faults})
+    # The nets routed again: both sides of each fault. The router models a wire of the rule at its
+    # drawn width only when it routes that wire itself (release 1.2's full route keeps the table's
+    # spacing everywhere), so a wide net with a fault is routed again too.
+    to_route = sorted({f[1] for f in faults} | {f[0] for f in faults})
 
     if args.out:
         # The rule's nets to be written again with their tapers
@@ -328,7 +332,7 @@ def main():
                 for statement in fixed:
                     write_statement(out, *statement)
         with open(args.out + ".nets", "w") as out:
-            out.write("".join(f"{name}\n" for name in others))
+            out.write("".join(f"{name}\n" for name in to_route))
         # Strips beside the wide segments for the route of those nets: the router models a wide
         # segment at the layer's width, so it is told where the drawn wire's spacing ends by a thin
         # obstruction (20 nm, under the spacing table's width) whose outer edge lies the spacing
@@ -336,7 +340,7 @@ def main():
         # least the minimum spacing from the router's view of the wire. M3 needs none: the route
         # keeps the rule's double spacing there, which leaves 27 nm to the drawn edge. On M2, where
         # the route takes the layer's spacing, strips go only beside the segments with a fault.
-        kept = [(name, shape) for name, items in shapes.items() if name not in others
+        kept = [(name, shape) for name, items in shapes.items() if name not in to_route
                 for shape in items]
         kept_index = {}
         for name, shape in kept:
@@ -347,7 +351,7 @@ def main():
         strips = []
         for name, shape in wide_shapes:
             layer, x0, y0, x1, y1, _ = shape
-            if layer == "M3" or layer not in metals:
+            if name in to_route or layer == "M3" or layer not in metals:
                 continue
             if layer == "M2" and shape[:5] not in faulted:
                 continue
@@ -377,7 +381,7 @@ def main():
                     strips.append(strip)
         with open(args.out + ".strips", "w") as out:
             out.write("".join(" ".join(str(v) for v in strip) + "\n" for strip in sorted(set(strips))))
-        print(f"wide_check: {len(retaper)} nets of the rule to taper again, {len(others)} nets to "
+        print(f"wide_check: {len(retaper)} nets of the rule to taper again, {len(to_route)} nets to "
               f"route again, {len(set(strips))} strips for their route")
     print(f"wide_check: {len(wide_nets)} nets of {args.rule}, {len(wide_shapes)} wide segments, "
           f"{len(shapes)} signal nets; {len(faults)} shapes closer to a wide segment than the "

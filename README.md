@@ -78,20 +78,23 @@ The faults came from the ECO's route, which held every untouched net as special 
 which neither the router nor its checker applies the corner spacing rule (record
 `runs/eco_route_1.rst`).
 
-The route is now made differently (record `runs/eco_route_2.rst`): no net is held; the nets of
-two pins at which the router stopped with DRT-1231 (`flow/eco_route_stops.txt`) are routed again
-too, and a stop on another pin makes make run the stage again; the wide-wire rule keeps its
-widths and takes each layer's own spacing for the route, since with its double spacing the router
-kept 34 M2 spacings to rails that it could not clear; and the router's checker, in a session of
-its own, checks every net that the route routed or changed. On a marker with such a net, both
-nets of each marker are routed again in a session of their own with the marker's box as a routing
-obstruction, at most twice. On the working build, trials of these steps (in separate sessions)
-ended with no checker marker on a routed net. Release run 8 (`runs/release_8.rst`) runs it on the release clone: after the patch the
-checker found 10 markers with a routed net, 1 after the first second route and none after the
-next; after the route of the 15 hold cells' nets it found 5, and none after their second route. The
-ECO then ran to GDS and views (setup +10.0 ps at SS and hold +3.1 ps at FF in the trim stage's
-timing, no swap). Sign-off of release run 8 has not run: the session ended its work after the
-layout steps, and the top's sign-off takes about 95 minutes; it is the next run on that clone.
+The route was then made differently (record `runs/eco_route_2.rst`): no net is held, the nets of
+the router's stops (`flow/eco_route_stops.txt`) are routed again, and the router's checker, in a
+session of its own, checks every net that the route routed or changed. Release run 8
+(`runs/release_8.rst`) took that ECO to GDS and views with no checker marker on such a net, and its
+`make signoff` ended `signoff: 20 passed, 2 failed`: the slice `SIGNOFF PASS` (29 checks, and with
+`--release`), the top `SIGNOFF FAIL` on `lvs` (3 shorts), `routing` (43 violations) and `drc` (29
+markers), its other 28 checks passing (`frozen`, `slack`, `record` among them: setup +10.0 ps at
+SS, hold +3.1 ps at FF, 384.9 mW), and the chain check on the phase share alone. Every fault lies
+beside a net of the wide-wire rule (record `runs/eco_route_3.rst`): the ECO's router models a kept
+wire of the rule at the layer's own width, while the layout draws it at the rule's (72 nm on M4 and
+M5, which the technology's spacing table keeps 72 nm from anything), and it writes the rule's nets
+again without the start's tapers. `scripts/eco/wide_check.py` reads the DEF at the drawn widths
+and finds 72 shapes on 24 nets and lost tapers on all 22 nets of the rule in release run 8's top,
+and none on release 1.2's. The repair stage `flow/eco_wide.tcl` (make's `eco_wide`, after the hold
+stage) gives the tapers back and routes the faulted nets again; in its first run on the release
+clone the repair passed the check, but the router checker's second routes brought 8 shapes and the
+lost tapers back, and make stopped there. Release 1.3's top is not signed off.
 
 The paragraphs below, up to Release 1.2, give release 1.2's state (release run 5), on which
 release 1.3 builds.
@@ -170,13 +173,23 @@ redoing only the ECO's stages, whose inputs had changed (ECO to GDS and views 1,
 | zfe_slice | `SIGNOFF PASS`, 29 checks (release 1.2's slice, rebuilt from 414fb11) | `SIGNOFF PASS`, 29 checks; mutants at the release bar with the archive survivor explained under Mutants |
 | zfe_top | `SIGNOFF FAIL`: 28 checks pass (`frozen`, `slack`, LVS, the gate-level runs and mutants among them); `routing` (91 spacing violations), `drc` (77 markers, the same faults) and `record` (1,054 excepted endpoints against 1,052) fail | started at 17:26 on 4 jobs; `routing` failed on the same 91 violations, and the run had not ended when this was written (no verdict) |
 
-Not signed off: the top, on the `routing` and `drc` checks (91 spacing violations beside the
-patch, each with a net that the ECO routed) and on `record`. The targets table above keeps release
-1.2's figures, which are signed off; release 1.3's figures are in its record. The ECO's route has
-been made again since (records `runs/eco_route_2.rst` and `runs/release_8.rst`); `make signoff` of
-the current commit runs it, and release run 8, the first on the release clone, took the ECO to
-GDS and views with no checker marker on a routed net; its sign-off has not run yet.
-`record` stays to be re-recorded (`signoff run --record`) once the top passes.
+Release run 8 (`runs/release_8.rst`), in the same clone at commit 547ed5c, 2026-12-29: the ECO
+with the route of record `runs/eco_route_2.rst` to GDS and views, then `make signoff` from 14:31
+UTC (8 jobs):
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| zfe_slice | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks (15:16 to 15:53 UTC, 4 jobs) |
+| zfe_top | `SIGNOFF FAIL`: 28 checks pass (`frozen`, `slack`, `record`, the gate-level runs and mutants among them; setup +10.0 ps SS, hold +3.1 ps FF); `lvs` (3 shorts), `routing` (43 violations) and `drc` (29 markers) fail, each beside a net of the wide-wire rule | not run |
+
+Not signed off: the top. Release run 7 failed `routing` and `drc` (91 spacing violations beside
+the patch) and `record`; release run 8 (`runs/release_8.rst`), with the route of record
+`runs/eco_route_2.rst`, failed `lvs`, `routing` and `drc` on faults beside the wide-wire rule's
+nets and passed `record` with `runs/signoff.csv` renewed for the ECO's 1,054 excepted endpoints
+(`signoff run --record --only exceptions`). The repair of the wide-wire rule's spacing (record
+`runs/eco_route_3.rst`) is in the flow and does not yet end clean; `make signoff` of the current
+commit stops at the ECO's `eco_wide` stage. The targets table above keeps release 1.2's figures,
+which are signed off; release 1.3's figures are in its records.
 
 ## Release 1.2
 
@@ -339,7 +352,7 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 | `make slice-place`, `make top-place` | each level through synthesis and the own placement stages |
 | `make release-1.2` | release 1.2's layouts under `build/release_1.2`, built by the files of its own commit (414fb11, taken by `git archive`): the slice to GDS with its views and mode constraints, and the top to GDS through its trunks and local trees, balance, repair, routing, the hold ECO (`flow/top_hold_eco.tcl`) and the threshold-flavor trim (`flow/top_trim_eco.tcl`) |
 | `make slice-link` | runs `release-1.2` and makes `build/zfe_slice` its slice, which every later step reads: the slice has not changed since release 1.2 |
-| `make top-final` | the top of release 1.3: the functional ECO on release 1.2's routed top, planned by `scripts/eco/cone_diff.py` and made by `flow/eco_patch.tcl` (patch and incremental routing, `flow/eco_route.tcl`, with the router's checker in `flow/eco_route_check.tcl` and a second route of its markers' nets in `flow/eco_reroute.tcl`), `flow/eco_extract.tcl` (extraction in a session of its own), `flow/eco_hold.tcl` (hold cells), `flow/top_trim_eco.tcl` (flavor swaps) and `flow/top_finish.tcl` (wire ends by `flow/wire_ends.tcl`, fill, GDS) |
+| `make top-final` | the top of release 1.3: the functional ECO on release 1.2's routed top, planned by `scripts/eco/cone_diff.py` and made by `flow/eco_patch.tcl` (patch and incremental routing, `flow/eco_route.tcl`, with the router's checker in `flow/eco_route_check.tcl` and a second route of its markers' nets in `flow/eco_reroute.tcl`), `flow/eco_extract.tcl` (extraction in a session of its own), `flow/eco_hold.tcl` (hold cells), `flow/eco_wide.tcl` with `scripts/eco/wide_check.py` (the wide-wire rule's spacing and tapers, checked on the DEF and repaired), `flow/top_trim_eco.tcl` (flavor swaps) and `flow/top_finish.tcl` (wire ends by `flow/wire_ends.tcl`, fill, GDS) |
 | `make formal`, `make formal-bad` | the proofs of the collector's owed marks and of LINE_COUNT's split counter with SymbiYosys, and the same proofs on broken copies, which must not pass |
 | `make eco-route-bad` | each check of the ECO's route on a bad router outcome, which it must catch (on the build's patched top) |
 | `make top-views`, `make views` | LEF abstract and one Liberty model per corner of the top; `views` also takes both levels to GDS, which writes each level's netlist, SPEF and the flow's SDC, and adds the constraints of each mode (see the integration notes for what each view is and which check covers it) |
