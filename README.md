@@ -92,9 +92,11 @@ M5, which the technology's spacing table keeps 72 nm from anything), and it writ
 again without the start's tapers. `scripts/eco/wide_check.py` reads the DEF at the drawn widths
 and finds 72 shapes on 24 nets and lost tapers on all 22 nets of the rule in release run 8's top,
 and none on release 1.2's. The repair stage `flow/eco_wide.tcl` (make's `eco_wide`, after the hold
-stage) gives the tapers back and routes the faulted nets again; in its first run on the release
-clone the repair passed the check, but the router checker's second routes brought 8 shapes and the
-lost tapers back, and make stopped there. Release 1.3's top is not signed off.
+stage) gives the tapers back and routes the faulted nets again. In its first make on the release
+clone (commit 11fb574) the repair passed the check, but the router checker's second routes brought
+8 shapes and the lost tapers back, and make stopped there. The current commit routes both nets of
+each fault; a trial of that in a scratch copy passed the check and the router's checker, and its
+make has not run. Release 1.3's top is not signed off.
 
 The paragraphs below, up to Release 1.2, give release 1.2's state (release run 5), on which
 release 1.3 builds.
@@ -187,8 +189,8 @@ the patch) and `record`; release run 8 (`runs/release_8.rst`), with the route of
 `runs/eco_route_2.rst`, failed `lvs`, `routing` and `drc` on faults beside the wide-wire rule's
 nets and passed `record` with `runs/signoff.csv` renewed for the ECO's 1,054 excepted endpoints
 (`signoff run --record --only exceptions`). The repair of the wide-wire rule's spacing (record
-`runs/eco_route_3.rst`) is in the flow and does not yet end clean; `make signoff` of the current
-commit stops at the ECO's `eco_wide` stage. The targets table above keeps release 1.2's figures,
+`runs/eco_route_3.rst`) is in the flow; its first make stopped at the ECO's `eco_wide` stage, and
+the current commit's form of it has run only as a trial, without sign-off. The targets table above keeps release 1.2's figures,
 which are signed off; release 1.3's figures are in its records.
 
 ## Release 1.2
