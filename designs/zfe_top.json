@@ -82,8 +82,8 @@
       "+test=filter",
       "+test=surface",
       "+test=enable",
-      "+test=apb",
-      "+test=archive",
+      "+test=apb,status_set",
+      "+test=archive,reset_hold",
       "+test=scan",
       "+test=line_count",
       "+test=peak_hold"

@@ -34,8 +34,10 @@ current RTL.
      - Keep the last three setpoints with surface tags, measure against
        the one issued after line n-2, and issue the forward prediction
        ``z + 2v``.
-     - ``test=filter`` (a height step decays by ``1 - KZ`` per line without
-       overshoot, a constant tilt is tracked without lasting lag)
+     - ``test=filter`` (a height step of 0.4 plane steps with KZ = 0.5 and
+       KV = 0, whose setpoint error must stay at or above 0 and shrink to at
+       most 0.65 of itself, plus one z unit, on each of six lines; a constant
+       tilt is tracked without lasting lag)
      - passes on the RTL
    * - R2
      - After a switch from surface A to B the windows were still imaged at

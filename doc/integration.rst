@@ -199,7 +199,7 @@ writer must meet them at the ports, with the pixel ports driven from flops on
 Clocks
 ======
 
-``clk`` (1.1 GHz) and ``apb_clk`` (100 MHz) are asynchronous to each other and
+``clk`` (1.1 GHz) and ``apb_clk`` (up to 100 MHz) are asynchronous to each other and
 need no phase relation. ``scan_clk`` (800 MHz) is used only while
 ``test_mode`` is 1. The design crosses between ``clk`` and ``apb_clk`` on its
 own, and the SDC bounds those crossings with ``set_max_delay`` and no hold

@@ -40,7 +40,7 @@ Top ports
      - in
      - 1
      -
-     - register clock, 100 MHz, asynchronous to ``clk``
+     - register clock, up to 100 MHz, asynchronous to ``clk``
    * - ``apb_rst_n``
      - in
      - 1
@@ -153,7 +153,9 @@ Top ports
 The pixel and fused-pixel ports of slice k lie on the south and north edge
 directly under and over that slice, and connect to it without a register in
 the top. The archive ports are on the west and east edges, and the clock,
-reset, test and APB ports as given in the integration notes.
+reset, test and APB ports as given in the integration notes. The bounds
+between the two clock domains in this document hold with ``clk`` at 1.1 GHz
+and ``apb_clk`` at up to 100 MHz.
 
 Slice ports
 ===========
@@ -262,10 +264,9 @@ register), so a configuration applies to whole lines only. A line that starts
 disabled is ignored entirely. It writes no line buffer and produces no fused
 pixel and no totals.
 
-After an enabled line that follows a disabled line, a reset or a line
-error, the next two enabled lines only fill the line buffers (fill lines). The
-third is the first measured line. Fill lines produce no fused pixels but still
-send totals, which are zero.
+After a disabled line, a reset or a line error, the next two enabled lines
+only fill the line buffers (fill lines). The third is the first measured line.
+Fill lines produce no fused pixels but still send totals, which are zero.
 
 Fused output
 ============
@@ -286,9 +287,10 @@ centre pixel and ``fuse_plane`` its index.
 The fused pixel of column c leaves (``fuse_valid`` = 1) 9 cycles after column
 c+1 of line n is in the slice's input register, so it follows the input's
 gaps. The last column leaves 10 cycles after the ``pix_last`` pixel is in the
-input register. A measured line therefore gives exactly 2,048 fused pixels in
-column order. ``fuse_pixel`` and ``fuse_plane`` are 0 whenever ``fuse_valid``
-is 0.
+input register. Column 2,047 of a long line leaves 10 cycles after it is in
+the input register, as a last column does. A measured line therefore gives
+exactly 2,048 fused pixels in column order. ``fuse_pixel`` and ``fuse_plane``
+are 0 whenever ``fuse_valid`` is 0.
 
 Example. With ``THRESHOLD`` = 0, suppose a plane's centre pixel is 1,000, the
 west and east neighbours 600 and 800, the north and south 900 and 900, and the
@@ -360,9 +362,11 @@ It closes complete when every slice has delivered all six beats by cycle
 o + 128 (``WAIT``), and times out at cycle o + 128 otherwise, so the last
 slice's beat 0 may lag the first by at most 123 cycles. Each closed window
 runs the filter once and issues exactly one setpoint, and only a measured
-window that is not dropped can update the filter state. The rules for
-missing, late and duplicate deliveries are under Line errors. While the top is
-disabled it discards all beats and forgets any open window and owed slice.
+window that is not dropped can update the filter state. A timed-out window
+issues its setpoint 35 cycles after the time-out, in cycle o + 163. The rules
+for missing, late and duplicate deliveries are under Line errors. While the
+top is disabled it discards all beats and forgets any open window and owed
+slice.
 
 Peak
 ----
@@ -462,21 +466,28 @@ top is disabled. After enable the first two windows are fill lines and only
 predict, so the first measured window also only predicts, and the first update
 comes with the fourth enabled line. After a change of ``CTRL.SURFACE`` the
 first three runs predict the new surface's state and the fourth may update, so
-one surface's measurements never enter the other's state. With ``KV`` = 0 a
-step in surface height decays by a factor ``1 - KZ`` per line without
-overshoot, so ``KZ`` = 1.0 settles it in one line.
+one surface's measurements never enter the other's state. A window's rows
+n-2 and n were imaged under other setpoints than its centre row n-1, so the
+response to a step depends on the image, and a ``KZ`` near 1.0 overshoots and
+rings for several lines.
 
 Loads
 -----
 
 A load (``LOAD_CMD``) sets ``z``, ``v`` or both of one surface to ``LOAD_Z``
 and ``LOAD_V``. The core captures the command when the configuration transfer
-that carries it arrives, and that capture is what clears ``LOAD_CMD.PENDING``.
-The load is applied at once, unless a filter run is between its state read
-and its write-back (3 cycles). It is then applied in the cycle after the
-write-back and wins over the run's result for the fields it loads. A load
-therefore never waits for a line, and a position loaded while the engine is
-disabled is the base of the first setpoint after enable.
+that carries it arrives. The load is applied at once, unless a filter run is
+between its state read and its write-back (3 cycles). It is then applied in
+the cycle after the write-back and wins over the run's result for the fields
+it loads. A load therefore never waits for a line, and a position loaded while
+the engine is disabled is the base of the first setpoint after enable.
+
+``LOAD_CMD.PENDING`` clears when the acknowledge of the transfer that carried
+the command is back on the APB side. With both domains out of reset, it clears
+at the 4th, 5th or 6th ``apb_clk`` edge after the edge that completes the
+LOAD_CMD write, so a read whose setup phase ends at the 7th edge or later
+returns 0. A LOAD_CMD write with neither load bit loads nothing and sets
+PENDING like any other.
 
 Setpoint port
 -------------
@@ -611,10 +622,10 @@ that were in place when the command was written.
      - [7:0] ``NUM_SLICES``
 
 Bits that are not listed read as 0 and ignore writes. The totals are the sums
-of the last window in which each slice delivered once and that was not
-marked bad (see Line errors). They are 0 for a fill line, and a window that
-timed out or was marked bad leaves them unchanged. ``Z0`` to ``V1`` are the
-states after the last run or load.
+of the last window that closed complete without a second delivery, also when
+it was dropped for LINE_ERROR or SLICE_MISMATCH. They are 0 for a fill line,
+and a window that timed out or saw a second delivery leaves them unchanged.
+``Z0`` to ``V1`` are the states after the last run or load.
 
 PEAK is the ``d`` of the last measured window that was not dropped, and 0 when
 no peak was found in it. A fill line, and a window that was dropped for any
@@ -639,8 +650,9 @@ The core does not see single register writes. The APB side sends a copy of all
 configuration registers, with the load command, over and over, and the core
 takes each copy whole. Likewise the core sends a snapshot of its status, the
 results of the last run and the events since the previous snapshot, over and
-over to the APB side. The two refresh times bound when a change is seen on
-the other side.
+over to the APB side. Every value of a snapshot belongs to the run that its
+LINE_COUNT counts last, or to a load after that run. The two refresh times
+bound when a change is seen on the other side.
 
 .. list-table::
    :header-rows: 1
@@ -653,6 +665,12 @@ the other side.
      - 4 ``apb_clk`` cycles and 3 ``clk`` cycles
    * - A filter run's results and events to the read-only registers
      - 7 ``apb_clk`` cycles after ``sp_valid``
+   * - An event without a setpoint (a discarded late delivery)
+     - 7 ``apb_clk`` cycles after that delivery's beat 0 reaches the
+       collector
+
+An event can reach STATUS from the cycle in which the collector sees it,
+before its window's setpoint.
 
 Resets
 ======
@@ -694,8 +712,10 @@ its reset state on either side.
      - the APB registers and the sticky status, which still shows earlier
        events
      - all core state except the core's copy of ENABLE, which is cleared
-       within 3 ``clk`` cycles after the APB reset takes effect, because the
-       core side of both crossings is held in reset with the APB domain
+       from the 3rd ``clk`` edge (the 5th at the latest) after the second
+       ``apb_clk`` edge that samples ``apb_rst_n`` low, before the APB reset
+       takes effect, because the core side of both crossings is held in
+       reset with the APB domain
    * - Ports while in reset
      - pixels ignored, ``fuse_valid`` 0, ``arc_out_valid`` 0 (words in
        flight are lost), ``sp_valid`` 0, no beats
@@ -720,10 +740,12 @@ it is ignored. Until the core's first snapshot arrives, the read-only registers
 still show the values from before the reset.
 
 An APB reset alone never causes a load. The core's copy of ENABLE is cleared
-within 3 ``clk`` cycles after the APB reset takes effect, with the same effect
-as a refresh that brings ENABLE = 0. Core events in the cycles until the core
-side of the status crossing leaves reset are not reported.
-The read-only registers read 0 until the next snapshot arrives.
+as given in the table, with the same effect as a refresh that brings
+ENABLE = 0. A CTRL write that completes at the 1st or 2nd ``apb_clk`` edge
+that samples ``apb_rst_n`` low may or may not reach the core before the
+core's copy of ENABLE is cleared, and the order is free. Core events in the
+cycles until the core side of the status crossing leaves reset are not
+reported. The read-only registers read 0 until the next snapshot arrives.
 
 With both resets, each must meet its own minimum and they may end in either
 order. Afterwards all registers and core state are at their reset values,
@@ -813,9 +835,14 @@ specification, counted from the last ``pix_last`` in the input registers.
      - The read returns the value before or after the refresh, and the order
        is free. Different registers may come from different snapshots.
        Software that needs a consistent set reads LINE_COUNT before and after
-       and repeats when it changed.
+       and repeats when it changed. Between two reads of LINE_COUNT that both
+       return N, every read-only register returns what run N, or a load after
+       it, left.
      - ``test=apb``: LINE_COUNT read between the total reads above, which
-       must give a count that a run left and never go back
+       must give a count that a run left and never go back;
+       ``test=status_set`` (in the bench run ``+test=apb,status_set``):
+       TOTAL0_LO, PEAK and Z0 read between two reads of LINE_COUNT at
+       offsets swept across the end of each run
    * - A write of 1 to a STATUS bit and a new event of that bit in the same
        ``apb_clk`` cycle
      - The event wins and the bit stays set.
@@ -842,7 +869,7 @@ specification, counted from the last ``pix_last`` in the input registers.
    * - A LOAD_CMD and the start of a configuration transfer in the same
        ``apb_clk`` cycle
      - The command goes with the next transfer, and PENDING clears when the
-       core has taken that transfer.
+       acknowledge of that transfer is back on the APB side.
      - ``test=enable``, ``test=resets``
    * - A write of LOAD_CMD, LOAD_Z or LOAD_V while PENDING is 1
      - Refused with ``apb_pslverr`` = 1. The pending load keeps the values
@@ -868,8 +895,12 @@ specification, counted from the last ``pix_last`` in the input registers.
        configuration transfer
      - As above. Both crossings refresh without pause, so the resets of the
        two sweeps above also land in the other crossing, at phases that are
-       not swept one by one.
-     - ``test=resets``
+       not swept one by one. Until the core's first snapshot after a core
+       reset arrives, the read-only registers keep their values from before
+       the reset.
+     - ``test=resets``; ``test=reset_hold`` (in the bench run
+       ``+test=archive,reset_hold``): Z0 read back to back through 90 core
+       resets whose start moves by one ``clk`` cycle each time
    * - A core reset and an APB reset that overlap
      - Each must meet its own minimum, and they may end in either order. See
        Resets.
@@ -912,11 +943,10 @@ specification, counted from the last ``pix_last`` in the input registers.
    * - A read of LINE_COUNT or PEAK in the first ``apb_clk`` cycle after a
        reset in which a transfer can complete
      - After an APB reset, or after both resets, the read returns 0. After a
-       core reset alone it returns the value from before the reset or 0, and
-       the order is free, because a snapshot that was in flight when the
-       reset began can be copied with the values that the core takes as it
-       leaves reset. Once the first snapshot after the reset has arrived,
-       both read 0 until a setpoint is issued.
+       core reset alone it returns the value from before the reset, or 0 when
+       the first snapshot after the reset has already arrived, and the order
+       is free. Once the first snapshot after the reset has arrived, both
+       read 0 until a setpoint is issued.
      - ``test=line_count``: a read whose setup phase ends at the 3rd edge
        after the rise of each reset, with counts and peaks that are not 0
        before it
@@ -996,8 +1026,8 @@ prediction only and still issues a setpoint.
      - drops the window, BEAT_TIMEOUT, discards the rest of that delivery
    * - An owed slice starts a delivery within ``WAIT`` cycles after the time-out
      -
-     - discards it, BEAT_DISCARDED, opens no window (a later delivery of that
-       slice is accepted)
+     - discards it, BEAT_DISCARDED, opens no window, and the slice is no
+       longer owed
    * - A slice starts a second delivery while the window is open, its closing
        cycle included
      -
@@ -1018,7 +1048,9 @@ Status bits
 STATUS bits are set by events in the core and stay set until software writes
 1 to them. PEAK_CLAMPED, NO_PEAK and LOW_CONTRAST are evaluated only for
 measured windows that were not dropped, so fill lines set none of them, and
-they are evaluated independently.
+they are evaluated independently. LINE_ERROR and SLICE_MISMATCH are set only
+for a window that closes complete without a second delivery, and
+SLICE_MISMATCH only when no slice flagged an error.
 
 .. list-table::
    :header-rows: 1

@@ -185,7 +185,35 @@ bundle is held stable during the transfer. The transfer repeats without pause,
 so the core always converges to the current register values and needs no
 per-register write event. Status crosses back the same way, started by the
 core side. Each synchronizer's first stage sees only one signal from the
-other domain, and the bundles are qualified by the synchronized toggle.
+other domain, and the bundles are qualified by the synchronized toggle. A
+reset of the sending side never clocks a held bundle, so a bundle is still
+whenever the other side can take it.
+
+A run's results change in different cycles: the plane totals in cycle 25 of
+the Latency table, PEAK at the filter's state read, ``z`` and ``v`` at their
+write-backs, and LINE_COUNT and the setpoint at the issue in cycle 52. The
+core therefore takes no status snapshot while a run is between its state
+read and its issue, and the totals that it sends wait in a queue of five
+entries until their own run issues. Windows are at least six cycles apart
+(the drain), so at most five runs lie between the totals and the issue. A
+snapshot then never mixes two runs (``test=status_set``, in the bench run
+``+test=apb,status_set``).
+
+At the rated clocks (``clk`` at 1.1 GHz, ``apb_clk`` at up to 100 MHz) a
+configuration transfer takes exactly 3 ``apb_clk`` cycles. The core captures
+the bundle and returns the request as the acknowledge at the 3rd to 5th
+``clk`` edge after the request toggles (a crossing of at most 909 ps, two
+synchronizer flops and the capture), and the acknowledge is back at the APB
+synchronizer within about 5.5 ns. The first ``apb_clk`` edge after the start
+of a transfer therefore samples the acknowledge cleanly, the second passes it
+out of the synchronizer, and the third starts the next transfer. A write that
+completes at the edge that starts a transfer goes with the next one, so it
+reaches the core within 4 ``apb_clk`` cycles. For a load, count the edge that
+completes the LOAD_CMD write as edge 0. A transfer that starts at edge 0 still
+carries the old command, so the command goes with the transfer that starts at
+edge 1, 2 or 3, and PENDING clears when the acknowledge of that transfer
+starts the next one, at edge 4, 5 or 6. The bench polls PENDING and does not
+time this bound.
 
 Two status registers follow the imaging run rather than the reset. LINE_COUNT
 counts the setpoints issued since the core last took a configuration copy with
@@ -261,8 +289,11 @@ which the sign-off bench run (``--only lock,design,bench``) shows as
 ``bench_setpoint_latency_cycles`` = 52. The stage boundaries were read from the
 valid signals of each stage in an RTL simulation of the same run.
 
-A window closed by the collector's time-out is processed 128 cycles after its
-first delivery, so its setpoint comes later than the count above. That case
+A window that times out closes in cycle o + 128 of the interface
+specification's Collecting a line, 128 cycles after its first beat 0 reached
+the collector, where a complete window closes in the cycle of its last beat
+(cycle 17 above). It then passes the same stages, so its setpoint comes
+52 - 17 = 35 cycles after the time-out, later than the count above. That case
 only occurs on a faulty line and only issues a prediction.
 
 Size

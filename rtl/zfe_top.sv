@@ -409,7 +409,10 @@ module zfe_top #(
     run_min_contrast <= cfg_min_contrast;
   end
 
-  // Plane totals
+  // Plane totals, and those of the last issued setpoint for the status crossing
+  logic             filter_issue;
+  logic             filter_busy;
+  logic [2:0][32:0] issued_sum;
   logic             sum_valid;
   logic             sum_measured;
   logic             sum_surface;
@@ -430,7 +433,9 @@ module zfe_top #(
     .out_valid    (sum_valid),
     .out_measured (sum_measured),
     .out_surface  (sum_surface),
-    .sum          (sum)
+    .sum          (sum),
+    .issue        (filter_issue),
+    .issued_sum   (issued_sum)
   );
 
   // Parabola terms
@@ -562,7 +567,9 @@ module zfe_top #(
     .state_z         (state_z),
     .state_v         (state_v),
     .line_count_read (line_count),
-    .peak            (last_peak)
+    .peak            (last_peak),
+    .issue           (filter_issue),
+    .busy            (filter_busy)
   );
 
   // Status back to the register file
@@ -570,7 +577,8 @@ module zfe_top #(
     .scan_en           (group_scan_en[0]),
     .clk               (clk_core),
     .rst               (cross_rst),
-    .live_total        (sum),
+    .busy              (filter_busy),
+    .live_total        (issued_sum),
     .live_setpoint     (sp_z),
     .live_peak         (last_peak),
     .live_z            (state_z),

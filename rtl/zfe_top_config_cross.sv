@@ -6,7 +6,8 @@
 // which the register file holds still while a command is pending. After a core reset the core
 // adopts the toggle of each captured bundle without loading until one matches the register's
 // toggle, synchronized on its own, so a command written before the reset ended is cancelled even
-// when the bundle in flight then was held before it. enable_rise marks the cycle in which the
+// when the bundle in flight then was held before it. An APB reset does not clock the held bundle,
+// so the core never captures it while it changes. enable_rise marks the cycle in which the
 // core takes a copy with ENABLE = 1 while its own copy is 0.
 module zfe_top_config_cross (
   // APB side
@@ -94,7 +95,7 @@ module zfe_top_config_cross (
 
   zfe_clock_gate u_held_gate (
     .clk       (apb_clk),
-    .enable    (transfer_start),
+    .enable    (transfer_start & ~apb_rst),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
   );

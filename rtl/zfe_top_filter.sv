@@ -32,7 +32,9 @@ module zfe_top_filter (
   output logic [1:0][31:0]   state_z,
   output logic [1:0][31:0]   state_v,
   output logic [31:0]        line_count_read,
-  output logic [17:0]        peak
+  output logic [17:0]        peak,
+  output logic               issue,
+  output logic               busy
 );
 
   logic valid_1;
@@ -326,6 +328,13 @@ module zfe_top_filter (
       peak <= in_peak;
     end
   end
+
+  // A run changes PEAK at its state read, z and v at its write-backs and LINE_COUNT and the
+  // setpoint at its issue, so between its state read and its issue (busy) the results are those of
+  // two runs; the status crossing takes no snapshot then. issue marks the clock edge at which the
+  // run's setpoint and LINE_COUNT change.
+  assign issue = valid_4;
+  assign busy  = valid_1 | valid_2 | valid_3 | valid_4;
 
   // Window tokens
   always_ff @(posedge clk) begin

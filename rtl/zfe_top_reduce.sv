@@ -2,7 +2,9 @@
 // During the six drain cycles one word of every slice arrives per cycle, beat 0 first. A
 // carry-save tree and one 19-bit add sum each beat over the slices, and the six beat sums shift
 // into a chain. The cycle after the drain joins the halves of each plane into a 33-bit total,
-// which stays as the last total until the next complete window.
+// which stays as the last total until the next complete window. Each window's totals then wait in
+// a queue until that window's setpoint issues, when they become the totals that the status
+// crossing reads, so that they change in the same cycle as LINE_COUNT.
 module zfe_top_reduce #(
   parameter int NUM_SLICES = 8
 ) (
@@ -18,7 +20,9 @@ module zfe_top_reduce #(
   output logic                        out_valid,
   output logic                        out_measured,
   output logic                        out_surface,
-  output logic [2:0][32:0]            sum
+  output logic [2:0][32:0]            sum,
+  input  logic                        issue,
+  output logic [2:0][32:0]            issued_sum
 );
 
   // Beat sum over the slices; high halves lose the flag bits
@@ -112,6 +116,61 @@ module zfe_top_reduce #(
       end else begin
         sum[p] <= {chain[4-2*p][16:0], 16'd0} + 33'(chain[5-2*p]);
       end
+    end
+  end
+
+  // Totals of the windows between their totals and their setpoint. A window leaves the totals 27
+  // cycles before its setpoint issues, and windows are at least six cycles apart (the drain), so
+  // at most five windows are in that span when a setpoint issues; the bench checks the bound.
+  localparam int DEPTH = 5;
+
+  logic [DEPTH-1:0][2:0][32:0] queue;
+  logic [2:0]                  write_slot;
+  logic [2:0]                  read_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 3'd0;
+      read_slot  <= 3'd0;
+    end else begin
+      if (out_valid) begin
+        write_slot <= write_slot == 3'(DEPTH - 1) ? 3'd0 : write_slot + 3'd1;
+      end
+      if (issue) begin
+        read_slot <= read_slot == 3'(DEPTH - 1) ? 3'd0 : read_slot + 3'd1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_queue
+    logic queue_clk;
+
+    zfe_clock_gate u_queue_gate (
+      .clk       (clk),
+      .enable    (out_valid & (write_slot == 3'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue[e] <= sum;
+    end
+  end
+
+  logic issued_clk;
+
+  zfe_clock_gate u_issued_gate (
+    .clk       (clk),
+    .enable    (issue | rst),
+    .scan_en   (scan_en),
+    .gated_clk (issued_clk)
+  );
+
+  always_ff @(posedge issued_clk) begin
+    if (rst) begin
+      issued_sum <= '0;
+    end else begin
+      issued_sum <= queue[read_slot];
     end
   end
 

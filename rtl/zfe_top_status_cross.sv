@@ -2,12 +2,17 @@
 // The core takes a snapshot of its read-back values and the events seen since the previous
 // snapshot, holds it and toggles a request; the APB side copies it once the synchronized request
 // differs from the last one it took, and returns that toggle as the acknowledge. The next snapshot
-// is taken as soon as the acknowledge is back.
+// is taken as soon as the acknowledge is back, except while a run is between its state read and
+// its setpoint (busy), whose results then belong to two runs. The live totals are those of the last
+// issued setpoint, so every value of a snapshot is that of the run that LINE_COUNT counts last, or
+// of a load after it. A reset neither takes a snapshot nor changes the held one, so the APB side
+// never copies a bundle while it changes.
 module zfe_top_status_cross (
   input  logic             scan_en,
   // Core side
   input  logic             clk,
   input  logic             rst,
+  input  logic             busy,
   input  logic [2:0][32:0] live_total,
   input  logic [31:0]      live_setpoint,
   input  logic [17:0]      live_peak,
@@ -49,7 +54,7 @@ module zfe_top_status_cross (
     .q   (acknowledge_sync)
   );
 
-  assign snapshot = request == acknowledge_sync;
+  assign snapshot = (request == acknowledge_sync) & ~busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,7 +74,7 @@ module zfe_top_status_cross (
 
   zfe_clock_gate u_held_gate (
     .clk       (clk),
-    .enable    (snapshot),
+    .enable    (snapshot & ~rst),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
   );

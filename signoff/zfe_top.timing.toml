@@ -135,7 +135,7 @@ reason = "toggles of the configuration refresh (apb_clk to clk) and the status s
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cross.held_*", "u_regs.reg_load_z", "u_regs.reg_load_v", "u_status_cross.held_*"]
-reason = "bundles held still while their toggle passes, taken only in the cycle in which the synchronized toggle differs from the last one taken; LOAD_Z and LOAD_V are held by the register file while a load is pending"
+reason = "bundles held still while their toggle passes, taken only in the cycle in which the synchronized toggle differs from the last one taken; a reset of the sending side clocks no held bundle, so a bundle is still while a reset lands; LOAD_Z and LOAD_V are held by the register file while a load is pending"
 
 # Scan
 

@@ -156,6 +156,7 @@ module zfe_tb;
   class zfe_bench;
     virtual zfe_tb_bus #(.NUM_SLICES(NUM_SLICES), .SCAN_WIDTH(SCAN_WIDTH)) bus;
     int errors = 0;
+    string run_name = "workload";
     string test_name = "workload";
     int seed = 1;
 
@@ -182,6 +183,7 @@ module zfe_tb;
     `include "zfe_tb_drive.svh"
     `include "zfe_tb_tests.svh"
     `include "zfe_tb_count.svh"
+    `include "zfe_tb_snapshot.svh"
 
     task run();
       model_init();
@@ -193,6 +195,19 @@ module zfe_tb;
         archive_loop();
       join_none
       clear_phase_counter();
+
+      // a run may name several tests, separated by commas, which follow each other
+      for (int start = 0; start <= run_name.len(); ) begin
+        int stop = start;
+        while (stop < run_name.len() && run_name[stop] != ",") stop++;
+        test_name = run_name.substr(start, stop - 1);
+        start = stop + 1;
+        run_test();
+      end
+      finish_checks();
+    endtask
+
+    task run_test();
       note($sformatf("test %s seed %0d", test_name, seed));
       case (test_name)
         "workload": test_workload();
@@ -207,9 +222,10 @@ module zfe_tb;
         "scan":     test_scan();
         "line_count": test_line_count();
         "peak_hold": test_peak_hold();
+        "status_set": test_status_set();
+        "reset_hold": test_reset_hold();
         default:    fail($sformatf("unknown test %s", test_name));
       endcase
-      finish_checks();
     endtask
   endclass
 
@@ -226,14 +242,14 @@ module zfe_tb;
     real period;
     bench = new(bus);
     if ($value$plusargs("period_ns=%f", period)) clk_half = period / 2.0;
-    void'($value$plusargs("test=%s", bench.test_name));
+    void'($value$plusargs("test=%s", bench.run_name));
     void'($value$plusargs("seed=%d", bench.seed));
     bench.trace = $test$plusargs("trace");
     void'($urandom(bench.seed));
     $display("clk period %0.3f ns", 2.0 * clk_half);
     bench.run();
     if (bench.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d errors in %s", bench.errors, bench.test_name);
+    else $display("BENCH FAIL %0d errors in %s", bench.errors, bench.run_name);
     $finish;
   end
 
