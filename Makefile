@@ -33,46 +33,6 @@ define run_stage
 	  || { tail -40 $(BUILD)/$(1)/$(3).log; exit 1; }
 endef
 
-# $(call run_route_stage,level,script,log,vars,stops): a stage that ends in the ECO's detailed
-# route (flow/eco_route.tcl). When the router stops with DRT-1231 (a pin without access point), the
-# stage adds the pin to its list of router stops (stops, in the build folder) and fails, and it runs
-# again with that pin's net routed too, at most four runs in all. The list starts empty with each
-# make of the stage, so the outcome depends on the stage's inputs alone.
-define run_route_stage
-	@rm -f $(BUILD)/$(1)/$(5)
-	@for attempt in 1 2 3 4; do \
-	  echo "$(1): $(2) $(4) (route attempt $$attempt)"; \
-	  if LEVEL=$(1) $(4) /usr/bin/time -f "$(1) $(2) $(4): %e s, %M KB" -a -o $(BUILD)/$(1)/times.log \
-	    $(OPENROAD) flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1; then exit 0; fi; \
-	  grep 'ECO route: router stopped with DRT-1231 at' $(BUILD)/$(1)/$(3).log \
-	    || { tail -40 $(BUILD)/$(1)/$(3).log; exit 1; }; \
-	  cp $(BUILD)/$(1)/$(3).log $(BUILD)/$(1)/$(3).attempt$$attempt.log; \
-	done; echo "$(1): $(2): the router stopped with DRT-1231 in four runs"; exit 1
-endef
-
-# $(call check_route,db): the router's checker on an ECO stage's routed database (db.odb) in a
-# session of its own (flow/eco_route_check.tcl). When it finds markers with a net that the stage
-# routed or moved, both nets of each marker are routed again in a session of their own
-# (flow/eco_reroute.tcl) and the checker runs again, at most two such routes.
-define check_route
-	@for round in 0 1 2; do \
-	  if [ $$round -gt 0 ]; then \
-	    echo "zfe_top: eco_reroute ECO_DB=$(1) (round $$round)"; \
-	    LEVEL=zfe_top ECO_DB=$(1) /usr/bin/time -f "zfe_top eco_reroute ECO_DB=$(1): %e s, %M KB" \
-	      -a -o $(T)/times.log $(OPENROAD) flow/eco_reroute.tcl > $(T)/$(1)_reroute$$round.log 2>&1 \
-	      || { tail -40 $(T)/$(1)_reroute$$round.log; exit 1; }; \
-	  fi; \
-	  echo "zfe_top: eco_route_check ECO_DB=$(1)"; \
-	  rm -f $(T)/$(1)_recheck_nets.txt $(T)/$(1)_recheck_nets.boxes; \
-	  if LEVEL=zfe_top ECO_DB=$(1) /usr/bin/time -f "zfe_top eco_route_check ECO_DB=$(1): %e s, %M KB" \
-	    -a -o $(T)/times.log $(OPENROAD) flow/eco_route_check.tcl > $(T)/$(1)_check.log 2>&1; then \
-	    exit 0; fi; \
-	  [ -s $(T)/$(1)_recheck_nets.txt ] || { tail -40 $(T)/$(1)_check.log; exit 1; }; \
-	  grep 'ECO route check: marker' $(T)/$(1)_check.log; \
-	  cp $(T)/$(1)_check.log $(T)/$(1)_check$$round.log; \
-	done; echo "zfe_top: $(1): the checker still finds markers after two routes of their nets"; exit 1
-endef
-
 # Synthesis
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin,
 # which leaves DFFHQNx* as the only flops; the top keeps DFFASRHQNx1 for the phase counter.
@@ -148,34 +108,41 @@ $(S)/reports/placed.metrics: $(S)/stamp/report | $(S)/placed.odb
 	@cat $@
 
 # Release 1.2, built by the files of its own commit in a folder of its own. Its slice is the slice
-# of every later release, and its routed top is where the functional ECO of release 1.3 starts.
+# of every later release.
 RELEASE_1_2 := 414fb11c4bfb91d27958ee8b9efb5679126a2193
 R12 := $(BUILD)/release_1.2
 R12_SLICE := $(R12)/build/zfe_slice
 R12_TOP := $(R12)/build/zfe_top
 R12_SLICE_SDCS := $(foreach mode,func shift capture,build/zfe_slice/zfe_slice_$(mode).sdc)
+R12_SLICE_LATENCY := $(foreach corner,SS FF,build/zfe_slice/zfe_slice_$(corner).latency)
 
 $(R12)/Makefile:
 	@rm -rf $(R12)
 	@mkdir -p $(R12)
 	git archive $(RELEASE_1_2) | tar -x -C $(R12)
 
-.PHONY: release-1.2 slice-link
+.PHONY: release-1.2 release-1.2-slice slice-link
 release-1.2: $(R12)/Makefile
 	@echo "release 1.2: both levels to GDS, the slice's views and mode constraints"
 	@$(MAKE) --no-print-directory -C $(R12) NUM_CORES=$(NUM_CORES) slice-final slice-views top-final \
 	  $(R12_SLICE_SDCS)
 
+release-1.2-slice: $(R12)/Makefile
+	@echo "release 1.2: the slice to GDS, its views, clock latencies and mode constraints"
+	@$(MAKE) --no-print-directory -C $(R12) NUM_CORES=$(NUM_CORES) slice-final slice-views $(R12_SLICE_SDCS) \
+	  $(R12_SLICE_LATENCY)
+
 # build/zfe_slice becomes release 1.2's slice, which every step after it reads
-slice-link: release-1.2
+slice-link: release-1.2-slice
 	@if [ ! -L $(S) ]; then rm -rf $(S); fi
 	@ln -sfn release_1.2/build/zfe_slice $(S)
 
 SLICE_VIEWS := $(R12_SLICE)/zfe_slice.lef $(R12_SLICE)/zfe_slice_SS.lib $(R12_SLICE)/zfe_slice_TT.lib \
   $(R12_SLICE)/zfe_slice_FF.lib
 SLICE_LATENCY := $(R12_SLICE)/zfe_slice_SS.latency $(R12_SLICE)/zfe_slice_FF.latency
-$(SLICE_VIEWS) $(SLICE_LATENCY) $(R12_SLICE)/final.gds $(R12_TOP)/final.odb $(R12_TOP)/final.def $(R12_TOP)/final.v \
-  $(R12_TOP)/synth.v:
+$(SLICE_VIEWS) $(SLICE_LATENCY) $(R12_SLICE)/final.gds:
+	@$(MAKE) --no-print-directory release-1.2-slice
+$(R12_TOP)/final.odb $(R12_TOP)/final.def $(R12_TOP)/final.v $(R12_TOP)/synth.v:
 	@$(MAKE) --no-print-directory release-1.2
 
 slice: $(S)/synth.v
@@ -191,7 +158,7 @@ $(T)/stamp/synth: $(RTL) flow/zfe_top.mk flow/top_canonicalize.tcl $(TOP_SDC) FO
 $(T)/synth.v: $(T)/stamp/synth
 	$(call synthesize,zfe_top,$(TOP_DONT_USE),$(TOP_SDC))
 
-$(T)/stamp/floorplan: $(T)/synth.v $(SLICE_VIEWS) $(TOP_FLOW) flow/top_floorplan.tcl FORCE
+$(T)/stamp/floorplan: $(T)/synth.v $(SLICE_VIEWS) $(TOP_FLOW) flow/top_floorplan.tcl FORCE | slice-link
 	$(call content_stamp)
 $(T)/floorplan.odb: $(T)/stamp/floorplan
 	$(call run_stage,zfe_top,top_floorplan,floorplan)
@@ -328,17 +295,6 @@ formal-bad:
 	  [ $$rc -ne 0 ] && [ -f $(FORMAL_BAD)/line_count/status ] && ! grep -q '^PASS' $(FORMAL_BAD)/line_count/status \
 	  || { echo "formal-bad: the LINE_COUNT proof passed or did not run (sby rc $$rc)"; exit 1; }
 
-# The checks of the ECO's route, each seen to fail on a bad outcome of the router, on the patched
-# top of the build (tests/eco/route_bad.tcl)
-.PHONY: eco-route-bad
-eco-route-bad:
-	@[ -f $(T)/eco_patched.odb ] || { echo "eco-route-bad: no patched top ($(T)/eco_patched.odb); run the ECO's patch first"; exit 1; }
-	@for case in violations no_count unrouted wire_removed stop stop_again markers checker_garbled checker_missing; do \
-	  CASE=$$case openroad -exit -no_init -threads 1 tests/eco/route_bad.tcl > $(T)/route_bad_$$case.log 2>&1 \
-	    && grep '^bad input' $(T)/route_bad_$$case.log \
-	    || { tail -5 $(T)/route_bad_$$case.log; exit 1; }; \
-	done
-
 # The test command: every step runs, and the last line counts the passes and failures
 ci:
 	scripts/ci.sh
@@ -396,81 +352,11 @@ $(T)/stamp/trim_eco: $(T)/stamp/hold_eco flow/top_trim_eco.tcl flow/clock_networ
 $(T)/trim_swaps.txt: $(T)/stamp/trim_eco | $(T)/routed_eco.odb
 	$(call run_stage,zfe_top,top_trim_eco,trim_eco)
 
-# Functional ECO of release 1.3 on release 1.2's routed top
-# The plan names the endpoints that the change of LINE_COUNT and PEAK reaches, and takes their cones
-# from the new netlist (scripts/eco/cone_diff.py). The patch places the new cells beside their logic
-# with every other cell locked, only the nets whose pins changed are routed again, then hold cells
-# and threshold-flavor swaps close timing at SS, TT and FF, and the finish fills and writes the GDS.
-ECO_ENDPOINTS := u_filter.line_count*/D u_status_cross.held_line_count*/D u_filter.u_peak_gate.u_icg/ENA
-ECO_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_*.lib*) \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(R12_SLICE)/zfe_slice_TT.lib
-
-$(T)/stamp/eco_plan: $(T)/synth.v $(R12_TOP)/synth.v $(R12_TOP)/final.v scripts/eco/cone_diff.py FORCE
-	$(call content_stamp,$(ECO_ENDPOINTS))
-$(T)/eco_plan.json: $(T)/stamp/eco_plan
-	@echo "zfe_top: ECO plan"
-	@python3 scripts/eco/cone_diff.py --start $(R12_TOP)/synth.v --new $(T)/synth.v \
-	  --routed $(R12_TOP)/final.v --liberty $(ECO_LIBERTY) --macros fakeram_256x128 zfe_slice \
-	  --endpoints $(foreach point,$(ECO_ENDPOINTS),'$(point)') --plan $@ > $(T)/eco_plan.log 2>&1 \
-	  || { tail -20 $(T)/eco_plan.log; exit 1; }
-	@head -1 $(T)/eco_plan.log
-
-$(T)/stamp/eco_patch: $(T)/stamp/eco_plan $(R12_TOP)/final.odb $(TOP_FLOW) flow/eco_patch.tcl flow/eco_route.tcl flow/eco_route_stops.txt flow/eco_route_check.tcl \
-  flow/eco_reroute.tcl FORCE
-	$(call content_stamp)
-$(T)/eco_routed.odb: $(T)/stamp/eco_patch | $(T)/eco_plan.json
-	$(call run_route_stage,zfe_top,eco_patch,eco_patch,ECO_START=$(R12_TOP),eco_patch_route_stops.txt)
-	$(call check_route,eco_routed)
-
-$(T)/stamp/eco_hold: $(T)/stamp/eco_patch flow/eco_extract.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_route_stops.txt \
+$(T)/stamp/final: $(T)/stamp/trim_eco $(R12_SLICE)/final.gds flow/top_finish.tcl flow/wire_ends.tcl \
   flow/clock_network.tcl FORCE
 	$(call content_stamp)
-$(T)/eco_hold.odb: $(T)/stamp/eco_hold | $(T)/eco_routed.odb
-	$(call run_stage,zfe_top,eco_extract,eco_extract)
-	$(call run_route_stage,zfe_top,eco_hold,eco_hold,,eco_hold_route_stops.txt)
-	$(call check_route,eco_hold)
-
-# The wide-wire rule after the ECO's routes (flow/eco_wide.tcl): the DEF is checked at the drawn
-# widths and the spacing tables (scripts/eco/wide_check.py); the rule's nets get back the tapers of
-# the start's paths that the router wrote at the rule's width, and the nets too close to a wide wire
-# are routed again beside obstructions that mark the drawn wire's spacing, at most two repairs;
-# then the router's checker, and this check once more.
-WIDE_CHECK = python3 scripts/eco/wide_check.py $(T)/eco_wide_wide.def \
-  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --start $(R12_TOP)/final.def \
-  --out $(T)/eco_wide_wide
-WIDE_DEF = LEVEL=zfe_top WIDE_MODE=def WIDE_DB=eco_wide $(OPENROAD) flow/eco_wide.tcl > $(T)/eco_wide_def.log 2>&1 \
-  || { tail -20 $(T)/eco_wide_def.log; exit 1; }
-$(T)/stamp/eco_wide: $(T)/stamp/eco_hold $(R12_TOP)/final.def flow/eco_wide.tcl flow/eco_route.tcl \
-  scripts/eco/wide_check.py FORCE
-	$(call content_stamp)
-$(T)/eco_wide.odb: $(T)/stamp/eco_wide | $(T)/eco_hold.odb
-	@cp $(T)/eco_hold.odb $(T)/eco_wide.odb.tmp
-	@cp $(T)/eco_hold_nets.txt $(T)/eco_wide_nets.txt
-	@mv $(T)/eco_wide.odb.tmp $(T)/eco_wide.odb
-	@for round in 0 1 2; do \
-	  $(WIDE_DEF); \
-	  if $(WIDE_CHECK) > $(T)/eco_wide_check$$round.log 2>&1; then tail -1 $(T)/eco_wide_check$$round.log; exit 0; fi; \
-	  grep -v ' at ' $(T)/eco_wide_check$$round.log; \
-	  [ $$round -lt 2 ] || { cat $(T)/eco_wide_check$$round.log; exit 1; }; \
-	  echo "zfe_top: eco_wide repair (round $$((round + 1)))"; \
-	  LEVEL=zfe_top WIDE_MODE=repair WIDE_DB=eco_wide /usr/bin/time -f "zfe_top eco_wide repair: %e s, %M KB" \
-	    -a -o $(T)/times.log $(OPENROAD) flow/eco_wide.tcl > $(T)/eco_wide_repair$$((round + 1)).log 2>&1 \
-	    || { tail -40 $(T)/eco_wide_repair$$((round + 1)).log; exit 1; }; \
-	done
-	$(call check_route,eco_wide)
-	@$(WIDE_DEF)
-	@$(WIDE_CHECK) > $(T)/eco_wide_check.log 2>&1 || { cat $(T)/eco_wide_check.log; exit 1; }
-	@tail -1 $(T)/eco_wide_check.log
-
-$(T)/stamp/eco_trim: $(T)/stamp/eco_wide flow/top_trim_eco.tcl FORCE
-	$(call content_stamp)
-$(T)/eco_trim_swaps.txt: $(T)/stamp/eco_trim | $(T)/eco_wide.odb
-	$(call run_stage,zfe_top,top_trim_eco,eco_trim,TRIM_FROM=eco_wide TRIM_SWAPS=eco_trim_swaps.txt TRIM_LEAVES=0)
-
-$(T)/stamp/final: $(T)/stamp/eco_trim $(R12_SLICE)/final.gds flow/top_finish.tcl flow/wire_ends.tcl FORCE
-	$(call content_stamp)
-$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/eco_wide.odb $(T)/eco_trim_swaps.txt
-	$(call run_stage,zfe_top,top_finish,final,FINISH_FROM=eco_wide TRIM_SWAPS=eco_trim_swaps.txt)
+$(T)/final.odb $(T)/final.gds &: $(T)/stamp/final | $(T)/routed_eco.odb $(T)/trim_swaps.txt
+	$(call run_stage,zfe_top,top_finish,final)
 
 runs/zfe_top_routed.png: $(T)/final.odb flow/picture.tcl flow/picture.py
 	@LEVEL=zfe_top STAGE=final PICTURE=$(PROJECT_ROOT)/$@ WIDTH=1400 HEIGHT=300 \

@@ -25,12 +25,11 @@ step() {
     fi
 }
 
-# Layouts and views: release 1.2's slice and routed top from that release's commit, then the
-# functional ECO of release 1.3 on that top
-step "release 1.2 layouts and the slice's views" make --no-print-directory slice-link NUM_CORES="$JOBS"
-step "top ECO to GDS and its views" make --no-print-directory top-final top-views NUM_CORES="$JOBS"
+# Layouts and views: release 1.2's slice from that release's commit, then the top from its RTL
+step "release 1.2's slice and its views" make --no-print-directory slice-link NUM_CORES="$JOBS"
+step "top to GDS and its views" make --no-print-directory top-final top-views NUM_CORES="$JOBS"
 # The pictures build no layout: after a failed layout step they fail at once, where make would
-# start that layout again (an older final.odb may still stand in build/ after a failed ECO stage)
+# start that layout again (an older final.odb may still stand in build/ after a failed stage)
 if [ "$failed" -eq 0 ]; then
     step "layout pictures" sh -c '[ -f build/zfe_top/final.odb ] && [ -f build/zfe_slice/final.gds ] &&
         make --no-print-directory runs/zfe_slice_routed.png runs/zfe_top_routed.png'

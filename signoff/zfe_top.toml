@@ -2,51 +2,13 @@ include = ["signoff/zfe_top.limits.toml", "signoff/zfe_top.timing.toml"]
 design = "designs/zfe_top.json"
 
 [vars]
-# The database judged; a stage of the ECO can be named while working (-D top_db=eco_patched)
+# The database judged; another stage can be named while working (-D top_db=routed_eco)
 top_db = "final"
 
 [files]
 synth = "build/zfe_top/synth.v"
 odb = "build/zfe_top/$top_db.odb"
 gds = "build/zfe_top/final.gds"
-
-# Release 1.3 is a functional ECO on release 1.2's routed top, which make rebuilds from that
-# release's commit (make release-1.2)
-[frozen]
-start = "build/release_1.2/build/zfe_top/final.odb"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = [
-  # begin: written by scripts/eco/frozen_except.py from the patch's change list
-  # Added registers, on the clock leaf of the nearest register of their clock and in its scan
-  # chain: the restart flag and the low half's carry flag of LINE_COUNT, and the measured flags of a
-  # window beside its peak
-  "u_filter.count_restart$_SDFF_PP0_", "u_filter.low_full$_SDFF_PP0_", "u_step.measured_1$_DFF_P_",
-  "u_step.out_measured$_DFF_P_",
-  # Gates of the old cones of LINE_COUNT's counter, the status copy of LINE_COUNT and the enable
-  # of PEAK's clock gate, which drive nothing once the new cones are in
-  "_15196_", "_15574_", "_15575_", "_15576_", "_15577_", "_15578_", "_15579_", "_15580_",
-  "_15581_", "_15582_", "_15583_", "_15584_", "_15585_", "_15586_", "_15587_", "_15588_",
-  "_15589_", "_15590_", "_15591_", "_15592_", "_15593_", "_15594_", "_15595_", "_15596_",
-  "_15597_", "_15598_", "_15599_", "_15600_", "_15601_", "_15602_", "_15603_", "_21845_",
-  "_21846_", "_21847_", "_21848_", "_21849_", "_21850_", "_21851_", "_21852_", "_21853_",
-  "_21854_", "_21855_", "_21856_", "_21857_", "_21858_", "_21859_", "_21860_", "_21861_",
-  "_21862_", "_21863_", "_21864_", "_21865_", "_21866_", "_21867_", "_21868_", "_21869_",
-  "_21870_", "_21871_", "_21872_", "_21873_", "_21874_", "_21875_", "_21876_", "_21877_",
-  "_21878_", "_21879_", "_21880_", "_21881_", "_21882_", "_21883_", "_21884_", "_21885_",
-  "_21887_", "_21888_", "_21889_", "_21890_", "_21891_", "_21892_", "_21893_", "_21894_",
-  "_21895_", "_21896_", "_21897_", "_21898_", "_21899_", "_21900_", "_21901_", "_21902_",
-  "_21903_", "_21904_", "_21905_", "_21906_", "_21907_", "_21908_", "_21909_", "_21910_",
-  "_21911_", "_21913_", "_21914_", "_21917_", "_21919_", "_21922_", "_21924_", "_21926_",
-  "_21927_", "_21928_", "_21930_", "_21932_", "_27981_", "_27982_", "_28695_",
-  # Release 1.2's repair buffers on those cones
-  "load_slew5492", "load_slew5493",
-  # Release 1.2's hold cells on the old data nets of those registers (52 in the
-  # patch that wrote this list), named by their prefix because the hold ECO names its cells in
-  # the order in which it mends endpoints, and a rebuild of release 1.2 need not repeat it
-  "hold_eco_*",
-  # end: written by scripts/eco/frozen_except.py
-]
-reason = "a functional ECO: the changed cones go in beside their logic with every start cell in its place, and the die, pins and clock tree stay as release 1.2 has them"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -5,9 +5,10 @@ Usage: frozen_except.py CHANGES TOML
 
 CHANGES is build/zfe_top/eco_changes.txt of the patch (flow/eco_patch.tcl). The lines between the
 markers in TOML's except list are replaced: the added registers, the removed gates of the old cones,
-the removed repair buffers by name, and release 1.2's hold cells by their prefix, since a rebuild
-of release 1.2 names them in another order. Fails when a marker is missing, a line of CHANGES is not
-understood, or the list would be empty.
+the removed repair buffers and the removed hold cells of release 1.2, each by its name in the start
+database that the patch ran on. A rebuild of release 1.2 names its hold cells in another order, so
+the list fits only that start, and the patch must write it again after each rebuild. Fails when a
+marker is missing, a line of CHANGES is not understood, or the list would be empty.
 """
 import re
 import sys
@@ -74,10 +75,9 @@ def main():
         block.append("  # Release 1.2's repair buffers on those cones")
         block += quoted(sorted(buffers))
     if hold_cells:
-        block.append(f"  # Release 1.2's hold cells on the old data nets of those registers ({len(hold_cells)} in the")
-        block.append("  # patch that wrote this list), named by their prefix because the hold ECO names its cells in")
-        block.append("  # the order in which it mends endpoints, and a rebuild of release 1.2 need not repeat it")
-        block.append('  "hold_eco_*",')
+        block.append("  # Release 1.2's hold cells on the old data nets of those registers, by their names in the")
+        block.append("  # start database of the patch that wrote this list")
+        block += quoted(sorted(hold_cells, key=lambda name: (len(name), name)))
     block.append(END)
     with open(sys.argv[2]) as handle:
         text = handle.read()

@@ -353,13 +353,12 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 | `make ci` | the test command: bench and coverage on RTL, mutants, model checks, the slice flow through global placement with its checks, the floorplan and scan check, `signoff run --early` on both levels |
 | `make slice-place`, `make top-place` | each level through synthesis and the own placement stages |
 | `make release-1.2` | release 1.2's layouts under `build/release_1.2`, built by the files of its own commit (414fb11, taken by `git archive`): the slice to GDS with its views and mode constraints, and the top to GDS through its trunks and local trees, balance, repair, routing, the hold ECO (`flow/top_hold_eco.tcl`) and the threshold-flavor trim (`flow/top_trim_eco.tcl`) |
-| `make slice-link` | runs `release-1.2` and makes `build/zfe_slice` its slice, which every later step reads: the slice has not changed since release 1.2 |
-| `make top-final` | the top of release 1.3: the functional ECO on release 1.2's routed top, planned by `scripts/eco/cone_diff.py` and made by `flow/eco_patch.tcl` (patch and incremental routing, `flow/eco_route.tcl`, with the router's checker in `flow/eco_route_check.tcl` and a second route of its markers' nets in `flow/eco_reroute.tcl`), `flow/eco_extract.tcl` (extraction in a session of its own), `flow/eco_hold.tcl` (hold cells), `flow/eco_wide.tcl` with `scripts/eco/wide_check.py` (the wide-wire rule's spacing and tapers, checked on the DEF and repaired), `flow/top_trim_eco.tcl` (flavor swaps) and `flow/top_finish.tcl` (wire ends by `flow/wire_ends.tcl`, fill, GDS) |
+| `make release-1.2-slice`, `make slice-link` | release 1.2's slice alone, built as above; `slice-link` then makes `build/zfe_slice` that slice, which every later step reads: the slice has not changed since release 1.2 |
+| `make top-final` | the top of release 1.3 from its RTL: synthesis, floorplan, placement with scan, trunks and local trees balanced to the slices, repair, routing, the hold ECO (`flow/top_hold_eco.tcl`), the threshold-flavor trim (`flow/top_trim_eco.tcl`) and the finish (`flow/top_finish.tcl`: wire ends by `flow/wire_ends.tcl`, fill, GDS) |
 | `make formal`, `make formal-bad` | the proofs of the collector's owed marks and of LINE_COUNT's split counter with SymbiYosys, and the same proofs on broken copies, which must not pass |
-| `make eco-route-bad` | each check of the ECO's route on a bad router outcome, which it must catch (on the build's patched top) |
 | `make top-views`, `make views` | LEF abstract and one Liberty model per corner of the top; `views` also takes both levels to GDS, which writes each level's netlist, SPEF and the flow's SDC, and adds the constraints of each mode (see the integration notes for what each view is and which check covers it) |
 | `make mode-sdcs` | the top's constraints of `func`, `shift` and `capture`, resolved on the routed layout (the slice's come with `release-1.2`) |
-| `make signoff` | both levels from a clean checkout to GDS (release 1.2's layouts, then the ECO), `signoff run` on each, the worst paths of each level (`scripts/timing/path_excerpts.py`), and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
+| `make signoff` | both levels from a clean checkout to GDS (release 1.2's slice, then the top), `signoff run` on each, the worst paths of each level (`scripts/timing/path_excerpts.py`), and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
 | `scripts/timing/port_budgets.tcl` | the top's side of each slice port class, measured on the routed top (usage in the file) |
 | `LEVEL=zfe_top DB=build/zfe_top/macros.odb openroad -exit -no_init scripts/power/bump_sources.tcl` | writes the top's supply feed points at the bumps into its sign-off configuration, after a change of the top's grid or outline |
 | `make pictures` | layout pictures of the run records under `runs/` |
@@ -371,6 +370,14 @@ from the committed files.
 
 Each release is built by `make signoff` in a clone of its commit with an empty `build/`. Releases
 1.0 (a7efe23), 1.1 (ed26018) and 1.2 (414fb11) build both levels from the RTL through their own
-flow. Release 1.3 and later build release 1.2's layouts from commit 414fb11 first, as
-`make release-1.2` does, and change the top by the functional ECO; `git archive` needs the clone's
-history, so a shallow clone does not build them.
+flow. Release 1.3 builds release 1.2's slice from commit 414fb11 first, as
+`make release-1.2-slice` does, and lays out the top from its own RTL; `git archive` needs the
+clone's history, so a shallow clone does not build it.
+
+The functional ECO of LINE_COUNT and PEAK on release 1.2's routed top (release runs 7 and 8, records
+`runs/eco_route_1.rst` to `runs/eco_route_3.rst`) is no longer part of the build. Its scripts stay
+in the tree (`flow/eco_*.tcl`, `scripts/eco/`, `tests/eco/route_bad.tcl`) and run by the Makefile
+of commit 06ed5eb (`make top-final` there, and `make eco-route-bad`), on that commit's RTL.
+`scripts/eco/frozen_except.py` now names each removed hold cell of release 1.2 by its name in the
+patch's start database instead of the prefix `hold_eco_*`, which matched all 1,458 of release
+run 5's hold cells; it has not run on a patch since that change.
