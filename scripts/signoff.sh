@@ -37,19 +37,17 @@ else
     step "layout pictures (not made: a layout step failed)" false
 fi
 
-# Sign-off of each level, every check and mode
-# The levels' sign-off runs side by side: the slice's (about 22 minutes at 8 jobs) in the background
-# on SLICE_JOBS, with its messages in build/signoff/zfe_slice.log, while the top's runs
+# Sign-off of each level, every check and mode, in the background beside the own checks below:
+# the slice's on SLICE_JOBS (about 40 minutes at 4 jobs) and the top's on JOBS (about 95 minutes at
+# 8), with their messages in build/signoff/NAME.log. SIGNOFF_RECORD=1 renews the top's recorded
+# figures (runs/signoff.csv) in the same run, after a change of its layout.
 mkdir -p build/signoff
 signoff run signoff/zfe_slice.toml -j "${SLICE_JOBS:-4}" --out build/signoff/zfe_slice \
     > build/signoff/zfe_slice.log 2>&1 &
 slice_signoff=$!
-step "signoff zfe_top" signoff run signoff/zfe_top.toml -j "$JOBS" --out build/signoff/zfe_top
-step "signoff zfe_slice" wait "$slice_signoff"
-cat build/signoff/zfe_slice.log
-
-step "worst paths of each level" sh -c \
-    'python3 scripts/timing/path_excerpts.py build/signoff/zfe_slice build/signoff/zfe_top > build/signoff/paths.rst'
+signoff run signoff/zfe_top.toml -j "$JOBS" ${SIGNOFF_RECORD:+--record} --out build/signoff/zfe_top \
+    > build/signoff/zfe_top.log 2>&1 &
+top_signoff=$!
 
 # Own checks: targets that signoff does not measure
 step "slice utilization" env LEVEL=zfe_slice DB=build/zfe_slice/final.odb \
@@ -79,6 +77,13 @@ step "shift simulation (zfe_slice)" python3 scripts/scan/shift_sim.py slice \
 step "shift simulation (zfe_top)" python3 scripts/scan/shift_sim.py top \
     --slice-db build/zfe_slice/final.odb --top-db build/zfe_top/final.odb
 step "four-state simulation after reset" scripts/scan/four_state.sh
+
+step "signoff zfe_top" wait "$top_signoff"
+cat build/signoff/zfe_top.log
+step "signoff zfe_slice" wait "$slice_signoff"
+cat build/signoff/zfe_slice.log
+step "worst paths of each level" sh -c \
+    'python3 scripts/timing/path_excerpts.py build/signoff/zfe_slice build/signoff/zfe_top > build/signoff/paths.rst'
 
 if [ "$failed" -ne 0 ]; then
     printf 'failed: %s\n' "${failures[@]}"
