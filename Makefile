@@ -241,7 +241,8 @@ early: $(S)/stitched.odb $(T)/synth.v
 slice-ci: $(S)/reports/flow.checked
 
 # Formal proofs: on the collector at the top's parameters, a slice is never owed while its delivery
-# is taken; on the filter, LINE_COUNT's two halves equal a 32-bit count. Only a PASS from sby
+# is taken, and closed windows are at least six cycles apart (the depth of the reduce's queue of
+# totals rests on it); on the filter, LINE_COUNT's two halves equal a 32-bit count. Only a PASS from sby
 # passes, so a failed, undecided or broken proof fails the target.
 FORMAL := $(BUILD)/formal
 FORMAL_BAD := $(BUILD)/formal_bad
@@ -258,12 +259,18 @@ formal:
 	  rc=$$?; grep -E 'summary|DONE' $(FORMAL)/line_count.log; \
 	  [ $$rc -eq 0 ] && grep -q '^PASS 0 ' $(FORMAL)/line_count/status \
 	  || { tail -20 $(FORMAL)/line_count.log; echo "formal: no PASS (sby rc $$rc)"; exit 1; }
+	@sby -d $(FORMAL)/window_spacing tests/formal/window_spacing.sby prove > $(FORMAL)/window_spacing.log 2>&1; \
+	  rc=$$?; grep -E 'summary|DONE' $(FORMAL)/window_spacing.log; \
+	  [ $$rc -eq 0 ] && grep -q '^PASS 0 ' $(FORMAL)/window_spacing/status \
+	  || { tail -20 $(FORMAL)/window_spacing.log; echo "formal: no PASS (sby rc $$rc)"; exit 1; }
 
 # The proof on a copy of the collector that takes a late start and keeps the slice owed through it,
 # which must not pass, and a bounded check from reset that must find the failing trace (about 130
 # cycles, 30 s). Dropping ~owed from take alone keeps the property, because the late start clears
 # owed in the same cycle. Then the LINE_COUNT proof on a filter whose low_full rises one count
-# early (at 0xFFFD), which must not pass.
+# early (at 0xFFFD), which must not pass. Then the window spacing proof on a collector that keeps
+# done through a complete window, which must not pass, and a bounded check of the spacing alone
+# that must find two window_valid pulses closer than six cycles (about 3 s).
 formal-bad:
 	@rm -rf $(FORMAL_BAD)
 	@mkdir -p $(FORMAL_BAD)
@@ -294,6 +301,23 @@ formal-bad:
 	  rc=$$?; grep -E 'summary|DONE' $(FORMAL_BAD)/line_count.log; \
 	  [ $$rc -ne 0 ] && [ -f $(FORMAL_BAD)/line_count/status ] && ! grep -q '^PASS' $(FORMAL_BAD)/line_count/status \
 	  || { echo "formal-bad: the LINE_COUNT proof passed or did not run (sby rc $$rc)"; exit 1; }
+	@mkdir -p $(FORMAL_BAD)/spacing
+	@sed 's/done\[k\] <= complete ? 1.b0 : done_next\[k\];/done[k] <= done_next[k];/' \
+	  rtl/zfe_top_collector.sv > $(FORMAL_BAD)/spacing/zfe_top_collector.sv
+	@sed 's|^rtl/zfe_top_collector.sv$$|$(FORMAL_BAD)/spacing/zfe_top_collector.sv|' tests/formal/window_spacing.sby \
+	  > $(FORMAL_BAD)/spacing/window_spacing.sby
+	@[ $$(diff rtl/zfe_top_collector.sv $(FORMAL_BAD)/spacing/zfe_top_collector.sv | grep -c '^>') -eq 1 ] \
+	  && grep -qx '$(FORMAL_BAD)/spacing/zfe_top_collector.sv' $(FORMAL_BAD)/spacing/window_spacing.sby \
+	  || { echo "formal-bad: the edit no longer matches the collector"; exit 1; }
+	@diff rtl/zfe_top_collector.sv $(FORMAL_BAD)/spacing/zfe_top_collector.sv | grep '^>'
+	@sby -d $(FORMAL_BAD)/spacing/prove $(FORMAL_BAD)/spacing/window_spacing.sby prove > $(FORMAL_BAD)/spacing/prove.log 2>&1; \
+	  rc=$$?; grep -E 'summary|DONE' $(FORMAL_BAD)/spacing/prove.log; \
+	  [ $$rc -ne 0 ] && [ -f $(FORMAL_BAD)/spacing/prove/status ] && ! grep -q '^PASS' $(FORMAL_BAD)/spacing/prove/status \
+	  || { echo "formal-bad: the spacing proof passed or did not run (sby rc $$rc)"; exit 1; }
+	@sby -d $(FORMAL_BAD)/spacing/bmc $(FORMAL_BAD)/spacing/window_spacing.sby bmc > $(FORMAL_BAD)/spacing/bmc.log 2>&1; \
+	  rc=$$?; grep -E 'summary|DONE' $(FORMAL_BAD)/spacing/bmc.log; \
+	  [ $$rc -eq 2 ] && grep -q '^FAIL' $(FORMAL_BAD)/spacing/bmc/status \
+	  || { echo "formal-bad: no spacing failure from reset (sby rc $$rc)"; exit 1; }
 
 # The test command: every step runs, and the last line counts the passes and failures
 ci:

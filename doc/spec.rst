@@ -195,7 +195,8 @@ write-backs, and LINE_COUNT and the setpoint at the issue in cycle 52. The
 core therefore takes no status snapshot while a run is between its state
 read and its issue, and the totals that it sends wait in a queue of five
 entries until their own run issues. Windows are at least six cycles apart
-(the drain), so at most five runs lie between the totals and the issue. A
+(the drain; ``make formal`` proves it on the collector), so at most five runs
+lie between the totals and the issue. A
 snapshot then never mixes two runs (``test=status_set``, in the bench run
 ``+test=apb,status_set``).
 

@@ -34,7 +34,7 @@ step "signoff mutants (zfe_slice)" \
 # Own checks of the model, the reset state and the collector
 step "reference model properties" python3 model/test_model.py
 step "four-state simulation after reset" scripts/scan/four_state.sh
-step "formal proofs: the collector's owed marks, LINE_COUNT's split counter" make --no-print-directory formal
+step "formal proofs: the collector's owed marks and window spacing, LINE_COUNT's split counter" make --no-print-directory formal
 
 # Slice flow through global placement, its checks, and the early sign-off of both levels
 step "slice flow to stitched placement with flow checks" make --no-print-directory slice-ci
