@@ -157,21 +157,31 @@ module zfe_top_reduce #(
     end
   end
 
-  logic issued_clk;
+  // The issued totals read 0 until the first issue after a reset. One flag takes the reset, not
+  // the 99 bits behind their clock gate, whose hold from the reset register loaded its whole tree.
+  logic             issued_clk;
+  logic             issued_any;
+  logic [2:0][32:0] issued_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued_any <= 1'b0;
+    end else if (issue) begin
+      issued_any <= 1'b1;
+    end
+  end
 
   zfe_clock_gate u_issued_gate (
     .clk       (clk),
-    .enable    (issue | rst),
+    .enable    (issue),
     .scan_en   (scan_en),
     .gated_clk (issued_clk)
   );
 
   always_ff @(posedge issued_clk) begin
-    if (rst) begin
-      issued_sum <= '0;
-    end else begin
-      issued_sum <= queue[read_slot];
-    end
+    issued_last <= queue[read_slot];
   end
+
+  assign issued_sum = issued_any ? issued_last : '0;
 
 endmodule
