@@ -328,8 +328,8 @@ it. Commit 226ba27 is such a change: it gives each slice five scan chains and th
 the chain balance row of `signoff/pending`. The next one changes LINE_COUNT and PEAK for release
 1.3, for the change of the interface specification (Registers, and Requests that meet): LINE_COUNT
 counts from the last rise of ENABLE, and PEAK keeps the last measured window's `d` over fill lines
-and dropped windows. That change reaches the top only, and goes into the routed top of release 1.2
-as a functional ECO. Commit d9a3a41 then gives LINE_COUNT's next value the counter's own
+and dropped windows. That change reaches the top only. It went into the routed top of release 1.2
+as a functional ECO in release runs 7 and 8, and release 1.3 now lays the top out anew. Commit d9a3a41 then gives LINE_COUNT's next value the counter's own
 incrementer (`count_restart ? 1 : line_count + 1`), because the first trial of the ECO read setup
 -300.3 ps at SS on LINE_COUNT, through a chain of 13 gates from the restart flag into the adder.
 The next change splits LINE_COUNT into two 16-bit halves, whose carry into the high half comes
@@ -341,6 +341,17 @@ in. The count does not change: `make formal` proves with SymbiYosys that it equa
 that the core reset clears, a restart sets to 1 and every other setpoint raises by one
 (`tests/formal/line_count.sv`), and `make formal-bad` shows the proof failing when `low_full`
 is set one count early.
+
+The status crossing then changed for two failing tests of the bench. `test=status_set` read
+LINE_COUNT 9 before and after a TOTAL0_LO that run 10 had left, because the core took each snapshot
+from values that one run changes in different cycles; the plane totals now wait in a queue of five
+entries until their own run issues, and no snapshot is taken while a run is between its state read
+and its issue. `test=reset_hold` read Z0 as 0 while the core was in reset, because the reset did
+not block the held bundle's clock gate; neither crossing's held bundle is clocked by a reset now.
+The queue's depth rests on windows at least six cycles apart, which `make formal` proves on the
+collector (`tests/formal/window_spacing.sv`). Commit 6e04f49 then takes the reset off the issued
+totals' 99 bits, for the top's timing report after the clock tree (setup -298.9 ps at SS on the
+reset register's tree, which hold repair had loaded for those bits).
 
 ## Building and testing
 
