@@ -468,8 +468,9 @@ comes with the fourth enabled line. After a change of ``CTRL.SURFACE`` the
 first three runs predict the new surface's state and the fourth may update, so
 one surface's measurements never enter the other's state. A window's rows
 n-2 and n were imaged under other setpoints than its centre row n-1, so the
-response to a step depends on the image, and a ``KZ`` near 1.0 overshoots and
-rings for several lines.
+response to a step depends on the image: a ``KZ`` near 1.0 overshoots and
+rings, and at 1.0 the ringing need not decay (on rows that are alike along the
+line the error alternates in sign from line to line).
 
 Loads
 -----
