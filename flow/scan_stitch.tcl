@@ -123,6 +123,69 @@ proc group_order {entries direction} {
   return [lmap item $keyed {lindex $item 3}]
 }
 
+# Clock root of a flop: the first cell on its clock path that is neither a buffer, an inverter
+# nor a clock gate
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 50} {incr step} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+  return ""
+}
+
+proc chain_ends {order roots no_end} {
+  set eligible {}
+  set index 0
+  foreach inst $order {
+    if {[matches_any [clock_root $inst] $roots]} {
+      lappend eligible $index
+    }
+    incr index
+  }
+  if {[llength $eligible] < 2} {
+    fail "a chain has fewer than two flops clocked from $roots"
+  }
+  set first [lindex $eligible 0]
+  if {$first != 0} {
+    set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
+  }
+  set tail ""
+  for {set position [expr {[llength $order] - 1}]} {$position > 0} {incr position -1} {
+    set inst [lindex $order $position]
+    if {[matches_any [clock_root $inst] $roots] && ![matches_any [$inst getName] $no_end]} {
+      set tail $position
+      break
+    }
+  }
+  if {$tail eq ""} {
+    fail "a chain has no flop clocked from $roots to end on"
+  }
+  if {$tail != [llength $order] - 1} {
+    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+  }
+  return $order
+}
+
 set grouped {}
 foreach entry $placed {
   lappend grouped [concat $entry [list [clock_group [lindex $entry 0]]]]
@@ -154,6 +217,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # A chain never ends on a synchronizer's first stage
   while {[matches_any [[lindex $order end] getName] $scan_no_end]} {
     set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+
+  # The scan ports are timed against the core clock in func, so where the ends must be clocked
+  # from given roots, the nearest such flops are moved to the ends
+  if {[info exists scan_end_roots]} {
+    set order [chain_ends $order $scan_end_roots $scan_no_end]
   }
   lappend chains $order
 }

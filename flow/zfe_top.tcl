@@ -93,6 +93,9 @@ set scan_port_side east
 set scan_enable_net {group_scan_en\[0\]}
 set scan_excluded {u_phase.*}
 set scan_no_end {*.meta*}
+# The top's scan ports are timed against clk in func, and a chain end on an APB flop would be a
+# path between the clocks, bound to one clk period from the port
+set scan_end_roots {u_clock_east.u_mux u_clock_west.u_mux}
 
 # The top's chains take the highest scan port bits, above the slices' chains
 proc scan_port_bit {chain} {

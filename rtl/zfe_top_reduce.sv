@@ -1,8 +1,8 @@
 // Plane totals from the drained beat words.
 // During the six drain cycles one word of every slice arrives per cycle, beat 0 first. A
-// carry-save tree and one 19-bit add sum each beat over the slices, and the six beat sums shift
-// into a chain. The cycle after the drain joins the halves of each plane into a 33-bit total,
-// which stays as the last total until the next complete window. Each window's totals then wait in
+// carry-save tree and, a cycle later, one 19-bit add sum each beat over the slices, and the beat
+// sums shift into a chain. The cycle after the drain joins the halves of each plane into a 33-bit
+// total, which stays as the last total until the next complete window. Each window's totals then wait in
 // a queue until that window's setpoint issues, when they become the totals that the status
 // crossing reads, so that they change in the same cycle as LINE_COUNT.
 module zfe_top_reduce #(
@@ -53,21 +53,49 @@ module zfe_top_reduce #(
     .carry   (tree_carry)
   );
 
-  assign beat_total = tree_sum + tree_carry;
+  // The heads lie along the whole collector, so the tree's two outputs are registered and the
+  // add follows a cycle later. The last beat's total is then added straight into its plane in the
+  // cycle after the drain, and the chain keeps the five beats before it.
+  logic        tree_clk;
+  logic        drain_late;
+  logic [18:0] beat_sum;
+  logic [18:0] beat_carry;
+
+  zfe_clock_gate u_tree_gate (
+    .clk       (clk),
+    .enable    (drain),
+    .scan_en   (scan_en),
+    .gated_clk (tree_clk)
+  );
+
+  always_ff @(posedge tree_clk) begin
+    beat_sum   <= tree_sum;
+    beat_carry <= tree_carry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_late <= 1'b0;
+    end else begin
+      drain_late <= drain;
+    end
+  end
+
+  assign beat_total = beat_sum + beat_carry;
 
   // Beat sums, beat 0 ends up in the last place
   logic             chain_clk;
-  logic [5:0][18:0] chain;
+  logic [4:0][18:0] chain;
 
   zfe_clock_gate u_chain_gate (
     .clk       (clk),
-    .enable    (drain),
+    .enable    (drain_late),
     .scan_en   (scan_en),
     .gated_clk (chain_clk)
   );
 
   always_ff @(posedge chain_clk) begin
-    chain <= {chain[4:0], beat_total};
+    chain <= {chain[3:0], beat_total};
   end
 
   // Window token, six cycles from classification to the totals
@@ -109,12 +137,17 @@ module zfe_top_reduce #(
     .gated_clk (sum_clk)
   );
 
+  // All six beat sums, beat 0 in the last place. Beat 5 is still the add's output.
+  logic [5:0][18:0] drained;
+
+  assign drained = {chain, beat_total};
+
   for (genvar p = 0; p < 3; p++) begin : g_plane
     always_ff @(posedge sum_clk) begin
       if (rst) begin
         sum[p] <= 33'd0;
       end else begin
-        sum[p] <= {chain[4-2*p][16:0], 16'd0} + 33'(chain[5-2*p]);
+        sum[p] <= {drained[4-2*p][16:0], 16'd0} + 33'(drained[5-2*p]);
       end
     end
   end
