@@ -73,7 +73,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 13,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=resets +seed=1",
@@ -83,7 +83,7 @@
       "+test=surface",
       "+test=enable",
       "+test=apb,status_set",
-      "+test=archive,reset_hold",
+      "+test=archive,reset_hold,reset_pending,reset_copy",
       "+test=scan",
       "+test=line_count",
       "+test=peak_hold"

@@ -685,8 +685,10 @@ flops enter and leave reset in the same cycle. The minimum length of
 four cycles allows one cycle for the synchronizer to sample the port and still
 gives each flop at least two edges in reset. That is enough because a single
 edge clears the pipelines and handshakes behind a reset. Each valid bit,
-counter and toggle has a reset, and each crossing's handshake restarts from
-its reset state on either side.
+counter and toggle has a reset. An APB reset restarts each crossing's
+handshake from its reset state on both sides. A core reset alone leaves the
+handshake toggles as they are, so a transfer in flight completes after the
+reset, and the APB side never takes a step that the core side did not make.
 
 .. list-table::
    :header-rows: 1
@@ -886,9 +888,15 @@ specification, counted from the last ``pix_last`` in the input registers.
      - ``test=resets``: Z0 and V0 after 48 APB resets
    * - A core reset in any cycle of a configuration transfer
      - No part of the bundle is applied, neither handshake stays stuck, and
-       the next complete transfer carries the current values.
+       the next complete transfer carries the current values. The transfer
+       in flight waits for the core and completes after the reset, so PENDING
+       of a command in it stays 1 until then. Every later transfer takes 3
+       ``apb_clk`` cycles.
      - ``test=resets``: a core reset at each of 55 offsets across a CTRL
-       write and its crossing
+       write and its crossing; ``test=reset_pending`` (in the bench run
+       ``+test=archive,reset_hold,reset_pending,reset_copy``): 72 core resets
+       of 4 ``clk`` cycles stepped by one cycle, each followed by a LOAD_CMD
+       with PENDING read at edges 1, 3 and 7 and a LOAD_Z write at edge 3
    * - An APB reset in any cycle of a status transfer
      - As above, and the read-only registers read 0 until the next snapshot.
      - ``test=resets``: an APB reset at each of 48 offsets after a setpoint
@@ -900,8 +908,13 @@ specification, counted from the last ``pix_last`` in the input registers.
        reset arrives, the read-only registers keep their values from before
        the reset.
      - ``test=resets``; ``test=reset_hold`` (in the bench run
-       ``+test=archive,reset_hold``): Z0 read back to back through 90 core
-       resets whose start moves by one ``clk`` cycle each time
+       ``+test=archive,reset_hold,reset_pending,reset_copy``): Z0 read back
+       to back through 90 core resets whose start moves by one ``clk`` cycle
+       each time; ``test=reset_copy`` (same run): 72 core resets of 4 ``clk``
+       cycles stepped by one cycle over two status transfers, with Z0 read
+       back to back, which must keep the loaded value until a snapshot taken
+       after the reset can have crossed (the 4th ``apb_clk`` edge after the
+       core leaves reset)
    * - A core reset and an APB reset that overlap
      - Each must meet its own minimum, and they may end in either order. See
        Resets.

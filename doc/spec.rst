@@ -187,7 +187,11 @@ per-register write event. Status crosses back the same way, started by the
 core side. Each synchronizer's first stage sees only one signal from the
 other domain, and the bundles are qualified by the synchronized toggle. A
 reset of the sending side never clocks a held bundle, so a bundle is still
-whenever the other side can take it.
+whenever the other side can take it. The core side's toggle of each handshake
+(the configuration acknowledge and the status request) and the held status
+events are cleared by the APB reset only. A core reset alone therefore changes
+nothing that the APB side may still be acting on, and a transfer in flight
+completes after it.
 
 A run's results change in different cycles: the plane totals in cycle 25 of
 the Latency table, PEAK at the filter's state read, ``z`` and ``v`` at their
@@ -201,7 +205,8 @@ snapshot then never mixes two runs (``test=status_set``, in the bench run
 ``+test=apb,status_set``).
 
 At the rated clocks (``clk`` at 1.1 GHz, ``apb_clk`` at up to 100 MHz) a
-configuration transfer takes exactly 3 ``apb_clk`` cycles. The core captures
+configuration transfer takes exactly 3 ``apb_clk`` cycles, except one that
+meets a core reset, which waits for the core to leave it. The core captures
 the bundle and returns the request as the acknowledge at the 3rd to 5th
 ``clk`` edge after the request toggles (a crossing of at most 909 ps, two
 synchronizer flops and the capture), and the acknowledge is back at the APB

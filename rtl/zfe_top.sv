@@ -115,8 +115,9 @@ module zfe_top #(
     .rst   (apb_rst)
   );
 
-  // The core side of both crossings is also held by the APB reset, synchronized into clk. With
-  // either reset alone a handshake toggle of the other side could stay unknown and circulate.
+  // The core side of both crossings is also held by the APB reset, synchronized into clk. Its
+  // handshake toggle takes that reset only, so a core reset alone never changes a toggle that the
+  // APB side may still be acting on.
   logic apb_rst_core;
   logic cross_rst;
 
@@ -224,6 +225,7 @@ module zfe_top #(
     .transfer_start    (transfer_start),
     .clk               (clk_core),
     .rst               (cross_rst),
+    .apb_rst_core      (apb_rst_core),
     .cfg_enable        (cfg_enable),
     .enable_rise       (enable_rise),
     .cfg_surface       (cfg_surface),
@@ -577,6 +579,7 @@ module zfe_top #(
     .scan_en           (group_scan_en[0]),
     .clk               (clk_core),
     .rst               (cross_rst),
+    .apb_rst_core      (apb_rst_core),
     .busy              (filter_busy),
     .live_total        (issued_sum),
     .live_setpoint     (sp_z),

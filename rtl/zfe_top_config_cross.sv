@@ -6,9 +6,11 @@
 // which the register file holds still while a command is pending. After a core reset the core
 // adopts the toggle of each captured bundle without loading until one matches the register's
 // toggle, synchronized on its own, so a command written before the reset ended is cancelled even
-// when the bundle in flight then was held before it. An APB reset does not clock the held bundle,
-// so the core never captures it while it changes. enable_rise marks the cycle in which the
-// core takes a copy with ENABLE = 1 while its own copy is 0.
+// when the bundle in flight then was held before it. The acknowledge is cleared by the APB reset
+// only (apb_rst_core, synchronized into clk): a core reset alone holds it, so the transfer in
+// flight waits for the core and no new one starts early. An APB reset does not clock the held
+// bundle, so the core never captures it while it changes. rst is either reset. enable_rise marks
+// the cycle in which the core takes a copy with ENABLE = 1 while its own copy is 0.
 module zfe_top_config_cross (
   // APB side
   input  logic        scan_en,
@@ -31,6 +33,7 @@ module zfe_top_config_cross (
   // Core side
   input  logic        clk,
   input  logic        rst,
+  input  logic        apb_rst_core,
   output logic        cfg_enable,
   output logic        enable_rise,
   output logic        cfg_surface,
@@ -141,8 +144,15 @@ module zfe_top_config_cross (
   assign load_new = capture & primed & (held_load_toggle != load_seen);
 
   always_ff @(posedge clk) begin
+    if (apb_rst_core) begin
+      acknowledge <= 1'b0;
+    end else if (!rst && capture) begin
+      acknowledge <= request_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge  <= 1'b0;
       primed       <= 1'b0;
       load_seen    <= 1'b0;
       load_request <= 1'b0;
@@ -150,7 +160,6 @@ module zfe_top_config_cross (
     end else begin
       load_request <= load_new;
       if (capture) begin
-        acknowledge <= request_sync;
         primed      <= primed | (held_load_toggle == load_toggle_sync);
         load_seen   <= held_load_toggle;
         cfg_enable  <= held_enable;

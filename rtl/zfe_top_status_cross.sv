@@ -6,12 +6,15 @@
 // its setpoint (busy), whose results then belong to two runs. The live totals are those of the last
 // issued setpoint, so every value of a snapshot is that of the run that LINE_COUNT counts last, or
 // of a load after it. A reset neither takes a snapshot nor changes the held one, so the APB side
-// never copies a bundle while it changes.
+// never copies a bundle while it changes. The request and the held events are cleared by the APB
+// reset only (apb_rst_core, synchronized into clk): a core reset alone keeps them, so the first
+// snapshot after it waits for the APB side's answer to the one in flight. rst is either reset.
 module zfe_top_status_cross (
   input  logic             scan_en,
   // Core side
   input  logic             clk,
   input  logic             rst,
+  input  logic             apb_rst_core,
   input  logic             busy,
   input  logic [2:0][32:0] live_total,
   input  logic [31:0]      live_setpoint,
@@ -57,10 +60,12 @@ module zfe_top_status_cross (
   assign snapshot = (request == acknowledge_sync) & ~busy;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (apb_rst_core) begin
       request      <= 1'b0;
       events_since <= 7'd0;
       held_events  <= 7'd0;
+    end else if (rst) begin
+      events_since <= 7'd0;
     end else if (snapshot) begin
       request      <= ~request;
       events_since <= 7'd0;

@@ -184,6 +184,7 @@ module zfe_tb;
     `include "zfe_tb_tests.svh"
     `include "zfe_tb_count.svh"
     `include "zfe_tb_snapshot.svh"
+    `include "zfe_tb_crossing.svh"
 
     task run();
       model_init();
@@ -224,6 +225,8 @@ module zfe_tb;
         "peak_hold": test_peak_hold();
         "status_set": test_status_set();
         "reset_hold": test_reset_hold();
+        "reset_pending": test_reset_pending();
+        "reset_copy": test_reset_copy();
         default:    fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
