@@ -46,8 +46,29 @@ set_false_path -from [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -repair_tns 0 -max_iterations 300 -skip_buffer_removal
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
+# Hold repair stops at the first clock gate enable that it tries to buffer (RSZ-3009 on the
+# inverter that drives a gate's enable and its clone), which left every later endpoint
+# unrepaired. The nets into the gates' enables are held dont_touch for the repair and freed after
+# it; their few hold misses go to the hold ECO.
+set held_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm ENA] getNet]
+    if {$net ne "NULL"} {
+      lappend held_nets [get_nets [string map {[ {\[} ] {\]}} [$net getName]]]
+    }
+  }
+}
+set held_nets [lsort -unique $held_nets]
+puts "Hold repair: [llength $held_nets] nets into clock gate enables held"
+foreach net $held_nets {
+  set_dont_touch $net
+}
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 4 -skip_buffer_removal} message]} {
   puts "Hold repair stopped: $message"
+}
+foreach net $held_nets {
+  unset_dont_touch $net
 }
 set_dont_use $hold_cells
 detailed_placement
