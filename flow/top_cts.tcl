@@ -503,6 +503,28 @@ foreach gate $core_gates {
     incr gate_feeds
   }
 }
+
+# The east region's gate feeds take their clock where its tap does, on the east run's last net,
+# which starts at the band. With every feed on it, that net ran from the band up the whole region
+# to some 24 loads: on release run 10 its far pins saw up to 0.53 ns of slew (limit 0.32 ns) and
+# 100 to 180 ps of wire delay at every corner, which kept the east region's registers late at FF
+# against the slices' (hold into the east archive at FF). A riser buffer at the centre of those
+# loads now drives the tap and the feeds, and the east run's net reaches the riser and the APB mux.
+set riser_loads {}
+foreach iterm [$east_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $apb_mux} {
+    lappend riser_loads $iterm
+  }
+}
+if {![llength $riser_loads]} {
+  fail "no loads on the east run's last net"
+}
+lassign [centre_of $riser_loads] riser_x riser_y
+set riser_net [add_buffer clock_core_riser_east [um $riser_x] [um $riser_y] $east_net]
+foreach iterm $riser_loads {
+  move_iterm $iterm $riser_net
+}
+puts [format "East riser at %.1f %.1f um: %d loads" [um $riser_x] [um $riser_y] [llength $riser_loads]]
 global_connect
 puts "Clock gates of the core clock: [llength $core_gates], copies for further regions: $gate_copies, feeds: $gate_feeds"
 

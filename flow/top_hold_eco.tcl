@@ -155,12 +155,18 @@ for {set round 0} {$round < $round_limit} {incr round} {
     if {[dict exists $skipped $name]} {
       continue
     }
-    # A port ends no path that a cell here can mend
+    # An output port takes its hold cell between its net's driver and the port. On release run
+    # 10 the ECO left every port to sign-off, which found 16 output ports short of hold by up to
+    # 8.1 ps (apb_prdata in shift and capture, scan_out in func).
+    set port ""
     if {[catch {get_pins $name} pin] || ![llength $pin]} {
-      if {$slack < $hold_target} {
-        dict set skipped $name "a port"
+      set port [get_ports -quiet $name]
+      if {![llength $port] || [get_property $port direction] ne "output"} {
+        if {$slack < $hold_target} {
+          dict set skipped $name "not a pin or an output port"
+        }
+        continue
       }
-      continue
     }
     set target $hold_target
     if {[behind_new_clock_cell $pin]} {
@@ -173,7 +179,14 @@ for {set round 0} {$round < $round_limit} {incr round} {
       continue
     }
     set need [expr {$target - $slack}]
-    set setup [get_property $pin slack_max]
+    if {$port ne ""} {
+      set setup ""
+      foreach path [find_timing_paths -path_delay max -to $port -group_path_count 1 -endpoint_path_count 1] {
+        set setup [get_property $path slack]
+      }
+    } else {
+      set setup [get_property $pin slack_max]
+    }
     if {$setup eq "" || $setup > 1e5} {
       set setup_ps 1e6
     } else {
@@ -193,14 +206,33 @@ for {set round 0} {$round < $round_limit} {incr round} {
       dict set skipped $name [format "setup %.1f ps, hold %.1f ps short" $setup_ps $need]
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set net [$iterm getNet]
-    # The cell goes beside the endpoint's pin: for a slice that is the pin on its edge, not the
-    # block's origin, where a cell on run top_route_8 drove some 80 um to the pin at 0.343 ns of slew
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
+    if {$port ne ""} {
+      # The cell goes beside the net's driver, which the flow placed at the port
+      set bterm [$block findBTerm $name]
+      set net [$bterm getNet]
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq ""} {
+        dict set skipped $name "no driver on its net"
+        continue
+      }
+      set inst [$driver getInst]
       lassign [$inst getLocation] x y
+    } else {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set net [$iterm getNet]
+      # The cell goes beside the endpoint's pin: for a slice that is the pin on its edge, not the
+      # block's origin, where a cell on run top_route_8 drove some 80 um to the pin at 0.343 ns of
+      # slew
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [$inst getLocation] x y
+      }
     }
     set area [master_area $cell]
     if {100.0 * ($hold_area + $area) / ($cell_area + $area) > $hold_budget_pct} {
@@ -208,14 +240,36 @@ for {set round 0} {$round < $round_limit} {incr round} {
       break
     }
     set cell_name hold_eco_$inserted
-    if {[catch {insert_buffer -net [get_nets [$net getName]] -load_pins [list $pin] -buffer_cell $cell \
-          -location [list [um $x] [um $y]] -buffer_name $cell_name -net_name ${cell_name}_net} message]} {
+    # A clock gate is held with the clock network, and insert_buffer refuses a held cell's pin
+    # (RSZ-3017 on u_reduce.u_chain_gate's enable on release run 10): it is freed for the insertion
+    set held_gate [expr {$port eq "" && [$inst isDoNotTouch]
+      && [string match ICG* [[$inst getMaster] getName]]}]
+    if {$held_gate} {
+      $inst setDoNotTouch 0
+    }
+    if {$port ne ""} {
+      set inserting [list insert_buffer -net [get_nets -of_objects $port] -buffer_cell $cell \
+        -location [list [um $x] [um $y]] -buffer_name $cell_name -net_name ${cell_name}_net]
+    } else {
+      set inserting [list insert_buffer -net [get_nets [$net getName]] -load_pins [list $pin] \
+        -buffer_cell $cell -location [list [um $x] [um $y]] -buffer_name $cell_name \
+        -net_name ${cell_name}_net]
+    }
+    set failed [catch $inserting message]
+    if {$held_gate} {
+      $inst setDoNotTouch 1
+    }
+    if {$failed} {
       dict set skipped $name "no cell could go in: $message"
       continue
     }
     # insert_buffer may add a number to the names given, so the new cell is found as the driver
     # of the net that now reaches the endpoint
-    set new_net [$iterm getNet]
+    if {$port ne ""} {
+      set new_net [[$block findBTerm $name] getNet]
+    } else {
+      set new_net [$iterm getNet]
+    }
     set new_inst ""
     foreach candidate [$new_net getITerms] {
       if {[$candidate isOutputSignal]} {
@@ -223,7 +277,7 @@ for {set round 0} {$round < $round_limit} {incr round} {
       }
     }
     if {$new_inst eq "" || [[$new_inst getMaster] getName] ne $cell} {
-      fail "no new hold cell drives [get_full_name $pin]"
+      fail "no new hold cell drives $name"
     }
     set cell_name [$new_inst getName]
     lappend new_cells $cell_name

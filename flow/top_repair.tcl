@@ -49,26 +49,27 @@ unset_dont_use $hold_cells
 # Hold repair stops at the first clock gate enable that it tries to buffer (RSZ-3009 on the
 # inverter that drives a gate's enable and its clone), which left every later endpoint
 # unrepaired. The nets into the gates' enables are held dont_touch for the repair and freed after
-# it; their few hold misses go to the hold ECO.
-set held_nets {}
+# it; their few hold misses go to the hold ECO. They are held in the database by their objects:
+# by name, the escaped brackets in their names were escaped again and 22 lookups failed
+# (STA-0361 on release run 10).
+set held_nets [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm ENA] getNet]
     if {$net ne "NULL"} {
-      lappend held_nets [get_nets [string map {[ {\[} ] {\]}} [$net getName]]]
+      dict set held_nets [$net getName] $net
     }
   }
 }
-set held_nets [lsort -unique $held_nets]
-puts "Hold repair: [llength $held_nets] nets into clock gate enables held"
-foreach net $held_nets {
-  set_dont_touch $net
+puts "Hold repair: [dict size $held_nets] nets into clock gate enables held"
+dict for {name net} $held_nets {
+  $net setDoNotTouch 1
 }
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 4 -skip_buffer_removal} message]} {
   puts "Hold repair stopped: $message"
 }
-foreach net $held_nets {
-  unset_dont_touch $net
+dict for {name net} $held_nets {
+  $net setDoNotTouch 0
 }
 set_dont_use $hold_cells
 detailed_placement
