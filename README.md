@@ -9,14 +9,15 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top of release run 5 (release 1.2): slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
+![Routed top of release run 11 (release 1.3, not signed off): slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of release run 5 (release 1.2) as `flow/overview.py` draws it
-from the final database. The eight slices stand in a row with channels of about 10 um. The west
+The picture shows the routed top of release run 11 (release 1.3, not signed off; see Status) as
+`flow/overview.py` draws it from the final database. The eight slices stand in a row with channels of about 10 um. The west
 region holds the west archive register and the east region the shared logic. The north band
 carries the contrast beats east, and the south band carries the configuration and reset broadcast
 and the clock trunks, which start at the middle of the south edge and branch to every slice;
-risers in the channels take the core clock up to the north band. One core trunk serves the top's
+risers in the channels take the core clock up to the north band, and a riser buffer at the
+centre of the east region feeds its tap and clock gates. One core trunk serves the top's
 registers and the slices' muxes. The top's cells are grey dots, with fill and taps left out. The
 clock trees are drawn as routed, the core clocks (`clk`, `apb_clk`) in red and the test clocks
 (`scan_clk` and the four shift phases) in blue, and the nets behind the clock muxes, which carry
@@ -68,38 +69,76 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 
 ## Status
 
-Release 1.3, the functional ECO of LINE_COUNT and PEAK on release 1.2's routed top (interface
-specification, Registers), is not signed off on the top. Release run 7 (`runs/release_7.rst`)
-signed off the slice again (`SIGNOFF PASS` with `signoff run` and with `--release`) and failed the
-top's `routing` (91 spacing violations), `drc` (77 KLayout markers, the same faults) and `record`
-(1,054 excepted endpoints against release 1.2's 1,052, which the new registers bring); its other
-28 checks passed, `frozen`, `slack`, LVS, equivalence, the gate-level runs and mutants among them.
-The faults came from the ECO's route, which held every untouched net as special wiring, against
-which neither the router nor its checker applies the corner spacing rule (record
-`runs/eco_route_1.rst`).
+Release 1.3 is not signed off: its top fails sign-off's `clocks` and `levels` checks. The top is laid out anew
+from its RTL (commit ae1bbab) on release 1.2's slice, rebuilt from commit 414fb11. Release run 11
+(`runs/release_11.rst`) built it with the flow of commit dedd24a and ran the steps of
+`make signoff`, with the slice's sign-off run after the top's (record).
 
-The route was then made differently (record `runs/eco_route_2.rst`): no net is held, the nets of
-the router's stops (`flow/eco_route_stops.txt`) are routed again, and the router's checker, in a
-session of its own, checks every net that the route routed or changed. Release run 8
-(`runs/release_8.rst`) took that ECO to GDS and views with no checker marker on such a net, and its
-`make signoff` ended `signoff: 20 passed, 2 failed`: the slice `SIGNOFF PASS` (29 checks, and with
-`--release`), the top `SIGNOFF FAIL` on `lvs` (3 shorts), `routing` (43 violations) and `drc` (29
-markers), its other 28 checks passing (`frozen`, `slack`, `record` among them: setup +10.0 ps at
-SS, hold +3.1 ps at FF, 384.9 mW), and the chain check on the phase share alone. Every fault lies
-beside a net of the wide-wire rule (record `runs/eco_route_3.rst`): the ECO's router models a kept
-wire of the rule at the layer's own width, while the layout draws it at the rule's (72 nm on M4 and
-M5, which the technology's spacing table keeps 72 nm from anything), and it writes the rule's nets
-again without the start's tapers. `scripts/eco/wide_check.py` reads the DEF at the drawn widths
-and finds 72 shapes on 24 nets and lost tapers on all 22 nets of the rule in release run 8's top,
-and none on release 1.2's. The repair stage `flow/eco_wide.tcl` (make's `eco_wide`, after the hold
-stage) gives the tapers back and routes the faulted nets again. In its first make on the release
-clone (commit 11fb574) the repair passed the check, but the router checker's second routes brought
-8 shapes and the lost tapers back, and make stopped there. The current commit routes both nets of
-each fault; a trial of that in a scratch copy passed the check and the router's checker, and its
-make has not run. Release 1.3's top is not signed off.
+| level | `signoff run` | what fails |
+|---|---|---|
+| zfe_slice | `SIGNOFF PASS`, 29 checks (release runs 10 and 11) | nothing |
+| zfe_top | `SIGNOFF FAIL`: 27 checks pass; `clocks` and `levels` fail | `levels`: no sign-off of the slice had run in that build folder (the slice's run of release run 10 was in another); run there afterwards, the slice passed and `levels` alone passed in a partial run (see the record). `clocks`: port skew of `clk` 63.6 ps at SS and 49.9 ps at TT (limit 45.45 ps; 254 of 558 port registers over at SS, the east archive's output registers early), and one clock pin at 68.3 ps of slew at TT (limit 60 ps, `g_slice[3].u_beat_delay.stage[16]`) |
 
-The paragraphs below, up to Release 1.2, give release 1.2's state (release run 5), on which
-release 1.3 builds.
+The top passes `slack` in every mode and corner (worst setup +11.6 ps, worst hold +3.3 ps),
+`electrical`, LVS, DRC (450 of 2,247 windows), routing, equivalence, crossings, the bench (17 of 17), the gate-level runs
+(24 of 24), mutants, power and IR drop (with each slice's power taken from its Liberty view
+alone, since no slice run stood in the build folder, so those two are estimates). The own scripts pass the SLVT share (12.5% at the top),
+the hold-cell area (4.15% at the top, limit 8%), static IR drop at 1.25 times the peak (1.400% /
+1.441% in func at the top, limit 2%), both shift simulations and the four-state simulation. The
+path excerpt script failed on one report (record). These fail, each listed in `signoff/pending`:
+
+- flat timing across the hierarchy: setup -9.3 ps at func SS on 11 paths from `pix_plane0` into
+  slice 7's input registers; every other mode and corner passes;
+- flat clock skew: `clk` 119.7 ps at SS and 109.0 ps at FF, phase 0 119.7 ps (limit 100 ps);
+- the chain check: phase 0 carries 37.5% of the flops, and the top's seven chains hold 704 or 705
+  flops against the slices' 619 (+14%, limit 5%), since release 1.3's queue of plane totals took
+  the top's chain flops from 4,311 to 4,932 and the port list gives the top seven chains.
+
+The port skew comes from the hold ECO's clock trim, which took three delay buffers (57.7 ps at SS)
+off the feed of the east archive's clock gate for hold at the slice's edge and does not weigh the
+port registers' skew. That and the flat setup into slice 7 are for the next layout of the top;
+the chain lengths need more scan ports.
+
+Release run 10 (`runs/release_10.rst`), the first layout of this RTL, failed `slack`, `clocks` and
+`electrical`: one buffer at the foot of the east region drove every gate feed of the region, with
+up to 0.53 ns of slew and 100 to 180 ps of wire delay, and the hold ECO ran out of its budget. The
+riser buffer of commit dedd24a took run 11's hold cells from 7.90% to 4.15% of the top's area.
+
+Release 1.2 below is the last release signed off at both levels, and the targets table gives its
+figures. Earlier builds of release 1.3, as a functional ECO on release 1.2's routed top (release
+runs 7 and 8) and as first layouts from the RTL (release runs 9 and 10), are in their records.
+
+## Release 1.3
+
+Release 1.3 changes the top only: LINE_COUNT counts from the core's last rise of CTRL.ENABLE and
+PEAK keeps the last measured window's `d` (interface specification, Registers); a status snapshot
+never mixes two runs, and a core reset alone changes no handshake toggle or held bundle that the
+APB side may still be acting on (interface specification, Resets). Its top is laid out from the
+RTL by `make top-final` (release run 11, `runs/release_11.rst`), and it is not signed off (see
+Status).
+
+## Release 1.2
+
+Release 1.2 is commit 414fb11, the flow of run top_route_18; the commits after it change no input
+of the layouts (records, documents and the recorded figures in `runs/signoff.csv`). `make signoff`
+ran in a fresh clone of it with an empty `build/` from 18:18 to 20:59 UTC (2 h 40 min wall time,
+record `runs/release_5.rst`), and the clone took the top's recorded figures (commit e55828d) before
+its top's sign-off step. Then `signoff run --release` was run on each level in the same clone:
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| zfe_slice | `SIGNOFF PASS`, 29 checks (the layout of run slice_route_10) | `SIGNOFF PASS`, 29 checks; mutants at the release bar with the one survivor explained under Mutants |
+| zfe_top | `SIGNOFF PASS`, 30 checks (`record` among them) | `SIGNOFF PASS`, 30 checks, DRC (4,187 s at 4 jobs), LVS, the gate-level runs (20 of 20) and mutants (30 of 30, control 20 of 20) among them |
+
+`make signoff` ended `signoff: 20 passed, 1 failed`: the chain check's phase share (phase 0 at 36.1%) is the one
+miss, listed in `signoff/pending`. Both levels are signed off. The top's detailed routing is not
+repeatable run to run: the release's top came out with setup +2.5 ps at SS where run top_route_18,
+built from the same flow in a copy of release run 4's `build/`, had +10.7 ps; the targets table
+gives the release's figures. Release run 4 (`runs/release_4.rst`), of commit 25a58d6 from an empty
+`build/` on the new machine, had missed the flat clock skew by 2.1 ps, which run top_route_18
+mended.
+
+State at release 1.2 (release run 5):
 
 Both levels are signed off, and every own script passes but the phase share. In release run 5
 (release 1.2), `signoff run` gives `SIGNOFF PASS` on the slice (29 checks) and on the top (30
@@ -142,9 +181,8 @@ Closed at this stage:
   sign-off and in the own script at 1.25 times the peak;
 - scan: five chains per slice and seven at the top put every phase-0 chain within 0.5% of the
   others;
-- the bench passes all 17 runs on the RTL of release 1.3 and covers 100% of its lines (757) and
-  branches (283) (`signoff run` of the top in release run 7);
-  the places where two requests can meet at the ports and registers are listed, each with its
+- the bench passes on release 1.2's RTL (`signoff run` of the top in release run 5), and the
+  places where two requests can meet at the ports and registers are listed, each with its
   outcome and the run that checks it, under Requests that meet in the interface specification;
 - the mutants of both levels are all caught: 30 of 30 and 20 of 20 at the top, and 30 of 30 and
   20 of 20 in the slice, where the slice testbench `tb/zfe_slice_tb.sv` catches one of them (see
@@ -156,63 +194,10 @@ Open, with its figure (and in `signoff/pending`):
   assignment). Phase 0's shift IR drop at 1.25 times the peak is 0.742% / 0.800% (VDD / VSS) at the top
   (limit 2%) and 0.087% / 0.089% in a slice (limit 1%), run release_5.
 
-The figures above come from the layouts of release run 5, built from an empty `build/` by the
-flow of commit 414fb11 (release 1.2 below). Every later commit builds release 1.2's layouts by the
+The figures of the targets table come from the layouts of release run 5, built from an empty `build/` by the
+flow of commit 414fb11. Every later commit builds release 1.2's layouts by the
 files of that commit (`make release-1.2`). See `runs/release_5.rst`, `runs/top_route_18.rst`, `runs/release_4.rst`,
 `runs/top_route_15.rst` and `runs/slice_route_9.rst` for the runs of this stage.
-
-## Release 1.3
-
-Release 1.3 is the functional ECO of LINE_COUNT and PEAK on release 1.2's routed top, built by
-`make signoff` from commit ace341e (release run 7, `runs/release_7.rst`). The run's clone was made
-at commit a3edaaf with an empty `build/` and built release 1.2's layouts (08:42 to 11:17 UTC);
-in the next session it was fast-forwarded to ace341e, and `make signoff` ran there from 16:47 UTC,
-redoing only the ECO's stages, whose inputs had changed (ECO to GDS and views 1,339 s). Then
-`signoff run --release` ran on each level in the same clone:
-
-| level | `make signoff` | `signoff run --release` |
-|---|---|---|
-| zfe_slice | `SIGNOFF PASS`, 29 checks (release 1.2's slice, rebuilt from 414fb11) | `SIGNOFF PASS`, 29 checks; mutants at the release bar with the archive survivor explained under Mutants |
-| zfe_top | `SIGNOFF FAIL`: 28 checks pass (`frozen`, `slack`, LVS, the gate-level runs and mutants among them); `routing` (91 spacing violations), `drc` (77 markers, the same faults) and `record` (1,054 excepted endpoints against 1,052) fail | started at 17:26 on 4 jobs; `routing` failed on the same 91 violations, and the run had not ended when this was written (no verdict) |
-
-Release run 8 (`runs/release_8.rst`), in the same clone at commit 547ed5c, 2026-12-29: the ECO
-with the route of record `runs/eco_route_2.rst` to GDS and views, then `make signoff` from 14:31
-UTC (8 jobs):
-
-| level | `make signoff` | `signoff run --release` |
-|---|---|---|
-| zfe_slice | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 29 checks (15:16 to 15:53 UTC, 4 jobs) |
-| zfe_top | `SIGNOFF FAIL`: 28 checks pass (`frozen`, `slack`, `record`, the gate-level runs and mutants among them; setup +10.0 ps SS, hold +3.1 ps FF); `lvs` (3 shorts), `routing` (43 violations) and `drc` (29 markers) fail, each beside a net of the wide-wire rule | not run |
-
-Not signed off: the top. Release run 7 failed `routing` and `drc` (91 spacing violations beside
-the patch) and `record`; release run 8 (`runs/release_8.rst`), with the route of record
-`runs/eco_route_2.rst`, failed `lvs`, `routing` and `drc` on faults beside the wide-wire rule's
-nets and passed `record` with `runs/signoff.csv` renewed for the ECO's 1,054 excepted endpoints
-(`signoff run --record --only exceptions`). The repair of the wide-wire rule's spacing (record
-`runs/eco_route_3.rst`) is in the flow; its first make stopped at the ECO's `eco_wide` stage, and
-the current commit's form of it has run only as a trial, without sign-off. The targets table above keeps release 1.2's figures,
-which are signed off; release 1.3's figures are in its records.
-
-## Release 1.2
-
-Release 1.2 is commit 414fb11, the flow of run top_route_18; the commits after it change no input
-of the layouts (records, documents and the recorded figures in `runs/signoff.csv`). `make signoff`
-ran in a fresh clone of it with an empty `build/` from 18:18 to 20:59 UTC (2 h 40 min wall time,
-record `runs/release_5.rst`), and the clone took the top's recorded figures (commit e55828d) before
-its top's sign-off step. Then `signoff run --release` was run on each level in the same clone:
-
-| level | `make signoff` | `signoff run --release` |
-|---|---|---|
-| zfe_slice | `SIGNOFF PASS`, 29 checks (the layout of run slice_route_10) | `SIGNOFF PASS`, 29 checks; mutants at the release bar with the one survivor explained under Mutants |
-| zfe_top | `SIGNOFF PASS`, 30 checks (`record` among them) | `SIGNOFF PASS`, 30 checks, DRC (4,187 s at 4 jobs), LVS, the gate-level runs (20 of 20) and mutants (30 of 30, control 20 of 20) among them |
-
-`make signoff` ended `signoff: 20 passed, 1 failed`: the chain check's phase share (phase 0 at 36.1%) is the one
-miss, listed in `signoff/pending`. Both levels are signed off. The top's detailed routing is not
-repeatable run to run: the release's top came out with setup +2.5 ps at SS where run top_route_18,
-built from the same flow in a copy of release run 4's `build/`, had +10.7 ps; the targets table
-gives the release's figures. Release run 4 (`runs/release_4.rst`), of commit 25a58d6 from an empty
-`build/` on the new machine, had missed the flat clock skew by 2.1 ps, which run top_route_18
-mended.
 
 ## Release 1.1
 
@@ -269,6 +254,8 @@ caught before and after the three former survivors were answered with better tes
 | slice | all | 29 of 30 | 30 of 30 (29 by the top's bench alone) |
 | slice | control | 20 of 20 | 20 of 20 |
 
+Sign-off's `mutants` check passes on release 1.3's RTL at the top (release runs 10 and 11).
+
 The deep carry of the filter's KZ product (bit 40 of `b & c` in the fifth level of the carry-save
 tree, stuck at 0) needs a gain with several bits set and a negative residual. The generated cases
 use gains with one or two bits set, so no run reached it. `test=filter` now ends with a directed
@@ -324,34 +311,22 @@ review table is `doc/design_review.rst`.
 
 The RTL was frozen at commit 7e6fbbb, the last change to `rtl/` in the first full pass. A later
 change to `rtl/` names in its commit message the report, review or failing test that calls for
-it. Commit 226ba27 is such a change: it gives each slice five scan chains and the top seven, for
-the chain balance row of `signoff/pending`. The next one changes LINE_COUNT and PEAK for release
-1.3, for the change of the interface specification (Registers, and Requests that meet): LINE_COUNT
-counts from the last rise of ENABLE, and PEAK keeps the last measured window's `d` over fill lines
-and dropped windows. That change reaches the top only. It went into the routed top of release 1.2
-as a functional ECO in release runs 7 and 8, and release 1.3 now lays the top out anew. Commit d9a3a41 then gives LINE_COUNT's next value the counter's own
-incrementer (`count_restart ? 1 : line_count + 1`), because the first trial of the ECO read setup
--300.3 ps at SS on LINE_COUNT, through a chain of 13 gates from the restart flag into the adder.
-The next change splits LINE_COUNT into two 16-bit halves, whose carry into the high half comes
-from a flop (`low_full`) that is 1 exactly when the low half is all ones. Its reason is the ECO's
-extracted timing before the hold cells (`reports/eco_hold.setup_before.rpt` of the patch of this
-RTL's parent): setup -56.1 ps at SS at `u_filter.line_count[31]`, through 17 OR gates from
-`line_count[1]`, where the same ripple of release 1.2 had +35.6 ps before the restart term came
-in. The count does not change: `make formal` proves with SymbiYosys that it equals a 32-bit count
-that the core reset clears, a restart sets to 1 and every other setpoint raises by one
-(`tests/formal/line_count.sv`), and `make formal-bad` shows the proof failing when `low_full`
-is set one count early.
+it. The changes since then:
 
-The status crossing then changed for two failing tests of the bench. `test=status_set` read
-LINE_COUNT 9 before and after a TOTAL0_LO that run 10 had left, because the core took each snapshot
-from values that one run changes in different cycles; the plane totals now wait in a queue of five
-entries until their own run issues, and no snapshot is taken while a run is between its state read
-and its issue. `test=reset_hold` read Z0 as 0 while the core was in reset, because the reset did
-not block the held bundle's clock gate; neither crossing's held bundle is clocked by a reset now.
-The queue's depth rests on windows at least six cycles apart, which `make formal` proves on the
-collector (`tests/formal/window_spacing.sv`). Commit 6e04f49 then takes the reset off the issued
-totals' 99 bits, for the top's timing report after the clock tree (setup -298.9 ps at SS on the
-reset register's tree, which hold repair had loaded for those bits).
+| commit | change | reason |
+|---|---|---|
+| 226ba27 | five scan chains per slice, seven at the top | chain balance (`signoff/pending`) |
+| 885daf3 | LINE_COUNT counts from the last rise of ENABLE, PEAK keeps the last measured `d` | change of the interface specification (Registers) |
+| d9a3a41 | LINE_COUNT's next value from the counter's own incrementer | setup at SS on LINE_COUNT |
+| 6fa5a0e | LINE_COUNT in two 16-bit halves with a registered carry | setup at SS at `line_count[31]`; `make formal` proves the count unchanged |
+| 337cbac | plane totals queued until their run issues; no snapshot mid-run; no held bundle clocked by a reset | failing tests `test=status_set` and `test=reset_hold` |
+| 6e04f49 | the issued totals read 0 through one reset flag | setup at SS on the reset register's tree after the clock tree |
+| 4af3584 | the reduce registers its adder tree's two outputs | setup at SS from the collector's heads to the tree (release run 9) |
+| ae1bbab | the core side's handshake toggles and held events take the APB reset only | failing tests `test=reset_pending` and `test=reset_copy` |
+
+Each commit message gives the report line or the test output. The queue's depth rests on windows
+at least six cycles apart, which `make formal` proves on the collector
+(`tests/formal/window_spacing.sv`).
 
 ## Building and testing
 
