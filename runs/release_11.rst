@@ -71,7 +71,8 @@ without its ``signoff/`` folder, so ``levels`` failed and ``power`` and ``ir`` t
 power from its Liberty view alone (power figure 8.33 mW against 387.15 mW on run 10, where each
 slice counted with its own run's 47.09 mW). The slice's ``signoff run`` was then run in this folder (10 jobs, 07:08 to 07:28 UTC) and
 ended ``SIGNOFF PASS zfe_slice: 29 passed``; ``signoff run --only levels`` on the top then passed
-``levels`` (a partial run, no verdict). The top's full run was not repeated.
+``levels`` (a partial run, no verdict). ``signoff run --only power,ir`` then passed both, with each slice counted at its own run's
+47.09 mW: 385.07 mW (a partial run, no verdict). The top's full run was not repeated.
 
 Figures (``--record``): setup slack +0.011639 ns, hold slack +0.003338 ns, 4,167.9 um2 of cells,
 20,142 synthesized cells, 49,264 timed endpoints, 242,930 um of wire. They were not committed, as
