@@ -365,13 +365,14 @@ $(T)/routed.odb: $(T)/stamp/route | $(T)/cts.odb
 # Hold ECO on the routed top, on its extracted parasitics, within the hold-cell area allowed
 # (after a clock trim and useful skew at a register's clock)
 $(T)/stamp/hold_eco: $(T)/stamp/route flow/top_hold_eco.tcl flow/clock_trim.tcl flow/useful_skew.tcl \
-  flow/clock_network.tcl FORCE
+  flow/port_skew.tcl flow/clock_network.tcl FORCE
 	$(call content_stamp)
 $(T)/routed_eco.odb: $(T)/stamp/hold_eco | $(T)/routed.odb
 	$(call run_stage,zfe_top,top_hold_eco,hold_eco)
 
 # Threshold-flavor trim on the routed top: swaps only, which top_finish applies (trim_swaps.txt)
-$(T)/stamp/trim_eco: $(T)/stamp/hold_eco flow/top_trim_eco.tcl flow/clock_network.tcl FORCE
+$(T)/stamp/trim_eco: $(T)/stamp/hold_eco flow/top_trim_eco.tcl flow/port_skew.tcl flow/clock_network.tcl \
+  FORCE
 	$(call content_stamp)
 $(T)/trim_swaps.txt: $(T)/stamp/trim_eco | $(T)/routed_eco.odb
 	$(call run_stage,zfe_top,top_trim_eco,trim_eco)

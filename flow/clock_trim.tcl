@@ -60,6 +60,8 @@ proc bypass_buffer {inst} {
   odb::dbNet_destroy $out_net
 }
 
+source $::flow_dir/port_skew.tcl
+
 proc trim_arrival {pin kind} {
   set value [get_property $pin arrival_${kind}_rise]
   if {$value eq ""} {
@@ -407,6 +409,41 @@ proc gate_slacks {registers} {
   return [list $hold_in $setup_in $hold_out $boundary_in]
 }
 
+# What keeps a gate's registers where they are, if a feed buffer of delay_ss (ps at SS) went:
+# port registers among them that would take a core clock's port skew over its budget
+# (flow/port_skew.tcl), or any of them that would fall below the floor that trim_registers raises
+# registers to (the top's mean less trim_margin). On release run 11 three buffers off the east
+# archive's gate feed took its 256 output registers 63.6 ps before the port registers' mean at SS
+# (sign-off limit 45.45 ps) and set the flat clock skew of clk at 119.7 ps; the hold cells that
+# they spared would have fitted in the budget. Returns "" when nothing keeps them.
+proc gate_trim_guard {registers delay_ss} {
+  set moved [dict create]
+  set earliest 1e6
+  foreach inst $registers {
+    set name [$inst getName]
+    if {[is_port_register $name]} {
+      dict set moved $name [expr {-$delay_ss}]
+    }
+    set earliest [expr {min($earliest, [trim_arrival [get_pins $name/CLK] max])}]
+  }
+  port_skew_refresh
+  set kept [port_skew_guard $moved]
+  if {$kept ne ""} {
+    return "[dict size $moved] port registers: $kept"
+  }
+  set pins [trim_core_registers]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [trim_arrival $pin max]}]
+  }
+  set floor [expr {$sum / [llength $pins] - $::trim_margin}]
+  if {$earliest - $delay_ss < $floor} {
+    return [format "its earliest register at %.1f ps would fall below the floor of %.1f ps" \
+      [expr {$earliest - $delay_ss}] $floor]
+  }
+  return ""
+}
+
 proc trim_gates {} {
   set removed 0
   foreach gate [[ord::get_db_block] getInsts] {
@@ -431,6 +468,12 @@ proc trim_gates {} {
       set name [$buffer getName]
       set delay_ss [expr {[trim_arrival [get_pins $name/Y] max] - [trim_arrival [get_pins $name/A] max]}]
       set delay_ff [expr {[trim_arrival [get_pins $name/Y] min] - [trim_arrival [get_pins $name/A] min]}]
+      set guard [gate_trim_guard $registers $delay_ss]
+      if {$guard ne ""} {
+        puts [format "Clock trim: gate %s keeps %s (%.1f / %.1f ps): hold %.1f ps short at the slice's edge, but %s" \
+          [$gate getName] $name $delay_ss $delay_ff $need $guard]
+        break
+      }
       if {$delay_ff > $need + $::trim_tolerance || $setup_in - $delay_ss < $::gate_trim_reserve
           || $hold_out - $delay_ff < $::hold_target} {
         puts [format "Clock trim: gate %s keeps %s (%.1f / %.1f ps): hold %.1f ps short at the slice's edge, setup in %.1f ps, hold out %.1f ps" \
@@ -455,9 +498,11 @@ set trim_cells {}
 
 proc clock_trim {} {
   set_case_analysis 0 [get_ports test_mode]
+  find_port_registers
   trim_slices
   trim_registers
   trim_gates
+  port_skew_refresh
   unset_case_analysis [get_ports test_mode]
   set_case_analysis 1 [get_ports test_mode]
   trim_phase_slices

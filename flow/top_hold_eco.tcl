@@ -78,6 +78,11 @@ protect_clock_network
 # Setup reserve, in ps: an endpoint takes a cell only while its setup slack stays above the reserve
 # after the cell's delay at SS, taken as twice its delay at FF.
 set setup_reserve 25.0
+# The margin at a slice's edge is for flat timing, so its cells keep setup on flat timing's terms,
+# which read those paths later than the slice's model does: on release run 11 the margin's cells put
+# three HB1 cells on each of 11 paths from pix_plane0 into slice 7's input registers, which kept the
+# reserve here and read -9.3 ps of setup in flat timing at SS, 34.3 ps under the reserve.
+set boundary_setup_margin 40.0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Delay of each hold cell at FF into about 1 fF at 10 to 20 ps slew, in ps, from the Liberty tables
 set cell_delay [dict create HB1xp67_ASAP7_75t_R 15.0 HB2xp67_ASAP7_75t_R 22.0 \
@@ -192,10 +197,14 @@ for {set round 0} {$round < $round_limit} {incr round} {
     } else {
       set setup_ps $setup
     }
+    set reserve $setup_reserve
+    if {$pass eq "boundary" && ([crosses_slice $name] || [crosses_slice $start])} {
+      set reserve [expr {$setup_reserve + $boundary_setup_margin}]
+    }
     set cell ""
     foreach candidate $hold_cells {
       set delay [dict get $cell_delay $candidate]
-      if {$setup_ps - 2.0 * $delay > $setup_reserve} {
+      if {$setup_ps - 2.0 * $delay > $reserve} {
         set cell $candidate
         if {$delay >= $need} {
           break

@@ -13,9 +13,10 @@
 # a line, and flow/top_finish.tcl applies them to routed_eco.odb.
 source [file join [file dirname [info script]] setup.tcl]
 
-define_corners SS FF
+# TT joins for the clock slew, which sign-off reads at TT
+define_corners SS TT FF
 source $platform_dir/liberty_suppressions.tcl
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   foreach file [concat [library_files $corner] [macro_libraries $corner]] {
     read_liberty -corner $corner $file
   }
@@ -34,7 +35,7 @@ file mkdir $report_dir
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/trim_eco.spef
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/trim_eco.spef
 }
 file delete $build_dir/trim_eco.spef
@@ -51,6 +52,36 @@ proc slack_line {stage} {
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }
 slack_line "routed after the hold ECO, extracted"
+
+# Port registers of the core clocks and their arrivals in func (flow/port_skew.tcl): a swap on the
+# clock moves its registers, and is kept only while the port registers keep their skew budget
+source $flow_dir/port_skew.tcl
+set_case_analysis 0 [get_ports test_mode]
+find_port_registers
+unset_case_analysis [get_ports test_mode]
+
+# Clock arrival of each port register (every mode), to find the shift of a swap on the clock
+proc port_arrivals {} {
+  set arrivals [dict create]
+  dict for {clock entries} $::port_skew_pins {
+    foreach entry $entries {
+      lassign $entry name pin
+      dict set arrivals $name [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc port_shifts {before after} {
+  set moved [dict create]
+  dict for {name arrival} $after {
+    set shift [expr {$arrival - [dict get $before $name]}]
+    if {abs($shift) > 0.05} {
+      dict set moved $name $shift
+    }
+  }
+  return $moved
+}
 
 # Goals and floors in ps
 set hold_goal 3.0
@@ -251,6 +282,16 @@ proc latest_arrival {sinks} {
   return $latest
 }
 
+# The cell that drives a net, or ""
+proc trim_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # The buffer that feeds a leaf, where it drives nothing else
 proc leaf_feed {leaf} {
   set net [[$leaf findITerm A] getNet]
@@ -294,6 +335,7 @@ dict for {tree leaves} $trees {
       lappend floors [list $sink [expr {min($hold_floor, [cell_slack $sink min])}] \
         [expr {min($setup_floor, [cell_slack $sink max input])}]]
     }
+    set ports_before [port_arrivals]
     set changed {}
     foreach cell [list $inst [leaf_feed $inst]] {
       if {$cell eq ""} {
@@ -307,6 +349,10 @@ dict for {tree leaves} $trees {
     }
     set after [latest_arrival $sinks]
     set kept [expr {[llength $changed] && $after < $latest - 0.2}]
+    set moved [port_shifts $ports_before [port_arrivals]]
+    if {[port_skew_guard $moved] ne ""} {
+      set kept 0
+    }
     foreach floor $floors {
       lassign $floor sink hold setup
       if {[cell_slack $sink min] < $hold || [cell_slack $sink max input] < $setup} {
@@ -314,6 +360,7 @@ dict for {tree leaves} $trees {
       }
     }
     if {$kept} {
+      port_skew_move $moved
       foreach change $changed {
         set cell [lindex $change 0]
         dict set swaps [$cell getName] [[$cell getMaster] getName]
@@ -332,6 +379,149 @@ dict for {tree leaves} $trees {
   }
 }
 slack_line "late clock leaves: $leaf_swaps swaps"
+
+# Clock slew at TT. Sign-off holds every clock pin to 60 ps at TT, and on release run 11 one
+# register's clock pin, g_slice[3].u_beat_delay.stage[16], read 68.3 ps there. A clock net whose
+# clock pins read more than clock_slew_target at TT takes the faster flavor on its driver, and on
+# the buffer that feeds that driver where its own input slew is over the target too. A swap is kept
+# while the net's worst slew falls, the registers on the net keep the floors of the leaf step, and
+# the port registers keep their skew budget. A net left over the target is listed.
+set clock_slew_target 55.0
+
+proc corner_slew {pin corner} {
+  array set keys [list -corner $corner]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [$vertex slew_scenes_string $rf $scenes max 0 3]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Clock pins of the top's registers, clock gates, SRAMs and slices, by the net that drives them
+proc clock_pin_nets {} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend nets [[$iterm getNet] getName] $pin
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict lappend nets [[$iterm getNet] getName] [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [corner_slew $pin TT])}]
+  }
+  return $worst
+}
+
+set slew_swaps 0
+set slew_left {}
+set clock_nets [clock_pin_nets]
+set over {}
+dict for {net_name pins} $clock_nets {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [corner_slew $pin TT])}]
+  }
+  if {$worst > $clock_slew_target} {
+    lappend over [list $net_name $worst]
+  }
+}
+puts "Clock slew: [llength $over] clock nets over $clock_slew_target ps at TT"
+foreach entry $over {
+  lassign $entry net_name worst
+  set pins [dict get $clock_nets $net_name]
+  set net [$block findNet $net_name]
+  set driver [trim_driver_of $net]
+  if {$driver eq ""} {
+    lappend slew_left [format "%s %.1f ps (no driver in the top)" $net_name $worst]
+    continue
+  }
+  set cells [list $driver]
+  set input [$driver findITerm A]
+  if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    set input_pin [get_pins [$driver getName]/A]
+    if {[corner_slew $input_pin TT] > $clock_slew_target} {
+      set feed [trim_driver_of [$input getNet]]
+      if {$feed ne ""} {
+        lappend cells $feed
+      }
+    }
+  }
+  set sinks {}
+  foreach pin $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend sinks $inst
+    }
+  }
+  set floors {}
+  foreach sink $sinks {
+    lappend floors [list $sink [expr {min($hold_floor, [cell_slack $sink min])}] \
+      [expr {min($setup_floor, [cell_slack $sink max input])}]]
+  }
+  set ports_before [port_arrivals]
+  set changed {}
+  foreach cell $cells {
+    set target [flavor_master [$cell getMaster] 1]
+    if {$target ne ""} {
+      lappend changed [list $cell [$cell getMaster]]
+      $cell swapMaster $target
+    }
+  }
+  set after [net_slew $pins]
+  set kept [expr {[llength $changed] && $after < $worst - 0.2}]
+  foreach floor $floors {
+    lassign $floor sink hold setup
+    if {[cell_slack $sink min] < $hold || [cell_slack $sink max input] < $setup} {
+      set kept 0
+    }
+  }
+  set moved [port_shifts $ports_before [port_arrivals]]
+  if {[port_skew_guard $moved] ne ""} {
+    set kept 0
+  }
+  if {$kept} {
+    port_skew_move $moved
+    foreach change $changed {
+      set cell [lindex $change 0]
+      dict set swaps [$cell getName] [[$cell getMaster] getName]
+      incr slew_swaps
+    }
+    puts [format "Clock slew: %s %.1f to %.1f ps at TT (%s)" $net_name $worst $after \
+      [join [lmap change $changed {[lindex $change 0] getName}] ", "]]
+  } else {
+    foreach change [lreverse $changed] {
+      [lindex $change 0] swapMaster [lindex $change 1]
+    }
+    set after $worst
+  }
+  if {$after > $clock_slew_target} {
+    lappend slew_left [format "%s %.1f ps" $net_name $after]
+  }
+}
+foreach entry $slew_left {
+  puts "Clock slew: left over $clock_slew_target ps at TT: $entry"
+}
+slack_line "clock slew: $slew_swaps swaps, [llength $slew_left] nets over the target"
 
 for {set round 0} {$round < 3} {incr round} {
   set hold [trim min]

@@ -7,7 +7,8 @@
 #   rounds count it);
 # - else the launching register takes its clock from the input of the buffer that drives its clock
 #   pin, kept only while every path into it keeps the setup reserve.
-# A change that does not better the endpoint's slack is undone. No register is moved more than a
+# A change that does not better the endpoint's slack, or that takes a core clock's port registers
+# over their skew budget (flow/port_skew.tcl), is undone. No register is moved more than a
 # given number of steps. The hold rounds that follow mend the hold that these changes take.
 
 set skew_buffer BUFx4f_ASAP7_75t_L
@@ -87,11 +88,21 @@ proc skew_endpoint_slack {name} {
   return [skew_pin_slack [get_pins $name] max]
 }
 
+# A port register's shift by a change (flow/port_skew.tcl), as a dict for port_skew_guard: the
+# change of its clock arrival, which is the same for each clock through its mux
+proc skew_port_move {inst clock_pin clock_before} {
+  if {![is_port_register [$inst getName]]} {
+    return [dict create]
+  }
+  return [dict create [$inst getName] [expr {[get_property $clock_pin arrival_max_rise] - $clock_before}]]
+}
+
 # A delay cell ahead of the capturing register's clock pin
 proc skew_capture {inst endpoint reserve hold_target} {
   set clock_pin [get_pins [$inst getName]/CLK]
   set iterm [$inst findITerm CLK]
   set before [skew_endpoint_slack $endpoint]
+  set clock_before [get_property $clock_pin arrival_max_rise]
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [$inst getLocation] x y
@@ -107,8 +118,10 @@ proc skew_capture {inst endpoint reserve hold_target} {
   }
   set cell [$driver getInst]
   set after [skew_endpoint_slack $endpoint]
+  set moved [skew_port_move $inst $clock_pin $clock_before]
   if {$after > $before && [skew_out_setup $inst] >= $reserve
-      && [skew_hold_room $inst $reserve $hold_target]} {
+      && [skew_hold_room $inst $reserve $hold_target] && [port_skew_guard $moved] eq ""} {
+    port_skew_move $moved
     lappend ::skew_cells [$cell getName]
     return [list 1 [format "%s later by %s: %.1f to %.1f ps" [$inst getName] [$cell getName] $before $after]]
   }
@@ -134,10 +147,14 @@ proc skew_launch {inst endpoint reserve} {
     return [list 0 ""]
   }
   set before [skew_endpoint_slack $endpoint]
+  set clock_pin [get_pins [$inst getName]/CLK]
+  set clock_before [get_property $clock_pin arrival_max_rise]
   $iterm disconnect
   $iterm connect $upstream
   set after [skew_endpoint_slack $endpoint]
-  if {$after > $before && [skew_in_setup $inst] >= $reserve} {
+  set moved [skew_port_move $inst $clock_pin $clock_before]
+  if {$after > $before && [skew_in_setup $inst] >= $reserve && [port_skew_guard $moved] eq ""} {
+    port_skew_move $moved
     return [list 1 [format "%s earlier, ahead of %s: %.1f to %.1f ps" [$inst getName] \
       [$buffer getName] $before $after]]
   }

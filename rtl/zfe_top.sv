@@ -3,7 +3,7 @@
 // same number of stages. In test, slice k and the top run on the shift phases given by the ring.
 module zfe_top #(
   parameter int NUM_SLICES = 8,
-  parameter int TOP_CHAINS = 7,
+  parameter int TOP_CHAINS = 8,
   // Chains per hardened slice, fixed by its layout
   localparam int SLICE_CHAINS = 5
 ) (
