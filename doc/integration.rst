@@ -266,7 +266,7 @@ line and the first chain of slice 0 and of the top would read like this:
 
 .. code-block:: text
 
-   design zfe_top num_slices 8 slice_chains 5 top_chains 7
+   design zfe_top num_slices 8 slice_chains 5 top_chains 8
    chain scan_in[0] scan_out[0] 0 g_slice[0].u_slice 0 619 yes 0
    chain scan_in[40] scan_out[40] 0 top 0 616 no 0
 
@@ -301,9 +301,9 @@ column. The inversion bits of the slice chains count from the slice's own
 ``scan_in`` pin, so for those the chain's entry inversion is added in both
 rules.
 
-The slice has five chains and the top seven, which gives 47 scan port bits
-(``5 x NUM_SLICES + 7``). Bits ``5k`` to ``5k + 4`` are slice k's chains 0 to
-4, and bits 40 to 46 are the top's chains 0 to 6. The design specification
+The slice has five chains and the top eight, which gives 48 scan port bits
+(``5 x NUM_SLICES + 8``). Bits ``5k`` to ``5k + 4`` are slice k's chains 0 to
+4, and bits 40 to 47 are the top's chains 0 to 7. The design specification
 puts the slice chains at 618 or 619 flops and the top chains at 615 or 616.
 The lengths of the delivered layout are those of the description, which must
 come from the same databases as the GDS.
