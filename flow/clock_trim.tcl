@@ -9,6 +9,11 @@
 #   the top's core-clock registers at SS takes delay buffers (clock_trim_N) at its clock pin, one at
 #   a time, until it lies within that margin. cfg_enable's register, clocked early by design
 #   (flow/top_balance.tcl), is left as it is.
+# - a port register of a core clock that lies farther than the port skew budget from the mean of its
+#   clock's port registers at SS (flow/port_skew.tcl) is brought in, the farthest first: an early
+#   one takes delay buffers at its clock pin, a late one takes its clock from the input of the tree
+#   buffer that drives its pin. On release run 12's routed top u_archive_west.out_valid came 120.9 ps
+#   before the mean, and the three buffers that trim_registers gives a register left it 62 ps early;
 # - in test, a slice of shift phase 1, 2 or 3 whose clock pin comes later than its phase partner's
 #   gives up delay buffers ahead of its mux's phase input (B1), by the same rule as the first;
 # - a clock gate of the top whose registers capture from a slice and miss the hold target with the
@@ -282,6 +287,129 @@ proc trim_registers {} {
   puts "Clock trim: $raised registers raised by $buffers buffers"
 }
 
+# Port registers farther than the budget from their clock's mean, the farthest first, one step at a
+# time: an early register takes a delay buffer at its clock pin while the paths out of it keep
+# port_trim_reserve of setup; a late one, once, moves its clock pin to the input net of the buffer
+# that drives it while the paths into it keep that reserve. A step that does not bring the register
+# nearer the mean, or that widens the spread, is undone, and the register is left.
+set port_trim_reserve 25.0
+set port_trim_max_steps 40
+
+proc register_pin_slack {inst kind side} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    set input [expr {[$iterm isInputSignal] && [$mterm getName] ne "CLK"}]
+    if {($side eq "input" && $input) || ($side eq "output" && [$iterm isOutputSignal])} {
+      set value [get_property [get_pins [$inst getName]/[$mterm getName]] slack_$kind]
+      if {$value ne "" && $value < 1e5} {
+        set worst [expr {min($worst, $value)}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc trim_port_registers {} {
+  set left [dict create]
+  set steps 0
+  foreach clock $::port_skew_clocks {
+    while {$steps < $::port_trim_max_steps} {
+      port_skew_refresh
+      lassign [port_skew $clock] spread mean
+      set budget [port_skew_budget $clock]
+      if {$spread <= $budget} {
+        break
+      }
+      set worst ""
+      set distance 0.0
+      foreach entry [dict get $::port_skew_pins $clock] {
+        lassign $entry name pin
+        set away [expr {abs([dict get $::port_skew_arrivals $name] - $mean)}]
+        if {![dict exists $left $name] && $away > $distance} {
+          set worst $entry
+          set distance $away
+        }
+      }
+      if {$worst eq "" || $distance <= $budget} {
+        puts [format "Port trim: %s spread %.1f ps, set by registers that cannot move" $clock $spread]
+        break
+      }
+      lassign $worst name pin
+      set inst [[ord::get_db_block] findInst $name]
+      set iterm [$inst findITerm CLK]
+      set arrival [dict get $::port_skew_arrivals $name]
+      incr steps
+      if {$arrival < $mean} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [$inst getLocation] x y
+        }
+        set cell_name clock_trim_$::trim_count
+        incr ::trim_count
+        insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+          -buffer_cell $::trim_buffer -location [list [um $x] [um $y]] -buffer_name $cell_name \
+          -net_name ${cell_name}_net
+        set driver [trim_driver [$iterm getNet]]
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::trim_buffer} {
+          fail "port trim: no new buffer drives [get_full_name $pin]"
+        }
+        set cell [$driver getInst]
+        port_skew_refresh
+        lassign [port_skew $clock] now now_mean
+        set away [expr {abs([dict get $::port_skew_arrivals $name] - $now_mean)}]
+        if {$away < $distance - 0.1 && $now <= $spread + 0.05
+            && [register_pin_slack $inst max output] >= $::port_trim_reserve} {
+          lappend ::trim_cells [$cell getName]
+          puts [format "Port trim: %s %.1f ps before the mean of %s, later by %s; spread %.1f to %.1f ps" \
+            $name [expr {$mean - $arrival}] $clock [$cell getName] $spread $now]
+        } else {
+          bypass_buffer $cell
+          dict set left $name 1
+          puts [format "Port trim: %s %.1f ps before the mean of %s is left (spread %.1f ps with a buffer, setup out %.1f ps)" \
+            $name [expr {$mean - $arrival}] $clock $now [register_pin_slack $inst max output]]
+        }
+      } else {
+        set net [$iterm getNet]
+        set driver [trim_driver $net]
+        set upstream "NULL"
+        if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set upstream [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$upstream eq "NULL"} {
+          dict set left $name 1
+          puts [format "Port trim: %s %.1f ps after the mean of %s is left (no tree buffer drives it)" \
+            $name [expr {$arrival - $mean}] $clock]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $upstream
+        port_skew_refresh
+        lassign [port_skew $clock] now now_mean
+        set away [expr {abs([dict get $::port_skew_arrivals $name] - $now_mean)}]
+        if {$away < $distance - 0.1 && $now <= $spread + 0.05
+            && [register_pin_slack $inst max input] >= $::port_trim_reserve} {
+          puts [format "Port trim: %s %.1f ps after the mean of %s, ahead of %s; spread %.1f to %.1f ps" \
+            $name [expr {$arrival - $mean}] $clock [[$driver getInst] getName] $spread $now]
+        } else {
+          $iterm disconnect
+          $iterm connect $net
+          puts [format "Port trim: %s %.1f ps after the mean of %s is left (spread %.1f ps ahead of its buffer, setup in %.1f ps)" \
+            $name [expr {$arrival - $mean}] $clock $now [register_pin_slack $inst max input]]
+        }
+        # A late register moves once
+        dict set left $name 1
+      }
+    }
+    port_skew_refresh
+    lassign [port_skew $clock] spread mean
+    puts [format "Port trim: %s port registers within %.1f ps of their mean %.1f ps SS" $clock $spread $mean]
+  }
+}
+
 # Registers behind a top clock gate, through the buffers of its local tree
 proc gate_registers {gate} {
   set registers {}
@@ -501,6 +629,7 @@ proc clock_trim {} {
   find_port_registers
   trim_slices
   trim_registers
+  trim_port_registers
   trim_gates
   port_skew_refresh
   unset_case_analysis [get_ports test_mode]

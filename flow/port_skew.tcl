@@ -2,13 +2,14 @@
 # routed top (flow/clock_trim.tcl, flow/useful_skew.tcl, flow/top_trim_eco.tcl)
 # Sign-off holds the registers on port paths within 5% of the period (45.45 ps) of their mean clock
 # arrival, at every corner. The spread is widest at SS (release run 11: 63.6 ps at SS, 49.9 ps at
-# TT), so a change that moves port registers is judged at SS against a budget under that limit,
-# which leaves room for the routing after the change. A change is kept while each core clock's
+# TT), so a change that moves port registers is judged at SS against a budget of that limit less
+# port_skew_room (38.0 ps for clk), which leaves room for the routing after the change; apb_clk's
+# budget follows from its own period. A change is kept while each core clock's
 # spread stays within the budget, or, where it was over already, does not grow.
 # A port register is a register of the top (no slice, SRAM or clock gate) on a path from a data
 # input port or to a data output port; the clock ports, scan_en and test_mode, held by case analysis
 # in func, are left out.
-set port_skew_budget 38.0
+set port_skew_room 7.45
 set port_skew_clocks {clk apb_clk}
 set port_skew_control {clk apb_clk scan_clk scan_en test_mode}
 set port_skew_pins [dict create]
@@ -17,6 +18,10 @@ set port_skew_clock_of [dict create]
 # stages time every mode at once, where a register's arrival is the latest of the clocks through its
 # mux) and moved by each kept change's own shift
 set port_skew_arrivals [dict create]
+
+proc port_skew_budget {clock} {
+  return [expr {0.05 * [get_property [get_clocks $clock] period] - $::port_skew_room}]
+}
 
 proc port_skew_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -88,8 +93,8 @@ proc find_port_registers {} {
       fail "port skew: no port register of $clock found"
     }
     lassign [port_skew $clock] spread mean
-    puts [format "Port registers of %s: %d, mean clock arrival %.1f ps SS, spread %.1f ps of the mean" \
-      $clock [llength [dict get $::port_skew_pins $clock]] $mean $spread]
+    puts [format "Port registers of %s: %d, mean clock arrival %.1f ps SS, spread %.1f ps of the mean (budget %.1f ps)" \
+      $clock [llength [dict get $::port_skew_pins $clock]] $mean $spread [port_skew_budget $clock]]
   }
 }
 
@@ -126,8 +131,9 @@ proc port_skew_guard {moved} {
   foreach clock $::port_skew_clocks {
     lassign [port_skew $clock] was
     lassign [port_skew $clock $moved] now
-    if {$now > max($::port_skew_budget, $was) + 0.05} {
-      return [format "port skew of %s %.1f to %.1f ps (budget %.1f)" $clock $was $now $::port_skew_budget]
+    set budget [port_skew_budget $clock]
+    if {$now > max($budget, $was) + 0.05} {
+      return [format "port skew of %s %.1f to %.1f ps (budget %.1f)" $clock $was $now $budget]
     }
   }
   return ""

@@ -29,6 +29,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 proc slack_line {stage} {
+  sta::delays_invalid
   puts [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" $stage \
     [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
     [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
@@ -53,7 +54,8 @@ report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/hold_
 # Clock trim and useful skew, ahead of the hold cells, whose need they change
 # (flow/clock_trim.tcl, flow/useful_skew.tcl). Setup misses inside the top are mended at a
 # register's clock while paths out of the capturing register keep 25 ps and its data pins keep the
-# hold target or room for a hold cell; at most six rounds and three steps a register.
+# hold target or room for a hold cell; at most eight rounds and five steps a register (release run
+# 12: three steps left u_reduce.sum[98] at -32.5 ps, behind a 19-bit add and 180 ps of wire).
 # Hold target, in ps (the Liberty unit, which get_property and -slack_max use), and the further
 # margin on paths that cross a slice's edge. The slice's timing views read hold at its pins better
 # than flat timing does, since a model lumps the clock pin's load and counts the output pin's wire
@@ -71,7 +73,7 @@ source $flow_dir/useful_skew.tcl
 release_clock_network
 clock_trim
 slack_line "after the clock trim"
-useful_skew 10.0 25.0 4.0 6 3
+useful_skew 10.0 25.0 4.0 8 5
 slack_line "after the useful skew"
 protect_clock_network
 

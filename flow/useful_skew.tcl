@@ -167,6 +167,9 @@ proc useful_skew {setup_target reserve hold_target max_rounds max_steps} {
   set steps [dict create]
   set changes 0
   for {set round 0} {$round < $max_rounds} {incr round} {
+    # A clock pin moved to another net leaves OpenSTA's worst slack stale (release run 12 read
+    # -3216.1 ps where a full update read -32.5 ps), so each round starts from a full update
+    sta::delays_invalid
     set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
       -slack_max $setup_target]
     set misses {}
@@ -210,6 +213,7 @@ proc useful_skew {setup_target reserve hold_target max_rounds max_steps} {
         incr changes
       }
     }
+    sta::delays_invalid
     puts [format "Useful skew round %d: %d changes, setup WNS %.1f ps" $round $done \
       [expr {1e12 * [sta::worst_slack_cmd max]}]]
     if {!$done} {
