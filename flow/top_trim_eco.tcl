@@ -385,7 +385,9 @@ slack_line "late clock leaves: $leaf_swaps swaps"
 # clock pins read more than clock_slew_target at TT takes the faster flavor on its driver, and on
 # the buffer that feeds that driver where its own input slew is over the target too. A swap is kept
 # while the net's worst slew falls, the registers on the net keep the floors of the leaf step, and
-# the port registers keep their skew budget. A net left over the target is listed.
+# the port registers keep their skew budget. A net left over the target is listed. On a trial on
+# release run 12's routed top (before its hold ECO) the eight nets from the slice clock muxes to the
+# slices' clock pins read 65.6 to 67.4 ps, and 55.9 to 57.8 ps with the faster mux.
 set clock_slew_target 55.0
 
 proc corner_slew {pin corner} {
@@ -466,10 +468,12 @@ foreach entry $over {
       }
     }
   }
+  # A slice on the net keeps the floors at its pins as a register does: a faster driver brings its
+  # clock pin earlier, and its outputs launch earlier
   set sinks {}
   foreach pin $pins {
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       lappend sinks $inst
     }
   }
