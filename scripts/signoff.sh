@@ -27,6 +27,14 @@ step() {
 
 # Layouts and views: release 1.2's slice from that release's commit, then the top from its RTL
 step "release 1.2's slice and its views" make --no-print-directory slice-link NUM_CORES="$JOBS"
+# The slice's sign-off, every check and mode, runs beside the top's layout on SLICE_JOBS (about 40
+# minutes at 4 jobs), with its messages in build/signoff/zfe_slice.log. The top's check 'levels'
+# reads the slice's verdict on the same GDS when the top's sign-off starts, so that starts only once
+# the slice's has ended: on release run 12, with both started together, 'levels' failed.
+mkdir -p build/signoff
+signoff run signoff/zfe_slice.toml -j "${SLICE_JOBS:-4}" --out build/signoff/zfe_slice \
+    > build/signoff/zfe_slice.log 2>&1 &
+slice_signoff=$!
 step "top to GDS and its views" make --no-print-directory top-final top-views NUM_CORES="$JOBS"
 # The pictures build no layout: after a failed layout step they fail at once, where make would
 # start that layout again (an older final.odb may still stand in build/ after a failed stage)
@@ -37,14 +45,12 @@ else
     step "layout pictures (not made: a layout step failed)" false
 fi
 
-# Sign-off of each level, every check and mode, in the background beside the own checks below:
-# the slice's on SLICE_JOBS (about 40 minutes at 4 jobs) and the top's on JOBS (about 95 minutes at
-# 8), with their messages in build/signoff/NAME.log. SIGNOFF_RECORD=1 renews the top's recorded
-# figures (runs/signoff.csv) in the same run, after a change of its layout.
-mkdir -p build/signoff
-signoff run signoff/zfe_slice.toml -j "${SLICE_JOBS:-4}" --out build/signoff/zfe_slice \
-    > build/signoff/zfe_slice.log 2>&1 &
-slice_signoff=$!
+step "signoff zfe_slice" wait "$slice_signoff"
+cat build/signoff/zfe_slice.log
+
+# The top's sign-off, every check and mode, in the background beside the own checks below, on JOBS
+# (about 75 minutes at 11), with its messages in build/signoff/zfe_top.log. SIGNOFF_RECORD=1 renews
+# the top's recorded figures (runs/signoff.csv) in the same run, after a change of its layout.
 signoff run signoff/zfe_top.toml -j "$JOBS" ${SIGNOFF_RECORD:+--record} --out build/signoff/zfe_top \
     > build/signoff/zfe_top.log 2>&1 &
 top_signoff=$!
@@ -80,8 +86,6 @@ step "four-state simulation after reset" scripts/scan/four_state.sh
 
 step "signoff zfe_top" wait "$top_signoff"
 cat build/signoff/zfe_top.log
-step "signoff zfe_slice" wait "$slice_signoff"
-cat build/signoff/zfe_slice.log
 step "worst paths of each level" sh -c \
     'python3 scripts/timing/path_excerpts.py build/signoff/zfe_slice build/signoff/zfe_top > build/signoff/paths.rst'
 
