@@ -101,3 +101,20 @@ Wide-wire spacing check of the ECO
   drawn wide;
 - on release 1.2's rebuilt top DEF itself, whose sign-off passed, it exited with status 0;
 - on a DEF path that does not exist, it exited with status 2.
+
+Path excerpt script
+-------------------
+
+``scripts/timing/path_excerpts.py`` (2026-12-31) on scratch copies of the top's timing reports of
+release run 12, after it learned to take a lone time step on a path from an input port, with no
+input external delay row, as that delay:
+
+- on the reports as sign-off wrote them it exited with status 0; the worst hold path of capture at
+  SS (``scan_en`` into ``u_phase.enable_ph0``) has neither the input external delay row nor the
+  port's row, which release run 11's reports also lacked;
+- with the row of ``_17834_/Y`` deleted from the worst setup path of func at SS (a path between
+  registers) it exited with status 1: ``the time steps from 0.8632 to 0.9315 ns with a delay of
+  0.0314 ns, so a row is missing``;
+- with the row of ``input3445/Y`` deleted from that capture hold path, a second step after the
+  inferred delay, it exited with status 1: ``the time steps from 0.8978 to 0.9899 ns with a delay
+  of 0.0698 ns, so a row is missing``.

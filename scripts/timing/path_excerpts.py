@@ -191,19 +191,42 @@ def check_slack(path_name, path, check):
 
 
 def check_rows(path_name, path):
-    """The time column must follow the delay column down to each total."""
+    """The time column must follow the delay column down to each total.
+
+    On a path from an input port whose delay counts from a reference pin, the timer prints the
+    reference pin's clock path and then the first cell after the port, with neither the input
+    external delay row nor the port's row (seen in release run 12's capture/SS/hold.rpt, scan_en
+    into u_phase.enable_ph0). The one time step there is taken as the input external delay and
+    noted; any other step, or a second one, fails. Returns the notes."""
+    notes = []
     for rows, total, label in ((path.arrival_rows, path.arrival, 'arrival'),
                                (path.required_rows, path.required, 'required')):
         if not rows:
             raise Failure(f'{path_name}:{path.number}: the path has no {label} rows')
+        inferable = (label == 'arrival' and 'input port' in path.start_kind
+                     and not any(row.kind == 'note' and row.text == 'input external delay' for row in rows))
         time = 0.0
-        for row in rows:
+        index = 0
+        while index < len(rows):
+            row = rows[index]
             if abs(time + row.delay - row.time) > TOLERANCE_NS:
+                if inferable and row.kind == 'driver' and row.time - row.delay > time:
+                    step = row.time - row.delay - time
+                    rows.insert(index, Row(row.number, 'note', step, row.time - row.delay,
+                                           text='input external delay'))
+                    notes.append(f'{path_name}:{row.number}: no input external delay row; the time step of '
+                                 f'{step:.4f} ns before this row is taken as the input external delay')
+                    inferable = False
+                    time = rows[index].time
+                    index += 1
+                    continue
                 raise Failure(f'{path_name}:{row.number}: the time steps from {time:.4f} to {row.time:.4f} ns '
                               f'with a delay of {row.delay:.4f} ns, so a row is missing')
             time = row.time
+            index += 1
         if abs(time - total) > TOLERANCE_NS:
             raise Failure(f'{path_name}:{path.number}: the data {label} time {total:.4f} ns is not the last row\'s')
+    return notes
 
 
 # One path
@@ -301,14 +324,14 @@ def worst_path(path_name, check, path_type):
             raise Failure(f'{path_name}:{path.number}: path type {path.type}, expected {path_type}')
         check_slack(path_name, path, check)
     worst = min(paths, key=lambda path: path.slack)
-    check_rows(path_name, worst)
+    notes.extend(check_rows(path_name, worst))
 
     # The timer leaves rows out of some paths that are not the worst, so they are only noted.
     for path in paths:
         if path is worst:
             continue
         try:
-            check_rows(path_name, path)
+            notes.extend(check_rows(path_name, path))
         except Failure as error:
             notes.append(f'{error} (path of {path.slack * 1000:.1f} ps, not the worst)')
     return worst, notes
