@@ -304,7 +304,7 @@ rules.
 The slice has five chains and the top eight, which gives 48 scan port bits
 (``5 x NUM_SLICES + 8``). Bits ``5k`` to ``5k + 4`` are slice k's chains 0 to
 4, and bits 40 to 47 are the top's chains 0 to 7. The design specification
-puts the slice chains at 618 or 619 flops and the top chains at 615 or 616.
+puts the slice chains at 618 or 619 flops and the top chains at 616 or 617.
 The lengths of the delivered layout are those of the description, which must
 come from the same databases as the GDS.
 

@@ -700,8 +700,7 @@ Slice ``k`` runs on phase ``(k + 8 - NUM_SLICES) mod 4`` in test, and all
 flops of the top, in both clock domains, run on phase 0. The offset keeps the
 top's phase from carrying the most slices when ``NUM_SLICES`` is 6 or 7.
 The chain-and-phase description of the routed design gives the flops per
-phase edge. Release run 7 (the ECO of release 1.3, with its four new top flops) counted these;
-release run 5 (release 1.2) counted 10,498 on phase 0.
+phase edge; these are its counts on release run 12.
 
 .. list-table::
    :header-rows: 1
@@ -710,17 +709,17 @@ release run 5 (release 1.2) counted 10,498 on phase 0.
      - Flops
      - Share
    * - 0
-     - slices 0 and 4, top (10,502)
-     - 36.1%
+     - slices 0 and 4, top (11,119)
+     - 37.5%
    * - 1
      - slices 1 and 5 (6,187)
-     - 21.3%
+     - 20.8%
    * - 2
      - slices 2 and 6 (6,187)
-     - 21.3%
+     - 20.8%
    * - 3
      - slices 3 and 7 (6,187)
-     - 21.3%
+     - 20.8%
 
 The plan assumed 2,000 flops in the top, which gave 31.1% on phase 0. With
 the top at twice that, phase 0 is a little over the third that the
@@ -730,7 +729,7 @@ would put 45.4% of the flops on phase 0, while the offset gives at most
 31.7%.
 
 The top's share of phase 0 comes from its own flop count. The top holds these
-flops, counted on the routed top of run top_route_2.
+chain flops, counted in the chain-and-phase description of release run 12.
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +744,7 @@ flops, counted on the routed top of run top_route_2.
      - 638
      - the status bundle, held and copied across to ``apb_clk``
    * - ``u_filter``
-     - 439
+     - 441
      - position and velocity of two surfaces, history, pipeline
    * - ``u_peak``
      - 321
@@ -760,8 +759,9 @@ flops, counted on the routed top of run top_route_2.
      - 514
      - the 256-bit archive word and its valid at each end
    * - ``u_reduce``
-     - 223
-     - the adder tree's two stages
+     - 840
+     - the registered tree outputs, the beat sums, the plane totals, and the
+       totals of each window until its setpoint issues
    * - ``u_regs``
      - 217
      - the APB register file
@@ -772,7 +772,7 @@ flops, counted on the routed top of run top_route_2.
      - 148
      - the restoring divider and its tokens
    * - ``u_step``
-     - 119
+     - 121
      - the window classification
    * - run configuration, ``u_config_delay``, resets
      - 112
@@ -782,10 +782,14 @@ flops, counted on the routed top of run top_route_2.
      - phase counter and ``scan_en`` retiming, off the chains
 
 Every unit holds the state that its function in the interface specification
-needs, and the two clock crossings hold each bundle twice by design, so
-nothing is cut. With 4,311 chain flops in the top against a slice's 3,093,
-phase 0 carries 36% of the flops, not a third. The phase assignment stays as
-it is, and the shift IR drop is checked on phase 0, which switches the most.
+needs, and the two clock crossings hold each bundle twice by design. The
+reduce also holds the totals of each window until its setpoint issues (five
+windows of three 33-bit totals and the issued copy), so that a status
+snapshot shows the totals of the run that its LINE_COUNT counts last. With
+4,932 chain flops in the top against a slice's 3,093, phase 0 carries 37.5%
+of the flops, not a third; it would stay at 36.1% or under only with at most
+about 4,320 chain flops in the top. The phase assignment stays as it is, and
+the shift IR drop is checked on phase 0, which switches the most.
 
 Scan enable
 -----------
@@ -818,9 +822,10 @@ top's chains hop between groups 164 times, where ordering by place alone gave
 
 The top's chains shift beside the phase 0 slice chains, so their length must
 be within 5% of those, or the top adds shift cycles to every pattern or leaves
-its own chains short. A slice holds 3,093 chain flops and the top 4,309 (4,315
-in synthesis less the two phase counter flops and the four ``scan_en``
-retiming flops). The chain counts are chosen together.
+its own chains short. A slice holds 3,093 chain flops and the top 4,932 (the
+chain-and-phase description of release run 12; the two phase counter flops
+and the four ``scan_en`` retiming flops are off the chains). The chain counts
+are chosen together.
 
 .. list-table::
    :header-rows: 1
@@ -830,27 +835,24 @@ retiming flops). The chain counts are chosen together.
      - Top chains
      - Top chain length
      - Top against slice
-   * - 4
-     - 773 to 774
-     - 6
-     - 718
-     - -7.1%
-   * - 4
-     - 773 to 774
-     - 5
-     - 862
-     - +11.5%
    * - 5
      - 618 to 619
      - 7
-     - 615 to 616
-     - -0.5%
+     - 704 to 705
+     - +14%
+   * - 5
+     - 618 to 619
+     - 8
+     - 616 to 617
+     - -0.3%
 
-The first pass used four and six, the closest pair with four slice chains,
-and missed the rule. Five slice chains and seven top chains meet it, at 47
-scan ports (``5 x NUM_SLICES + 7``). Nothing is added to or removed from the
-top to reach a chain length. These lengths are replaced by those of the
-chain-and-phase description once the top is placed again.
+Five slice chains and eight top chains meet the rule, at 48 scan ports
+(``5 x NUM_SLICES + 8``); seven top chains, which served the top of release
+1.2 with its 4,309 chain flops, miss it with the totals that the reduce holds
+for the status snapshot. Nothing is added to or removed from the top to reach
+a chain length. The lengths are those of the chain-and-phase description of
+release run 12, and are replaced by the description's whenever the top is
+placed again.
 
 Timing budgets
 ==============

@@ -9,9 +9,9 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top of release run 11 (release 1.3, not signed off): slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
+![Routed top of release run 12 (release 1.3, not signed off): slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of release run 11 (release 1.3, not signed off; see Status) as
+The picture shows the routed top of release run 12 (release 1.3, not signed off; see Status) as
 `flow/overview.py` draws it from the final database. The eight slices stand in a row with channels of about 10 um. The west
 region holds the west archive register and the east region the shared logic. The north band
 carries the contrast beats east, and the south band carries the configuration and reset broadcast
@@ -30,92 +30,93 @@ Timing figures of the placed runs are at SS (0.63 V, 100 C) with 5% derates, 3% 
 uncertainty and ideal clocks on placement parasitics, so those are estimates. Routed runs were
 timed by sign-off with extracted parasitics at SS, TT and FF. The SRAM has only a typical view,
 so every figure that rests on it is an estimate. Own scripts at 1.25 times the peak take their
-currents at SS and count the drop against that corner's 0.63 V. Run release_5 is the release
-run of release 1.2 below, built from an empty `build/`: its slice equals run slice_route_10, and
-its top is the flow of run top_route_18, whose detailed routing came out differently (setup
-+2.5 ps at SS in the release against +10.7 ps on top_route_18, record `runs/release_5.rst`).
+currents at SS and count the drop against that corner's 0.63 V. The slice rows give release 1.2's
+slice (run slice_route_10, built again from commit 414fb11 in release runs 5 and 12). The top rows
+and the rows through the hierarchy give release run 12, the layout of release 1.3 (record
+`runs/release_12.rst`), which is not signed off (see Status); release 1.2's top figures are in
+its record, `runs/release_5.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS`, 29 checks | slice_route_10 (release_5), `signoff run` and `--release` |
+| slice: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS` (29 checks and `--release` in release_5, 28 checks in release_12) | slice_route_10 (release_5, release_12), `signoff run` |
 | slice: worst setup / hold over modes and corners | 0 / 0 | setup +5.5 ps (func SS), +117.4 ps (TT), +175.5 ps (FF), +140.2 ps in shift and capture (SS); hold +17.2 / +12.8 / +2.6 ps (SS / TT / FF) in every mode | slice_route_10, sign-off `slack` |
 | slice: clock skew, port skew, clock slew (TT) | 100 ps, 45.45 ps, 60 ps | 56.1 ps, 38.7 ps (SS), 17.7 ps | slice_route_10, sign-off `clocks` |
 | slice: utilization | 54% | 53.81% | slice_route_10, `scripts/targets/utilization.tcl` |
 | slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_10, sign-off `goals` |
 | slice: static IR drop, sign-off (workload power) | 0.8% | 0.28% (VDD; VSS 0.20%) at 47.09 mW | slice_route_10, sign-off `ir` |
 | slice: static IR drop at 1.25 x peak | 1% | func 0.529% / 0.573%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_10, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS`, 30 checks, in `make signoff` and with `--release` | release_5 (the flow of top_route_18), `signoff run` and `--release` |
-| top: worst setup over modes and corners | 0 | +2.5 ps (func SS), +111.7 ps (func TT), +172.5 ps (func FF); shift and capture +508.9 ps (SS) | release_5, sign-off `slack` |
-| top: worst hold over modes and corners | 0 | +5.0 / +6.6 / +3.4 ps (SS / TT / FF) in func, shift and capture | release_5, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.49 mV, VSS; VDD 1.03%) at 384.9 mW | release_5, sign-off `ir` |
-| top: static IR drop at 1.25 x peak | 2% | func 1.399% / 1.441%, shift 0.742% / 0.800% (VDD / VSS) | release_5, `scripts/targets/ir_drop.tcl` |
-| flat timing across the hierarchy, worst setup / hold | 0 / 0 | setup +2.5 ps (func SS), +518.0 ps (shift and capture SS); hold +5.0 ps (SS), +2.6 ps (FF) in every mode | release_5, `scripts/timing/flat.py timing` |
-| clock skew through the hierarchy (`clk`) | 100 ps | 93.7 ps SS, 88.8 ps FF (reported apart: `cfg_enable`'s register, a designed early clock, and the registers behind useful-skew delay cells); `apb_clk` 63.2 ps SS, 37.6 ps FF | release_5, `scripts/timing/flat.py skew` |
-| clock skew per shift phase | 100 ps | 93.7, 61.6, 62.5, 71.5 ps (phases 0 to 3, SS); 89.6, 59.9, 61.7, 69.4 ps (FF) | release_5, `scripts/timing/flat.py skew` |
-| top: clock latency, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers of `clk` 0.743 ns (SS), 0.570 ns (TT), 0.472 ns (FF); clock slew 56.6 ps; port skew of `clk` 40.4 ps (SS; 31.9 ps TT, 28.2 ps FF), set by the east archive's output registers | release_5, sign-off `clocks` |
-| SLVT share of cells | at most 35% | 7.8% slice, 10.1% top | release_5, `scripts/targets/vt_share.tcl` |
-| hold buffers | under 8% of cell area | 4.53% slice, 5.12% top | release_5, `scripts/targets/hold_area.tcl` |
-| chain length, top against the slice phase-0 chains | within 5% | 615 to 616 against 618 to 619 flops (-0.5%) | `doc/scan_chains.txt` (release_5) |
-| flops on one shift phase | at most about a third | 36.1% | `doc/scan_chains.txt` (release_5), pending row `phase_share` |
-| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 29,055 flops) | release_5, `scripts/scan/shift_sim.py` |
+| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF FAIL` in `make signoff`, on `levels` alone (27 checks pass), since the top's sign-off started beside the slice's; `levels` alone then passed once the slice's run had ended (partial run) | release_12, `signoff run` |
+| top: worst setup over modes and corners | 0 | +5.4 ps (func SS), +143.0 ps (func TT), +194.7 ps (func FF); shift and capture +515.7 ps (SS) | release_12, sign-off `slack` |
+| top: worst hold over modes and corners | 0 | func +11.8 / +8.3 / +3.0 ps (SS / TT / FF); shift +11.8 / +8.3 / +3.3 ps; capture +9.0 / +8.3 / +3.3 ps | release_12, sign-off `slack` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | passed; its figure counted no slice power, since `levels` failed in that run (8.27 mW for the top's own cells, 0.48%) | release_12, sign-off `ir` |
+| top: static IR drop at 1.25 x peak | 2% | func 1.403% / 1.441%, shift 0.744% / 0.766% (VDD / VSS) | release_12, `scripts/targets/ir_drop.tcl` |
+| flat timing across the hierarchy, worst setup / hold | 0 / 0 | missed: setup -22.4 ps (func SS, 10 paths into the pixel input registers of slices 1 and 5), hold -14.3 ps (func FF, 8 paths from slice 3 into its beat delay); shift and capture setup +525.7 ps (SS), hold +2.6 ps (FF) | release_12, `scripts/timing/flat.py timing`, pending row `flat_timing` |
+| clock skew through the hierarchy (`clk`) | 100 ps | missed: 123.2 ps SS, 113.4 ps FF, from slice 1's earliest register to `g_slice[5].u_broadcast_copy.q[0]` (reported apart: `cfg_enable`'s register, a designed early clock, and the registers behind useful-skew delay cells); `apb_clk` 59.0 ps SS, 34.4 ps FF | release_12, `scripts/timing/flat.py skew`, pending row `flat_skew` |
+| clock skew per shift phase | 100 ps | 110.3, 58.1, 61.9, 64.2 ps (phases 0 to 3, SS); 101.9, 58.3, 61.8, 62.6 ps (FF); phase 0 missed | release_12, `scripts/timing/flat.py skew`, pending row `flat_skew` |
+| top: clock latency, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers of `clk` 0.731 ns (SS), 0.554 ns (TT), 0.454 ns (FF); clock slew 56.8 ps; port skew of `clk` 44.95 ps (SS; 45.31 ps TT, 44.90 ps FF), set by `u_archive_west.out_valid` | release_12, sign-off `clocks` |
+| SLVT share of cells | at most 35% | 7.8% slice, 13.0% top | release_12, `scripts/targets/vt_share.tcl` |
+| hold buffers | under 8% of cell area | 4.53% slice, 4.56% top | release_12, `scripts/targets/hold_area.tcl` |
+| chain length, top against the slice phase-0 chains | within 5% | 616 to 617 against 618 to 619 flops (-0.3%), eight top chains | `doc/scan_chains.txt` (release_12) |
+| flops on one shift phase | at most about a third | missed: 37.5% on phase 0 (11,119 of 29,680) | `doc/scan_chains.txt` (release_12), pending row `phase_share` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (48 chains, 29,676 flops) | release_12, `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
 | slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_10 |
-| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 149,516 (8 x 15,596 + 24,748, without taps and fill) | release_5 |
+| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 151,428 (8 x 15,596 + 26,660, without taps and fill) | release_12 |
 
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
 
 ## Status
 
-Release 1.3 is not signed off: its top fails sign-off's `clocks` and `levels` checks. The top is laid out anew
-from its RTL (commit ae1bbab) on release 1.2's slice, rebuilt from commit 414fb11. Release run 11
-(`runs/release_11.rst`) built it with the flow of commit dedd24a and ran the steps of
-`make signoff`, with the slice's sign-off run after the top's (record).
+Release 1.3 is not signed off. Its top is laid out from its RTL (commit ae1bbab with eight top
+chains) on release 1.2's slice, rebuilt from commit 414fb11, by the files of commit 92aa945 in
+release run 12 (`runs/release_12.rst`). That run was one `make signoff` in a clone of commit
+3cd2280 with an empty `build/`, stopped once in the top's hold ECO and started again on the same
+`build/` after commits 1f14ac5 and 92aa945 (record), so it is not a single run of one commit from
+a clean checkout. The last release signed off at both levels is release 1.2 (commit 414fb11).
 
 | level | `signoff run` | what fails |
 |---|---|---|
-| zfe_slice | `SIGNOFF PASS`, 29 checks (release runs 10 and 11) | nothing |
-| zfe_top | `SIGNOFF FAIL`: 27 checks pass; `clocks` and `levels` fail | `levels`: no sign-off of the slice had run in that build folder (the slice's run of release run 10 was in another); run there afterwards, the slice passed and `levels` alone passed in a partial run (see the record). `clocks`: port skew of `clk` 63.6 ps at SS and 49.9 ps at TT (limit 45.45 ps; 254 of 558 port registers over at SS, the east archive's output registers early), and one clock pin at 68.3 ps of slew at TT (limit 60 ps, `g_slice[3].u_beat_delay.stage[16]`) |
+| zfe_slice | `SIGNOFF PASS`, 28 checks | nothing |
+| zfe_top | `SIGNOFF FAIL`, 27 checks pass | `levels`: the top's sign-off started beside the slice's and read no slice verdict (`make signoff` now starts the top's after the slice's); run alone after the slice's had ended, `levels` passed (`SIGNOFF PARTIAL`) |
 
-The top passes `slack` in every mode and corner (worst setup +11.6 ps, worst hold +3.3 ps),
-`electrical`, LVS, DRC (450 of 2,247 windows), routing, equivalence, crossings, the bench (17 of 17), the gate-level runs
-(24 of 24), mutants, power and IR drop (with each slice's power taken from its Liberty view
-alone, since no slice run stood in the build folder, so those two are estimates). The own scripts pass the SLVT share (12.5% at the top),
-the hold-cell area (4.15% at the top, limit 8%), static IR drop at 1.25 times the peak (1.400% /
-1.441% in func at the top, limit 2%), both shift simulations and the four-state simulation. The
-path excerpt script failed on one report (record). These fail, each listed in `signoff/pending`:
+The top passes `slack` in every mode and corner (setup +5.4 ps, hold +3.0 ps), `clocks` (port skew
+of `clk` 44.95 ps at SS, 45.31 ps at TT, limit 45.45 ps; clock slew 56.8 ps at TT, limit 60 ps),
+`electrical`, LVS, DRC (450 of 2,247 windows), routing, equivalence, crossings, the bench (17 of 17),
+the gate-level runs (24 of 24), mutants, power and IR drop (which counted no slice power, since
+`levels` failed in that run). The own scripts pass the SLVT share
+(13.0% at the top), the hold-cell area (4.56% at the top, limit 8%), static IR drop at 1.25 times
+the peak (1.403% / 1.441% in func at the top, limit 2%), the chain-and-phase description, the
+chain lengths (eight top chains of 616 or 617 flops against the slices' 618 or 619, -0.3%), both
+shift simulations and the four-state simulation. These fail, each listed in `signoff/pending` with its cause:
 
-- flat timing across the hierarchy: setup -9.3 ps at func SS on 11 paths from `pix_plane0` into
-  slice 7's input registers; every other mode and corner passes;
-- flat clock skew: `clk` 119.7 ps at SS and 109.0 ps at FF, phase 0 119.7 ps (limit 100 ps);
-- the chain check: phase 0 carries 37.5% of the flops, and the top's seven chains hold 704 or 705
-  flops against the slices' 619 (+14%, limit 5%), since release 1.3's queue of plane totals took
-  the top's chain flops from 4,311 to 4,932 and the port list gives the top seven chains.
+- flat timing across the hierarchy: setup -22.4 ps at func SS on 10 paths from `pix_plane1` into
+  the input registers of slices 1 and 5, and hold -14.3 ps at func FF on 8 paths from slice 3 into
+  `g_slice[3].u_beat_delay.stage`; shift and capture pass;
+- flat clock skew: `clk` 123.2 ps at SS and 113.4 ps at FF, phase 0 110.3 ps at SS and 101.9 ps
+  at FF (limit 100 ps);
+- the phase share: phase 0 carries 37.5% of the flops (release 1.2: 36.1%), since release 1.3's
+  totals held for the status snapshot add about 620 flops to the top, whose flops all shift on
+  phase 0.
 
-The port skew comes from the hold ECO's clock trim, which took three delay buffers (57.7 ps at SS)
-off the feed of the east archive's clock gate for hold at the slice's edge and does not weigh the
-port registers' skew. That and the flat setup into slice 7 are for the next layout of the top;
-the chain lengths need more scan ports.
-
-Release run 10 (`runs/release_10.rst`), the first layout of this RTL, failed `slack`, `clocks` and
-`electrical`: one buffer at the foot of the east region drove every gate feed of the region, with
-up to 0.53 ns of slew and 100 to 180 ps of wire delay, and the hold ECO ran out of its budget. The
-riser buffer of commit dedd24a took run 11's hold cells from 7.90% to 4.15% of the top's area.
-
-Release 1.2 below is the last release signed off at both levels, and the targets table gives its
-figures. Earlier builds of release 1.3, as a functional ECO on release 1.2's routed top (release
-runs 7 and 8) and as first layouts from the RTL (release runs 9 and 10), are in their records.
+The flat skew and the flat setup share a cause: the top's registers are clocked about 49 ps after
+the slices' on the mean (733.0 against 679.1 to 688.3 ps at SS), and the clock trim raises early
+top registers towards the top's own mean, not the slices'. The flat hold into the beat delay lies
+beyond the margin at a slice's edge, and the phase share needs fewer top flops, which is a change
+of the RTL. The record lists the fixes for the next layout. The path excerpt script failed in that
+run on a report without an input external delay row; it now takes that step as the delay (commit
+29c4a0a) and passes on the run's reports.
 
 ## Release 1.3
 
 Release 1.3 changes the top only: LINE_COUNT counts from the core's last rise of CTRL.ENABLE and
 PEAK keeps the last measured window's `d` (interface specification, Registers); a status snapshot
 never mixes two runs, and a core reset alone changes no handshake toggle or held bundle that the
-APB side may still be acting on (interface specification, Resets). Its top is laid out from the
-RTL by `make top-final` (release run 11, `runs/release_11.rst`), and it is not signed off (see
-Status).
+APB side may still be acting on (interface specification, Resets), and the top has eight scan
+chains (48 scan port bits). Its top is laid out from the RTL by `make top-final` (release run 12,
+`runs/release_12.rst`), and it is not signed off (see Status).
 
 ## Release 1.2
 
@@ -344,7 +345,7 @@ command, which judges every level. Only `SIGNOFF PASS` from `signoff` counts as 
 | `make formal`, `make formal-bad` | the proofs of the collector's owed marks and of LINE_COUNT's split counter with SymbiYosys, and the same proofs on broken copies, which must not pass |
 | `make top-views`, `make views` | LEF abstract and one Liberty model per corner of the top; `views` also takes both levels to GDS, which writes each level's netlist, SPEF and the flow's SDC, and adds the constraints of each mode (see the integration notes for what each view is and which check covers it) |
 | `make mode-sdcs` | the top's constraints of `func`, `shift` and `capture`, resolved on the routed layout (the slice's come with `release-1.2`) |
-| `make signoff` | both levels from a clean checkout to GDS (release 1.2's slice, then the top), `signoff run` on each, the worst paths of each level (`scripts/timing/path_excerpts.py`), and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
+| `make signoff` | both levels from a clean checkout to GDS (release 1.2's slice, then the top), `signoff run` on each (the slice's beside the top's layout, the top's after the slice's, since its check `levels` reads the slice's verdict), the worst paths of each level (`scripts/timing/path_excerpts.py`), and the own scripts (utilization, SLVT share, hold-buffer area, static IR drop at 1.25 times peak, flat timing and skew, chain description and check, shift simulations, four-state simulation); the last line counts passes and failures |
 | `scripts/timing/port_budgets.tcl` | the top's side of each slice port class, measured on the routed top (usage in the file) |
 | `LEVEL=zfe_top DB=build/zfe_top/macros.odb openroad -exit -no_init scripts/power/bump_sources.tcl` | writes the top's supply feed points at the bumps into its sign-off configuration, after a change of the top's grid or outline |
 | `make pictures` | layout pictures of the run records under `runs/` |
