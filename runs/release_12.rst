@@ -159,3 +159,18 @@ Fixes for the next layout
   on this run (about 38 ps at ``u_beat_delay``), and the clock slew swaps at a slice's mux held to
   the flat hold at that slice's outputs.
 - The phase share needs fewer top flops, which is a change of the RTL: no layout change mends it.
+
+A full ``signoff run signoff/zfe_top.toml -j 13`` (own output folder, without ``--record``) then
+ran from 20:12 to 21:14 UTC, after the slice's run, on the same layout. It ended ``SIGNOFF FAIL
+zfe_top (not signed off): 28 passed; failed: record``. ``levels`` passed, and ``power`` and ``ir``
+now counted each slice's own run: 385.01 mW, drop 1.071% on VSS (7.5 mV, limit 1.6%) and 1.034% on
+VDD. Its failing line:
+
+::
+
+  FAIL  record       18 of 19 items passed, 0 s
+        fail power_mw: 385.01, recorded as 8.269 (within 0.165)
+
+The figures that the first run recorded (``--record``) held its power without the slices, since its
+``levels`` had failed; the recorded figures were not committed. Every other check of the top passed
+in this run, so a run with ``--record`` after the slice's would renew that figure; it was not run.

@@ -45,10 +45,10 @@ its record, `runs/release_5.rst`.
 | slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_10, sign-off `goals` |
 | slice: static IR drop, sign-off (workload power) | 0.8% | 0.28% (VDD; VSS 0.20%) at 47.09 mW | slice_route_10, sign-off `ir` |
 | slice: static IR drop at 1.25 x peak | 1% | func 0.529% / 0.573%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_10, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF FAIL` in `make signoff`, on `levels` alone (27 checks pass), since the top's sign-off started beside the slice's; `levels` alone then passed once the slice's run had ended (partial run) | release_12, `signoff run` |
+| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF FAIL` in `make signoff`, on `levels` alone (27 checks pass), since the top's sign-off started beside the slice's; run again after the slice's, `SIGNOFF FAIL` on `record` alone (28 checks pass): the power figure recorded by the first run lacked the slices | release_12, `signoff run` |
 | top: worst setup over modes and corners | 0 | +5.4 ps (func SS), +143.0 ps (func TT), +194.7 ps (func FF); shift and capture +515.7 ps (SS) | release_12, sign-off `slack` |
 | top: worst hold over modes and corners | 0 | func +11.8 / +8.3 / +3.0 ps (SS / TT / FF); shift +11.8 / +8.3 / +3.3 ps; capture +9.0 / +8.3 / +3.3 ps | release_12, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | passed; its figure counted no slice power, since `levels` failed in that run (8.27 mW for the top's own cells, 0.48%) | release_12, sign-off `ir` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.50 mV, VSS; VDD 1.03%) at 385.0 mW | release_12, sign-off `ir` (the run after the slice's) | release_12, sign-off `ir` |
 | top: static IR drop at 1.25 x peak | 2% | func 1.403% / 1.441%, shift 0.744% / 0.766% (VDD / VSS) | release_12, `scripts/targets/ir_drop.tcl` |
 | flat timing across the hierarchy, worst setup / hold | 0 / 0 | missed: setup -22.4 ps (func SS, 10 paths into the pixel input registers of slices 1 and 5), hold -14.3 ps (func FF, 8 paths from slice 3 into its beat delay); shift and capture setup +525.7 ps (SS), hold +2.6 ps (FF) | release_12, `scripts/timing/flat.py timing`, pending row `flat_timing` |
 | clock skew through the hierarchy (`clk`) | 100 ps | missed: 123.2 ps SS, 113.4 ps FF, from slice 1's earliest register to `g_slice[5].u_broadcast_copy.q[0]` (reported apart: `cfg_enable`'s register, a designed early clock, and the registers behind useful-skew delay cells); `apb_clk` 59.0 ps SS, 34.4 ps FF | release_12, `scripts/timing/flat.py skew`, pending row `flat_skew` |
@@ -80,13 +80,13 @@ a clean checkout. The last release signed off at both levels is release 1.2 (com
 | level | `signoff run` | what fails |
 |---|---|---|
 | zfe_slice | `SIGNOFF PASS`, 28 checks | nothing |
-| zfe_top | `SIGNOFF FAIL`, 27 checks pass | `levels`: the top's sign-off started beside the slice's and read no slice verdict (`make signoff` now starts the top's after the slice's); run alone after the slice's had ended, `levels` passed (`SIGNOFF PARTIAL`) |
+| zfe_top | `SIGNOFF FAIL`: in `make signoff` 27 checks pass and `levels` fails; run again after the slice's, 28 pass and `record` fails | `levels`: the top's sign-off started beside the slice's and read no slice verdict (`make signoff` now starts the top's after the slice's). `record`: that first run recorded the top's power without the slices (8.27 mW), and the second read 385.01 mW; no run with `--record` after the slice's was made |
 
 The top passes `slack` in every mode and corner (setup +5.4 ps, hold +3.0 ps), `clocks` (port skew
 of `clk` 44.95 ps at SS, 45.31 ps at TT, limit 45.45 ps; clock slew 56.8 ps at TT, limit 60 ps),
 `electrical`, LVS, DRC (450 of 2,247 windows), routing, equivalence, crossings, the bench (17 of 17),
-the gate-level runs (24 of 24), mutants, power and IR drop (which counted no slice power, since
-`levels` failed in that run). The own scripts pass the SLVT share
+the gate-level runs (24 of 24), mutants, `levels`, power (385.0 mW) and IR drop (1.07%) in the run
+after the slice's. The own scripts pass the SLVT share
 (13.0% at the top), the hold-cell area (4.56% at the top, limit 8%), static IR drop at 1.25 times
 the peak (1.403% / 1.441% in func at the top, limit 2%), the chain-and-phase description, the
 chain lengths (eight top chains of 616 or 617 flops against the slices' 618 or 619, -0.3%), both
