@@ -35,7 +35,7 @@ set targets {
     row_orient R0
     channel_um 10.0
     band_um 10.0
-    chains 8
+    chains 7
     chain_tolerance 0.01
     chain_match {zfe_slice 0.05}
     top_signal_layer M7

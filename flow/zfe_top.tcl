@@ -84,7 +84,7 @@ set scan_master_map {
   DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
-set scan_chains 8
+set scan_chains 7
 set slice_chains 5
 set scan_order fan
 # The flops of one clock group run together within each half of a chain (flow/scan_stitch.tcl)

@@ -3,7 +3,7 @@
 // same number of stages. In test, slice k and the top run on the shift phases given by the ring.
 module zfe_top #(
   parameter int NUM_SLICES = 8,
-  parameter int TOP_CHAINS = 8,
+  parameter int TOP_CHAINS = 7,
   // Chains per hardened slice, fixed by its layout
   localparam int SLICE_CHAINS = 5
 ) (
@@ -359,15 +359,15 @@ module zfe_top #(
   assign scan_out[SLICE_CHAINS*NUM_SLICES+TOP_CHAINS-1:SLICE_CHAINS*NUM_SLICES] = '0;
 
   // Beat collection
-  logic                        drain;
-  logic [NUM_SLICES-1:0][15:0] head;
-  logic                        window_valid;
-  logic                        window_complete;
-  logic                        window_measured;
-  logic                        event_timeout;
-  logic                             event_discarded;
-  logic                             event_line_error;
-  logic                             event_mismatch;
+  logic [2:0][32:0] total_sum;
+  logic [2:0][32:0] total_carry;
+  logic             total_ready;
+  logic             window_valid;
+  logic             window_measured;
+  logic             event_timeout;
+  logic             event_discarded;
+  logic             event_line_error;
+  logic             event_mismatch;
 
   zfe_top_collector #(
     .NUM_SLICES (NUM_SLICES),
@@ -379,10 +379,10 @@ module zfe_top #(
     .enable           (cfg_enable),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
-    .drain            (drain),
-    .head             (head),
+    .total_sum        (total_sum),
+    .total_carry      (total_carry),
+    .total_ready      (total_ready),
     .window_valid     (window_valid),
-    .window_complete  (window_complete),
     .window_measured  (window_measured),
     .event_timeout    (event_timeout),
     .event_discarded  (event_discarded),
@@ -420,16 +420,14 @@ module zfe_top #(
   logic             sum_surface;
   logic [2:0][32:0] sum;
 
-  zfe_top_reduce #(
-    .NUM_SLICES (NUM_SLICES)
-  ) u_reduce (
+  zfe_top_reduce u_reduce (
     .clk          (clk_core),
     .rst          (rst),
     .scan_en      (group_scan_en[0]),
-    .drain        (drain),
-    .head         (head),
+    .total_sum    (total_sum),
+    .total_carry  (total_carry),
+    .total_ready  (total_ready),
     .in_valid     (window_valid),
-    .in_complete  (window_complete),
     .in_measured  (window_measured),
     .in_surface   (cfg_surface),
     .out_valid    (sum_valid),

@@ -1,14 +1,14 @@
 // Contrast beat collector.
-// Every slice sends six beats per line, which shift into a six-word register of that slice. A
-// window opens with the first accepted delivery and closes when every slice has delivered, or
-// WAIT cycles after it opened (timeout). After a window closes the registers are drained, one
-// word of every slice per cycle for six cycles, into the reduction. Beats that arrive meanwhile
-// shift in at the same time, so a delivery of the next line keeps its order. Slices that had not
-// started a delivery at a timeout are owed: a delivery that such a slice starts within the next
-// WAIT cycles is late and discarded. The mark then expires, because a slice that missed a line
-// altogether would otherwise lose every later line too. A second delivery of one slice while the
-// window is open, its closing cycle included, marks the window bad. While the top is disabled
-// every beat is discarded and the window state is cleared.
+// Each accepted beat is added at once into its plane's sum over the slices, and the flags of beat 1
+// are kept as one AND and two ORs. A window opens with the first accepted delivery and closes when
+// every slice has delivered, or WAIT cycles after it opened (timeout). Its sums and flags stay
+// through the cycle after the close, in which the reduction takes them, and the next window's first
+// beat starts them from zero. Slices that had not started a delivery at a timeout are owed: a
+// delivery that such a slice starts within the next WAIT cycles is late and discarded. The mark
+// then expires, because a slice that missed a line altogether would otherwise lose every later line
+// too. A second delivery of one slice while the window is open, its closing cycle included, marks
+// the window bad. While the top is disabled every beat is discarded and the window state is
+// cleared.
 module zfe_top_collector #(
   parameter int NUM_SLICES = 8,
   parameter int WAIT       = 128
@@ -19,10 +19,10 @@ module zfe_top_collector #(
   input  logic                        enable,
   input  logic [NUM_SLICES-1:0]       beat_valid,
   input  logic [NUM_SLICES-1:0][15:0] beat_data,
-  output logic                        drain,
-  output logic [NUM_SLICES-1:0][15:0] head,
+  output logic [2:0][32:0]            total_sum,
+  output logic [2:0][32:0]            total_carry,
+  output logic                        total_ready,
   output logic                        window_valid,
-  output logic                        window_complete,
   output logic                        window_measured,
   output logic                        event_timeout,
   output logic                        event_discarded,
@@ -42,8 +42,6 @@ module zfe_top_collector #(
   logic [NUM_SLICES-1:0] done;
   logic [NUM_SLICES-1:0] owed;
   logic [NUM_SLICES-1:0] skip;
-  logic [NUM_SLICES-1:0] flag_measured;
-  logic [NUM_SLICES-1:0] flag_error;
   logic [NUM_SLICES-1:0][2:0] count;
 
   logic                  open;
@@ -138,59 +136,88 @@ module zfe_top_collector #(
         skip[k] <= start[k] ? ~take[k] : skip[k];
       end
     end
+  end
 
-    // Six-word beat register; a complete delivery always replaces all six words
-    logic            shift_clk;
-    logic [5:0][15:0] word;
+  // Plane sums over the slices, kept in carry-save form so that no carry chain runs in the loop.
+  // Beat 2p adds bits 15:0 of plane p and beat 2p+1 bits 29:16, whose flag bits 15:14 are left out.
+  // The first delivery of a window finds open at 0 and starts from zero, so the sums of a closed
+  // window stay until then.
+  logic total_clk;
 
-    zfe_clock_gate u_word_gate (
-      .clk       (clk),
-      .enable    (store[k] | drain),
-      .scan_en   (scan_en),
-      .gated_clk (shift_clk)
+  zfe_clock_gate u_total_gate (
+    .clk       (clk),
+    .enable    (|store),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
+
+  for (genvar p = 0; p < 3; p++) begin : g_plane
+    logic [NUM_SLICES+1:0][32:0] term;
+    logic [32:0]                 next_sum;
+    logic [32:0]                 next_carry;
+
+    for (genvar k = 0; k < NUM_SLICES; k++) begin : g_term
+      logic low;
+      logic high;
+
+      assign low     = store[k] & (count[k] == 3'(2 * p));
+      assign high    = store[k] & (count[k] == 3'(2 * p + 1));
+      assign term[k] = {3'd0, high ? beat_data[k][13:0] : 14'd0, low ? beat_data[k] : 16'd0};
+    end
+
+    assign term[NUM_SLICES]   = open ? total_sum[p] : 33'd0;
+    assign term[NUM_SLICES+1] = open ? total_carry[p] : 33'd0;
+
+    zfe_top_csa #(
+      .COUNT (NUM_SLICES + 2),
+      .WIDTH (33)
+    ) u_tree (
+      .operand (term),
+      .sum     (next_sum),
+      .carry   (next_carry)
     );
 
-    always_ff @(posedge shift_clk) begin
-      word <= {beat_data[k], word[5:1]};
-    end
-
-    assign head[k]          = word[0];
-    assign flag_measured[k] = word[1][15];
-    assign flag_error[k]    = word[1][14];
-  end
-
-  // Drain over the six cycles after a close
-  logic [2:0] drain_left;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      drain_left <= 3'd0;
-    end else if (close) begin
-      drain_left <= 3'd6;
-    end else if (drain) begin
-      drain_left <= drain_left - 3'd1;
+    always_ff @(posedge total_clk) begin
+      total_sum[p]   <= next_sum;
+      total_carry[p] <= next_carry;
     end
   end
 
-  assign drain = drain_left != 3'd0;
-
-  // Classification, from the flags in beat 1 while the words are in place
-  logic                  usable;
-  logic                  closed;
+  // Flags of beat 1 over the delivered slices
+  logic [NUM_SLICES-1:0] flag_store;
+  logic [NUM_SLICES-1:0] flag_measured;
+  logic [NUM_SLICES-1:0] flag_error;
   logic                  any_error;
   logic                  all_measured;
   logic                  any_measured;
 
-  assign any_error    = |flag_error;
-  assign all_measured = &flag_measured;
-  assign any_measured = |flag_measured;
+  for (genvar k = 0; k < NUM_SLICES; k++) begin : g_flag
+    assign flag_store[k]    = store[k] & (count[k] == 3'd1);
+    assign flag_measured[k] = beat_data[k][15];
+    assign flag_error[k]    = beat_data[k][14];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!open) begin
+      all_measured <= 1'b1;
+      any_measured <= 1'b0;
+      any_error    <= 1'b0;
+    end else begin
+      all_measured <= all_measured & ~(|(flag_store & ~flag_measured));
+      any_measured <= any_measured | (|(flag_store & flag_measured));
+      any_error    <= any_error | (|(flag_store & flag_error));
+    end
+  end
+
+  // Classification, in the cycle after the close while the sums and flags stay
+  logic usable;
+  logic closed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       closed           <= 1'b0;
       usable           <= 1'b0;
       window_valid     <= 1'b0;
-      window_complete  <= 1'b0;
       window_measured  <= 1'b0;
       event_timeout    <= 1'b0;
       event_discarded  <= 1'b0;
@@ -200,7 +227,6 @@ module zfe_top_collector #(
       closed           <= close & enable;
       usable           <= complete & ~bad_next & enable;
       window_valid     <= closed;
-      window_complete  <= usable;
       window_measured  <= usable & ~any_error & all_measured;
       event_timeout    <= timeout & enable;
       event_discarded  <= |(duplicate | late);
@@ -208,5 +234,7 @@ module zfe_top_collector #(
       event_mismatch   <= usable & ~any_error & any_measured & ~all_measured;
     end
   end
+
+  assign total_ready = usable;
 
 endmodule

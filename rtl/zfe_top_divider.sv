@@ -2,7 +2,7 @@
 // In its first cycle a measured window is classified: no peak (zero denominator, or a positive
 // one with equal outer totals), clamped to one plane step (positive denominator, or |N| > 2|D|),
 // exactly one step (|N| = 2|D|), or divided. The divider then forms q = floor(|N| * 2^16 / 2|D|)
-// one bit per cycle by restoring division over 16 cycles. Every window token passes a 17-stage
+// one bit per cycle by restoring division over 16 cycles. Every window token passes an 18-stage
 // delay, so all windows leave in order with the same latency.
 module zfe_top_divider (
   input  logic        clk,
@@ -31,7 +31,7 @@ module zfe_top_divider (
   output logic        event_low_contrast
 );
 
-  localparam int DEPTH = 17;
+  localparam int DEPTH = 18;
 
   // Classification
   logic [34:0] divisor_next;

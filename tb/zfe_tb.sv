@@ -1,7 +1,7 @@
 // Self-checking top-level testbench for zfe_top
 `timescale 1ns/1ps
 
-interface zfe_tb_bus #(parameter int NUM_SLICES = 8, parameter int SCAN_WIDTH = 48);
+interface zfe_tb_bus #(parameter int NUM_SLICES = 8, parameter int SCAN_WIDTH = 47);
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
   logic scan_clk = 1'b0;
@@ -47,7 +47,7 @@ endinterface
 module zfe_tb;
 
   localparam int NUM_SLICES = 8;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 7;
   localparam int SLICE_CHAINS = 5;
   localparam int SCAN_WIDTH = SLICE_CHAINS * NUM_SLICES + TOP_CHAINS;
   localparam int COLUMNS = 2048;
