@@ -364,8 +364,8 @@ $(T)/routed.odb: $(T)/stamp/route | $(T)/cts.odb
 
 # Hold ECO on the routed top, on its extracted parasitics, within the hold-cell area allowed
 # (after a clock trim and useful skew at a register's clock)
-$(T)/stamp/hold_eco: $(T)/stamp/route flow/top_hold_eco.tcl flow/clock_trim.tcl flow/useful_skew.tcl \
-  flow/port_skew.tcl flow/clock_network.tcl FORCE
+$(T)/stamp/hold_eco: $(T)/stamp/route $(SLICE_LATENCY) flow/top_hold_eco.tcl flow/clock_trim.tcl \
+  flow/useful_skew.tcl flow/port_skew.tcl flow/clock_network.tcl FORCE
 	$(call content_stamp)
 $(T)/routed_eco.odb: $(T)/stamp/hold_eco | $(T)/routed.odb
 	$(call run_stage,zfe_top,top_hold_eco,hold_eco)

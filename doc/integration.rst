@@ -301,10 +301,10 @@ column. The inversion bits of the slice chains count from the slice's own
 ``scan_in`` pin, so for those the chain's entry inversion is added in both
 rules.
 
-The slice has five chains and the top eight, which gives 48 scan port bits
-(``5 x NUM_SLICES + 8``). Bits ``5k`` to ``5k + 4`` are slice k's chains 0 to
-4, and bits 40 to 47 are the top's chains 0 to 7. The design specification
-puts the slice chains at 618 or 619 flops and the top chains at 616 or 617.
+The slice has five chains and the top seven, which gives 47 scan port bits
+(``5 x NUM_SLICES + 7``). Bits ``5k`` to ``5k + 4`` are slice k's chains 0 to
+4, and bits 40 to 46 are the top's chains 0 to 6. The design specification
+puts the slice chains at 618 or 619 flops and the top chains at 603 or 604.
 The lengths of the delivered layout are those of the description, which must
 come from the same databases as the GDS.
 

@@ -145,7 +145,7 @@ Top ports
      - 1 shifts, 0 captures, one shift cycle ahead
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48 each (``5 x NUM_SLICES + TOP_CHAINS``, ``TOP_CHAINS`` = 8)
+     - 47 each (``5 x NUM_SLICES + TOP_CHAINS``, ``TOP_CHAINS`` = 7)
      - the chain's phase
      - bits ``5k+4:5k`` are slice k's chains, the highest ``TOP_CHAINS``
        bits are the top's own

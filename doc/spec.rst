@@ -146,12 +146,23 @@ otherwise merge them into one register.
 Collector and reduction
 -----------------------
 
-The collector holds each slice's six beats until all slices have delivered or
-a bounded wait has run out. A slice whose beats arrive late, or a gap in one
-slice's ``pix_valid``, therefore only delays the line instead of splitting it.
-The rules for late, missing and duplicate deliveries are given with the status
-bits in the interface specification. Once all slices have delivered, a
-two-stage adder tree forms the 33-bit plane totals C0, C1 and C2.
+The collector adds each slice's beats into three plane sums as they arrive,
+and closes the window once all slices have delivered or a bounded wait has
+run out. A slice whose beats arrive late, or a gap in one slice's
+``pix_valid``, therefore only delays the line instead of splitting it. The
+rules for late, missing and duplicate deliveries are given with the status
+bits in the interface specification.
+
+Beat 2p of a slice adds to bits 15:0 of plane p and beat 2p+1 to bits 29:16,
+without its flag bits 15:14. The sums are kept as a sum and a carry word, so
+the loop is one carry-save tree of ten operands (the eight slices' beats and
+the two words) with no carry chain in it. The flags of beat 1 are kept as they
+arrive, as all measured, any measured and any error. The first beat of the
+next window starts the sums from zero, so a closed window's sums stay until
+then. In the cycle after a complete close the reduction adds each sum and
+carry word into the 33-bit plane totals C0, C1 and C2. Holding the beats of
+every slice until the close took 768 flops more, all of them on shift phase 0
+(see Phase assignment).
 
 Peak and divider
 ----------------
@@ -160,7 +171,7 @@ The peak offset is found by parabolic interpolation through the three plane
 totals. In its first cycle the peak unit classifies the window as no peak,
 clamped, exactly one plane step, or to be divided. A restoring divider then
 produces the 16 fraction bits one per cycle. Its widest step is a 36-bit
-subtract, which is alone in its stage. Each window passes the same 17-cycle
+subtract, which is alone in its stage. Each window passes the same 18-cycle
 delay whatever its case, so windows leave in order and the latency is the
 same for every line.
 
@@ -193,14 +204,16 @@ events are cleared by the APB reset only. A core reset alone therefore changes
 nothing that the APB side may still be acting on, and a transfer in flight
 completes after it.
 
-A run's results change in different cycles: the plane totals in cycle 25 of
+A run's results change in different cycles: the plane totals in cycle 19 of
 the Latency table, PEAK at the filter's state read, ``z`` and ``v`` at their
 write-backs, and LINE_COUNT and the setpoint at the issue in cycle 52. The
 core therefore takes no status snapshot while a run is between its state
 read and its issue, and the totals that it sends wait in a queue of five
-entries until their own run issues. Windows are at least six cycles apart
-(the drain; ``make formal`` proves it on the collector), so at most five runs
-lie between the totals and the issue. A
+entries until their own run issues. The window token waits five cycles after the totals, so the
+queue and the peak unit take them in cycle 24, before a window that closes six
+cycles later replaces them. Windows are at least six cycles apart (a delivery
+takes six beats; ``make formal`` proves it on the collector), so at most five
+runs lie between cycle 24 and the issue. A
 snapshot then never mixes two runs (``test=status_set``, in the bench run
 ``+test=apb,status_set``).
 
@@ -268,17 +281,17 @@ are in cycle 0. Otherwise the count starts at the latest slice.
    * - Beat pipeline to the collector
      - 2
      - 17
-   * - Collector closes and classifies the window
+   * - Collector closes and classifies the window, 33-bit totals
      - 2
      - 19
-   * - Plane sums, one beat of every slice per cycle, then the 33-bit totals
-     - 6
-     - 25
+   * - Window token waits for the queue of totals
+     - 5
+     - 24
    * - Parabola terms and contrast sum
      - 3
-     - 28
+     - 27
    * - Peak classification and divider
-     - 17
+     - 18
      - 45
    * - Step term ``(d * PLANE_STEP) >>> 16``
      - 2
@@ -329,7 +342,7 @@ Size
 
 The slice's flops are mostly the line-buffer pack and capture registers, the
 windows, the focus pipelines and the 257 of the archive stage. The top's are
-mostly in the collector's beat registers, the two clock crossings, the filter
+mostly in the two clock crossings, the reduction's queue of totals, the filter
 and the two archive registers (257 each), and 168 of them are the per-slice
 copies of the configuration and reset stage. Cell counts leave out tap and
 end cells, as sign-off counts them.
@@ -700,7 +713,7 @@ Slice ``k`` runs on phase ``(k + 8 - NUM_SLICES) mod 4`` in test, and all
 flops of the top, in both clock domains, run on phase 0. The offset keeps the
 top's phase from carrying the most slices when ``NUM_SLICES`` is 6 or 7.
 The chain-and-phase description of the routed design gives the flops per
-phase edge; these are its counts on release run 12.
+phase edge; these are its counts on release run 13.
 
 .. list-table::
    :header-rows: 1
@@ -709,27 +722,29 @@ phase edge; these are its counts on release run 12.
      - Flops
      - Share
    * - 0
-     - slices 0 and 4, top (11,119)
-     - 37.5%
+     - slices 0 and 4, top (10,409)
+     - 35.9%
    * - 1
      - slices 1 and 5 (6,187)
-     - 20.8%
+     - 21.4%
    * - 2
      - slices 2 and 6 (6,187)
-     - 20.8%
+     - 21.4%
    * - 3
      - slices 3 and 7 (6,187)
-     - 20.8%
+     - 21.4%
 
 The plan assumed 2,000 flops in the top, which gave 31.1% on phase 0. With
-the top at twice that, phase 0 is a little over the third that the
-specification allows per edge, so the top's flop count decides this figure
-too. With six slices the offset matters most. Slice k on phase ``k mod 4``
+the top at about twice that, phase 0 is a little over the third that the
+specification allows per edge, so the top's flop count decides this figure.
+With ``T`` chain flops in the top, phase 0 carries ``(T + 6,187) / (T +
+24,748)`` of the flops, which stays at or under 36.1% while ``T`` is at most
+4,298. With six slices the offset matters most. Slice k on phase ``k mod 4``
 would put 45.4% of the flops on phase 0, while the offset gives at most
 31.7%.
 
-The top's share of phase 0 comes from its own flop count. The top holds these
-chain flops, counted in the chain-and-phase description of release run 12.
+The top holds these chain flops, counted from its synthesized netlist for
+release run 13 (4,222 on the chains, 6 off them).
 
 .. list-table::
    :header-rows: 1
@@ -737,12 +752,16 @@ chain flops, counted in the chain-and-phase description of release run 12.
    * - Unit
      - Flops
      - Held state
-   * - ``u_collector``
-     - 852
-     - six 16-bit beats and their flags for each of eight slices, the heads
+   * - ``u_reduce``
+     - 707
+     - the plane totals, the totals of each window until its setpoint
+       issues (five entries), the issued totals
    * - ``u_status_cross``
      - 638
      - the status bundle, held and copied across to ``apb_clk``
+   * - ``u_archive_east``, ``u_archive_west``
+     - 514
+     - the 256-bit archive word and its valid at each end
    * - ``u_filter``
      - 441
      - position and velocity of two surfaces, history, pipeline
@@ -752,16 +771,12 @@ chain flops, counted in the chain-and-phase description of release run 12.
    * - ``u_config_cross``
      - 288
      - the configuration bundle, held and captured in ``clk``
+   * - ``u_collector``
+     - 272
+     - the plane sums in carry-save form, the window and delivery state
    * - ``u_beat_delay``, eight copies
      - 272
      - two beat stages per slice (17 bits each)
-   * - ``u_archive_east``, ``u_archive_west``
-     - 514
-     - the 256-bit archive word and its valid at each end
-   * - ``u_reduce``
-     - 840
-     - the registered tree outputs, the beat sums, the plane totals, and the
-       totals of each window until its setpoint issues
    * - ``u_regs``
      - 217
      - the APB register file
@@ -769,7 +784,7 @@ chain flops, counted in the chain-and-phase description of release run 12.
      - 168
      - the last configuration and reset stage per slice
    * - ``u_divider``
-     - 148
+     - 151
      - the restoring divider and its tokens
    * - ``u_step``
      - 121
@@ -783,13 +798,10 @@ chain flops, counted in the chain-and-phase description of release run 12.
 
 Every unit holds the state that its function in the interface specification
 needs, and the two clock crossings hold each bundle twice by design. The
-reduce also holds the totals of each window until its setpoint issues (five
-windows of three 33-bit totals and the issued copy), so that a status
-snapshot shows the totals of the run that its LINE_COUNT counts last. With
-4,932 chain flops in the top against a slice's 3,093, phase 0 carries 37.5%
-of the flops, not a third; it would stay at 36.1% or under only with at most
-about 4,320 chain flops in the top. The phase assignment stays as it is, and
-the shift IR drop is checked on phase 0, which switches the most.
+collector keeps three plane sums as they arrive rather than six beats of every
+slice, which would take 768 flops more and phase 0 to 37.5%. The phase
+assignment stays as it is, and the shift IR drop is checked on phase 0, which
+switches the most.
 
 Scan enable
 -----------
@@ -822,10 +834,9 @@ top's chains hop between groups 164 times, where ordering by place alone gave
 
 The top's chains shift beside the phase 0 slice chains, so their length must
 be within 5% of those, or the top adds shift cycles to every pattern or leaves
-its own chains short. A slice holds 3,093 chain flops and the top 4,932 (the
-chain-and-phase description of release run 12; the two phase counter flops
-and the four ``scan_en`` retiming flops are off the chains). The chain counts
-are chosen together.
+its own chains short. A slice holds 3,093 chain flops and the top 4,222 (the
+two phase counter flops and the four ``scan_en`` retiming flops are off the
+chains). The chain counts are chosen together.
 
 .. list-table::
    :header-rows: 1
@@ -838,21 +849,18 @@ are chosen together.
    * - 5
      - 618 to 619
      - 7
-     - 704 to 705
-     - +14%
+     - 603 to 604
+     - -2.5%
    * - 5
      - 618 to 619
      - 8
-     - 616 to 617
-     - -0.3%
+     - 527 to 528
+     - -14.7%
 
-Five slice chains and eight top chains meet the rule, at 48 scan ports
-(``5 x NUM_SLICES + 8``); seven top chains, which served the top of release
-1.2 with its 4,309 chain flops, miss it with the totals that the reduce holds
-for the status snapshot. Nothing is added to or removed from the top to reach
-a chain length. The lengths are those of the chain-and-phase description of
-release run 12, and are replaced by the description's whenever the top is
-placed again.
+Five slice chains and seven top chains meet the rule, at 47 scan ports
+(``5 x NUM_SLICES + 7``). Nothing is added to or removed from the top to reach
+a chain length. The lengths are those of the top's scan stitch in release run
+13, and the chain-and-phase description of that run gives the same.
 
 Timing budgets
 ==============

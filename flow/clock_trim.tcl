@@ -8,12 +8,15 @@
 # - a register of the core clock in the top whose clock comes more than a margin before the mean of
 #   the top's core-clock registers at SS takes delay buffers (clock_trim_N) at its clock pin, one at
 #   a time, until it lies within that margin. cfg_enable's register, clocked early by design
-#   (flow/top_balance.tcl), is left as it is.
+#   (flow/top_balance.tcl), is left as it is; one more than late_margin after that mean takes its
+#   clock from the input net of the tree buffer that drives it;
 # - a port register of a core clock that lies farther than the port skew budget from the mean of its
 #   clock's port registers at SS (flow/port_skew.tcl) is brought in, the farthest first: an early
 #   one takes delay buffers at its clock pin, a late one takes its clock from the input of the tree
 #   buffer that drives its pin. On release run 12's routed top u_archive_west.out_valid came 120.9 ps
 #   before the mean, and the three buffers that trim_registers gives a register left it 62 ps early;
+# - every slice takes the same delay buffers ahead of its mux while the slices' registers (clock pin
+#   and the slice's insertion) come before the top's on the mean, in func and for phase 0 in test;
 # - in test, a slice of shift phase 1, 2 or 3 whose clock pin comes later than its phase partner's
 #   gives up delay buffers ahead of its mux's phase input (B1), by the same rule as the first;
 # - a clock gate of the top whose registers capture from a slice and miss the hold target with the
@@ -27,7 +30,9 @@
 # before and holds it again after.
 
 set trim_tolerance 3.0
-set trim_margin 55.0
+# The floor of trim_registers lies trim_margin below the top's mean. At 55 ps, with the late tail
+# 52 ps above the mean, the top's own registers spread over 105.5 ps at SS on release run 12.
+set trim_margin 40.0
 set trim_buffer BUFx4f_ASAP7_75t_L
 set trim_max_per_register 3
 set trim_count 0
@@ -221,6 +226,102 @@ proc trim_phase_slices {} {
   return $removed
 }
 
+# Slice insertion: the mean register clock arrival behind a slice's clock pin, as the balance reads
+# it (flow/top_balance.tcl)
+proc trim_slice_insertion {} {
+  set latency [dict create]
+  foreach corner {SS FF} {
+    set path $::project_root/build/zfe_slice/zfe_slice_$corner.latency
+    if {![file exists $path]} {
+      fail "clock trim: no slice insertion figure at $corner ($path)"
+    }
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+      regexp {^register_latency_ps\s+(\S+)} $line -> value
+    }
+    close $handle
+    if {![info exists value]} {
+      fail "clock trim: no register latency in $path"
+    }
+    dict set latency $corner $value
+    unset value
+  }
+  return $latency
+}
+
+# Mean clock arrival of registers, at SS (max) or FF (min)
+proc trim_mean {pins kind} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [trim_arrival $pin $kind]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Slices against the top's registers
+# trim_slices brings every slice to the earliest one, and routing moves the two sides apart, so the
+# slices' registers can end up well before the top's. On release run 12 the top's core-clock
+# registers came 49 ps after the slices' on the mean at SS, which set the flat clock skew of clk at
+# 123.2 ps and left the pixel inputs 22.4 ps short of setup in flat timing. Here every slice of a
+# group takes the same delay buffers ahead of its mux input (A1 in func, B1 in test for the slices
+# of phase 0, which the top's registers share), one buffer a slice each round, while the gap of the
+# slices' mean register arrival to the top's, both corners counted as the balance counts them,
+# exceeds the tolerance and one more buffer leaves less of it.
+set lag_tolerance 6.0
+set lag_ratio 0.6
+set lag_max_rounds 4
+
+proc trim_lag_gap {slice_pins register_pins insertion} {
+  set slow [expr {[trim_mean $register_pins max] - [trim_mean $slice_pins max] - [dict get $insertion SS]}]
+  set fast [expr {[trim_mean $register_pins min] - [trim_mean $slice_pins min] - [dict get $insertion FF]}]
+  return [list [expr {($slow + $fast) / (1.0 + $::lag_ratio)}] $slow $fast]
+}
+
+proc trim_slice_lag {title indexes input register_pins} {
+  set insertion [trim_slice_insertion]
+  set pins [trim_slice_pins]
+  set slice_pins [lmap index $indexes {dict get $pins $index}]
+  lassign [trim_lag_gap $slice_pins $register_pins $insertion] gap slow fast
+  puts [format "Slice lag, %s: slices %s %.1f ps before the top's registers at SS, %.1f ps at FF (taken as %.1f ps)" \
+    $title [join $indexes ,] $slow $fast $gap]
+  set added 0
+  for {set round 0} {$round < $::lag_max_rounds && $gap > $::lag_tolerance} {incr round} {
+    set cells {}
+    foreach index $indexes {
+      set mux [trim_slice_mux $index]
+      set iterm [$mux findITerm $input]
+      lassign [$mux getLocation] x y
+      set name clock_lag_$::trim_count
+      incr ::trim_count
+      insert_buffer -net [get_nets [[$iterm getNet] getName]] \
+        -load_pins [list [get_pins "[$mux getName]/$input"]] -buffer_cell $::trim_buffer \
+        -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+      set driver [trim_driver [$iterm getNet]]
+      if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::trim_buffer} {
+        fail "slice lag: no new buffer drives [$mux getName]/$input"
+      }
+      lappend cells [$driver getInst]
+    }
+    lassign [trim_lag_gap $slice_pins $register_pins $insertion] now slow fast
+    if {abs($now) >= abs($gap)} {
+      foreach cell $cells {
+        bypass_buffer $cell
+      }
+      puts [format "Slice lag, %s: one more buffer a slice would leave %.1f ps, not taken" $title $now]
+      break
+    }
+    foreach cell $cells {
+      lappend ::trim_cells [$cell getName]
+    }
+    incr added [llength $cells]
+    set gap $now
+    puts [format "Slice lag, %s: one buffer a slice more, %.1f ps at SS and %.1f ps at FF left (%.1f)" \
+      $title $slow $fast $gap]
+  }
+  puts "Slice lag, $title: $added buffers ahead of the slice muxes"
+  return $added
+}
+
 # Core-clock registers of the top, their clock pins, without SRAMs, slices and clock gates
 proc trim_core_registers {} {
   set pins {}
@@ -285,6 +386,74 @@ proc trim_registers {} {
     incr buffers $added
   }
   puts "Clock trim: $raised registers raised by $buffers buffers"
+}
+
+# Late registers of the top
+# trim_registers raises the early registers to its floor, and nothing holds the late ones, so the
+# top's own spread ran from the floor to g_slice[5].u_broadcast_copy.q[0], 52 ps after the mean
+# at SS on release run 12 (105.5 ps in all), which alone takes shift phase 0 over its skew limit.
+# A register more than late_margin after the mean takes its clock from the input net of the tree
+# buffer that drives it, the latest first, at most late_per_net registers on one such net, and
+# keeps it while its arrival falls and stays above the floor, the paths into it keep
+# late_reserve of setup and the port registers keep their skew budget.
+set late_margin 35.0
+set late_reserve 25.0
+set late_per_net 24
+
+proc trim_late_registers {} {
+  set pins [trim_core_registers]
+  set mean [trim_mean $pins max]
+  set floor [expr {$mean - $::trim_margin}]
+  set late {}
+  foreach pin $pins {
+    set arrival [trim_arrival $pin max]
+    if {$arrival > $mean + $::late_margin} {
+      lappend late [list $pin $arrival]
+    }
+  }
+  set per_net [dict create]
+  set moved 0
+  foreach entry [lsort -real -decreasing -index 1 $late] {
+    lassign $entry pin before
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set driver [trim_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    if {$upstream eq "NULL"} {
+      continue
+    }
+    set key [$upstream getName]
+    if {[dict exists $per_net $key] && [dict get $per_net $key] >= $::late_per_net} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $upstream
+    set after [trim_arrival $pin max]
+    set name [$inst getName]
+    set guard ""
+    if {[is_port_register $name]} {
+      set guard [port_skew_guard [dict create $name [expr {$after - $before}]]]
+    }
+    if {$after < $before - 2.0 && $after >= $floor && $guard eq ""
+        && [register_pin_slack $inst max input] >= $::late_reserve} {
+      if {[is_port_register $name]} {
+        port_skew_move [dict create $name [expr {$after - $before}]]
+      }
+      dict incr per_net $key
+      incr moved
+      puts [format "Late register: %s from %.1f to %.1f ps SS, ahead of %s" [get_full_name $pin] \
+        $before $after [[$driver getInst] getName]]
+    } else {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts [format "Late registers: %d of %d more than %.1f ps after the mean of %.1f ps SS moved ahead of their buffer" \
+    $moved [llength $late] $::late_margin $mean]
 }
 
 # Port registers farther than the budget from their clock's mean, the farthest first, one step at a
@@ -624,16 +793,43 @@ set gate_trim_max 4
 set trim_exempt {u_config_cross.cfg_enable*}
 set trim_cells {}
 
+# Registers of the top on shift phase 0, in test
+proc trim_phase_registers {} {
+  set pins {}
+  foreach pin [all_registers -clock shift_ph0 -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  if {![llength $pins]} {
+    fail "clock trim: no registers of the top on shift_ph0"
+  }
+  return $pins
+}
+
 proc clock_trim {} {
   set_case_analysis 0 [get_ports test_mode]
   find_port_registers
   trim_slices
   trim_registers
+  trim_late_registers
   trim_port_registers
+  trim_slice_lag func [dict keys [trim_slice_pins]] A1 [trim_core_registers]
   trim_gates
   port_skew_refresh
   unset_case_analysis [get_ports test_mode]
   set_case_analysis 1 [get_ports test_mode]
   trim_phase_slices
+  set count [dict size [trim_slice_pins]]
+  set phase0 {}
+  foreach index [dict keys [trim_slice_pins]] {
+    if {($index + 8 - $count) % 4 == 0} {
+      lappend phase0 $index
+    }
+  }
+  trim_slice_lag "test, phase 0" $phase0 B1 [trim_phase_registers]
   unset_case_analysis [get_ports test_mode]
 }

@@ -3,13 +3,14 @@
 # Sign-off holds the registers on port paths within 5% of the period (45.45 ps) of their mean clock
 # arrival, at every corner. The spread is widest at SS (release run 11: 63.6 ps at SS, 49.9 ps at
 # TT), so a change that moves port registers is judged at SS against a budget of that limit less
-# port_skew_room (38.0 ps for clk), which leaves room for the routing after the change; apb_clk's
-# budget follows from its own period. A change is kept while each core clock's
+# port_skew_room (33.45 ps for clk), which leaves room for the routing after the change; apb_clk's
+# budget follows from its own period. On release run 12 the trim ECO read 38.7 ps at SS and sign-off
+# 44.95 ps at SS and 45.31 ps at TT, so the room is 12 ps. A change is kept while each core clock's
 # spread stays within the budget, or, where it was over already, does not grow.
 # A port register is a register of the top (no slice, SRAM or clock gate) on a path from a data
 # input port or to a data output port; the clock ports, scan_en and test_mode, held by case analysis
 # in func, are left out.
-set port_skew_room 7.45
+set port_skew_room 12.0
 set port_skew_clocks {clk apb_clk}
 set port_skew_control {clk apb_clk scan_clk scan_en test_mode}
 set port_skew_pins [dict create]

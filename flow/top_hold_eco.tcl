@@ -61,9 +61,11 @@ report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/hold_
 # than flat timing does, since a model lumps the clock pin's load and counts the output pin's wire
 # twice: with the views of flow/views.tcl (earliest clock-to-output arcs at FF), the top's check
 # at FF on run top_route_12 read the slice-to-top endpoints 16.4 ps better than flat timing on the
-# mean (19.0 at most) and the top-to-slice ones 18.2 ps (26.2 at most).
+# mean (19.0 at most) and the top-to-slice ones 18.2 ps (26.2 at most). On release run 12 the paths
+# from slice 3 into g_slice[3].u_beat_delay read their hold above the margin here and -14.3 ps in
+# flat timing at FF, about 38 ps apart, so the margin is 40 ps.
 set hold_target 4.0
-set boundary_margin 20.0
+set boundary_margin 40.0
 proc crosses_slice {name} {
   return [regexp {^g_slice\[[0-9]+\]\.u_slice/} $name]
 }

@@ -389,6 +389,11 @@ slack_line "late clock leaves: $leaf_swaps swaps"
 # release run 12's routed top (before its hold ECO) the eight nets from the slice clock muxes to the
 # slices' clock pins read 65.6 to 67.4 ps, and 55.9 to 57.8 ps with the faster mux.
 set clock_slew_target 55.0
+# A slice keeps the hold ECO's margin at its edge (flow/top_hold_eco.tcl, boundary_margin) on top of
+# the floors, since flat timing reads paths across its edge worse than its model does. On release
+# run 12 the faster mux of slice 3 took the hold of its outputs from above that margin to the floor,
+# and flat timing then read -14.3 ps at FF into g_slice[3].u_beat_delay.
+set boundary_floor 40.0
 
 proc corner_slew {pin corner} {
   array set keys [list -corner $corner]
@@ -479,8 +484,14 @@ foreach entry $over {
   }
   set floors {}
   foreach sink $sinks {
-    lappend floors [list $sink [expr {min($hold_floor, [cell_slack $sink min])}] \
-      [expr {min($setup_floor, [cell_slack $sink max input])}]]
+    set hold $hold_floor
+    set setup $setup_floor
+    if {[[$sink getMaster] isBlock]} {
+      set hold [expr {$hold_floor + $boundary_floor}]
+      set setup [expr {$setup_floor + $boundary_floor}]
+    }
+    lappend floors [list $sink [expr {min($hold, [cell_slack $sink min])}] \
+      [expr {min($setup, [cell_slack $sink max input])}]]
   }
   set ports_before [port_arrivals]
   set changed {}

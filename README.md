@@ -48,7 +48,7 @@ its record, `runs/release_5.rst`.
 | top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF FAIL` in `make signoff`, on `levels` alone (27 checks pass), since the top's sign-off started beside the slice's; run again after the slice's, `SIGNOFF FAIL` on `record` alone (28 checks pass): the power figure recorded by the first run lacked the slices | release_12, `signoff run` |
 | top: worst setup over modes and corners | 0 | +5.4 ps (func SS), +143.0 ps (func TT), +194.7 ps (func FF); shift and capture +515.7 ps (SS) | release_12, sign-off `slack` |
 | top: worst hold over modes and corners | 0 | func +11.8 / +8.3 / +3.0 ps (SS / TT / FF); shift +11.8 / +8.3 / +3.3 ps; capture +9.0 / +8.3 / +3.3 ps | release_12, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.50 mV, VSS; VDD 1.03%) at 385.0 mW | release_12, sign-off `ir` (the run after the slice's) | release_12, sign-off `ir` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.50 mV, VSS; VDD 1.03%) at 385.0 mW | release_12, sign-off `ir` (the run after the slice's) |
 | top: static IR drop at 1.25 x peak | 2% | func 1.403% / 1.441%, shift 0.744% / 0.766% (VDD / VSS) | release_12, `scripts/targets/ir_drop.tcl` |
 | flat timing across the hierarchy, worst setup / hold | 0 / 0 | missed: setup -22.4 ps (func SS, 10 paths into the pixel input registers of slices 1 and 5), hold -14.3 ps (func FF, 8 paths from slice 3 into its beat delay); shift and capture setup +525.7 ps (SS), hold +2.6 ps (FF) | release_12, `scripts/timing/flat.py timing`, pending row `flat_timing` |
 | clock skew through the hierarchy (`clk`) | 100 ps | missed: 123.2 ps SS, 113.4 ps FF, from slice 1's earliest register to `g_slice[5].u_broadcast_copy.q[0]` (reported apart: `cfg_enable`'s register, a designed early clock, and the registers behind useful-skew delay cells); `apb_clk` 59.0 ps SS, 34.4 ps FF | release_12, `scripts/timing/flat.py skew`, pending row `flat_skew` |
