@@ -260,11 +260,20 @@ for {set round 0} {$round < $round_limit} {incr round} {
     if {$held_gate} {
       $inst setDoNotTouch 0
     }
+    # get_nets -of_objects takes no port (STA-0100 on a trial of this stage), so an output port's
+    # net is found by its name in the database, as the pin's is
+    if {[catch {get_nets [$net getName]} net_object] || ![llength $net_object]} {
+      if {$held_gate} {
+        $inst setDoNotTouch 1
+      }
+      dict set skipped $name "net [$net getName] not found"
+      continue
+    }
     if {$port ne ""} {
-      set inserting [list insert_buffer -net [get_nets -of_objects $port] -buffer_cell $cell \
+      set inserting [list insert_buffer -net $net_object -buffer_cell $cell \
         -location [list [um $x] [um $y]] -buffer_name $cell_name -net_name ${cell_name}_net]
     } else {
-      set inserting [list insert_buffer -net [get_nets [$net getName]] -load_pins [list $pin] \
+      set inserting [list insert_buffer -net $net_object -load_pins [list $pin] \
         -buffer_cell $cell -location [list [um $x] [um $y]] -buffer_name $cell_name \
         -net_name ${cell_name}_net]
     }
