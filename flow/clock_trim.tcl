@@ -793,6 +793,40 @@ set gate_trim_max 4
 set trim_exempt {u_config_cross.cfg_enable*}
 set trim_cells {}
 
+# Buffers left without a load
+# trim_late_registers can take every register off a tree buffer, whose net then holds its driver
+# alone; the router stops on such a pin (DRT-0222, "not visited by any guide", on a trial of this
+# trim). Such a buffer and its net go, and so on upward while that leaves another one alone.
+proc trim_dangling {} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+        continue
+      }
+      set name [$inst getName]
+      puts "Clock trim: $name drives nothing and goes"
+      set ::trim_cells [lsearch -all -inline -not -exact $::trim_cells $name]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set changed 1
+    }
+  }
+  puts "Clock trim: $removed buffers without a load out"
+}
+
 # Registers of the top on shift phase 0, in test
 proc trim_phase_registers {} {
   set pins {}
@@ -832,4 +866,5 @@ proc clock_trim {} {
   }
   trim_slice_lag "test, phase 0" $phase0 B1 [trim_phase_registers]
   unset_case_analysis [get_ports test_mode]
+  trim_dangling
 }

@@ -77,6 +77,7 @@ clock_trim
 slack_line "after the clock trim"
 useful_skew 10.0 25.0 4.0 8 5
 slack_line "after the useful skew"
+trim_dangling
 protect_clock_network
 
 # Setup reserve, in ps: an endpoint takes a cell only while its setup slack stays above the reserve
