@@ -144,13 +144,13 @@ current RTL.
      - minor
      - Slice k on phase ``(k + 8 - NUM_SLICES) mod 4``.
      - phase shares of the chain-and-phase description
-     - with eight slices the offset is 0; phase 0 carries 36.1% because of
-       the top's 4,311 chain flops, which the specification gives by unit,
-       each holding the state its function needs; phase 0's shift IR drop at
-       1.25 x peak is 0.742% / 0.800% (VDD / VSS) at the top (limit 2%) and 0.087% /
-       0.089% in a slice (limit 1%) on run release_5; open, in the pending
-       list as ``phase_share`` (earlier: 0.742% / 0.795% on top_route_6,
-       0.742% / 0.840% on top_route_14)
+     - with eight slices the offset is 0; phase 0 carries 35.9% of the
+       flops because of the top's 4,222 chain flops (scan stitch of release
+       run 13), which the specification gives by unit, each holding the
+       state its function needs; phase 0's shift IR drop at 1.25 x peak is
+       0.744% / 0.766% (VDD / VSS) at the top (limit 2%) on run release_12
+       and 0.087% / 0.089% in a slice (limit 1%); open, in the pending list
+       as ``phase_share``
    * - R14
      - Sized on synthesis area, the slice came out at 55% after placement,
        because taps, hold, tree and port buffers add about 210 um2.

@@ -335,9 +335,9 @@ Size
      - 36,000
    * - ``zfe_top`` (own cells)
      - 14,000
-     - 18,069
+     - 21,731 (release run 13)
      - 19,671 (run top_place_14)
-     - 4,317
+     - 4,228
      - 28,000
 
 The slice's flops are mostly the line-buffer pack and capture registers, the
@@ -713,7 +713,8 @@ Slice ``k`` runs on phase ``(k + 8 - NUM_SLICES) mod 4`` in test, and all
 flops of the top, in both clock domains, run on phase 0. The offset keeps the
 top's phase from carrying the most slices when ``NUM_SLICES`` is 6 or 7.
 The chain-and-phase description of the routed design gives the flops per
-phase edge; these are its counts on release run 13.
+phase edge. These are the counts of release run 13's scan stitch with the
+slices' 3,093 flops each, since that layout did not finish.
 
 .. list-table::
    :header-rows: 1
@@ -799,7 +800,8 @@ release run 13 (4,222 on the chains, 6 off them).
 Every unit holds the state that its function in the interface specification
 needs, and the two clock crossings hold each bundle twice by design. The
 collector keeps three plane sums as they arrive rather than six beats of every
-slice, which would take 768 flops more and phase 0 to 37.5%. The phase
+slice, which took 768 flops and, with the drain and its beat tree, put 37.5% of
+the flops on phase 0 on release run 12. The phase
 assignment stays as it is, and the shift IR drop is checked on phase 0, which
 switches the most.
 
@@ -860,7 +862,7 @@ chains). The chain counts are chosen together.
 Five slice chains and seven top chains meet the rule, at 47 scan ports
 (``5 x NUM_SLICES + 7``). Nothing is added to or removed from the top to reach
 a chain length. The lengths are those of the top's scan stitch in release run
-13, and the chain-and-phase description of that run gives the same.
+13.
 
 Timing budgets
 ==============

@@ -73,3 +73,4 @@ release_9,zfe_top,"release 1.3 top laid out from its RTL at 6e04f49 (hold ECO, t
 release_10,zfe_top,"release 1.3 top laid out from its RTL at ae1bbab (flow of a6c1e37); make signoff: top SIGNOFF FAIL on slack (hold -16.5 ps FF; setup -0.1 ps at scan-in SI in func), clocks (port skew 73.1 ps; cfg_enable clock slew) and electrical (22 clock pins over slew on the east run net); slice SIGNOFF PASS",-0.1,-0.2,-16.5,0,0,4463.0,,29800,release_10.rst
 release_11,zfe_top,"release 1.3 top from its RTL at ae1bbab with the flow of dedd24a (east riser; hold cells at ports and gate enables), redone from the clock tree in a copy of release_10 build; signoff: SIGNOFF FAIL on clocks (port skew 63.6 ps SS; one clock pin 68.3 ps slew TT) and levels (no slice run in that build folder); slack, electrical, drc and lvs pass",11.6,0.0,3.3,0,0,4167.9,,26406,release_11.rst
 release_12,zfe_top,"release 1.3 top from its RTL with eight top chains, port-skew-bounded clock trims and clock slew swaps (files of 92aa945), make signoff in a clone started at 3cd2280 with an empty build/ and restarted at the hold ECO; top SIGNOFF FAIL on levels alone (slice sign-off started beside the top's), clocks, slack, electrical, lvs and drc pass; slice SIGNOFF PASS",5.4,0.0,3.0,0,0,4190.0,,26660,release_12.rst
+release_13,zfe_top,"trial layout of the summing collector (RTL of 3887d2e) with the clock trim against the slices (flow of 0ef9c41): routed clean (setup -54.2 ps, hold -37.1 ps extracted); the hold ECO found two faults (a port net looked up by object, buffers left without a load), each stopping a make signoff from a clean checkout, and its detailed routing stood at 1028 violations after ten iterations when stopped; not finished",-54.2,,-37.1,0,1028,4377.3,,,release_13.rst

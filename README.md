@@ -11,7 +11,7 @@ shift phases.
 
 ![Routed top of release run 12 (release 1.3, not signed off): slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of release run 12 (release 1.3, not signed off; see Status) as
+The picture shows the routed top of release run 12 (release 1.3 before the summing collector, not signed off; see Status) as
 `flow/overview.py` draws it from the final database. The eight slices stand in a row with channels of about 10 um. The west
 region holds the west archive register and the east region the shared logic. The north band
 carries the contrast beats east, and the south band carries the configuration and reset broadcast
@@ -32,9 +32,11 @@ timed by sign-off with extracted parasitics at SS, TT and FF. The SRAM has only 
 so every figure that rests on it is an estimate. Own scripts at 1.25 times the peak take their
 currents at SS and count the drop against that corner's 0.63 V. The slice rows give release 1.2's
 slice (run slice_route_10, built again from commit 414fb11 in release runs 5 and 12). The top rows
-and the rows through the hierarchy give release run 12, the layout of release 1.3 (record
-`runs/release_12.rst`), which is not signed off (see Status); release 1.2's top figures are in
-its record, `runs/release_5.rst`.
+and the rows through the hierarchy give release run 12, the last finished layout of release 1.3,
+of its RTL before the summing collector (record `runs/release_12.rst`), which is not signed off
+(see Status). The two chain rows give the scan stitch of release run 13, the trial layout of the
+current RTL (`runs/release_13.rst`). Release 1.2's top figures are in its record,
+`runs/release_5.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,8 +58,8 @@ its record, `runs/release_5.rst`.
 | top: clock latency, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers of `clk` 0.731 ns (SS), 0.554 ns (TT), 0.454 ns (FF); clock slew 56.8 ps; port skew of `clk` 44.95 ps (SS; 45.31 ps TT, 44.90 ps FF), set by `u_archive_west.out_valid` | release_12, sign-off `clocks` |
 | SLVT share of cells | at most 35% | 7.8% slice, 13.0% top | release_12, `scripts/targets/vt_share.tcl` |
 | hold buffers | under 8% of cell area | 4.53% slice, 4.56% top | release_12, `scripts/targets/hold_area.tcl` |
-| chain length, top against the slice phase-0 chains | within 5% | 616 to 617 against 618 to 619 flops (-0.3%), eight top chains | `doc/scan_chains.txt` (release_12) |
-| flops on one shift phase | at most about a third | missed: 37.5% on phase 0 (11,119 of 29,680) | `doc/scan_chains.txt` (release_12), pending row `phase_share` |
+| chain length, top against the slice phase-0 chains | within 5% | 603 to 604 against 618 to 619 flops (-2.5%), seven top chains | release_13 scan stitch (trial) |
+| flops on one shift phase | at most about a third | missed: 35.9% on phase 0 (10,409 of 28,970) from the top's 4,222 chain flops (release_12: 37.5%) | release_13 scan stitch (trial), pending row `phase_share` |
 | scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (48 chains, 29,676 flops) | release_12, `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
@@ -70,53 +72,61 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 
 ## Status
 
-Release 1.3 is not signed off. Its top is laid out from its RTL (commit ae1bbab with eight top
-chains) on release 1.2's slice, rebuilt from commit 414fb11, by the files of commit 92aa945 in
-release run 12 (`runs/release_12.rst`). That run was one `make signoff` in a clone of commit
-3cd2280 with an empty `build/`, stopped once in the top's hold ECO and started again on the same
-`build/` after commits 1f14ac5 and 92aa945 (record), so it is not a single run of one commit from
-a clean checkout. The last release signed off at both levels is release 1.2 (commit 414fb11).
+Release 1.3 is not signed off, and its current RTL has no finished layout. The last finished
+layout is release run 12 (`runs/release_12.rst`): the top of commit ae1bbab's RTL with eight top
+chains, laid out by the files of commit 92aa945 on release 1.2's slice (rebuilt from commit
+414fb11) in a `make signoff` that was stopped and restarted once, so not a single run of one
+commit. The last release signed off at both levels is release 1.2 (commit 414fb11).
+
+Since then the collector adds the slices' beats into plane sums as they arrive (commit 3887d2e),
+which takes the top from 4,932 to 4,222 chain flops in seven chains of 603 or 604, and the flow
+trims the top's clock against the slices' registers (commits 410bd8b, f690b12 and 0ef9c41). Their
+top was laid out as a trial, release run 13 (`runs/release_13.rst`), which found two faults of the
+hold ECO; each stopped a `make signoff` from a clean checkout that had started beside the trial.
+The trial then stopped in the hold ECO's detailed routing at 1,028 violations after ten
+iterations, where release run 12 had routed clean, so its later stages and sign-off did not run.
+No `make signoff` of one commit ran to its end, so the figures of the
+targets table for the top and through the hierarchy are still those of release run 12, except the
+chain rows, which give release run 13's scan stitch.
+
+Release run 12's verdicts, for the layout of the previous RTL:
 
 | level | `signoff run` | what fails |
 |---|---|---|
 | zfe_slice | `SIGNOFF PASS`, 28 checks | nothing |
-| zfe_top | `SIGNOFF FAIL`: in `make signoff` 27 checks pass and `levels` fails; run again after the slice's, 28 pass and `record` fails | `levels`: the top's sign-off started beside the slice's and read no slice verdict (`make signoff` now starts the top's after the slice's). `record`: that first run recorded the top's power without the slices (8.27 mW), and the second read 385.01 mW; no run with `--record` after the slice's was made |
+| zfe_top | `SIGNOFF FAIL`: in `make signoff` 27 checks pass and `levels` fails; run again after the slice's, 28 pass and `record` fails | `levels`: the top's sign-off started beside the slice's and read no slice verdict (`make signoff` now starts the top's after the slice's). `record`: that first run recorded the top's power without the slices (8.27 mW), and the second read 385.01 mW |
 
-The top passes `slack` in every mode and corner (setup +5.4 ps, hold +3.0 ps), `clocks` (port skew
-of `clk` 44.95 ps at SS, 45.31 ps at TT, limit 45.45 ps; clock slew 56.8 ps at TT, limit 60 ps),
-`electrical`, LVS, DRC (450 of 2,247 windows), routing, equivalence, crossings, the bench (17 of 17),
-the gate-level runs (24 of 24), mutants, `levels`, power (385.0 mW) and IR drop (1.07%) in the run
-after the slice's. The own scripts pass the SLVT share
-(13.0% at the top), the hold-cell area (4.56% at the top, limit 8%), static IR drop at 1.25 times
-the peak (1.403% / 1.441% in func at the top, limit 2%), the chain-and-phase description, the
-chain lengths (eight top chains of 616 or 617 flops against the slices' 618 or 619, -0.3%), both
-shift simulations and the four-state simulation. These fail, each listed in `signoff/pending` with its cause:
+On that layout the top passes `slack` in every mode and corner (setup +5.4 ps, hold +3.0 ps),
+`clocks` (port skew of `clk` 45.31 ps at TT, limit 45.45 ps; clock slew 56.8 ps at TT, limit
+60 ps), `electrical`, LVS, DRC, routing, equivalence, crossings, the bench, the gate-level runs,
+mutants, power and IR drop, and fails these own scripts, each listed in `signoff/pending` with its
+figure and cause:
 
-- flat timing across the hierarchy: setup -22.4 ps at func SS on 10 paths from `pix_plane1` into
-  the input registers of slices 1 and 5, and hold -14.3 ps at func FF on 8 paths from slice 3 into
-  `g_slice[3].u_beat_delay.stage`; shift and capture pass;
-- flat clock skew: `clk` 123.2 ps at SS and 113.4 ps at FF, phase 0 110.3 ps at SS and 101.9 ps
-  at FF (limit 100 ps);
-- the phase share: phase 0 carries 37.5% of the flops (release 1.2: 36.1%), since release 1.3's
-  totals held for the status snapshot add about 620 flops to the top, whose flops all shift on
-  phase 0.
+- flat timing across the hierarchy: setup -22.4 ps at func SS into the pixel input registers of
+  slices 1 and 5, and hold -14.3 ps at func FF from slice 3 into `g_slice[3].u_beat_delay.stage`;
+- flat clock skew: `clk` 123.2 ps at SS and 113.4 ps at FF, phase 0 110.3 ps at SS (limit 100 ps);
+- the phase share: phase 0 carried 37.5% of the flops. With the summing collector the top's seven
+  chains of release run 13's scan stitch give 35.9% (10,409 of 28,970), back under release 1.2's
+  36.1% but over the chain check's limit of 34%, the project's reading of "about a third".
 
-The flat skew and the flat setup share a cause: the top's registers are clocked about 49 ps after
-the slices' on the mean (733.0 against 679.1 to 688.3 ps at SS), and the clock trim raises early
-top registers towards the top's own mean, not the slices'. The flat hold into the beat delay lies
-beyond the margin at a slice's edge, and the phase share needs fewer top flops, which is a change
-of the RTL. The record lists the fixes for the next layout. The path excerpt script failed in that
-run on a report without an input external delay row; it now takes that step as the delay (commit
-29c4a0a) and passes on the run's reports.
+The flat skew and the flat setup came from the top's registers clocked about 49 ps after the
+slices' on the mean, which the clock trim now measures against the slices' registers and
+corrects, and the flat hold from a margin at a slice's edge (20 ps) short of the difference
+between the slice's model and flat timing there (about 38 ps), which is now 40 ps. Neither fix has
+been judged on a finished layout. The next step is one `make signoff` (`SIGNOFF_RECORD=1
+SIGNOFF_JOBS=11 SLICE_JOBS=4`) from a clean checkout with an empty `build/`, about four hours,
+once the cause of the routing violations is read and mended. `doc/scan_chains.txt` still
+describes release run 12's layout with eight top chains, since no layout of the current RTL has
+been finished.
 
 ## Release 1.3
 
 Release 1.3 changes the top only: LINE_COUNT counts from the core's last rise of CTRL.ENABLE and
 PEAK keeps the last measured window's `d` (interface specification, Registers); a status snapshot
 never mixes two runs, and a core reset alone changes no handshake toggle or held bundle that the
-APB side may still be acting on (interface specification, Resets), and the top has eight scan
-chains (48 scan port bits). Its top is laid out from the RTL by `make top-final` (release run 12,
-`runs/release_12.rst`), and it is not signed off (see Status).
+APB side may still be acting on (interface specification, Resets). Its collector adds the slices'
+beats into plane sums as they arrive (design specification, Collector and reduction), and the top
+has seven scan chains (47 scan port bits). It is not signed off (see Status).
 
 ## Release 1.2
 
