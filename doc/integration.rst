@@ -266,9 +266,9 @@ line and the first chain of slice 0 and of the top would read like this:
 
 .. code-block:: text
 
-   design zfe_top num_slices 8 slice_chains 5 top_chains 8
+   design zfe_top num_slices 8 slice_chains 5 top_chains 7
    chain scan_in[0] scan_out[0] 0 g_slice[0].u_slice 0 619 yes 0
-   chain scan_in[40] scan_out[40] 0 top 0 616 no 0
+   chain scan_in[40] scan_out[40] 0 top 0 603 no 0
 
 .. list-table::
    :header-rows: 1
