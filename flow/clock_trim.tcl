@@ -396,9 +396,16 @@ proc trim_registers {} {
 # buffer that drives it, the latest first, at most late_per_net registers on one such net, and
 # keeps it while its arrival falls and stays above the floor, the paths into it keep
 # late_reserve of setup and the port registers keep their skew budget.
+# A moved register hangs on a net of the tree's upper levels, whose wire and driver were sized for a
+# few buffers. With at most 24 registers a net and no bound on their distance, the build of commit
+# 5b1c113 moved 283 registers, 30 of them onto each root net of the reduction's queue trees, and
+# sign-off read 110 clock pins over 60 ps of slew at TT. So a register moves only where its clock
+# pin lies within late_reach (um, Manhattan) of the upstream net's driver, and at most late_per_net
+# registers join one net.
 set late_margin 35.0
 set late_reserve 25.0
-set late_per_net 24
+set late_per_net 8
+set late_reach 20.0
 
 proc trim_late_registers {} {
   set pins [trim_core_registers]
@@ -428,6 +435,16 @@ proc trim_late_registers {} {
     }
     set key [$upstream getName]
     if {[dict exists $per_net $key] && [dict get $per_net $key] >= $::late_per_net} {
+      continue
+    }
+    set upstream_driver [trim_driver $upstream]
+    if {$upstream_driver eq ""} {
+      continue
+    }
+    lassign [$upstream_driver getAvgXY] found_driver driver_x driver_y
+    lassign [$iterm getAvgXY] found_pin pin_x pin_y
+    if {!$found_driver || !$found_pin
+        || [um [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]] > $::late_reach} {
       continue
     }
     $iterm disconnect
@@ -844,7 +861,93 @@ proc trim_phase_registers {} {
   return $pins
 }
 
+# Clock slew at a register's pin
+# A register's clock pin on a long branch of a tree net reads a slew that the trim ECO's flavor swap
+# on the net's driver cannot mend. In the build of commit 5b1c113, cfg_enable's register, which takes
+# its clock early from the input of the north tap of slice 7 (flow/top_balance.tcl), read 325.1 ps
+# at TT on the routed top (sign-off: 320.7 ps, limit 60 ps), while the other ten loads of that net
+# stood 45 to 110 um east of it. Such a register takes a buffer of its own (clock_slew_N), beside the
+# net's load nearest to it, which drives its pin alone. Slew is read at TT, as sign-off reads it.
+set clock_pin_slew_target 55.0
+
+proc trim_corner_slew {pin corner} {
+  array set keys [list -corner $corner]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [$vertex slew_scenes_string $rf $scenes max 0 3]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc trim_slow_clock_pins {} {
+  set count 0
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [trim_corner_slew $pin TT]
+    if {$slew > $::clock_pin_slew_target} {
+      lappend slow [list $pin $iterm $slew]
+    }
+  }
+  foreach entry $slow {
+    lassign $entry pin iterm slew
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set nearest ""
+    set distance 1e18
+    foreach other [$net getITerms] {
+      if {$other eq $iterm || [$other isOutputSignal]} {
+        continue
+      }
+      lassign [$other getAvgXY] found ox oy
+      if {!$found} {
+        continue
+      }
+      set d [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest [list $ox $oy]
+      }
+    }
+    if {$nearest eq ""} {
+      set driver [trim_driver $net]
+      lassign [$driver getAvgXY] found ox oy
+      set nearest [list $ox $oy]
+    }
+    set before [trim_arrival $pin max]
+    set cell_name clock_slew_$count
+    insert_buffer -net [get_nets [$net getName]] -load_pins [list $pin] -buffer_cell $::trim_buffer \
+      -location [list [um [lindex $nearest 0]] [um [lindex $nearest 1]]] -buffer_name $cell_name \
+      -net_name ${cell_name}_net
+    set driver [trim_driver [$iterm getNet]]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::trim_buffer} {
+      fail "clock slew: no new buffer drives [get_full_name $pin]"
+    }
+    lappend ::trim_cells [[$driver getInst] getName]
+    incr count
+    puts [format "Clock slew: %s read %.1f ps at TT; %s drives it from %.1f um away, beside the net's nearest load (arrival %.1f to %.1f ps SS, new wire not counted)" \
+      [get_full_name $pin] $slew [[$driver getInst] getName] [um $distance] $before [trim_arrival $pin max]]
+  }
+  puts "Clock slew: $count register clock pins over $::clock_pin_slew_target ps at TT take a buffer"
+}
+
 proc clock_trim {} {
+  trim_slow_clock_pins
   set_case_analysis 0 [get_ports test_mode]
   find_port_registers
   trim_slices

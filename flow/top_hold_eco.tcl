@@ -133,11 +133,46 @@ proc behind_new_clock_cell {pin} {
     return 0
   }
   foreach candidate [[$clock getNet] getITerms] {
-    if {[$candidate isOutputSignal] && [regexp {^clock_(trim|skew)_} [[$candidate getInst] getName]]} {
+    if {[$candidate isOutputSignal] && [regexp {^clock_(trim|skew|slew)_} [[$candidate getInst] getName]]} {
       return 1
     }
   }
   return 0
+}
+
+# The first load pin of the worst hold path to an endpoint pin after the path's launching
+# register's output, if that pin is not the endpoint's own and its cell is no slice; else ""
+proc hold_launch_pin {pin} {
+  set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set seen_start 0
+  set seen_output 0
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {!$seen_start} {
+      set seen_start [expr {[get_full_name $point_pin] eq $start}]
+      continue
+    }
+    if {[get_property $point_pin direction] eq "output"} {
+      set seen_output 1
+      continue
+    }
+    if {$seen_output} {
+      if {[get_full_name $point_pin] eq [get_full_name $pin] || [crosses_slice [get_full_name $point_pin]]} {
+        return ""
+      }
+      if {[catch {sta::sta_to_db_pin $point_pin} iterm] || $iterm eq "" || $iterm eq "NULL"
+          || [[$iterm getInst] isDoNotTouch]} {
+        return ""
+      }
+      return $point_pin
+    }
+  }
+  return ""
 }
 
 set inserted 0
@@ -213,6 +248,35 @@ for {set round 0} {$round < $round_limit} {incr round} {
         set cell $candidate
         if {$delay >= $need} {
           break
+        }
+      }
+    }
+    # A cell at the endpoint would take setup that the endpoint lacks. It may go instead at the
+    # first load pin of the hold path after its launching register, where only the paths through
+    # that pin take its delay and setup is read at that pin. In the build of commit 5b1c113, the hold
+    # ECO left u_reduce.sum[98] (setup-bound behind the plane sum's carry chain) and sign-off read
+    # -6.0 ps of hold at FF on the path from u_collector.total_sum[98].
+    set launch_pin ""
+    if {$cell eq "" && $port eq ""} {
+      set launch_pin [hold_launch_pin $pin]
+      if {$launch_pin ne ""} {
+        set launch_setup [get_property $launch_pin slack_max]
+        if {$launch_setup eq "" || $launch_setup > 1e5} {
+          set launch_setup 1e6
+        }
+        foreach candidate $hold_cells {
+          set delay [dict get $cell_delay $candidate]
+          if {$launch_setup - 2.0 * $delay > $reserve} {
+            set cell $candidate
+            if {$delay >= $need} {
+              break
+            }
+          }
+        }
+        if {$cell ne ""} {
+          puts [format "Hold cell at the launch side: %s for %s (setup %.1f ps there, %.1f ps at the endpoint)" \
+            [get_full_name $launch_pin] $name $launch_setup $setup_ps]
+          set pin $launch_pin
         }
       }
     }
@@ -346,6 +410,51 @@ foreach inst $locked {
 }
 check_placement
 
+# A hold cell that legalization put far from the pins that it drives goes out again, and its
+# endpoint is listed. Cells for a slice's pins in a channel between slices, which holds no rows,
+# land at the channel's ends: in the build of commit 5b1c113, 131 hold cells stood 20 to 73 um from
+# their loads at the ends of the channel west of slice 4, where sign-off found shorts (LVS, routing
+# and DRC) and hold cells' outputs over the slew limit.
+set hold_reach 30.0
+set kept_cells {}
+set far_cells 0
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set out_net [[$inst findITerm Y] getNet]
+  set reach 0.0
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] px py
+    }
+    set reach [expr {max($reach, [um [expr {abs($px - $x) + abs($py - $y)}]])}]
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$out_net getBTerms] {
+    lappend loads [$bterm getName]
+  }
+  if {$reach > $hold_reach && ![llength [$out_net getBTerms]]} {
+    set master [[$inst getMaster] getName]
+    set hold_area [expr {$hold_area - [master_area $master]}]
+    set cell_area [expr {$cell_area - [master_area $master]}]
+    bypass_buffer $inst
+    incr far_cells
+    incr inserted -1
+    puts [format "left: %s (its hold cell %s stood %.1f um away once legalized, and went)" \
+      [join $loads ,] $name $reach]
+  } else {
+    lappend kept_cells $name
+  }
+}
+set new_cells $kept_cells
+puts [format "Hold cells more than %.0f um from their loads, out again: %d; hold cells now %d, %.2f%% of the cell area" \
+  $hold_reach $far_cells $inserted [expr {100.0 * $hold_area / $cell_area}]]
+
 # Routing again. Routing only the changed nets over incremental global routes left the router
 # with broken nets on a test of this script, and the router is known to stop on a pin of an
 # untouched net when only the changed nets lose their wires; so every signal net is routed again
@@ -364,7 +473,25 @@ foreach net [$block getNets] {
   }
 }
 puts "Nets to route again: $rerouted"
-detailed_route -output_drc $report_dir/hold_eco.drc.rpt -verbose 1
+# The router's last count of violations must be zero: design_is_routed sees only open nets, and a
+# route that ends with shorts would otherwise reach sign-off (its LVS, routing and DRC checks)
+utl::teeStringBegin
+set route_failed [catch {detailed_route -output_drc $report_dir/hold_eco.drc.rpt -verbose 1} message]
+set messages [utl::teeStringEnd]
+if {$route_failed} {
+  fail "hold ECO route: $message"
+}
+set violations -1
+foreach line [split $messages "\n"] {
+  regexp {Number of violations = (\d+)} $line -> violations
+}
+if {$violations < 0} {
+  fail "hold ECO route: no count of violations in the router's messages"
+}
+puts "Hold ECO route: $violations violations after the last iteration"
+if {$violations > 0} {
+  fail "hold ECO route: $violations violations remain (see $report_dir/hold_eco.drc.rpt)"
+}
 if {![design_is_routed]} {
   fail "unrouted nets remain after the hold ECO"
 }
