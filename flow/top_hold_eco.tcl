@@ -217,7 +217,12 @@ for {set round 0} {$round < $round_limit} {incr round} {
     if {[behind_new_clock_cell $pin]} {
       set target [expr {$hold_target + $new_clock_margin}]
     }
-    if {[crosses_slice $name] || [crosses_slice $start]} {
+    # The margin is for paths between a slice and the top. A path from slice to slice (the arc
+    # into the next slice) runs straight across a channel on M6 between two slice pins, with no
+    # row within reach: on the layout of commit dc86f45, 49 hold cells of the margin pass for
+    # slice 4's arc inputs, within 30 um of their pins, left the hold ECO's route at 41 shorts on
+    # M6 after 41 iterations. Those paths keep the target alone.
+    if {[crosses_slice $name] != [crosses_slice $start]} {
       set target [expr {max($target, $hold_target + $margin)}]
     }
     if {$slack >= $target} {
