@@ -869,6 +869,14 @@ proc trim_phase_registers {} {
 # stood 45 to 110 um east of it. Such a register takes a buffer of its own (clock_slew_N), beside the
 # net's load nearest to it, which drives its pin alone. Slew is read at TT, as sign-off reads it.
 set clock_pin_slew_target 55.0
+# The buffer takes the long branch's wire delay off the register's clock: with the buffer alone
+# (commit 28cb885, on the same routed top), cfg_enable's register came 149 ps earlier as routed
+# (830.7 to 681.4 ps at SS), the hold cells that its paths into the collector took for it cost
+# their setup, and the top read -95.4 ps of setup into u_collector.got[7] after the hold ECO. Delay
+# buffers ahead of the new buffer keep the register's arrival within clock_slew_keep of the old one
+# (five of them, 827.1 ps before routing, on a trial of this step on that top).
+set clock_slew_keep 10.0
+set clock_slew_max_delays 10
 
 proc trim_corner_slew {pin corner} {
   array set keys [list -corner $corner]
@@ -938,10 +946,29 @@ proc trim_slow_clock_pins {} {
     if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::trim_buffer} {
       fail "clock slew: no new buffer drives [get_full_name $pin]"
     }
-    lappend ::trim_cells [[$driver getInst] getName]
+    set buffer [$driver getInst]
+    lappend ::trim_cells [$buffer getName]
+    # The register keeps its arrival: delay buffers go ahead of the new buffer while the arrival
+    # lies more than clock_slew_keep before the old one at SS
+    set delays 0
+    set head $buffer
+    while {[trim_arrival $pin max] < $before - $::clock_slew_keep && $delays < $::clock_slew_max_delays} {
+      set delay_name ${cell_name}_delay$delays
+      set head_input [get_pins "[$head getName]/A"]
+      insert_buffer -net [get_nets [[[$head findITerm A] getNet] getName]] -load_pins [list $head_input] \
+        -buffer_cell $::trim_buffer -location [list [um [lindex $nearest 0]] [um [lindex $nearest 1]]] \
+        -buffer_name $delay_name -net_name ${delay_name}_net
+      set head_driver [trim_driver [[$head findITerm A] getNet]]
+      if {$head_driver eq "" || [[[$head_driver getInst] getMaster] getName] ne $::trim_buffer} {
+        fail "clock slew: no delay buffer drives [$head getName]"
+      }
+      set head [$head_driver getInst]
+      lappend ::trim_cells [$head getName]
+      incr delays
+    }
     incr count
-    puts [format "Clock slew: %s read %.1f ps at TT; %s drives it from %.1f um away, beside the net's nearest load (arrival %.1f to %.1f ps SS, new wire not counted)" \
-      [get_full_name $pin] $slew [[$driver getInst] getName] [um $distance] $before [trim_arrival $pin max]]
+    puts [format "Clock slew: %s read %.1f ps at TT; %s drives it from %.1f um away, beside the net's nearest load, behind %d delay buffers (arrival %.1f to %.1f ps SS, new wire not counted)" \
+      [get_full_name $pin] $slew [$buffer getName] [um $distance] $delays $before [trim_arrival $pin max]]
   }
   puts "Clock slew: $count register clock pins over $::clock_pin_slew_target ps at TT take a buffer"
 }
