@@ -394,6 +394,11 @@ set clock_slew_target 55.0
 # run 12 the faster mux of slice 3 took the hold of its outputs from above that margin to the floor,
 # and flat timing then read -14.3 ps at FF into g_slice[3].u_beat_delay.
 set boundary_floor 40.0
+# Over sign-off's limit, a slice keeps the plain floors only: the margin is for flat timing, and
+# with it the trim ECO after the hold ECO of commit 28cb885 swapped the mux of slice 0 alone and
+# left the other seven slice clock pins at 65.5 to 66.3 ps at TT; with the plain floors over the
+# limit all eight muxes swapped, and the pins read 55.9 to 56.7 ps
+set clock_slew_limit 60.0
 
 proc corner_slew {pin corner} {
   array set keys [list -corner $corner]
@@ -486,7 +491,7 @@ foreach entry $over {
   foreach sink $sinks {
     set hold $hold_floor
     set setup $setup_floor
-    if {[[$sink getMaster] isBlock]} {
+    if {[[$sink getMaster] isBlock] && $worst <= $clock_slew_limit} {
       set hold [expr {$hold_floor + $boundary_floor}]
       set setup [expr {$setup_floor + $boundary_floor}]
     }
@@ -524,6 +529,16 @@ foreach entry $over {
     puts [format "Clock slew: %s %.1f to %.1f ps at TT (%s)" $net_name $worst $after \
       [join [lmap change $changed {[lindex $change 0] getName}] ", "]]
   } else {
+    set reasons {}
+    foreach floor $floors {
+      lassign $floor sink hold setup
+      if {[cell_slack $sink min] < $hold || [cell_slack $sink max input] < $setup} {
+        lappend reasons [format "%s hold %.1f ps (floor %.1f), setup %.1f ps (floor %.1f)" [$sink getName] \
+          [cell_slack $sink min] $hold [cell_slack $sink max input] $setup]
+      }
+    }
+    puts [format "Clock slew: %s keeps its driver at %.1f ps (%.1f ps with the swap): %s" $net_name \
+      $worst $after [join [lrange $reasons 0 2] "; "]]
     foreach change [lreverse $changed] {
       [lindex $change 0] swapMaster [lindex $change 1]
     }
