@@ -72,22 +72,31 @@ Runs are listed in `runs/runs.csv`, and the ones that decided something have a r
 
 ## Status
 
-Release 1.3 is not signed off, and its current RTL has no finished layout. The last finished
-layout is release run 12 (`runs/release_12.rst`): the top of commit ae1bbab's RTL with eight top
-chains, laid out by the files of commit 92aa945 on release 1.2's slice (rebuilt from commit
-414fb11) in a `make signoff` that was stopped and restarted once, so not a single run of one
-commit. The last release signed off at both levels is release 1.2 (commit 414fb11).
+Release 1.3 is not signed off, and its current RTL has no finished layout that passes. The last
+release signed off at both levels is release 1.2 (commit 414fb11).
 
-Since then the collector adds the slices' beats into plane sums as they arrive (commit 3887d2e),
-which takes the top from 4,932 to 4,222 chain flops in seven chains of 603 or 604, and the flow
-trims the top's clock against the slices' registers (commits 410bd8b, f690b12 and 0ef9c41). Their
-top was laid out as a trial, release run 13 (`runs/release_13.rst`), which found two faults of the
-hold ECO; each stopped a `make signoff` from a clean checkout that had started beside the trial.
-The trial then stopped in the hold ECO's detailed routing at 1,028 violations after ten
-iterations, where release run 12 had routed clean, so its later stages and sign-off did not run.
-No `make signoff` of one commit ran to its end, so the figures of the
-targets table for the top and through the hierarchy are still those of release run 12, except the
-chain rows, which give release run 13's scan stitch.
+A `make signoff` of commit 5b1c113 from a clean checkout (8 threads) finished the layout of the
+current RTL, and the top's sign-off failed on clock slew (110 clock pins over 60 ps at TT,
+`cfg_enable`'s register at 320.7 ps), on hold cells' output slew, on hold at FF into
+`u_reduce.sum[98]` (-6.0 ps), on LVS shorts and routing and DRC markers at the west edge of slice
+4, and on the record of release run 12's figures. Release run 14 (`runs/release_14.rst`) rebuilt
+that layout to routing on a new machine and read the causes on it: the late-register step of the
+clock trim had hung 30 registers on each root net of the reduction's queue trees, `cfg_enable`'s
+register sat at the end of a long branch of its tap's input net, and the margin pass of the hold
+ECO put 156 hold cells on the arc from slice 3 to slice 4, which crosses a rowless channel on M6,
+so that they were legalized up to 73 um away. Commits dc86f45 and 28cb885 bound the late-register
+moves, give such a clock pin a buffer of its own, take out hold cells that land far from their
+pins, keep the margin off paths from slice to slice, place a hold cell at the launch side where the
+endpoint lacks setup, and fail the hold ECO unless its route ends with no violation. The hold ECO
+with those fixes routed the top to 0 violations (at 7 and at 8 threads alike), and showed two more
+faults: the slew buffer took 149 ps of wire delay off `cfg_enable`'s clock, which cost setup into
+the collector (-95.4 ps extracted, -2.5 ps after the trim ECO's swaps), and the trim ECO's slew
+step kept seven slice clock pins at 65.5 to 66.3 ps at TT. Commits 1207ced (delay buffers keep the
+register's arrival) and b18fecc (the plain floors for a slice over the slew limit, which brought
+all eight pins to 55.9 to 56.7 ps on a second run of that stage) mend them; no layout has run them
+from the hold ECO on. The finish and sign-off did not run, so the targets table still gives release
+run 12's figures for the top and through the hierarchy, except the chain rows, which give release
+run 13's scan stitch.
 
 Release run 12's verdicts, for the layout of the previous RTL:
 
@@ -112,12 +121,11 @@ figure and cause:
 The flat skew and the flat setup came from the top's registers clocked about 49 ps after the
 slices' on the mean, which the clock trim now measures against the slices' registers and
 corrects, and the flat hold from a margin at a slice's edge (20 ps) short of the difference
-between the slice's model and flat timing there (about 38 ps), which is now 40 ps. Neither fix has
-been judged on a finished layout. The next step is one `make signoff` (`SIGNOFF_RECORD=1
-SIGNOFF_JOBS=11 SLICE_JOBS=4`) from a clean checkout with an empty `build/`, about four hours,
-once the cause of the routing violations is read and mended. `doc/scan_chains.txt` still
-describes release run 12's layout with eight top chains, since no layout of the current RTL has
-been finished.
+between the slice's model and flat timing there (about 38 ps), which is now 40 ps on paths between
+a slice and the top. Neither fix has been judged on a finished layout. The next step is one `make
+signoff` (`SIGNOFF_RECORD=1`, which renews the top's recorded figures for the new RTL) from a clean
+checkout with an empty `build/`, about four hours. `doc/scan_chains.txt` still describes release
+run 12's layout with eight top chains, since no layout of the current RTL has passed.
 
 ## Release 1.3
 
