@@ -13,8 +13,8 @@
 # - a port register of a core clock that lies farther than the port skew budget from the mean of its
 #   clock's port registers at SS (flow/port_skew.tcl) is brought in, the farthest first: an early
 #   one takes delay buffers at its clock pin, a late one takes its clock from the input of the tree
-#   buffer that drives its pin. On release run 12's routed top u_archive_west.out_valid came 120.9 ps
-#   before the mean, and the three buffers that trim_registers gives a register left it 62 ps early;
+#   buffer that drives its pin. A port register may lie further out than trim_registers' three
+#   buffers reach, so this step takes up to port_trim_max_steps;
 # - every slice takes the same delay buffers ahead of its mux while the slices' registers (clock pin
 #   and the slice's insertion) come before the top's on the mean, in func and for phase 0 in test;
 # - in test, a slice of shift phase 1, 2 or 3 whose clock pin comes later than its phase partner's
@@ -23,15 +23,14 @@
 #   margin for a slice's edge (flow/top_hold_eco.tcl: boundary_margin) gives up delay buffers of the
 #   balance on its feed, nearest the gate first, while each buffer's delay at FF fits into the hold
 #   that they lack, the setup into them keeps a reserve after the buffer's delay at SS, and the
-#   paths from them to output ports, which no hold cell mends, keep the hold target. On run top_route_12 the east archive's 243 data
-#   registers missed hold in flat timing by up to 21.2 ps at FF, their clock some 30 ps after the
-#   last slice's archive registers, which one gate's feed can give back instead of 243 hold cells.
+#   paths from them to output ports, which no hold cell mends, keep the hold target. One gate's
+#   feed gives back hold to all its registers at once, where hold cells would take one a register.
 # Every change is by name and query; nothing is routed here. The caller releases the clock network
 # before and holds it again after.
 
 set trim_tolerance 3.0
-# The floor of trim_registers lies trim_margin below the top's mean. At 55 ps, with the late tail
-# 52 ps above the mean, the top's own registers spread over 105.5 ps at SS on release run 12.
+# The floor of trim_registers lies trim_margin below the top's mean; with the late registers held to
+# late_margin above it, the top's own spread stays within the phase-0 skew limit of 100 ps.
 set trim_margin 40.0
 set trim_buffer BUFx4f_ASAP7_75t_L
 set trim_max_per_register 3
@@ -260,9 +259,8 @@ proc trim_mean {pins kind} {
 
 # Slices against the top's registers
 # trim_slices brings every slice to the earliest one, and routing moves the two sides apart, so the
-# slices' registers can end up well before the top's. On release run 12 the top's core-clock
-# registers came 49 ps after the slices' on the mean at SS, which set the flat clock skew of clk at
-# 123.2 ps and left the pixel inputs 22.4 ps short of setup in flat timing. Here every slice of a
+# slices' registers can end up well before the top's, which widens the flat clock skew of clk and
+# takes setup from the paths from the top into the slices. Here every slice of a
 # group takes the same delay buffers ahead of its mux input (A1 in func, B1 in test for the slices
 # of phase 0, which the top's registers share), one buffer a slice each round, while the gap of the
 # slices' mean register arrival to the top's, both corners counted as the balance counts them,
@@ -389,19 +387,16 @@ proc trim_registers {} {
 }
 
 # Late registers of the top
-# trim_registers raises the early registers to its floor, and nothing holds the late ones, so the
-# top's own spread ran from the floor to g_slice[5].u_broadcast_copy.q[0], 52 ps after the mean
-# at SS on release run 12 (105.5 ps in all), which alone takes shift phase 0 over its skew limit.
+# trim_registers raises the early registers to its floor, and this step brings in the late ones, so
+# that the top's own spread alone does not take shift phase 0 over its skew limit.
 # A register more than late_margin after the mean takes its clock from the input net of the tree
 # buffer that drives it, the latest first, at most late_per_net registers on one such net, and
 # keeps it while its arrival falls and stays above the floor, the paths into it keep
 # late_reserve of setup and the port registers keep their skew budget.
 # A moved register hangs on a net of the tree's upper levels, whose wire and driver were sized for a
-# few buffers. With at most 24 registers a net and no bound on their distance, the build of commit
-# 5b1c113 moved 283 registers, 30 of them onto each root net of the reduction's queue trees, and
-# sign-off read 110 clock pins over 60 ps of slew at TT. So a register moves only where its clock
-# pin lies within late_reach (um, Manhattan) of the upstream net's driver, and at most late_per_net
-# registers join one net.
+# few buffers, so it moves only where its clock pin lies within late_reach (um, Manhattan) of that
+# net's driver, and at most late_per_net registers join one net; more, or farther, take the net's
+# clock pins over the slew limit of 60 ps at TT.
 set late_margin 35.0
 set late_reserve 25.0
 set late_per_net 8
@@ -726,10 +721,9 @@ proc gate_slacks {registers} {
 # What keeps a gate's registers where they are, if a feed buffer of delay_ss (ps at SS) went:
 # port registers among them that would take a core clock's port skew over its budget
 # (flow/port_skew.tcl), or any of them that would fall below the floor that trim_registers raises
-# registers to (the top's mean less trim_margin). On release run 11 three buffers off the east
-# archive's gate feed took its 256 output registers 63.6 ps before the port registers' mean at SS
-# (sign-off limit 45.45 ps) and set the flat clock skew of clk at 119.7 ps; the hold cells that
-# they spared would have fitted in the budget. Returns "" when nothing keeps them.
+# registers to (the top's mean less trim_margin). A gate feed drives many port registers at once,
+# so one buffer less can take all of them outside the port skew budget. Returns "" when nothing
+# keeps them.
 proc gate_trim_guard {registers delay_ss} {
   set moved [dict create]
   set earliest 1e6
@@ -863,18 +857,15 @@ proc trim_phase_registers {} {
 
 # Clock slew at a register's pin
 # A register's clock pin on a long branch of a tree net reads a slew that the trim ECO's flavor swap
-# on the net's driver cannot mend. In the build of commit 5b1c113, cfg_enable's register, which takes
-# its clock early from the input of the north tap of slice 7 (flow/top_balance.tcl), read 325.1 ps
-# at TT on the routed top (sign-off: 320.7 ps, limit 60 ps), while the other ten loads of that net
-# stood 45 to 110 um east of it. Such a register takes a buffer of its own (clock_slew_N), beside the
-# net's load nearest to it, which drives its pin alone. Slew is read at TT, as sign-off reads it.
+# on the net's driver cannot mend (cfg_enable's register, clocked early from the input of slice 7's
+# north tap, flow/top_balance.tcl, is one). A register whose clock pin reads more than
+# clock_pin_slew_target (ps, at TT, as sign-off reads it) takes a buffer of its own (clock_slew_N)
+# beside the net's load nearest to it, which drives its pin alone.
 set clock_pin_slew_target 55.0
-# The buffer takes the long branch's wire delay off the register's clock: with the buffer alone
-# (commit 28cb885, on the same routed top), cfg_enable's register came 149 ps earlier as routed
-# (830.7 to 681.4 ps at SS), the hold cells that its paths into the collector took for it cost
-# their setup, and the top read -95.4 ps of setup into u_collector.got[7] after the hold ECO. Delay
-# buffers ahead of the new buffer keep the register's arrival within clock_slew_keep of the old one
-# (five of them, 827.1 ps before routing, on a trial of this step on that top).
+# The buffer takes the branch's wire delay off the register's clock, and an earlier clock costs the
+# paths out of the register hold and, through the hold cells that they then take, setup. Delay
+# buffers ahead of the new buffer keep the register's arrival at SS within clock_slew_keep of the
+# old one.
 set clock_slew_keep 10.0
 set clock_slew_max_delays 10
 
@@ -973,8 +964,68 @@ proc trim_slow_clock_pins {} {
   puts "Clock slew: $count register clock pins over $::clock_pin_slew_target ps at TT take a buffer"
 }
 
+# Clock slew at a slice's pin
+# A slice's clock mux drives the slice's clock pin, whose model lumps the slice's clock input load,
+# over a net that reads above the slew limit of 60 ps at TT with the mux in its slowest flavor. A mux
+# whose slice pin reads more than clock_pin_slew_target at TT takes the next faster flavor of the
+# same footprint, while the pin's slew falls. This is done here, before the slices are balanced and
+# before the hold cells go in, so that the balance and the hold ECO (with its margin at a slice's
+# edge) see the slice's clock as it will be signed off; a later swap would bring the slice's outputs
+# earlier against the top's registers with no hold cell to answer it.
+proc trim_faster_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch {R L SL} $flavor] + 1}]
+  if {$index > 2} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $base[lindex {R L SL} $index]]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth]
+      || [$other getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $other
+}
+
+proc trim_slice_clock_slew {} {
+  set swaps 0
+  set left 0
+  dict for {index pin} [trim_slice_pins] {
+    set mux [trim_slice_mux $index]
+    set slew [trim_corner_slew $pin TT]
+    set first $slew
+    set first_master [[$mux getMaster] getName]
+    while {$slew > $::clock_pin_slew_target} {
+      set faster [trim_faster_master [$mux getMaster]]
+      if {$faster eq ""} {
+        break
+      }
+      set master [$mux getMaster]
+      $mux swapMaster $faster
+      set after [trim_corner_slew $pin TT]
+      if {$after >= $slew - 0.2} {
+        $mux swapMaster $master
+        break
+      }
+      set slew $after
+      incr swaps
+    }
+    if {$slew != $first} {
+      puts [format "Clock slew: slice %s clock pin %.1f to %.1f ps at TT (%s %s to %s)" $index $first $slew \
+        [$mux getName] $first_master [[$mux getMaster] getName]]
+    }
+    if {$slew > $::clock_pin_slew_target} {
+      puts [format "Clock slew: slice %s clock pin left at %.1f ps at TT" $index $slew]
+      incr left
+    }
+  }
+  puts "Clock slew: $swaps slice clock mux swaps, $left slice clock pins over $::clock_pin_slew_target ps at TT"
+}
+
 proc clock_trim {} {
   trim_slow_clock_pins
+  trim_slice_clock_slew
   set_case_analysis 0 [get_ports test_mode]
   find_port_registers
   trim_slices

@@ -54,16 +54,13 @@ report_checks -path_delay max -group_path_count 20 -digits 1 > $report_dir/hold_
 # Clock trim and useful skew, ahead of the hold cells, whose need they change
 # (flow/clock_trim.tcl, flow/useful_skew.tcl). Setup misses inside the top are mended at a
 # register's clock while paths out of the capturing register keep 25 ps and its data pins keep the
-# hold target or room for a hold cell; at most eight rounds and five steps a register (release run
-# 12: three steps left u_reduce.sum[98] at -32.5 ps, behind a 19-bit add and 180 ps of wire).
+# hold target or room for a hold cell; at most eight rounds and five steps a register, since a
+# register behind a long add and a long wire (u_reduce.sum) needs more than three.
 # Hold target, in ps (the Liberty unit, which get_property and -slack_max use), and the further
 # margin on paths that cross a slice's edge. The slice's timing views read hold at its pins better
 # than flat timing does, since a model lumps the clock pin's load and counts the output pin's wire
-# twice: with the views of flow/views.tcl (earliest clock-to-output arcs at FF), the top's check
-# at FF on run top_route_12 read the slice-to-top endpoints 16.4 ps better than flat timing on the
-# mean (19.0 at most) and the top-to-slice ones 18.2 ps (26.2 at most). On release run 12 the paths
-# from slice 3 into g_slice[3].u_beat_delay read their hold above the margin here and -14.3 ps in
-# flat timing at FF, about 38 ps apart, so the margin is 40 ps.
+# twice. The margin covers the largest gap between the two that the run records give for paths
+# between a slice and the top, at FF.
 set hold_target 4.0
 set boundary_margin 40.0
 proc crosses_slice {name} {
@@ -84,9 +81,7 @@ protect_clock_network
 # after the cell's delay at SS, taken as twice its delay at FF.
 set setup_reserve 25.0
 # The margin at a slice's edge is for flat timing, so its cells keep setup on flat timing's terms,
-# which read those paths later than the slice's model does: on release run 11 the margin's cells put
-# three HB1 cells on each of 11 paths from pix_plane0 into slice 7's input registers, which kept the
-# reserve here and read -9.3 ps of setup in flat timing at SS, 34.3 ps under the reserve.
+# which read those paths later than the slice's model does.
 set boundary_setup_margin 40.0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Delay of each hold cell at FF into about 1 fF at 10 to 20 ps slew, in ps, from the Liberty tables
@@ -200,9 +195,8 @@ for {set round 0} {$round < $round_limit} {incr round} {
     if {[dict exists $skipped $name]} {
       continue
     }
-    # An output port takes its hold cell between its net's driver and the port. On release run
-    # 10 the ECO left every port to sign-off, which found 16 output ports short of hold by up to
-    # 8.1 ps (apb_prdata in shift and capture, scan_out in func).
+    # An output port takes its hold cell between its net's driver and the port; sign-off checks
+    # the ports' hold against their external delays as it does a register's.
     set port ""
     if {[catch {get_pins $name} pin] || ![llength $pin]} {
       set port [get_ports -quiet $name]
@@ -218,10 +212,9 @@ for {set round 0} {$round < $round_limit} {incr round} {
       set target [expr {$hold_target + $new_clock_margin}]
     }
     # The margin is for paths between a slice and the top. A path from slice to slice (the arc
-    # into the next slice) runs straight across a channel on M6 between two slice pins, with no
-    # row within reach: on the layout of commit dc86f45, 49 hold cells of the margin pass for
-    # slice 4's arc inputs, within 30 um of their pins, left the hold ECO's route at 41 shorts on
-    # M6 after 41 iterations. Those paths keep the target alone.
+    # into the next slice) runs straight across a rowless channel on M6 between two slice pins,
+    # where hold cells crowd the channel's ends and the route there does not close; those paths
+    # keep the target alone.
     if {[crosses_slice $name] != [crosses_slice $start]} {
       set target [expr {max($target, $hold_target + $margin)}]
     }
@@ -258,9 +251,8 @@ for {set round 0} {$round < $round_limit} {incr round} {
     }
     # A cell at the endpoint would take setup that the endpoint lacks. It may go instead at the
     # first load pin of the hold path after its launching register, where only the paths through
-    # that pin take its delay and setup is read at that pin. In the build of commit 5b1c113, the hold
-    # ECO left u_reduce.sum[98] (setup-bound behind the plane sum's carry chain) and sign-off read
-    # -6.0 ps of hold at FF on the path from u_collector.total_sum[98].
+    # that pin take its delay and setup is read at that pin (u_reduce.sum, setup-bound behind the
+    # plane sum's carry chain, is such an endpoint).
     set launch_pin ""
     if {$cell eq "" && $port eq ""} {
       set launch_pin [hold_launch_pin $pin]
@@ -324,7 +316,7 @@ for {set round 0} {$round < $round_limit} {incr round} {
     }
     set cell_name hold_eco_$inserted
     # A clock gate is held with the clock network, and insert_buffer refuses a held cell's pin
-    # (RSZ-3017 on u_reduce.u_chain_gate's enable on release run 10): it is freed for the insertion
+    # (RSZ-3017): it is freed for the insertion
     set held_gate [expr {$port eq "" && [$inst isDoNotTouch]
       && [string match ICG* [[$inst getMaster] getName]]}]
     if {$held_gate} {
@@ -417,9 +409,7 @@ check_placement
 
 # A hold cell that legalization put far from the pins that it drives goes out again, and its
 # endpoint is listed. Cells for a slice's pins in a channel between slices, which holds no rows,
-# land at the channel's ends: in the build of commit 5b1c113, 131 hold cells stood 20 to 73 um from
-# their loads at the ends of the channel west of slice 4, where sign-off found shorts (LVS, routing
-# and DRC) and hold cells' outputs over the slew limit.
+# land at the channel's ends, where their long outputs go over the slew limit and crowd the route.
 set hold_reach 30.0
 set kept_cells {}
 set far_cells 0

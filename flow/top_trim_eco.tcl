@@ -380,25 +380,18 @@ dict for {tree leaves} $trees {
 }
 slack_line "late clock leaves: $leaf_swaps swaps"
 
-# Clock slew at TT. Sign-off holds every clock pin to 60 ps at TT, and on release run 11 one
-# register's clock pin, g_slice[3].u_beat_delay.stage[16], read 68.3 ps there. A clock net whose
-# clock pins read more than clock_slew_target at TT takes the faster flavor on its driver, and on
-# the buffer that feeds that driver where its own input slew is over the target too. A swap is kept
-# while the net's worst slew falls, the registers on the net keep the floors of the leaf step, and
-# the port registers keep their skew budget. A net left over the target is listed. On a trial on
-# release run 12's routed top (before its hold ECO) the eight nets from the slice clock muxes to the
-# slices' clock pins read 65.6 to 67.4 ps, and 55.9 to 57.8 ps with the faster mux.
+# Clock slew at TT. Sign-off holds every clock pin to 60 ps at TT. A clock net whose clock pins
+# read more than clock_slew_target at TT takes the faster flavor on its driver, and on the buffer
+# that feeds that driver where its own input slew is over the target too. A swap is kept while the
+# net's worst slew falls, the registers on the net keep the floors of the leaf step, and the port
+# registers keep their skew budget. A net left over the target is listed. The slices' clock muxes
+# take their faster flavor in the hold ECO's clock trim already (flow/clock_trim.tcl), ahead of the
+# hold cells.
 set clock_slew_target 55.0
 # A slice keeps the hold ECO's margin at its edge (flow/top_hold_eco.tcl, boundary_margin) on top of
-# the floors, since flat timing reads paths across its edge worse than its model does. On release
-# run 12 the faster mux of slice 3 took the hold of its outputs from above that margin to the floor,
-# and flat timing then read -14.3 ps at FF into g_slice[3].u_beat_delay.
+# the floors, since flat timing reads paths across its edge worse than its model does: a faster mux
+# brings the slice's outputs earlier against the top's registers, and no hold cell follows here.
 set boundary_floor 40.0
-# Over sign-off's limit, a slice keeps the plain floors only: the margin is for flat timing, and
-# with it the trim ECO after the hold ECO of commit 28cb885 swapped the mux of slice 0 alone and
-# left the other seven slice clock pins at 65.5 to 66.3 ps at TT; with the plain floors over the
-# limit all eight muxes swapped, and the pins read 55.9 to 56.7 ps
-set clock_slew_limit 60.0
 
 proc corner_slew {pin corner} {
   array set keys [list -corner $corner]
@@ -491,7 +484,7 @@ foreach entry $over {
   foreach sink $sinks {
     set hold $hold_floor
     set setup $setup_floor
-    if {[[$sink getMaster] isBlock] && $worst <= $clock_slew_limit} {
+    if {[[$sink getMaster] isBlock]} {
       set hold [expr {$hold_floor + $boundary_floor}]
       set setup [expr {$setup_floor + $boundary_floor}]
     }

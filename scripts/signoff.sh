@@ -30,7 +30,7 @@ step "release 1.2's slice and its views" make --no-print-directory slice-link NU
 # The slice's sign-off, every check and mode, runs beside the top's layout on SLICE_JOBS (about 40
 # minutes at 4 jobs), with its messages in build/signoff/zfe_slice.log. The top's check 'levels'
 # reads the slice's verdict on the same GDS when the top's sign-off starts, so that starts only once
-# the slice's has ended: on release run 12, with both started together, 'levels' failed.
+# the slice's has ended ('levels' fails while the slice's verdict is not yet written).
 mkdir -p build/signoff
 signoff run signoff/zfe_slice.toml -j "${SLICE_JOBS:-4}" --out build/signoff/zfe_slice \
     > build/signoff/zfe_slice.log 2>&1 &
