@@ -545,23 +545,24 @@ the extracted parasitics of the routed top (``flow/clock_trim.tcl``), with ``tes
   then lay within 10.4 ps at SS (498.3 to 508.7 ps) and 7.9 ps at FF;
 - first, a register whose clock pin reads more than 55 ps of slew at TT on the routed top takes a
   buffer of its own beside the nearest other load of its net, and delay buffers ahead of it keep
-  its arrival at SS within 10 ps of the old one. On the layout of commit 5b1c113,
-  ``cfg_enable``'s register read 325.1 ps there, at the end of a branch of the north tap's input
-  net that the other ten loads of that net lay 45 to 110 um east of (sign-off: 320.7 ps, limit
-  60 ps). With the buffer alone its clock came 149 ps earlier as routed (830.7 to 681.4 ps at
-  SS), the hold cells of its paths into the collector cost their setup, and the top read
-  -95.4 ps of setup into ``u_collector.got[7]`` after the hold ECO; five delay buffers keep it at
-  827.1 ps before routing;
+  its arrival at SS within 10 ps of the old one, since the buffer takes the branch's wire delay
+  off the register's clock and an earlier clock costs its outgoing paths hold and, through their
+  hold cells, setup (``cfg_enable``'s register, at the end of a long branch of the north tap's
+  input net, is such a register);
+- next, each slice's clock mux whose slice clock pin reads more than 55 ps at TT takes the next
+  faster threshold flavor of the same footprint, one at a time while the pin still reads more than
+  55 ps and its slew falls. The model lumps the
+  slice's clock input into one pin capacitance, and with the mux in its slowest flavor the eight
+  pins read above sign-off's limit of 60 ps. The swap comes before the slices are balanced and
+  before the hold cells, so that both see the slice's clock as it is signed off;
 - a register of the core clock more than 40 ps at SS before the mean of the top's registers of
   that clock takes delay buffers at its clock pin until it lies within that margin
   (``cfg_enable``'s register, early by design, is left as it is). One more than 35 ps after that
   mean takes its clock from the input net of the tree buffer that drives it, while its arrival
   falls, the paths into it keep 25 ps of setup and the port registers keep their skew budget; but
   only where that input net's driver stands within 20 um of the register, and at most 8 registers
-  a net. Without those two bounds the layout of commit 5b1c113 moved 283 registers, 30 of them
-  onto each root net of the reduction's queue trees, and sign-off read 110 clock pins over 60 ps
-  at TT; with them the same routed top moved 108, and the clock pins over 60 ps at TT on
-  placement estimates fell from 123 to 9;
+  a net, since that net's wire and driver were sized for a few buffers and more loads take its
+  clock pins over the slew limit;
 - every slice then takes the same delay buffers ahead of its mux while the slices' registers
   come before the top's on the mean (in func, and for the slices of shift phase 0 in test);
 - a clock gate of the top whose registers capture from a slice and lack hold against the target
@@ -597,22 +598,15 @@ mends every endpoint to its target, which is what sign-off needs. The second add
 slice's edge (a path from the top into a slice pin, or from a slice into the top) while the budget lasts,
 since the slice's timing views read hold there better than flat timing does (see Slice timing
 views below). An endpoint whose setup cannot spare a hold cell takes it instead at the first load
-pin after its launching register, where only the paths through that pin take its delay. On the
-layout of commit 5b1c113 the ECO had left ``u_reduce.sum[98]`` (27.9 ps of setup, behind the plane
-sum's carry chain), and sign-off read it 6.0 ps short of hold at FF from
-``u_collector.total_sum[98]``; in the hold ECO of commit 28cb885 on the same routed top two
-cells went in so ahead of its adder (614.3 ps of setup there), and one ahead of
-``u_collector.owed[2]``. A hold cell that legalization puts more than
-30 um from the pins that it drives goes out again, and its endpoint is listed. The channels
-between slices hold no rows, and on that layout 109 cells for slice 4's arc inputs (+31.3 ps of
-hold on the routed top, short only of the margin) stood 30 to 73 um away at the channel's ends,
-where sign-off found shorts and hold cells' outputs over the slew limit; with them out, 49 nearer
-ones still pulled the arc, which crosses the channel straight on M6, out of it, and the route stood
-at 41 shorts on M6 after 41 iterations (layout of commit dc86f45). A path from slice to slice
-therefore keeps the target alone. The ECO then routes the
-whole top again, which moves slack by a few ps, and fails unless the router's last count of
-violations is zero. The last stage (``flow/top_trim_eco.tcl``) moves no wire: it
-swaps cells on the paths still under 3 ps to another threshold flavor of the same footprint and
+pin after its launching register, where only the paths through that pin take its delay
+(``u_reduce.sum``, behind the plane sum's carry chain, is such an endpoint). A hold cell that
+legalization puts more than 30 um from the pins that it drives goes out again, and its endpoint
+is listed: the channels between slices hold no rows, so cells for pins there land at the
+channel's ends, where their long outputs go over the slew limit and crowd the route. For the
+same reason a path from slice to slice (the arc, which crosses a channel straight on M6) keeps the
+target alone, without the margin. The ECO then routes the whole top again, which moves slack by a
+few ps, and fails unless the router's last count of violations is zero. The last stage
+(``flow/top_trim_eco.tcl``) moves no wire: it swaps cells on the paths still under 3 ps to another threshold flavor of the same footprint and
 pins, one flavor slower on a hold path and one faster on a setup path (the launching register
 included), each kept only while 10 ps of setup or 2 ps of hold stay through the cell (run
 top_route_12: 23 hold swaps, hold at FF from -1.2 to +2.1 ps in the flow's timing).
@@ -632,10 +626,9 @@ flat skew of ``clk`` fell to 93.4 ps at SS and 87.9 ps at FF, and phase 0 to 93.
 
 Then a clock net whose clock pins read more than 55 ps at TT takes the faster flavor on its driver,
 kept while the net's slew falls and its registers keep the same floors. A slice on the net keeps
-40 ps above them while the net is within sign-off's limit of 60 ps, and the plain floors over it:
-with the 40 ps kept, the stage after the hold ECO of commit 28cb885 swapped one slice mux of eight
-and left seven slice clock pins at 65.5 to 66.3 ps, and with the plain floors all eight swapped,
-to 55.9 to 56.7 ps.
+40 ps above them, the margin at its edge, since a faster driver brings its outputs earlier
+against the top's registers and no hold cell follows in this stage; the slices' muxes have taken
+their faster flavor in the clock trim already.
 
 Slice timing views
 ------------------
