@@ -34,6 +34,7 @@ set trim_tolerance 3.0
 set trim_margin 40.0
 set trim_buffer BUFx4f_ASAP7_75t_L
 set trim_max_per_register 3
+set trim_setup_reserve 25.0
 set trim_count 0
 
 proc trim_driver {net} {
@@ -374,6 +375,15 @@ proc trim_registers {} {
       set driver [trim_driver [$iterm getNet]]
       if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $::trim_buffer} {
         fail "clock trim: no new buffer drives [get_full_name $pin]"
+      }
+      # A later clock costs the paths out of the register setup: the buffer stays only while they
+      # keep trim_setup_reserve at SS
+      set out_setup [register_pin_slack $inst max output]
+      if {$out_setup < $::trim_setup_reserve} {
+        bypass_buffer [$driver getInst]
+        puts [format "Clock trim: %s keeps %d buffers, the paths out of it at %.1f ps of setup with one more" \
+          [get_full_name $pin] $added $out_setup]
+        break
       }
       lappend ::trim_cells [[$driver getInst] getName]
       incr added
