@@ -556,8 +556,9 @@ the extracted parasitics of the routed top (``flow/clock_trim.tcl``), with ``tes
   pins read above sign-off's limit of 60 ps. The swap comes before the slices are balanced and
   before the hold cells, so that both see the slice's clock as it is signed off;
 - a register of the core clock more than 40 ps at SS before the mean of the top's registers of
-  that clock takes delay buffers at its clock pin until it lies within that margin
-  (``cfg_enable``'s register, early by design, is left as it is). One more than 35 ps after that
+  that clock takes delay buffers at its clock pin, at most three, until it lies within that
+  margin, while the paths out of it keep 25 ps of setup at SS (``cfg_enable``'s register, early
+  by design, is left as it is). One more than 35 ps after that
   mean takes its clock from the input net of the tree buffer that drives it, while its arrival
   falls, the paths into it keep 25 ps of setup and the port registers keep their skew budget; but
   only where that input net's driver stands within 20 um of the register, and at most 8 registers

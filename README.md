@@ -9,9 +9,9 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top of release run 12 (release 1.3, not signed off): slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
+![Routed top of release run 15 (release 1.3, not signed off): slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of release run 12 (release 1.3 before the summing collector, not signed off; see Status) as
+The picture shows the routed top of release run 15 (release 1.3, not signed off; see Status) as
 `flow/overview.py` draws it from the final database. The eight slices stand in a row with channels of about 10 um. The west
 region holds the west archive register and the east region the shared logic. The north band
 carries the contrast beats east, and the south band carries the configuration and reset broadcast
@@ -31,101 +31,77 @@ uncertainty and ideal clocks on placement parasitics, so those are estimates. Ro
 timed by sign-off with extracted parasitics at SS, TT and FF. The SRAM has only a typical view,
 so every figure that rests on it is an estimate. Own scripts at 1.25 times the peak take their
 currents at SS and count the drop against that corner's 0.63 V. The slice rows give release 1.2's
-slice (run slice_route_10, built again from commit 414fb11 in release runs 5 and 12). The top rows
-and the rows through the hierarchy give release run 12, the last finished layout of release 1.3,
-of its RTL before the summing collector (record `runs/release_12.rst`), which is not signed off
-(see Status). The two chain rows give the scan stitch of release run 13, the trial layout of the
-current RTL (`runs/release_13.rst`). Release 1.2's top figures are in its record,
-`runs/release_5.rst`.
+slice (run slice_route_10, built again from commit 414fb11 in release runs 5, 12 and 15). The top
+rows, the rows through the hierarchy and the chain rows give release run 15, one `make signoff` of
+commit 7183067 from a clean checkout, the last finished layout of release 1.3 (record
+`runs/release_15.rst`), which is not signed off (see Status). Release 1.2's top figures are in its
+record, `runs/release_5.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS` (29 checks and `--release` in release_5, 28 checks in release_12) | slice_route_10 (release_5, release_12), `signoff run` |
+| slice: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS` (29 checks and `--release` in release_5, 28 checks in release_12, 29 checks in release_15) | slice_route_10 (release_5, release_12, release_15), `signoff run` |
 | slice: worst setup / hold over modes and corners | 0 / 0 | setup +5.5 ps (func SS), +117.4 ps (TT), +175.5 ps (FF), +140.2 ps in shift and capture (SS); hold +17.2 / +12.8 / +2.6 ps (SS / TT / FF) in every mode | slice_route_10, sign-off `slack` |
 | slice: clock skew, port skew, clock slew (TT) | 100 ps, 45.45 ps, 60 ps | 56.1 ps, 38.7 ps (SS), 17.7 ps | slice_route_10, sign-off `clocks` |
 | slice: utilization | 54% | 53.81% | slice_route_10, `scripts/targets/utilization.tcl` |
 | slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_10, sign-off `goals` |
 | slice: static IR drop, sign-off (workload power) | 0.8% | 0.28% (VDD; VSS 0.20%) at 47.09 mW | slice_route_10, sign-off `ir` |
 | slice: static IR drop at 1.25 x peak | 1% | func 0.529% / 0.573%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_10, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF FAIL` in `make signoff`, on `levels` alone (27 checks pass), since the top's sign-off started beside the slice's; run again after the slice's, `SIGNOFF FAIL` on `record` alone (28 checks pass): the power figure recorded by the first run lacked the slices | release_12, `signoff run` |
-| top: worst setup over modes and corners | 0 | +5.4 ps (func SS), +143.0 ps (func TT), +194.7 ps (func FF); shift and capture +515.7 ps (SS) | release_12, sign-off `slack` |
-| top: worst hold over modes and corners | 0 | func +11.8 / +8.3 / +3.0 ps (SS / TT / FF); shift +11.8 / +8.3 / +3.3 ps; capture +9.0 / +8.3 / +3.3 ps | release_12, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.50 mV, VSS; VDD 1.03%) at 385.0 mW | release_12, sign-off `ir` (the run after the slice's) |
-| top: static IR drop at 1.25 x peak | 2% | func 1.403% / 1.441%, shift 0.744% / 0.766% (VDD / VSS) | release_12, `scripts/targets/ir_drop.tcl` |
-| flat timing across the hierarchy, worst setup / hold | 0 / 0 | missed: setup -22.4 ps (func SS, 10 paths into the pixel input registers of slices 1 and 5), hold -14.3 ps (func FF, 8 paths from slice 3 into its beat delay); shift and capture setup +525.7 ps (SS), hold +2.6 ps (FF) | release_12, `scripts/timing/flat.py timing`, pending row `flat_timing` |
-| clock skew through the hierarchy (`clk`) | 100 ps | missed: 123.2 ps SS, 113.4 ps FF, from slice 1's earliest register to `g_slice[5].u_broadcast_copy.q[0]` (reported apart: `cfg_enable`'s register, a designed early clock, and the registers behind useful-skew delay cells); `apb_clk` 59.0 ps SS, 34.4 ps FF | release_12, `scripts/timing/flat.py skew`, pending row `flat_skew` |
-| clock skew per shift phase | 100 ps | 110.3, 58.1, 61.9, 64.2 ps (phases 0 to 3, SS); 101.9, 58.3, 61.8, 62.6 ps (FF); phase 0 missed | release_12, `scripts/timing/flat.py skew`, pending row `flat_skew` |
-| top: clock latency, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers of `clk` 0.731 ns (SS), 0.554 ns (TT), 0.454 ns (FF); clock slew 56.8 ps; port skew of `clk` 44.95 ps (SS; 45.31 ps TT, 44.90 ps FF), set by `u_archive_west.out_valid` | release_12, sign-off `clocks` |
-| SLVT share of cells | at most 35% | 7.8% slice, 13.0% top | release_12, `scripts/targets/vt_share.tcl` |
-| hold buffers | under 8% of cell area | 4.53% slice, 4.56% top | release_12, `scripts/targets/hold_area.tcl` |
-| chain length, top against the slice phase-0 chains | within 5% | 603 to 604 against 618 to 619 flops (-2.5%), seven top chains | release_13 scan stitch (trial) |
-| flops on one shift phase | at most about a third | missed: 35.9% on phase 0 (10,409 of 28,970) from the top's 4,222 chain flops (release_12: 37.5%) | release_13 scan stitch (trial), pending row `phase_share` |
-| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (48 chains, 29,676 flops) | release_12, `scripts/scan/shift_sim.py` |
+| top: sign-off | SIGNOFF PASS in every mode | missed: `SIGNOFF FAIL`, 28 checks pass and `slack` fails on one item, setup at func SS -1.4 ps, 1 of 11,143 endpoints (`u_reset_delay.q` into `u_collector.event_discarded`); `record` renewed for the current RTL | release_15, `signoff run` |
+| top: worst setup over modes and corners | 0 | missed: -1.4 ps (func SS); +160.0 ps (func TT), +206.6 ps (func FF); shift and capture +499.8 ps (SS) | release_15, sign-off `slack` |
+| top: worst hold over modes and corners | 0 | func +5.5 / +8.7 / +3.7 ps (SS / TT / FF); shift and capture +5.5 / +8.7 / +3.0 ps | release_15, sign-off `slack` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.50 mV, VSS; VDD 1.03%) at 385.3 mW | release_15, sign-off `ir` |
+| top: static IR drop at 1.25 x peak | 2% | func 1.398% / 1.441%, shift 0.742% / 0.764% (VDD / VSS) | release_15, `scripts/targets/ir_drop.tcl` |
+| flat timing across the hierarchy, worst setup / hold | 0 / 0 | missed: setup -20.1 ps (func SS, 28 paths from the pixel inputs into the input registers of slices 3, 2 and 6); hold +2.6 ps (func FF); shift and capture setup +510.2 ps (SS), hold +2.6 ps (FF) | release_15, `scripts/timing/flat.py timing`, pending row `flat_timing` |
+| clock skew through the hierarchy (`clk`) | 100 ps | missed: 138.2 ps SS, 132.7 ps FF, from `u_west_reset_delay.stage[0]` (642.4 ps SS) to `u_peak.numerator[22]` (780.6 ps); the east region's registers alone spread over 106.3 ps at FF (reported apart: `cfg_enable`'s register and the registers behind useful-skew delay cells); `apb_clk` 81.8 ps SS, 53.6 ps FF | release_15, `scripts/timing/flat.py skew`, pending row `flat_skew` |
+| clock skew per shift phase | 100 ps | 149.6, 57.2, 62.5, 66.1 ps (phases 0 to 3, SS); 141.6, 55.5, 62.1, 64.2 ps (FF); phase 0 missed | release_15, `scripts/timing/flat.py skew`, pending row `flat_skew` |
+| top: clock latency, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers of `clk` 0.727 ns (SS), 0.557 ns (TT), 0.460 ns (FF); clock slew 54.6 ps (0 of 4,228 pins over); port skew of `clk` 16.5 ps (SS; 17.4 ps TT, 20.3 ps FF) | release_15, sign-off `clocks` |
+| SLVT share of cells | at most 35% | 7.8% slice, 16.5% top | release_15, `scripts/targets/vt_share.tcl` |
+| hold buffers | under 8% of cell area | 4.53% slice, 5.38% top | release_15, `scripts/targets/hold_area.tcl` |
+| chain length, top against the slice phase-0 chains | within 5% | 603 to 604 against 618 to 619 flops (-2.5%), seven top chains | release_15, `scripts/scan/chain_check.py` |
+| flops on one shift phase | at most about a third | missed: 35.9% on phase 0 (10,409 of 28,970), over the chain check's 34% (release_12: 37.5%, release 1.2: 36.1%) | release_15, `scripts/scan/chain_check.py`, pending row `phase_share` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 28,966 flops) | release_15, `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
 | slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_10 |
-| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 151,428 (8 x 15,596 + 26,660, without taps and fill) | release_12 |
+| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 153,865 (8 x 15,596 + 29,097, as `scripts/targets/vt_share.tcl` counts them) | release_15 |
 
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
 
 ## Status
 
-Release 1.3 is not signed off, and its current RTL has no finished layout that passes. The last
-release signed off at both levels is release 1.2 (commit 414fb11).
+Release 1.3 is not signed off. The last release signed off at both levels is release 1.2 (commit
+414fb11).
 
-A `make signoff` of commit 5b1c113 from a clean checkout (8 threads) finished the layout of the
-current RTL, and the top's sign-off failed on clock slew (110 clock pins over 60 ps at TT,
-`cfg_enable`'s register at 320.7 ps), on hold cells' output slew, on hold at FF into
-`u_reduce.sum[98]` (-6.0 ps), on LVS shorts and routing and DRC markers at the west edge of slice
-4, and on the record of release run 12's figures. Release run 14 (`runs/release_14.rst`) rebuilt
-that layout to routing on a new machine and read the causes on it: the late-register step of the
-clock trim had hung 30 registers on each root net of the reduction's queue trees, `cfg_enable`'s
-register sat at the end of a long branch of its tap's input net, and the margin pass of the hold
-ECO put 156 hold cells on the arc from slice 3 to slice 4, which crosses a rowless channel on M6,
-so that they were legalized up to 73 um away. Commits dc86f45 and 28cb885 bound the late-register
-moves, give such a clock pin a buffer of its own, take out hold cells that land far from their
-pins, keep the margin off paths from slice to slice, place a hold cell at the launch side where the
-endpoint lacks setup, and fail the hold ECO unless its route ends with no violation. The hold ECO
-with those fixes routed the top to 0 violations (at 7 and at 8 threads alike), and showed two more
-faults: the slew buffer took 149 ps of wire delay off `cfg_enable`'s clock, which cost setup into
-the collector (-95.4 ps extracted, -2.5 ps after the trim ECO's swaps), and the trim ECO's slew
-step kept seven slice clock pins at 65.5 to 66.3 ps at TT. Commits 1207ced (delay buffers keep the
-register's arrival) and b18fecc (the plain floors for a slice over the slew limit, which brought
-all eight pins to 55.9 to 56.7 ps on a second run of that stage) mend them; no layout has run them
-from the hold ECO on. The finish and sign-off did not run, so the targets table still gives release
-run 12's figures for the top and through the hierarchy, except the chain rows, which give release
-run 13's scan stitch.
-
-Release run 12's verdicts, for the layout of the previous RTL:
+Release run 15 (`runs/release_15.rst`) ran one `SIGNOFF_RECORD=1 make signoff` of commit 7183067
+from a clean checkout with an empty `build/`, at 8 threads. It finished both layouts, and the top's
+recorded figures (`runs/signoff.csv`) are now those of the current RTL. Its verdicts:
 
 | level | `signoff run` | what fails |
 |---|---|---|
-| zfe_slice | `SIGNOFF PASS`, 28 checks | nothing |
-| zfe_top | `SIGNOFF FAIL`: in `make signoff` 27 checks pass and `levels` fails; run again after the slice's, 28 pass and `record` fails | `levels`: the top's sign-off started beside the slice's and read no slice verdict (`make signoff` now starts the top's after the slice's). `record`: that first run recorded the top's power without the slices (8.27 mW), and the second read 385.01 mW |
+| zfe_slice | `SIGNOFF PASS`, 29 checks | nothing |
+| zfe_top | `SIGNOFF FAIL`, 28 checks pass | `slack`: setup at func SS -1.4 ps on one endpoint, `u_reset_delay.q` into `u_collector.event_discarded` |
 
-On that layout the top passes `slack` in every mode and corner (setup +5.4 ps, hold +3.0 ps),
-`clocks` (port skew of `clk` 45.31 ps at TT, limit 45.45 ps; clock slew 56.8 ps at TT, limit
-60 ps), `electrical`, LVS, DRC, routing, equivalence, crossings, the bench, the gate-level runs,
-mutants, power and IR drop, and fails these own scripts, each listed in `signoff/pending` with its
-figure and cause:
+On that layout the top passes `clocks` (clock slew 54.6 ps at TT, limit 60 ps), `electrical`,
+LVS (no short, no open), routing and DRC (no violation), hold in every mode and corner (+3.0 ps at
+FF), `levels`, power and IR drop. The one setup miss comes from the clock trim of the hold ECO,
+which gave `u_reset_delay.q` a delay buffer at its clock pin to bring it within 40 ps of the top's
+mean, without reading the setup of the paths out of it. Commit 8e9c369 keeps 25 ps of setup on
+those paths; no layout has run it to sign-off, so the flow of the current commit has not been
+laid out, and release run 15's layout of commit 7183067 is the last finished one.
 
-- flat timing across the hierarchy: setup -22.4 ps at func SS into the pixel input registers of
-  slices 1 and 5, and hold -14.3 ps at func FF from slice 3 into `g_slice[3].u_beat_delay.stage`;
-- flat clock skew: `clk` 123.2 ps at SS and 113.4 ps at FF, phase 0 110.3 ps at SS (limit 100 ps);
-- the phase share: phase 0 carried 37.5% of the flops. With the summing collector the top's seven
-  chains of release run 13's scan stitch give 35.9% (10,409 of 28,970), back under release 1.2's
+Own scripts that fail on that layout, each listed in `signoff/pending` with its figure and cause:
+
+- flat timing across the hierarchy: setup -20.1 ps at func SS on 28 paths from the pixel inputs
+  into the input registers of slices 3, 2 and 6; hold passes in every mode (+2.6 ps at FF);
+- flat clock skew: `clk` 138.2 ps at SS and 132.7 ps at FF, phase 0 149.6 and 141.6 ps (limit
+  100 ps), set by the top's own trees: its east region alone spreads over 106.3 ps at FF;
+- the phase share: phase 0 carries 35.9% of the flops (10,409 of 28,970), under release 1.2's
   36.1% but over the chain check's limit of 34%, the project's reading of "about a third".
 
-The flat skew and the flat setup came from the top's registers clocked about 49 ps after the
-slices' on the mean, which the clock trim now measures against the slices' registers and
-corrects, and the flat hold from a margin at a slice's edge (20 ps) short of the difference
-between the slice's model and flat timing there (about 38 ps), which is now 40 ps on paths between
-a slice and the top. Neither fix has been judged on a finished layout. The next step is one `make
-signoff` (`SIGNOFF_RECORD=1`, which renews the top's recorded figures for the new RTL) from a clean
-checkout with an empty `build/`, about four hours. `doc/scan_chains.txt` still describes release
-run 12's layout with eight top chains, since no layout of the current RTL has passed.
+The chain-and-phase description `doc/scan_chains.txt` is that of release run 15's layout (seven
+top chains, 47 scan port bits).
 
 ## Release 1.3
 
