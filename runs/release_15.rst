@@ -112,6 +112,17 @@ SS) that flat timing does not need (hold +82.3 ps at FF with it, on the previous
 the model's hold with the margin at a slice's edge does; a trial rule that took out such cells
 where the model keeps the margin took out none (511 kept), and was not committed.
 
+Follow-up: the hold ECO and trim ECO of commit 8e9c369 (release run 16, partial)
+-------------------------------------------------------------------------------
+
+A copy of this build, in a clone of commit 117d97a, ran ``make top-final NUM_CORES=8`` from 10:00
+UTC. Only the hold ECO and the stages after it ran again (their inputs changed). Hold ECO: 1,336 hold
+cells (5.38%), route 0 violations, extracted setup -62.9 ps, hold -7.9 ps. Trim ECO: 6 hold and
+122 setup swaps, setup +3.4 ps and hold -1.5 ps in the flow's timing (``u_reduce.sum[90]``, -4.2 ps
+before its swap). The finish was still running when the session ended; no sign-off ran on it. So
+8e9c369 mends the setup miss in the flow's timing, but leaves a hold miss of 1.5 ps into
+``u_reduce.sum`` that the trim ECO could not close.
+
 Not run
 -------
 

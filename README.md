@@ -89,7 +89,9 @@ FF), `levels`, power and IR drop. The one setup miss comes from the clock trim o
 which gave `u_reset_delay.q` a delay buffer at its clock pin to bring it within 40 ps of the top's
 mean, without reading the setup of the paths out of it. Commit 8e9c369 keeps 25 ps of setup on
 those paths; no layout has run it to sign-off, so the flow of the current commit has not been
-laid out, and release run 15's layout of commit 7183067 is the last finished one.
+laid out, and release run 15's layout of commit 7183067 is the last finished one. A partial rebuild
+from the hold ECO with it (release run 16, in `runs/release_15.rst`) read setup +3.4 ps and hold
+-1.5 ps (`u_reduce.sum[90]`) after the trim ECO in the flow's timing, and did not reach sign-off.
 
 Own scripts that fail on that layout, each listed in `signoff/pending` with its figure and cause:
 
