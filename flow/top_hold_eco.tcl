@@ -150,6 +150,11 @@ proc hold_launch_pin {pin} {
     set point_pin [get_property $point pin]
     if {!$seen_start} {
       set seen_start [expr {[get_full_name $point_pin] eq $start}]
+      # The startpoint is the register's output pin where OpenSTA names it so (QN), and its clock
+      # pin otherwise
+      if {$seen_start && [get_property $point_pin direction] eq "output"} {
+        set seen_output 1
+      }
       continue
     }
     if {[get_property $point_pin direction] eq "output"} {
@@ -179,6 +184,9 @@ set touched_nets {}
 # larger one), which is what sign-off needs; the second adds the margin at a slice's edge for flat
 # timing, while the budget lasts.
 foreach {pass round_limit} {target 8 boundary 8} {
+# An endpoint skipped for the target may take a cell for the margin once others have changed; the
+# last pass's skipped endpoints are listed below
+set skipped [dict create]
 for {set round 0} {$round < $round_limit} {incr round} {
   set margin [expr {$pass eq "boundary" ? $boundary_margin : 0.0}]
   set paths [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
@@ -379,8 +387,6 @@ for {set round 0} {$round < $round_limit} {incr round} {
 if {$budget_reached} {
   break
 }
-# An endpoint skipped for the target may take a cell for the margin once others have changed
-set skipped [dict create]
 }
 puts [format "Hold cells inserted: %d; hold cells now %.1f of %.1f um2 (%.2f%%)%s" $inserted $hold_area \
   $cell_area [expr {100.0 * $hold_area / $cell_area}] [expr {$budget_reached ? ", budget reached" : ""}]]
