@@ -555,8 +555,16 @@ the extracted parasitics of the routed top (``flow/clock_trim.tcl``), with ``tes
   slice's clock input into one pin capacitance, and with the mux in its slowest flavor the eight
   pins read above sign-off's limit of 60 ps. The swap comes before the slices are balanced and
   before the hold cells, so that both see the slice's clock as it is signed off;
+- a delay buffer of the balance that drives one load, with under 5 ps of input wire at SS, goes
+  where the mean clock arrival of the top's core-clock registers behind it comes more than 10 ps
+  after the mean of all of them at SS or at FF, the latest tree first, while that mean stays no
+  more than 10 ps before the top's at either corner without the buffer, the paths into those
+  registers keep 25 ps of setup at SS, none falls below the floor of the next step and the port
+  registers keep their skew budget. The balance pads the trees on placement estimates, and a long
+  tap wire that routes slower than estimated leaves a whole tree late, further than the moves of
+  single registers below can bring in;
 - a register of the core clock more than 40 ps at SS before the mean of the top's registers of
-  that clock takes delay buffers at its clock pin, at most three, until it lies within that
+  that clock takes delay buffers at its clock pin, at most six, until it lies within that
   margin, while the paths out of it keep 25 ps of setup at SS (``cfg_enable``'s register, early
   by design, is left as it is). One more than 35 ps after that
   mean takes its clock from the input net of the tree buffer that drives it, while its arrival

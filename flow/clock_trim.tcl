@@ -13,7 +13,7 @@
 # - a port register of a core clock that lies farther than the port skew budget from the mean of its
 #   clock's port registers at SS (flow/port_skew.tcl) is brought in, the farthest first: an early
 #   one takes delay buffers at its clock pin, a late one takes its clock from the input of the tree
-#   buffer that drives its pin. A port register may lie further out than trim_registers' three
+#   buffer that drives its pin. A port register may lie further out than trim_registers' six
 #   buffers reach, so this step takes up to port_trim_max_steps;
 # - every slice takes the same delay buffers ahead of its mux while the slices' registers (clock pin
 #   and the slice's insertion) come before the top's on the mean, in func and for phase 0 in test;
@@ -33,7 +33,7 @@ set trim_tolerance 3.0
 # late_margin above it, the top's own spread stays within the phase-0 skew limit of 100 ps.
 set trim_margin 40.0
 set trim_buffer BUFx4f_ASAP7_75t_L
-set trim_max_per_register 3
+set trim_max_per_register 6
 set trim_setup_reserve 25.0
 set trim_count 0
 
@@ -394,6 +394,157 @@ proc trim_registers {} {
     incr buffers $added
   }
   puts "Clock trim: $raised registers raised by $buffers buffers"
+}
+
+# Late trees of the top
+# The balance (flow/top_balance.tcl) pads each tap's tree and each clock gate's feed with delay
+# buffers (clock_delay_*) up to the latest one, on placement estimates. A long tap wire that routes
+# slower than estimated leaves its whole tree late against the top's mean, further than
+# trim_late_registers, which moves a few registers a net, can bring in.
+# A delay buffer of the balance that drives one load and has a short input wire (under
+# late_tree_wire at SS, so that its loads are timed right on its input net once it goes) is taken
+# out, the latest tree first, where the mean clock arrival of the core-clock registers behind it
+# comes more than late_tree_margin after the top's mean at SS or at FF. It goes while that mean stays
+# no more than late_tree_margin before the top's at either corner without the buffer's delay (a long
+# wire weighs more at FF than buffers do, so a tree can be later at FF than at SS), the paths into
+# the registers keep late_tree_reserve of setup at SS, and no register behind it falls below the
+# floor of trim_registers or takes a port register outside its skew budget. A buffer with a slice
+# behind it is left to the slice steps.
+set late_tree_margin 10.0
+set late_tree_reserve 25.0
+set late_tree_wire 5.0
+set late_tree_max 60
+
+# Registers behind a net, through buffers, inverters and clock gates; {} when a slice is behind it
+proc tree_registers {net} {
+  set registers {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      if {[$master isBlock]} {
+        return {}
+      }
+      if {[string match ICG* $master_name]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[$master isSequential]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend registers $inst
+        }
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc trim_late_trees {} {
+  set core [dict create]
+  foreach pin [trim_core_registers] {
+    dict set core [[sta::sta_to_db_pin $pin] getInst] $pin
+  }
+  set removed 0
+  set refused [dict create]
+  while {$removed < $::late_tree_max} {
+    set pins [dict values $core]
+    set mean_ss [trim_mean $pins max]
+    set mean_ff [trim_mean $pins min]
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![string match clock_delay_* $name] || [dict exists $refused $name]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set input [$inst findITerm A]
+      if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set out_net [$output getNet]
+      if {[llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]]} {
+        continue
+      }
+      set registers {}
+      foreach register [tree_registers $out_net] {
+        if {[dict exists $core $register]} {
+          lappend registers $register
+        }
+      }
+      if {![llength $registers]} {
+        continue
+      }
+      set behind {}
+      foreach register $registers {
+        lappend behind [dict get $core $register]
+      }
+      set late_ss [expr {[trim_mean $behind max] - $mean_ss}]
+      set late_ff [expr {[trim_mean $behind min] - $mean_ff}]
+      if {max($late_ss, $late_ff) > $::late_tree_margin} {
+        lappend candidates [list $inst $registers $late_ss $late_ff [expr {max($late_ss, $late_ff)}]]
+      }
+    }
+    set done 0
+    foreach candidate [lsort -real -decreasing -index 4 $candidates] {
+      lassign $candidate inst registers late_ss late_ff
+      set name [$inst getName]
+      set driver [trim_driver [[$inst findITerm A] getNet]]
+      if {$driver eq ""} {
+        dict set refused $name 1
+        continue
+      }
+      set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set wire [expr {[trim_arrival [get_pins $name/A] max] - [trim_arrival $driver_pin max]}]
+      set delay_ss [expr {[trim_arrival [get_pins $name/Y] max] - [trim_arrival [get_pins $name/A] max]}]
+      set delay_ff [expr {[trim_arrival [get_pins $name/Y] min] - [trim_arrival [get_pins $name/A] min]}]
+      if {$wire >= $::late_tree_wire
+          || min($late_ss - $delay_ss, $late_ff - $delay_ff) < -$::late_tree_margin} {
+        continue
+      }
+      set guard [gate_trim_guard $registers $delay_ss]
+      if {$guard ne ""} {
+        dict set refused $name 1
+        puts [format "Late tree: %s kept (%d registers %.1f / %.1f ps late at SS / FF): %s" $name \
+          [llength $registers] $late_ss $late_ff $guard]
+        continue
+      }
+      set setup_in 1e6
+      foreach register $registers {
+        set setup_in [expr {min($setup_in, [register_pin_slack $register max input])}]
+      }
+      if {$setup_in - $delay_ss < $::late_tree_reserve} {
+        dict set refused $name 1
+        puts [format "Late tree: %s kept (%d registers %.1f / %.1f ps late at SS / FF): setup in %.1f ps" \
+          $name [llength $registers] $late_ss $late_ff $setup_in]
+        continue
+      }
+      bypass_buffer $inst
+      set ::trim_cells [lsearch -all -inline -not -exact $::trim_cells $name]
+      incr removed
+      set done 1
+      puts [format "Late tree: %s out (%.1f / %.1f ps), %d registers %.1f / %.1f ps after the mean at SS / FF" \
+        $name $delay_ss $delay_ff [llength $registers] $late_ss $late_ff]
+      break
+    }
+    if {!$done} {
+      break
+    }
+  }
+  puts "Late trees: $removed delay buffers out"
 }
 
 # Late registers of the top
@@ -1039,6 +1190,7 @@ proc clock_trim {} {
   set_case_analysis 0 [get_ports test_mode]
   find_port_registers
   trim_slices
+  trim_late_trees
   trim_registers
   trim_late_registers
   trim_port_registers
