@@ -658,6 +658,18 @@ models apart from the slice in place, and each has been measured.
   each output are measured without derates, for each edge and each load of the table, and the arc
   moves by the difference (9.9 ps on the mean at FF, 7.6 to 11.2 ps; 13.8 ps at TT). The SS model
   keeps the latest arcs for setup, and setup at TT and FF has some 170 ps to spare at the top.
+- The model's setup and hold constraints at the inputs hold the slice's own clock insertion and
+  the data delay from the input to its register, and the top derates neither, where flat timing
+  derates both (late data against an early clock for setup, the reverse for hold). Each input's
+  constraint, for each edge, moves by what the derates take from that input's slack in the model's
+  session, with the arrival at the input (which follows the derated clock of its reference
+  register) taken out. On release 1.2's slice this moved the constraints by 18.2 ps on the mean at
+  SS (8.8 to 34.5 ps), 13.1 ps at TT and 10.4 ps at FF; the setup constraint of ``pix_plane0[0]``
+  (falling) went from -35.8 to -12.8 ps at SS. Timed with these models, the routed top of release
+  run 16 read setup under 30 ps on 27 pixel-input endpoints at SS (worst +2.1 ps) against 4 (worst
+  +25.1 ps) with release 1.2's models, where flat timing of release run 15 read 28 paths under zero
+  (worst -20.1 ps). The top's flow takes the slice's models from release 1.2's build, which
+  predates this adjustment; the top's own hand-off models carry it.
 
 A model still lumps the slice's clock net into one pin capacitance (15 fF), which slows the top's
 mux driving it in the model against the distributed net in flat timing, and it counts each
