@@ -77,3 +77,4 @@ release_13,zfe_top,"trial layout of the summing collector (RTL of 3887d2e) with 
 release_14,zfe_top,"the top of commit 5b1c113 (RTL of 3887d2e) rebuilt to routing at 8 threads; hold ECO of 28cb885 (late moves bounded, cfg_enable slew buffer, far hold cells out, no margin slice to slice, launch-side hold cells) routed to 0 violations; extracted setup -95.4 ps from cfg_enable's earlier clock, -2.5 ps after the trim ECO; slice clock slew 65.5 to 66.3 ps left by the trim ECO (55.9 to 56.7 with b18fecc); not finished, no sign-off",-95.4,,-9.8,0,0,4370.6,,,release_14.rst
 release_15,zfe_top,"one make signoff of commit 7183067 from a clean checkout (8 threads): slice SIGNOFF PASS (29); top SIGNOFF FAIL on slack alone, setup -1.4 ps at func SS on one endpoint (u_reset_delay.q, raised by the clock trim); LVS, routing, DRC, clocks and electrical pass; flat setup -20.1 ps, flat skew 138.2 ps, phase 0 35.9%",-1.4,,3.0,0,0,4364.7,,153865,release_15.rst
 release_16,zfe_top,"partial: hold ECO and trim ECO of commit 8e9c369 on a copy of release_15 build: route 0 violations, extracted setup -62.9 ps, hold -7.9 ps; after the trim ECO setup +3.4 ps, hold -1.5 ps (u_reduce.sum[90]) in the flow timing; no finish or sign-off",3.4,,-1.5,0,0,4360.6,,,release_15.rst
+release_17,zfe_top,"one make signoff of commit 842d92b from a clean checkout (8 threads): slice SIGNOFF PASS (29); top SIGNOFF PASS (29); setup +3.3 ps (func SS), hold +3.1 ps (FF); LVS, routing, clocks and electrical pass; hold ECO 1,344 cells (5.39%), hold +4.0 ps before its route; flat setup -20.4 ps, flat skew 138.0 ps, phase 0 35.9%",3.3,,3.1,0,0,4361.1,,153833,release_17.rst

@@ -9,9 +9,9 @@ hardened slices (`zfe_slice`, 2,048 columns and six 256x128 SRAMs each) and a to
 the reduction, peak, filter, APB3 registers and test clocking, with full scan in four staggered
 shift phases.
 
-![Routed top of release run 15 (release 1.3, not signed off): slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
+![Routed top of release run 17 (release 1.3, not signed off): slices grey, the top's west and east regions yellow, its bands blue, core clock trees red and test clock trees blue](runs/zfe_top_overview.png)
 
-The picture shows the routed top of release run 15 (release 1.3, not signed off; see Status) as
+The picture shows the routed top of release run 17 (release 1.3, not signed off; see Status) as
 `flow/overview.py` draws it from the final database. The eight slices stand in a row with channels of about 10 um. The west
 region holds the west archive register and the east region the shared logic. The north band
 carries the contrast beats east, and the south band carries the configuration and reset broadcast
@@ -31,79 +31,94 @@ uncertainty and ideal clocks on placement parasitics, so those are estimates. Ro
 timed by sign-off with extracted parasitics at SS, TT and FF. The SRAM has only a typical view,
 so every figure that rests on it is an estimate. Own scripts at 1.25 times the peak take their
 currents at SS and count the drop against that corner's 0.63 V. The slice rows give release 1.2's
-slice (run slice_route_10, built again from commit 414fb11 in release runs 5, 12 and 15). The top
-rows, the rows through the hierarchy and the chain rows give release run 15, one `make signoff` of
-commit 7183067 from a clean checkout, the last finished layout of release 1.3 (record
-`runs/release_15.rst`), which is not signed off (see Status). Release 1.2's top figures are in its
+slice (run slice_route_10, built again from commit 414fb11 in release runs 5, 12, 15 and 17). The
+top rows, the rows through the hierarchy and the chain rows give release run 17, one `make signoff`
+of commit 842d92b from a clean checkout, the last finished layout of release 1.3 (record
+`runs/release_17.rst`), which is not signed off (see Status). Release 1.2's top figures are in its
 record, `runs/release_5.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS` (29 checks and `--release` in release_5, 28 checks in release_12, 29 checks in release_15) | slice_route_10 (release_5, release_12, release_15), `signoff run` |
+| slice: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS` (29 checks and `--release` in release_5, 28 checks in release_12, 29 checks in release_15 and release_17) | slice_route_10 (release_5, release_12, release_15, release_17), `signoff run` |
 | slice: worst setup / hold over modes and corners | 0 / 0 | setup +5.5 ps (func SS), +117.4 ps (TT), +175.5 ps (FF), +140.2 ps in shift and capture (SS); hold +17.2 / +12.8 / +2.6 ps (SS / TT / FF) in every mode | slice_route_10, sign-off `slack` |
 | slice: clock skew, port skew, clock slew (TT) | 100 ps, 45.45 ps, 60 ps | 56.1 ps, 38.7 ps (SS), 17.7 ps | slice_route_10, sign-off `clocks` |
 | slice: utilization | 54% | 53.81% | slice_route_10, `scripts/targets/utilization.tcl` |
 | slice: die area (goal) | at most 21,250 um2 | 21,144 um2 | slice_route_10, sign-off `goals` |
 | slice: static IR drop, sign-off (workload power) | 0.8% | 0.28% (VDD; VSS 0.20%) at 47.09 mW | slice_route_10, sign-off `ir` |
 | slice: static IR drop at 1.25 x peak | 1% | func 0.529% / 0.573%, shift 0.087% / 0.089% (VDD / VSS) | slice_route_10, `scripts/targets/ir_drop.tcl` |
-| top: sign-off | SIGNOFF PASS in every mode | missed: `SIGNOFF FAIL`, 28 checks pass and `slack` fails on one item, setup at func SS -1.4 ps, 1 of 11,143 endpoints (`u_reset_delay.q` into `u_collector.event_discarded`); `record` renewed for the current RTL | release_15, `signoff run` |
-| top: worst setup over modes and corners | 0 | missed: -1.4 ps (func SS); +160.0 ps (func TT), +206.6 ps (func FF); shift and capture +499.8 ps (SS) | release_15, sign-off `slack` |
-| top: worst hold over modes and corners | 0 | func +5.5 / +8.7 / +3.7 ps (SS / TT / FF); shift and capture +5.5 / +8.7 / +3.0 ps | release_15, sign-off `slack` |
-| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.50 mV, VSS; VDD 1.03%) at 385.3 mW | release_15, sign-off `ir` |
-| top: static IR drop at 1.25 x peak | 2% | func 1.398% / 1.441%, shift 0.742% / 0.764% (VDD / VSS) | release_15, `scripts/targets/ir_drop.tcl` |
-| flat timing across the hierarchy, worst setup / hold | 0 / 0 | missed: setup -20.1 ps (func SS, 28 paths from the pixel inputs into the input registers of slices 3, 2 and 6); hold +2.6 ps (func FF); shift and capture setup +510.2 ps (SS), hold +2.6 ps (FF) | release_15, `scripts/timing/flat.py timing`, pending row `flat_timing` |
-| clock skew through the hierarchy (`clk`) | 100 ps | missed: 138.2 ps SS, 132.7 ps FF, from `u_west_reset_delay.stage[0]` (642.4 ps SS) to `u_peak.numerator[22]` (780.6 ps); the east region's registers alone spread over 106.3 ps at FF (reported apart: `cfg_enable`'s register and the registers behind useful-skew delay cells); `apb_clk` 81.8 ps SS, 53.6 ps FF | release_15, `scripts/timing/flat.py skew`, pending row `flat_skew` |
-| clock skew per shift phase | 100 ps | 149.6, 57.2, 62.5, 66.1 ps (phases 0 to 3, SS); 141.6, 55.5, 62.1, 64.2 ps (FF); phase 0 missed | release_15, `scripts/timing/flat.py skew`, pending row `flat_skew` |
-| top: clock latency, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers of `clk` 0.727 ns (SS), 0.557 ns (TT), 0.460 ns (FF); clock slew 54.6 ps (0 of 4,228 pins over); port skew of `clk` 16.5 ps (SS; 17.4 ps TT, 20.3 ps FF) | release_15, sign-off `clocks` |
-| SLVT share of cells | at most 35% | 7.8% slice, 16.5% top | release_15, `scripts/targets/vt_share.tcl` |
-| hold buffers | under 8% of cell area | 4.53% slice, 5.38% top | release_15, `scripts/targets/hold_area.tcl` |
-| chain length, top against the slice phase-0 chains | within 5% | 603 to 604 against 618 to 619 flops (-2.5%), seven top chains | release_15, `scripts/scan/chain_check.py` |
-| flops on one shift phase | at most about a third | missed: 35.9% on phase 0 (10,409 of 28,970), over the chain check's 34% (release_12: 37.5%, release 1.2: 36.1%) | release_15, `scripts/scan/chain_check.py`, pending row `phase_share` |
-| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 28,966 flops) | release_15, `scripts/scan/shift_sim.py` |
+| top: sign-off | SIGNOFF PASS in every mode | `SIGNOFF PASS`, 29 checks (not applicable: frozen, antenna, rebuilt, faults, and `record`, which wrote the figures for the current RTL) | release_17, `signoff run` |
+| top: worst setup over modes and corners | 0 | +3.3 ps (func SS); +159.8 ps (func TT), +206.5 ps (func FF); shift and capture +500.3 ps (SS) | release_17, sign-off `slack` |
+| top: worst hold over modes and corners | 0 | +4.8 / +10.0 / +3.1 ps (SS / TT / FF) in every mode | release_17, sign-off `slack` |
+| top: static IR drop, sign-off (workload power, fed at the bumps) | 1.6% | 1.07% (7.50 mV, VSS; VDD 1.03%) at 385.2 mW | release_17, sign-off `ir` |
+| top: static IR drop at 1.25 x peak | 2% | func 1.397% / 1.441%, shift 0.742% / 0.764% (VDD / VSS) | release_17, `scripts/targets/ir_drop.tcl` |
+| flat timing across the hierarchy, worst setup / hold | 0 / 0 | missed: setup -20.4 ps (func SS, 27 paths, from the pixel inputs into the input registers of slices 3, 2 and 6); hold +2.6 ps (func FF); shift and capture setup +510.8 ps (SS), hold +2.6 ps (FF) | release_17, `scripts/timing/flat.py timing`, pending row `flat_timing` |
+| clock skew through the hierarchy (`clk`) | 100 ps | missed: 138.0 ps SS, 132.8 ps FF, from `u_west_reset_delay.stage[0]` (642.4 ps SS) to `u_peak.numerator[22]` (780.4 ps); the east region's registers alone spread over 130.2 ps at SS and 106.1 ps at FF (reported apart: `cfg_enable`'s register and the registers behind useful-skew delay cells); `apb_clk` 82.2 ps SS, 53.9 ps FF | release_17, `scripts/timing/flat.py skew`, pending row `flat_skew` |
+| clock skew per shift phase | 100 ps | 149.3, 57.2, 62.4, 66.1 ps (phases 0 to 3, SS); 141.6, 55.5, 61.9, 64.2 ps (FF); phase 0 missed | release_17, `scripts/timing/flat.py skew`, pending row `flat_skew` |
+| top: clock latency, clock slew (TT), port skew | 60 ps slew, 45.45 ps port skew | mean latency of the port registers of `clk` 0.727 ns (SS), 0.557 ns (TT), 0.460 ns (FF); clock slew 50.2 ps (0 of 4,228 pins over); port skew of `clk` 16.3 ps (SS; 17.3 ps TT, 20.3 ps FF) | release_17, sign-off `clocks` |
+| SLVT share of cells | at most 35% | 7.8% slice, 16.5% top | release_17, `scripts/targets/vt_share.tcl` |
+| hold buffers | under 8% of cell area | 4.53% slice, 5.39% top | release_17, `scripts/targets/hold_area.tcl` |
+| chain length, top against the slice phase-0 chains | within 5% | 603 to 604 against 618 to 619 flops (-2.5%), seven top chains | release_17, `scripts/scan/chain_check.py` |
+| flops on one shift phase | at most about a third | missed: 35.9% on phase 0 (10,409 of 28,970), over the chain check's 34% (release_12: 37.5%, release 1.2: 36.1%) | release_17, `scripts/scan/chain_check.py`, pending row `phase_share` |
+| scan shift simulation | every chain flushed, each phase's capture cycle | passes on the slice (5 chains, 3,093 flops) and on the top (47 chains, 28,966 flops) | release_17, `scripts/scan/shift_sim.py` |
 | setpoint latency | at most 64 cycles | 52 cycles | bench `test=workload` |
 | fused pixels per line and slice | 2,048 | 2,048 | bench `test=workload` |
 | setpoint interval | one per line, 2,200 cycles | 2,200 cycles | bench `test=workload` |
 | slice outline, height to width | 1.5 | 174.96 / 116.208 = 1.506 | slice_route_10 |
-| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 153,865 (8 x 15,596 + 29,097, as `scripts/targets/vt_share.tcl` counts them) | release_15 |
+| placed cells, eight slices and top | about 160,000 (about 128,000 after trial synthesis) | 153,833 (8 x 15,596 + 29,065, as `scripts/targets/vt_share.tcl` counts them) | release_17 |
 
 Runs are listed in `runs/runs.csv`, and the ones that decided something have a record in
 `runs/`.
 
 ## Status
 
-Release 1.3 is not signed off. The last release signed off at both levels is release 1.2 (commit
-414fb11).
+Release 1.3 is not signed off. In release run 17 both levels give `SIGNOFF PASS`, but three of the
+project's own scripts fail: flat timing, flat clock skew and the phase share. The last release
+signed off at both levels and by those scripts is release 1.2 (commit 414fb11).
 
-Release run 15 (`runs/release_15.rst`) ran one `SIGNOFF_RECORD=1 make signoff` of commit 7183067
-from a clean checkout with an empty `build/`, at 8 threads. It finished both layouts, and the top's
-recorded figures (`runs/signoff.csv`) are now those of the current RTL. Its verdicts:
+Release run 17 (`runs/release_17.rst`) ran one `SIGNOFF_RECORD=1 make signoff` of commit 842d92b
+from a clean checkout with an empty `build/`, at 8 threads, from 11:59 to 16:49 UTC. The top's
+recorded figures (`runs/signoff.csv`) are those of that run. It ended with `signoff: 19 passed, 3
+failed`, the three being own scripts. Its verdicts:
 
 | level | `signoff run` | what fails |
 |---|---|---|
 | zfe_slice | `SIGNOFF PASS`, 29 checks | nothing |
-| zfe_top | `SIGNOFF FAIL`, 28 checks pass | `slack`: setup at func SS -1.4 ps on one endpoint, `u_reset_delay.q` into `u_collector.event_discarded` |
+| zfe_top | `SIGNOFF PASS`, 29 checks | nothing |
 
-On that layout the top passes `clocks` (clock slew 54.6 ps at TT, limit 60 ps), `electrical`,
-LVS (no short, no open), routing and DRC (no violation), hold in every mode and corner (+3.0 ps at
-FF), `levels`, power and IR drop. The one setup miss comes from the clock trim of the hold ECO,
-which gave `u_reset_delay.q` a delay buffer at its clock pin to bring it within 40 ps of the top's
-mean, without reading the setup of the paths out of it. Commit 8e9c369 keeps 25 ps of setup on
-those paths; no layout has run it to sign-off, so the flow of the current commit has not been
-laid out, and release run 15's layout of commit 7183067 is the last finished one. A partial rebuild
-from the hold ECO with it (release run 16, in `runs/release_15.rst`) read setup +3.4 ps and hold
--1.5 ps (`u_reduce.sum[90]`) after the trim ECO in the flow's timing, and did not reach sign-off.
+On the top, the worst setup is +3.3 ps (func SS) and the worst hold +3.1 ps (FF, every mode);
+`clocks` (clock slew 50.2 ps at TT, limit 60 ps), `electrical`, LVS (no short, no open),
+routing and DRC (no violation), `levels`, power and IR drop pass. Commit 8e9c369 (a register that
+the clock trim raises keeps 25 ps of setup on its outgoing paths) mended release run 15's setup
+miss, and commit 842d92b the hold miss into `u_reduce.sum[90]` that 8e9c369 left in a partial
+rebuild (release run 16): the hold ECO had placed its launch-side hold cell one cell too far.
 
 Own scripts that fail on that layout, each listed in `signoff/pending` with its figure and cause:
 
-- flat timing across the hierarchy: setup -20.1 ps at func SS on 28 paths from the pixel inputs
+- flat timing across the hierarchy: setup -20.4 ps at func SS on 27 paths from the pixel inputs
   into the input registers of slices 3, 2 and 6; hold passes in every mode (+2.6 ps at FF);
-- flat clock skew: `clk` 138.2 ps at SS and 132.7 ps at FF, phase 0 149.6 and 141.6 ps (limit
-  100 ps), set by the top's own trees: its east region alone spreads over 106.3 ps at FF;
+- flat clock skew: `clk` 138.0 ps at SS and 132.8 ps at FF, phase 0 149.3 and 141.6 ps (limit
+  100 ps), set by the top's own trees: its east region alone spreads over 130.2 ps at SS;
 - the phase share: phase 0 carries 35.9% of the flops (10,409 of 28,970), under release 1.2's
   36.1% but over the chain check's limit of 34%, the project's reading of "about a third".
 
-The chain-and-phase description `doc/scan_chains.txt` is that of release run 15's layout (seven
-top chains, 47 scan port bits).
+Two commits after 842d92b address the first two and have run in no layout, so the flow of the
+current commit has not been laid out; release run 17's layout of commit 842d92b is the last
+finished one.
+
+- d8e1163: in the hold ECO's clock trim, a tree that routing left late gives up delay buffers of
+  the balance, and a register may take six trim buffers. On a truncated hold ECO of release run
+  16's routed top it took the spread of the top's core-clock registers after the clock trim from
+  164.4 to 131.7 ps at SS and from 130.2 to 99.3 ps at FF (latest arrival at SS, earliest at FF).
+  The `u_reduce.sum` registers stay some 50 ps after the top's mean, since the paths into them
+  have 12.2 ps of setup.
+- b0ed49b: the timing models' setup and hold constraints carry the derates that the level above
+  does not apply. Release run 16's routed top, timed with such models of release 1.2's slice, read
+  the pixel-input setup misses that flat timing reads (27 endpoints under 30 ps, worst +2.1 ps,
+  against 4 and +25.1 ps with the models that the flow uses). The top's flow still takes the
+  slice's models from release 1.2's build.
+
+The chain-and-phase description `doc/scan_chains.txt` is that of release run 17's layout (seven
+top chains, 47 scan port bits), unchanged from release run 15.
 
 ## Release 1.3
 
